@@ -46,8 +46,10 @@ proc nearest_source {root pin target delay} {
     lassign [[$driver getInst] getLocation] x y
     if {[microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > 300} continue
     set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
-    set error [expr {abs($arrival + $delay - $target)}]
-    if {$best eq "" || $error < [lindex $best 0]} { set best [list $error $net $arrival] }
+    # a late SRAM clock comes off the read path, an early one only off the input paths, which have slack
+    set error [expr {$arrival + $delay - $target}]
+    set cost [expr {$error > 0 ? 2 * $error : -$error}]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
   }
   if {$best eq ""} { error "no tree net within 300 um of [[$pin getInst] getName]/A_CLK" }
   lrange $best 1 2

@@ -27,26 +27,4 @@ foreach tie [list $tie_low $tie_high] {
 
 global_placement -timing_driven -density $place_density
 
-# the SRAM output leaves 6.4 to 6.7 ns of the cycle at the slow corner, so each read-data register
-# is put at its own output pin, in the first two rows outside the halo; the placer had left some
-# of them hundreds of microns away behind a repeater
-set block [ord::get_db_block]
-foreach macro [macro_instances] {
-  set facing_north [expr {[$macro getOrient] eq "MX"}]
-  set box [$macro getBBox]
-  foreach iterm [$macro getITerms] {
-    if {![regexp {^A_DOUT\[(\d+)\]$} [[$iterm getMTerm] getName] -> bit] || [$iterm getNet] eq "NULL"} continue
-    set pin_box [$iterm getBBox]
-    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-    set step [expr {($bit % 2) * [dbu $row_height]}]
-    set y [expr {$facing_north ? [$box yMax] + [dbu $macro_halo_y] + $step : [$box yMin] - [dbu [expr {$macro_halo_y + $row_height}]] - $step}]
-    foreach load [[$iterm getNet] getITerms] {
-      set register [$load getInst]
-      if {![string match sg13g2_*df* [[$register getMaster] getName]] || [[$load getMTerm] getName] ne "D"} continue
-      $register setLocation [expr {$x - [[$register getMaster] getWidth] / 2}] $y
-      $register setPlacementStatus PLACED
-    }
-  }
-}
-
 write_db $build/gpl.odb
