@@ -85,10 +85,10 @@ Units
        with a combinational grant), two-to-one write bus select, request register
        at the macro inputs, SRAM wrapper, read-data register at the macro pins
    * - ``arq_xbar``
-     - combinational and-or selection from the ``NB`` read-data registers to the
-       four lanes, 64 bits
+     - and-or selection from the ``NB`` read-data registers to the four lanes,
+       64 bits, with one register per lane at the lane end
    * - ``arq_egress`` (x4)
-     - lane queue of 8 entries, read engine, owner checks, skid buffer of four
+     - lane queue of 8 entries, read engine, owner checks, skid buffer of five
        words, header word built from the queue entry, output stage of the port
        register and one spare word, abort word
    * - ``arq_ackmerge``
@@ -120,13 +120,20 @@ carrier, attempt and flags of slot ``s``, and word ``2s + 1`` its send time. At
 ``W`` = 96, 192 of its 256 words are used.
 
 Some stages exist for timing alone. The carrier unit registers the state of an
-event's block and decides the resend or give-up in the next cycle, and the ack
-merge keeps a decoded copy of the event slot, so that the lookups by that slot
-are and-or trees instead of a slot number fanning out to every entry. The
-counters register their increments once more before the 32-bit adds, so a count
-reaches its counter two cycles after its event. The ports cannot see this lag,
-because a counter read through the ring may already be up to 64 ``clk_ring``
-cycles old.
+event's block and decides the resend or give-up in the next cycle. The ack merge
+keeps decoded copies of the event slot and of the deciding slot a cycle behind
+it, so the lookups by those slots are and-or trees and a decision's mark reaches
+each entry from that entry's own registers (its select bit, its busy bit and one
+registered ready term from the carrier unit). Each slot's clock-gate enable is
+therefore made from registers alone. The crossbar registers each lane's word at
+the lane end of the read-data channel, so the wire from a bank to the lanes has
+a cycle of its own. Ingress keeps the next slot's bank, row and bank pair in
+registers, because the next slot holds still for 28 cycles before a block's
+first or last word uses it, which takes the divide by ``NB`` out of the write
+bus and ``write_due`` paths. The counters register their increments once more
+before the 32-bit adds, so a count reaches its counter two cycles after its
+event. The ports cannot see this lag, because a counter read through the ring
+may already be up to 64 ``clk_ring`` cycles old.
 
 Slots, banks and write buses
 ============================
@@ -215,8 +222,8 @@ bounding the round trip.
 
 The lane builds word 0 from its queue entry (sequence, attempt and its own
 carrier index) and does not read it from the buffer. Word 0 leaves one cycle
-ahead of word 1. The stored words follow through a skid buffer of four words,
-which keeps one read a cycle going across the four edges from a read grant to
+ahead of word 1. The stored words follow through a skid buffer of five words,
+which keeps one read a cycle going across the five edges from a read grant to
 the output register.
 
 The lane's output stage holds the port register (``egrN_tdata``,
@@ -266,22 +273,25 @@ at cycle 1.
    * - 4
      - macro clocked for the read
    * - 5
-     - word 1 in the bank's read-data register, and word 0 in the lane's output
-       register with ``egrN_tvalid`` high
+     - word 1 in the bank's read-data register
    * - 6
-     - word 0 taken by the carrier, and word 1 in the output register through the
-       combinational crossbar
-   * - 7 and 8
+     - word 1 in the crossbar's lane register, and word 0 in the lane's output
+       register with ``egrN_tvalid`` high
+   * - 7
+     - word 0 taken by the carrier, and word 1 in the output register
+   * - 8
      - spare
 
-Word 0 is launched at cycle 5 and taken by the carrier at cycle 6, which is the
+Word 0 is launched at cycle 6 and taken by the carrier at cycle 7, which is the
 figure that the testbench reports. The specification's limit is cycle 8.
 
-Only the read-data register lies between the macro and the lane. It sits next
-to the macro pins because the 512x64 macro's clock-to-output at the slow corner
-is 6.31 to 6.73 ns (read from the kit's Liberty), which leaves about 1.5 ns of
-the 8.533 ns period after the 256 ps uncertainty. The crossbar has the next
-cycle to itself.
+Two registers lie between the macro and the lane. The read-data register sits
+next to the macro pins because the 512x64 macro's clock-to-output at the slow
+corner is 6.31 to 6.73 ns (read from the kit's Liberty), which leaves about
+1.5 ns of the 8.533 ns period after the 256 ps uncertainty. The crossbar's lane
+register sits at the east end of the read-data channel, so the cycle after the
+read-data register carries the channel wire and the bank select, and the cycle
+after that the lane's skid buffer, spare word and output register.
 
 Throughput
 ==========
@@ -662,7 +672,7 @@ changed, and runs every bench run at each. 112 is the window with an odd number
 of banks.
 
 The twelve bench runs pass under the sign-off command's bench check at
-``W`` = 96. The latency run gives 6 cycles, counted to the edge at which the
+``W`` = 96. The latency run gives 7 cycles, counted to the edge at which the
 carrier takes word 0. No result of ``make bench-windows`` is recorded.
 
 The ARQ message rules and the ack merge pipeline are model-checked in Murphi

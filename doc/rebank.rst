@@ -7,8 +7,9 @@ macros of 32 blocks each. The memory release has since withdrawn every 1024- and
 2048-word single-port shape, so the buffer is built from
 ``RM_IHPSG13_1P_512x64_c2_bm_bist`` macros of 16 blocks each. The block window
 was set to 96 at the first synthesis, so the buffer has six of them. Windows of
-112 and 128 give seven and eight. The first word of a new block still leaves at
-cycle 5, as in the four-bank plan.
+112 and 128 give seven and eight. The first word of a new block leaves at cycle
+6, one cycle after the four-bank plan's cycle 5, because the read data now has a
+register at each end of the read-data channel. The limit is cycle 8.
 
 Block-to-bank mapping
 =====================
@@ -65,21 +66,22 @@ Latency and timing
 The pipeline is given in the Eunice-ARQ specification, section Latency. The
 lane's read of word 1 is registered at the macro inputs in cycle 3, the macro is
 clocked in cycle 4, and word 1 is captured in the bank's read-data register next
-to the macro pins in cycle 5. Word 0 needs no read, so the lane puts it out in
-cycle 5, one cycle ahead of word 1.
+to the macro pins in cycle 5, and reaches the crossbar's lane register in cycle
+6. Word 0 needs no read, so the lane puts it out in cycle 6, one cycle ahead of
+word 1.
 
 The macro cycle gains time. The kit's slow-corner Liberty gives a read
 clock-to-output of 6.31 to 6.73 ns for the 512x64 macro, against 7.16 to 7.58 ns
 for the 1024x64 macro, so about 0.85 ns more of the 8.533 ns period is left
 between the macro pins and the read-data register.
 
-The crossbar cycle carries the cost. Each lane selects among six read-data
-registers instead of four, spread over two macro columns. The crossbar is
-combinational, and the read-data register is the only register between the
-macro and the lane, so that cycle holds the crossbar and the wire to the lane's
-output register or skid buffer. In run M2 (placement and clock tree, with
-placement parasitics) no setup path fails at the slow corner, the crossbar
-included. No routed timing of the rebanked buffer exists yet.
+The crossbar carries the cost. Each lane selects among six read-data registers
+instead of four, spread over two macro columns. In the routed run M10, with a
+combinational crossbar, the path from a bank's read-data register through the
+crossbar to a lane's output register missed setup by 2.3 ns at the slow corner,
+most of it wire from the macro channel to the east edge. The crossbar now
+registers each lane's word at the east end of the channel, which costs the
+cycle above.
 
 Bank load and area
 ==================

@@ -23,9 +23,8 @@ module arq_ackmerge
   input  slot_t                        queue_slot,
   input  carrier_t                     queue_carrier,
 
-  input  logic                         mark_valid,
+  input  logic                         mark_ready,
   input  logic                         mark_giveup,
-  input  slot_t                        mark_slot,
   input  attempt_t                     mark_attempt,
   input  logic                         giveup_valid,
   input  slot_t                        giveup_slot,
@@ -349,13 +348,17 @@ module arq_ackmerge
   end
 
   // loss reports pending, handed out one slot a cycle
+  slots_t decide_select;
   slots_t mark_set;
   slots_t lost_offered;
   slots_t lost_hits;
   logic lost_found;
   slot_t lost_pick;
 
-  assign mark_set = slot_bit(mark_valid, mark_slot);
+  // the decision's slot is kept decoded, like the event slot it follows, and
+  // an allocation of the same slot wins over the mark wherever both meet, so
+  // the slot's own busy bit is enough here
+  assign mark_set = decide_select & busy & {W{mark_ready}};
   assign lost_offered = slot_bit(loss_valid, loss_slot);
 
   // an ack wins over a loss report, which counts only for a sent attempt
@@ -388,7 +391,7 @@ module arq_ackmerge
   logic pending_found;
   slot_t pending_pick;
 
-  assign pending_set = (slot_bit(mark_valid && !mark_giveup, mark_slot) | slot_bit(spill, spill_slot)) & busy;
+  assign pending_set = (mark_set & {W{!mark_giveup}}) | (slot_bit(spill, spill_slot) & busy);
 
   arq_pick #(
     .WIDTH (W)
@@ -488,8 +491,10 @@ module arq_ackmerge
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_select <= slots_t'(1);
+      decide_select <= slots_t'(1);
     end else begin
       event_select <= slot_bit(1'b1, event_next);
+      decide_select <= event_select;
     end
   end
 
@@ -507,7 +512,7 @@ module arq_ackmerge
 
   assign event_busy = event_select_busy && !(alloc && next_slot == event_slot);
   assign event_seq = seq_of(next_seq, next_slot, event_slot);
-  assign decide_live = busy[decide_slot] && !(alloc && next_slot == decide_slot);
+  assign decide_live = |(busy & decide_select) && !(alloc && next_slot == decide_slot);
 
   assign pend_live = pending[pend_slot] && busy[pend_slot] && !(alloc && next_slot == pend_slot);
   assign pend_seq = seq_of(next_seq, next_slot, pend_slot);
@@ -557,6 +562,7 @@ module arq_ackmerge
       base_holds_block: assert (!window_busy || busy[base_slot]);
       queued_once_per_attempt: assert (!(queue_valid && busy[queue_slot]) || waiting[queue_slot]);
       no_clear_of_new_block: assert (!(alloc_prev && ack_mask[alloc_prev_slot]));
+      decide_select_follows: assert (decide_select == slot_bit(1'b1, decide_slot));
     end
   end
 

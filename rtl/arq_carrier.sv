@@ -50,9 +50,8 @@ module arq_carrier
   input  attempt_t             event_attempt,
   input  carrier_t             event_carrier,
 
-  output logic                 mark_valid,
+  output logic                 mark_ready,
   output logic                 mark_giveup,
-  output slot_t                mark_slot,
   output attempt_t             mark_attempt,
   output logic                 giveup_valid,
   output slot_t                giveup_slot,
@@ -376,7 +375,7 @@ module arq_carrier
   // the event raises its carrier's loss level first, and the retry limit of the
   // raised level, taken as it will be in the deciding cycle, chooses resend or give-up
   logic mark_prev;
-  slot_t mark_slot_prev;
+  logic decide_same;
   logic decide_held;
   logic decide_loss;
   logic decide_ok;
@@ -398,6 +397,7 @@ module arq_carrier
       decide_held <= 1'b0;
       decide_loss <= 1'b0;
       decide_slot <= '0;
+      decide_same <= 1'b1;
       decide_ok <= 1'b0;
       decide_give_up <= 1'b0;
       decide_last <= '0;
@@ -406,6 +406,7 @@ module arq_carrier
       decide_held <= event_held;
       decide_loss <= event_loss;
       decide_slot <= event_slot;
+      decide_same <= event_slot == decide_slot;
       decide_ok <= event_busy && !event_waiting
                 && (event_loss ? event_sent : event_attempt == event_entry_attempt && event_seq == event_entry_seq);
       decide_give_up <= event_attempt >= retry_limit;
@@ -415,20 +416,18 @@ module arq_carrier
   end
 
   // the state was read a cycle ago, so a decision on the same slot in the last
-  // cycle makes it stale, and the slot must still be busy now
-  assign apply = decide_held && decide_ok && decide_live
-              && !(mark_prev && mark_slot_prev == decide_slot);
+  // cycle makes it stale, and the slot must still be busy now. the ack merge
+  // takes mark_ready and its own decoded slot, without the busy lookup.
+  assign mark_ready = decide_held && decide_ok && !(mark_prev && decide_same);
+  assign apply = mark_ready && decide_live;
 
-  assign mark_valid = apply;
   assign mark_giveup = decide_give_up;
-  assign mark_slot = decide_slot;
   assign mark_attempt = decide_last + 4'd1;
   assign level_raise = apply ? 4'(1) << decide_carrier : '0;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       mark_prev <= 1'b0;
-      mark_slot_prev <= '0;
       giveup_valid <= 1'b0;
       giveup_slot <= '0;
       count_resends <= 1'b0;
@@ -436,7 +435,6 @@ module arq_carrier
       count_timeouts <= 1'b0;
     end else begin
       mark_prev <= apply;
-      mark_slot_prev <= decide_slot;
       giveup_valid <= apply && decide_give_up;
       giveup_slot <= decide_slot;
       count_resends <= apply && !decide_give_up;

@@ -41,10 +41,11 @@ module arq_egress #(
 );
 
   localparam int QUEUE_DEPTH = 8;
-  // the request register, the macro and the read-data register lie between a
-  // grant and the data reaching the lane, and the word enters the output
-  // register on the fourth edge, so four credits keep one read a cycle
-  localparam int SKID_DEPTH = 4;
+  // the request register, the macro, the read-data register and the crossbar
+  // register lie between a grant and the data reaching the lane, and the word
+  // enters the output register on the fifth edge, so five credits keep one
+  // read a cycle
+  localparam int SKID_DEPTH = 5;
   localparam logic [63:0] ABORT_WORD = {32'hFFFFFFFF, 32'h00000000};
 
   typedef struct packed {
@@ -85,7 +86,7 @@ module arq_egress #(
   logic [2:0]             inflight_after;
   logic                   credit_ok;
   logic                   read_valid_next;
-  logic [1:0]             header_pipe;
+  logic [2:0]             header_pipe;
 
   // owner check
   logic                   check_valid;
@@ -107,8 +108,9 @@ module arq_egress #(
 
   // skid buffer
   logic [63:0]            skid [SKID_DEPTH];
-  logic [1:0]             skid_head;
-  logic [1:0]             skid_tail;
+  logic [SKID_DEPTH-1:0]  skid_head;
+  logic [SKID_DEPTH-1:0]  skid_tail;
+  logic [63:0]            skid_out;
   logic [2:0]             skid_count;
   logic [2:0]             skid_count_after;
   logic                   skid_push;
@@ -267,7 +269,7 @@ module arq_egress #(
       if (cancel_after) begin
         header_pipe <= '0;
       end else begin
-        header_pipe <= {header_pipe[0], granted & (read_word == 5'd1)};
+        header_pipe <= {header_pipe[1:0], granted & (read_word == 5'd1)};
       end
     end
   end
@@ -279,20 +281,20 @@ module arq_egress #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      skid_head <= '0;
-      skid_tail <= '0;
+      skid_head <= SKID_DEPTH'(1);
+      skid_tail <= SKID_DEPTH'(1);
       skid_count <= '0;
     end else begin
       skid_count <= skid_count_after;
       if (cancel_after) begin
-        skid_head <= '0;
-        skid_tail <= '0;
+        skid_head <= SKID_DEPTH'(1);
+        skid_tail <= SKID_DEPTH'(1);
       end else begin
         if (skid_push) begin
-          skid_tail <= skid_tail + 2'd1;
+          skid_tail <= {skid_tail[SKID_DEPTH-2:0], skid_tail[SKID_DEPTH-1]};
         end
         if (skid_pop) begin
-          skid_head <= skid_head + 2'd1;
+          skid_head <= {skid_head[SKID_DEPTH-2:0], skid_head[SKID_DEPTH-1]};
         end
       end
     end
@@ -301,7 +303,7 @@ module arq_egress #(
   for (genvar i = 0; i < SKID_DEPTH; i++) begin : g_skid
     arq_clock_gate u_skid_gate (
       .clk_in      (clk),
-      .enable      (skid_push && (skid_tail == 2'(i))),
+      .enable      (skid_push && skid_tail[i]),
       .test_enable (scan_en),
       .clk_out     (skid_clk[i])
     );
@@ -315,6 +317,14 @@ module arq_egress #(
     assign skid[i] = stored;
   end
 
+  // the pointers are one-hot, so the read is an and-or over the five words
+  always_comb begin
+    skid_out = '0;
+    for (int i = 0; i < SKID_DEPTH; i++) begin
+      skid_out = skid_out | ({64{skid_head[i]}} & skid[i]);
+    end
+  end
+
   // the lane loads the output stage while the spare word is free, so no lane
   // logic sees egr_tready, which steers only the port register, the spare
   // word and the events
@@ -322,7 +332,7 @@ module arq_egress #(
   assign want_abort = abort_pending | abort_now;
   assign load_abort = room & want_abort;
   // the header goes out one cycle ahead of word 1
-  assign load_header = room & header_pipe[1] & !cancel_after;
+  assign load_header = room & header_pipe[2] & !cancel_after;
   assign load_data = room & committed & !cancel & !want_abort & !last_loaded & ((skid_count != 3'd0) | rdata_valid);
   assign emit = load_abort | load_header | load_data;
   assign emit_last = load_abort | (load_data & (data_count == 5'd30));
@@ -334,7 +344,7 @@ module arq_egress #(
     end else if (load_header) begin
       emit_word = {46'd0, 2'(LANE_INDEX), engine.attempt, engine.seq};
     end else if (skid_count != 3'd0) begin
-      emit_word = skid[skid_head];
+      emit_word = skid_out;
     end
   end
 

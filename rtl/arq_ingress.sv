@@ -41,6 +41,8 @@ module arq_ingress #(
 
   logic [2:0]  alloc_bank;
   logic [3:0]  alloc_row_base;
+  logic [2:0]  next_bank;
+  logic [3:0]  next_row_base;
 
   logic [2:0]  word_bank;
   logic [3:0]  word_row_base;
@@ -69,8 +71,21 @@ module arq_ingress #(
   assign alloc_bank = 3'(alloc_slot % 7'(BANK_COUNT));
   assign alloc_row_base = 4'(alloc_slot / 7'(BANK_COUNT));
 
-  assign word_bank = first_word ? alloc_bank : block_bank;
-  assign word_row_base = first_word ? alloc_row_base : block_row_base;
+  // the next slot moves one cycle after a block's first word and holds for 28
+  // cycles before it is used, so its bank and row come from a register, which
+  // keeps the divider out of the write-bus and write_due paths
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_bank <= '0;
+      next_row_base <= '0;
+    end else begin
+      next_bank <= alloc_bank;
+      next_row_base <= alloc_row_base;
+    end
+  end
+
+  assign word_bank = first_word ? next_bank : block_bank;
+  assign word_row_base = first_word ? next_row_base : block_row_base;
   assign word_bus = first_word ? alloc_slot[0] : block_slot[0];
   assign word_index = word_count + 5'd1;
 
@@ -96,8 +111,8 @@ module arq_ingress #(
     end else if (accept & first_word) begin
       block_seq <= alloc_seq;
       block_slot <= alloc_slot;
-      block_bank <= alloc_bank;
-      block_row_base <= alloc_row_base;
+      block_bank <= next_bank;
+      block_row_base <= next_row_base;
     end
   end
 
@@ -200,24 +215,49 @@ module arq_ingress #(
   // banks that may be written in the next 32 cycles
   // the mask is set only in the cycle after an accepted word, so a lane may
   // start at once while ingress pauses, even inside a block. a later write
-  // still takes the bank first and pauses the read.
-  logic [2:0]            open_bank;
-  logic [2:0]            open_bank_next;
+  // still takes the bank first and pauses the read. the bank pairs are
+  // decoded a cycle ahead, so only the word count and the accept are left in
+  // front of write_due.
+  logic [BANK_COUNT-1:0] next_pair;
+  logic [BANK_COUNT-1:0] next_pair_after;
+  logic [BANK_COUNT-1:0] block_pair;
+  logic [BANK_COUNT-1:0] block_own;
   logic [BANK_COUNT-1:0] open_mask;
   logic [BANK_COUNT-1:0] due_next;
 
-  assign open_bank = (!first_word && !last_word) ? block_bank : alloc_bank;
-  assign open_bank_next = (open_bank == 3'(BANK_COUNT - 1)) ? 3'd0 : open_bank + 3'd1;
+  always_comb begin
+    next_pair_after = '0;
+    for (int b = 0; b < BANK_COUNT; b++) begin
+      if (alloc_bank == 3'(b) || alloc_bank == 3'((b + BANK_COUNT - 1) % BANK_COUNT)) begin
+        next_pair_after[b] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_pair <= BANK_COUNT'(3);
+      block_pair <= BANK_COUNT'(3);
+    end else begin
+      next_pair <= next_pair_after;
+      if (accept & first_word) begin
+        block_pair <= next_pair;
+      end
+    end
+  end
 
   always_comb begin
-    open_mask = '0;
-    for (int b = 0; b < BANK_COUNT; b++) begin
-      if (open_bank == 3'(b) || open_bank_next == 3'(b)) begin
-        open_mask[b] = 1'b1;
-      end
-      if (last_word && block_bank == 3'(b)) begin
-        open_mask[b] = 1'b1;
-      end
+    block_own = '0;
+    block_own[block_bank] = 1'b1;
+  end
+
+  always_comb begin
+    if (!first_word && !last_word) begin
+      open_mask = block_pair;
+    end else if (last_word) begin
+      open_mask = next_pair | block_own;
+    end else begin
+      open_mask = next_pair;
     end
   end
 
@@ -228,6 +268,13 @@ module arq_ingress #(
       write_due <= '0;
     end else begin
       write_due <= due_next;
+    end
+  end
+
+  // the registered copies are used only while the next slot holds still
+  always @(posedge clk) begin
+    if (rst_n) begin
+      next_slot_settled: assert (!(accept === 1'b1 && (first_word || last_word)) || (next_bank == alloc_bank && next_row_base == alloc_row_base && next_pair == next_pair_after));
     end
   end
 

@@ -2,6 +2,10 @@ module arq_xbar #(
   parameter int BLOCK_WINDOW = 128,
   localparam int BANK_COUNT = BLOCK_WINDOW / 16
 ) (
+  input  logic                            clk,
+  input  logic                            rst_n,
+  input  logic                            scan_en,
+
   input  logic [BANK_COUNT-1:0]           bank_rdata_valid,
   input  logic [BANK_COUNT-1:0][1:0]      bank_rdata_lane,
   input  logic [BANK_COUNT-1:0][63:0]     bank_rdata,
@@ -15,6 +19,7 @@ module arq_xbar #(
   for (genvar l = 0; l < 4; l++) begin : g_lane
     logic [BANK_COUNT-1:0] hit;
     logic [63:0]           data;
+    logic                  data_clk;
 
     always_comb begin
       data = '0;
@@ -24,8 +29,29 @@ module arq_xbar #(
       end
     end
 
-    assign lane_rdata_valid[l] = |hit;
-    assign lane_rdata[l] = data;
+    // lane register, placed at the lane end of the read-data channel
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        lane_rdata_valid[l] <= 1'b0;
+      end else begin
+        lane_rdata_valid[l] <= |hit;
+      end
+    end
+
+    arq_clock_gate u_data_gate (
+      .clk_in      (clk),
+      .enable      (|hit),
+      .test_enable (scan_en),
+      .clk_out     (data_clk)
+    );
+
+    logic [63:0] stored;
+
+    always_ff @(posedge data_clk) begin
+      stored <= data;
+    end
+
+    assign lane_rdata[l] = stored;
   end
 
 endmodule

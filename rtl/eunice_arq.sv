@@ -299,6 +299,9 @@ module eunice_arq
   arq_xbar #(
     .BLOCK_WINDOW (BLOCK_WINDOW)
   ) u_xbar (
+    .clk              (clk_core),
+    .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .bank_rdata_valid (bank_rdata_valid),
     .bank_rdata_lane  (bank_rdata_lane),
     .bank_rdata       (bank_rdata),
@@ -370,9 +373,8 @@ module eunice_arq
   seq_t queue_seq;
   attempt_t queue_attempt;
   carrier_t queue_carrier;
-  logic mark_valid;
+  logic mark_ready;
   logic mark_giveup;
-  slot_t mark_slot;
   attempt_t mark_attempt;
   logic giveup_valid;
   slot_t giveup_slot;
@@ -418,9 +420,8 @@ module eunice_arq
     .queue_valid    (queue_valid),
     .queue_slot     (queue_slot),
     .queue_carrier  (queue_carrier),
-    .mark_valid     (mark_valid),
+    .mark_ready     (mark_ready),
     .mark_giveup    (mark_giveup),
-    .mark_slot      (mark_slot),
     .mark_attempt   (mark_attempt),
     .giveup_valid   (giveup_valid),
     .giveup_slot    (giveup_slot),
@@ -512,9 +513,8 @@ module eunice_arq
     .event_carrier      (event_carrier),
     .decide_slot        (decide_slot),
     .decide_live        (decide_live),
-    .mark_valid         (mark_valid),
+    .mark_ready         (mark_ready),
     .mark_giveup        (mark_giveup),
-    .mark_slot          (mark_slot),
     .mark_attempt       (mark_attempt),
     .giveup_valid       (giveup_valid),
     .giveup_slot        (giveup_slot),

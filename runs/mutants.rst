@@ -29,7 +29,10 @@ more, on RTL equal to commit dc7e275:
      - ``test=wrap`` reports W - 1 blocks behind the base lost and bounds each resend
 
 The result is 23 of 30 over all modules (bar 26) and 17 of 20 in control logic
-(bar 14). The seven survivors over all modules change nothing that the ports show
+(bar 14). The same figures came out again after the pipeline stages of the
+timing pass (crossbar lane registers, decoded deciding slot, registered next-slot
+bank), with the mutants drawn anew. The numbers below are those of that later
+run. The seven survivors over all modules change nothing that the ports show
 within the specification, as far as the analysis of each went:
 
 .. list-table::
@@ -41,16 +44,16 @@ within the specification, as far as the analysis of each went:
    * - 3
      - the ring restarts a transfer without waiting for the acknowledge to fall
      - every handshake phase still lasts a full ``clk_ring`` period, which the core always sees
-   * - 9
+   * - 10
      - counter copy index not reset
      - only the order of counter copies after a core reset changes, inside the 64-cycle bound
-   * - 11, 24, 29
-     - three registers lose their reset
+   * - 12, 23, 28
+     - three registers lose their reset (a synchronizer stage, a lane's read-valid flag, the descriptor scan's elapsed flag)
      - each takes its reset value on the first clock edge of the 160 ns minimum reset
    * - 15
      - descriptor write data bit 27 stuck at 0
      - bit 27 of the send time is set only after 2^27 cycles (1.15 s)
-   * - 22
+   * - 21
      - scan credit bit inverted
      - the event queue never holds more than one event, so only scan timing moves
 
