@@ -10,7 +10,8 @@ module eunice_arq_tb;
   localparam int MAX_ERRORS = 12;
   // a bank takes one block's 32 writes in consecutive cycles and serves
   // waiting lanes round robin, so a longer pause inside a packet has no cause
-  // that the interface allows (32 writes, 4 lanes, 4 cycles of read latency)
+  // that the interface allows (32 writes, one read for each of the other 3
+  // lanes, 5 cycles from a read grant to the lane's output register)
   localparam int GAP_LIMIT = 40;
   // a lane with an entry waits at most for the start rule (62 cycles), stale
   // entries ahead (8 of about 4 cycles) and the resend queue's order
@@ -1900,6 +1901,118 @@ module eunice_arq_tb;
     wait_cycles(400);
     set_rate(3, 128);
     lose_every = 0;
+
+    // loss report and timeout offered to the carrier unit in one cycle. The
+    // whole window goes to carrier 0 and lane 0 is then held with a full queue,
+    // so no resend can be queued and the descriptor port serves the scan alone.
+    // Every block has waited between TIMEOUT_BASE / 2 and TIMEOUT_BASE when a
+    // first report for 8 blocks raises the carrier's loss level to 8, which
+    // halves its timeout at once. A second report, 40 cycles later, names the
+    // rest of the sent blocks and keeps the loss path busy for about W cycles,
+    // while the scan meets an overdue block at least every few cycles. Loss
+    // reports are handed out lowest slot first, so the window is placed from
+    // slot 0 and the first report takes its top blocks. The second report then
+    // never starts just ahead of the scan, which would skip each slot it leaves
+    // waiting.
+    begin
+      int timeout;
+      int count;
+      int rest;
+      longint raise_cycle;
+      longint oldest_wait;
+      int addresses[4] = '{'h44, 'h4c, 'h54, 'h58};
+      logic [31:0] counts_before[4];
+      logic [31:0] counts_after[4];
+      longint resends;
+      longint giveups;
+      longint losses;
+      longint timeouts;
+
+      timeout = 12000;
+      for (int carrier = 0; carrier < 4; carrier++) begin
+        set_rate(carrier, (carrier == 0) ? 128 : 0);
+        set_ready(carrier, 256);
+      end
+      ring_write(ADDR_TIMEOUT_BASE, timeout);
+      ring_write(ADDR_DECAY, 1);
+      wait_cycles(200);
+      ring_write(ADDR_DECAY, 0);
+      wait_cycles(400);
+      sweep_acks();
+      send_blocks((window - model.blocks.size() % window) % window, 256);
+      wait_cycles(600);
+      sweep_acks();
+      wait_cycles(200);
+
+      first = model.blocks.size();
+      count = window - 9;
+      for (int index = 0; index < count; index++) lose(seq_of(first + index), 0, FATE_LOSE_SILENT);
+      // one block at a time, so that lane 0 never holds a queue and every block
+      // has left on it before the lane is held
+      for (int index = first; index < first + count; index++) begin
+        send_blocks(1, 256);
+        for (int guard = 0; guard < 400 && model.blocks[index].packets.size() == 0; guard++) @(posedge clk_core);
+      end
+      for (int guard = 0; guard < 400 && model.blocks[first + count - 1].complete_sends() == 0; guard++)
+        @(posedge clk_core);
+      for (int index = first; index < first + count; index++)
+        if (model.blocks[index].complete_sends() != 1 || model.blocks[index].packets[0].lane != 0)
+          fail($sformatf("sequence %0d was not sent once on carrier 0 before lane 0 was held", seq_of(index)));
+
+      // one packet held on the port and 8 entries fill lane 0
+      ready_hold[0] = 1'b1;
+      send_blocks(9, 256);
+
+      // block-complete is one cycle after the last payload word, and the push
+      // follows it; 8 cycles cover both
+      raise_cycle = model.blocks[first + window - 1].last_word_cycle + 8 + timeout / 2 + 100;
+      oldest_wait = raise_cycle + 80 - model.blocks[first].last_word_cycle;
+      if (oldest_wait > timeout)
+        fail($sformatf("the first block of the window would wait %0d cycles, beyond TIMEOUT_BASE %0d, before its loss level rises",
+                       oldest_wait, timeout));
+      while (cycle < raise_cycle - 2000) @(posedge clk_core);
+      foreach (addresses[index]) ring_read(addresses[index], counts_before[index]);
+
+      while (cycle < raise_cycle - 2) @(posedge clk_core);
+      ack_at(cycle + 2, 0, 1'b1, seq_of(first + count - 8), 32'hff);
+      wait_cycles(40);
+      rest = count - 8;
+      for (int word = 0; word * 32 < rest; word++)
+        ack_at(cycle + 2, word, 1'b1, seq_of(first + 32 * word),
+               (rest - 32 * word >= 32) ? 32'hffff_ffff : (32'h1 << (rest - 32 * word)) - 1);
+
+      // the counters reach the ring within 64 clk_ring cycles
+      wait_cycles(4 * window + 600);
+      foreach (addresses[index]) ring_read(addresses[index], counts_after[index]);
+      if (inject == "collide") counts_after[0] = counts_after[0] - 1;
+      resends = longint'(counts_after[0]) - longint'(counts_before[0]);
+      giveups = longint'(counts_after[1]) - longint'(counts_before[1]);
+      losses = longint'(counts_after[2]) - longint'(counts_before[2]);
+      timeouts = longint'(counts_after[3]) - longint'(counts_before[3]);
+      note($sformatf("loss reports and timeouts that met: %0d blocks resent, %0d after a loss report, %0d after a timeout",
+                     resends, losses, timeouts));
+      if (resends != window || giveups != 0)
+        fail($sformatf("%0d blocks each reported lost or timed out once gave RESENDS +%0d and GIVEUPS +%0d",
+                       window, resends, giveups));
+      if (losses + timeouts != window)
+        fail($sformatf("LOSSES +%0d and TIMEOUTS +%0d for %0d blocks, each with one applied trigger", losses, timeouts,
+                       window));
+      if (losses < 9)
+        fail($sformatf("LOSSES +%0d: the second report found no block left to resend", losses));
+      // lane 0 holds 9 blocks whose latest attempt is queued, which can only time out
+      if (timeouts < 9)
+        fail($sformatf("TIMEOUTS +%0d: the blocks held in lane 0 did not all time out", timeouts));
+
+      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
+      ready_hold[0] = 1'b0;
+      ring_write(ADDR_TIMEOUT_BASE, 3072);
+      ring_write(ADDR_DECAY, 4096);
+      wait_cycles(3000);
+      for (int index = 0; index < window; index++)
+        if (last_attempt_of(seq_of(first + index)) != 1)
+          fail($sformatf("sequence %0d reported lost or timed out once went up to attempt %0d, expected 1",
+                         seq_of(first + index), last_attempt_of(seq_of(first + index))));
+    end
     drain_and_check(1'b1);
   endtask
 
