@@ -50,6 +50,9 @@ set utilization [expr {$area / ([microns [$floorplan_core dx]] * [microns [$floo
 set ratio [expr {double([$die dx]) / [$die dy]}]
 result [expr {abs($utilization - $starting_utilization) <= $utilization_tolerance}] utilization \
   [format "%.2f%% at the floorplan (%s), target %.0f%%" [expr {100 * $utilization}] $floorplan_db [expr {100 * $starting_utilization}]]
+set placed_die [$block getDieArea]
+result [expr {abs([microns [$placed_die dx]] - [lindex $frozen_die 0]) < 0.001 && abs([microns [$placed_die dy]] - [lindex $frozen_die 1]) < 0.001}] \
+  "frozen outline" [format "die %.2f x %.2f um, frozen %s" [microns [$placed_die dx]] [microns [$placed_die dy]] $frozen_die]
 result [expr {abs($ratio - $aspect_ratio) <= 0.01}] outline \
   [format "%.2f x %.2f um, width %.3f x height" [microns [$die dx]] [microns [$die dy]] $ratio]
 set same_core [expr {[$core xMin] == [$floorplan_core xMin] && [$core yMin] == [$floorplan_core yMin] &&

@@ -33,6 +33,10 @@ set scan_balance 0.05
 # floorplan
 set starting_utilization 0.52
 set aspect_ratio 1.6
+# outline frozen at RTL freeze, as derived by the floorplan stage from the scan-replaced netlist
+# of commit 4bce66d (864,563 um2 of cells and 950,103 um2 of macros at 52%, width 1.6 x height)
+set frozen_core {2371.20 1470.42}
+set frozen_die {2391.36 1493.10}
 set utilization_tolerance 0.005
 set core_margin_x 10.08
 set core_margin_y 11.34

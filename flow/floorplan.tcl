@@ -29,8 +29,19 @@ set c [expr {4 * $core_margin_x * $core_margin_y - $core_target}]
 set height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
 set core_width [expr {round(($a * $height - 2 * $core_margin_x) / $site_width) * $site_width}]
 set core_height [expr {round(($height - 2 * $core_margin_y) / $row_height) * $row_height}]
+set derived_core [list $core_width $core_height]
+
+# the frozen outline never grows, so a larger derived core is an error rather than a new outline
+if {$core_width * $core_height > [lindex $frozen_core 0] * [lindex $frozen_core 1] * (1 + $utilization_tolerance)} {
+  error [format "the netlist needs a core of %.2f x %.2f um at %.0f%%, above the frozen %s" \
+    $core_width $core_height [expr {100 * $starting_utilization}] $frozen_core]
+}
+lassign $frozen_core core_width core_height
 set die_width [expr {$core_width + 2 * $core_margin_x}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
+if {abs($die_width - [lindex $frozen_die 0]) > 0.001 || abs($die_height - [lindex $frozen_die 1]) > 0.001} {
+  error "the frozen core and margins give a die of $die_width x $die_height um, not the frozen $frozen_die"
+}
 set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 
 initialize_floorplan -site $site \
@@ -184,6 +195,7 @@ set stream [open $reports/floorplan.rpt w]
 puts $stream [format "%-40s %12.1f" "standard-cell area, scan-replaced (um2)" $cell_area]
 puts $stream [format "%-40s %12.1f" "macro area (um2)" $macro_area]
 puts $stream [format "%-40s %12.1f" "core area at 52% (um2)" $core_target]
+puts $stream [format "%-40s %12s" "core derived at 52% (um)" "[format %.2f [lindex $derived_core 0]] x [format %.2f [lindex $derived_core 1]]"]
 puts $stream [format "%-40s %12s" "core (um)" "[format %.2f $core_width] x [format %.2f $core_height]"]
 puts $stream [format "%-40s %12s" "die (um)" "[format %.2f $die_width] x [format %.2f $die_height]"]
 puts $stream [format "%-40s %12.4f" "die aspect ratio" [expr {$die_width / $die_height}]]

@@ -60,5 +60,23 @@ set site [[lindex [$block getRows] 0] getSite]
 set gap_x [expr {max([[$first getBBox] xMax], [[$second getBBox] xMax]) - [[$first getMaster] getWidth] - [dbu 40]}]
 odb::dbRow_create $block corridor_row $site $gap_x [lindex [$first getLocation] 1] R0 HORIZONTAL 10 [$site getWidth]
 
+# a die that has grown past the frozen outline
+# the east pins move out with the edge, so that only the outline is wrong
+set shift [dbu 4.8]
+foreach bterm [$block getBTerms] {
+  foreach pin [$bterm getBPins] {
+    foreach box [$pin getBoxes] {
+      if {[$box xMax] != [$die xMax]} continue
+      set layer [$box getTechLayer]
+      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+      odb::dbBox_destroy $box
+      odb::dbBox_create $pin $layer [expr {$x0 + $shift}] $y0 [expr {$x1 + $shift}] $y1
+    }
+  }
+}
+set grown [odb::Rect]
+$grown init [$die xMin] [$die yMin] [expr {[$die xMax] + $shift}] [$die yMax]
+$block setDieArea $grown
+
 file mkdir $build/faults
 write_db $build/faults/place.odb
