@@ -19,7 +19,7 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc
 MACRO_CHECK := flow/check_macros.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all setup synth scan floorplan pdn place cts grt route final views check-macros check-macros-fails \
+.PHONY: all setup synth scan floorplan pdn place cts grt route eco final views check-macros check-macros-fails \
 	check-floorplan check-floorplan-fails check-constraints check-flow-fails check-stream-fails ci-flow clean FORCE
 
 all: place
@@ -83,7 +83,7 @@ $(STAMPS)/floorplan.hash: $(BUILD_DIR)/scan.odb flow/floorplan.tcl $(COMMON) $(M
 $(BUILD_DIR)/floorplan.odb: $(STAMPS)/floorplan.hash
 	$(call stage,floorplan,$(OPENROAD) flow/floorplan.tcl)
 	$(call withdrawn,$@,check_macros_floorplan)
-	@head -n 11 $(BUILD_DIR)/floorplan/floorplan.rpt
+	@head -n 12 $(BUILD_DIR)/floorplan/floorplan.rpt
 
 pdn: $(BUILD_DIR)/pdn.odb
 $(STAMPS)/pdn.hash: $(BUILD_DIR)/floorplan.odb flow/pdn.tcl $(COMMON)
@@ -136,10 +136,17 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.hash
 	$(call stage,route,$(OPENROAD) flow/route.tcl)
 	@cat $(BUILD_DIR)/route/summary.rpt
 
+# repair on extracted parasitics of the routed block, then an incremental route of the changed nets
+eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.png
+$(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl $(LATE) $(COMMON) $(SDC)
+$(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
+	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/eco/summary.rpt
+
 # final database, DEF and netlist, timing on extracted parasitics, and the GDS
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/place.png $(BUILD_DIR)/cts.png $(BUILD_DIR)/grt.png \
-	$(BUILD_DIR)/route.png $(BUILD_DIR)/final.png
-$(STAMPS)/final.hash: $(BUILD_DIR)/route.odb flow/final.tcl $(LATE) $(COMMON) $(SDC)
+	$(BUILD_DIR)/route.png $(BUILD_DIR)/eco.png $(BUILD_DIR)/final.png
+$(STAMPS)/final.hash: $(BUILD_DIR)/eco.odb flow/final.tcl $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.hash
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
 	@cat $(BUILD_DIR)/final/summary.rpt
@@ -148,7 +155,7 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
 	$(call stage,stream,$(KLAYOUT_PYTHON) flow/stream.py $(BUILD_DIR)/final.def $@ $(DESIGN))
 	@tail -n 2 $(LOGS)/stream.log
 
-$(BUILD_DIR)/cts.png $(BUILD_DIR)/grt.png $(BUILD_DIR)/route.png $(BUILD_DIR)/final.png: $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.py
+$(BUILD_DIR)/cts.png $(BUILD_DIR)/grt.png $(BUILD_DIR)/route.png $(BUILD_DIR)/eco.png $(BUILD_DIR)/final.png: $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.py
 	$(call stage,picture_$*,$(KLAYOUT_PYTHON) flow/picture.py $(BUILD_DIR)/$*/picture.txt $@)
 
 # hand-off views, each corner's Liberty and SPEF in a session of its own
@@ -189,7 +196,7 @@ check-floorplan-fails: $(BUILD_DIR)/place.odb
 	@$(OPENROAD) tests/cases/floorplan_faults.tcl > $(LOGS)/floorplan_faults.log 2>&1 || { cat $(LOGS)/floorplan_faults.log; exit 1; }
 	@if PLACED_DB=$(BUILD_DIR)/faults/place.odb $(OPENROAD) flow/check_floorplan.tcl > $(LOGS)/check_floorplan_fails.log 2>&1; then \
 	  echo "check-floorplan-fails: the faulty database passed"; exit 1; fi
-	@for fault in "north edge" "orientation" "TopMetal2" "halo" "bank order" "corridor"; do \
+	@for fault in "north edge" "orientation" "TopMetal2" "halo" "bank order" "corridor" "frozen outline"; do \
 	  grep -q "FAIL.*$$fault" $(LOGS)/check_floorplan_fails.log || \
 	    { echo "check-floorplan-fails: no failure for $$fault"; cat $(LOGS)/check_floorplan_fails.log; exit 1; }; \
 	done

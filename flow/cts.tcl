@@ -23,12 +23,25 @@ foreach macro [macro_instances] {
   $pin disconnect
 }
 
+# the placement's repair buffers on the clock nets would leave the sinks behind them without a tree
+lassign [clock_network] clock_nets clock_buffers
+if {[llength $clock_buffers]} {
+  puts "removing [llength $clock_buffers] repair buffers from the clock nets"
+  remove_buffers {*}[lmap inst $clock_buffers { $inst getName }]
+}
+lassign [clock_network] clock_nets clock_buffers
+if {[llength $clock_buffers]} { error "[llength $clock_buffers] buffers are still on the clock nets ahead of the tree" }
+
 # tree
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 # the Liberty fanout limit of 8 binds the clock nets too, so no cluster holds more than 8 sinks
 clock_tree_synthesis -buf_list $cts_buffers -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -distance_between_buffers 150 -dont_use_dummy_load -apply_ndr none -repair_clock_nets
+
+# the tree builder leaves the root nets of small gated trees with up to 16 loads
+split_clock_fanout 8 sg13g2_buf_8 clock_split
+detailed_placement
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -95,12 +108,25 @@ dict for {macro root} $sram_clocks {
 }
 estimate_parasitics -placement
 
+# the clock-pin slew limit is 150 ps at the typical corner and is held at the slow corner here;
+# it runs after the SRAM buffers, which lengthen the tree nets that they are hung on
+repair_clock_pin_slew 0.150 sg13g2_buf_8 clock_slew
+detailed_placement
+estimate_parasitics -placement
+
 # timing against the built tree: the port budgets now count from the mean register arrival
 set ::clock_tree_built 1
 read_constraints $sdc_func
 estimate_parasitics -placement
+
+# the shift mode clocks both trees from one tester edge, so clk_ring gets the insertion delay of clk_core
+# to keep the crossing paths from failing hold there
+balance_clock_root clk_ring clk_core sg13g2_buf_16 slow ring_delay
+detailed_placement
+estimate_parasitics -placement
 report_sram_clocks $reports/sram_clocks.rpt {slow fast}
 report_summary $reports/tree.rpt {slow fast}
+report_clock_nets $reports/tree_clock_nets.rpt
 
 # setup, then the scan hops' hold in shift, then functional hold, which keeps the setup slack of its own mode
 hold_clock_nets
@@ -118,6 +144,28 @@ estimate_parasitics -placement
 report_summary $reports/summary.rpt {slow fast}
 report_area $reports/summary.rpt
 report_clock_skew -digits 3 > $reports/skew.rpt
+report_clock_nets $reports/clock_nets.rpt
 
-write_picture $reports/picture.txt
+# shift mode in its own pass at the end: the functional exceptions between the clocks and from the
+# resets come off first, since reading shift.sdc over them would leave them in force
+foreach {from to} {clk_core clk_ring clk_ring clk_core} {
+  unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+unset_path_exceptions -setup -from [get_ports {rst_core_n rst_ring_n}]
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ring_n}]
+set sdc_shift constraints/shift.sdc
+read_constraints $sdc_shift 0
+estimate_parasitics -placement
+report_summary $reports/shift.rpt {slow fast}
+repair_endpoint_hold shift_hold_cts 0.03 -placement
+detailed_placement
+utl::teeStringBegin
+check_placement -verbose
+set log [utl::teeStringEnd]
+if {[regexp {ERROR|violation} $log]} { error "check_placement found illegal cells" }
+estimate_parasitics -placement
+report_summary $reports/shift_repaired.rpt {slow fast}
+
 write_db $build/cts.odb
+write_picture $reports/picture.txt

@@ -6,7 +6,7 @@ set_thread_count $threads
 set reports $build/final
 file mkdir $reports
 
-read_db $build/route.odb
+read_db $build/eco.odb
 set block [ord::get_db_block]
 
 # legality, supplies and layers of the routed block
@@ -29,9 +29,14 @@ read_views {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform/setRC.tcl
+# the extraction rules are nominal; the slow corner is timed at 12% more capacitance and the fast
+# one at 12% less, as the specification's corners are, and adjust_rc scales the extracted values each time
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $reports/final.spef }
+adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+write_spef $reports/final_slow.spef
+adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
+write_spef $reports/final_fast.spef
+foreach corner {slow fast} { read_spef -corner $corner $reports/final_$corner.spef }
 report_summary $reports/summary.rpt {slow fast}
 report_sram_clocks $reports/sram_clocks.rpt {slow fast}
 report_clock_skew -digits 3 > $reports/skew.rpt

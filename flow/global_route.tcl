@@ -12,8 +12,12 @@ read_views {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform/setRC.tcl
+# Metal5 at the Metal4 capacitance: with the platform's figure, half of Metal4's, nets over 50 fF
+# estimated 25% below their extracted capacitance on a routed database of this design, and within 8% with this one
+set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.66454E-04
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers
+set_max_fanout 8 [current_design]
 
 # Metal2 carries the cell pins and Metal3 most short horizontal wires, so they are derated most;
 # the detailed router then finishes in about half the time of a flat derating
@@ -45,7 +49,32 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 
 # antenna diodes where the router's first layers would break the ratio, clock nets included
-foreach net [$block getNets] { if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 0 } }
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+
+# last repair with the hold cells and diodes in place; the margins cover the extracted
+# wires, which load the long nets more than this estimate does
+hold_clock_nets
+estimate_parasitics -global_routing
+# repair_design skips nets held constant by case analysis, so the scan-enable tree is repaired with it free
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# setup repair splits loads up to a fanout of 32
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
+
+# the placement estimate at the clock tree misses long leaf wires, so clock pins are measured again here
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_clock_pin_slew 0.150 sg13g2_buf_8 clock_slew_grt
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt
+
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 utl::teeStringBegin
 check_placement -verbose
@@ -58,5 +87,30 @@ report_summary $reports/summary.rpt {slow fast}
 report_area $reports/summary.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 
-write_picture $reports/picture.txt [congestion_boxes $reports/congestion.rpt]
+report_clock_nets $reports/clock_nets.rpt
+
+# shift mode last, as at the clock tree: the functional exceptions between the clocks and from
+# the resets come off before shift.sdc is read. The delay cells go on the endpoints' own short
+# nets, so the antenna state of the route stays as checked above.
+foreach {from to} {clk_core clk_ring clk_ring clk_core} {
+  unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
+  unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+}
+unset_path_exceptions -setup -from [get_ports {rst_core_n rst_ring_n}]
+unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ring_n}]
+read_constraints constraints/shift.sdc 0
+estimate_parasitics -global_routing
+report_summary $reports/shift.rpt {slow fast}
+global_route -start_incremental
+repair_endpoint_hold shift_hold_grt 0.03 ""
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_shift.rpt
+utl::teeStringBegin
+check_placement -verbose
+set log [utl::teeStringEnd]
+if {[regexp {ERROR|violation} $log]} { error "check_placement found illegal cells after the shift hold cells" }
+estimate_parasitics -global_routing
+report_summary $reports/shift_repaired.rpt {slow fast}
+
 write_db $build/grt.odb
+write_picture $reports/picture.txt [congestion_boxes $reports/congestion.rpt]

@@ -227,9 +227,218 @@ proc repair_scan_hold {prefix margin estimate} {
   return $inserted
 }
 
-# the repair steps leave the clock tree as it was built
+# the repair steps leave the clock tree as it was built; nets behind a clock gate can keep the
+# signal type, so the traced clock network is held as well
 proc hold_clock_nets {} {
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK"} { $net setDoNotTouch 1 }
   }
+  lassign [clock_network] nets
+  foreach net $nets { $net setDoNotTouch 1 }
+}
+
+# nets and buffers from the clock ports to the register clock pins, through buffers, inverters,
+# delay cells and the clock pins of clock gates
+proc clock_network {{ports {clk_core clk_ring}}} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach port $ports { lappend nets [[$block findBTerm $port] getNet] }
+  set found {}
+  set buffers {}
+  set seen {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} continue
+    dict set seen [$net getId] 1
+    lappend found $net
+    foreach load [$net getITerms] {
+      if {![$load isInputSignal]} continue
+      set inst [$load getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
+        lappend buffers $inst
+      } elseif {$master ne "sg13g2_slgcp_1" || [[$load getMTerm] getName] ne "CLK"} {
+        continue
+      }
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+      }
+    }
+  }
+  list $found [lsort -unique $buffers]
+}
+
+# mean register clock arrival of a clock at one corner, in ns
+proc mean_arrival {clock corner} {
+  lassign [::clock_arrival::measure $clock] name pins means
+  if {![dict exists $means $corner]} { error "no propagated arrival of $clock at the $corner corner" }
+  expr {[dict get $means $corner] * 1e9}
+}
+
+# buffers in series at the root of one clock until its mean register arrival is within half a
+# buffer of the reference clock's; returns the number of buffers
+proc balance_clock_root {clock reference master corner prefix} {
+  set block [ord::get_db_block]
+  set target [mean_arrival $reference $corner]
+  set start [mean_arrival $clock $corner]
+  set count 0
+  set step 0.0
+  for {set round 0} {$round < 12} {incr round} {
+    set gap [expr {$target - [mean_arrival $clock $corner]}]
+    if {$count && $gap < $step / 2} break
+    # the first buffer drives the old root load, so the step is known only after a few; approach from below
+    set add [expr {$count ? max(1, int(0.7 * $gap / $step)) : 2}]
+    for {set i 0} {$i < $add} {incr i} {
+      set net [[$block findBTerm $clock] getNet]
+      set first [[lindex [$net getITerms] 0] getInst]
+      lassign [$first getLocation] x y
+      insert_buffer -buffer_cell $master -net [$net getName] -location [list [microns $x] [microns $y]] \
+        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      incr count
+    }
+    foreach net [$block getNets] {
+      if {[string match ${prefix}_net_* [$net getName]]} { $net setSigType CLOCK }
+    }
+    estimate_parasitics -placement
+    set step [expr {([mean_arrival $clock $corner] - $start) / $count}]
+    if {$step <= 0} { error "buffers at the root of $clock did not delay it" }
+  }
+  set gap [expr {$target - [mean_arrival $clock $corner]}]
+  puts [format "clock balance: %d buffers at the root of %s, %.3f ns from %s at the %s corner" $count $clock $gap $reference $corner]
+  return $count
+}
+
+# a failing hold endpoint of the current mode gets its own delay cells at the pin, so that no other
+# path carries them; used for the shift mode, whose crossing paths the functional mode leaves untimed
+proc repair_endpoint_hold {prefix margin estimate} {
+  set block [ord::get_db_block]
+  set delay [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+  set inserted 0
+  set pins {}
+  for {set pass 0} {$pass < 8} {incr pass} {
+    if {$estimate ne ""} { estimate_parasitics $estimate }
+    set pins {}
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      # output ports and macro pins take no cell here
+      if {[catch {sta::sta_to_db_pin [$path pin]} pin] || $pin eq "NULL" || [[[$pin getInst] getMaster] isBlock]} continue
+      lappend pins $pin
+    }
+    if {![llength $pins]} break
+    foreach pin $pins {
+      set cell [odb::dbInst_create $block $delay ${prefix}_$inserted]
+      set net [odb::dbNet_create $block ${prefix}_net_$inserted]
+      [$cell findITerm A] connect [$pin getNet]
+      $pin disconnect
+      $pin connect $net
+      [$cell findITerm X] connect $net
+      $cell setLocation {*}[[$pin getInst] getLocation]
+      $cell setPlacementStatus PLACED
+      incr inserted
+    }
+  }
+  puts "endpoint hold: $inserted delay cells, [llength $pins] endpoints still under $margin ns"
+  return $inserted
+}
+
+# fanout of every clock net and the slew at the register clock pins, worst over the loaded corners
+proc report_clock_nets {file} {
+  lassign [clock_network] nets
+  set worst_fanout 0
+  set worst_net ""
+  set over_fanout 0
+  foreach net $nets {
+    set loads 0
+    foreach iterm [$net getITerms] { if {[$iterm isInputSignal]} { incr loads } }
+    if {$loads > $worst_fanout} { set worst_fanout $loads; set worst_net [$net getName] }
+    if {$loads > 8} { incr over_fanout }
+  }
+  set slews {}
+  foreach pin [sta::all_registers -clock_pins] {
+    lappend slews [list [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall]) * 1e3}] [get_full_name $pin]]
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set over_slew 0
+  foreach entry $slews { if {[lindex $entry 0] > 150} { incr over_slew } }
+  set stream [open $file w]
+  puts $stream [format "%-40s %8d" "clock nets" [llength $nets]]
+  puts $stream [format "%-40s %8d  %s" "largest fanout" $worst_fanout $worst_net]
+  puts $stream [format "%-40s %8d" "nets over a fanout of 8" $over_fanout]
+  puts $stream [format "%-40s %8.0f  %s" "largest clock-pin slew (ps)" {*}[lindex $slews 0]]
+  puts $stream [format "%-40s %8d of %d" "clock pins over 150 ps" $over_slew [llength $slews]]
+  close $stream
+  puts [read [set stream [open $file]]][close $stream]
+}
+
+# a clock net over the fanout limit gets one buffer for each group of loads, grouped along x, so that
+# every load of that net sees the same added level
+proc split_clock_fanout {limit master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inserted 0
+  lassign [clock_network] nets
+  foreach net $nets {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { lappend loads [list [lindex [[$iterm getInst] getLocation] 0] $iterm] }
+    }
+    if {[llength $loads] <= $limit} continue
+    set loads [lsort -integer -index 0 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    if {$groups > $limit} { error "[$net getName] has [llength $loads] loads, more than one level of buffers can take" }
+    set size [expr {([llength $loads] + $groups - 1) / $groups}]
+    for {set first 0} {$first < [llength $loads]} {incr first $size} {
+      set group [lrange $loads $first [expr {$first + $size - 1}]]
+      set cell [odb::dbInst_create $block $master ${prefix}_$inserted]
+      set output [odb::dbNet_create $block ${prefix}_net_$inserted]
+      $output setSigType CLOCK
+      set sum_x 0
+      set sum_y 0
+      foreach entry $group {
+        set iterm [lindex $entry 1]
+        lassign [[$iterm getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        $iterm disconnect
+        $iterm connect $output
+      }
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $output
+      $cell setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $cell setPlacementStatus PLACED
+      incr inserted
+    }
+  }
+  puts "clock fanout: $inserted buffers on nets over $limit loads"
+  return $inserted
+}
+
+# a register clock pin at the far end of a long tree wire gets a buffer halfway along that wire,
+# driving that pin alone; the tree builder leaves a few such sinks on its upper nets
+proc repair_clock_pin_slew {limit master_name prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $master_name]
+  set inserted 0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew <= $limit} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x0 y0
+    lassign [[$iterm getInst] getLocation] x1 y1
+    set cell [odb::dbInst_create $block $master ${prefix}_$inserted]
+    set output [odb::dbNet_create $block ${prefix}_net_$inserted]
+    $output setSigType CLOCK
+    $iterm disconnect
+    $iterm connect $output
+    [$cell findITerm A] connect $net
+    [$cell findITerm X] connect $output
+    $cell setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
+    $cell setPlacementStatus PLACED
+    incr inserted
+  }
+  puts "clock pin slew: $inserted buffers at pins over [expr {$limit * 1e3}] ps"
+  return $inserted
 }

@@ -45,3 +45,69 @@ check-scan-shift-fails:
 	  { echo "check-scan-shift-fails: no failure for the chain that skips a flop"; exit 1; }
 	@grep "chain 5 FAIL" $(CHECKS)/scan_broken.log || \
 	  { echo "check-scan-shift-fails: no failure for the open chain"; exit 1; }
+
+FINAL_DB ?= $(BUILD_DIR)/final.odb
+FINAL_GDS ?= $(BUILD_DIR)/final.gds
+FINAL_SPEF ?= slow=$(BUILD_DIR)/final/final_slow.spef fast=$(BUILD_DIR)/final/final_fast.spef
+FINAL_FLOORPLAN ?= $(BUILD_DIR)/floorplan.odb
+FINAL_CHECKS ?= $(BUILD_DIR)/final_checks
+FINAL_MODES ?= func shift
+FINAL_LINES := '^(PASS|FAIL|SKIP|INFO|Error)'
+
+.PHONY: check-final check-final-fails signoff-own
+
+# the project's own checks on the routed layout; every part runs, and any failure fails the target
+check-final:
+	@mkdir -p $(FINAL_CHECKS)
+	@status=0; \
+	FINAL_DB=$(FINAL_DB) FLOORPLAN_DB=$(FINAL_FLOORPLAN) $(OPENROAD) flow/check_final.tcl > $(FINAL_CHECKS)/layout.log 2>&1 || status=1; \
+	grep -E $(FINAL_LINES) $(FINAL_CHECKS)/layout.log; \
+	$(KLAYOUT_PYTHON) scripts/check_top_metal.py $(FINAL_GDS) --top $(DESIGN) > $(FINAL_CHECKS)/gds.log 2>&1 || status=1; \
+	cat $(FINAL_CHECKS)/gds.log; \
+	for mode in $(FINAL_MODES); do \
+	  FINAL_CHECK=clocks FINAL_MODE=$$mode FINAL_DB=$(FINAL_DB) FINAL_SPEF="$(FINAL_SPEF)" \
+	    $(OPENROAD) flow/check_final.tcl > $(FINAL_CHECKS)/clocks_$$mode.log 2>&1 || status=1; \
+	  grep -E $(FINAL_LINES) $(FINAL_CHECKS)/clocks_$$mode.log; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "check-final: FAIL, logs in $(FINAL_CHECKS)"; exit 1; fi; \
+	echo "check-final: PASS"
+
+# a bad input must fail with every line named
+define expect_final_failure
+	@mkdir -p $(FINAL_CHECKS)
+	@if $(2) > $(FINAL_CHECKS)/$(1).log 2>&1; then cat $(FINAL_CHECKS)/$(1).log; echo "$(1): the bad input passed"; exit 1; fi
+	@for line in $(3); do \
+	  grep -qE "$$line" $(FINAL_CHECKS)/$(1).log || \
+	    { grep -E $(FINAL_LINES) $(FINAL_CHECKS)/$(1).log | tail -n 20; echo "$(1): no line matches $$line"; exit 1; }; \
+	done
+	@echo "$(1): rejected as expected"
+endef
+
+FINAL_FAULTS := $(FINAL_CHECKS)/faults
+
+check-final-fails:
+	@mkdir -p $(FINAL_FAULTS)
+	@FINAL_DB=$(FINAL_DB) FAULT_DB=$(FINAL_FAULTS)/final.odb $(OPENROAD) tests/cases/final_faults.tcl > $(FINAL_FAULTS)/final_faults.log 2>&1 || \
+	  { tail -n 20 $(FINAL_FAULTS)/final_faults.log; exit 1; }
+	$(call expect_final_failure,final_layout_faults,FINAL_DB=$(FINAL_FAULTS)/final.odb FLOORPLAN_DB=$(FINAL_FLOORPLAN) \
+	  $(OPENROAD) flow/check_final.tcl,"FAIL outline: die .* width 1.578" "FAIL frozen outline" "FAIL density west" "FAIL pins: .*egr0_tvalid on north edge" \
+	  "FAIL TopMetal2: .*special wires" "FAIL TopMetal2: .*in wires")
+	@$(KLAYOUT_PYTHON) tests/cases/top_metal2_gds.py $(FINAL_GDS) $(FINAL_FAULTS)/final.gds > $(FINAL_FAULTS)/top_metal2_gds.log 2>&1 || \
+	  { cat $(FINAL_FAULTS)/top_metal2_gds.log; exit 1; }
+	$(call expect_final_failure,final_gds_top_metal2,$(KLAYOUT_PYTHON) scripts/check_top_metal.py $(FINAL_FAULTS)/final.gds --top $(DESIGN),\
+	  "FAIL TopMetal2: .* shapes on TopMetal2 134/0")
+	$(call expect_final_failure,final_clock_faults,FINAL_CHECK=clocks FINAL_MODE=func FINAL_SDC=tests/cases/clock_faults.sdc \
+	  FINAL_DB=$(FINAL_DB) FINAL_SPEF="$(FINAL_SPEF)" $(OPENROAD) flow/check_final.tcl,\
+	  "FAIL skew clk_ring func slow" "FAIL insertion clk_ring func slow" "FAIL sram clock func slow: u_desc" \
+	  "FAIL clock slew func (slow|typical|fast)")
+	$(call expect_final_failure,final_missing_spef,FINAL_CHECK=clocks FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_FAULTS)/none.spef \
+	  $(OPENROAD) flow/check_final.tcl,"none.spef does not exist")
+
+# the project's own scripts after sign-off, on the final database
+signoff-own:
+	@status=0; \
+	for target in check-final check-scan-shift check-xprop check-macros; do \
+	  $(MAKE) --no-print-directory $$target SCAN_DB=$(FINAL_DB) SCAN_BUILD=$(FINAL_CHECKS)/scan XPROP_BUILD=$(FINAL_CHECKS)/xprop || \
+	    { echo "signoff-own: $$target failed"; status=1; }; \
+	done; \
+	exit $$status

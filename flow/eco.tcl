@@ -1,0 +1,244 @@
+source [file join [file dirname [info script]] config.tcl]
+source [file join [file dirname [info script]] checks.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+source $macro_list
+set_thread_count $threads
+set reports $build/eco
+file mkdir $reports
+
+# extracted parasitics, the slow corner at maximum and the fast corner at minimum capacitance;
+# the extraction rules are nominal, and the specification times the corners 12% apart
+proc extract_corners {spef} {
+  global platform
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $spef.slow
+  # the factors apply to the extracted values, not to the last adjustment
+  adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $spef.fast
+}
+
+proc read_corners {spef} {
+  foreach corner {slow fast} { read_spef -corner $corner $spef.$corner }
+}
+
+# violators by check in a report_check_types report; a line of any other form stops the stage
+proc electrical_counts {file} {
+  set counts {slew 0 capacitance 0 fanout 0}
+  set check ""
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    switch -regexp -matchvar match -- $line {
+      {^max (slew|capacitance|fanout)$} { set check [lindex $match 1] }
+      {^\s*$} - {^Pin\s+Limit\s} - {^-+$} - {^\[WARNING STA-1010\]} {}
+      {^\S+\s+[-\d.]+\s+[-\d.]+\s+[-\d.]*\s*\(VIOLATED\)$} {
+        if {$check eq ""} { error "$file: violator ahead of any check: $line" }
+        dict incr counts $check
+      }
+      default { error "$file: unparsed line: $line" }
+    }
+  }
+  close $stream
+  return $counts
+}
+
+# slack at both corners and electrical violations, written to a report and returned as figures
+proc report_state {name} {
+  global reports
+  report_summary $reports/$name.rpt {slow fast}
+  set figures {}
+  foreach corner {slow fast} {
+    foreach side {max min} {
+      dict set figures $corner $side [slack_summary $corner $side]
+    }
+  }
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${name}_electrical.rpt
+  set figures [dict merge $figures [electrical_counts $reports/${name}_electrical.rpt]]
+  set stream [open $reports/$name.rpt a]
+  puts $stream [format "\nelectrical violations: slew %d, capacitance %d, fanout %d" \
+    [dict get $figures slew] [dict get $figures capacitance] [dict get $figures fanout]]
+  close $stream
+  return $figures
+}
+
+# each instance's master and place, and each net's pins
+proc netlist_state {} {
+  set insts {}
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    dict set nets [$net getName] [lsort $pins]
+  }
+  list $insts $nets
+}
+
+proc changed_insts {before} {
+  set insts [lindex $before 0]
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    if {![dict exists $insts $name] || [dict get $insts $name] ne $now} { lappend changed $inst }
+  }
+  return $changed
+}
+
+# nets whose pins changed, or that reach a new, resized or moved cell
+proc changed_nets {before} {
+  set nets [lindex $before 1]
+  set changed {}
+  foreach inst [changed_insts $before] {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set changed [$net getName] $net }
+    }
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    if {[dict exists $changed $name]} continue
+    set pins {}
+    foreach iterm [$net getITerms] { lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }
+    foreach bterm [$net getBTerms] { lappend pins [$bterm getName] }
+    if {![dict exists $nets $name] || [dict get $nets $name] ne [lsort $pins]} { dict set changed $name $net }
+  }
+  dict values $changed
+}
+
+# the router writes its marker report even when it is empty
+proc count_markers {file} {
+  if {![file exists $file]} { error "$file was not written" }
+  set stream [open $file]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  return $markers
+}
+
+if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
+  read_db $build/route.odb
+  extract_corners $reports/before.spef
+  exit
+}
+# the routed block is extracted in a session of its own: extraction rewrites the router's patches
+# as skewed wires, which detailed_route later stops on (DRT-1010)
+exec env ECO_EXTRACT_ONLY=1 openroad -no_init -no_splash -threads $threads -exit [info script] > $reports/extract.log 2>@1
+
+read_db $build/route.odb
+set block [ord::get_db_block]
+read_views {slow fast}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+source $platform/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal $signal_layers
+set_max_fanout 8 [current_design]
+
+# timing of the routed block as it came
+read_corners $reports/before.spef
+set before_figures [report_state before]
+
+# repair on the extracted parasitics
+remove_fillers
+set before [netlist_state]
+global_route -start_incremental
+hold_clock_nets
+# repair_design skips nets held constant by case analysis, so the scan-enable tree is repaired with it free
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# setup repair splits loads up to a fanout of 32, so the electrical rules are repaired again
+repair_design -slew_margin 20 -cap_margin 20
+repair_scan_hold scan_hold_eco 0.03 ""
+repair_timing -hold -hold_margin 0.03
+
+# only new and resized cells move; the rest stay where they were routed
+set movable {}
+foreach inst [changed_insts $before] { dict set movable [$inst getName] 1 }
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
+
+set touched [changed_nets $before]
+foreach net $touched {
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+puts "eco: [dict size $movable] new or resized cells, [llength $touched] nets rerouted"
+global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+file delete $reports/drc.rpt
+detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+
+# longer wires on rerouted nets can break the antenna rules again
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+set antennas [check_antennas -report_file $reports/antennas_first.rpt]
+for {set round 1} {$antennas && $round <= 3} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1
+  detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
+  set antennas [check_antennas -report_file $reports/antennas.rpt]
+}
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+utl::teeStringBegin
+check_placement -verbose
+set log [utl::teeStringEnd]
+if {[regexp {ERROR|violation} $log]} { error "check_placement found illegal cells after the ECO" }
+set unconnected [supply_problems]
+if {[llength $unconnected]} { error "[llength $unconnected] supply pin(s) are not on their net after the ECO" }
+
+set markers [count_markers $reports/drc.rpt]
+set stream [open $reports/route.rpt w]
+puts $stream "new or resized cells: [dict size $movable]"
+puts $stream "rerouted nets: [llength $touched]"
+puts $stream "router markers: $markers"
+puts $stream "nets breaking the antenna rules: $antennas"
+close $stream
+puts "eco: $markers router markers, $antennas nets breaking the antenna rules"
+if {$markers || $antennas} {
+  write_db $reports/unclean.odb
+  error "the ECO route left $markers router markers and $antennas antenna nets"
+}
+
+# the database is written ahead of extraction, which drops the router's patches
+write_picture $reports/picture.txt
+write_db $build/eco.odb
+
+extract_corners $reports/after.spef
+read_corners $reports/after.spef
+set after_figures [report_state after]
+set stream [open $reports/summary.rpt w]
+puts $stream [format "%-28s %16s %16s" "" before after]
+foreach corner {slow fast} {
+  foreach side {max min} {
+    set check [expr {$side eq "max" ? "setup" : "hold"}]
+    set cells {}
+    foreach figures [list $before_figures $after_figures] {
+      lassign [dict get $figures $corner $side] worst total count
+      lappend cells [format "%.3f / %.3f (%d)" $worst $total $count]
+    }
+    puts $stream [format "%-28s %16s %16s" "$corner $check WNS / TNS (ns)" {*}$cells]
+  }
+}
+foreach check {slew capacitance fanout} {
+  puts $stream [format "%-28s %16d %16d" "$check violations" [dict get $before_figures $check] [dict get $after_figures $check]]
+}
+puts $stream [format "%-28s %16s %16d" "new or resized cells" "" [dict size $movable]]
+puts $stream [format "%-28s %16s %16d" "rerouted nets" "" [llength $touched]]
+puts $stream [format "%-28s %16s %16d" "router markers" "" $markers]
+puts $stream [format "%-28s %16s %16d" "antenna nets" "" $antennas]
+close $stream
+report_area $reports/summary.rpt
+puts [read [set stream [open $reports/summary.rpt]]][close $stream]
