@@ -379,6 +379,37 @@ came 0.68 ns after its address register's and broke the macro's hold time of
 The match is limited by the step between tree levels, about 0.12 ns, because
 the buffer is hung on a tree net of at most 7 loads within 300 um of the pin.
 
+Every clock gate's output net gets a tree of its own, and no clock buffer drives
+more than 8 loads, the Liberty fanout limit of the kit's cells. Repair buffers
+that placement leaves on gated clock nets are removed before the tree is built,
+because the tree builder stops at them. A register clock pin whose slew is over
+150 ps at the slow corner gets a buffer of its own, once after the tree and once
+more on the global-route estimate. In ``shift`` both clocks come from one tester
+edge, so the root of ``clk_ring`` is delayed by a chain of buffers to the mean
+register arrival of ``clk_core``. Without it the crossing paths missed hold in
+``shift`` by up to 2.5 ns (run M10). In ``func`` the delay changes nothing that is
+timed, since the ring ports count from the ring's own mean arrival and the
+crossings are bounded by ``set_max_delay -ignore_clock_latency``.
+
+.. list-table:: Clock tree budget, measured by ``make check-final`` on the final layout
+   :header-rows: 1
+   :widths: 34 14 52
+
+   * - quantity, per clock, mode and corner
+     - limit
+     - derivation
+   * - register skew, latest minus earliest register clock arrival
+     - 0.600 ns
+     - sign-off holds every port register within 0.3 ns of the mean arrival,
+       and the same window for every register gives twice that
+   * - SRAM clock pin minus the mean arrival at its read-data registers
+     - 0.256 ns either way
+     - one setup uncertainty, 3% of the period
+   * - insertion delay, latest arrival at a register or SRAM clock pin
+     - 2.56 ns
+     - the 5% early and late derates spread an unshared clock path by 10%, and
+       that spread is held to one setup uncertainty
+
 The domains exchange three things: the configuration file from the ring to the
 core (four-phase request and acknowledge, data word in flops without reset), and
 the counters and the next-sequence mirror from the core to the ring. Each
@@ -472,9 +503,14 @@ Floorplan
 The outline is a rectangle whose width is 1.6 times its height, sized for 52%
 starting utilization. Starting utilization is the area of the scan-inserted
 netlist that enters floorplanning, standard cells and macros together, over the
-core area. The outline is fixed at RTL freeze and never grows. RTL freeze has not
-been declared, so the outline is not yet frozen and follows the netlist on every
-run. The sizes below are those of run M2.
+core area. The outline is fixed at RTL freeze and never grows.
+
+RTL freeze is declared on the RTL of commit 4bce66d, and the outline is frozen at
+a die of 2,391.36 x 1,493.10 um with a core of 2,371.20 x 1,470.42 um. These
+figures are written in the flow's settings, and the floorplan stage stops if a
+netlist would need a larger core at 52%. A later RTL change needs a reason from
+a report, a review or a failing test. The sizes below are those of the frozen
+RTL.
 
 The floorplan is drawn for ``W`` = 96 (``NB`` = 6). The floorplan script stops
 when it finds another number of bank macros, so a window of 112 or 128 needs the
@@ -567,36 +603,37 @@ Sizes and margins
    * - macro area
      - 6 x 150,102 + 49,488 = 950,103 um2
    * - standard cells
-     - 822,604 um2 after scan replacement (run M2)
+     - 864,563 um2 after scan replacement (42,416 cells, 8,789 scan flops)
    * - core area
-     - (822,604 + 950,103) / 0.52 = 3,409,051 um2
+     - (864,563 + 950,103) / 0.52 = 3,489,743 um2
    * - core
-     - 2,343.36 x 1,455.30 um on the site and row grid, 51.98% starting
-       utilization (run M2)
+     - 2,371.20 x 1,470.42 um on the site and row grid, 52.05% starting
+       utilization
    * - die
      - core plus 10.08 um on the east and west and 11.34 um (three rows) on the
-       north and south gives 2,363.52 x 1,477.98 um, a ratio of 1.599 (run M2)
+       north and south gives 2,391.36 x 1,493.10 um, a ratio of 1.602
    * - macro array
      - 2 x 784.48 + 59.84 = 1,628.8 um wide, 3 x 191.34 + 179.10 + 20.34 =
        773.5 um high
    * - west region
      - 150.2 um
    * - east region
-     - 2,343.36 - 150.24 - 1,628.80 = 564.3 um
+     - 2,371.20 - 150.24 - 1,628.80 = 592.2 um
    * - northern band
-     - 1,455.30 - 773.46 = 681.8 um
+     - 1,470.42 - 773.46 = 697.0 um
    * - pin channel
      - 389 nets with a pin in the channel cross its east mouth (run P2, global
        route). About 2.3 tracks per um of channel height are left on Metal3 and
        Metal5 together after the router's layer adjustments, so the nets and
-       the local wiring need about 175 um. The channel is 179.1 um after
-       snapping to the row grid.
+       the local wiring need about 175 um. A channel of that height still
+       overflowed at its mouth (run P2), and 209.3 um on the row grid routed
+       without overflow.
    * - column gap
      - 59.8 um gives about 124 vertical tracks on each of Metal2 and Metal4
    * - east edge pins
      - 500 pins on 1,445 um, one pin per 2.9 um, one in seven Metal3 tracks
 
-.. list-table:: Region densities after placement (run M2, placement), limit 55%
+.. list-table:: Region densities after placement (frozen RTL, run M11), limit 55%
    :header-rows: 1
    :widths: 40 30 30
 
@@ -604,17 +641,17 @@ Sizes and margins
      - cells
      - density
    * - west
-     - 2,793
-     - 27.4%
+     - 2,521
+     - 23.0%
    * - east
-     - 19,580
-     - 42.7%
+     - 19,463
+     - 45.0%
    * - pin channel
-     - 5,245
-     - 36.9%
+     - 6,404
+     - 38.7%
    * - northern band
-     - 27,804
-     - 42.4%
+     - 28,241
+     - 42.6%
 
 Port budgets
 ------------

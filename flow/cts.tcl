@@ -59,9 +59,10 @@ proc nearest_source {root pin target delay} {
     lassign [[$driver getInst] getLocation] x y
     if {[microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > 300} continue
     set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
-    # a late SRAM clock comes off the read path, an early one only off the input paths, which have slack
+    # a late SRAM clock comes off the read path, an early one only off the input paths, which have
+    # slack, and an early one can be brought up by the delay chain below
     set error [expr {$arrival + $delay - $target}]
-    set cost [expr {$error > 0 ? 2 * $error : -$error}]
+    set cost [expr {$error > 0 ? 4 * $error : -$error}]
     if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
   }
   if {$best eq ""} { error "no tree net within 300 um of [[$pin getInst] getName]/A_CLK" }
@@ -107,6 +108,35 @@ dict for {macro root} $sram_clocks {
   $input connect $net
 }
 estimate_parasitics -placement
+
+# an SRAM clock still more than 0.15 ns early gets buffers in series ahead of its own buffer,
+# about 0.1 ns each at the slow corner, so that it ends up to 0.15 ns ahead of its read registers
+set chain_master [[ord::get_db] findMaster sg13g2_buf_2]
+set chain_index 0
+dict for {macro root} $sram_clocks {
+  set pin [$macro findITerm A_CLK]
+  set buffer [[[$pin getNet] getFirstOutput] getInst]
+  for {set step 0} {$step < 12} {incr step} {
+    set offset [expr {[pin_arrival "[$macro getName]/A_CLK" slow] - [dict get $targets $macro]}]
+    if {$offset >= -0.15} break
+    set input [$buffer findITerm A]
+    set source [$input getNet]
+    set cell [odb::dbInst_create $block $chain_master sram_clock_delay_$chain_index]
+    set net [odb::dbNet_create $block sram_clock_delay_net_$chain_index]
+    $net setSigType CLOCK
+    [$cell findITerm A] connect $source
+    $input disconnect
+    $input connect $net
+    [$cell findITerm X] connect $net
+    $cell setLocation {*}[$buffer getLocation]
+    $cell setPlacementStatus PLACED
+    incr chain_index
+    estimate_parasitics -placement
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "sram clocks: $chain_index delay buffers in series"
 
 # the clock-pin slew limit is 150 ps at the typical corner and is held at the slow corner here;
 # it runs after the SRAM buffers, which lengthen the tree nets that they are hung on

@@ -69,6 +69,7 @@ global_route -end_incremental -congestion_report_file $reports/congestion_final.
 
 # the placement estimate at the clock tree misses long leaf wires, so clock pins are measured again here
 estimate_parasitics -global_routing
+foreach net [$block getNets] { $net setDoNotTouch 0 }
 global_route -start_incremental
 repair_clock_pin_slew 0.150 sg13g2_buf_8 clock_slew_grt
 detailed_placement
