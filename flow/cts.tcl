@@ -11,7 +11,7 @@ set block [ord::get_db_block]
 read_views {slow fast}
 read_constraints $sdc_func
 source $platform/setRC.tcl
-set_dont_use $dont_use
+set_dont_use [concat $dont_use sg13g2_buf_1]
 set_routing_layers -signal $signal_layers
 
 # the tree builder would put the SRAMs on the clock-gate tree behind delay buffers, far from the arrival

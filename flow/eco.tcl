@@ -135,7 +135,7 @@ read_views {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform/setRC.tcl
-set_dont_use $dont_use
+set_dont_use [concat $dont_use sg13g2_buf_1]
 set_routing_layers -signal $signal_layers
 set_max_fanout 8 [current_design]
 

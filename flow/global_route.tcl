@@ -15,7 +15,7 @@ source $platform/setRC.tcl
 # Metal5 at the Metal4 capacitance: with the platform's figure, half of Metal4's, nets over 50 fF
 # estimated 25% below their extracted capacitance on a routed database of this design, and within 8% with this one
 set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.66454E-04
-set_dont_use $dont_use
+set_dont_use [concat $dont_use sg13g2_buf_1]
 set_routing_layers -signal $signal_layers
 set_max_fanout 8 [current_design]
 

@@ -13,7 +13,7 @@ read_constraints $sdc_func
 # scan_en free while its net is buffered, as in global placement
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
-set_dont_use $dont_use
+set_dont_use [concat $dont_use sg13g2_buf_1]
 set_routing_layers -signal $signal_layers
 
 # electrical repair, legal placement, setup repair on the legal placement
