@@ -140,7 +140,9 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.hash
 eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.png
 $(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
-	$(call stage,eco,$(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_first,ECO_FROM=route.odb ECO_TO=eco_first.odb ECO_REPORTS=eco_first $(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/eco_first/summary.rpt
+	$(call stage,eco,ECO_FROM=eco_first.odb ECO_TO=eco.odb ECO_REPORTS=eco $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD_DIR)/eco/summary.rpt
 
 # final database, DEF and netlist, timing on extracted parasitics, and the GDS

@@ -3,7 +3,11 @@ source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source $macro_list
 set_thread_count $threads
-set reports $build/eco
+# one round reads ECO_FROM and writes ECO_TO; the make stage runs two, because the cells that a
+# round adds are timed on wire-load estimates until the next extraction
+set source_db $build/$::env(ECO_FROM)
+set target_db $build/$::env(ECO_TO)
+set reports $build/$::env(ECO_REPORTS)
 file mkdir $reports
 
 # extracted parasitics, the slow corner at maximum and the fast corner at minimum capacitance;
@@ -121,7 +125,7 @@ proc count_markers {file} {
 }
 
 if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
-  read_db $build/route.odb
+  read_db $source_db
   extract_corners $reports/before.spef
   exit
 }
@@ -129,7 +133,7 @@ if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
 # as skewed wires, which detailed_route later stops on (DRT-1010)
 exec env ECO_EXTRACT_ONLY=1 openroad -no_init -no_splash -threads $threads -exit [info script] > $reports/extract.log 2>@1
 
-read_db $build/route.odb
+read_db $source_db
 set block [ord::get_db_block]
 read_views {slow fast}
 set ::clock_tree_built 1
@@ -214,7 +218,7 @@ if {$markers || $antennas} {
 
 # the database is written ahead of extraction, which drops the router's patches
 write_picture $reports/picture.txt
-write_db $build/eco.odb
+write_db $target_db
 
 extract_corners $reports/after.spef
 read_corners $reports/after.spef
