@@ -54,10 +54,6 @@ set_max_delay 8.533 -ignore_clock_latency -from [get_clocks clk_ring] -to [get_c
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_ring]
 # the same for crossings from the ring domain into the core domain
 set_false_path -hold -from [get_clocks clk_ring] -to [get_clocks clk_core]
-# a chain that starts on a clk_ring flop takes its scan input at that flop's scan-data pin, which
-# scan_en = 0 leaves unselected; as a crossing it would count from the clk_core mean arrival and
-# leave 1.5 ns for the input buffer and the shift-mode hold cells
-set_false_path -from [get_ports {scan_in[*]}] -to [get_clocks clk_ring]
 
 # resets
 # the resets are asserted asynchronously and released through their synchronizers,
