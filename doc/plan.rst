@@ -362,7 +362,7 @@ tree trial on the placed database of run P2, the descriptor macro's clock then
 came 0.68 ns after its address register's and broke the macro's hold time of
 0.75 ns by 1.14 ns at the slow corner.
 
-.. list-table:: SRAM clock pin arrival minus the mean arrival at its read-data registers (run M2, clock tree)
+.. list-table:: SRAM clock pin arrival minus the mean arrival at its read-data registers (run R1, clock tree)
    :header-rows: 1
    :widths: 30 35 35
 
@@ -370,14 +370,17 @@ came 0.68 ns after its address register's and broke the macro's hold time of
      - bank macros
      - descriptor macro
    * - slow
-     - +0.04 to +0.19 ns
-     - +0.05 ns
+     - -0.11 to -0.01 ns
+     - -0.08 ns
    * - fast
-     - -0.16 to -0.03 ns
-     - +0.04 ns
+     - -0.12 to +0.02 ns
+     - -0.03 ns
 
-The match is limited by the step between tree levels, about 0.12 ns, because
-the buffer is hung on a tree net of at most 7 loads within 300 um of the pin.
+A tree net alone matches only to the step between tree levels, so a late pick
+costs four times an early one, and a clock that is still more than 0.15 ns early
+gets ``sg13g2_buf_2`` cells in series ahead of its own buffer (24 in run R1).
+Later repairs move the registers' arrivals, and after routing bank 4's clock was
+0.29 ns early at the slow corner (run R1, ``make check-final``).
 
 Every clock gate's output net gets a tree of its own, and no clock buffer drives
 more than 8 loads, the Liberty fanout limit of the kit's cells. Repair buffers

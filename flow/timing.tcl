@@ -426,6 +426,7 @@ proc repair_clock_pin_slew {limit master_name prefix} {
     set net [$iterm getNet]
     set driver [$net getFirstOutput]
     if {$driver eq "NULL"} continue
+    lassign [[$driver getInst] getLocation] x0 y0
     lassign [[$iterm getInst] getLocation] x1 y1
     set cell [odb::dbInst_create $block $master ${prefix}_$inserted]
     set output [odb::dbNet_create $block ${prefix}_net_$inserted]
@@ -434,9 +435,7 @@ proc repair_clock_pin_slew {limit master_name prefix} {
     $iterm connect $output
     [$cell findITerm A] connect $net
     [$cell findITerm X] connect $output
-    # beside the register, so that the long wire is on the buffer input and the clock pin gets a short one;
-    # halfway to the driver it can land on a macro and be legalized far away
-    $cell setLocation $x1 $y1
+    $cell setLocation [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
     $cell setPlacementStatus PLACED
     incr inserted
   }

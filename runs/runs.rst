@@ -10,6 +10,16 @@ Runs used 8 threads unless the record says otherwise.
 .. list-table::
    :header-rows: 1
    :widths: 8 12 10 16 10 10 10 10 8 14
+   * - R1
+     - a1b80e4 (RTL 4bce66d)
+     - 96
+     - make signoff from a clean checkout: GDS, full sign-off, own checks
+     - -0.883 sign-off
+     - -9.835 sign-off
+     - func met, -0.201 shift
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,145,549
 
    * - run
      - RTL
@@ -101,11 +111,53 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - not run
      - 1,155,622
+   * - M10
+     - dc7e275
+     - 96
+     - routed, GDS, full sign-off
+     - -3.141 sign-off
+     - -84.37 sign-off
+     - -0.014 func, -2.551 shift
+     - 0
+     - 0 markers, drc and lvs pass
+     - 1,157,100
+   * - C5
+     - dc7e275
+     - 96
+     - clock tree, global route (trial on M10's placement)
+     - -0.466
+     - -18.944
+     - -0.244 func, -0.244 shift
+     - 0
+     - not run
+     - not recorded
+   * - E1
+     - dc7e275
+     - 96
+     - ECO on M10's routed database
+     - -0.432
+     - -4.912
+     - -0.072 slow, -0.092 fast
+     - 0
+     - 0 router markers
+     - not recorded
+   * - M11
+     - 4bce66d
+     - 96
+     - routed, ECO, GDS, full sign-off
+     - -0.933 sign-off
+     - -2.184 sign-off
+     - 0 (passes)
+     - 0
+     - 0 markers, drc not recorded
+     - 1,154,474
 
 Records: `Trial netlist and first placement`_ (S1, S2) and `Six-bank floorplan`_
-(P1 to P3, M2) `Mutants and coverage`_ and `First routed layout`_ (M3).
+(P1 to P3, M2) `Mutants and coverage`_, `First routed layout`_ (M3 to M10) and
+`Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1 and M12).
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst
 .. include:: mutants.rst
 .. include:: first_routed.rst
+.. include:: timing_pass.rst

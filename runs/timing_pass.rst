@@ -172,3 +172,119 @@ paths of banks 4 and 5 (up to -0.16 ns), ``scan_in[0]`` into the ``clk_ring``
 reset synchronizer under the crossing bound of 8.533 ns (-0.44 ns, through the
 delay cells that hold repair in ``shift`` put on that scan input), and two paths
 under 0.04 ns.
+
+Run R1: make signoff from a clean checkout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R1 was ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=6`` on a
+fresh clone of commit a1b80e4 whose ``build`` folder was an empty directory. It
+rebuilt the frozen RTL from synthesis to GDS with the SRAM clock delay chain and
+one ECO round, then ran the whole sign-off command and the project's own checks.
+The flow took 71 minutes (clock tree 10, global route 12, detailed route 21, ECO
+21), the sign-off command 48 minutes.
+
+.. list-table:: Run R1, stage reports (two corners a session; eco and final at the specification's corners)
+   :header-rows: 1
+
+   * - stage
+     - setup WNS / TNS, slow (ns, endpoints)
+     - hold slow / fast (ns)
+     - other
+   * - clock tree
+     - +0.048 / 0
+     - +0.031 / +0.028
+     - 61,100 cells, 59.0%; SRAM clocks -0.12 to +0.02 ns from their read registers
+   * - global route
+     - -0.817 / -2.4 (6)
+     - -0.438 / -0.453
+     - no overflow, 22 clock pins over 150 ps
+   * - detailed route
+     -
+     -
+     - 0 router markers, 0 antenna nets
+   * - eco, before
+     - -1.335 / -143.6 (399)
+     - -0.073 / -0.068
+     - 24 slew, 22 capacitance, 5 fanout violations
+   * - eco, after
+     - -1.044 / -17.8 (84)
+     - +0.066 / +0.026
+     - 8 slew, 14 capacitance, 6 fanout violations (antenna diodes counted)
+
+The sign-off command's own lines for what failed::
+
+   fail setup/func/slow_1p08V_125C: -0.88311 ns (at least 0), next_slot[4]_reg/Q to
+        u_ackmerge.base_slot[1]_reg/D; 31 of 18279 endpoints miss, by 9.835 ns in all
+   fail hold/shift/slow_1p08V_125C: -0.2011 ns (at least 0), scan_in[0] to u_ring_reset.meta_reg/SCD;
+        1 of 18277 endpoints miss, by 0.2011 ns in all
+   fail slew/func/typ_1p20V_25C: 299.76 ps (at most 150), g_bank[5].u_bank.u_sram.wdata[31]_reg/CLK;
+        10 of 8790 pins over
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.55949 ns (at most 0.5),
+        g_bank[0].u_bank.wbus_bank[2]_reg/CLK at 4.014, mean 3.454; 27 of 818 port registers over
+   fail slew/func/slow_1p08V_125C: 8 pins over; worst g_bank[5].u_bank.u_sram.u_macro/A_DIN[16]
+        1.771 ns (at most 0.5952)
+   fail capacitance/func/slow_1p08V_125C: 14 pins over; worst g_bank[5].u_bank.u_wdata_gate.u_gate/GCLK
+        342.5 fF (at most 300)
+   fail all: 76.667 % (at least 85), 23 of 30 caught (1 others proved equivalent)
+   SIGNOFF OPEN eunice_arq (not signed off): 24 passed; open: mutants, slack, clocks, electrical;
+        not applicable: lock, frozen, rebuilt, levels, faults, record
+
+Everything else passed, among it drc (862 rules of the main and extra decks, 0
+markers, 48 minutes), lvs, gatesim, equiv, power (45.38 mW on the workload at the
+typical corner), ir (0.168% on VDD), routing, antenna, crossings, sdc,
+constrained and exceptions. The lock check printed N/A because the clone had no
+locked copy beside it, as in CI. The record check wrote ``runs/signoff.csv``.
+
+The project's own checks then ran. The scan shift simulation passed through all
+eight chains of the final netlist (2,262 shifts), the four-state reset simulation
+and the withdrawn-shape check passed, and ``check-final`` failed on the clock tree
+budget::
+
+   FAIL skew clk_core func slow: 2.543 ns at 8086 registers (arrival 3.049 to 5.592, mean 3.453), limit 0.600
+   FAIL insertion clk_core func slow: latest arrival 5.592 ns at a register or SRAM clock pin, limit 2.560
+   FAIL insertion clk_ring func slow: latest arrival 4.635 ns at a register or SRAM clock pin, limit 2.560
+   FAIL sram clock func slow: g_bank\[4\].u_bank.u_sram.u_macro: pin 3.220 ns, 64 read-data registers
+        at 3.513 ns, offset -0.293, limit 0.256
+
+Its density, pin, outline and TopMetal2 parts passed (regions at 27.3, 51.5,
+50.8 and 49.3% after all repairs). Last, ``check-final-fails`` stopped, because
+one of its expected lines had been written for the outline before the freeze
+(``width 1.578``). The pattern was corrected, and ``check-final-fails`` and
+``check-scan-shift-fails`` were run again on R1's database. The first then needed
+a typical-corner SPEF for its clock-slew fault (the slow one stands in), and the
+second a chain trace that searches breadth first, since on the final netlist a
+flop output also feeds functional buffers. After those fixes every bad input was
+rejected as expected: the layout faults, a TopMetal2 shape in the GDS, the clock
+faults, a missing SPEF, a missing database, a chain that skips a flop and an open
+chain. The whole ``make signoff`` took 126 minutes and
+ended with exit status 2.
+
+The worst setup paths start at ``next_slot`` in ingress and end in the ack
+merge's ``base_slot`` and window flags, through weak cells on long wires
+(``fanout30587``, an ``sg13g2_buf_1`` at 1.03 ns, and an ``sg13g2_nor2_2`` at
+1.07 ns). The ECO repaired on wire-load estimates for the cells that it added
+and stopped while 84 endpoints still missed, so the eco stage now runs two rounds
+and repair no longer uses ``sg13g2_buf_1`` (commits 96d65c9 and 08c6146, run M12).
+The one hold miss in ``shift`` is the scan input of chain 0 into the ``clk_ring``
+reset synchronizer. Hold repair in ``shift`` and setup repair in ``func`` fight
+over it: in ``func`` the same pin is under the 8.533 ns crossing bound, counted
+from the ``clk_core`` mean arrival, and the ECO's setup repair removed the delay
+cell that the ``shift`` pass had put there. The slew and capacitance misses and
+the clock-pin slew misses all sit at bank 5, the northern row's right macro,
+whose write-data registers and their gated clock tree are placed far from its
+pins.
+
+Trial M12, stopped at global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run M12 started from global placement with repair buffers from ``sg13g2_buf_2``
+up and with the clock-pin slew buffers placed beside their registers instead of
+halfway to their drivers. Placement reached +0.173 ns with ideal clocks. At the
+clock tree, 71 clock pins stayed over 150 ps (10 in R1): a leaf buffer then
+drove one long wire to each far register's own buffer, and its other sinks
+slowed with it. At global route the hold repair met -1.18 ns at 231 endpoints,
+the worst at bank 5's write-data registers, whose clocks had come later, and it
+had not finished after 30 minutes. The run was stopped there, and the slew
+buffers went back to the halfway placement. The other two changes (no
+``sg13g2_buf_1`` in repair, two ECO rounds) stay, and trial E2 below tries the
+second on R1's routed database.

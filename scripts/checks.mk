@@ -84,20 +84,23 @@ define expect_final_failure
 endef
 
 FINAL_FAULTS := $(FINAL_CHECKS)/faults
+# the final stage writes no typical-corner SPEF, and the clock-slew fault needs one, so the slow one
+# stands in for it in this bad input only
+FINAL_FAULT_TYPICAL_SPEF ?= $(BUILD_DIR)/final/final_slow.spef
 
 check-final-fails:
 	@mkdir -p $(FINAL_FAULTS)
 	@FINAL_DB=$(FINAL_DB) FAULT_DB=$(FINAL_FAULTS)/final.odb $(OPENROAD) tests/cases/final_faults.tcl > $(FINAL_FAULTS)/final_faults.log 2>&1 || \
 	  { tail -n 20 $(FINAL_FAULTS)/final_faults.log; exit 1; }
 	$(call expect_final_failure,final_layout_faults,FINAL_DB=$(FINAL_FAULTS)/final.odb FLOORPLAN_DB=$(FINAL_FLOORPLAN) \
-	  $(OPENROAD) flow/check_final.tcl,"FAIL outline: die .* width 1.578" "FAIL frozen outline" "FAIL density west" "FAIL pins: .*egr0_tvalid on north edge" \
+	  $(OPENROAD) flow/check_final.tcl,"FAIL outline: die .* x height.* 1.6 planned" "FAIL frozen outline" "FAIL density west" "FAIL pins: .*egr0_tvalid on north edge" \
 	  "FAIL TopMetal2: .*special wires" "FAIL TopMetal2: .*in wires")
 	@$(KLAYOUT_PYTHON) tests/cases/top_metal2_gds.py $(FINAL_GDS) $(FINAL_FAULTS)/final.gds > $(FINAL_FAULTS)/top_metal2_gds.log 2>&1 || \
 	  { cat $(FINAL_FAULTS)/top_metal2_gds.log; exit 1; }
 	$(call expect_final_failure,final_gds_top_metal2,$(KLAYOUT_PYTHON) scripts/check_top_metal.py $(FINAL_FAULTS)/final.gds --top $(DESIGN),\
 	  "FAIL TopMetal2: .* shapes on TopMetal2 134/0")
 	$(call expect_final_failure,final_clock_faults,FINAL_CHECK=clocks FINAL_MODE=func FINAL_SDC=tests/cases/clock_faults.sdc \
-	  FINAL_DB=$(FINAL_DB) FINAL_SPEF="$(FINAL_SPEF)" $(OPENROAD) flow/check_final.tcl,\
+	  FINAL_DB=$(FINAL_DB) FINAL_SPEF="$(FINAL_SPEF) typical=$(FINAL_FAULT_TYPICAL_SPEF)" $(OPENROAD) flow/check_final.tcl,\
 	  "FAIL skew clk_ring func slow" "FAIL insertion clk_ring func slow" "FAIL sram clock func slow: u_desc" \
 	  "FAIL clock slew func (slow|typical|fast)")
 	$(call expect_final_failure,final_missing_spef,FINAL_CHECK=clocks FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_FAULTS)/none.spef \

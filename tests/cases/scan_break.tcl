@@ -1,20 +1,25 @@
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 
-# the scan input pin that a net feeds, through buffers that placement may have added
+# the scan input pin that a net feeds, searched breadth first through the buffers and hold delay
+# cells that repair may have added, since a flop output can feed functional buffers as well
 proc scan_load {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
-    set buffer ""
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set name [[$iterm getMTerm] getName]
-      if {$name eq "SCD" || ($name eq "D" && [string match scan_lockup_* [[$iterm getInst] getName]])} {
-        return $iterm
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set name [[$iterm getMTerm] getName]
+        if {$name eq "SCD" || ($name eq "D" && [string match scan_lockup_* [[$iterm getInst] getName]])} {
+          return $iterm
+        }
+        if {[regexp {^sg13g2_(buf|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+          lappend next [[[$iterm getInst] findITerm X] getNet]
+        }
       }
-      if {[regexp {^sg13g2_buf_} [[[$iterm getInst] getMaster] getName]]} { set buffer [$iterm getInst] }
     }
-    if {$buffer eq ""} { return NULL }
-    set net [[$buffer findITerm X] getNet]
+    set frontier $next
   }
   return NULL
 }
