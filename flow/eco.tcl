@@ -159,7 +159,8 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 # setup repair splits loads up to a fanout of 32, so the electrical rules are repaired again
 repair_design -slew_margin 20 -cap_margin 20
-repair_scan_hold scan_hold_eco 0.03 ""
+# the prefix names the round, since a second round would create cells of the first one's names
+repair_scan_hold scan_hold_$::env(ECO_REPORTS) 0.03 ""
 repair_timing -hold -hold_margin 0.03
 
 # only new and resized cells move; the rest stay where they were routed
