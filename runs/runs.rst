@@ -20,6 +20,26 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers; drc and lvs pass
      - 1,145,549
+   * - M12
+     - 96d65c9 (RTL 4bce66d)
+     - 96
+     - global route, stopped (trial)
+     - -0.069 at the clock tree
+     - -0.133 at the clock tree
+     - -1.18 at global route, repair unfinished
+     - not reached
+     - not run
+     - not recorded
+   * - E2
+     - 4fb6029 eco stage on R1's route
+     - 96
+     - two ECO rounds, final; sign-off timing groups only
+     - -0.182 sign-off
+     - -0.355 sign-off
+     - func met, -0.186 shift
+     - 0
+     - 0 router markers; drc and lvs not run
+     - not recorded
 
    * - run
      - RTL
@@ -154,7 +174,7 @@ Runs used 8 threads unless the record says otherwise.
 
 Records: `Trial netlist and first placement`_ (S1, S2) and `Six-bank floorplan`_
 (P1 to P3, M2) `Mutants and coverage`_, `First routed layout`_ (M3 to M10) and
-`Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1 and M12).
+`Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and E2).
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst

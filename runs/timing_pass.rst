@@ -288,3 +288,49 @@ had not finished after 30 minutes. The run was stopped there, and the slew
 buffers went back to the halfway placement. The other two changes (no
 ``sg13g2_buf_1`` in repair, two ECO rounds) stay, and trial E2 below tries the
 second on R1's routed database.
+
+Trial E2, two ECO rounds on R1's routed database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial E2 ran the eco stage of the later flow (repair without ``sg13g2_buf_1``)
+twice on R1's routed database, at 8 threads. The second round first stopped on
+scan-hop delay cells named as the first round's (commit 4fb6029 names them by
+round) and was run again with a round name of its own.
+
+.. list-table:: Trial E2, each round's own extraction at the specification's corners
+   :header-rows: 1
+
+   * - figure
+     - R1 routed
+     - after round 1
+     - after round 2
+   * - setup WNS / TNS, slow (ns, endpoints)
+     - -1.335 / -143.6 (399)
+     - -0.312 / -7.3 (72)
+     - -0.237 / -0.5 (3)
+   * - hold, slow / fast (ns)
+     - -0.073 / -0.068
+     - -0.365 / -0.056
+     - +0.057 / +0.031
+   * - slew / capacitance / fanout violations
+     - 24 / 22 / 5
+     - 5 / 13 / 4
+     - 5 / 12 / 2
+
+R1's own single round, without the ``sg13g2_buf_1`` ban, had reached -1.044 ns
+(84 endpoints) from the same database. The sign-off command's timing groups on
+E2's final database (``--only slack,clocks,electrical``, parasitics of its own)
+read::
+
+   fail setup/func/slow_1p08V_125C: -0.18248 ns (at least 0), g_bank[5].u_bank.u_sram.u_macro/A_DOUT[20]
+        to bank_rdata[340]_reg/D; 3 of 18279 endpoints miss, by 0.355 ns in all
+   fail hold/shift/slow_1p08V_125C: -0.18553 ns (at least 0), scan_in[0] to u_ring_reset.meta_reg/SCD
+   fail port_skew/func/slow_1p08V_125C/clk_core: 0.55868 ns (at most 0.5)
+   fail slew/func/typ_1p20V_25C: 296.66 ps (at most 150), g_bank[5].u_bank.u_sram.wdata[31]_reg/CLK
+
+The three setup misses left are SRAM read paths of banks 4 and 5 in the northern
+row, whose read-data registers stand away from the macro pins. Func hold passes
+at every corner. The clock and electrical misses are R1's, since the ECO does not
+touch the clock tree or bank 5's write path. E2 is a trial: its routed database
+came from R1's flow (commit a1b80e4), which still allowed ``sg13g2_buf_1`` before
+the ECO, and no GDS, DRC or LVS was run on it.

@@ -8,7 +8,7 @@ The picture shows run R1, routed (drawn by `flow/picture.py` from the final data
 
 ## Targets and results
 
-The design is not signed off. RTL freeze is declared on the RTL of commit 4bce66d, and the outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um). Every figure below comes from run R1, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit a1b80e4 with an empty build folder, which rebuilt the design from synthesis to GDS and ran the whole sign-off command and the project's own checks. Its verdict is SIGNOFF OPEN (24 groups pass; mutants, slack, clocks and electrical are open), and `make signoff` ended in a failure because the project's clock tree check (`check-final`) fails, and each miss stands in `signoff/pending`.
+The design is not signed off. RTL freeze is declared on the RTL of commit 4bce66d, and the outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um). Every figure below comes from run R1, `make signoff SIGNOFF_ARGS=--record` on a clean checkout of commit a1b80e4 with an empty build folder, which rebuilt the design from synthesis to GDS and ran the whole sign-off command and the project's own checks. The sign-off verdict is SIGNOFF OPEN: 24 groups pass, and mutants, slack, clocks and electrical are open. `make signoff` itself ended in a failure, because the project's clock tree check (`check-final`) fails. Each miss stands in `signoff/pending`.
 
 | target | limit | measured (run R1) | check |
 |---|---|---|---|
@@ -24,22 +24,22 @@ The design is not signed off. RTL freeze is declared on the RTL of commit 4bce66
 | resends in the workload run | at least 125 per thousand blocks | 150 | sign-off, bench |
 | latency, last payload word in to word 0 taken | at most 8 cycles | 7 | sign-off, bench (`test=latency`) |
 | synthesized cells | at most 93,000 (1.5 times the planned 62,000) | 42,409 (42,399 without buffers and ties, 8,789 registers) | sign-off, size |
-| starting utilization, outline width 1.6 times height | 52% | 52.05% at the frozen outline | `check-floorplan` |
+| starting utilization, outline width 1.6 times height | 52% | 52.05% at the frozen outline, width 1.602 x height | floorplan report, `check-final` |
 | static IR drop per rail | at most 2.5% (30 mV) | 0.168% (2.01 mV) on VDD at 45.38 mW (workload, typical corner) | sign-off, ir |
 | routing | no open, short or marker; signals up to Metal5 | 0 markers, nothing above Metal5 | sign-off, routing |
 | DRC and LVS | no marker, no waiver | 0 markers from 862 rules, the main and extra decks; LVS passes (SRAMs as the kit's black boxes) | sign-off, drc and lvs |
 | gate-level simulation, equivalence | pass | both pass | sign-off, gatesim and equiv |
 | mutants caught | 85% over all modules | 23 of 30 (77%); 17 of 20 in control logic (bar 14) | sign-off, mutants |
-| scan chains | eight, lengths within 5% | eight of 1,098 or 1,099 flops (spread 0.1%), shifted through in simulation on the final netlist | `check-floorplan`, `check-scan-shift` |
+| scan chains | eight, lengths within 5% | eight of 1,098 or 1,099 flops (spread 0.1%), shifted through in simulation on the final netlist | stitch report, `check-scan-shift` |
 | clock tree budget | see the specification, section Clocking | fails: `clk_core` register skew 2.54 ns at the slow corner (limit 0.60), insertion delay 5.59 ns (limit 2.56), bank 4's SRAM clock 0.293 ns early (limit 0.256); the other SRAM clocks and `clk_ring` skew pass | `check-final` |
 | region density, TopMetal2, pin sides | 55%, nothing drawn, west and east only | regions at 27.3, 51.5, 50.8 and 49.3% after all repairs (fill left out); nothing on TopMetal2 in the database or the GDS; 106 pins west and 500 east | `check-final` |
 | withdrawn SRAM shapes | none in the build | none | `check-macros` |
 
 ## Status
 
-Closed: the specification, the Murphi models (`make model`), the full-size RTL at a block window of 96 (frozen), the testbench with its reference model (twelve runs pass, every line and branch covered), the frozen outline, scan with eight balanced chains, clock trees for both clocks with each SRAM clock within 0.12 ns of its read-data registers, routing, fill and a GDS without router markers, an ECO stage on the routed block, a full `make signoff` from a clean checkout, and the layout, logic, power, IR-drop, LVS and gate-level checks on that layout. Open, with their figures in `signoff/pending`: setup at the slow corner, one hold miss in `shift`, clock-pin slew on ten bank 5 registers, port-register skew, slew and capacitance on bank 5's SRAM inputs, the mutant bar, and the clock tree budget of the project's own check (register skew, insertion delay, one SRAM clock). The runs are recorded in `runs/`, the last ones in Timing pass and first full sign-off.
+Closed: the specification, the Murphi models (`make model`), the full-size RTL at a block window of 96 (frozen), the testbench with its reference model (twelve runs pass, every line and branch covered), the frozen outline, scan with eight balanced chains, clock trees for both clocks with each SRAM clock within 0.12 ns of its read-data registers at the clock tree stage, routing, fill and a GDS without router markers, an ECO stage on the routed block, a full `make signoff` from a clean checkout, and the layout, logic, power, IR-drop, LVS and gate-level checks on that layout. Open, with their figures in `signoff/pending`: setup at the slow corner, one hold miss in `shift`, clock-pin slew on ten bank 5 registers, port-register skew, slew and capacitance on bank 5's SRAM inputs, the mutant bar, and the clock tree budget of the project's own check (register skew, insertion delay, one SRAM clock). The runs are recorded in `runs/`, the last ones in Timing pass and first full sign-off.
 
-Later commits change the flow for the misses above: repair no longer uses `sg13g2_buf_1`, the eco stage runs two rounds, and the clock-pin slew buffers stand beside their registers. Run M12 tries them (see `runs/`); until a full `make signoff` runs on them, the figures above stay those of R1. In R1 the bad-input demonstration of `check-final` stopped on an expected line written for the outline before the freeze; the line was corrected and the demonstration run again on R1's database.
+Later commits change the flow for the misses above: repair no longer uses `sg13g2_buf_1`, and the eco stage runs two rounds. Trial M12 also put the clock-pin slew buffers beside their registers, which left more clock pins over the limit, so it was stopped and that change taken back. Trial E2 ran the two ECO rounds on R1's routed database, and the sign-off command's timing groups then read -0.182 ns of setup at 3 endpoints (SRAM read paths of banks 4 and 5), with func hold met and the clock and electrical misses unchanged (no GDS, DRC or LVS was run on it). Until a full `make signoff` runs on the later flow, the figures above stay those of R1. In R1 the bad-input demonstration of `check-final` stopped on an expected line written for the outline before the freeze; the line was corrected and the demonstration run again on R1's database.
 
 The design has one level, so flat timing across levels does not apply.
 
