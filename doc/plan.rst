@@ -528,7 +528,7 @@ row ``b div 2``, so the even banks, which take write bus 0, fill the left column
 and the odd banks the right one. Each write bus therefore runs up one column.
 
 Row 0 is mirrored about the X axis (MX) and row 1 is unrotated (R0), so their
-pin edges face one shared pin channel of 179.1 um. The channel holds the
+pin edges face one shared pin channel of 209.3 um. The channel holds the
 arbitration, request registers and read-data registers of banks 0 to 3, and it
 is open at both ends. Row 2 is MX and faces the northern band, which holds the
 logic of banks 4 and 5. Rows 1 and 2 stand back to back, 20.3 um apart under a
