@@ -114,7 +114,7 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.py
 LATE := flow/timing.tcl
 
 cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.png
-$(STAMPS)/cts.hash: $(BUILD_DIR)/place.odb flow/cts.tcl $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/cts.hash: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_tree.tcl $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.hash
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD_DIR)/cts/sram_clocks.rpt $(BUILD_DIR)/cts/summary.rpt

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 source $macro_list
 set_thread_count $threads
 set reports $build/cts
@@ -59,38 +60,54 @@ foreach inst [$block getInsts] {
 detailed_placement
 puts [format "clock gates: %d placed at the centre of their registers, mean move %.0f um" $gates [microns [expr {$gates ? $gate_move / $gates : 0}]]]
 
-# tree
-set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-# the Liberty fanout limit of 8 binds the clock nets too, so no cluster holds more than 8 sinks;
-# the clock gates are clustered locally as well, since the default groups spanned 1.6 mm.
-# Buffers 600 um apart on the upper tree took the latest register from 3.88 to 2.93 ns at the
-# slow corner on run R1's placement, against 150 um
-clock_tree_synthesis -buf_list $cts_buffers -root_buf sg13g2_buf_16 \
+# distribution of clk_core
+# a buffered H-tree of three levels from the west port to eight taps, repeaters at most 750 um
+# apart; the tree builder's own distribution balanced gated against free branches with delay
+# buffers at the root and left the write-bus registers 1.6 ns behind the earliest (run R3)
+set local_nets [build_clock_distribution clk_core 3 750]
+detailed_placement
+
+# local trees
+set local_buffers 0
+set index 0
+foreach net [concat $local_nets [gated_nets [list [[$block findBTerm clk_core] getNet]] 1]] {
+  incr local_buffers [build_local_tree $net clock_local_$index]
+  incr index
+}
+puts "clock local trees: $index nets, $local_buffers buffers"
+detailed_placement
+
+# clk_ring spans a corner of the core, so the tree builder serves it
+set ring_nets [list [[$block findBTerm clk_ring] getNet]]
+set ring_nets [concat $ring_nets [gated_nets $ring_nets]]
+clock_tree_synthesis -clk_nets [join [lmap net $ring_nets { $net getName }] " "] \
+  -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_16 \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -macro_clustering_max_diameter 100 \
   -distance_between_buffers 600 -dont_use_dummy_load -apply_ndr none -repair_clock_nets
-
-# the tree builder leaves the root nets of small gated trees with up to 16 loads, and some leaf
-# nets of spread-out gated trees with registers 500 um from their buffer
 split_clock_fanout 8 sg13g2_buf_8 clock_split
-split_far_clock_loads 150 60 sg13g2_buf_8 clock_far
 
-# a strong buffer at each clock port, so that the port's driver sees one input and not the wire
-# to the tree's root
-foreach port {clk_core clk_ring} {
-  set bterm [$block findBTerm $port]
-  set box [$bterm getBBox]
-  insert_buffer -buffer_cell sg13g2_buf_16 -net [[$bterm getNet] getName] \
-    -location [list [expr {[microns [$box xMax]] + 5.0}] [microns [$box yMin]]] \
-    -buffer_name ${port}_port_buffer -net_name ${port}_port
-  foreach net [$block getNets] {
-    if {[string match ${port}_port* [$net getName]]} { $net setSigType CLOCK }
-  }
+set bterm [$block findBTerm clk_ring]
+set box [$bterm getBBox]
+insert_buffer -buffer_cell sg13g2_buf_16 -net [[$bterm getNet] getName] \
+  -location [list [expr {[microns [$box xMax]] + 5.0}] [microns [$box yMin]]] \
+  -buffer_name clk_ring_port_buffer -net_name clk_ring_port
+foreach net [$block getNets] {
+  if {[string match clk_ring_port* [$net getName]]} { $net setSigType CLOCK }
 }
 detailed_placement
-
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+puts [arrival_summary clk_core]
+repair_clock_pin_slew 0.150 sg13g2_buf_8 clock_slew_tree
+detailed_placement
+
+# balance
+# early branches wait behind buffers until every register arrives within 0.35 ns of the latest,
+# which leaves a quarter of the 0.60 ns skew budget to routing
+pad_early_branches clk_core 0.35 clock_pad
+estimate_parasitics -placement
+puts [arrival_summary clk_core]
 
 # each SRAM clock pin gets a buffer from the ungated tree net whose arrival, one buffer later,
 # comes nearest the mean arrival at the SRAM's read-data registers
@@ -203,6 +220,8 @@ estimate_parasitics -placement
 report_sram_clocks $reports/sram_clocks.rpt {slow fast}
 report_summary $reports/tree.rpt {slow fast}
 report_clock_nets $reports/tree_clock_nets.rpt
+puts [arrival_summary clk_core]
+puts [arrival_summary clk_ring]
 
 # setup, then the scan hops' hold in shift, then functional hold, which keeps the setup slack of its own mode
 hold_clock_nets

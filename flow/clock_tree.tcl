@@ -1,0 +1,465 @@
+# clock distribution
+
+proc macro_keepouts {} {
+  global macro_halo_x macro_halo_y row_height
+  set boxes {}
+  foreach macro [macro_instances] {
+    set box [$macro getBBox]
+    lappend boxes [list [expr {[microns [$box xMin]] - $macro_halo_x - 2}] [expr {[microns [$box yMin]] - $macro_halo_y - $row_height}] \
+      [expr {[microns [$box xMax]] + $macro_halo_x + 2}] [expr {[microns [$box yMax]] + $macro_halo_y + $row_height}]]
+  }
+  return $boxes
+}
+
+proc blocked {x y keepouts} {
+  foreach box $keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} { return 1 }
+  }
+  return 0
+}
+
+# the nearest point off the macros, searched outwards in steps of 5 um
+proc free_point {x y keepouts} {
+  if {![blocked $x $y $keepouts]} { return [list $x $y] }
+  for {set step 5} {$step < 600} {incr step 5} {
+    foreach {dx dy} [list 0 $step 0 -$step $step 0 -$step 0 $step $step -$step $step $step -$step -$step -$step] {
+      if {![blocked [expr {$x + $dx}] [expr {$y + $dy}] $keepouts]} { return [list [expr {$x + $dx}] [expr {$y + $dy}]] }
+    }
+  }
+  error "no free place near $x $y for a clock buffer"
+}
+
+proc clock_buffer {master_name name x y input} {
+  set block [ord::get_db_block]
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$cell findITerm A] connect $input
+  [$cell findITerm X] connect $output
+  $cell setLocation [dbu [expr {$x - 3.0}]] [dbu $y]
+  $cell setPlacementStatus PLACED
+  return $output
+}
+
+# repeaters along a straight run, at most a span apart; returns the net at the far end
+proc clock_run {input from to span prefix keepouts} {
+  lassign $from x0 y0
+  lassign $to x1 y1
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {int(ceil($length / $span))}]
+  set net $input
+  for {set index 1} {$index < $count} {incr index} {
+    set fraction [expr {double($index) / $count}]
+    # along x first, then y, as the wire is routed
+    set walked [expr {$fraction * $length}]
+    set run_x [expr {abs($x1 - $x0)}]
+    if {$walked <= $run_x} {
+      set x [expr {$x0 + ($x1 > $x0 ? $walked : -$walked)}]
+      set y $y0
+    } else {
+      set x $x1
+      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($walked - $run_x)}]
+    }
+    lassign [free_point $x $y $keepouts] x y
+    set net [clock_buffer sg13g2_buf_16 ${prefix}_repeater_$index $x $y $net]
+  }
+  return $net
+}
+
+# one level of the H-tree: a buffer at the centre of the box, and the box halved along its longer side
+proc htree_level {input box level levels span prefix keepouts} {
+  lassign $box x0 y0 x1 y1
+  set x [expr {($x0 + $x1) / 2.0}]
+  set y [expr {($y0 + $y1) / 2.0}]
+  lassign [free_point $x $y $keepouts] px py
+  set net [clock_buffer sg13g2_buf_16 ${prefix} $px $py $input]
+  if {$level == $levels} { return [list [list $net $x $y]] }
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set halves [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
+  } else {
+    set halves [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
+  }
+  set taps {}
+  set side 0
+  foreach half $halves {
+    lassign $half hx0 hy0 hx1 hy1
+    set target [list [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}]]
+    set branch [clock_run $net [list $px $py] $target $span ${prefix}_${side} $keepouts]
+    lappend taps {*}[htree_level $branch $half [expr {$level + 1}] $levels $span ${prefix}_${side} $keepouts]
+    incr side
+  }
+  return $taps
+}
+
+# pins split in halves across the longer side of their box until each part holds at most a count
+proc compact_groups {iterms count} {
+  if {[llength $iterms] <= $count} { return [list $iterms] }
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set sorted [lsort -command [list apply {{axis a b} { expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]} }} $axis] $iterms]
+  set half [expr {[llength $sorted] / 2}]
+  concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]] $count] [compact_groups [lrange $sorted $half end] $count]
+}
+
+proc centre_of {iterms} {
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  list [microns [expr {$sum_x / [llength $iterms]}]] [microns [expr {$sum_y / [llength $iterms]}]]
+}
+
+proc nearest_tap {taps x y} {
+  set best ""
+  set index 0
+  foreach tap $taps {
+    lassign $tap tap_net tap_x tap_y
+    set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index] }
+    incr index
+  }
+  lindex $best 1
+}
+
+# the H-tree of a clock from its port; returns the nets of the regions' local trees
+proc build_clock_distribution {port levels span} {
+  set block [ord::get_db_block]
+  set keepouts [macro_keepouts]
+  set root [[$block findBTerm $port] getNet]
+  set sinks {}
+  foreach iterm [$root getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  set core [$block getCoreArea]
+  set box [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [microns [$core yMax]]]
+  set pin [[$block findBTerm $port] getBBox]
+  set port_x [expr {[microns [$pin xMax]] + 5.0}]
+  set port_y [microns [$pin yMin]]
+  set net [clock_buffer sg13g2_buf_16 ${port}_port_buffer $port_x $port_y $root]
+  set centre [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
+  set net [clock_run $net [list $port_x $port_y] $centre $span ${port}_trunk $keepouts]
+  set taps [htree_level $net $box 0 $levels $span ${port}_htree $keepouts]
+
+  # a clock gate whose registers lie in several regions gets a copy in each further region, so
+  # that every gated tree stays local; the copies share the enable nets
+  set clones 0
+  foreach iterm $sinks {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set parts {}
+    foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
+      if {![$load isInputSignal]} continue
+      lassign [[$load getInst] getLocation] x y
+      dict lappend parts [nearest_tap $taps [microns $x] [microns $y]] $load
+    }
+    if {[dict size $parts] < 2} continue
+    set largest ""
+    dict for {region loads} $parts {
+      if {$largest eq "" || [llength $loads] > [llength [dict get $parts $largest]]} { set largest $region }
+    }
+    dict for {region loads} $parts {
+      if {$region == $largest} { set target $gate } else {
+        set target [odb::dbInst_create $block [$gate getMaster] [$gate getName]_region_$region]
+        foreach pin {GATE SCE} { [$target findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        [$target findITerm CLK] connect $root
+        set output [odb::dbNet_create $block [[[$gate findITerm GCLK] getNet] getName]_region_$region]
+        $output setSigType CLOCK
+        [$target findITerm GCLK] connect $output
+        foreach load $loads { $load disconnect; $load connect $output }
+        lappend sinks [$target findITerm CLK]
+        incr clones
+      }
+      set sum_x 0
+      set sum_y 0
+      foreach load $loads {
+        lassign [[$load getInst] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      $target setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
+      $target setPlacementStatus PLACED
+    }
+  }
+  puts "clock gates: $clones copies for registers in further regions"
+  foreach iterm $sinks { $iterm disconnect }
+
+  # each sink to its nearest tap; at each tap one buffer for registers and one for clock gates
+  set groups {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
+    set best [list 0 [nearest_tap $taps $x $y]]
+    set kind [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" ? "gates" : "registers"}]
+    dict lappend groups [lindex $best 1] $kind $iterm
+  }
+  set local_nets {}
+  set index 0
+  foreach tap $taps {
+    lassign $tap tap_net tap_x tap_y
+    set tap_driver [[$tap_net getFirstOutput] getInst]
+    lassign [$tap_driver getLocation] driver_x driver_y
+    set kinds [expr {[dict exists $groups $index] ? [dict get $groups $index] : {}}]
+    set registers {}
+    set gates {}
+    foreach {kind iterm} $kinds { lappend $kind $iterm }
+    if {[llength $registers]} {
+      set net [clock_buffer sg13g2_buf_16 ${port}_tap_${index}_registers [expr {[microns $driver_x] + 3.0}] [microns $driver_y] $tap_net]
+      foreach iterm $registers { $iterm connect $net }
+      lappend local_nets $net
+    }
+    # gates in compact groups of up to 8, each group on a buffer of its own at the group's centre
+    # and without a tree, so that the tree builder neither deepens nor moves it; beyond seven
+    # groups the group buffers hang on a buffer of their own, one for every eight
+    set group 0
+    set group_inputs {}
+    foreach members [compact_groups $gates 8] {
+      if {![llength $members]} continue
+      lassign [centre_of $members] x y
+      lassign [free_point $x $y $keepouts] x y
+      set net [clock_buffer sg13g2_buf_16 ${port}_tap_${index}_gates_$group $x $y $tap_net]
+      foreach iterm $members { $iterm connect $net }
+      lappend group_inputs [[[$net getFirstOutput] getInst] findITerm A]
+      incr group
+    }
+    if {[llength $group_inputs] > 7} {
+      set middle 0
+      foreach members [compact_groups $group_inputs 8] {
+        lassign [centre_of $members] x y
+        lassign [free_point $x $y $keepouts] x y
+        set net [clock_buffer sg13g2_buf_16 ${port}_tap_${index}_middle_$middle $x $y $tap_net]
+        foreach iterm $members { $iterm disconnect; $iterm connect $net }
+        incr middle
+      }
+    }
+    puts [format "clock tap %s %d: %d registers and small gates, %d gates in %d groups" $port $index [llength $registers] [llength $gates] $group]
+    incr index
+  }
+  return $local_nets
+}
+
+# clock nets behind the clock gates of a list of nets
+proc gated_nets {nets {every 0}} {
+  set found {}
+  foreach net [ungated_below $nets] {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+      set output [[$inst findITerm GCLK] getNet]
+      if {$output eq "NULL"} continue
+      set loads 0
+      foreach load [$output getITerms] { if {[$load isInputSignal]} { incr loads } }
+      # the tree builder puts two levels under even a single sink, so compact small gated nets get none
+      set xs {}
+      set ys {}
+      foreach load [$output getITerms] {
+        lassign [[$load getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+      }
+      set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+      if {$every || $loads > 8 || $span > 80} { lappend found $output }
+    }
+  }
+  return $found
+}
+
+proc ungated_below {nets} {
+  set found {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    lappend found $net
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] || ![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+      lappend nets [[[$iterm getInst] findITerm X] getNet]
+    }
+  }
+  return $found
+}
+
+# the tree below each clock net: its driver and the register arrivals that it leads to
+# register clock arrivals at the slow corner, the latest of those loaded
+proc tree_arrivals {clock} {
+  set arrivals {}
+  foreach pin [sta::all_registers -clock_pins -clock [get_clocks $clock]] {
+    dict set arrivals [string map {\\ {}} [get_full_name $pin]] [get_property $pin arrival_max_rise]
+  }
+  return $arrivals
+}
+
+proc downstream {net arrivals cache_name} {
+  upvar $cache_name cache
+  set id [$net getId]
+  if {[info exists cache($id)]} { return $cache($id) }
+  set low ""
+  set high ""
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set name [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
+    set range ""
+    if {[dict exists $arrivals $name]} {
+      set range [list [dict get $arrivals $name] [dict get $arrivals $name]]
+    } elseif {[regexp {^sg13g2_(buf|slgcp)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { set range [downstream [$out getNet] $arrivals cache] }
+      }
+    }
+    if {$range eq ""} continue
+    lassign $range a b
+    if {$low eq "" || $a < $low} { set low $a }
+    if {$high eq "" || $b > $high} { set high $b }
+  }
+  set cache($id) [expr {$low eq "" ? "" : [list $low $high]}]
+  return $cache($id)
+}
+
+# early parts of a clock's tree get buffers in series ahead of the highest driver whose registers
+# all arrive early, until every register is within the spread of the latest; returns the count
+proc pad_early_branches {clock spread prefix} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sg13g2_buf_2]
+  set step 0.15
+  set total 0
+  for {set pass 0} {$pass < 8} {incr pass} {
+    estimate_parasitics -placement
+    set arrivals [tree_arrivals $clock]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set floor [expr {$latest - $spread}]
+    array unset cache
+    set root [[[$block findBTerm $clock] getNet] getName]
+    set queue [list [$block findNet $root]]
+    set padded 0
+    while {[llength $queue]} {
+      set net [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      set early {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set pin [string map {\\ {}} [$inst getName]/[[$iterm getMTerm] getName]]
+        # registers straight on a net whose driver cannot wait get a buffer of their own
+        if {[dict exists $arrivals $pin]} {
+          if {[dict get $arrivals $pin] < $floor - $step / 2} { lappend early $iterm }
+          continue
+        }
+        if {![regexp {^sg13g2_(buf|slgcp)} [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? "GCLK" : "X"}]] getNet]
+        if {$output eq "NULL"} continue
+        set range [downstream $output $arrivals cache]
+        if {$range eq ""} continue
+        lassign $range low high
+        set gap [expr {min($floor - $low, $latest - $high)}]
+        set count [expr {min(4, int(floor($gap / $step)))}]
+        if {$count < 1} {
+          if {$floor - $low > $step / 2} { lappend queue $output }
+          continue
+        }
+        # the gate's clock input or the buffer's input is fed through the new buffers
+        set input [expr {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" ? [$inst findITerm CLK] : [$inst findITerm A]}]
+        lassign [$inst getLocation] x y
+        for {set index 0} {$index < $count} {incr index} {
+          set source [$input getNet]
+          set cell [odb::dbInst_create $block $master ${prefix}_$total]
+          set between [odb::dbNet_create $block ${prefix}_net_$total]
+          $between setSigType CLOCK
+          [$cell findITerm A] connect $source
+          $input disconnect
+          $input connect $between
+          [$cell findITerm X] connect $between
+          $cell setLocation $x $y
+          $cell setPlacementStatus PLACED
+          incr total
+        }
+        incr padded
+      }
+      if {[llength $early]} {
+        lassign [centre_of $early] x y
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${prefix}_$total]
+        set output [odb::dbNet_create $block ${prefix}_net_$total]
+        $output setSigType CLOCK
+        foreach iterm $early { $iterm disconnect; $iterm connect $output }
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $output
+        $cell setLocation [dbu $x] [dbu $y]
+        $cell setPlacementStatus PLACED
+        incr total
+        incr padded
+      }
+    }
+    puts [format "clock padding %s pass %d: latest %.3f ns, floor %.3f ns, %d drivers delayed, %d buffers so far" $clock $pass $latest $floor $padded $total]
+    if {!$padded} break
+    detailed_placement
+  }
+  return $total
+}
+
+proc arrival_summary {clock} {
+  set values [lsort -real [dict values [tree_arrivals $clock]]]
+  set count [llength $values]
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  format "clock arrivals %s: %d registers, %.3f to %.3f ns, mean %.3f, 1%% %.3f, 99%% %.3f" $clock $count \
+    [lindex $values 0] [lindex $values end] [expr {$sum / $count}] [lindex $values [expr {$count / 100}]] [lindex $values [expr {$count * 99 / 100}]]
+}
+
+
+# a local tree below a clock net: its loads in compact groups of up to 8, each on a buffer at the
+# group's centre, level by level until the net itself drives at most 8; a clock gate first gets a
+# strong buffer beside it, since the gate is the smallest size
+proc build_local_tree {net prefix} {
+  set block [ord::get_db_block]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { lappend sinks $iterm }
+  }
+  if {![llength $sinks]} { return 0 }
+  lassign [centre_of $sinks] centre_x centre_y
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+  set driver [[$net getFirstOutput] getInst]
+  set count 0
+  if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && ([llength $sinks] > 4 || $span > 60)} {
+    lassign [$driver getLocation] x y
+    foreach iterm $sinks { $iterm disconnect }
+    set net [clock_buffer sg13g2_buf_16 ${prefix}_drive [expr {[microns $x] + 3.0}] [microns $y] $net]
+    foreach iterm $sinks { $iterm connect $net }
+    incr count
+  }
+  set level 0
+  while {[llength $sinks] > 8} {
+    set next {}
+    set index 0
+    foreach group [compact_groups $sinks 8] {
+      if {![llength $group]} continue
+      lassign [centre_of $group] x y
+      set master [expr {$level ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+      foreach iterm $group { $iterm disconnect }
+      set output [clock_buffer $master ${prefix}_${level}_$index [expr {$x + 3.0}] $y $net]
+      foreach iterm $group { $iterm connect $output }
+      lappend next [[[$output getFirstOutput] getInst] findITerm A]
+      incr index
+      incr count
+    }
+    set sinks $next
+    incr level
+  }
+  return $count
+}
