@@ -65,44 +65,81 @@ proc report_state {name} {
   return $figures
 }
 
+# the driving pin of each net with a pin over a slew or capacitance limit, by net
+proc electrical_drivers {file} {
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set drivers {}
+  set stream [open $file]
+  foreach line [split [read $stream] \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]*\s*\(VIOLATED\)$} $line -> name]} continue
+    # brackets are escaped in instance names only, since a macro's bus pin is named A_DOUT[9]
+    set split [string last / $name]
+    set inst [string map {"[" "\\[" "]" "\\]"} [string range $name 0 [expr {$split - 1}]]]
+    set pin [get_pins -quiet $inst/[string range $name [expr {$split + 1}] end]]
+    if {$split < 0 || ![llength $pin]} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver eq "NULL"} continue
+    dict set drivers [[$iterm getNet] getName] $driver
+  }
+  close $stream
+  return $drivers
+}
+
+# next size up, none for a macro, a clock gate or the largest size of a cell
+proc larger_size {master} {
+  if {[$master isBlock] || [$master getName] eq "sg13g2_slgcp_1"} return
+  if {![regexp {^(sg13g2_\w+?)_(\d+)$} [$master getName] -> family size]} return
+  foreach next {2 4 8 16} {
+    if {$next <= $size} continue
+    if {[[ord::get_db] findMaster ${family}_$next] eq "NULL" || "${family}_$next" in [concat $::dont_use sg13g2_buf_1]} continue
+    return ${family}_$next
+  }
+}
+
 # the driver of each pin that still breaks a slew or capacitance limit takes the next size up, for
 # up to three passes on the extracted wires; repair_design leaves these, since it times the wires
 # that it would change on estimates
 proc upsize_electrical_drivers {file} {
   set resized 0
   for {set pass 1} {$pass <= 3} {incr pass} {
-    report_check_types -max_slew -max_capacitance -violators > $file.$pass
-    set drivers {}
-    set stream [open $file.$pass]
-    foreach line [split [read $stream] \n] {
-      if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+[-\d.]*\s*\(VIOLATED\)$} $line -> name]} continue
-      set pin [get_pins -quiet [string map {"[" "\\[" "]" "\\]"} $name]]
-      if {![llength $pin]} continue
-      set iterm [sta::sta_to_db_pin $pin]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set driver [[$iterm getNet] getFirstOutput]
-      if {$driver eq "NULL"} continue
-      dict set drivers [[$driver getInst] getName] [$driver getInst]
+    set insts {}
+    dict for {net driver} [electrical_drivers $file.$pass] {
+      dict set insts [[$driver getInst] getName] [$driver getInst]
     }
-    close $stream
     set step 0
-    dict for {name inst} $drivers {
-      if {![regexp {^(sg13g2_\w+?)_(\d+)$} [[$inst getMaster] getName] -> family size]} continue
-      if {[[$inst getMaster] isBlock] || [[$inst getMaster] getName] eq "sg13g2_slgcp_1"} continue
-      foreach next {2 4 8 16} {
-        if {$next <= $size} continue
-        set master [[ord::get_db] findMaster ${family}_$next]
-        if {$master eq "NULL" || "${family}_$next" in [concat $::dont_use sg13g2_buf_1]} continue
-        replace_cell [$inst getName] ${family}_$next
-        incr step
-        break
-      }
+    dict for {name inst} $insts {
+      set master [larger_size [$inst getMaster]]
+      if {$master eq ""} continue
+      replace_cell $name $master
+      incr step
     }
-    puts "electrical pass $pass: [dict size $drivers] drivers over a limit, $step resized"
+    puts "electrical pass $pass: [dict size $insts] drivers over a limit, $step resized"
     incr resized $step
     if {!$step} break
   }
   return $resized
+}
+
+# a driver still over a limit that cannot grow gets a buffer at its pin, which takes over the net;
+# one sg13g2_buf_8 drives the 500 um crossbar nets of the lanes well inside the slew limit
+proc buffer_electrical_drivers {file prefix} {
+  set inserted 0
+  dict for {name driver} [electrical_drivers $file] {
+    if {[larger_size [[$driver getInst] getMaster]] ne ""} continue
+    set net [$driver getNet]
+    lassign [$driver getAvgXY] found x y
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -net [get_nets [$net getName]] -buffer_cell sg13g2_buf_8 \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name ${prefix}_electrical -net_name ${prefix}_electrical_net
+    $net setDoNotTouch $held
+    incr inserted
+  }
+  puts "electrical buffers: $inserted inserted"
+  return $inserted
 }
 
 # each instance's master and place, and each net's pins
@@ -196,10 +233,12 @@ hold_clock_nets
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-# setup repair splits loads up to a fanout of 32, so the electrical rules are repaired again
-repair_design -slew_margin 20 -cap_margin 20
+# sizing only: a resized cell keeps its pins on the extracted wires, whereas a pin swap or a new
+# buffer leaves a load pin or net that the resizer times with no wire (in run R3 the second round
+# read +0.053 ns after three pin swaps and one resize, and its extracted result -0.267 ns)
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup
 upsize_electrical_drivers $reports/electrical_drivers.rpt
+buffer_electrical_drivers $reports/electrical_buffers.rpt $::env(ECO_REPORTS)
 # the prefix names the round, since a second round would create cells of the first one's names
 repair_scan_hold scan_hold_$::env(ECO_REPORTS) 0.03 ""
 repair_timing -hold -hold_margin 0.03
