@@ -231,7 +231,12 @@ global_route -start_incremental
 hold_clock_nets
 # repair_design skips nets held constant by case analysis, so the scan-enable tree is repaired with it free
 unset_case_analysis [get_ports scan_en]
+# antenna diodes count as loads here but not in sign-off; buffering such a net after routing put two
+# sg13g2_buf_2 on long wires in trial T3's second round (-0.033 -> -1.217 ns), so the fanout limit
+# is lifted for this repair and fanout stays checked in the reports
+set_max_fanout 64 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
+set_max_fanout 8 [current_design]
 set_case_analysis 0 [get_ports scan_en]
 # sizing only: a resized cell keeps its pins on the extracted wires, whereas a pin swap or a new
 # buffer leaves a load pin or net that the resizer times with no wire (in run R3 the second round
