@@ -271,11 +271,13 @@ global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 file delete $reports/drc.rpt
 detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
 
-# longer wires on rerouted nets can break the antenna rules again
+# longer wires on rerouted nets can break the antenna rules again; one diode a round left a
+# 600 um write-bus net over the Metal2 ratio three rounds running (346 against 200, run R4's first
+# attempt), so the repair aims 20% under the limit
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 set antennas [check_antennas -report_file $reports/antennas_first.rpt]
-for {set round 1} {$antennas && $round <= 3} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1
+for {set round 1} {$antennas && $round <= 5} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
   detailed_route -output_drc $reports/drc.rpt -droute_end_iter 64 -verbose 1
   set antennas [check_antennas -report_file $reports/antennas.rpt]
 }
