@@ -231,12 +231,23 @@ global_route -start_incremental
 hold_clock_nets
 # repair_design skips nets held constant by case analysis, so the scan-enable tree is repaired with it free
 unset_case_analysis [get_ports scan_en]
-# antenna diodes count as loads here but not in sign-off; buffering such a net after routing put two
-# sg13g2_buf_2 on long wires in trial T3's second round (-0.033 -> -1.217 ns), so the fanout limit
-# is lifted for this repair and fanout stays checked in the reports
-set_max_fanout 64 [current_design]
+# antenna diodes count as loads here but not in sign-off, and Liberty's fanout limit of 8 binds the
+# repair whatever the SDC says; buffering such a net after routing put sg13g2_buf_2 cells on long
+# wires (trial T3's second round -0.033 -> -1.217 ns, run R4's +0.082 -> -0.262 ns), so nets with
+# diodes are held for this repair
+set diode_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  foreach iterm [$net getITerms] {
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+      lappend diode_nets $net
+      $net setDoNotTouch 1
+      break
+    }
+  }
+}
 repair_design -slew_margin 20 -cap_margin 20
-set_max_fanout 8 [current_design]
+foreach net $diode_nets { $net setDoNotTouch 0 }
 set_case_analysis 0 [get_ports scan_en]
 # sizing only: a resized cell keeps its pins on the extracted wires, whereas a pin swap or a new
 # buffer leaves a load pin or net that the resizer times with no wire (in run R3 the second round
