@@ -11,9 +11,9 @@ the four carrier modems and decoders on its east side. Its function, ports and
 registers are given in the Eunice-ARQ interface, and its structure and floorplan
 in the Eunice-ARQ specification.
 
-The block is not signed off. The README lists the open misses of the last full
-sign-off run. The figures in these notes come from run R3 (commit ee164be), the
-run of release 1.0, with the views built from its final database.
+The block is signed off on run R5 (commit 5fa2bc9), whose sign-off run ended
+SIGNOFF PASS. The figures in these notes come from that run, with the views built
+from its final database.
 
 Clocks and resets
 =================
@@ -37,7 +37,7 @@ Clocks and resets
 The resets are synchronized inside the block, so the chip needs no reset
 synchronizer of its own. Each reset is released through a synchronizer of two
 flops in its own domain (``u_core_reset`` on ``clk_core`` and ``u_ring_reset`` on
-``clk_ring`` in run R3). The minimum length of 160 ns is four ``clk_ring``
+``clk_ring`` in run R5). The minimum length of 160 ns is four ``clk_ring``
 periods, which lets the other domain's synchronizer see the reset. It holds in
 both modes.
 
@@ -56,7 +56,7 @@ not change.
 All signal pins are on the west and east edges, on Metal3, 1.0 x 0.2 um, evenly
 spaced over the core height. None is on the north or south edge, so the block can
 abut other blocks there. The order below runs from south to north, and the
-pitches are those of run R3.
+pitches are those of run R5.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +144,7 @@ The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its vertica
 TopMetal1 straps, which run the full height of the die and which the top level
 contacts from TopMetal2. The nets alternate every 37.8 um.
 
-.. list-table:: Supply pins (run R3, commit ee164be, views built from its final database)
+.. list-table:: Supply pins (run R5, commit 5fa2bc9, views built from its final database)
    :header-rows: 1
    :widths: 14 22 14 16 18 16
 
@@ -175,11 +175,11 @@ Metal1 to Metal5.
 The static IR drop is limited to 30 mV (2.5% of 1.2 V) on each rail, from the
 chip's supply to the block's cells, and the drops of the two levels add. The
 block's own share was measured by the sign-off command's ir check at the typical
-corner, with the activity of the workload run (42.43 mW in run R3) and an ideal
+corner, with the activity of the workload run (39.91 mW in run R5) and an ideal
 supply on every TopMetal1 pin shape. The figure therefore holds only where the
 top contacts every strap.
 
-.. list-table:: Static IR drop (run R3, commit ee164be, sign-off ir check)
+.. list-table:: Static IR drop (run R5, commit 5fa2bc9, sign-off ir check)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -188,13 +188,13 @@ top contacts every strap.
      - limit
      - left to the top
    * - ``VDD``
-     - 1.55 mV (0.129%)
+     - 0.735 mV (0.061%)
      - 30 mV (2.5%)
-     - 28.45 mV (2.371%)
+     - 29.27 mV (2.439%)
    * - ``VSS``
-     - 1.45 mV (0.121%)
+     - 0.854 mV (0.071%)
      - 30 mV (2.5%)
-     - 28.55 mV (2.379%)
+     - 29.15 mV (2.429%)
 
 Scan
 ====
@@ -205,7 +205,7 @@ between two lockup latches. The other chains are on ``clk_core`` alone. In shift
 ``scan_en`` and ``test_mode`` are high and both clocks run at 40 ns from one
 tester edge.
 
-.. list-table:: Scan chains, traced in the final database (run R3, commit ee164be)
+.. list-table:: Scan chains, traced in the final database (run R5, commit 5fa2bc9)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -300,7 +300,7 @@ figures are taken in the final database over every register clock pin of the
 clock, midway between the early and late arrival, with the clock gates and SRAM
 clock pins left out. Both count from the clock pin with an ideal edge.
 
-.. list-table:: Clock insertion delay in ns (run R3, commit ee164be, views built from its final database)
+.. list-table:: Clock insertion delay in ns (run R5, commit 5fa2bc9, views built from its final database)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -313,50 +313,50 @@ clock pins left out. Both count from the clock pin with an ideal edge.
      - registers max
    * - ``clk_core``
      - slow
-     - 1.743
-     - 3.364
-     - 1.759
-     - 2.372
-     - 3.337
+     - 1.789
+     - 2.373
+     - 1.841
+     - 2.065
+     - 2.348
    * - ``clk_core``
      - typical
-     - 1.126
-     - 2.359
-     - 1.140
-     - 1.546
-     - 2.336
+     - 1.156
+     - 1.572
+     - 1.181
+     - 1.339
+     - 1.552
    * - ``clk_core``
      - fast
-     - 0.781
-     - 1.734
-     - 0.793
-     - 1.067
-     - 1.712
+     - 0.791
+     - 1.099
+     - 0.809
+     - 0.924
+     - 1.084
    * - ``clk_ring``
      - slow
-     - 2.286
-     - 2.678
-     - 2.307
-     - 2.461
-     - 2.549
+     - 1.998
+     - 2.372
+     - 2.017
+     - 2.202
+     - 2.270
    * - ``clk_ring``
      - typical
-     - 1.455
-     - 1.734
-     - 1.471
-     - 1.574
-     - 1.631
+     - 1.272
+     - 1.541
+     - 1.286
+     - 1.408
+     - 1.458
    * - ``clk_ring``
      - fast
-     - 1.016
-     - 1.186
-     - 1.029
-     - 1.094
-     - 1.131
+     - 0.888
+     - 1.054
+     - 0.900
+     - 0.976
+     - 1.011
 
-The spread of ``clk_core`` over its registers (1.58 ns at the slow corner) and
-its latest arrival miss the specification's clock tree budget, as the README
-records.
+The spread of ``clk_core`` over its registers (0.51 ns at the slow corner) and
+its latest arrival are within the specification's clock tree budget, as
+measured by ``make check-final`` on the same database.
 
 Port timing of the models
 -------------------------
@@ -376,7 +376,7 @@ budgets count from the mean register arrival, so a port meets its budget when:
 The table gives the worst port of each group as the model's figure and the
 margin to the budget. Every margin is positive at every corner.
 
-.. list-table:: Port timing of the models in ns, model / margin (run R3, commit ee164be, views built from its final database)
+.. list-table:: Port timing of the models in ns, model / margin (run R5, commit 5fa2bc9, views built from its final database)
    :header-rows: 1
    :widths: 14 16 10 20 20 20
 
@@ -389,111 +389,111 @@ margin to the budget. Every margin is positive at every corner.
    * - ``igr_*``
      - setup
      - 4.877
-     - 1.662 / 0.843
-     - 0.783 / 2.548
-     - 0.382 / 3.428
+     - 2.017 / 0.795
+     - 1.142 / 2.397
+     - 0.750 / 3.203
    * - ``igr_*``
      - hold
      - -0.050
-     - 1.441 / 0.881
-     - 0.983 / 0.513
-     - 0.730 / 0.287
+     - 1.263 / 0.752
+     - 0.894 / 0.395
+     - 0.658 / 0.216
    * - ``igr_tready``
      - clock-to-out
      - 4.877
-     - 2.839 / 4.410
-     - 1.797 / 4.626
-     - 1.211 / 4.732
+     - 2.729 / 4.214
+     - 1.708 / 4.508
+     - 1.139 / 4.662
    * - ``egr*_tready``
      - setup
      - 4.477
-     - 0.767 / 1.339
-     - 0.356 / 2.574
-     - 0.119 / 3.292
+     - 0.661 / 1.751
+     - 0.324 / 2.814
+     - 0.128 / 3.425
    * - ``egr*_tready``
      - hold
      - -0.050
-     - 1.453 / 0.869
-     - 0.976 / 0.520
-     - 0.720 / 0.297
+     - 1.396 / 0.620
+     - 0.898 / 0.391
+     - 0.624 / 0.250
    * - ``egr*``
      - clock-to-out
      - 4.477
-     - 4.046 / 2.803
-     - 2.519 / 3.504
-     - 1.662 / 3.882
+     - 3.897 / 2.645
+     - 2.442 / 3.373
+     - 1.618 / 3.783
    * - ``ack*``
      - setup
      - 3.977
-     - -0.882 / 2.487
-     - -0.628 / 3.059
-     - -0.460 / 3.371
+     - -0.775 / 2.687
+     - -0.527 / 3.165
+     - -0.385 / 3.438
    * - ``ack*``
      - hold
      - -0.050
-     - 1.646 / 0.676
-     - 1.105 / 0.391
-     - 0.783 / 0.234
+     - 1.437 / 0.578
+     - 0.944 / 0.345
+     - 0.669 / 0.205
    * - ``sts*``
      - setup
      - 3.977
-     - -0.991 / 2.596
-     - -0.697 / 3.128
-     - -0.519 / 3.430
+     - -0.812 / 2.724
+     - -0.550 / 3.188
+     - -0.399 / 3.452
    * - ``sts*``
      - hold
      - -0.050
-     - 1.344 / 0.978
-     - 0.921 / 0.575
-     - 0.658 / 0.359
+     - 1.596 / 0.420
+     - 1.032 / 0.256
+     - 0.717 / 0.157
    * - ``ring_in*``
      - setup
      - 23.744
-     - -0.589 / 21.872
-     - -0.419 / 22.589
-     - -0.350 / 23.000
+     - -0.279 / 21.821
+     - -0.223 / 22.559
+     - -0.211 / 22.978
    * - ``ring_in*``
      - hold
      - -0.050
-     - 1.920 / 0.491
-     - 1.246 / 0.278
-     - 0.886 / 0.158
+     - 1.690 / 0.461
+     - 1.090 / 0.268
+     - 0.779 / 0.147
    * - ``ring_out*``
      - clock-to-out
      - 23.744
-     - 3.212 / 22.993
-     - 2.024 / 23.294
-     - 1.388 / 23.450
+     - 2.866 / 23.080
+     - 1.808 / 23.344
+     - 1.240 / 23.481
    * - ``scan_in``
      - setup
      - 4.864
-     - -0.354 / 2.846
-     - -0.221 / 3.538
-     - -0.153 / 3.950
+     - -0.219 / 3.017
+     - -0.080 / 3.605
+     - -0.020 / 3.960
    * - ``scan_in``
      - hold
      - -0.050
-     - 1.572 / 0.750
-     - 1.067 / 0.429
-     - 0.763 / 0.253
+     - 1.218 / 0.797
+     - 0.852 / 0.437
+     - 0.622 / 0.252
    * - ``scan_out``
      - clock-to-out
      - 4.864
-     - 5.322 / 1.914
-     - 3.303 / 3.107
-     - 2.136 / 3.794
+     - 4.674 / 2.255
+     - 2.896 / 3.307
+     - 1.877 / 3.911
    * - ``rst_core_n``
      - recovery
      - 8.533
-     - -1.085 / 9.618
-     - -0.726 / 9.259
-     - -0.511 / 9.044
+     - -1.248 / 9.781
+     - -0.862 / 9.395
+     - -0.619 / 9.152
    * - ``rst_ring_n``
      - recovery
      - 8.533
-     - -1.337 / 9.870
-     - -0.873 / 9.406
-     - -0.634 / 9.167
+     - -1.670 / 10.203
+     - -1.082 / 9.615
+     - -0.769 / 9.302
 
 The models are written in functional mode, so ``scan_en`` and ``test_mode`` have
 no arc, nor do the reserved ack bits ``ackN_data[47:45]``. The shift mode is not
@@ -504,7 +504,7 @@ Because the models leave out the 5% derates, their margins are mostly larger
 than the block's own slack on the same ports. ``summary.rpt`` gives that slack as
 well, timed flat in the session that writes each model, with the derates and
 without driving cells. It is positive for every group at every corner and lies up
-to 0.46 ns below the model's margin (``igr_tdata[35]`` setup, slow corner). Only
-the clock-to-output slack of ``igr_tready`` at every corner and of
-``ring_out_data[7]`` at the fast corner exceeds the margin, by at most 0.011 ns.
-The chip should therefore time the models with derates of its own.
+to 0.41 ns below the model's margin (``igr_tvalid`` setup, slow corner). Only
+the clock-to-output slack of ``igr_tready`` at the typical and fast corners and
+of ``ring_out_data[6]`` and ``ring_out_data[7]`` exceeds the margin, by at most
+0.013 ns. The chip should therefore time the models with derates of its own.

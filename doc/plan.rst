@@ -432,35 +432,43 @@ clocks. The bank registers that drive a macro's inputs and those that its output
 feed are fixed at the macro's pin edge through global placement, each over its
 own pin, so a bank's write-data and read-data gates end up at that edge as well.
 
-The tree builder then runs on both clocks with these settings:
+``clk_core`` is distributed by the flow's own script (``flow/clock_tree.tcl``),
+which finds every object by query on the placed database:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
+#. A ``sg13g2_buf_16`` at the port drives a trunk to the centre of the core, with
+   a repeater wherever the run would exceed 750 um.
+#. From the centre an H-tree of three levels halves the core along its longer
+   side at each level and ends in eight taps, one at the centre of each region of
+   about 590 um by 735 um. Every node and repeater is a ``sg13g2_buf_16``. A node
+   that would fall on a macro or its halo moves to the nearest free point.
+#. Each register clock pin and clock gate joins the region of its nearest tap. A
+   gate whose registers lie in several regions gets a copy in each further region,
+   placed at the centre of that region's share and fed by the same enable nets.
+#. At each tap one ``sg13g2_buf_16`` drives the region's registers, and the gates
+   hang in compact groups of up to eight, each group on its own ``sg13g2_buf_16``
+   at the group's centre. Beyond seven groups the group buffers hang on a further
+   ``sg13g2_buf_16`` for every eight. A gate therefore sits two or three buffer
+   levels above the registers of its region, which makes up for the gate's own
+   delay and the tree below it.
+#. Each local net, the registers' and every gated one, gets a tree of clusters:
+   the loads are split in halves across the longer side of their box until each
+   part holds at most eight, each part gets a buffer at its centre
+   (``sg13g2_buf_8`` at the leaves, ``sg13g2_buf_16`` above), and the step repeats
+   until the net drives at most eight. A gate with more than four loads, or with
+   loads spread over more than 60 um, first gets a ``sg13g2_buf_16`` beside it,
+   since the gate comes in one size only.
+#. The SRAM clock pins are hung on the tree as described below, and register clock
+   pins over 150 ps at the slow corner get a buffer of their own.
+#. The early branches are then delayed. Ahead of the highest driver whose
+   registers all arrive early, ``sg13g2_buf_2`` cells are put in series, at most
+   four in one pass, until every register arrives within 0.35 ns of the latest at
+   the slow corner on placement parasitics. This leaves 0.25 ns of the register
+   skew budget below to routing.
 
-   * - setting
-     - value
-     - reason
-   * - register clusters
-     - at most 8, within 60 um
-     - the Liberty fanout limit of 8 binds clock nets too
-   * - clock-gate clusters
-     - at most 8, within 100 um
-     - the default grouped four gates over 1.6 mm
-   * - buffer distance on the upper tree
-     - 600 um
-     - the latest register at 2.93 ns against 3.88 ns with 150 um, on run R1's placement at the slow corner
-   * - buffers
-     - ``sg13g2_buf_2`` to ``sg13g2_buf_8``, root ``sg13g2_buf_16``
-     - ``sg13g2_buf_1`` is kept out of every repair
-
-The builder puts the clock gates on a tree of their own and delays the
-ungated registers' tree by buffers in series until both arrive together. After
-it, a clock net with more than 8 loads is split, and a register clock pin more
-than 150 um from its driver is moved, with up to 7 neighbours within 60 um, to a
-``sg13g2_buf_8`` at their centre. The builder leaves such pins on leaf nets of
-gated trees whose registers are spread out, such as the two write buses, and on
-run T1's tree they were the 21 clock pins over 150 ps at the slow corner.
+``clk_ring`` reaches only the ring node in the west region, 704 registers behind
+seven gates, and the tree builder serves it with clusters of at most 8 sinks
+within 60 um (the Liberty fanout limit of 8 binds clock nets too), gate clusters
+of at most 8 within 100 um and ``sg13g2_buf_2`` to ``sg13g2_buf_8``.
 
 The SRAM clock pins are taken off ``clk_core`` before the tree is built. Each is
 then driven by its own buffer from the ungated tree net whose arrival comes
@@ -475,10 +483,11 @@ between tree levels, so a late pick costs four times an early one, and a clock
 that is still more than 0.15 ns early gets ``sg13g2_buf_2`` cells in series ahead
 of its own buffer.
 
-Repair buffers that placement leaves on gated clock nets are removed before the
-tree is built, because the tree builder stops at them. A register clock pin whose
-slew is still over 150 ps at the slow corner gets a buffer of its own, once after
-the tree and once more on the global-route estimate. In ``shift`` both clocks
+Repair buffers that placement leaves on clock nets are removed before the tree
+is built, so that every register and gate is a load of its clock's root net. A
+register clock pin whose slew is still over 150 ps at the slow corner gets a
+buffer of its own, once after the tree and once more on the global-route
+estimate. In ``shift`` both clocks
 come from one tester edge, so the root of ``clk_ring`` is delayed by a chain of
 buffers to the mean register arrival of ``clk_core``. Without it the crossing
 paths missed hold in ``shift`` by up to 2.5 ns (run M10). In ``func`` the delay
@@ -490,16 +499,20 @@ mean arrival and the crossings are bounded by ``set_max_delay
 Insertion delay that the die allows
 -----------------------------------
 
-The farthest registers lie about 2.4 mm east and 0.75 mm north or south of the
-clock ports, 3.1 mm of Manhattan distance. On run T1's tree a level of the upper
-tree (``sg13g2_buf_16`` with its wire, up to 600 um) takes 0.15 to 0.29 ns at the
-slow corner, so the upper tree needs at least six levels, about 1.1 ns. The port
-buffer adds 0.14 ns, a clock gate with its input slew 0.2 to 0.55 ns, and a gated
-tree of 64 registers at least two levels, 0.3 ns. The shortest insertion delay
-for a gated register is therefore about 1.9 ns at the slow corner, under the
-budget of 2.56 ns below. The tree builder's balancing of the ungated registers
-against the gated ones, which adds its delay buffers at the root, and the depth of
-the gated trees of the write buses are what the built tree spends beyond that.
+The clock ports sit on the west edge at mid height, and the farthest registers
+lie about 2.3 mm east and 0.6 mm north or south of them. The H-tree gives every
+tap the same wire length from the port: 1,209 um to the centre of the core and
+1,257 um from there to a tap (593, 368 and 296 um at the three levels). A run of
+``sg13g2_buf_16`` with its wire takes about 0.047 ns per 100 um at the slow
+corner, whatever the spacing between 400 and 750 um (trial T3 on placement
+parasitics: 0.150 ns after the port buffer, 0.689 ns at the centre, 1.35 to
+1.38 ns at the taps), so no tap can come earlier than about 1.3 ns. Below a tap,
+an ungated register needs the tap's buffer and one or two cluster levels, about
+0.45 ns. A gated register needs a group buffer, the gate (0.22 to 0.26 ns), the
+buffer beside it and one or two cluster levels, about 0.8 ns. The latest register
+therefore arrives at about 2.2 to 2.5 ns at the slow corner, within the budget of
+2.56 ns below, and delaying the early branches brings every other register within
+0.35 ns of it.
 
 .. list-table:: Clock tree budget, measured by ``make check-final`` on the final layout
    :header-rows: 1

@@ -402,3 +402,312 @@ all at about the same depth, and the earlier levels run 600 um apart. An earlier
 tap needs a buffered branch from the upper tree, which is the trunk that a tree
 of the project's own would place. T2 was stopped in round 2 and the step was not
 kept.
+
+Clock probes C7, the project's own distribution on R3's placement
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R3's latest register clocks were the gated ones, 1.6 ns after the earliest: the
+tree builder had put delay buffers on the upper tree (seven on the path to the
+latest write-bus register, 0.7 ns), the gated trees of the write buses spanned
+three macro rows, and the far-load buffers added a level under them. The
+distribution of ``clk_core`` was therefore written as the flow's own script
+(``flow/clock_tree.tcl``, described in the specification, section Clock
+distribution), and each version was judged on R3's placed database at 4 threads,
+with placement parasitics at the slow corner, before timing repair:
+
+.. list-table:: Probes C7, ``clk_core`` register clock arrival at the slow corner (ns)
+   :header-rows: 1
+
+   * - probe
+     - distribution
+     - before delaying early branches
+     - after
+   * - a
+     - H-tree of four levels to 16 taps, repeaters 500 um apart; each tap's gates
+       on one net, local trees by the tree builder
+     - 1.954 to 3.404
+     - not judged: the padding overshot and the latest grew to 3.99
+   * - b
+     - three levels to 8 taps, repeaters 750 um apart; gates with more than 8
+       registers at the tap, local trees by the tree builder
+     - 1.844 to 3.134
+     - not run
+   * - c
+     - as b, with a copy of each gate for every further region of its registers,
+       and no tree under small compact gated nets
+     - 1.879 to 2.681
+     - 2.275 to 2.795
+   * - d
+     - as c, every gate at its tap in groups of eight
+     - 1.721 to 2.621
+     - 2.111 to 2.610
+   * - e
+     - as d, with the tree builder's buffers 150 or 300 um apart
+     - 1.770 to 2.766 (150 um)
+     - 2.329 to 2.754
+   * - f
+     - as d, local trees by the script's own clustering, no far-load buffers
+     - 1.750 to 2.573
+     - 2.131 to 2.556
+   * - g
+     - as f, with the far-load buffers
+     - 1.750 to 2.724
+     - 2.280 to 2.704
+
+Two behaviours of the tree builder decided the last steps. Given a list of nets,
+it moved the drivers of those nets and the clock gates under them to the centre
+of their sinks (a tap buffer 390 um, a divider gate from x = 1,006 to 240 um) and
+cloned a gate on its own, and it put two buffer levels under every listed net,
+even one of two sinks. A small gate whose registers were spread, such as an ack
+merge slot gate, took 0.78 ns to drive four registers 300 um either side. The
+script's own clustering avoids both. Probe f's settings went into the flow
+(commit e8d0646); its SRAM clocks came within -0.092 to +0.038 ns of their
+read-data registers.
+
+Trial T3, the new distribution routed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial T3 copied R3's checkout with its build folder, took commit e8d0646's clock
+scripts and ran ``make final THREADS=8``, which redid the tree and every later
+stage. The tree stage ended at +0.077 ns of setup and met hold at both corners,
+with 58,578 cells against R3's 59,783, since fewer hold buffers were needed.
+Global route gave -0.015 ns at one endpoint after its repair (R3: -0.067 ns at
+2) and met hold at the slow corner (fast: -0.002 ns at one endpoint, R3:
+-0.207 ns at 7). Detailed route had 0 markers. On the routed block, extracted at
+the slow corner, the register clock arrival was:
+
+.. list-table:: Trial T3 against run R3, routed and extracted, slow corner
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - T3
+   * - ``clk_core`` register arrival (ns)
+     - 1.813 to 3.391
+     - 1.958 to 2.443
+   * - ``clk_ring`` register arrival (ns)
+     - 2.367 to 2.609
+     - 2.199 to 2.480
+   * - largest clock-pin slew (ps)
+     - 70 (tree stage estimate)
+     - 198 (lane 3 read-data registers)
+
+T3's first ECO round with the committed ECO of that time left -0.134 ns at 13
+endpoints. T3 was stopped in its second round once the ECO of trial T4 (below)
+was ready, and both rounds were run again with it at 4 threads. Round 1 left
+-0.033 ns at 2 endpoints on the flow's own extraction, with no slew or
+capacitance miss. Round 2 fell to -1.217 ns at 112 endpoints::
+
+   0.965    4.937 ^ fanout30961/X (sg13g2_buf_2)
+   0.975    5.913 ^ fanout31003/X (sg13g2_buf_2)
+   0.915    6.828 ^ fanout31002/X (sg13g2_buf_2)
+
+``repair_design`` had found two fanout violations and buffered them. The net of
+``fanout30961`` had 16 loads, 12 of them antenna diodes (``sg13g2_antennanp``)
+from the routing stage, which the sign-off command leaves out of fanout. The two
+new ``sg13g2_buf_2`` landed on long wires, and sizing could not recover them.
+Commit abdf380 lifts the fanout limit for the ECO's ``repair_design``; the ECO's
+reports and the sign-off command still check fanout.
+
+Trial T4, setup repair by sizing only in the ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R3's second ECO round read -0.276 ns before and +0.053 ns after its repair, and
+the extracted result of the rerouted block was -0.267 ns. The repair had made one
+resize and three pin swaps. Replayed by hand, a ``sg13g2_nand4`` on the failing
+path went from 0.887 to 0.546 ns after its pin swap with the same load and input
+slew: the swapped pin is no longer on the extracted wires, so the resizer times
+it with no wire. A resized cell keeps its pins on their extracted wires, so
+trial T4 limited the ECO's setup repair to sizing (``-sequence sizeup``) and ran
+both rounds again on R3's routed database at 4 threads, with two further
+changes:
+
+* a driver still over a slew or capacitance limit that cannot be made larger (a
+  macro output, a clock gate or a cell's largest size) gets a ``sg13g2_buf_8`` at
+  its pin, which takes over the net;
+* the violators of a macro's bus pin, such as ``A_DOUT[9]``, are found again; the
+  old parsing escaped the pin's own brackets and skipped them.
+
+The second ``repair_design`` after setup repair was dropped, since sizing never
+splits loads; in a first attempt it stopped round 2 with RSZ-0074. Results, each
+round's own extraction and then the sign-off command (``--only slack,electrical``):
+
+.. list-table:: Trial T4 against run R3, on R3's routed database
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - T4
+   * - round 1, setup after (slow, ns)
+     - -0.276
+     - +0.044
+   * - round 2, setup before and after (slow, ns)
+     - -0.276, -0.267
+     - +0.044, +0.056
+   * - round 2, slew / capacitance / fanout violations after
+     - 4 / 1 / 1
+     - 0 / 0 / 0
+   * - sign-off setup, ``func`` slow (ns)
+     - -0.060
+     - +0.203
+   * - sign-off worst hold (ns)
+     - +0.015 (``shift``, fast)
+     - +0.012 (``shift``, fast)
+   * - sign-off slew and capacitance
+     - 4 pins, 1 pin over
+     - none over (worst 2.28 of 2.507 ns, 295.1 of 300 fF)
+
+The repair's own reading and the extracted result now agree within 3 ps in round
+1 and exactly in round 2. Seven buffers went in, all in round 1: after the two
+``sg13g2_nand3_1`` crossbar gates (loads 499 and 514 um away), after the
+descriptor macro's ``A_DOUT[9]`` (legalised 39.9 um from the pin) and after four
+more lane 3 crossbar gates, which ``repair_design`` had split in the same round;
+those four read their slew on the old wires and were probably not needed. Sizing
+alone cannot mend a path that needs a buffer, and ``repair_design`` ahead of it can
+still meet RSZ-0074, as an earlier trial did. DRC, LVS, antennas, clocks and the
+project's own checks were not run on T4's layout.
+
+Run R4, make signoff from a clean checkout of commit 8a782eb
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R4 was ``make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=6`` on a
+fresh clone of commit 8a782eb (the new clock distribution, trial T4's ECO and
+the pending list without the slack, clocks and electrical rows) with an empty
+build folder. It was stopped twice in the ECO stage, and each time the fix was
+committed, pulled into the same checkout and the target started again, so that
+make redid the ECO and everything after it:
+
+* commit abdf380, after trial T3's second round had shown the fanout buffers
+  (the first attempt was stopped in its first round);
+* commit 95598c5, after the first round had stopped with one antenna net left
+  (``g_bank[4].u_bank.u_sram.wdata[0]_reg/D``, a write-bus net of about 600 um at
+  a Metal2 ratio of 346 against 200) after three rounds of one diode each; the
+  ECO's antenna repair now aims 20% under the ratio, with up to three passes a
+  round and five rounds, which cleared 12 nets in four rounds.
+
+With commit 95598c5 the first ECO round ended at +0.082 ns on the flow's own
+extraction with no slew, capacitance or antenna miss, and the second at -0.262
+ns at one endpoint. ``repair_design`` had buffered the fanout of a net with
+antenna diodes once more: raising the SDC's fanout limit for it (commit abdf380)
+did not help, since Liberty's limit of 8 binds the repair too. The new
+``sg13g2_buf_2`` (``fanout31002``) took 0.93 ns on its wire. The sign-off command
+on that layout passed every group it had finished when run R5 was started,
+clocks and electrical among them, and failed slack at one endpoint::
+
+   fail setup/func/slow_1p08V_125C: -0.06077 ns (at least 0), next_seq[1]_reg/Q to
+        u_carrier.decide_ok_reg/D; 1 of 18400 endpoints miss
+
+Commit 5fa2bc9 holds every net with an antenna diode (137 nets) while the ECO's
+``repair_design`` runs.
+
+Run R5, the record run
+~~~~~~~~~~~~~~~~~~~~~~
+
+Run R5 continued run R4's checkout: it was copied with its build folder, brought
+to commit 5fa2bc9 (the ECO holding diode nets) and ``make final THREADS=8`` was
+run, which redid the two ECO rounds, the final stage and the GDS. Then ``make
+signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8`` reused every stage and
+ran the sign-off command and the project's own checks, and ``make views``
+built and checked the hand-off views. Every stage before the ECO is the one that
+R4 built from an empty build folder at commit 8a782eb; no input of those stages
+changed between the two commits. The two ECO rounds took 26 minutes, the sign-off command 37 (its DRC decks 36)
+and the project's own checks 5.
+
+The first ECO round ended at +0.081 ns on the flow's own extraction with one
+capacitance pin at its limit (0.30 pF, a write-data register at bank 5's
+macro), which the second round cleared; the second round ended at +0.082 ns
+with no slew, capacitance or antenna miss and 0 router markers. The five
+remaining fanout violations in the flow's report are nets with antenna diodes.
+
+The verdict was SIGNOFF PASS::
+
+   SIGNOFF PASS eunice_arq: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+   pass setup/func/slow_1p08V_125C: 0.21923 ns (at least 0), u_ackmerge.event_select[66]_reg/Q to
+        u_carrier.decide_ok_reg/D
+   pass hold/shift/fast_1p32V_m40C: 0.00353 ns (at least 0), stat_req_reg/Q to u_ring.u_stat_req_sync.meta_reg/D
+   pass port_skew/func/slow_1p08V_125C/clk_core: 0.28281 ns (at most 0.5), u_ingress.fold_data[6]_reg/CLK
+        at 2.403, mean 2.12; 0 of 819 port registers over
+   pass slew/func/typ_1p20V_25C: 116.55 ps (at most 150), g_lane[3].u_egress.rdata[13]_reg/CLK
+   pass slew/func/slow_1p08V_125C: 0 pins over; worst g_lane[3].u_egress.rdata[63]_reg/D 2.36 ns (at most 2.507)
+   pass capacitance/func/slow_1p08V_125C: 0 pins over; worst _64939_/Y 296.8 fF (at most 300)
+
+.. list-table:: Run R5 against run R3, sign-off figures at the slow corner unless noted
+   :header-rows: 1
+
+   * - figure
+     - R3
+     - R5
+   * - setup WNS (endpoints)
+     - -0.060 ns (1)
+     - +0.219 ns (0)
+   * - hold, worst (``shift``, fast corner)
+     - +0.015 ns
+     - +0.004 ns
+   * - hold, ``func``, fast corner
+     - +0.041 ns
+     - +0.047 ns
+   * - clock-pin slew at typical
+     - 53 ps
+     - 117 ps
+   * - port-register skew, ``clk_core``
+     - 0.965 ns
+     - 0.283 ns
+   * - ``clk_core`` register arrival (``check-final``)
+     - 1.813 to 3.391 ns
+     - 1.896 to 2.403 ns
+   * - ``clk_ring`` latest arrival
+     - 2.609 ns
+     - 2.330 ns
+   * - slew / capacitance violations
+     - 4 / 1 pins
+     - 0 / 0
+   * - placed cells, cell area
+     - 60,646, 1,121,031 um2
+     - 59,185, 1,065,193 um2
+   * - power (workload, typical), of which clock
+     - 42.43 mW, 17.60 mW
+     - 39.91 mW, 15.20 mW
+   * - IR drop, VDD
+     - 0.129%
+     - 0.061%
+
+The project's own checks all passed, ``check-final`` with its clock tree budget
+among them (register skew 0.507 ns at the slow corner and 0.275 ns at the fast
+one, insertion delay 2.403 ns for ``clk_core`` and 2.330 ns for ``clk_ring``, SRAM
+clocks -0.143 to +0.028 ns from their read-data registers), as did the scan
+shift simulation of all eight chains, the four-state reset simulation, the
+withdrawn-shape check and every bad input. ``make views`` then built the views
+and ``check-views`` passed. ``runs/signoff.csv`` is R5's record, and
+``signoff/pending`` is empty.
+
+The smallest margins are the ``shift`` hold from ``stat_req`` into the ring's
+synchronizer at the fast corner (+0.004 ns) and the register skew against the
+specification's budget (0.507 against 0.60 ns). The clock-pin slew rose from 53
+to 117 ps at the typical corner, with the lane 3 read-data registers worst,
+within the limit of 150 ps.
+
+.. list-table:: What closed each class of run R1
+   :header-rows: 1
+
+   * - class
+     - fix that closed it
+     - R5 figure
+   * - clock distribution
+     - the project's own H-tree, gate copies at the taps, clustered local trees
+       and delayed early branches (commit e8d0646)
+     - skew 0.507 ns, insertion 2.403 ns, port registers 0.283 ns
+   * - setup
+     - ECO setup repair by sizing only (trial T4) and no fanout buffering of
+       diode nets in the ECO (commit 5fa2bc9)
+     - +0.219 ns
+   * - hold in ``shift``
+     - chains that start and end on ``clk_core`` flops with lockup latches, and
+       the shorter tree (R2 onwards)
+     - +0.004 ns
+   * - electrical
+     - bank registers at the pin edge (T1 onwards) and a buffer after drivers
+       that cannot grow (trial T4)
+     - no pin over
+   * - mutants
+     - new port checks in the bench (R3 onwards)
+     - 27 of 30, 17 of 20 in control logic

@@ -231,11 +231,51 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers; drc and lvs pass
      - 1,121,031
+   * - T3
+     - e8d0646 on R3's checkout (own clock distribution)
+     - 96
+     - tree to ECO (trial)
+     - -0.015 at global route; -1.217 after ECO round 2
+     - -0.015 at global route
+     - met at the slow corner; -0.002 fast at global route
+     - 0
+     - 0 router markers
+     - 1,065,998
+   * - T4
+     - R3's route, ECO setup repair by sizing only
+     - 96
+     - ECO rounds, final, sign-off slack and electrical (trial, 4 threads)
+     - +0.203 sign-off
+     - 0 sign-off
+     - met in both modes
+     - 0
+     - 0 router markers
+     - not recorded
+   * - R4
+     - clean checkout of 8a782eb, ECO from 95598c5 (RTL 4bce66d)
+     - 96
+     - full flow, full sign-off (SIGNOFF FAIL on slack), own checks
+     - -0.061 sign-off
+     - -0.061 sign-off
+     - met in both modes
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,065,296
+   * - R5
+     - 5fa2bc9 on R4's checkout (RTL 4bce66d)
+     - 96
+     - ECO rounds, final and GDS again, full sign-off (SIGNOFF PASS), own checks, views
+     - +0.219 sign-off
+     - 0 sign-off
+     - met in both modes
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,065,193
 
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2 and release 1.0).
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4 and R5).
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst

@@ -2,60 +2,62 @@
 
 Eunice-ARQ is the cross-carrier ARQ retransmit scheduler of a four-carrier bonded backhaul modem. It takes the framer's 64-bit stream at one word per cycle, cuts it into 32-word blocks with a sequence header and a CRC-32 word, and keeps each block in a retransmit buffer of 512x64 SRAMs (six at the default block window of 96 blocks) until the far end acknowledges it. Every block is sent on the carrier that is expected to deliver it first, and blocks that are reported lost or that time out are resent on the carrier that is then the earliest. A 256x32 SRAM holds the per-block descriptors, and a register ring on its own clock holds the configuration and the counters. The block is built flat on IHP SG13G2 at 8.533 ns (clk_core, 117.19 MHz).
 
-![Routed layout of run R3: six bank macros in two columns of three on the southern half with their registers along the pin edges, the descriptor macro in the north-east corner, clock buffers in yellow](doc/images/layout.png)
+![Routed layout of run R5: six bank macros in two columns of three on the southern half with their registers along the pin edges, the descriptor macro in the north-east corner, clock buffers in yellow](doc/images/layout.png)
 
-The picture shows run R3, routed, drawn by `flow/picture.py` from its final database.
+The picture shows run R5, routed, drawn by `flow/picture.py` from its final database.
 
 ## Release
 
-Release 1.0 is commit 382bed1, tagged `v1.0`, with run R3's layout and views. It is handed over as it stands and is **not signed off**: the sign-off command's verdict on R3 is SIGNOFF OPEN (25 groups pass), and the release run, `signoff run signoff/eunice_arq.toml --release` on that commit and database, ended SIGNOFF FAIL with 26 groups passing and slack, clocks and electrical failing, because items stay listed in `signoff/pending` (setup at one endpoint, port-register skew, slew on one net and capacitance at one macro output). The project's own clock tree budget is missed as well. The release run is recorded in `runs/` (Closure by class, Release 1.0).
+Run R5 (flow at commit 5fa2bc9) is signed off: `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS with 28 groups passing and nothing pending, and every own check passed. Its release run is recorded in `runs/` once it has run.
+
+Release 1.0 (commit 382bed1, tag `v1.0`, run R3) was handed over not signed off; its record stays in `runs/` (Closure by class, Release 1.0).
 
 ## Targets and results
 
-Every figure below comes from run R3 unless the row says otherwise: `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=6` at commit ee164be, in a clean checkout of commit 4b2ff95 whose empty build folder had been built up to detailed routing by run R2 (the stages before the ECO have the same inputs at both commits, so make reused them), then `make views` and the release run. RTL freeze is declared on the RTL of commit 4bce66d, and the outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um). Each miss stands in `signoff/pending`.
+Every figure below comes from run R5 unless the row says otherwise: `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` at commit 5fa2bc9, in a checkout that had been cloned empty at commit 8a782eb and built by run R4 up to detailed routing (make reused those stages by their content hashes, and redid the two ECO rounds, the final stage and the GDS for the later ECO changes), then `make views` and the release run. RTL freeze is declared on the RTL of commit 4bce66d, and the outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
 
 | target | limit | measured | run, check |
 |---|---|---|---|
-| setup, `func`, slow corner, 5% OCV, 0.256 ns uncertainty | slack at least 0 | -0.060 ns at 1 of 18,280 endpoints (`check_slot[7]` to lane 3's `read_valid`) | R3, sign-off slack |
-| setup, `func`, typical and fast corners | slack at least 0 | met | R3, sign-off slack |
-| hold, `func`, slow, typical and fast corners | slack at least 0 | met (worst +0.041 ns, fast corner) | R3, sign-off slack |
-| setup and hold, `shift`, every corner | slack at least 0 | met (hold worst +0.015 ns, fast corner) | R3, sign-off slack |
-| port budgets, inputs and outputs against the mean clock arrival | the specification's section Port budgets | met at every corner in both modes; the smallest model margin is 0.491 ns (`ring_in_data` hold, slow) | R3, sign-off slack; `views/summary.rpt` |
-| clock-pin slew at the typical corner | at most 150 ps | 53 ps at most | R3, sign-off clocks |
-| port registers against the mean clock arrival | within 0.5 ns | 0.965 ns at the slow corner (12 of 819 `clk_core` port registers, the write-bus registers behind their gates); `clk_ring` met | R3, sign-off clocks |
-| clock tree budget (register skew, insertion delay, SRAM clocks) | 0.60 ns, 2.56 ns, 0.256 ns at the slow corner | fails: `clk_core` register skew 1.578 ns at the slow corner and 0.920 ns at the fast one, insertion delay 3.391 ns (`clk_core`) and 2.609 ns (`clk_ring`) at the slow corner, bank 4's SRAM clock 0.259 ns early; the other SRAM clocks pass | R3, `check-final` |
-| slew and capacitance | Liberty and SDC limits | slew 2.883 ns against 2.507 ns at 4 pins of one crossbar net to lane 3; capacitance 67.55 fF against 64 fF at one output of the descriptor macro | R3, sign-off electrical |
-| fanout | at most 8, clock nets too | met | R3, sign-off electrical |
-| latency, last payload word in to word 0 taken | at most 8 cycles | 7 | R3, sign-off bench (`test=latency`) |
-| sustained ingress throughput | at least 1.0 word per cycle | 1.0 | R3, sign-off bench (`test=workload`) |
-| resends in the workload run | at least 125 per thousand blocks | 150 | R3, sign-off bench |
-| ingress stall cycles in the workload run | 0 | 0 | R3, sign-off bench |
-| synthesized cells | the requirements estimate 31,000; the specification's cell setting is 62,000 with a limit of 93,000 | 42,409 (42,399 without buffers and ties, 8,789 registers) | R3, sign-off size |
-| outline | die frozen at 2,391.36 x 1,493.10 um (at most 3,570,540 um2), width 1.6 times height, 52% starting utilization | 3,570,540 um2, width 1.602 x height, 52.05% at the floorplan, 59.4% of the core after repairs | R3, sign-off goals; `check-final` |
-| pins | west and east edges only | 106 west, 500 east, on Metal3 | R3, `check-final`, `check-views` |
-| layers | signals up to Metal5, supply on TopMetal1, nothing on TopMetal2 | as required, in the database, the GDS and the abstract | R3, sign-off routing; `check-final`; `check-views` |
-| static IR drop per rail | at most 2.5% (30 mV) | 0.129% (1.55 mV) on VDD and 0.121% (1.45 mV) on VSS, at 42.43 mW (workload, typical corner) | R3, sign-off ir |
-| scan | eight chains, lengths within 5% | eight chains of 1,098 or 1,099 flops (spread 0.1%), chain 0 with two lockup latches; every chain shifted through in simulation of the final netlist | R3, `check-scan-shift` |
-| DRC and LVS | no marker, no waiver | 0 markers from 862 rules of the main and extra decks; LVS passes (SRAMs as the kit's black boxes) | R3, sign-off drc and lvs |
-| gate-level simulation and equivalence | pass | both pass | R3, sign-off gatesim and equiv |
-| mutants | 85% over all modules, 70% in control logic | 27 of 30 (90%); 17 of 20 in control logic (85%) | R3, sign-off mutants |
-| coverage | every line and branch | 100% of lines and branches | R3, sign-off coverage |
-| withdrawn SRAM shapes | none in the build | none | R3, `check-macros` |
+| setup, `func`, slow corner, 5% OCV, 0.256 ns uncertainty | slack at least 0 | +0.219 ns (worst `u_ackmerge.event_select[66]` to `u_carrier.decide_ok`), no endpoint misses | R5, sign-off slack |
+| setup, `func`, typical and fast corners | slack at least 0 | met (+2.214 and +3.083 ns) | R5, sign-off slack |
+| hold, `func`, slow, typical and fast corners | slack at least 0 | met (worst +0.047 ns, fast corner) | R5, sign-off slack |
+| setup and hold, `shift`, every corner | slack at least 0 | met (hold worst +0.004 ns, fast corner) | R5, sign-off slack |
+| port budgets, inputs and outputs against the mean clock arrival | the specification's section Port budgets | met at every corner in both modes; the smallest model margin is 0.147 ns (`ring_in_valid` hold, fast) | R5, sign-off slack; `views/summary.rpt` |
+| clock-pin slew at the typical corner | at most 150 ps | 117 ps at most | R5, sign-off clocks |
+| port registers against the mean clock arrival | within 0.5 ns | 0.283 ns at most (slow corner) | R5, sign-off clocks |
+| clock tree budget (register skew, insertion delay, SRAM clocks) | 0.60 ns, 2.56 ns, 0.256 ns at the slow corner | met: `clk_core` register skew 0.507 ns at the slow corner and 0.275 ns at the fast one, insertion delay 2.403 ns (`clk_core`) and 2.330 ns (`clk_ring`) at the slow corner, SRAM clocks -0.143 to +0.028 ns from their read-data registers | R5, `check-final` |
+| slew and capacitance | Liberty and SDC limits | met | R5, sign-off electrical |
+| fanout | at most 8, clock nets too | met | R5, sign-off electrical |
+| latency, last payload word in to word 0 taken | at most 8 cycles | 7 | R5, sign-off bench (`test=latency`) |
+| sustained ingress throughput | at least 1.0 word per cycle | 1.0 | R5, sign-off bench (`test=workload`) |
+| resends in the workload run | at least 125 per thousand blocks | 150 | R5, sign-off bench |
+| ingress stall cycles in the workload run | 0 | 0 | R5, sign-off bench |
+| synthesized cells | the requirements estimate 31,000; the specification's cell setting is 62,000 with a limit of 93,000 | 42,409 (42,399 without buffers and ties, 8,789 registers) | R5, sign-off size |
+| outline | die frozen at 2,391.36 x 1,493.10 um (at most 3,570,540 um2), width 1.6 times height, 52% starting utilization | 3,570,540 um2, width 1.602 x height, 52.05% at the floorplan, 57.8% of the core after repairs | R5, sign-off goals; `check-final` |
+| pins | west and east edges only | 106 west, 500 east, on Metal3 | R5, `check-final`, `check-views` |
+| layers | signals up to Metal5, supply on TopMetal1, nothing on TopMetal2 | as required, in the database, the GDS and the abstract | R5, sign-off routing; `check-final`; `check-views` |
+| static IR drop per rail | at most 2.5% (30 mV) | 0.061% (0.735 mV) on VDD and 0.071% (0.854 mV) on VSS, at 39.91 mW (workload, typical corner) | R5, sign-off ir |
+| scan | eight chains, lengths within 5% | eight chains of 1,098 or 1,099 flops (spread 0.1%), chain 0 with two lockup latches; every chain shifted through in simulation of the final netlist | R5, `check-scan-shift` |
+| DRC and LVS | no marker, no waiver | 0 markers from 862 rules of the main and extra decks; LVS passes (SRAMs as the kit's black boxes) | R5, sign-off drc and lvs |
+| gate-level simulation and equivalence | pass | both pass | R5, sign-off gatesim and equiv |
+| mutants | 85% over all modules, 70% in control logic | 27 of 30 (90%); 17 of 20 in control logic (85%) | R5, sign-off mutants |
+| coverage | every line and branch | 100% of lines and branches | R5, sign-off coverage |
+| withdrawn SRAM shapes | none in the build | none | R5, `check-macros` |
 
 ## Status
 
-Closed: the specification, the Murphi models (`make model`), the full-size RTL at a block window of 96 (frozen), the testbench with its reference model (twelve runs, among them directed runs for the five cases of the third design review, every line and branch covered, 27 of 30 mutants caught), the frozen outline, scan with eight balanced chains that start and end on `clk_core` flops, clock trees for both clocks with clock-pin slew within the limit, routing, fill and a GDS without router markers, two ECO rounds on the routed block, the hand-off views (`make views`, described in the Eunice-ARQ integration notes), and the layout, logic, power, IR-drop, DRC, LVS and gate-level checks of the sign-off command on that layout.
+Closed: the specification, the Murphi models (`make model`), the full-size RTL at a block window of 96 (frozen), the testbench with its reference model (twelve runs, among them directed runs for the five cases of the third design review, every line and branch covered, 27 of 30 mutants caught), the frozen outline, scan with eight balanced chains that start and end on `clk_core` flops, the clock distribution of `clk_core` by the flow's own script (a buffered H-tree from the west port to eight taps, clock gates copied per region and hung at the taps, clustered local trees, early branches delayed) within the sign-off clock limits and the specification's clock tree budget, routing, fill and a GDS without router markers, two ECO rounds on the extracted routed block, the hand-off views (`make views`, described in the Eunice-ARQ integration notes), every group of the sign-off command on run R5 (SIGNOFF PASS, 28 groups, `signoff/pending` empty), and the project's own checks on the same layout.
 
-Open, each with its figure in `signoff/pending`:
+Open: nothing is listed in `signoff/pending`. What remains known and unmet is written down here and in the documents:
 
-- setup at the slow corner at one endpoint, the lane owner check (-0.060 ns);
-- port-register skew of the write-bus registers, which take `igr_tdata` directly and sit behind gated trees of 64 registers spread along the macro rows (0.965 ns against 0.5);
-- slew on one crossbar net of about 500 um to lane 3 and capacitance at one output of the descriptor macro;
-- the project's own clock tree budget: register skew, insertion delay and bank 4's SRAM clock (figures in the table).
+- two RTL defects that the bench shows only with `+known_misses`, listed in the Eunice-ARQ interface (sections Egress and Resets): a one-cycle pause after word 1 that the interface did not list, and counter copies after a core reset that can carry `SENT3`'s value into `BLOCKS_IN` and `RESENDS` until the next copy. The RTL is frozen, so neither was changed;
+- three surviving mutants (15, 21, 28), each analysed in `runs/` (Mutants and coverage);
+- two rules of the interface without a directed test: the round robin of several lanes on one bank, and the order of a new block before a resend at the ports;
+- the views carry no Liberty for the shift mode, and the models carry no OCV (the integration notes ask the top for its own derates);
+- the smallest margins of R5 are the `shift` hold at the fast corner (+0.004 ns, `stat_req` into the ring's synchronizer) and the clock tree's register skew (0.507 ns against 0.60 ns);
+- the ECO repairs setup by sizing only, which cannot mend a path that needs a buffer, and it holds nets with antenna diodes during its electrical repair.
 
-The two RTL defects that the bench shows only with `+known_misses` are listed in the Eunice-ARQ interface (sections Egress and Resets): a one-cycle pause after word 1 that the interface did not list, and counter copies after a core reset that can carry `SENT3`'s value into `BLOCKS_IN` and `RESENDS` until the next copy. The RTL is frozen, so neither was changed. Three mutants survive (15, 21, 28), each analysed in `runs/` (Mutants and coverage).
-
-The runs are recorded in `runs/`, the last ones in Closure by class. After the release, trial T2 tried a third fix for the port-register skew (late clock gates tapped earlier inside the ECO) and moved the write-bus registers by 0.013 ns only, so it was not kept; the flow of release 1.0 is unchanged. The design has one level, so flat timing across levels does not apply.
+The runs are recorded in `runs/`, the last ones in Closure by class (clock probes C7, trials T3 and T4, runs R4 and R5). The design has one level, so flat timing across levels does not apply.
 
 ## Running
 
