@@ -711,3 +711,21 @@ within the limit of 150 ps.
    * - mutants
      - new port checks in the bench (R3 onwards)
      - 27 of 30, 17 of 20 in control logic
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is commit 0fada57, tagged ``v2.0``, with run R5's database and views.
+On R5's checkout brought to that commit (records, README, pending list and
+figures only, no flow input changed), the release run was ``signoff run
+signoff/eunice_arq.toml --release -j 8 --out build/signoff/release``. It took 11
+minutes and ended::
+
+   SIGNOFF PASS eunice_arq: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record check passed (19 of 19 figures within 2% of R5's ``runs/signoff.csv``).
+``lock`` read N/A because the checkout lies outside the project's usual folder;
+``signoff lock`` in the project's folder at commit 0fada57 printed ``LOCK PASS``
+(0 of 1 locked files missing or changed). CI (``.ci/run`` on a clean clone with an
+empty home folder, 4 threads) passed at commit 0fada57 with 4 passed and 0
+failed.

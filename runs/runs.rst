@@ -271,11 +271,21 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers; drc and lvs pass
      - 1,065,193
+   * - v2.0
+     - 0fada57 on R5's database
+     - 96
+     - release run (``--release``), SIGNOFF PASS
+     - +0.219 sign-off
+     - 0 sign-off
+     - met in both modes
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,065,193
 
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4 and R5).
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0).
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst

@@ -8,13 +8,13 @@ The picture shows run R5, routed, drawn by `flow/picture.py` from its final data
 
 ## Release
 
-Run R5 (flow at commit 5fa2bc9) is signed off: `make signoff SIGNOFF_ARGS=--record` ended SIGNOFF PASS with 28 groups passing and nothing pending, and every own check passed. Its release run is recorded in `runs/` once it has run.
+Release 2.0 is commit 0fada57, tagged `v2.0`, with run R5's layout and views, and it is **signed off**. Run R5 (flow at commit 5fa2bc9) ended `make signoff SIGNOFF_ARGS=--record` with SIGNOFF PASS (28 groups passing, nothing pending) and every own check passing, and the release run, `signoff run signoff/eunice_arq.toml --release` on commit 0fada57 with R5's database, ended SIGNOFF PASS with 29 groups passing (record, DRC, LVS and mutants among them). Both are recorded in `runs/` (Closure by class, Run R5 and Release 2.0).
 
 Release 1.0 (commit 382bed1, tag `v1.0`, run R3) was handed over not signed off; its record stays in `runs/` (Closure by class, Release 1.0).
 
 ## Targets and results
 
-Every figure below comes from run R5 unless the row says otherwise: `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` at commit 5fa2bc9, in a checkout that had been cloned empty at commit 8a782eb and built by run R4 up to detailed routing (make reused those stages by their content hashes, and redid the two ECO rounds, the final stage and the GDS for the later ECO changes), then `make views` and the release run. RTL freeze is declared on the RTL of commit 4bce66d, and the outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
+Every figure below comes from run R5 unless the row says otherwise: `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` at commit 5fa2bc9, in a checkout that had been cloned empty at commit 8a782eb and built by run R4 up to detailed routing (make reused those stages by their content hashes, and redid the two ECO rounds, the final stage and the GDS for the later ECO changes), then `make views` and the release run of release 2.0. RTL freeze is declared on the RTL of commit 4bce66d, and the outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
 
 | target | limit | measured | run, check |
 |---|---|---|---|
