@@ -25,6 +25,7 @@ MACRO_CHECK := flow/check_macros.tcl
 all: place
 
 -include model/model.mk
+-include eco/eco.mk
 -include signoff/signoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk
@@ -162,24 +163,25 @@ $(BUILD_DIR)/cts.png $(BUILD_DIR)/grt.png $(BUILD_DIR)/route.png $(BUILD_DIR)/ec
 
 # hand-off views, each corner's parasitics and timing model in a session of its own, because with several
 # corners loaded every model takes the slow clock-to-output
-VIEWS := $(BUILD_DIR)/views
-VIEW_PARTS := $(BUILD_DIR)/views_parts
-VIEW_CHECK := $(BUILD_DIR)/views_check
+RELEASE_DIR ?= $(BUILD_DIR)
+VIEWS := $(RELEASE_DIR)/views
+VIEW_PARTS := $(RELEASE_DIR)/views_parts
+VIEW_CHECK := $(RELEASE_DIR)/views_check
 .PHONY: check-views check-views-fails
 
 views: $(VIEWS)/summary.rpt
-$(STAMPS)/views.hash: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds flow/views.tcl $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/views.hash: $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.gds flow/views.tcl $(LATE) $(COMMON) $(SDC)
 $(VIEWS)/summary.rpt: $(STAMPS)/views.hash
 	@rm -rf $(VIEWS) $(VIEW_PARTS)
-	$(call stage,views_parasitics_slow,VIEW_STEP=parasitics VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call stage,views_parasitics_typical,VIEW_STEP=parasitics VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
-	$(call stage,views_parasitics_fast,VIEW_STEP=parasitics VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
-	$(call stage,views_constraints_func,VIEW_STEP=constraints VIEW_MODE=func $(OPENROAD) flow/views.tcl)
-	$(call stage,views_constraints_shift,VIEW_STEP=constraints VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
-	$(call stage,views_model_slow,VIEW_STEP=model VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call stage,views_model_typical,VIEW_STEP=model VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
-	$(call stage,views_model_fast,VIEW_STEP=model VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
-	@cp $(BUILD_DIR)/final.gds $(VIEWS)/$(DESIGN).gds
+	$(call stage,views_parasitics_slow,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=parasitics VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call stage,views_parasitics_typical,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=parasitics VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
+	$(call stage,views_parasitics_fast,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=parasitics VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call stage,views_constraints_func,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=constraints VIEW_MODE=func $(OPENROAD) flow/views.tcl)
+	$(call stage,views_constraints_shift,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=constraints VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
+	$(call stage,views_model_slow,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
+	$(call stage,views_model_typical,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
+	$(call stage,views_model_fast,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	@cp $(RELEASE_DIR)/final.gds $(VIEWS)/$(DESIGN).gds
 	@cat $(VIEW_PARTS)/design.rpt $(VIEW_PARTS)/slow.rpt $(VIEW_PARTS)/typical.rpt $(VIEW_PARTS)/fast.rpt > $@
 	@$(CHECKS_PYTHON) scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --build $(VIEW_CHECK)
 	@ls -l $(VIEWS)

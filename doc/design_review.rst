@@ -16,7 +16,8 @@ marked "planned". The bench runs named ``test=...`` pass under the sign-off
 command's bench check, which runs at the default block window of 96. R1 and S3
 fail only at a window of 96 or 112, so that check covers them at 96. S5 fails
 only at 112, which ``make bench-windows`` covers (Eunice-ARQ specification,
-section Verification). No result of that target is recorded.
+section Verification). That target passed all twelve runs at 112 and 128
+(Eunice-ARQ runs, section Mutants and coverage).
 
 Some rules and structures were fixed after the second review. A third review
 read only the requirements and the specification as they stood after these
@@ -52,7 +53,8 @@ First review
      - A slot counter advances with the sequence, and ack bits are placed by
        their distance from the window base sequence, added to the base slot.
      - pipeline model (``make model``), passed. ``test=wrap`` at ``W`` = 96,
-       passed. ``test=wrap`` at 112 (``make bench-windows``), planned.
+       passed. ``test=wrap`` at 112 (``make bench-windows``, Mutants and
+       coverage), passed.
    * - R2
      - A block given up at its retry limit stayed in the state, the base stuck on
        it, and a routine ack released the block that had since taken a reused
@@ -181,7 +183,8 @@ Second review
      - The distance from the window base is taken as a signed 12-bit value, and
        only bits that fall on outstanding blocks are applied.
      - pipeline model (``make model``), passed. ``test=wrap`` at ``W`` = 96,
-       passed. ``test=wrap`` at 112 (``make bench-windows``), planned.
+       passed. ``test=wrap`` at 112 (``make bench-windows``, Mutants and
+       coverage), passed.
    * - S4
      - Nothing defined how the far end reports a lost block, so loss-driven resends
        had no input.
@@ -194,7 +197,8 @@ Second review
        so two consecutive blocks needed the same bus.
      - serious
      - The bus is chosen by slot parity, and each bank has a two-to-one bus select.
-     - ``test=workload`` at ``W`` = 112 (``make bench-windows``), planned
+     - ``test=workload`` at ``W`` = 112 (``make bench-windows``, Mutants and
+       coverage), passed
    * - S6
      - After a joint reset the sequence restarted, and acks still in flight from
        before the reset could release new blocks.

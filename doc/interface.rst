@@ -246,15 +246,16 @@ lane sends the blocks queued on it in queue order, new blocks and resends alike.
 A resent packet carries the payload and CRC of the first send, with its own
 attempt and carrier in word 0.
 
-``egrN_tvalid`` can fall between two words of a packet. This happens when the
-lane's read of its buffer bank meets an ingress write to that bank, which goes
-first, or a read of the same bank by another lane, since a bank serves lanes
-round robin. A lane checks for coming ingress writes before it starts a block
-only in a cycle that follows an accepted ingress word, so a block started while
-ingress pauses can meet a write when ingress resumes. The lane applies that check
-again in the cycle after it loads an entry, so it also pauses for one cycle after
-word 1 when its bank falls due for an ingress write in that cycle. A core reset
-also ends a packet at once (see `Resets`_).
+``egrN_tvalid`` falls between two words of a packet only when the lane's read of
+its buffer bank meets an ingress write to that bank, which goes first, or a read
+of the same bank by another lane, since a bank serves lanes round robin. A lane
+checks for coming ingress writes before it starts a block only in a cycle that
+follows an accepted ingress word, so a block started while ingress pauses can
+meet a write when ingress resumes. The check holds back only the first read of a
+block. A core reset also ends a packet at once (see `Resets`_). From release 2.1
+on a packet has no other pause. In release 2.0 a lane could also pause for one
+cycle after word 1 when its bank fell due for an ingress write in the cycle after
+the lane loaded the entry.
 
 With its lane idle and ``egrN_tready`` high, word 0 of a new block is taken no
 later than the eighth ``clk_core`` edge after the edge that accepts the block's
@@ -788,11 +789,11 @@ other side captures it. After a core reset the core takes the file that the ring
 is offering, or asks for a new one. After a ring reset the ring sends the default
 file once the core has dropped its acknowledge of any earlier transfer. A counter
 copy that a reset cuts short carries either nothing or the values from before the
-reset, with one known exception in the RTL as frozen: a copy that the ring
-requested just before a core reset can be taken after the core has restarted its
-copy index, so that ``BLOCKS_IN`` and ``RESENDS`` read the values of ``SENT3``
-until the first copy after the core holds the file. The testbench shows it with
-``+known_misses`` (``test=core_reset``, seed 6).
+reset. A copy that meets a core reset updates only the ring's copies of the two
+counters from which it was taken, with their values from before the reset, so no
+counter reads the value of another. This holds from release 2.1 on. In release
+2.0 such a copy could land in ``BLOCKS_IN`` and ``RESENDS`` until the first copy
+after the core held the file.
 
 The core leaves reset on the second or third rising edge of ``clk_core`` after
 ``rst_core_n`` rises. Ack and status words presented before that are ignored, and

@@ -380,7 +380,9 @@ against at least 0.83 free.
 A lane reads the stored words of its block in 31 consecutive cycles, so it starts
 a block only when its bank is not due for an ingress write in that time. Ingress
 visits the banks in order, so the banks due are that of the block being received
-and the next one. The rule applies only in a cycle that follows an accepted word.
+and the next one. The rule applies only in a cycle that follows an accepted word,
+and it holds back only the first read of a block. Once that read is requested,
+the block's remaining reads go ahead whichever banks fall due.
 While ingress pauses, even inside a block, a lane may start at once, because
 otherwise a block in the next bank to be written, or in the bank being written,
 would wait for as long as the pause lasts. When ingress resumes, or when
@@ -540,8 +542,12 @@ the counters and the next-sequence mirror from the core to the ring. The
 request and acknowledge bits of each transfer, and the single bits
 ``ring_running`` and ``file_want``, pass through ``arq_sync`` (two flops). The
 data words are held stable in flops without reset while the other side captures
-them. Every crossing path is bounded by the specification's longest
-``set_max_delay`` of 8.533 ns.
+them. The counter copy word holds one pair of counters (``stat_pair``), the
+pair's own index (``stat_pair_index``), the next sequence and the two ``STATUS``
+flags, all loaded on the gated clock ``stat_clk`` at the start of each copy. The
+ring places the pair by ``stat_pair_index`` and not by the core's copy index
+``stat_index``, which a core reset clears. Every crossing path is bounded by the
+specification's longest ``set_max_delay`` of 8.533 ns.
 
 One four-phase cycle of the file transfer takes about 10 ``clk_ring`` cycles,
 because the acknowledge passes a two-flop synchronizer of up to 3 ``clk_ring``
@@ -578,7 +584,9 @@ A ring reset clears the mirror and its valid bit. A core reset whose first file
 carries an invalid mirror is handled as a joint reset, with or without an
 overlapping ring reset. The copy words in both directions are held in flops
 without reset and are loaded only while their request is low, so a reset of
-either side never changes a word that the other side may capture.
+either side never changes a word that the other side may capture. This includes
+the index of the counter pair, so a copy that meets a core reset still lands in
+the ring's copies of its own pair.
 
 The minimum length of each reset is set by the slowest observer. A reset must be
 seen by the other domain's two-flop synchronizer, which takes up to 3
@@ -682,8 +690,8 @@ RTL freeze is declared on the RTL of commit 4bce66d, and the outline is frozen a
 a die of 2,391.36 x 1,493.10 um with a core of 2,371.20 x 1,470.42 um. These
 figures are written in the flow's settings, and the floorplan stage stops if a
 netlist would need a larger core at 52%. A later RTL change needs a reason from
-a report, a review or a failing test. The sizes below are those of the frozen
-RTL.
+a report, a review or a failing test. The changes made since are listed in
+`Changes after RTL freeze`_. The sizes below are those of the frozen RTL.
 
 The floorplan is drawn for ``W`` = 96 (``NB`` = 6). The floorplan script stops
 when it finds another number of bank macros, so a window of 112 or 128 needs the
@@ -944,7 +952,8 @@ of banks.
 
 The twelve bench runs pass under the sign-off command's bench check at
 ``W`` = 96 (run R1). The latency run gives 7 cycles, counted to the edge at which
-the carrier takes word 0. No result of ``make bench-windows`` is recorded.
+the carrier takes word 0. ``make bench-windows`` passes all twelve runs at 112
+and 128 (Eunice-ARQ runs, section Mutants and coverage).
 
 The ARQ message rules and the ack merge pipeline are model-checked in Murphi
 (``make model``). In the last run of that target both models pass, each fault
@@ -971,3 +980,53 @@ reach only the first two blocks of the window.
      - cycle timing and the ack merge pipeline, collisions within one cycle,
        carrier estimates and adaptive limits, the joint reset, messages older
        than half the sequence space
+
+Changes after RTL freeze
+========================
+
+Release 2.0 (commit 0fada57, with the routed database of run R5) is built from
+the frozen RTL. Its testbench held two checks that failed on that RTL and ran
+only under ``+known_misses``, which no sign-off run sets. Release 2.1 corrects
+both defects.
+
+.. list-table:: Changes in release 2.1
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - unit
+     - failing check in release 2.0
+     - cause
+     - fix
+   * - ``arq_egress``
+     - ``+test=joint_reset`` at its default seed, cycle 30134 (257888.9 ns).
+       ``egr3_tvalid`` fell for one cycle after word 1 of sequence 16 (bank 4),
+       with no write to that bank and the other lanes idle.
+     - The lane applied the start rule again in the cycle after it loaded the
+       entry, because ``reads_started`` is set a cycle after the first read
+       request. The bank fell due for an ingress write in that cycle, so the
+       second read waited.
+     - The next read request also takes account of the read requested in the
+       current cycle (``reads_started | read_valid``), so once the first read
+       is requested the start rule no longer holds back the next word.
+   * - ``arq_cfg_core`` and ``eunice_arq``
+     - ``+test=core_reset +seed=6``, cycle 11961 (102074.1 ns). ``BLOCKS_IN``
+       read 20 after a core reset, neither its 54 from before the reset nor 0.
+     - A counter copy requested just before the core reset was taken by the
+       ring after the reset had cleared ``stat_index`` to 0, so the pair of
+       ``SENT3`` landed in ``BLOCKS_IN`` and ``RESENDS``.
+     - The core keeps the pair's own index in ``stat_pair_index`` (3 flops
+       without reset on ``stat_clk``, loaded with ``stat_pair`` at the start of
+       each copy), and the ring places the pair by that index instead of
+       ``stat_index``.
+
+The checks that failed in ``test=joint_reset`` and ``test=core_reset`` run in
+every bench run of release 2.1, and the behaviours of release 2.0 are kept in the
+bench as planted faults that these checks must reject. Neither change alters the
+figures of `Latency`_ and `Throughput`_, because the egress change only removes a
+wait and the counter copy lies outside the data path.
+
+Release 2.1 is made as a functional ECO on the routed database of release 2.0.
+The frozen RTL and the testbench stay as released, so that make still rebuilds
+release 2.0. The corrected RTL and the testbench changes are kept as patches,
+which make applies to a copy of the sources. Release 2.1 has its own sign-off
+configuration, with the limits of release 2.0.

@@ -1,5 +1,5 @@
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG := signoff/eunice_arq.toml
+SIGNOFF_CONFIG ?= signoff/eunice_arq.toml
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
@@ -22,10 +22,10 @@ ci-early: build/eunice_arq/place.odb
 
 # the sign-off command, then the project's own checks on the same layout and their bad inputs;
 # every part runs, and any failure fails the target
-signoff: build/eunice_arq/final.odb build/eunice_arq/final.gds
+signoff: $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.gds $(ECO_SRC)/applied
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
-	$(MAKE) --no-print-directory check-final-fails check-scan-shift-fails SCAN_DB=$(BUILD_DIR)/final.odb || status=1; \
+	$(MAKE) --no-print-directory check-final-fails check-scan-shift-fails || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: every part ran, see the verdict above"
