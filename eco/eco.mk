@@ -47,20 +47,20 @@ $(FIX)/patch.odb: $(STAMPS)/fix_patch.hash
 	  PATCH_CHAINS=$(BUILD_DIR)/stitch/chains.rpt $(OPENROAD) flow/patch.tcl)
 	@head -n 9 $(FIX)/patch/patch.rpt
 
-$(STAMPS)/fix_eco.hash: $(FIX)/patch.odb flow/eco.tcl flow/patch.tcl flow/timing.tcl $(COMMON) $(SDC)
+$(STAMPS)/fix_eco.hash: $(FIX)/patch.odb flow/patch.tcl flow/timing.tcl $(COMMON) $(SDC)
 $(FIX)/eco.odb: $(STAMPS)/fix_eco.hash
-	$(call stage,fix_judge,BUILD_DIR=$(FIX) PATCH_JUDGE=1 $(OPENROAD) flow/patch.tcl)
-	@cat $(FIX)/patch/judge.rpt
-	@if [ "$$(cat $(FIX)/patch/rounds)" = none ]; then cp $(FIX)/patch.odb $@; exit 0; fi; \
-	$(MAKE) --no-print-directory fix-rounds
+	$(call stage,fix_judge,BUILD_DIR=$(FIX) PATCH_JUDGE=patch $(OPENROAD) flow/patch.tcl)
+	@cat $(FIX)/patch/judge_patch.rpt
+	@if [ "$$(cat $(FIX)/patch/needs_patch)" = none ]; then cp $(FIX)/patch.odb $@; else $(MAKE) --no-print-directory fix-sizing; fi
 	@test -f $@
 
-.PHONY: fix-rounds
-fix-rounds:
-	$(call stage,fix_eco_first,BUILD_DIR=$(FIX) ECO_FROM=patch.odb ECO_TO=eco_first.odb ECO_REPORTS=eco_first $(OPENROAD) flow/eco.tcl)
-	@cat $(FIX)/eco_first/summary.rpt
-	$(call stage,fix_eco,BUILD_DIR=$(FIX) ECO_FROM=eco_first.odb ECO_TO=eco.odb ECO_REPORTS=eco $(OPENROAD) flow/eco.tcl)
-	@cat $(FIX)/eco/summary.rpt
+# setup repair by sizing in place, when the patched layout misses timing
+.PHONY: fix-sizing
+fix-sizing:
+	$(call stage,fix_sizing,BUILD_DIR=$(FIX) PATCH_SIZE=1 $(OPENROAD) flow/patch.tcl)
+	$(call stage,fix_judge_sized,BUILD_DIR=$(FIX) PATCH_JUDGE=sized $(OPENROAD) flow/patch.tcl)
+	@cat $(FIX)/patch/judge_sized.rpt
+	@cp $(FIX)/sized.odb $(FIX)/eco.odb
 
 fix: $(FIX)/final.odb $(FIX)/final.gds $(FIX)/final.png
 $(STAMPS)/fix_final.hash: $(FIX)/eco.odb flow/final.tcl flow/patch.tcl flow/timing.tcl $(COMMON) $(SDC)

@@ -3,14 +3,21 @@ source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 source $macro_list
 set_thread_count $threads
-set start_db $::env(PATCH_START)
-set start_spef(slow) $::env(PATCH_SPEF_SLOW)
-set start_spef(fast) $::env(PATCH_SPEF_FAST)
 set reports $build/patch
 file mkdir $reports
 source $build/patch.tcl
 
 proc db_name {name} { string map {[ \\[ ] \\]} $name }
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
+    lappend loads $iterm
+  }
+  return $loads
+}
 
 proc find_inst {name} {
   set inst [[ord::get_db_block] findInst [db_name $name]]
@@ -71,32 +78,134 @@ proc read_layout {odb} {
 # the patched layout on its own extraction: the flow's ECO rounds run only if it misses timing or
 # an electrical limit, since their repairs move cells that the frozen placement keeps
 if {[info exists ::env(PATCH_JUDGE)]} {
-  read_layout $build/patch.odb
+  set judged $::env(PATCH_JUDGE)
+  read_layout $build/$judged.odb
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
-  write_spef $reports/patch.spef.slow
+  write_spef $reports/$judged.spef.slow
   adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
-  write_spef $reports/patch.spef.fast
-  foreach corner {slow fast} { read_spef -corner $corner $reports/patch.spef.$corner }
-  report_summary $reports/judge.rpt {slow fast}
+  write_spef $reports/$judged.spef.fast
+  foreach corner {slow fast} { read_spef -corner $corner $reports/$judged.spef.$corner }
+  report_summary $reports/judge_$judged.rpt {slow fast}
   set misses 0
   foreach corner {slow fast} {
     foreach side {max min} {
       if {[lindex [slack_summary $corner $side] 2]} { incr misses }
     }
   }
-  report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/judge_electrical.rpt
-  set stream [open $reports/judge_electrical.rpt]
+  # sign-off counts no antenna diode as a load, so fanout is counted here without them
+  report_check_types -max_slew -max_capacitance -violators > $reports/judge_${judged}_electrical.rpt
+  set stream [open $reports/judge_${judged}_electrical.rpt]
   set electrical [regexp -all {\(VIOLATED\)} [read $stream]]
   close $stream
-  set stream [open $reports/judge.rpt a]
+  set stream [open $reports/judge_${judged}_electrical.rpt a]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set loads [llength [net_loads $net]]
+    if {$loads > 8} {
+      puts $stream "fanout [$net getName] $loads (VIOLATED)"
+      incr electrical
+    }
+  }
+  close $stream
+  set stream [open $reports/judge_$judged.rpt a]
   puts $stream "pins over an electrical limit: $electrical"
   puts $stream "flow ECO rounds: [expr {$misses || $electrical ? "needed" : "not needed"}]"
   close $stream
-  puts [read [set stream [open $reports/judge.rpt]]][close $stream]
-  set stream [open $reports/rounds w]
+  puts [read [set stream [open $reports/judge_$judged.rpt]]][close $stream]
+  set stream [open $reports/needs_$judged w]
   puts $stream [expr {$misses || $electrical ? "needed" : "none"}]
   close $stream
+  exit
+}
+
+# setup repair on the patched layout's extraction by sizing cells in place: a start cell takes a larger
+# size only where the larger cell fits between its neighbours, since the frozen placement keeps every
+# start cell where it was (the flow's ECO round moved three resized cells by a site or a row on a trial)
+if {[info exists ::env(PATCH_SIZE)]} {
+  read_layout $build/patch.odb
+  set block [ord::get_db_block]
+  foreach corner {slow fast} { read_spef -corner $corner $reports/patch.spef.$corner }
+  remove_fillers
+  global_route -start_incremental
+  hold_clock_nets
+  set start {}
+  foreach inst [$block getInsts] { dict set start [$inst getName] [[$inst getMaster] getName] }
+  set accepted {}
+  set held {}
+  for {set pass 1} {$pass <= 6} {incr pass} {
+    repair_timing -setup -setup_margin 0.05 -sequence sizeup
+    set rejected 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[dict get $start $name] eq $master || [dict exists $accepted $name]} continue
+      set box [$inst getBBox]
+      set blocked 0
+      foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set other_box [$other getBBox]
+        if {[$other_box xMin] < [$box xMax] && [$other_box xMax] > [$box xMin] &&
+            [$other_box yMin] < [$box yMax] && [$other_box yMax] > [$box yMin]} {
+          set blocked 1
+          break
+        }
+      }
+      set core [$block getCoreArea]
+      if {[$box xMax] > [$core xMax]} { set blocked 1 }
+      if {$blocked} {
+        replace_cell $name [dict get $start $name]
+        $inst setDoNotTouch 1
+        lappend held $inst
+        incr rejected
+      } else {
+        dict set accepted $name $master
+      }
+    }
+    puts "patch sizing pass $pass: [dict size $accepted] cells resized in place, $rejected sizes that did not fit taken back"
+    if {!$rejected} break
+  }
+  foreach inst $held { $inst setDoNotTouch 0 }
+  foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+  set touched {}
+  dict for {name master} $accepted {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
+    }
+  }
+  foreach net [dict values $touched] {
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+  }
+  global_route -end_incremental -congestion_report_file $reports/sizing_congestion.rpt
+  file delete $reports/sizing_drc.rpt
+  detailed_route -output_drc $reports/sizing_drc.rpt -droute_end_iter 64 -verbose 1
+  set antennas [check_antennas -report_file $reports/sizing_antennas.rpt]
+  for {set round 1} {$antennas && $round <= 5} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
+    detailed_route -output_drc $reports/sizing_drc.rpt -droute_end_iter 64 -verbose 1
+    set antennas [check_antennas -report_file $reports/sizing_antennas.rpt]
+  }
+  filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+  global_connect
+  utl::teeStringBegin
+  check_placement -verbose
+  set log [utl::teeStringEnd]
+  if {[regexp {ERROR|violation} $log]} { error "check_placement found illegal cells after the sizing" }
+  set stream [open $reports/sizing_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $stream]]
+  close $stream
+  set stream [open $reports/sizing.rpt w]
+  puts $stream "cells resized in place: [dict size $accepted]"
+  dict for {name master} $accepted { puts $stream "  $name [dict get $start $name] -> $master" }
+  puts $stream "nets rerouted: [dict size $touched]"
+  puts $stream "router markers: $markers"
+  puts $stream "nets breaking the antenna rules: $antennas"
+  close $stream
+  puts [read [set stream [open $reports/sizing.rpt]]][close $stream]
+  if {$markers || $antennas} { error "the sizing route left $markers router markers and $antennas antenna nets" }
+  write_db $build/sized.odb
   exit
 }
 
@@ -109,6 +218,9 @@ if {[info exists ::env(PATCH_AFTER)]} {
 }
 
 # slack at the changed endpoints on the start layout's own extraction
+set start_db $::env(PATCH_START)
+set start_spef(slow) $::env(PATCH_SPEF_SLOW)
+set start_spef(fast) $::env(PATCH_SPEF_FAST)
 read_layout $start_db
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -120,6 +232,7 @@ global_route -start_incremental
 
 # nets of the patch
 set made_nets {}
+set made_nets_by_name {}
 set touched {}
 proc new_net {name} {
   global made_nets touched
@@ -128,6 +241,7 @@ proc new_net {name} {
   if {[[ord::get_db_block] findNet $net_name] ne "NULL"} { set net_name patch_net_[dict size $made_nets] }
   set net [odb::dbNet_create [ord::get_db_block] $net_name]
   dict set made_nets $name $net
+  dict set ::made_nets_by_name $net_name 1
   dict set touched [$net getName] $net
   return $net
 }
@@ -222,15 +336,6 @@ foreach endpoint $patch_endpoints {
   }
 }
 
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} continue
-    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} continue
-    lappend loads $iterm
-  }
-  return $loads
-}
 
 set removed {}
 while {[llength $dropped]} {
@@ -467,16 +572,160 @@ foreach entry $ties {
 }
 
 # legal places for the new cells, every other cell locked where it was routed
+proc legalize {new_insts} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_insts [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+
 global_connect
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_insts [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+legalize $new_insts
+# a new load goes on the copy of its net, behind the repair buffers, whose driver is nearest and that
+# stays within the fanout limit, diodes not counted
+proc equivalent_nets {net} {
+  set found [list $net]
+  for {set index 0} {$index < [llength $found]} {incr index} {
+    foreach iterm [[lindex $found $index] getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [output_net $inst]
+      if {$output ne "NULL" && $output ni $found && [$output getSigType] ne "CLOCK"} { lappend found $output }
+    }
+  }
+  return $found
+}
+
+set start_loads 0
+dict for {inst_name entry} $new_insts {
+  set inst [lindex $entry 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$iterm isOutputSignal] || [$net getSigType] eq "CLOCK" || [$net isSpecial]} continue
+    if {[dict exists $made_nets_by_name [$net getName]]} continue
+    set best ""
+    set best_distance 0
+    foreach candidate [equivalent_nets $net] {
+      set loads [llength [net_loads $candidate]]
+      if {[$iterm getNet] ne $candidate} { incr loads }
+      if {$loads > 8} continue
+      set driver [$candidate getFirstOutput]
+      set gap [expr {$driver eq "NULL" ? 0 : [distance [$driver getInst] $inst]}]
+      if {$best eq "" || $gap < $best_distance} {
+        set best $candidate
+        set best_distance $gap
+      }
+    }
+    if {$best eq ""} {
+      puts "patch: [$net getName] and its buffered copies are full, repair buffers it for [$inst getName]"
+      continue
+    }
+    if {$best ne $net} {
+      connect_term $iterm $best
+      incr start_loads
+    }
   }
 }
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# a start cell keeps its size, so a long wire from it to a new load gets a buffer at the start cell,
+# and a new cell with a long output wire gets one at its output; a nand3_1 that drove a new gate
+# 620 um away read 3.5 ns of slew on a trial of the patch
+proc buffer_net_part {net iterms place prefix} {
+  set block [ord::get_db_block]
+  set index [llength [$block getInsts]]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] ${prefix}_$index]
+  set output [odb::dbNet_create $block ${prefix}_net_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation {*}$place
+  $buffer setPlacementStatus PLACED
+  dict set ::touched [$net getName] $net
+  dict set ::touched [$output getName] $output
+  return $buffer
+}
+
+set long_wire [dbu 150]
+# the weakest start drivers get one from 50 um: a nor3_1 that fed its new load over 45 fF took 0.79 ns
+set weak_wire [dbu 50]
+set buffered 0
+dict for {inst_name entry} $new_insts {
+  set inst [lindex $entry 0]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [$net getSigType] eq "SCAN"} continue
+    if {[$iterm isOutputSignal]} {
+      set far {}
+      foreach load [net_loads $net] {
+        if {[distance [$load getInst] $inst] > $long_wire} { lappend far $load }
+      }
+      if {[llength $far]} {
+        set buffer [buffer_net_part $net $far [$inst getLocation] patch_drive]
+        dict set new_insts [$buffer getName] [list $buffer buffer {}]
+        incr buffered
+      }
+      continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [dict exists $new_insts [[$driver getInst] getName]]} continue
+    if {[[[$driver getInst] getMaster] isBlock] || [regexp {^sg13g2_(s?dfr|tie)} [[[$driver getInst] getMaster] getName]]} continue
+    set gap [distance [$driver getInst] $inst]
+    if {$gap > $long_wire || ($gap > $weak_wire && [string match *_1 [[[$driver getInst] getMaster] getName]])} {
+      set buffer [buffer_net_part $net [list $iterm] [[$driver getInst] getLocation] patch_drive]
+      dict set new_insts [$buffer getName] [list $buffer buffer {}]
+      incr buffered
+    }
+  }
+}
+puts "patch: $buffered buffers on long wires"
+
+# sizes of the new cells and buffers on their nets, on placement estimates; start cells and every net
+# without a new cell are held, so only the patch changes
+set held {}
+foreach inst [$block getInsts] {
+  if {![dict exists $new_insts [$inst getName]]} {
+    $inst setDoNotTouch 1
+    dict set held [$inst getName] $inst
+  }
+}
+set held_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net isDoNotTouch]} continue
+  set free 0
+  foreach iterm [$net getITerms] {
+    if {[dict exists $new_insts [[$iterm getInst] getName]]} { set free 1 }
+  }
+  if {!$free || [$net getSigType] eq "CLOCK"} {
+    $net setDoNotTouch 1
+    lappend held_nets $net
+  }
+}
+set before_repair [llength [$block getInsts]]
+
+estimate_parasitics -placement
+set_dont_use [concat $dont_use sg13g2_buf_1]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.05 -sequence sizeup
+dict for {name inst} $held { $inst setDoNotTouch 0 }
+foreach net $held_nets { $net setDoNotTouch 0 }
+foreach inst [$block getInsts] {
+  if {![dict exists $new_insts [$inst getName]] && ![dict exists $held [$inst getName]]} {
+    dict set new_insts [$inst getName] [list $inst buffer {}]
+  }
+}
+puts "patch: repair added [expr {[llength [$block getInsts]] - $before_repair}] buffers"
+
+legalize $new_insts
+
 set moved 0
 dict for {inst_name entry} $new_insts {
   set inst [lindex $entry 0]
@@ -527,12 +776,14 @@ set markers [regexp -all -line {^\s*violation type:} [read $stream]]
 close $stream
 
 # report
-set counts {gate 0 register 0 tie 0}
+set counts {gate 0 register 0 tie 0 buffer 0}
 dict for {inst_name entry} $new_insts { dict incr counts [lindex $entry 1] }
 set stream [open $reports/patch.rpt w]
 puts $stream [format "%-36s %8d" "gates added" [dict get $counts gate]]
 puts $stream [format "%-36s %8d" "registers added" [dict get $counts register]]
 puts $stream [format "%-36s %8d" "tie cells added" [dict get $counts tie]]
+puts $stream [format "%-36s %8d" "buffers added" [dict get $counts buffer]]
+puts $stream [format "%-36s %8d" "new loads moved to buffered copies" $start_loads]
 puts $stream [format "%-36s %8d" "cells removed" [llength $removed]]
 puts $stream [format "%-36s %8d" "nets rerouted" [dict size $touched]]
 puts $stream [format "%-36s %8d" "router markers" $markers]
