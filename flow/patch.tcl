@@ -75,8 +75,8 @@ proc read_layout {odb} {
   set_routing_layers -signal $signal_layers
 }
 
-# the patched layout on its own extraction: the flow's ECO rounds run only if it misses timing or
-# an electrical limit, since their repairs move cells that the frozen placement keeps
+# the patched layout on its own extraction; the sizing step below runs only if it misses timing or
+# an electrical limit
 if {[info exists ::env(PATCH_JUDGE)]} {
   set judged $::env(PATCH_JUDGE)
   read_layout $build/$judged.odb
@@ -110,7 +110,7 @@ if {[info exists ::env(PATCH_JUDGE)]} {
   close $stream
   set stream [open $reports/judge_$judged.rpt a]
   puts $stream "pins over an electrical limit: $electrical"
-  puts $stream "flow ECO rounds: [expr {$misses || $electrical ? "needed" : "not needed"}]"
+  puts $stream "setup repair by sizing in place: [expr {$misses || $electrical ? "needed" : "not needed"}]"
   close $stream
   puts [read [set stream [open $reports/judge_$judged.rpt]]][close $stream]
   set stream [open $reports/needs_$judged w]
@@ -167,6 +167,17 @@ if {[info exists ::env(PATCH_SIZE)]} {
   }
   foreach inst $held { $inst setDoNotTouch 0 }
   foreach net [$block getNets] { $net setDoNotTouch 0 }
+
+  # every cell locked, so that the legalizer only takes the new sizes into its grid
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
 
   set touched {}
   dict for {name master} $accepted {
