@@ -21,6 +21,8 @@ $(ECO_SRC)/applied: $(ECO_PATCHES) $(RTL) $(wildcard tb/*.sv) tests/cases/bench_
 	@touch $@
 	@echo "eco-source: $(ECO_PATCHES) applied in $(ECO_SRC)"
 
+$(ECO_RTL): $(ECO_SRC)/applied ;
+
 # the fixed RTL with the release's synthesis settings
 $(STAMPS)/fix_synth.hash: $(BUILD_DIR)/macros.tcl $(ECO_RTL) flow/synth.tcl flow/abc.script $(COMMON)
 $(FIX)/synth.v: $(STAMPS)/fix_synth.hash
