@@ -11,9 +11,10 @@ the four carrier modems and decoders on its east side. Its function, ports and
 registers are given in the Eunice-ARQ interface, and its structure and floorplan
 in the Eunice-ARQ specification.
 
-The block is signed off on run R5 (commit 5fa2bc9), whose sign-off run ended
-SIGNOFF PASS. The figures in these notes come from that run, with the views built
-from its final database.
+Release 2.1 is a functional ECO on the routed layout of release 2.0. The block
+is signed off on run R6 (commit 53d12d7), whose sign-off run ended SIGNOFF PASS.
+The figures in these notes come from that run, with the views built from its
+final database (``build/eunice_arq/fix/final.odb``).
 
 Clocks and resets
 =================
@@ -37,7 +38,7 @@ Clocks and resets
 The resets are synchronized inside the block, so the chip needs no reset
 synchronizer of its own. Each reset is released through a synchronizer of two
 flops in its own domain (``u_core_reset`` on ``clk_core`` and ``u_ring_reset`` on
-``clk_ring`` in run R5). The minimum length of 160 ns is four ``clk_ring``
+``clk_ring`` in run R6). The minimum length of 160 ns is four ``clk_ring``
 periods, which lets the other domain's synchronizer see the reset. It holds in
 both modes.
 
@@ -56,7 +57,7 @@ not change.
 All signal pins are on the west and east edges, on Metal3, 1.0 x 0.2 um, evenly
 spaced over the core height. None is on the north or south edge, so the block can
 abut other blocks there. The order below runs from south to north, and the
-pitches are those of run R5.
+pitches are those of run R6.
 
 .. list-table::
    :header-rows: 1
@@ -144,7 +145,7 @@ The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its vertica
 TopMetal1 straps, which run the full height of the die and which the top level
 contacts from TopMetal2. The nets alternate every 37.8 um.
 
-.. list-table:: Supply pins (run R5, commit 5fa2bc9, views built from its final database)
+.. list-table:: Supply pins (run R6, commit 53d12d7, views built from its final database)
    :header-rows: 1
    :widths: 14 22 14 16 18 16
 
@@ -175,11 +176,11 @@ Metal1 to Metal5.
 The static IR drop is limited to 30 mV (2.5% of 1.2 V) on each rail, from the
 chip's supply to the block's cells, and the drops of the two levels add. The
 block's own share was measured by the sign-off command's ir check at the typical
-corner, with the activity of the workload run (39.91 mW in run R5) and an ideal
+corner, with the activity of the workload run (39.88 mW in run R6) and an ideal
 supply on every TopMetal1 pin shape. The figure therefore holds only where the
 top contacts every strap.
 
-.. list-table:: Static IR drop (run R5, commit 5fa2bc9, sign-off ir check)
+.. list-table:: Static IR drop (run R6, commit 53d12d7, sign-off ir check)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -188,13 +189,13 @@ top contacts every strap.
      - limit
      - left to the top
    * - ``VDD``
-     - 0.735 mV (0.061%)
-     - 30 mV (2.5%)
-     - 29.27 mV (2.439%)
-   * - ``VSS``
      - 0.854 mV (0.071%)
      - 30 mV (2.5%)
      - 29.15 mV (2.429%)
+   * - ``VSS``
+     - 0.879 mV (0.073%)
+     - 30 mV (2.5%)
+     - 29.12 mV (2.427%)
 
 Scan
 ====
@@ -205,7 +206,7 @@ between two lockup latches. The other chains are on ``clk_core`` alone. In shift
 ``scan_en`` and ``test_mode`` are high and both clocks run at 40 ns from one
 tester edge.
 
-.. list-table:: Scan chains, traced in the final database (run R5, commit 5fa2bc9)
+.. list-table:: Scan chains, traced in the final database (run R6, commit 53d12d7)
    :header-rows: 1
    :widths: 16 28 28 28
 
@@ -217,7 +218,11 @@ tester edge.
      - 1,099
      - 2
      - ``clk_core``, ``clk_ring``
-   * - 1 to 4
+   * - 1
+     - 1,102
+     - 0
+     - ``clk_core``
+   * - 2 to 4
      - 1,099 each
      - 0
      - ``clk_core``
@@ -226,11 +231,16 @@ tester edge.
      - 0
      - ``clk_core``
 
+Chain 1 is three flops longer than in release 2.0. The release 2.1 ECO added the
+registers ``stat_pair_index[0]`` to ``stat_pair_index[2]`` and stitched them into
+that chain after ``stat_pair[9]``.
+
 Hand-off views
 ==============
 
-``make views`` builds the views from the final database into
-``build/eunice_arq/views`` and then runs ``make check-views`` on them.
+``make views`` builds the views from the final database of release 2.1
+(``build/eunice_arq/fix/final.odb``) into ``build/eunice_arq/fix/views`` and then
+runs ``make check-views`` on them.
 
 .. list-table::
    :header-rows: 1
@@ -270,7 +280,7 @@ model would take the slow corner's clock-to-output, which hides hold misses at
 the top. The models are written without a driving cell on any input, because a
 driving cell on the clock pin enters every arc of the model and one on a data
 input enters its checks, while the top times its own drivers. The ``clk_core``
-pin loads its driver with 0.0197 pF in the slow model. The effect of an
+pin loads its driver with 0.0196 pF in the slow model. The effect of an
 ``sg13g2_buf_4`` driver there was last measured in run R1, whose pin presented
 0.191 pF. In that run the driver added about 0.30 ns, and ``make check-final``
 measured a mean register arrival of 3.453 ns with it against 3.151 ns in the
@@ -300,7 +310,7 @@ figures are taken in the final database over every register clock pin of the
 clock, midway between the early and late arrival, with the clock gates and SRAM
 clock pins left out. Both count from the clock pin with an ideal edge.
 
-.. list-table:: Clock insertion delay in ns (run R5, commit 5fa2bc9, views built from its final database)
+.. list-table:: Clock insertion delay in ns (run R6, commit 53d12d7, views built from its final database)
    :header-rows: 1
    :widths: 16 14 14 14 14 14 14
 
@@ -313,46 +323,46 @@ clock pins left out. Both count from the clock pin with an ideal edge.
      - registers max
    * - ``clk_core``
      - slow
-     - 1.789
-     - 2.373
-     - 1.841
-     - 2.065
-     - 2.348
+     - 1.801
+     - 2.374
+     - 1.835
+     - 2.068
+     - 2.349
    * - ``clk_core``
      - typical
-     - 1.156
-     - 1.572
-     - 1.181
-     - 1.339
-     - 1.552
+     - 1.176
+     - 1.579
+     - 1.194
+     - 1.347
+     - 1.559
    * - ``clk_core``
      - fast
-     - 0.791
-     - 1.099
-     - 0.809
-     - 0.924
-     - 1.084
+     - 0.808
+     - 1.108
+     - 0.826
+     - 0.932
+     - 1.093
    * - ``clk_ring``
      - slow
-     - 1.998
-     - 2.372
-     - 2.017
+     - 2.000
+     - 2.375
+     - 2.019
      - 2.202
-     - 2.270
+     - 2.274
    * - ``clk_ring``
      - typical
-     - 1.272
-     - 1.541
-     - 1.286
-     - 1.408
-     - 1.458
+     - 1.274
+     - 1.542
+     - 1.288
+     - 1.409
+     - 1.460
    * - ``clk_ring``
      - fast
-     - 0.888
+     - 0.889
      - 1.054
-     - 0.900
-     - 0.976
-     - 1.011
+     - 0.901
+     - 0.977
+     - 1.012
 
 The spread of ``clk_core`` over its registers (0.51 ns at the slow corner) and
 its latest arrival are within the specification's clock tree budget, as
@@ -376,7 +386,7 @@ budgets count from the mean register arrival, so a port meets its budget when:
 The table gives the worst port of each group as the model's figure and the
 margin to the budget. Every margin is positive at every corner.
 
-.. list-table:: Port timing of the models in ns, model / margin (run R5, commit 5fa2bc9, views built from its final database)
+.. list-table:: Port timing of the models in ns, model / margin (run R6, commit 53d12d7, views built from its final database)
    :header-rows: 1
    :widths: 14 16 10 20 20 20
 
@@ -389,110 +399,110 @@ margin to the budget. Every margin is positive at every corner.
    * - ``igr_*``
      - setup
      - 4.877
-     - 2.017 / 0.795
-     - 1.142 / 2.397
-     - 0.750 / 3.203
+     - 1.919 / 0.891
+     - 1.034 / 2.497
+     - 0.612 / 3.333
    * - ``igr_*``
      - hold
      - -0.050
-     - 1.263 / 0.752
-     - 0.894 / 0.395
-     - 0.658 / 0.216
+     - 1.215 / 0.803
+     - 0.874 / 0.423
+     - 0.652 / 0.230
    * - ``igr_tready``
      - clock-to-out
      - 4.877
-     - 2.729 / 4.214
-     - 1.708 / 4.508
-     - 1.139 / 4.662
+     - 2.752 / 4.193
+     - 1.730 / 4.494
+     - 1.158 / 4.651
    * - ``egr*_tready``
      - setup
      - 4.477
-     - 0.661 / 1.751
-     - 0.324 / 2.814
-     - 0.128 / 3.425
+     - 0.660 / 1.750
+     - 0.314 / 2.816
+     - 0.139 / 3.406
    * - ``egr*_tready``
      - hold
      - -0.050
-     - 1.396 / 0.620
-     - 0.898 / 0.391
-     - 0.624 / 0.250
+     - 1.374 / 0.644
+     - 0.892 / 0.405
+     - 0.625 / 0.257
    * - ``egr*``
      - clock-to-out
      - 4.477
-     - 3.897 / 2.645
-     - 2.442 / 3.373
-     - 1.618 / 3.783
+     - 3.759 / 2.786
+     - 2.373 / 3.451
+     - 1.587 / 3.822
    * - ``ack*``
      - setup
      - 3.977
-     - -0.775 / 2.687
-     - -0.527 / 3.165
-     - -0.385 / 3.438
+     - -0.778 / 2.687
+     - -0.537 / 3.168
+     - -0.396 / 3.441
    * - ``ack*``
      - hold
      - -0.050
-     - 1.437 / 0.578
-     - 0.944 / 0.345
-     - 0.669 / 0.205
+     - 1.440 / 0.578
+     - 0.949 / 0.348
+     - 0.672 / 0.210
    * - ``sts*``
      - setup
      - 3.977
-     - -0.812 / 2.724
-     - -0.550 / 3.188
-     - -0.399 / 3.452
+     - -0.818 / 2.728
+     - -0.558 / 3.188
+     - -0.407 / 3.452
    * - ``sts*``
      - hold
      - -0.050
-     - 1.596 / 0.420
-     - 1.032 / 0.256
-     - 0.717 / 0.157
+     - 1.087 / 0.931
+     - 0.728 / 0.569
+     - 0.508 / 0.374
    * - ``ring_in*``
      - setup
      - 23.744
-     - -0.279 / 21.821
-     - -0.223 / 22.559
-     - -0.211 / 22.978
+     - -0.289 / 21.830
+     - -0.229 / 22.564
+     - -0.215 / 22.982
    * - ``ring_in*``
      - hold
      - -0.050
-     - 1.690 / 0.461
-     - 1.090 / 0.268
-     - 0.779 / 0.147
+     - 1.697 / 0.455
+     - 1.094 / 0.265
+     - 0.782 / 0.145
    * - ``ring_out*``
      - clock-to-out
      - 23.744
-     - 2.866 / 23.080
-     - 1.808 / 23.344
-     - 1.240 / 23.481
+     - 2.871 / 23.075
+     - 1.812 / 23.340
+     - 1.243 / 23.478
    * - ``scan_in``
      - setup
      - 4.864
-     - -0.219 / 3.017
-     - -0.080 / 3.605
-     - -0.020 / 3.960
+     - -0.364 / 3.160
+     - -0.194 / 3.711
+     - -0.105 / 4.036
    * - ``scan_in``
      - hold
      - -0.050
-     - 1.218 / 0.797
-     - 0.852 / 0.437
-     - 0.622 / 0.252
+     - 1.228 / 0.790
+     - 0.868 / 0.429
+     - 0.638 / 0.244
    * - ``scan_out``
      - clock-to-out
      - 4.864
-     - 4.674 / 2.255
-     - 2.896 / 3.307
-     - 1.877 / 3.911
+     - 4.602 / 2.330
+     - 2.885 / 3.325
+     - 1.897 / 3.899
    * - ``rst_core_n``
      - recovery
      - 8.533
-     - -1.248 / 9.781
-     - -0.862 / 9.395
-     - -0.619 / 9.152
+     - -1.258 / 9.791
+     - -0.879 / 9.412
+     - -0.635 / 9.168
    * - ``rst_ring_n``
      - recovery
      - 8.533
-     - -1.670 / 10.203
-     - -1.082 / 9.615
+     - -1.668 / 10.201
+     - -1.081 / 9.614
      - -0.769 / 9.302
 
 The models are written in functional mode, so ``scan_en`` and ``test_mode`` have
@@ -504,7 +514,7 @@ Because the models leave out the 5% derates, their margins are mostly larger
 than the block's own slack on the same ports. ``summary.rpt`` gives that slack as
 well, timed flat in the session that writes each model, with the derates and
 without driving cells. It is positive for every group at every corner and lies up
-to 0.41 ns below the model's margin (``igr_tvalid`` setup, slow corner). Only
+to 0.40 ns below the model's margin (``rst_core_n`` recovery, slow corner). Only
 the clock-to-output slack of ``igr_tready`` at the typical and fast corners and
-of ``ring_out_data[6]`` and ``ring_out_data[7]`` exceeds the margin, by at most
-0.013 ns. The chip should therefore time the models with derates of its own.
+of ``ring_out_data[7]`` at every corner exceeds the margin, by at most
+0.016 ns. The chip should therefore time the models with derates of its own.

@@ -129,7 +129,8 @@ word is at row 287.
 
 The floorplan script stops when it finds a number of bank macros other than six.
 The sign-off testbench runs at ``W`` = 96, and ``make bench-windows`` builds and
-runs it at 112 and 128. No result of ``make bench-windows`` is recorded.
+runs it at 112 and 128, where it passes all twelve runs (Eunice-ARQ runs,
+section Mutants and coverage).
 
 In the four-bank plan, slot ``s`` was in bank ``s mod 4`` at rows
 ``(s div 4) * 32 + k``, with a 10-bit address.

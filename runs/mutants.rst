@@ -175,8 +175,10 @@ the data that a read returns, which the payload and CRC checks compare.
 Known misses
 ~~~~~~~~~~~~
 
-Two checks fail on the design and run only with ``+known_misses``, which no
-sign-off run sets.
+Two checks failed on the release 2.0 RTL and ran only with ``+known_misses``,
+which no sign-off run sets. Release 2.1 corrects both (Eunice-ARQ specification,
+section Changes after RTL freeze). Its bench makes both checks in every run, and
+the record is in Release 2.1 ECO. The text that follows describes release 2.0.
 
 ``+test=core_reset +seed=6 +known_misses`` fails with::
 

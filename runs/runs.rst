@@ -281,11 +281,51 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers; drc and lvs pass
      - 1,065,193
+   * - F1
+     - 0fada57 and eco/rtl.patch
+     - 96
+     - functional patch on R5's database, routed and extracted
+     - -2.303
+     - not recorded
+     - +0.031
+     - 0
+     - 0 markers
+     - not recorded
+   * - F2
+     - 0fada57 and eco/rtl.patch
+     - 96
+     - functional patch on a rebuild of release 2.0, routed and extracted
+     - -0.267
+     - -0.709
+     - +0.031
+     - 0
+     - 0 markers
+     - not recorded
+   * - F3
+     - 0fada57 and eco/rtl.patch
+     - 96
+     - as F2 with more buffers, then sizing in place; sign-off groups by --only
+     - -0.142, then +0.075 (+0.250 sign-off)
+     - -0.142, then 0
+     - +0.031 (+0.022 sign-off)
+     - 0
+     - 0 markers
+     - 1,066,361
+   * - R6
+     - 0fada57 and eco/rtl.patch, flow 53d12d7
+     - 96
+     - release 2.0 rebuilt from an empty folder, functional patch, sizing in place, full sign-off (SIGNOFF PASS), own checks, views
+     - +0.222 sign-off
+     - 0 sign-off
+     - met in both modes
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,066,381
 
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0).
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0) and `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1).
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst
@@ -293,3 +333,4 @@ E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, 
 .. include:: first_routed.rst
 .. include:: timing_pass.rst
 .. include:: closure.rst
+.. include:: release_2_1.rst
