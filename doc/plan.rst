@@ -1029,4 +1029,7 @@ Release 2.1 is made as a functional ECO on the routed database of release 2.0.
 The frozen RTL and the testbench stay as released, so that make still rebuilds
 release 2.0. The corrected RTL and the testbench changes are kept as patches,
 which make applies to a copy of the sources. Release 2.1 has its own sign-off
-configuration, with the limits of release 2.0.
+configuration, with the limits of release 2.0. The three ``stat_pair_index``
+registers are scan flops in chain 1, which holds 1,102 flops in release 2.1
+against 1,098 or 1,099 in the others (run R6), and they are clocked by the local
+tree of the counter copy's clock gate.
