@@ -295,3 +295,27 @@ threads).
 ``make views`` on R6's checkout built the views of release 2.1 from its final
 database in 3 minutes at 4 threads, and ``check-views`` passed. The smallest model
 margin is 0.145 ns (``ring_in_valid`` hold, fast corner).
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is commit 53d12d7, tagged ``v2.1``, with run R6's database and views.
+On R6's checkout, with the ``runs/signoff.csv`` that R6 had just written, the
+release run was ``signoff run signoff/eunice_arq_eco.toml --release -j 8 --out
+build/signoff/release``. It took 12 minutes and ended::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  frozen       7 of 7 items passed, 219 s
+           note: clock_tree: frozen.except allows 3 changes
+           note: placement: frozen.except allows 47 changes
+   PASS  drc          3 of 3 items passed, 668 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS eunice_arq: 31 passed; not applicable: rebuilt, levels, faults
+
+``signoff lock`` in the project's folder printed ``LOCK PASS`` (0 of 1 locked
+files missing or changed).
+
+Not done in this ECO: the patch stage repeats the route, antenna and fill steps
+of ``flow/eco.tcl`` in two places rather than sharing them, because release
+2.0's scripts stay as released. Its cone matching is by simulation, and the
+proof rests on the sign-off equiv check.

@@ -321,6 +321,16 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers; drc and lvs pass
      - 1,066,381
+   * - v2.1
+     - 53d12d7 on R6's database
+     - 96
+     - release run (``--release``), SIGNOFF PASS
+     - +0.222 sign-off
+     - 0 sign-off
+     - met in both modes
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,066,381
 
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
