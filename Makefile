@@ -25,7 +25,6 @@ MACRO_CHECK := flow/check_macros.tcl
 all: place
 
 -include model/model.mk
--include eco/eco.mk
 -include signoff/signoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk

@@ -19,6 +19,7 @@ module arq_cfg_core (
   output logic             stat_req,
   input  logic             stat_ack,
   output logic [2:0]       stat_index,
+  output logic [2:0]       stat_pair_index,
   output logic [1:0][31:0] stat_pair,
   output logic [11:0]      stat_next_seq,
   output logic             stat_file_held,
@@ -219,8 +220,11 @@ module arq_cfg_core (
     .clk_out     (stat_clk)
   );
 
-  // held while stat_req is high, no reset for the same reason as the file word
+  // held while stat_req is high, no reset for the same reason as the file word.
+  // The pair carries its own index, because a core reset clears stat_index
+  // while the ring may still take the pair from before the reset.
   always_ff @(posedge stat_clk) begin
+    stat_pair_index <= stat_index;
     stat_pair[0] <= counter[2 * stat_index];
     stat_pair[1] <= counter[2 * stat_index + 1];
     stat_next_seq <= next_seq;

@@ -242,7 +242,9 @@ module arq_egress #(
     if (engine_load) begin
       read_valid_next = !write_due[load_bank];
     end else if (engine_valid && !engine_release && !cancel_after && !reads_done_after) begin
-      read_valid_next = credit_ok & (reads_started | !write_due[engine_bank]);
+      // a read requested in this cycle has started the block, so the start
+      // rule must not hold back the next word
+      read_valid_next = credit_ok & (reads_started | read_valid | !write_due[engine_bank]);
     end
   end
 

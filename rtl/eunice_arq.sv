@@ -131,6 +131,7 @@ module eunice_arq
   logic stat_req;
   logic stat_ack;
   logic [2:0] stat_index;
+  logic [2:0] stat_pair_index;
   logic [1:0][31:0] stat_pair;
   logic [11:0] stat_next_seq;
   logic stat_file_held;
@@ -176,7 +177,7 @@ module eunice_arq
     .file_mirror_seq     (file_mirror_seq),
     .stat_req            (stat_req),
     .stat_ack            (stat_ack),
-    .stat_index          (stat_index),
+    .stat_index          (stat_pair_index),
     .stat_pair           (stat_pair),
     .stat_next_seq       (stat_next_seq),
     .stat_file_held      (stat_file_held),
@@ -201,6 +202,7 @@ module eunice_arq
     .stat_req            (stat_req),
     .stat_ack            (stat_ack),
     .stat_index          (stat_index),
+    .stat_pair_index     (stat_pair_index),
     .stat_pair           (stat_pair),
     .stat_next_seq       (stat_next_seq),
     .stat_file_held      (stat_file_held),

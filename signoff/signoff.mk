@@ -22,10 +22,10 @@ ci-early: build/eunice_arq/place.odb
 
 # the sign-off command, then the project's own checks on the same layout and their bad inputs;
 # every part runs, and any failure fails the target
-signoff: $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.gds $(ECO_SRC)/applied
+signoff: $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory signoff-own || status=1; \
-	$(MAKE) --no-print-directory check-final-fails check-scan-shift-fails || status=1; \
+	$(MAKE) --no-print-directory check-final-fails check-scan-shift-fails SCAN_DB=$(FINAL_DB) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: every part ran, see the verdict above"

@@ -1,22 +1,18 @@
 BENCH_BUILD ?= build/bench_windows
 BENCH_WINDOWS ?= 112 128
-BENCH_DESIGN := eco/design.json
-BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("$(BENCH_DESIGN)"))["bench"]["plusargs"] if p.startswith("+test=") and " " not in p))')
+BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"] if p.startswith("+test=") and " " not in p))')
 BENCH_PLUSARGS ?=
 BENCH_PERIOD := +period_ns=8.533
 
 .PHONY: bench-windows bench-windows-fails bench-faults
 
-# sources as sign-off's bench reads them, in the release 2.1 copy
-BENCH_COPY := build/eco
-BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["files"]))')
-BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(BENCH_DESIGN)"))["bench"]["files"]))')
-BENCH_TOP_RTL := $(BENCH_COPY)/rtl/eunice_arq.sv
-BENCH_FAULTS := $(BENCH_COPY)/tests/cases/bench_faults.txt
+# sources as sign-off's bench reads them
+BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 BENCH_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
-	$(BENCH_COPY)/tb/sg13g2_slgcp_1.sv
+	tb/sg13g2_slgcp_1.sv
 VERILATOR_BENCH := verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	--x-initial unique --x-assign unique -j $(THREADS) --top-module eunice_arq_tb -o bench
@@ -33,23 +29,19 @@ define bench_run
 	fi
 endef
 
-# eco-source remakes the whole copy and then its stamp, so the stamp stands for
-# the copy's files
-BENCH_INPUTS := $(BENCH_COPY)/applied $(filter-out $(BENCH_COPY)/%,$(BENCH_MODELS)) $(BENCH_DESIGN) tb/bench.mk
-
 # Verilator's -G reaches only the top module, which is the testbench, so each
 # window is set in a copy of the top-level RTL
-$(BENCH_BUILD)/w%/bench: $(BENCH_INPUTS)
+$(BENCH_BUILD)/w%/bench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json tb/bench.mk
 	@mkdir -p $(@D)
-	@sed 's/parameter int BLOCK_WINDOW = [0-9]*/parameter int BLOCK_WINDOW = $*/' $(BENCH_TOP_RTL) > $(@D)/eunice_arq.sv
-	@grep -q 'parameter int BLOCK_WINDOW = $*$$' $(@D)/eunice_arq.sv || { echo "no BLOCK_WINDOW default in $(BENCH_TOP_RTL)"; exit 1; }
+	@sed 's/parameter int BLOCK_WINDOW = [0-9]*/parameter int BLOCK_WINDOW = $*/' rtl/eunice_arq.sv > $(@D)/eunice_arq.sv
+	@grep -q 'parameter int BLOCK_WINDOW = $*$$' $(@D)/eunice_arq.sv || { echo "no BLOCK_WINDOW default in rtl/eunice_arq.sv"; exit 1; }
 	@echo "bench-windows: building the bench at W=$*"
-	@$(VERILATOR_BENCH) --Mdir $(@D)/obj $(BENCH_MODELS) $(filter-out $(BENCH_TOP_RTL),$(BENCH_RTL)) $(@D)/eunice_arq.sv \
+	@$(VERILATOR_BENCH) --Mdir $(@D)/obj $(BENCH_MODELS) $(filter-out rtl/eunice_arq.sv,$(BENCH_RTL)) $(@D)/eunice_arq.sv \
 	  $(BENCH_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 	@cp $(@D)/obj/bench $@
 
 # the window read from the ID register must be the one built
-bench-windows: eco-source $(foreach window,$(BENCH_WINDOWS),$(BENCH_BUILD)/w$(window)/bench)
+bench-windows: $(foreach window,$(BENCH_WINDOWS),$(BENCH_BUILD)/w$(window)/bench)
 	@status=0; \
 	for window in $(BENCH_WINDOWS); do \
 	  for test in $(BENCH_TESTS); do \
@@ -60,29 +52,28 @@ bench-windows: eco-source $(foreach window,$(BENCH_WINDOWS),$(BENCH_BUILD)/w$(wi
 	done; \
 	exit $$status
 
-# a fault of the copy's bench_faults.txt must fail bench-windows at every window;
-# the list is read when the recipe runs, since eco-source writes it
-bench-windows-fails: eco-source $(foreach window,$(BENCH_WINDOWS),$(BENCH_BUILD)/w$(window)/bench)
-	@fault=$$(grep -m 1 '^+test=workload +inject=payload' $(BENCH_FAULTS) | cut -d ' ' -f 2); \
-	[ -n "$$fault" ] || { echo "bench-windows-fails: no payload fault in $(BENCH_FAULTS)"; exit 1; }; \
-	if $(MAKE) --no-print-directory bench-windows BENCH_TESTS=workload BENCH_PLUSARGS="$$fault" \
+# a fault of tests/cases/bench_faults.txt must fail bench-windows at every window
+BENCH_WINDOWS_FAULT := $(shell grep -m 1 '^+test=workload +inject=payload' tests/cases/bench_faults.txt | cut -d ' ' -f 2)
+
+bench-windows-fails: $(foreach window,$(BENCH_WINDOWS),$(BENCH_BUILD)/w$(window)/bench)
+	@if $(MAKE) --no-print-directory bench-windows BENCH_TESTS=workload BENCH_PLUSARGS="$(BENCH_WINDOWS_FAULT)" \
 	  > $(BENCH_BUILD)/fails.log 2>&1; then \
-	  cat $(BENCH_BUILD)/fails.log; echo "bench-windows-fails: the run with $$fault passed"; exit 1; fi; \
-	for window in $(BENCH_WINDOWS); do \
+	  cat $(BENCH_BUILD)/fails.log; echo "bench-windows-fails: the run with $(BENCH_WINDOWS_FAULT) passed"; exit 1; fi
+	@for window in $(BENCH_WINDOWS); do \
 	  grep -q "W=$$window test=workload FAILED" $(BENCH_BUILD)/fails.log || \
 	    { cat $(BENCH_BUILD)/fails.log; echo "bench-windows-fails: W=$$window failed for another reason"; exit 1; }; \
-	done; \
-	echo "bench-windows-fails: $$fault rejected as expected at W=$(BENCH_WINDOWS)"
+	done
+	@echo "bench-windows-fails: $(BENCH_WINDOWS_FAULT) rejected as expected at W=$(BENCH_WINDOWS)"
 
-# every line of the copy's bench_faults.txt must end in BENCH FAIL at the design's own window
-$(BENCH_BUILD)/default/bench: $(BENCH_INPUTS)
+# every line of tests/cases/bench_faults.txt must end in BENCH FAIL at the design's own window
+$(BENCH_BUILD)/default/bench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json tb/bench.mk
 	@mkdir -p $(@D)
 	@echo "bench-faults: building the bench at the default window"
 	@$(VERILATOR_BENCH) --Mdir $(@D)/obj $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(@D)/build.log 2>&1 || \
 	  { tail -n 30 $(@D)/build.log; exit 1; }
 	@cp $(@D)/obj/bench $@
 
-bench-faults: eco-source $(BENCH_BUILD)/default/bench
+bench-faults: $(BENCH_BUILD)/default/bench
 	@status=0; number=0; \
 	while read -r line; do \
 	  case "$$line" in "#"*|"") continue;; esac; \
@@ -91,5 +82,5 @@ bench-faults: eco-source $(BENCH_BUILD)/default/bench
 	  $(BENCH_BUILD)/default/bench $$line $(BENCH_PERIOD) > $$log 2>&1; \
 	  if grep -q 'BENCH FAIL' $$log; then echo "bench-faults: $$line failed as expected"; \
 	  else echo "bench-faults: $$line did not fail, see $$log"; status=1; fi; \
-	done < $(BENCH_FAULTS); \
+	done < tests/cases/bench_faults.txt; \
 	exit $$status
