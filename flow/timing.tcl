@@ -109,7 +109,7 @@ proc read_registers {macro} {
       set master [$inst getMaster]
       if {[$master isBlock]} continue
       if {[regexp {^sg13g2_(s?df|dl)} [$master getName]]} {
-        if {[[$load getMTerm] getName] eq "D"} { lappend found $inst }
+        if {[[$load getMTerm] getName] eq "D"} { dict set found [$inst getId] $inst }
         continue
       }
       foreach out [$inst getITerms] {
@@ -117,7 +117,7 @@ proc read_registers {macro} {
       }
     }
   }
-  return [lsort -unique $found]
+  return [dict values $found]
 }
 
 # the nets of a clock tree from its root through buffers, ahead of any clock gate
@@ -257,7 +257,7 @@ proc clock_network {{ports {clk_core clk_ring}}} {
       set inst [$load getInst]
       set master [[$inst getMaster] getName]
       if {[regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-        lappend buffers $inst
+        dict set buffers [$inst getId] $inst
       } elseif {$master ne "sg13g2_slgcp_1" || [[$load getMTerm] getName] ne "CLK"} {
         continue
       }
@@ -266,7 +266,9 @@ proc clock_network {{ports {clk_core clk_ring}}} {
       }
     }
   }
-  list $found [lsort -unique $buffers]
+  # buffers in the order found: sorted handles would follow their memory addresses, which change
+  # from run to run, and remove_buffers would free and reuse the ids in a different order each time
+  list $found [dict values $buffers]
 }
 
 # mean register clock arrival of a clock at one corner, in ns
@@ -277,10 +279,15 @@ proc mean_arrival {clock corner} {
 }
 
 # buffers in series at the root of one clock until its mean register arrival is within half a
-# buffer of the reference clock's; returns the number of buffers
+# buffer of the reference clock's, or of a reference given in ns; returns the number of buffers
 proc balance_clock_root {clock reference master corner prefix} {
   set block [ord::get_db_block]
-  set target [mean_arrival $reference $corner]
+  set target [expr {[string is double -strict $reference] ? $reference : [mean_arrival $reference $corner]}]
+  if {[mean_arrival $clock $corner] >= $target} {
+    puts [format "clock balance: %s arrives %.3f ns after its target %.3f ns, no buffer added" $clock \
+      [expr {[mean_arrival $clock $corner] - $target}] $target]
+    return 0
+  }
   set start [mean_arrival $clock $corner]
   set count 0
   set step 0.0
@@ -496,5 +503,100 @@ proc split_far_clock_loads {radius span master_name prefix} {
     }
   }
   puts "clock far loads: $inserted buffers for register clock pins over $radius um from their driver"
+  return $inserted
+}
+
+# every pin of the clock network within the SDC's clock-path limit, at the slow corner on the current
+# estimate: a buffer driver takes the next size up to sg13g2_buf_16, a clock gate gets a sg13g2_buf_8 at
+# its output, and a sg13g2_buf_16 still over has its loads split in two halves along the longer side,
+# each on a buffer of its own at the half's centre
+proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
+  set block [ord::get_db_block]
+  set inserted 0
+  set resized 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    sta::worst_slack_cmd max
+    set over {}
+    lassign [clock_network] nets
+    foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $nets] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set worst 0.0
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "NULL" || $pin eq ""} continue
+        set worst [expr {max($worst, [get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      }
+      if {$worst > $limit} { lappend over $net }
+    }
+    if {![llength $over]} break
+    set step 0
+    foreach net $over {
+      set driver [$net getFirstOutput]
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_buf_(2|4|8)$} $master -> size]} {
+        replace_cell [$inst getName] sg13g2_buf_[expr {$size * 2}]
+        incr resized
+        incr step
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} { lassign [[$iterm getInst] getLocation] x y }
+        lappend loads [list $x $y $iterm]
+      }
+      if {$master eq "sg13g2_slgcp_1"} {
+        set groups [list $loads]
+      } elseif {[llength $loads] > 1} {
+        set xs [lmap load $loads { lindex $load 0 }]
+        set ys [lmap load $loads { lindex $load 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set loads [lsort -integer -index $axis $loads]
+        set half [expr {([llength $loads] + 1) / 2}]
+        set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+      } else {
+        lassign [$driver getAvgXY] found x0 y0
+        lassign [lindex $loads 0] x1 y1
+        set groups [list [list [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [lindex $loads 0 2]]]]
+      }
+      foreach group $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach load $group {
+          incr sum_x [lindex $load 0]
+          incr sum_y [lindex $load 1]
+        }
+        if {$master eq "sg13g2_slgcp_1"} {
+          lassign [$inst getLocation] x y
+        } else {
+          set x [expr {$sum_x / [llength $group]}]
+          set y [expr {$sum_y / [llength $group]}]
+        }
+        set size [expr {$master eq "sg13g2_slgcp_1" ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
+        set cell [odb::dbInst_create $block [[ord::get_db] findMaster $size] ${prefix}_$inserted]
+        set output [odb::dbNet_create $block ${prefix}_net_$inserted]
+        $output setSigType CLOCK
+        foreach load $group {
+          set iterm [lindex $load 2]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        [$cell findITerm A] connect $net
+        [$cell findITerm X] connect $output
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr inserted
+      }
+      incr step
+    }
+    puts "clock net slew pass $pass: [llength $over] nets over [format %.3f $limit] ns, $step repaired"
+    detailed_placement
+    estimate_parasitics $estimate
+  }
+  puts "clock net slew: $resized drivers resized, $inserted buffers inserted"
   return $inserted
 }
