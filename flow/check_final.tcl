@@ -11,6 +11,7 @@ set sram_offset_limit 0.256
 set insertion_limit 2.560
 set clock_corners {slow fast}
 set slew_corners {slow typical fast}
+set arrival_corners {slow typical fast}
 
 set failures 0
 proc result {passed check detail} {
@@ -35,6 +36,19 @@ proc via_layers {box} {
   list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]
 }
 
+# worst rise or fall slew at a pin over the scenes given, in ns
+proc slew_at {pin scenes} {
+  set slew 0.0
+  foreach vertex [$pin vertices] {
+    foreach edge {rise fall} {
+      set value [$vertex slew_scenes_string $edge $scenes max 0 4]
+      if {![string is double -strict $value]} { error "check_final: unparsed slew $value at [get_full_name $pin]" }
+      set slew [expr {max($slew, $value)}]
+    }
+  }
+  return $slew
+}
+
 proc finish {} {
   global failures
   if {$failures} { error "check_final: $failures check(s) failed" }
@@ -42,7 +56,7 @@ proc finish {} {
 }
 
 set part [expr {[info exists ::env(FINAL_CHECK)] ? $::env(FINAL_CHECK) : "layout"}]
-if {$part ni {layout clocks}} { error "check_final: FINAL_CHECK is $part, not layout or clocks" }
+if {$part ni {layout clocks test}} { error "check_final: FINAL_CHECK is $part, not layout, clocks or test" }
 read_db [required FINAL_DB]
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
@@ -240,13 +254,14 @@ if {$part eq "layout"} {
   exit
 }
 
-# clocks of one mode on the extracted parasitics
+# one mode on the extracted parasitics
 set mode [expr {[info exists ::env(FINAL_MODE)] ? $::env(FINAL_MODE) : "func"}]
 set sdc [expr {[info exists ::env(FINAL_SDC)] ? $::env(FINAL_SDC) : "constraints/$mode.sdc"}]
 if {![file exists $sdc]} { error "check_final: $sdc does not exist" }
-# clock-path slew limits in the mode's constraints and the files that they source
+# clock-path slew limits and input drives in the mode's constraints and the files that they source
 set files [list $sdc]
 set limits {}
+set drives {}
 for {set index 0} {$index < [llength $files]} {incr index} {
   set file [lindex $files $index]
   set stream [open $file]
@@ -263,8 +278,15 @@ for {set index 0} {$index < [llength $files]} {incr index} {
   if {[regexp -line {^\s*set_max_transition\s+.*-clock_path} $text] && ![llength $limits]} {
     error "check_final: unparsed set_max_transition -clock_path in $file"
   }
+  foreach {whole arguments} [regexp -all -inline -line {^\s*set_driving_cell\s+(.*)$} $text] {
+    if {![regexp {\-lib_cell\s+(\S+)} $arguments -> cell] || ![regexp {\-pin\s+(\S+)} $arguments -> pin] ||
+        ![regexp {(\[.*\])\s*$} $arguments -> objects]} {
+      error "check_final: unparsed set_driving_cell in $file: $arguments"
+    }
+    lappend drives [list $cell $pin $objects]
+  }
 }
-set loaded [expr {[llength $limits] ? $slew_corners : $clock_corners}]
+set loaded [expr {$part eq "test" ? {slow} : $slew_corners}]
 
 # FINAL_SPEF names one file for every corner, or corner=file pairs
 if {![info exists ::env(FINAL_SPEF)] || $::env(FINAL_SPEF) eq ""} { error "check_final: FINAL_SPEF is not set" }
@@ -286,6 +308,150 @@ read_views $loaded
 set ::clock_tree_built 1
 read_constraints $sdc 0
 foreach corner $loaded { read_spef -corner $corner [dict get $spef $corner] }
+
+if {$part eq "test"} {
+
+  # scan_en and test_mode with their case analysis lifted. Both modes hold them constant and time none
+  # of their nets, although scan_en reaches every scan flop and clock gate.
+  set test_ports {scan_en test_mode}
+  set test_transition_limit 1.5
+  unset_case_analysis [get_ports $test_ports]
+  sta::worst_slack_cmd max
+  set scene [sta::find_scene slow]
+  set scenes [list $scene]
+
+  # max_capacitance of every output pin in the slow Liberty, or the library default, in pF
+  set stream [open $cell_lib(slow)]
+  set capacitance_limits {}
+  set cell ""
+  set pin ""
+  while {[gets $stream line] >= 0} {
+    if {[regexp {^\s*capacitive_load_unit\s*\(\s*(\S+?)\s*,\s*(\w+)\s*\)} $line -> scale unit] && ($scale != 1 || $unit ne "pf")} {
+      error "check_final: $cell_lib(slow) gives capacitance in $scale $unit, not 1 pf"
+    } elseif {[regexp {^\s*default_max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      set default_capacitance_limit $value
+    } elseif {[regexp {^\s*cell\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin\s*\(\s*"?([^")\s]+)"?\s*\)} $line -> pin]} {
+    } elseif {[regexp {^\s*max_capacitance\s*:\s*([0-9.eE+-]+)} $line -> value]} {
+      if {$cell eq "" || $pin eq ""} { error "check_final: max_capacitance outside a pin in $cell_lib(slow): $line" }
+      dict set capacitance_limits $cell/$pin $value
+    }
+  }
+  close $stream
+  if {![info exists default_capacitance_limit]} { error "check_final: $cell_lib(slow) has no default_max_capacitance" }
+  proc capacitance_limit {cell pin} {
+    global capacitance_limits default_capacitance_limit
+    expr {[dict exists $capacitance_limits $cell/$pin] ? [dict get $capacitance_limits $cell/$pin] : $default_capacitance_limit}
+  }
+
+  utl::redirectStringBegin
+  report_parasitic_annotation -report_unannotated
+  set unannotated [split [utl::redirectStringEnd] \n]
+
+  foreach port $test_ports {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      result 0 "$port nets" "no port $port, or it drives no net"
+      continue
+    }
+
+    # the port's drive from the constraints
+    set drive ""
+    foreach entry $drives {
+      lassign $entry cell pin objects
+      foreach object [subst -nobackslashes -novariables $objects] {
+        if {[get_full_name $object] eq $port} { set drive [list $cell $pin] }
+      }
+    }
+    if {$drive eq ""} {
+      result 0 "$port capacitance slow" "[join $files {, }] give $port no driving cell, so its load has no limit"
+      continue
+    }
+
+    # the nets of the port and of the buffers, inverters and delay cells that it feeds
+    set nets [list [$bterm getNet]]
+    set seen {}
+    set tree {}
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      if {[dict exists $seen [$net getId]]} continue
+      dict set seen [$net getId] 1
+      lappend tree $net
+      foreach load [$net getITerms] {
+        if {![$load isInputSignal] || ![regexp {^sg13g2_(buf|inv|dlygate)} [[[$load getInst] getMaster] getName]]} continue
+        foreach out [[$load getInst] getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend nets [$out getNet] }
+        }
+      }
+    }
+
+    set bare {}
+    set pins [list [sta::find_pin $port]]
+    set drivers [list [list [sta::find_pin $port] [$bterm getNet] {*}$drive]]
+    set loads 0
+    set names [dict create]
+    foreach net $tree { dict set names [$net getName] 1 }
+    foreach line $unannotated {
+      set name [string trim $line]
+      if {$name eq "" || [string match Found* $name]} continue
+      set sta_pin [sta::find_pin $name]
+      if {$sta_pin eq "NULL"} { error "check_final: unparsed line in the annotation report: $line" }
+      set sta_net [$sta_pin net]
+      if {$sta_net ne "NULL" && [dict exists $names [get_full_name $sta_net]]} { lappend bare $name }
+    }
+    foreach net $tree {
+      foreach iterm [$net getITerms] {
+        set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set sta_pin [sta::find_pin $name]
+        if {$sta_pin eq "NULL"} { error "check_final: $name is in the database but not in the timing graph" }
+        lappend pins $sta_pin
+        if {[$iterm isOutputSignal]} {
+          lappend drivers [list $sta_pin $net [[[$iterm getInst] getMaster] getName] [[$iterm getMTerm] getName]]
+        } elseif {![regexp {^sg13g2_(buf|inv|dlygate)} [[[$iterm getInst] getMaster] getName]]} {
+          incr loads
+        }
+      }
+    }
+    result [expr {![llength $bare]}] "$port parasitics slow" \
+      "[llength $bare] pins without parasitics on the [llength $tree] nets, from [dict get $spef slow][expr {[llength $bare] ? ": [lrange $bare 0 4]" : ""}]"
+
+    set worst 0.0
+    set worst_pin ""
+    set over 0
+    foreach pin $pins {
+      set slew [slew_at $pin $scenes]
+      if {$slew > $test_transition_limit} { incr over }
+      if {$slew >= $worst} {
+        set worst $slew
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    result [expr {!$over}] "$port slew slow" \
+      [format "%d of %d pins over %.3f ns on %d nets to %d loads, worst %.3f ns at %s" \
+        $over [llength $pins] $test_transition_limit [llength $tree] $loads $worst $worst_pin]
+
+    set worst_ratio 0.0
+    set worst_detail ""
+    set over 0
+    foreach entry $drivers {
+      lassign $entry pin net cell cell_pin
+      set load [expr {[[sta::find_net [$net getName]] capacitance $scene max] * 1e12}]
+      set limit [capacitance_limit $cell $cell_pin]
+      if {$load > $limit} { incr over }
+      if {$load / $limit >= $worst_ratio} {
+        set worst_ratio [expr {$load / $limit}]
+        set worst_detail [format "%.4f pF at %s (%s/%s, limit %.4f pF)" $load [get_full_name $pin] $cell $cell_pin $limit]
+      }
+    }
+    result [expr {!$over}] "$port capacitance slow" \
+      "$over of [llength $drivers] drivers over their Liberty max_capacitance, largest share $worst_detail"
+  }
+
+  finish
+  exit
+}
 
 # every driver on the tree must carry parasitics
 utl::redirectStringBegin
@@ -361,6 +527,31 @@ foreach clock {clk_core clk_ring} {
   }
 }
 
+# mean register arrival against release 2.1's, since the top level counts every port budget from it
+if {$mode eq "func"} {
+  source [file join [file dirname [info script]] clock_reference.tcl]
+  set reference {}
+  foreach {clock corner registers model_min model_max views_mean} $clock_reference { dict set reference $clock $corner $registers }
+  foreach clock {clk_core clk_ring} {
+    foreach corner $arrival_corners {
+      set label "arrival $clock $mode $corner"
+      if {![info exists register_times($clock,$corner)]} {
+        result 0 $label "no propagated arrival at any register clock pin"
+        continue
+      }
+      set times $register_times($clock,$corner)
+      if {![dict exists $reference $clock $corner]} {
+        result 0 $label [format "mean %.3f ns at %d registers, no release 2.1 figure in flow/clock_reference.tcl" [mean $times] [llength $times]]
+        continue
+      }
+      set moved [expr {[mean $times] - [dict get $reference $clock $corner]}]
+      result [expr {abs($moved) <= $clock_tolerance}] $label \
+        [format "mean %.3f ns at %d registers, release 2.1 %.3f ns, moved %+.3f, limit %.3f" \
+          [mean $times] [llength $times] [dict get $reference $clock $corner] $moved $clock_tolerance]
+    }
+  }
+}
+
 # each SRAM clock pin against the mean of its read-data registers
 foreach macro [macro_instances] {
   set registers [read_registers $macro]
@@ -390,11 +581,23 @@ if {![llength $limits]} {
   puts "SKIP clock slew $mode: [join $files {, }] set no clock-path slew limit (set_max_transition -clock_path), so none is applied and no slew is measured"
 } else {
   set limit [tcl::mathfunc::min {*}$limits]
+  # the pins that carry a clock in the timing graph, from the clock ports through buffers, gates and muxes
+  # to the register and SRAM clock pins; a net type would miss nets behind a clock gate that kept SIGNAL
   set pins {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    foreach iterm [$net getITerms] { lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] }
+  set kinds {}
+  foreach port [all_inputs] {
+    set pin [sta::find_pin [get_full_name $port]]
+    if {[sta::is_clock $pin]} {
+      lappend pins $pin
+      dict incr kinds port
+    }
   }
+  foreach pin [get_pins *] {
+    if {![sta::is_clock $pin]} continue
+    lappend pins $pin
+    dict incr kinds [regsub {_\d+$} [get_property [$pin instance] ref_name] {}]/[get_property $pin lib_pin_name]
+  }
+  puts "INFO clock slew $mode: [llength $pins] clock-tree pins ([join [lmap {kind count} $kinds {list $count $kind}] {, }])"
   foreach corner $slew_corners {
     array unset keys
     array set keys [list -scenes $corner]
@@ -403,14 +606,7 @@ if {![llength $limits]} {
     set worst_pin ""
     set over 0
     foreach pin $pins {
-      set slew 0.0
-      foreach vertex [$pin vertices] {
-        foreach edge {rise fall} {
-          set value [$vertex slew_scenes_string $edge $scenes max 0 4]
-          if {![string is double -strict $value]} { error "check_final: unparsed slew $value at [get_full_name $pin]" }
-          set slew [expr {max($slew, $value)}]
-        }
-      }
+      set slew [slew_at $pin $scenes]
       if {$slew > $limit} { incr over }
       if {$slew > $worst} {
         set worst $slew

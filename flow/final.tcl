@@ -29,9 +29,11 @@ read_views {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform/setRC.tcl
-# the extraction rules are nominal; the slow corner is timed at 12% more capacitance and the fast
-# one at 12% less, as the specification's corners are, and adjust_rc scales the extracted values each time
+# the extraction rules are nominal, which gives the typical corner; the slow corner is timed at 12% more
+# capacitance and the fast one at 12% less, as the specification's corners are, and adjust_rc scales the
+# extracted values each time
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/final_typical.spef
 adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $reports/final_slow.spef
 adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88

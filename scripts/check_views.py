@@ -262,6 +262,87 @@ def check_liberty(files):
            + ("" if ordered else ", not slowest at the slow corner and fastest at the fast one"))
 
 
+def read_clock_reference(path):
+    if not path.exists():
+        result(False, "clock paths", f"{path} does not exist")
+        return None, None
+    text = path.read_text()
+    tolerance = re.search(r"^set clock_tolerance\s+([\d.]+)\s*$", text, re.M)
+    table = re.search(r"^set clock_reference \{\n(.*?)^\}", text, re.M | re.S)
+    if tolerance is None or table is None:
+        result(False, "clock paths", f"{path} gives no clock_tolerance or no clock_reference table")
+        return None, None
+    reference = {}
+    for line in table.group(1).splitlines():
+        words = line.split()
+        if not words:
+            continue
+        if len(words) != 6 or not all(re.match(r"^-?\d+\.\d+$", word) for word in words[2:]):
+            result(False, "clock paths", f"unparsed line in {path}: {line.strip()}")
+            return None, None
+        reference[(words[0], words[1])] = tuple(float(word) for word in words[3:])
+    return reference, float(tolerance.group(1))
+
+
+def read_clock_tables(path):
+    tables = {}
+    corner = None
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        match = re.match(r"^(\w+) corner: clock insertion delay in ns, from the clock pin$", line)
+        if match:
+            corner = match.group(1)
+            tables[corner] = {}
+            continue
+        if corner is None:
+            continue
+        words = line.split()
+        if not words:
+            corner = None
+        elif words[0] == "clock":
+            continue
+        elif len(words) == 7 and re.match(r"^\d+$", words[3]):
+            try:
+                tables[corner][words[0]] = (float(words[1]), float(words[2]), float(words[5]))
+            except ValueError:
+                result(False, "clock paths", f"unparsed line {number} of {path}: {line.strip()}")
+                return None
+        else:
+            result(False, "clock paths", f"unparsed line {number} of {path}: {line.strip()}")
+            return None
+    return tables
+
+
+def check_clock_paths(summary, reference_path):
+    if not summary.exists() or summary.stat().st_size == 0:
+        result(False, "clock paths", f"{summary} is missing or empty")
+        return
+    reference, tolerance = read_clock_reference(reference_path)
+    tables = read_clock_tables(summary)
+    if reference is None or tables is None:
+        return
+    if not reference:
+        result(False, "clock paths", f"{reference_path} holds no figure")
+    for corner in CORNERS:
+        if corner not in tables:
+            result(False, "clock paths", f"{summary} has no {corner} clock table")
+    for corner, rows in tables.items():
+        for clock in rows:
+            if (clock, corner) not in reference:
+                result(False, "clock paths", f"{clock} {corner}: no release 2.1 figure in {reference_path}")
+    names = ("model min", "model max", "register mean")
+    order = {corner: index for index, corner in enumerate(CORNERS)}
+    for (clock, corner), expected in sorted(reference.items(), key=lambda item: (item[0][0], order.get(item[0][1], len(order)))):
+        found = tables.get(corner, {}).get(clock)
+        if found is None:
+            result(False, "clock paths", f"{clock} {corner}: no row in the {corner} clock table of {summary}")
+            continue
+        moved = [new - old for new, old in zip(found, expected)]
+        largest = max(moved, key=abs)
+        figures = ", ".join(f"{name} {new:.3f} ns (release 2.1 {old:.3f})" for name, new, old in zip(names, found, expected))
+        result(abs(largest) <= tolerance + 1e-9, "clock paths",
+               f"{clock} {corner}: {figures}, largest move {largest:+.3f}, limit {tolerance:.3f}")
+
+
 def main():
     parser = argparse.ArgumentParser(description="check the hand-off views")
     parser.add_argument("--views", type=Path, help="folder of views, every view is checked")
@@ -271,6 +352,8 @@ def main():
     parser.add_argument("--sdc", type=Path, nargs="+")
     parser.add_argument("--netlist", type=Path, help="netlist on which --sdc is read back")
     parser.add_argument("--liberty", nargs="+", metavar="CORNER=FILE")
+    parser.add_argument("--summary", type=Path, help="views summary whose clock tables are held to the reference")
+    parser.add_argument("--clock-reference", type=Path, default=Path(__file__).resolve().parent.parent / "flow" / "clock_reference.tcl")
     arguments = parser.parse_args()
     design = arguments.design
 
@@ -285,6 +368,7 @@ def main():
         for mode in MODES:
             check_sdc(views / f"{design}_{mode}.sdc", views / f"{design}.v", arguments.build)
         check_liberty({corner: views / f"{design}_{corner}.lib" for corner in CORNERS})
+        check_clock_paths(views / "summary.rpt", arguments.clock_reference)
     if arguments.lef:
         check_lef(arguments.lef, design)
     for path in arguments.sdc or []:
@@ -295,8 +379,10 @@ def main():
             corner, _, path = item.partition("=")
             files[corner] = Path(path)
         check_liberty(files)
-    if not (arguments.views or arguments.lef or arguments.sdc or arguments.liberty):
-        result(False, "views", "nothing to check: give --views, --lef, --sdc or --liberty")
+    if arguments.summary:
+        check_clock_paths(arguments.summary, arguments.clock_reference)
+    if not (arguments.views or arguments.lef or arguments.sdc or arguments.liberty or arguments.summary):
+        result(False, "views", "nothing to check: give --views, --lef, --sdc, --liberty or --summary")
 
     if failures:
         print(f"check-views: FAIL ({len(failures)} failed)")

@@ -48,7 +48,8 @@ check-scan-shift-fails:
 
 FINAL_DB ?= $(BUILD_DIR)/final.odb
 FINAL_GDS ?= $(BUILD_DIR)/final.gds
-FINAL_SPEF ?= slow=$(BUILD_DIR)/final/final_slow.spef fast=$(BUILD_DIR)/final/final_fast.spef
+FINAL_SPEF ?= slow=$(BUILD_DIR)/final/final_slow.spef typical=$(BUILD_DIR)/final/final_typical.spef \
+  fast=$(BUILD_DIR)/final/final_fast.spef
 FINAL_FLOORPLAN ?= $(BUILD_DIR)/floorplan.odb
 FINAL_CHECKS ?= $(BUILD_DIR)/final_checks
 FINAL_MODES ?= func shift
@@ -69,6 +70,9 @@ check-final:
 	    $(OPENROAD) flow/check_final.tcl > $(FINAL_CHECKS)/clocks_$$mode.log 2>&1 || status=1; \
 	  grep -E $(FINAL_LINES) $(FINAL_CHECKS)/clocks_$$mode.log; \
 	done; \
+	FINAL_CHECK=test FINAL_DB=$(FINAL_DB) FINAL_SPEF="$(FINAL_SPEF)" \
+	  $(OPENROAD) flow/check_final.tcl > $(FINAL_CHECKS)/test_nets.log 2>&1 || status=1; \
+	grep -E $(FINAL_LINES) $(FINAL_CHECKS)/test_nets.log; \
 	if [ $$status -ne 0 ]; then echo "check-final: FAIL, logs in $(FINAL_CHECKS)"; exit 1; fi; \
 	echo "check-final: PASS"
 
@@ -84,10 +88,8 @@ define expect_final_failure
 endef
 
 FINAL_FAULTS := $(FINAL_CHECKS)/faults
-# the final stage writes no typical-corner SPEF, and the clock-slew fault needs one, so the slow one
-# stands in for it in this bad input only
-FINAL_FAULT_TYPICAL_SPEF ?= $(BUILD_DIR)/final/final_slow.spef
 
+# tests/cases/views_clock_faults.rpt holds the clock tables of release 2.1's views with every figure 0.1 ns later
 check-final-fails:
 	@mkdir -p $(FINAL_FAULTS)
 	@FINAL_DB=$(FINAL_DB) FAULT_DB=$(FINAL_FAULTS)/final.odb $(OPENROAD) tests/cases/final_faults.tcl > $(FINAL_FAULTS)/final_faults.log 2>&1 || \
@@ -100,11 +102,22 @@ check-final-fails:
 	$(call expect_final_failure,final_gds_top_metal2,$(KLAYOUT_PYTHON) scripts/check_top_metal.py $(FINAL_FAULTS)/final.gds --top $(DESIGN),\
 	  "FAIL TopMetal2: .* shapes on TopMetal2 134/0")
 	$(call expect_final_failure,final_clock_faults,FINAL_CHECK=clocks FINAL_MODE=func FINAL_SDC=tests/cases/clock_faults.sdc \
-	  FINAL_DB=$(FINAL_DB) FINAL_SPEF="$(FINAL_SPEF) typical=$(FINAL_FAULT_TYPICAL_SPEF)" $(OPENROAD) flow/check_final.tcl,\
+	  FINAL_DB=$(FINAL_DB) FINAL_SPEF="$(FINAL_SPEF)" $(OPENROAD) flow/check_final.tcl,\
 	  "FAIL skew clk_ring func slow" "FAIL insertion clk_ring func slow" "FAIL sram clock func slow: u_desc" \
 	  "FAIL clock slew func (slow|typical|fast)")
 	$(call expect_final_failure,final_missing_spef,FINAL_CHECK=clocks FINAL_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_FAULTS)/none.spef \
 	  $(OPENROAD) flow/check_final.tcl,"none.spef does not exist")
+	@FINAL_DB=$(FINAL_DB) FAULT_DB=$(FINAL_FAULTS)/scan_enable.odb $(OPENROAD) tests/cases/scan_enable_strip.tcl \
+	  > $(FINAL_FAULTS)/scan_enable_strip.log 2>&1 || { tail -n 20 $(FINAL_FAULTS)/scan_enable_strip.log; exit 1; }
+	$(call expect_final_failure,final_scan_enable,FINAL_CHECK=test FINAL_DB=$(FINAL_FAULTS)/scan_enable.odb FINAL_SPEF="$(FINAL_SPEF)" \
+	  $(OPENROAD) flow/check_final.tcl,"FAIL scan_en slew slow" "FAIL scan_en capacitance slow")
+	$(call expect_final_failure,final_clock_shift,FINAL_CHECK=clocks FINAL_MODE=func FINAL_SDC=tests/cases/clock_shift.sdc \
+	  FINAL_DB=$(FINAL_DB) FINAL_SPEF="$(FINAL_SPEF)" $(OPENROAD) flow/check_final.tcl,\
+	  "FAIL arrival clk_core func slow" "FAIL arrival clk_core func typical" "FAIL arrival clk_core func fast" \
+	  "FAIL arrival clk_ring func slow" "FAIL arrival clk_ring func typical" "FAIL arrival clk_ring func fast")
+	$(call expect_final_failure,views_clock_shift,$(CHECKS_PYTHON) scripts/check_views.py --summary tests/cases/views_clock_faults.rpt \
+	  --design $(DESIGN),"FAIL clock paths: clk_core slow" "FAIL clock paths: clk_core typical" "FAIL clock paths: clk_core fast" \
+	  "FAIL clock paths: clk_ring slow" "FAIL clock paths: clk_ring typical" "FAIL clock paths: clk_ring fast")
 
 # the project's own scripts after sign-off, on the final database
 signoff-own:
