@@ -4,7 +4,7 @@ SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 
-.PHONY: ci ci-function ci-early signoff
+.PHONY: ci ci-function ci-early signoff check-frame check-frame-fails
 
 ci: ci-function
 	$(MAKE) check-xprop check-xprop-fails
@@ -25,7 +25,23 @@ ci-early: build/eunice_arq/place.odb
 signoff: $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own || status=1; \
-	$(MAKE) --no-print-directory check-final-fails check-scan-shift-fails SCAN_DB=$(FINAL_DB) || status=1; \
+	$(MAKE) --no-print-directory signoff-own check-frame || status=1; \
+	$(MAKE) --no-print-directory check-final-fails check-scan-shift-fails check-frame-fails SCAN_DB=$(FINAL_DB) || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: every part ran, see the verdict above"
+
+# the frozen check of the sign-off command reads no start without cells, so the outline, rows and pins
+# of the final layout are compared with release 2.1's here
+FRAME_START := signoff/eunice_arq_frame.def
+FRAME_FINAL ?= $(RELEASE_DIR)/final.def
+
+check-frame:
+	@$(CHECKS_PYTHON) scripts/check_frame.py --start $(FRAME_START) --final $(FRAME_FINAL)
+
+check-frame-fails:
+	@mkdir -p $(BUILD_DIR)/faults
+	@$(CHECKS_PYTHON) tests/cases/frame_faults.py $(FRAME_START) $(BUILD_DIR)/faults/frame.def
+	$(call expect_failure,frame_faults,$(CHECKS_PYTHON) scripts/check_frame.py --start $(FRAME_START) \
+	  --final $(BUILD_DIR)/faults/frame.def,FAIL frame pins: 1 of 608 pins differ.*egr0_tvalid)
+	@grep -q "FAIL frame die" $(LOGS)/frame_faults.log && grep -q "FAIL frame ports: .*ring_out_valid" $(LOGS)/frame_faults.log || \
+	  { cat $(LOGS)/frame_faults.log; echo "check-frame-fails: no failure for the die or the missing port"; exit 1; }
