@@ -67,25 +67,27 @@ proc clock_run {input from to span prefix keepouts} {
   return $net
 }
 
-# one level of the H-tree: a buffer at the centre of the box, and the box halved along its longer side
+# one level of the H-tree: the box halved along its longer side, or a tap buffer at its centre on the last level
 proc htree_level {input box level levels span prefix keepouts} {
   lassign $box x0 y0 x1 y1
   set x [expr {($x0 + $x1) / 2.0}]
   set y [expr {($y0 + $y1) / 2.0}]
   lassign [free_point $x $y $keepouts] px py
-  set net [clock_buffer sg13g2_buf_16 ${prefix} $px $py $input]
-  if {$level == $levels} { return [list [list $net $x $y]] }
+  if {$level == $levels} { return [list [list [clock_buffer sg13g2_buf_16 ${prefix} $px $py $input] $x $y]] }
   if {$x1 - $x0 >= $y1 - $y0} {
     set halves [list [list $x0 $y0 $x $y1] [list $x $y0 $x1 $y1]]
   } else {
     set halves [list [list $x0 $y0 $x1 $y] [list $x0 $y $x1 $y1]]
   }
+  # each half gets its own driver at the centre, in place of one for both, so that no net carries
+  # both branches' wire
   set taps {}
   set side 0
   foreach half $halves {
     lassign $half hx0 hy0 hx1 hy1
     set target [list [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}]]
-    set branch [clock_run $net [list $px $py] $target $span ${prefix}_${side} $keepouts]
+    set start [clock_buffer sg13g2_buf_16 ${prefix}_${side}_driver $px $py $input]
+    set branch [clock_run $start [list $px $py] $target $span ${prefix}_${side} $keepouts]
     lappend taps {*}[htree_level $branch $half [expr {$level + 1}] $levels $span ${prefix}_${side} $keepouts]
     incr side
   }
@@ -191,6 +193,49 @@ proc build_clock_distribution {port levels span} {
     }
   }
   puts "clock gates: $clones copies for registers in further regions"
+
+  # a copy takes its scan enable from the nearest net of the scan_en tree rather than its original's
+  # net, which is where the original stands; those long branches reached 4 ns at the slow corner
+  # after global routing (trial A1)
+  set enable_nets {}
+  set pending [list [[$block findBTerm scan_en] getNet]]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set loads 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sg13g2_(buf|inv)_} [$master getName]]} {
+        lappend pending [[[$iterm getInst] findITerm X] getNet]
+        if {[string match sg13g2_inv_* [$master getName]]} { error "an inverter on the scan_en tree at [[$iterm getInst] getName]" }
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if {$loads && $loads < 8} { lappend enable_nets [list $net [expr {$sum_x / $loads}] [expr {$sum_y / $loads}]] }
+  }
+  set moved 0
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {![string match *_region_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    lassign [$inst getLocation] x y
+    set best ""
+    foreach entry $enable_nets {
+      lassign $entry net net_x net_y
+      set distance [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$best eq "" || $distance < [lindex $best 1]} { set best [list $net $distance] }
+    }
+    if {$best eq ""} { error "no scan_en tree net for [$inst getName]" }
+    set pin [$inst findITerm SCE]
+    $pin disconnect
+    $pin connect [lindex $best 0]
+    incr moved
+  }
+  puts "clock gates: $moved copies on their nearest scan_en net"
   foreach iterm $sinks { $iterm disconnect }
 
   # each sink to its nearest tap; at each tap one buffer for registers and one for clock gates
@@ -417,7 +462,8 @@ proc arrival_summary {clock} {
 
 # a local tree below a clock net: its loads in compact groups of up to 8, each on a buffer at the
 # group's centre, level by level until the net itself drives at most 8; a clock gate first gets a
-# strong buffer beside it, since the gate is the smallest size
+# buffer beside it, since the gate is the smallest size, and a sg13g2_buf_8 rather than a larger
+# one, whose input alone took the gate's output over 0.12 ns at the slow corner (trial A2)
 proc build_local_tree {net prefix} {
   set block [ord::get_db_block]
   set sinks {}
@@ -439,7 +485,7 @@ proc build_local_tree {net prefix} {
   if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && ([llength $sinks] > 4 || $span > 60)} {
     lassign [$driver getLocation] x y
     foreach iterm $sinks { $iterm disconnect }
-    set net [clock_buffer sg13g2_buf_16 ${prefix}_drive [expr {[microns $x] + 3.0}] [microns $y] $net]
+    set net [clock_buffer sg13g2_buf_8 ${prefix}_drive [expr {[microns $x] + 3.0}] [microns $y] $net]
     foreach iterm $sinks { $iterm connect $net }
     incr count
   }

@@ -61,10 +61,12 @@ detailed_placement
 puts [format "clock gates: %d placed at the centre of their registers, mean move %.0f um" $gates [microns [expr {$gates ? $gate_move / $gates : 0}]]]
 
 # distribution of clk_core
-# a buffered H-tree of three levels from the west port to eight taps, repeaters at most 750 um
-# apart; the tree builder's own distribution balanced gated against free branches with delay
-# buffers at the root and left the write-bus registers 1.6 ns behind the earliest (run R3)
-set local_nets [build_clock_distribution clk_core 3 750]
+# a buffered H-tree of three levels from the west port to eight taps, repeaters at most 600 um
+# apart and a driver for each branch, since one driver for 750 um on both branches left 0.35 ns of
+# slew on the H-tree nets at the slow corner (run R6's layout);
+# the tree builder's own distribution balanced gated against free branches with delay buffers at
+# the root and left the write-bus registers 1.6 ns behind the earliest (run R3)
+set local_nets [build_clock_distribution clk_core 3 600]
 detailed_placement
 
 # local trees
@@ -99,8 +101,9 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [arrival_summary clk_core]
-repair_clock_pin_slew 0.150 sg13g2_buf_8 clock_slew_tree
-detailed_placement
+# the SDC holds every clock pin to 0.15 ns; this estimate's wire resistance is four to six times the
+# extracted one, which leaves room for the routed wires
+repair_clock_net_slew 0.150 clock_slew_tree -placement
 
 # balance
 # early branches wait behind buffers until every register arrives within 0.35 ns of the latest,
@@ -201,20 +204,23 @@ detailed_placement
 estimate_parasitics -placement
 puts "sram clocks: $chain_index delay buffers in series"
 
-# the clock-pin slew limit is 150 ps at the typical corner and is held at the slow corner here;
-# it runs after the SRAM buffers, which lengthen the tree nets that they are hung on
-repair_clock_pin_slew 0.150 sg13g2_buf_8 clock_slew
-detailed_placement
-estimate_parasitics -placement
+# again after the SRAM buffers, which lengthen the tree nets that they are hung on
+repair_clock_net_slew 0.150 clock_slew -placement
 
 # timing against the built tree: the port budgets now count from the mean register arrival
 set ::clock_tree_built 1
 read_constraints $sdc_func
 estimate_parasitics -placement
 
-# the shift mode clocks both trees from one tester edge, so clk_ring gets the insertion delay of clk_core
-# to keep the crossing paths from failing hold there
-balance_clock_root clk_ring clk_core sg13g2_buf_16 slow ring_delay
+# the top level counts every port budget from release 2.1's mean register arrival, so each tree is
+# brought up to it with buffers at its root: run R6's trees read 2.193 ns (clk_core) and 2.247 ns
+# (clk_ring) on this estimate at the slow corner. clk_ring following clk_core's insertion delay
+# also keeps the crossing paths of the shift mode, which clocks both from one tester edge, from
+# failing hold.
+balance_clock_root clk_core 2.193 sg13g2_buf_16 slow core_delay
+detailed_placement
+estimate_parasitics -placement
+balance_clock_root clk_ring 2.247 sg13g2_buf_16 slow ring_delay
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks $reports/sram_clocks.rpt {slow fast}

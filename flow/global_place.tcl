@@ -74,4 +74,60 @@ puts "bank registers at the pin edge: [dict size $anchored]"
 global_placement -timing_driven -density $place_density
 dict for {name register} $anchored { $register setPlacementStatus PLACED }
 
+# shared tie cells
+# the placer has drawn each tie cell to its pin. The pins are then gathered in 40 um squares and each
+# group of up to eight takes one tie cell at its centre, since one cell for each pin cost 39,000 um2
+# in release 2.1 for no electrical gain. SRAM pins share one tie cell by three at most, since eight
+# of them on one reached 0.47 ns against the macro's own 0.38 ns transition limit (trial A0).
+set tie_square [dbu 40.0]
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie cell port
+  set squares {}
+  set ties {}
+  foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+    if {[[$inst getMaster] getName] ne $cell} continue
+    set net [[$inst findITerm $port] getNet]
+    if {[llength [$net getBTerms]]} continue
+    lappend ties $inst
+    foreach load [$net getITerms] {
+      if {[$load getInst] eq $inst} continue
+      lassign [$load getAvgXY] found x y
+      if {!$found} { lassign [[$load getInst] getLocation] x y }
+      set kind [expr {[[[$load getInst] getMaster] isBlock] ? 3 : 8}]
+      set key [format "%d %05d %05d" $kind [expr {$x / $tie_square}] [expr {$y / $tie_square}]]
+      dict lappend squares $key [list $x $y "[[$load getInst] getName]/[[$load getMTerm] getName]" $load]
+    }
+  }
+  set kept 0
+  foreach key [lsort [dict keys $squares]] {
+    set loads [lsort -index 2 [dict get $squares $key]]
+    set tie_group [lindex $key 0]
+    for {set first 0} {$first < [llength $loads]} {incr first $tie_group} {
+      set group [lrange $loads $first [expr {$first + $tie_group - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach load $group {
+        incr sum_x [lindex $load 0]
+        incr sum_y [lindex $load 1]
+      }
+      set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] tie_shared_[incr kept]_[string range $cell end-1 end]]
+      set net [odb::dbNet_create $block tie_shared_net_${kept}_[string range $cell end-1 end]]
+      [$inst findITerm $port] connect $net
+      foreach load $group {
+        set iterm [lindex $load 3]
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $inst setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $ties {
+    set net [[$inst findITerm $port] getNet]
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+  puts "tie cells: [llength $ties] $cell replaced by $kept shared ones"
+}
+
 write_db $build/gpl.odb

@@ -67,14 +67,28 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_final.rpt
 
-# the placement estimate at the clock tree misses long leaf wires, so clock pins are measured again here
+# the placement estimate at the clock tree misses long leaf wires, so clock pins are measured again here,
+# against a smaller margin, since these wires are routed
 estimate_parasitics -global_routing
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 global_route -start_incremental
-repair_clock_pin_slew 0.150 sg13g2_buf_8 clock_slew_grt
-detailed_placement
+repair_clock_net_slew 0.130 clock_slew_grt -global_routing
 global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt
 
+foreach net [$block getNets] { $net setDoNotTouch 0 }
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+
+# the incremental routes and diodes after the last repair left long data and scan_en nets up to
+# 3.6 ns at the slow corner, over the SDC's 1.5 ns (trial A1), so the electrical repair runs once
+# more on the routes as they now stand, and the diodes are checked again after it
+estimate_parasitics -global_routing
+hold_clock_nets
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 20 -cap_margin 20
+set_case_analysis 0 [get_ports scan_en]
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 utl::teeStringBegin

@@ -27,6 +27,30 @@ foreach inst [$block getInsts] {
   [$inst findITerm SCE] connect $enable
 }
 
+# enable gates behind a gate of the RTL's own
+# a second gate in series put 0.5 ns more into its registers' clock paths (trial A1), so such a gate
+# takes the first gate's clock and the AND of both enables instead. Both latches are open while the
+# clock is low and both take scan_en, so the gated clock is the same.
+set and_master [[ord::get_db] findMaster sg13g2_and2_1]
+set merged 0
+foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+  if {![string match enable_gate_* [$inst getName]]} continue
+  set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+  if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_slgcp_1"} continue
+  set outer [$driver getInst]
+  set both [odb::dbInst_create $block $and_master [$inst getName]_enable]
+  set enable_net [odb::dbNet_create $block [$inst getName]_enable_net]
+  [$both findITerm A] connect [[$outer findITerm GATE] getNet]
+  [$both findITerm B] connect [[$inst findITerm GATE] getNet]
+  [$both findITerm X] connect $enable_net
+  foreach {pin net} [list GATE $enable_net CLK [[$outer findITerm CLK] getNet]] {
+    [$inst findITerm $pin] disconnect
+    [$inst findITerm $pin] connect $net
+  }
+  incr merged
+}
+puts "enable gates moved from behind another gate: $merged"
+
 # report
 set plain 0
 set scan 0

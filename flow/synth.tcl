@@ -22,6 +22,22 @@ splitnets
 opt_clean -purge
 yosys rename -wire -suffix _reg {t:$_*DFF*} {t:$_*DLATCH*}
 
+# clock gates for registers that share a load enable
+# clockgate leaves the new gates' scan enable open, so each gets scan_en there, as the RTL's own gates
+# do. From two registers up a gate takes less area than their enable multiplexers, and three leaves
+# room for its own clock power.
+clockgate -pos sg13g2_slgcp_1 GATE:CLK:GCLK -min_net_size 3
+set index 0
+yosys cd $design
+foreach gate [regexp -all -inline {\S+} [tee -q -s result.string select -list t:sg13g2_slgcp_1]] {
+  regsub {^[^/]+/} $gate {} gate
+  if {![string match {$*} $gate]} continue
+  yosys connect -port $gate SCE scan_en
+  yosys rename $gate enable_gate_[incr index]
+}
+yosys cd ..
+log "clock gates for shared enables: $index"
+
 # registers
 set dont_use_args {}
 foreach cell $dont_use { lappend dont_use_args -dont_use $cell }
