@@ -134,7 +134,7 @@ proc nearest_tap {taps x y} {
 }
 
 # the H-tree of a clock from its port; returns the nets of the regions' local trees
-proc build_clock_distribution {port levels span} {
+proc build_clock_distribution {port levels span trunk_span} {
   set block [ord::get_db_block]
   set keepouts [macro_keepouts]
   set root [[$block findBTerm $port] getNet]
@@ -149,7 +149,7 @@ proc build_clock_distribution {port levels span} {
   set port_y [microns [$pin yMin]]
   set net [clock_buffer sg13g2_buf_16 ${port}_port_buffer $port_x $port_y $root]
   set centre [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
-  set net [clock_run $net [list $port_x $port_y] $centre $span ${port}_trunk $keepouts]
+  set net [clock_run $net [list $port_x $port_y] $centre $trunk_span ${port}_trunk $keepouts]
   set taps [htree_level $net $box 0 $levels $span ${port}_htree $keepouts]
 
   # a clock gate whose registers lie in several regions gets a copy in each further region, so

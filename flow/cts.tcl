@@ -63,10 +63,11 @@ puts [format "clock gates: %d placed at the centre of their registers, mean move
 # distribution of clk_core
 # a buffered H-tree of three levels from the west port to eight taps, repeaters at most 600 um
 # apart and a driver for each branch, since one driver for 750 um on both branches left 0.35 ns of
-# slew on the H-tree nets at the slow corner (run R6's layout);
+# slew on the H-tree nets at the slow corner (run R6's layout). The trunk, one branch only, keeps
+# 750 um, since a second repeater there put 0.1 ns on every register (trial C3);
 # the tree builder's own distribution balanced gated against free branches with delay buffers at
 # the root and left the write-bus registers 1.6 ns behind the earliest (run R3)
-set local_nets [build_clock_distribution clk_core 3 600]
+set local_nets [build_clock_distribution clk_core 3 600 750]
 detailed_placement
 
 # local trees
@@ -101,9 +102,14 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 puts [arrival_summary clk_core]
-# the SDC holds every clock pin to 0.15 ns; this estimate's wire resistance is four to six times the
-# extracted one, which leaves room for the routed wires
+# the SDC holds every clock pin to 0.15 ns. The platform's clock wire resistance, about six times the
+# extracted 0.44 ohm/um, stands for the vias of short leaf nets but made the slew repair buffer long
+# runs again and again (trial A3), so the repair judges clock wires at Metal4's figures.
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
 repair_clock_net_slew 0.150 clock_slew_tree -placement
+source $platform/setRC.tcl
+estimate_parasitics -placement
 
 # balance
 # early branches wait behind buffers until every register arrives within 0.35 ns of the latest,
@@ -205,7 +211,11 @@ estimate_parasitics -placement
 puts "sram clocks: $chain_index delay buffers in series"
 
 # again after the SRAM buffers, which lengthen the tree nets that they are hung on
+set_wire_rc -clock -layer Metal4
+estimate_parasitics -placement
 repair_clock_net_slew 0.150 clock_slew -placement
+source $platform/setRC.tcl
+estimate_parasitics -placement
 
 # timing against the built tree: the port budgets now count from the mean register arrival
 set ::clock_tree_built 1
