@@ -15,6 +15,7 @@ RUNTIMES := $(BUILD_DIR)/runtimes.txt
 
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 COMMON := flow/config.tcl flow/checks.tcl
+WIRE_RC := flow/wire_rc.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc
 MACRO_CHECK := flow/check_macros.tcl
 
@@ -91,7 +92,7 @@ $(BUILD_DIR)/pdn.odb: $(STAMPS)/pdn.hash
 	$(call stage,pdn,$(OPENROAD) flow/pdn.tcl)
 
 # placement: global, scan stitching by location, repair and legalization
-$(STAMPS)/gpl.hash: $(BUILD_DIR)/pdn.odb flow/global_place.tcl $(COMMON) $(SDC)
+$(STAMPS)/gpl.hash: $(BUILD_DIR)/pdn.odb flow/global_place.tcl $(WIRE_RC) $(COMMON) $(SDC)
 $(BUILD_DIR)/gpl.odb: $(STAMPS)/gpl.hash
 	$(call stage,global_place,$(OPENROAD) flow/global_place.tcl)
 
@@ -101,7 +102,7 @@ $(BUILD_DIR)/stitch.odb: $(STAMPS)/stitch.hash
 	@cat $(BUILD_DIR)/stitch/chains.rpt
 
 place: $(BUILD_DIR)/place.odb $(BUILD_DIR)/place.png
-$(STAMPS)/place.hash: $(BUILD_DIR)/stitch.odb flow/place.tcl $(COMMON) $(SDC)
+$(STAMPS)/place.hash: $(BUILD_DIR)/stitch.odb flow/place.tcl $(WIRE_RC) $(COMMON) $(SDC)
 $(BUILD_DIR)/place.odb: $(STAMPS)/place.hash
 	$(call stage,place,$(OPENROAD) flow/place.tcl)
 	@cat $(BUILD_DIR)/place/summary.rpt $(BUILD_DIR)/place/regions.rpt
@@ -114,14 +115,14 @@ $(BUILD_DIR)/place.png: $(BUILD_DIR)/place.odb flow/picture.py
 LATE := flow/timing.tcl
 
 cts: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/cts.png
-$(STAMPS)/cts.hash: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_tree.tcl $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/cts.hash: $(BUILD_DIR)/place.odb flow/cts.tcl flow/clock_tree.tcl $(WIRE_RC) $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.hash
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD_DIR)/cts/sram_clocks.rpt $(BUILD_DIR)/cts/summary.rpt
 
 # global route, repair at its parasitics, antenna diodes; a route with overflow fails here
 grt: $(BUILD_DIR)/grt.odb $(BUILD_DIR)/grt.png
-$(STAMPS)/grt.hash: $(BUILD_DIR)/cts.odb flow/global_route.tcl $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/grt.hash: $(BUILD_DIR)/cts.odb flow/global_route.tcl $(WIRE_RC) $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.hash
 	$(call stage,grt,$(OPENROAD) flow/global_route.tcl)
 	@cat $(BUILD_DIR)/grt/summary.rpt

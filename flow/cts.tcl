@@ -12,6 +12,7 @@ set block [ord::get_db_block]
 read_views {slow fast}
 read_constraints $sdc_func
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set_routing_layers -signal $signal_layers
 
@@ -109,6 +110,7 @@ set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 repair_clock_net_slew 0.150 clock_slew_tree -placement
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 # balance
@@ -117,6 +119,10 @@ estimate_parasitics -placement
 pad_early_branches clk_core 0.35 clock_pad
 estimate_parasitics -placement
 puts [arrival_summary clk_core]
+# the slew repair's larger drivers left clk_ring's registers 0.65 ns apart (trial A3)
+pad_early_branches clk_ring 0.35 ring_pad
+estimate_parasitics -placement
+puts [arrival_summary clk_ring]
 
 # each SRAM clock pin gets a buffer from the ungated tree net whose arrival, one buffer later,
 # comes nearest the mean arrival at the SRAM's read-data registers
@@ -215,6 +221,7 @@ set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
 repair_clock_net_slew 0.150 clock_slew -placement
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 # timing against the built tree: the port budgets now count from the mean register arrival
@@ -223,14 +230,14 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 
 # the top level counts every port budget from release 2.1's mean register arrival, so each tree is
-# brought up to it with buffers at its root: run R6's trees read 2.193 ns (clk_core) and 2.247 ns
-# (clk_ring) on this estimate at the slow corner. clk_ring following clk_core's insertion delay
+# brought up to it with buffers at its root: run R6's trees read 2.181 ns (clk_core) and 2.263 ns
+# (clk_ring) on this estimate at the slow corner, against 2.122 and 2.262 ns on its final layout. clk_ring following clk_core's insertion delay
 # also keeps the crossing paths of the shift mode, which clocks both from one tester edge, from
 # failing hold.
-balance_clock_root clk_core 2.193 sg13g2_buf_16 slow core_delay
+balance_clock_root clk_core 2.181 sg13g2_buf_16 slow core_delay
 detailed_placement
 estimate_parasitics -placement
-balance_clock_root clk_ring 2.247 sg13g2_buf_16 slow ring_delay
+balance_clock_root clk_ring 2.263 sg13g2_buf_16 slow ring_delay
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks $reports/sram_clocks.rpt {slow fast}

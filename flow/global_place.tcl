@@ -15,6 +15,7 @@ read_constraints $sdc_func 0
 # the sign-off modes hold it by case analysis
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 # repair buffers start at sg13g2_buf_2: chains of sg13g2_buf_1 on wide select nets took 4 ns
 # on the lane owner check of run M11
 set_dont_use [concat $dont_use sg13g2_buf_1]

@@ -12,9 +12,7 @@ read_views {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
 source $platform/setRC.tcl
-# Metal5 at the Metal4 capacitance: with the platform's figure, half of Metal4's, nets over 50 fF
-# estimated 25% below their extracted capacitance on a routed database of this design, and within 8% with this one
-set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.66454E-04
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set_routing_layers -signal $signal_layers
 set_max_fanout 8 [current_design]
@@ -69,28 +67,17 @@ global_route -end_incremental -congestion_report_file $reports/congestion_final.
 
 # the placement estimate at the clock tree misses long leaf wires, so clock pins are measured again here,
 # against a smaller margin, since these wires are routed
-estimate_parasitics -global_routing
 foreach net [$block getNets] { $net setDoNotTouch 0 }
-global_route -start_incremental
-repair_clock_net_slew 0.130 clock_slew_grt -global_routing
-global_route -end_incremental -congestion_report_file $reports/congestion_clock.rpt
+foreach pass {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_clock_net_slew 0.130 clock_slew_grt_$pass ""
+  global_route -end_incremental -congestion_report_file $reports/congestion_clock_$pass.rpt
+}
 
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 
-# the incremental routes and diodes after the last repair left long data and scan_en nets up to
-# 3.6 ns at the slow corner, over the SDC's 1.5 ns (trial A1), so the electrical repair runs once
-# more on the routes as they now stand, and the diodes are checked again after it
-estimate_parasitics -global_routing
-hold_clock_nets
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin 20 -cap_margin 20
-set_case_analysis 0 [get_ports scan_en]
-global_route -start_incremental
-detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_electrical.rpt
-foreach net [$block getNets] { $net setDoNotTouch 0 }
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 utl::teeStringBegin
 check_placement -verbose
 set log [utl::teeStringEnd]

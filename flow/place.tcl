@@ -13,6 +13,7 @@ read_constraints $sdc_func
 # scan_en free while its net is buffered, as in global placement
 unset_case_analysis [get_ports scan_en]
 source $platform/setRC.tcl
+source [file join [file dirname [info script]] wire_rc.tcl]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set_routing_layers -signal $signal_layers
 

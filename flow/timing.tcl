@@ -509,7 +509,9 @@ proc split_far_clock_loads {radius span master_name prefix} {
 # every pin of the clock network within the SDC's clock-path limit, at the slow corner on the current
 # estimate: a buffer driver takes the next size up to sg13g2_buf_16, a clock gate gets a sg13g2_buf_8 at
 # its output, and a sg13g2_buf_16 still over has its loads split in two halves along the longer side,
-# each on a buffer of its own at the half's centre
+# each on a buffer of its own at the half's centre. Without an estimate it makes one pass, for use
+# inside an incremental global route, where a new estimate left the parasitics inconsistent for the
+# repairs after it (EST-0104, trial A3).
 proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
   set block [ord::get_db_block]
   set inserted 0
@@ -595,6 +597,7 @@ proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
     }
     puts "clock net slew pass $pass: [llength $over] nets over [format %.3f $limit] ns, $step repaired"
     detailed_placement
+    if {$estimate eq ""} break
     estimate_parasitics $estimate
   }
   puts "clock net slew: $resized drivers resized, $inserted buffers inserted"
