@@ -271,3 +271,72 @@ run --only design,bench,coverage`` on the RTL of commit 4bce66d.
        and its port serves allocation, queueing records and scan reads in that
        order. The specification (section Lanes) now says so.
      - ``test=send_time`` (run with ``giveup``), passed. The resend showed 3,020 cycles after the last payload word, the first send having ended 1,840 cycles after it
+
+Release 2.2 plan
+================
+
+The plan for release 2.2 recovers area and power in a new implementation of
+release 2.1's RTL at release 2.1's outline and pins, with transition limits in
+the constraints. It was reviewed by reading only, in one part: budgets, limits
+and mode changes. The review gave cases P1 to P5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix in the plan
+     - covered by
+   * - P1
+     - A clock transition limit of 0.3 ns at the slow corner is looser than the
+       0.15 ns that register clock pins are built to, and a tree built to it
+       (about 0.195 ns at typical) fails the sign-off clock-pin slew limit of
+       150 ps at typical.
+     - serious
+     - Both SDCs set 0.15 ns on every pin of the clock network and 1.5 ns on data
+       pins. The slow corner binds.
+     - Sign-off electrical and clocks, and the clock slew part of
+       ``make check-final`` at three corners, on the release run
+   * - P2
+     - A shorter clock tree moves the mean register arrival that every port
+       budget counts from (release 2.1: 2.068 ns at the slow corner in the views).
+       Sign-off re-centres on the new tree and passes, while every boundary path
+       at the top moves. The smallest model margin in release 2.1 is 0.145 ns.
+     - serious
+     - Each clock's mean register arrival, and the views' minimum and maximum
+       clock paths, stay within 0.05 ns of release 2.1's at each corner. Each
+       tree is brought up to the reference with buffers at its root.
+     - The arrival part of ``make check-final`` and the clock-path part of
+       ``make check-views``, with figures before and after in the integration
+       notes
+   * - P3
+     - Both modes hold ``scan_en`` and ``test_mode`` by case analysis, so sign-off
+       never sees their nets, and a stripped ``scan_en`` tree would pass.
+       Release 2.1 had two ``scan_en`` pins at 1.538 ns.
+     - serious
+     - An own check lifts the case analysis and holds those nets to 1.5 ns and
+       Liberty's capacitance at the slow corner. It was seen failing on a copy
+       with the ``scan_en`` buffers removed.
+     - The test-net part of ``make check-final`` on the release run
+   * - P4
+     - Once the 2.1 bench is locked as files, ``signoff lock`` fails on the v2.0
+       and v2.1 commits, whose ``tb/`` holds the 2.0 bench.
+     - minor
+     - The bench is locked before the job. The README says that older releases
+       rebuild their databases and views from their commits, that their sign-off
+       stands on runs R5 and R6, and that their lock check now fails.
+     - README
+   * - P5
+     - A DEF of release 2.1's final database as frozen start carries its netlist
+       and routing, which is not committed. Rebuilding 2.1 in the record run
+       needs 2.0's stages, which are gone once the patches are folded, and a kept
+       ``make eco-source`` would apply the RTL patch twice.
+     - serious
+     - The frozen start is a committed DEF with only the die area, rows and pins,
+       written once by ``flow/frozen_start.tcl`` from release 2.1's final
+       database. The patches and their make targets are gone from the sources.
+     - The sign-off frozen group cannot read a start without cells (a pending
+       row says so), so ``make check-frame`` compares the die, core and pins on
+       the release run
