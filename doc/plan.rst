@@ -428,7 +428,17 @@ that the port's driver sees one input rather than the wire to the tree's root.
 Clock distribution
 ------------------
 
-Synthesis gives each enable one clock gate (``sg13g2_slgcp_1``), 199 in all.
+The RTL instantiates 199 clock gates (``sg13g2_slgcp_1``) for its gated register
+groups. Synthesis adds a gate for every other load enable that three or more
+registers on a clock port share (``clockgate``), 169 gates for 1,374 registers,
+since those registers otherwise took their clock every cycle and their enable
+multiplexers took more area than the gate. Each added gate takes ``scan_en`` on
+its test enable, as the RTL's gates do. A register behind one of the RTL's gates
+whose enable the synthesis would gate again instead gets a gate on the port clock
+with the AND of both enables. The two latches open in the same phase and both
+take ``scan_en``, so the gated clock is the same, and the register keeps one gate
+in its clock path.
+
 Before the tree is built, each gate is placed at the centre of the registers it
 clocks. The bank registers that drive a macro's inputs and those that its outputs
 feed are fixed at the macro's pin edge through global placement, each over its
@@ -441,31 +451,43 @@ which finds every object by query on the placed database:
    a repeater wherever the run would exceed 750 um.
 #. From the centre an H-tree of three levels halves the core along its longer
    side at each level and ends in eight taps, one at the centre of each region of
-   about 590 um by 735 um. Every node and repeater is a ``sg13g2_buf_16``. A node
-   that would fall on a macro or its halo moves to the nearest free point.
+   about 590 um by 735 um. Each half of a level has its own ``sg13g2_buf_16`` at
+   the centre, and repeaters stand at most 600 um apart, so that no net carries
+   both branches' wire. A node that would fall on a macro or its halo moves to
+   the nearest free point.
 #. Each register clock pin and clock gate joins the region of its nearest tap. A
    gate whose registers lie in several regions gets a copy in each further region,
-   placed at the centre of that region's share and fed by the same enable nets.
+   placed at the centre of that region's share, fed by the same enable net and
+   taking ``scan_en`` from the nearest net of its tree.
 #. At each tap one ``sg13g2_buf_16`` drives the region's registers, and the gates
    hang in compact groups of up to eight, each group on its own ``sg13g2_buf_16``
    at the group's centre. Beyond seven groups the group buffers hang on a further
-   ``sg13g2_buf_16`` for every eight. A gate therefore sits two or three buffer
-   levels above the registers of its region, which makes up for the gate's own
-   delay and the tree below it.
+   ``sg13g2_buf_16`` for every eight.
 #. Each local net, the registers' and every gated one, gets a tree of clusters:
    the loads are split in halves across the longer side of their box until each
    part holds at most eight, each part gets a buffer at its centre
    (``sg13g2_buf_8`` at the leaves, ``sg13g2_buf_16`` above), and the step repeats
    until the net drives at most eight. A gate with more than four loads, or with
-   loads spread over more than 60 um, first gets a ``sg13g2_buf_16`` beside it,
-   since the gate comes in one size only.
-#. The SRAM clock pins are hung on the tree as described below, and register clock
-   pins over 150 ps at the slow corner get a buffer of their own.
+   loads spread over more than 60 um, first gets a buffer beside it, since the
+   gate comes in one size only: a ``sg13g2_buf_8`` for up to eight loads, whose
+   small input keeps the gate's own output edge within the limit below, and a
+   ``sg13g2_buf_16`` for more.
+#. Every pin of the clock network over 0.15 ns at the slow corner is then
+   repaired: a buffer driver takes the next size up to ``sg13g2_buf_16``, a gate
+   gets a ``sg13g2_buf_8`` at its output, and a ``sg13g2_buf_16`` still over has
+   its loads split in halves, each on a buffer of its own. The repair judges
+   clock wires at Metal4's resistance, because the estimate's clock wire
+   resistance, about four times the extracted one, stands for the vias of short
+   leaf nets and overstates long runs.
 #. The early branches are then delayed. Ahead of the highest driver whose
    registers all arrive early, ``sg13g2_buf_2`` cells are put in series, at most
-   four in one pass, until every register arrives within 0.35 ns of the latest at
-   the slow corner on placement parasitics. This leaves 0.25 ns of the register
-   skew budget below to routing.
+   four in one pass, until every register arrives within 0.40 ns of the latest at
+   the slow corner on placement parasitics (0.35 ns for ``clk_ring``). This
+   leaves 0.2 ns of the register skew budget below to routing.
+#. The SRAM clock pins are hung on the tree as described below, and the clock
+   network is repaired again.
+#. Each clock is brought to release 2.1's mean register arrival with buffers in
+   series at its root (see `Clock arrival held for the top level`_).
 
 ``clk_ring`` reaches only the ring node in the west region, 704 registers behind
 seven gates, and the tree builder serves it with clusters of at most 8 sinks
@@ -486,17 +508,80 @@ that is still more than 0.15 ns early gets ``sg13g2_buf_2`` cells in series ahea
 of its own buffer.
 
 Repair buffers that placement leaves on clock nets are removed before the tree
-is built, so that every register and gate is a load of its clock's root net. A
-register clock pin whose slew is still over 150 ps at the slow corner gets a
-buffer of its own, once after the tree and once more on the global-route
-estimate. In ``shift`` both clocks
-come from one tester edge, so the root of ``clk_ring`` is delayed by a chain of
-buffers to the mean register arrival of ``clk_core``. Without it the crossing
-paths missed hold in ``shift`` by up to 2.5 ns (run M10). In ``func`` the delay
-changes nothing that is timed, since the ring ports count from the ring's own
-mean arrival and the crossings are bounded by ``set_max_delay
--ignore_clock_latency``. The shorter ``clk_core`` tree therefore shortens
-``clk_ring`` as well.
+is built, so that every register and gate is a load of its clock's root net. The
+clock network is repaired once more on the global-route estimate, against
+0.13 ns. In ``shift`` both clocks come from one tester edge, so the root of
+``clk_ring`` is delayed to its own reference arrival, which lies 0.14 ns after
+``clk_core``'s. Without that delay the crossing paths missed hold in ``shift`` by
+up to 2.5 ns (run M10). In ``func`` the delay changes nothing that is timed,
+since the ring ports count from the ring's own mean arrival and the crossings
+are bounded by ``set_max_delay -ignore_clock_latency``.
+
+Clock arrival held for the top level
+------------------------------------
+
+The top level balances its registers to the block's mean register arrival, and
+every port budget counts from it. A tree that arrived earlier or later than
+release 2.1's would move every boundary path at the top, while sign-off
+re-centres on the new tree and still passes. Each clock's mean register arrival
+therefore stays within 0.05 ns of release 2.1's at the slow, typical and fast
+corners, and so do the views' minimum and maximum clock paths. The reference
+figures are those of run R6, kept in ``flow/clock_reference.tcl``:
+
+.. list-table:: Release 2.1's clock arrival in ns (run R6)
+   :header-rows: 1
+   :widths: 16 14 18 18 18 16
+
+   * - clock
+     - corner
+     - mean register arrival (``check-final``)
+     - model minimum (views)
+     - model maximum (views)
+     - mean (views)
+   * - ``clk_core``
+     - slow
+     - 2.122
+     - 1.801
+     - 2.374
+     - 2.068
+   * - ``clk_core``
+     - typical
+     - 1.379
+     - 1.176
+     - 1.579
+     - 1.347
+   * - ``clk_core``
+     - fast
+     - 0.952
+     - 0.808
+     - 1.108
+     - 0.932
+   * - ``clk_ring``
+     - slow
+     - 2.262
+     - 2.000
+     - 2.375
+     - 2.202
+   * - ``clk_ring``
+     - typical
+     - 1.444
+     - 1.274
+     - 1.542
+     - 1.409
+   * - ``clk_ring``
+     - fast
+     - 0.998
+     - 0.889
+     - 1.054
+     - 0.977
+
+The check-final mean is about 0.054 ns above the views' mean because the
+functional SDC drives the clock ports through ``sg13g2_buf_4`` and the views'
+constraints leave the driving cell out. The clock-tree stage brings each mean to
+the figure that run R6's own tree reads on the same estimate (2.181 ns for
+``clk_core`` and 2.263 ns for ``clk_ring`` at the slow corner), with buffers at
+the root. It can delay a tree but not hasten it, so a tree that comes out later
+than the reference stays later.
 
 Insertion delay that the die allows
 -----------------------------------
@@ -930,6 +1015,27 @@ stand between a pin and its register. Every port is registered next to its edge.
      - 16 ns of 40 ns
      - 40%
      - 23.744 ns
+
+Transition limits
+-----------------
+
+Both modes' constraints limit the transition at every data pin to 1.5 ns and at
+every pin of the clock network (buffers, gates and register and macro clock
+pins) to 0.15 ns. Liberty's own limit of 2.507 ns left data transitions of up to
+2.36 ns in release 2.1, where a slow edge on a long net spends most of a cycle's
+margin and couples into its neighbours. The clock figure is the one the clock
+tree was already built to at register clock pins at the slow corner. It keeps
+the clock-pin slew at the typical corner well inside sign-off's 150 ps, so that
+insertion delay and skew do not depend on edge rates. An SDC limit holds at every
+corner, so the slow corner binds. The flow repairs to the same limits, with a
+margin on its estimates, and ``make check-final`` reads the clock network's
+slew at every pin at the three corners in both modes.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so their
+nets are timed in neither. ``scan_en`` reaches every scan flop and clock gate.
+Its tree is built with the port free and is held to 1.5 ns and Liberty's
+capacitance limit at the slow corner, with the case analysis lifted, by
+``make check-final``.
 
 Verification
 ============

@@ -462,8 +462,10 @@ proc arrival_summary {clock} {
 
 # a local tree below a clock net: its loads in compact groups of up to 8, each on a buffer at the
 # group's centre, level by level until the net itself drives at most 8; a clock gate first gets a
-# buffer beside it, since the gate is the smallest size, and a sg13g2_buf_8 rather than a larger
-# one, whose input alone took the gate's output over 0.12 ns at the slow corner (trial A2)
+# buffer beside it, since the gate is the smallest size. That buffer is a sg13g2_buf_8 for up to
+# eight loads, since a sg13g2_buf_16's input alone took the gate's output over 0.12 ns at the slow
+# corner (trial A2), and a sg13g2_buf_16 above that, which brought the latest registers 0.05 ns
+# earlier (trial C5)
 proc build_local_tree {net prefix} {
   set block [ord::get_db_block]
   set sinks {}
@@ -485,7 +487,7 @@ proc build_local_tree {net prefix} {
   if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && ([llength $sinks] > 4 || $span > 60)} {
     lassign [$driver getLocation] x y
     foreach iterm $sinks { $iterm disconnect }
-    set net [clock_buffer sg13g2_buf_8 ${prefix}_drive [expr {[microns $x] + 3.0}] [microns $y] $net]
+    set net [clock_buffer [expr {[llength $sinks] > 8 ? "sg13g2_buf_16" : "sg13g2_buf_8"}] ${prefix}_drive [expr {[microns $x] + 3.0}] [microns $y] $net]
     foreach iterm $sinks { $iterm connect $net }
     incr count
   }

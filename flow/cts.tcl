@@ -114,9 +114,10 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 # balance
-# early branches wait behind buffers until every register arrives within 0.35 ns of the latest,
-# which leaves a quarter of the 0.60 ns skew budget to routing
-pad_early_branches clk_core 0.35 clock_pad
+# early branches wait behind buffers until every register arrives within 0.40 ns of the latest,
+# which leaves 0.2 ns of the 0.60 ns skew budget to routing; 0.35 ns put the mean 0.02 ns further
+# from release 2.1's (trial C6)
+pad_early_branches clk_core 0.40 clock_pad
 estimate_parasitics -placement
 puts [arrival_summary clk_core]
 # the slew repair's larger drivers left clk_ring's registers 0.65 ns apart (trial A3)
