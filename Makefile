@@ -1,6 +1,7 @@
 DESIGN := eunice_arq
 THREADS ?= 8
 BUILD_DIR ?= build/$(DESIGN)
+RELEASE_DIR ?= $(BUILD_DIR)
 RTL_DIR ?= rtl
 export BUILD_DIR RTL_DIR THREADS
 
@@ -163,7 +164,6 @@ $(BUILD_DIR)/cts.png $(BUILD_DIR)/grt.png $(BUILD_DIR)/route.png $(BUILD_DIR)/ec
 
 # hand-off views, each corner's parasitics and timing model in a session of its own, because with several
 # corners loaded every model takes the slow clock-to-output
-RELEASE_DIR ?= $(BUILD_DIR)
 VIEWS := $(RELEASE_DIR)/views
 VIEW_PARTS := $(RELEASE_DIR)/views_parts
 VIEW_CHECK := $(RELEASE_DIR)/views_check
