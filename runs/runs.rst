@@ -332,10 +332,61 @@ Runs used 8 threads unless the record says otherwise.
      - 0 markers; drc and lvs pass
      - 1,066,381
 
+   * - A0
+     - release 2.1, fba6f0a and edits
+     - 96
+     - global route
+     - -0.091
+     - -0.091
+     - -0.070 fast
+     - 0
+     - not run
+     - 1,042,130
+   * - A1
+     - release 2.1, fba6f0a and edits
+     - 96
+     - global route
+     - -0.203
+     - -1.181
+     - -0.026 fast
+     - 0
+     - not run
+     - 1,051,779
+   * - A2
+     - release 2.1, fba6f0a and edits
+     - 96
+     - global route, stopped (EST-0104)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - A3
+     - release 2.1, 22aced6
+     - 96
+     - global route, stopped (EST-0104)
+     - +0.023 at the clock tree
+     - 0 at the clock tree
+     - +0.029 fast, at the clock tree
+     - not run
+     - not run
+     - 1,023,294 at the clock tree
+   * - A4
+     - release 2.1, 96f605a
+     - 96
+     - global route
+     - -0.019
+     - -0.019
+     - -0.028 fast
+     - 0
+     - not run
+     - 1,047,313
+
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0) and `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1).
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1 and the release 2.2 clock-tree trials C1 to C6, which are not the clock probes C5 to C7 above) and `Estimate against extraction`_.
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst
@@ -344,3 +395,6 @@ E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, 
 .. include:: timing_pass.rst
 .. include:: closure.rst
 .. include:: release_2_1.rst
+.. include:: recovery.rst
+.. include:: release_2_2.rst
+.. include:: correlation.rst

@@ -1,0 +1,115 @@
+Release 2.2 recovery
+--------------------
+
+Release 2.2 is a new implementation of release 2.1's RTL at release 2.1's
+outline, rows and pins, since the top level has already integrated the
+abstract. Placement and the clock tree are new. It recovers area and power, and
+both modes' SDCs now limit transitions (1.5 ns on data pins, 0.15 ns on every pin
+of the clock network). The starting point is run R6's layout, measured in
+`Release 2.2: where the power and area go`_. The targets against R6 are a total
+power of at most 35.9 mW (sign-off's ``power_mw``, same workload and corner) and a
+standard-cell area of at most 1,013,000 um2, both goals of the sign-off
+configuration, with the clock arrival held for the top level (Eunice-ARQ
+specification, section Clock arrival held for the top level).
+
+Every trial below ran at 8 threads from the sources named, to global route unless
+the table says otherwise. The clock-tree trials C1 to C6 (not the clock probes
+of release 1.0 and 2.0 with the same names) reran only the clock-tree stage on the placement of the trial named, at 4 or 6 threads.
+
+.. list-table:: Trials
+   :header-rows: 1
+   :widths: 7 43 50
+
+   * - trial
+     - change
+     - result
+   * - A0
+     - transition limits in both SDCs, tie cells shared by up to eight pins in
+       40 um squares
+     - 5,400 tie cells became 1,001. Global route: -0.091 ns setup, -0.070 ns
+       hold at the fast corner, 55,289 cells, 1,042,130 um2 (R6's global route:
+       59,117 cells, 1,064,269 um2). Eight SRAM BIST pins on one tie cell reached
+       0.47 ns against the macro's 0.38 ns limit, and a write-data broadcast net
+       2.09 ns against 1.5 ns.
+   * - A1
+     - clock gates from shared load enables in synthesis (``clockgate``, three
+       registers or more): 169 gates for 1,374 registers
+     - The latest registers were behind two gates in series, an RTL gate and an
+       added one, and the mean arrival at the clock-tree stage rose by 0.24 ns.
+       Gate copies took ``scan_en`` from their original's net and reached 4.0 ns.
+       Global route: -0.203 ns, 55,121 cells, 1,051,779 um2, 122 register clock
+       pins over 150 ps.
+   * - Q1
+     - ``repair_timing -recover_power 100`` on A1's global route
+     - 712 cells sized down for 5,675 um2, and the worst hold slack went from
+       -0.012 to -2.619 ns. Not kept.
+   * - A2
+     - an added gate behind an RTL gate moves to the port clock with both enables
+       ANDed (96 gates), SRAM pins share a tie cell by three at most, gate copies
+       take ``scan_en`` from the nearest net of its tree, H-tree repeaters at
+       400 um, every clock pin repaired to 0.12 ns on the estimate
+     - The repair inserted 461 buffers, most at clock-gate outputs and along the
+       H-tree, and the mean arrival rose 0.58 ns over R6's on the same estimate.
+       Global route stopped with EST-0104 (inconsistent parasitics) in an
+       electrical repair added inside an incremental route.
+   * - C1
+     - A2's tree with 300 um repeaters and a 0.13 ns target
+     - mean 0.41 ns after the target
+   * - C2
+     - 600 um repeaters and a driver for each H-tree branch below each node
+       buffer
+     - mean 0.32 ns after the target: the branch drivers added a stage at each
+       level
+   * - C3
+     - the branch drivers in place of the node buffers, gate drive buffers at
+       ``sg13g2_buf_8``
+     - mean 0.08 ns after the target; the trunk's second repeater and the
+       repeated splitting of long runs by the repair made up most of it
+   * - A3
+     - C3 with the trunk's repeaters at 750 um and the slew repair judging clock
+       wires at Metal4's resistance
+     - mean 0.034 ns after the target at the clock-tree stage, with
+       ``clk_ring``'s registers 0.65 ns apart. Global route stopped with EST-0104
+       in the electrical repair added after the last antenna repair. The first
+       start of A3 had stopped at the end of its clock-tree stage because the
+       script was edited while it ran.
+   * - A4
+     - the estimate corrected to the extraction (`Estimate against extraction`_),
+       the targets recalibrated on it, ``clk_ring`` padded like ``clk_core``,
+       the added electrical repair dropped
+     - mean 0.052 ns after the target. Global route: -0.019 ns setup at one
+       endpoint, -0.028 ns hold at the fast corner (8 endpoints), no electrical
+       violation on the estimate, no register clock pin over 150 ps, 55,086
+       cells, 1,047,313 um2
+   * - C5
+     - A4's placement, a ``sg13g2_buf_16`` beside a gate with more than eight
+       loads
+     - the latest registers 0.047 ns earlier, mean 0.039 ns after the target
+   * - C6
+     - C5 with ``clk_core``'s early branches padded to 0.40 ns of the latest
+     - registers at 2.083 to 2.557 ns, mean 0.023 ns after the target (R6's own
+       tree on the same estimate: 2.096 to 2.539 ns). Taken into the record run.
+
+The clock-tree targets are the figures that run R6's own clock tree reads on the
+stage's estimate, 2.181 ns for ``clk_core`` and 2.263 ns for ``clk_ring`` at the
+slow corner, which became 2.122 and 2.262 ns on R6's final layout. The stage
+delays a tree that comes out early with buffers at its root, and cannot hasten
+one that comes out late.
+
+Repeatability
+~~~~~~~~~~~~~
+
+Rebuilds of release 2.0's commit at 8 threads (runs R5 and R6, and two others of
+the same inputs) were byte-identical through ``place.odb``. ``cts.odb`` differed
+in all of them: in three, only in the order of the database's internal ids, and
+in one also in 151 cells, 8 instance names and 278 nets. ``grt.odb`` then
+differed in the routing guides of 13 to 28 nets, and its setup result ranged from
+-0.001 to -0.133 ns. The cause was the flow's own Tcl. ``clock_network`` and
+``read_registers`` returned their lists through ``lsort -unique`` on odb handles,
+whose text holds a memory address, so ``remove_buffers`` took the clock nets'
+repair buffers in a different order in every process. That changed the order in
+which later cells and nets reused the freed ids, and once in four builds the pin
+order on the nets, which decided where a clock gate's copies went. Both
+procedures now keep their lists in the order found. Two runs of the clock-tree
+and global-route stages from one ``place.odb`` then gave byte-identical
+databases at 4 threads and at 2 threads, and the same database at both counts.
