@@ -76,11 +76,19 @@ of release 1.0 and 2.0 with the same names) reran only the clock-tree stage on t
    * - A4
      - the estimate corrected to the extraction (`Estimate against extraction`_),
        the targets recalibrated on it, ``clk_ring`` padded like ``clk_core``,
-       the added electrical repair dropped
+       the added electrical repair dropped; run to the final database and
+       signed off as a preview
      - mean 0.052 ns after the target. Global route: -0.019 ns setup at one
-       endpoint, -0.028 ns hold at the fast corner (8 endpoints), no electrical
-       violation on the estimate, no register clock pin over 150 ps, 55,086
-       cells, 1,047,313 um2
+       endpoint, -0.028 ns hold at the fast corner (8 endpoints), 55,086 cells,
+       1,047,313 um2. The routed block started the first ECO round at -0.368 ns
+       at 3 endpoints (R6: -1.296 ns at 139) and ended at +0.079 ns on the
+       flow's extraction. Sign-off: 35.68 mW, 1,049,035 um2, every group run up
+       to bench passing but frozen (open, the tool row). ``check-final``: register
+       skew 0.763 ns and insertion delay 2.602 ns at the slow corner (limits 0.60
+       and 2.56 ns), two clock pins at up to 0.304 ns, mean arrival +0.048 ns
+       (slow) against release 2.1. The global-route stage had repaired 116 clock
+       nets after the balancing, and resized balancing delays made their
+       branches early.
    * - C5
      - A4's placement, a ``sg13g2_buf_16`` beside a gate with more than eight
        loads
@@ -88,7 +96,13 @@ of release 1.0 and 2.0 with the same names) reran only the clock-tree stage on t
    * - C6
      - C5 with ``clk_core``'s early branches padded to 0.40 ns of the latest
      - registers at 2.083 to 2.557 ns, mean 0.023 ns after the target (R6's own
-       tree on the same estimate: 2.096 to 2.539 ns). Taken into the record run.
+       tree on the same estimate: 2.096 to 2.539 ns). Taken into run R7.
+   * - C7
+     - C6 with the clock-tree stage's slew repair at 0.12 ns, and balancing delays
+       buffered rather than resized, then global route
+     - 296 buffers at the clock-tree stage, registers at 2.147 to 2.622 ns, mean
+       0.081 ns after the target; global route repaired 4 and then 1 clock net
+       (A4: 82 and 34). Taken into run R7b.
 
 The clock-tree targets are the figures that run R6's own clock tree reads on the
 stage's estimate, 2.181 ns for ``clk_core`` and 2.263 ns for ``clk_ring`` at the
@@ -113,3 +127,47 @@ order on the nets, which decided where a clock gate's copies went. Both
 procedures now keep their lists in the order found. Two runs of the clock-tree
 and global-route stages from one ``place.odb`` then gave byte-identical
 databases at 4 threads and at 2 threads, and the same database at both counts.
+
+The builds of this job compare the same way. Trials A4 and the record runs R7
+and R7b, all at 8 threads and with equal stage inputs through placement, gave
+byte-identical ``synth.v``, ``scan.odb``, ``floorplan.odb``, ``pdn.odb``,
+``gpl.odb``, ``stitch.odb`` and ``place.odb``. Trial C7 (6 threads, from A4's
+``place.odb``) and run R7b (8 threads, its own ``place.odb``, equal to A4's) ran
+the clock-tree and global-route stages of commit bbee005, whose clock-tree script
+C7 held with one comment less. Their ``cts.odb`` and ``grt.odb`` are
+byte-identical (md5 f43cf066... and 8bd97b52...).
+
+Run R7
+~~~~~~
+
+Run R7 is one uninterrupted ``make signoff SIGNOFF_ARGS=--record THREADS=8
+SIGNOFF_CORES=8`` from a clean clone of commit d27f98d with an empty build
+folder (09:21 to 11:00). Its clock-tree stage is trial C6's. The global-route
+stage then repaired 210 clock nets (216 buffers) against 0.13 ns, and the first
+ECO round started at -0.089 ns at one endpoint and ended at +0.095 ns on the
+flow's extraction.
+
+The sign-off command ended SIGNOFF FAIL, with 28 groups passing, frozen open on
+its pending row and the two goals failing:
+
+.. code-block:: text
+
+   FAIL  goals        5 of 7 items passed, 0 s
+           fail power_mw: 36.14 (at most 35.9)
+           fail cell_area_um2: 1.0559e+06 (at most 1.013e+06)
+   SIGNOFF FAIL eunice_arq (not signed off): 28 passed; failed: goals; open: frozen
+
+Setup slack was +0.255 ns and hold +0.045 ns, electrical passed every item with
+the new limits, and clocks, ir, drc, lvs, equiv, rtl, gatesim, mutants and
+coverage passed. ``check-final`` failed on three parts:
+
+.. code-block:: text
+
+   FAIL skew clk_core func slow: 0.768 ns at 8090 registers (arrival 1.781 to 2.548, mean 2.180), limit 0.600
+   FAIL arrival clk_core func slow: mean 2.180 ns at 8090 registers, release 2.1 2.122 ns, moved +0.058, limit 0.050
+   FAIL clock slew func slow: 2 of 14409 clock-tree pins over 0.150 ns, worst 0.265 ns at clock_slew_grt_2_1/A
+
+The early registers are those whose balancing delays the global-route stage
+resized, and the two slow clock pins are the inputs of buffers that its second
+pass placed, which no later pass checks. The scan shift, four-state and
+withdrawn-shape checks, the frame check and every bad input passed.

@@ -21,12 +21,14 @@ ci-early: build/eunice_arq/place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/eunice_arq/place.odb
 
 # the sign-off command, then the project's own checks on the same layout and their bad inputs;
-# every part runs, and any failure fails the target
+# every part runs, each in a make of its own, so that one failure does not skip the rest (run R7
+# left check-frame out after signoff-own failed), and any failure fails the target
 signoff: $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	$(MAKE) --no-print-directory signoff-own check-frame || status=1; \
-	$(MAKE) --no-print-directory check-final-fails check-scan-shift-fails check-frame-fails SCAN_DB=$(FINAL_DB) || status=1; \
+	for target in signoff-own check-frame check-final-fails check-scan-shift-fails check-frame-fails; do \
+	  $(MAKE) --no-print-directory $$target SCAN_DB=$(FINAL_DB) || status=1; \
+	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
 	echo "make signoff: every part ran, see the verdict above"
 
