@@ -472,17 +472,13 @@ which finds every object by query on the placed database:
    gate comes in one size only: a ``sg13g2_buf_8`` for up to eight loads, whose
    small input keeps the gate's own output edge within the limit below, and a
    ``sg13g2_buf_16`` for more.
-#. Every pin of the clock network over 0.12 ns at the slow corner is then
-   repaired, which leaves room below the SDC's 0.15 ns for the routed wires: a
-   buffer driver takes the next size up to ``sg13g2_buf_16``, a gate gets a
-   ``sg13g2_buf_8`` at its output, and a ``sg13g2_buf_16`` still over has its
-   loads split in halves, each on a buffer of its own. Balancing delays keep
-   their size and get a buffer at their output instead. The repair judges clock
-   wires at Metal4's resistance, because the estimate's clock wire resistance,
-   about four times the extracted one, stands for the vias of short leaf nets
-   and overstates long runs. A target of 0.15 ns left 116 nets for the
-   global-route stage to repair after the balancing, and the routed block's
-   registers came out 0.76 ns apart (Eunice-ARQ runs, trial A4).
+#. Every pin of the clock network over 0.15 ns at the slow corner is then
+   repaired: a buffer driver takes the next size up to ``sg13g2_buf_16``, a gate
+   gets a ``sg13g2_buf_8`` at its output, and a ``sg13g2_buf_16`` still over has
+   its loads split in halves, each on a buffer of its own. The repair judges
+   clock wires at Metal4's resistance, because the estimate's clock wire
+   resistance, about four times the extracted one, stands for the vias of short
+   leaf nets and overstates long runs.
 #. The early branches are then delayed. Ahead of the highest driver whose
    registers all arrive early, ``sg13g2_buf_2`` cells are put in series, at most
    four in one pass, until every register arrives within 0.40 ns of the latest at
@@ -514,8 +510,10 @@ of its own buffer.
 Repair buffers that placement leaves on clock nets are removed before the tree
 is built, so that every register and gate is a load of its clock's root net. The
 clock network is repaired twice more on the global-route estimate, against
-0.13 ns. In ``shift`` both clocks come from one tester edge, so the root of
-``clk_ring`` is delayed to its own reference arrival, which lies 0.14 ns after
+0.13 ns. In run R7 that repaired 210 clock nets after the balancing, resizing
+some balancing delays, and the routed block's registers came out 0.77 ns apart
+at the slow corner, over the budget below (Eunice-ARQ runs, run R7). In
+``shift`` both clocks come from one tester edge, so the root of ``clk_ring`` is delayed to its own reference arrival, which lies 0.14 ns after
 ``clk_core``'s. Without that delay the crossing paths missed hold in ``shift`` by
 up to 2.5 ns (run M10). In ``func`` the delay changes nothing that is timed,
 since the ring ports count from the ring's own mean arrival and the crossings

@@ -105,12 +105,10 @@ estimate_parasitics -placement
 puts [arrival_summary clk_core]
 # the SDC holds every clock pin to 0.15 ns. The platform's clock wire resistance, about six times the
 # extracted 0.44 ohm/um, stands for the vias of short leaf nets but made the slew repair buffer long
-# runs again and again (trial A3), so the repair judges clock wires at Metal4's figures, against
-# 0.12 ns: at 0.15 ns the global-route stage found 82 more nets over, and its repairs after the
-# balancing left the registers 0.76 ns apart on the routed block (trial A4).
+# runs again and again (trial A3), so the repair judges clock wires at Metal4's figures.
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
-repair_clock_net_slew 0.120 clock_slew_tree -placement
+repair_clock_net_slew 0.150 clock_slew_tree -placement
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
@@ -222,7 +220,7 @@ puts "sram clocks: $chain_index delay buffers in series"
 # again after the SRAM buffers, which lengthen the tree nets that they are hung on
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
-repair_clock_net_slew 0.120 clock_slew -placement
+repair_clock_net_slew 0.150 clock_slew -placement
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement

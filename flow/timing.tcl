@@ -538,10 +538,7 @@ proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
       set driver [$net getFirstOutput]
       set inst [$driver getInst]
       set master [[$inst getMaster] getName]
-      # the balancing delays keep their size, since a larger one would take away the delay it was put
-      # there for; they get a buffer at their output like a sg13g2_buf_16
-      set delay [regexp {_pad_|_delay_} [$inst getName]]
-      if {!$delay && [regexp {^sg13g2_buf_(2|4|8)$} $master -> size]} {
+      if {[regexp {^sg13g2_buf_(2|4|8)$} $master -> size]} {
         replace_cell [$inst getName] sg13g2_buf_[expr {$size * 2}]
         incr resized
         incr step
