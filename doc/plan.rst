@@ -510,9 +510,11 @@ of its own buffer.
 Repair buffers that placement leaves on clock nets are removed before the tree
 is built, so that every register and gate is a load of its clock's root net. The
 clock network is repaired twice more on the global-route estimate, against
-0.13 ns. In run R7 that repaired 210 clock nets after the balancing, resizing
-some balancing delays, and the routed block's registers came out 0.77 ns apart
-at the slow corner, over the budget below (Eunice-ARQ runs, run R7). In
+0.13 ns. In run R7 that repaired 210 clock nets after the balancing and put up
+to 0.28 ns on two taps, the balancing delays came out about 0.13 ns faster on
+the extraction than on the estimate, and the routed block's registers came out
+0.77 ns apart at the slow corner, over the budget below (Eunice-ARQ runs, run
+R7). In
 ``shift`` both clocks come from one tester edge, so the root of ``clk_ring`` is delayed to its own reference arrival, which lies 0.14 ns after
 ``clk_core``'s. Without that delay the crossing paths missed hold in ``shift`` by
 up to 2.5 ns (run M10). In ``func`` the delay changes nothing that is timed,

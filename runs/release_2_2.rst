@@ -167,7 +167,105 @@ coverage passed. ``check-final`` failed on three parts:
    FAIL arrival clk_core func slow: mean 2.180 ns at 8090 registers, release 2.1 2.122 ns, moved +0.058, limit 0.050
    FAIL clock slew func slow: 2 of 14409 clock-tree pins over 0.150 ns, worst 0.265 ns at clock_slew_grt_2_1/A
 
-The early registers are those whose balancing delays the global-route stage
-resized, and the two slow clock pins are the inputs of buffers that its second
-pass placed, which no later pass checks. The scan shift, four-state and
+The two slow clock pins are the inputs of buffers that the global-route stage's
+second clock pass placed, which no later pass checks. The skew was traced by
+timing every ``clk_core`` register clock pin of R7 twice at the slow corner (late
+arrival, 5% derate): on the clock-tree stage's ``cts.odb`` with its estimate, and
+on ``final.odb`` with the final extraction. Grouped by tap and by what the clock
+path holds:
+
+.. list-table:: Register clock arrival, clock-tree estimate against the routed block (run R7, slow corner, ns)
+   :header-rows: 1
+   :widths: 40 10 16 16 18
+
+   * - registers
+     - count
+     - estimate
+     - routed
+     - shift
+   * - taps 0 and 1, behind buffers of the global-route clock repair
+     - 541
+     - 2.38
+     - 2.64
+     - +0.22 to +0.28
+   * - tap 2, ungated, behind balancing delays
+     - 506
+     - 2.066
+     - 1.928
+     - -0.138
+   * - tap 7, behind balancing delays
+     - 359
+     - 2.25
+     - 2.12
+     - -0.12 to -0.13
+   * - the other 6,691
+     -
+     - 2.10 to 2.47
+     - 2.00 to 2.46
+     - -0.10 to +0.04
+
+The global-route stage's clock repair put 0.25 ns on the two western taps, and
+the balancing delays, chains of ``sg13g2_buf_2`` placed against the estimate,
+came out about 0.13 ns faster on the extraction than estimated. The two ends
+account for the 0.77 ns. A repair of the clock network on the extracted routed
+block, which the ECO rounds do not make, and balancing delays judged on the
+global-route estimate are the next steps. The scan shift, four-state and
 withdrawn-shape checks, the frame check and every bad input passed.
+
+Run R7b
+~~~~~~~
+
+Run R7b is the same kind of run from a clean clone of commit bbee005 (10:11 to
+about 11:10), whose clock-tree stage repairs clock pins to 0.12 ns and buffers
+balancing delays rather than resizing them (trial C7). Its global-route stage
+repaired 4 and then 1 clock net, and the first ECO round started at -0.314 ns at
+2 endpoints and ended at +0.169 ns. It was stopped during the DRC and mutant
+checks, once its other figures showed that it did no better than R7:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - R7
+     - R7b
+   * - power (sign-off)
+     - 36.14 mW
+     - 36.27 mW
+   * - standard-cell area (flow)
+     - 1,055,912 um2
+     - 1,056,257 um2
+   * - ``clk_core`` register skew, slow
+     - 0.768 ns
+     - 0.790 ns
+   * - insertion delay, slow
+     - 2.548 ns
+     - 2.575 ns
+   * - ``clk_core`` mean arrival, slow, against release 2.1
+     - +0.058 ns
+     - +0.059 ns
+   * - clock-network pins over 0.15 ns, slow
+     - 2, worst 0.265 ns
+     - 2, worst 0.293 ns
+
+The registers spread by 0.475 ns on the clock-tree stage's estimate and by
+0.790 ns on the routed block, so the skew comes from the estimate's error on the
+tree rather than from the repairs after it. Release 2.2 therefore stays on R7's
+flow (commit 995c97f takes bbee005 back).
+
+Release 2.2
+~~~~~~~~~~~
+
+Release 2.2 is R7's layout. ``make views`` on it wrote every view, and
+``check-views`` failed on its clock-path part only:
+
+.. code-block:: text
+
+   FAIL clock paths: clk_core slow: model min 1.710 ns (release 2.1 1.801), model max 2.533 ns (release 2.1 2.374), register mean 2.126 ns (release 2.1 2.068), largest move +0.159, limit 0.050
+   FAIL clock paths: clk_core typical: model min 1.123 ns (release 2.1 1.176), model max 1.692 ns (release 2.1 1.579), register mean 1.392 ns (release 2.1 1.347), largest move +0.113, limit 0.050
+   FAIL clock paths: clk_core fast: model min 0.783 ns (release 2.1 0.808), model max 1.192 ns (release 2.1 1.108), register mean 0.975 ns (release 2.1 0.932), largest move +0.084, limit 0.050
+   FAIL clock paths: clk_ring slow: model min 2.010 ns (release 2.1 2.000), model max 2.446 ns (release 2.1 2.375), register mean 2.224 ns (release 2.1 2.202), largest move +0.071, limit 0.050
+
+``make check-frame`` on R7's final DEF passed (die, core and 608 pins equal to
+release 2.1's frame). The misses of R7 stand in ``signoff/pending``, each with
+its figure. Release 2.2 is not signed off.

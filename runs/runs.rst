@@ -383,10 +383,31 @@ Runs used 8 threads unless the record says otherwise.
      - not run
      - 1,047,313
 
+   * - R7
+     - release 2.1, d27f98d
+     - 96
+     - record run (``make signoff --record``), SIGNOFF FAIL on the power and area goals, frozen open
+     - +0.255 sign-off
+     - 0 sign-off
+     - +0.045
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,055,912
+   * - R7b
+     - release 2.1, bbee005
+     - 96
+     - sign-off, stopped during drc and mutants
+     - +0.169 flow
+     - 0 flow
+     - +0.030 flow
+     - 0
+     - not run
+     - 1,056,257
+
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1 and the release 2.2 clock-tree trials C1 to C6, which are not the clock probes C5 to C7 above) and `Estimate against extraction`_.
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b and the release 2.2 clock-tree trials C1 to C7, which are not the clock probes C5 to C7 above) and `Estimate against extraction`_.
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst
