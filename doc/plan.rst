@@ -1135,11 +1135,19 @@ bench as planted faults that these checks must reject. Neither change alters the
 figures of `Latency`_ and `Throughput`_, because the egress change only removes a
 wait and the counter copy lies outside the data path.
 
-Release 2.1 is made as a functional ECO on the routed database of release 2.0.
-The frozen RTL and the testbench stay as released, so that make still rebuilds
-release 2.0. The corrected RTL and the testbench changes are kept as patches,
-which make applies to a copy of the sources. Release 2.1 has its own sign-off
-configuration, with the limits of release 2.0. The three ``stat_pair_index``
-registers are scan flops in chain 1, which holds 1,102 flops in release 2.1
-against 1,098 or 1,099 in the others (run R6), and they are clocked by the local
-tree of the counter copy's clock gate.
+Release 2.1 was made as a functional ECO on the routed database of release 2.0,
+with the corrected RTL and the testbench changes kept as patches that make
+applied to a copy of the sources, so that make still rebuilt release 2.0 at that
+commit (53d12d7). The three ``stat_pair_index`` registers are scan flops in chain
+1, which holds 1,102 flops in release 2.1 against 1,098 or 1,099 in the others
+(run R6), and they are clocked by the local tree of the counter copy's clock gate.
+The patches are now folded into ``rtl/`` and ``tb/``, and the testbench is the
+locked one.
+
+Release 2.2 changes no RTL. It is a new implementation of release 2.1's RTL at
+release 2.1's outline, rows and pins, with transition limits in both modes'
+SDCs (`Transition limits`_). Synthesis adds clock gates for shared load enables
+(`Clock distribution`_), which the equivalence check proves as enables, tie cells
+are shared, and the clock tree is built to the new clock limit and to release
+2.1's mean arrival (`Clock arrival held for the top level`_). The scan chains
+hold 1,099 flops each in release 2.2 (run R7).
