@@ -658,3 +658,17 @@ the placement repair and on the clock tree is not known. The typical corner was
 not compared, and hold only as the worst slack at the fast corner. The fit comes
 from run R6's routed block and was checked on the re-run's. The sign-off command
 was not run on any of these databases.
+
+On release 2.2
+~~~~~~~~~~~~~~
+
+Run R7 built release 2.2 with the corrected estimate in every stage from global
+placement on. Its global-route stage ended at -0.030 ns at 4 endpoints, and the
+first ECO round's extraction of the routed block read -0.089 ns at one endpoint,
+so the worst slack moved by 0.06 ns between the two (release 2.1's build: from
+-0.001 ns to -1.296 ns). The round then sized 51 cells and rerouted 113 nets,
+ending at +0.095 ns setup and +0.032 ns hold at the fast corner (from -0.072 ns
+at 5 endpoints), and the second round changed nothing. What the rounds still do
+is mostly hold at the fast corner on the extracted wires. The two fanout
+violations in their reports count antenna diodes, which sign-off does not count
+as fanout. The endpoint-by-endpoint table above was not repeated on R7.
