@@ -11,10 +11,73 @@ the four carrier modems and decoders on its east side. Its function, ports and
 registers are given in the Eunice-ARQ interface, and its structure and floorplan
 in the Eunice-ARQ specification.
 
-Release 2.1 is a functional ECO on the routed layout of release 2.0. The block
-is signed off on run R6 (commit 53d12d7), whose sign-off run ended SIGNOFF PASS.
-The figures in these notes come from that run, with the views built from its
-final database (``build/eunice_arq/fix/final.odb``).
+Release 2.2 is a new implementation of release 2.1's RTL at release 2.1's
+outline, rows and pins, made by run R7 (commit d27f98d). Its placement, clock
+tree and routing are new, and both modes' constraints now limit transitions. The
+abstract did not change. ``make check-frame`` compared the final layout of run R7
+with release 2.1's outline, rows and pins and found the die, the core and all
+608 pins equal in layer, shape, place and orientation, so the pin order is
+unchanged as well. The abstract ``eunice_arq.lef`` of run R7 is byte-identical to
+that of run R6.
+
+Release 2.2 is not signed off. Its sign-off run ended SIGNOFF FAIL because the
+block missed the power and area goals of the release, with 36.14 mW against at
+most 35.9 mW and 1,055,912 um2 of standard cells against at most 1,013,000 um2.
+The frozen group is open, because the sign-off command cannot read a start that
+holds no cells, and ``make check-frame`` compares the frame in its place. Every
+other group passed, with a setup slack of +0.255 ns and a hold slack of
++0.045 ns. The project's own checks of the clock tree and of the views fail as
+well (see `Clock insertion delay`_).
+
+Release 2.1 therefore remains the release that the top level integrates. It is a
+functional ECO on the routed layout of release 2.0, signed off on run R6
+(commit 53d12d7), whose sign-off run ended SIGNOFF PASS. Release 2.1's figures
+come from run R6, with its views built from its final database
+(``build/eunice_arq/fix/final.odb``), and release 2.2's from run R7, with its
+views built from ``build/eunice_arq/final.odb``. Every table names its run.
+
+Changes in release 2.2
+======================
+
+The abstract, the power straps and the pins are those of release 2.1, so a
+floorplan and power grid made for release 2.1 take release 2.2 as they are. What
+changes for the top is the clock arrival, the port timing, the transition limits
+in the constraints and the scan chains.
+
+.. list-table:: Release 2.2 against release 2.1 (runs R7 and R6)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.1 (R6)
+     - release 2.2 (R7)
+   * - abstract, die, core, pins and pin order
+     -
+     - unchanged
+   * - ``clk_core`` mean register arrival, slow corner (views)
+     - 2.068 ns
+     - 2.126 ns
+   * - ``clk_core`` model clock paths, slow corner
+     - 1.801 to 2.374 ns
+     - 1.710 to 2.533 ns
+   * - smallest port margin of the models
+     - 0.145 ns (``ring_in*`` hold, fast)
+     - 0.220 ns (``igr_*`` and ``ack*`` hold, fast)
+   * - transition limits in both SDCs
+     - none
+     - 1.5 ns on data, 0.15 ns on the clock network
+   * - scan chains
+     - 1,098 to 1,102 flops
+     - 1,099 flops each
+   * - total power, typical corner, workload run
+     - 39.88 mW
+     - 36.14 mW
+   * - standard-cell area
+     - 1,066,381 um2
+     - 1,055,912 um2
+   * - static IR drop inside the block, worst rail
+     - 0.879 mV (``VSS``)
+     - 1.811 mV (``VDD``)
 
 Clocks and resets
 =================
@@ -38,7 +101,7 @@ Clocks and resets
 The resets are synchronized inside the block, so the chip needs no reset
 synchronizer of its own. Each reset is released through a synchronizer of two
 flops in its own domain (``u_core_reset`` on ``clk_core`` and ``u_ring_reset`` on
-``clk_ring`` in run R6). The minimum length of 160 ns is four ``clk_ring``
+``clk_ring`` in runs R6 and R7). The minimum length of 160 ns is four ``clk_ring``
 periods, which lets the other domain's synchronizer see the reset. It holds in
 both modes.
 
@@ -57,7 +120,7 @@ not change.
 All signal pins are on the west and east edges, on Metal3, 1.0 x 0.2 um, evenly
 spaced over the core height. None is on the north or south edge, so the block can
 abut other blocks there. The order below runs from south to north, and the
-pitches are those of run R6.
+pitches are those of runs R6 and R7.
 
 .. list-table::
    :header-rows: 1
@@ -138,6 +201,13 @@ delay is 0 ns, and the uncertainties are 0.256 ns for setup and 0.05 ns for hold
 The asynchronous reset inputs and every crossing between the two clocks are
 bounded by a maximum delay of 8.533 ns.
 
+In release 2.2 both modes' constraints also limit the transition at every data
+pin to 1.5 ns and at every pin of the clock network to 0.15 ns. The limits apply
+to the block's ports too, so when the chip is timed flat with these constraints
+its drivers must bring ``clk_core`` and ``clk_ring`` to the block within 0.15 ns
+and every other input within 1.5 ns. Release 2.1's constraints carry no
+transition limit, and the timing models of neither release carry one.
+
 Power
 =====
 
@@ -145,7 +215,7 @@ The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its vertica
 TopMetal1 straps, which run the full height of the die and which the top level
 contacts from TopMetal2. The nets alternate every 37.8 um.
 
-.. list-table:: Supply pins (run R6, commit 53d12d7, views built from its final database)
+.. list-table:: Supply pins (runs R6 and R7, equal in both, views built from each run's final database)
    :header-rows: 1
    :widths: 14 22 14 16 18 16
 
@@ -173,29 +243,47 @@ has neither pins nor obstructions there. It obstructs Metal1 to TopMetal1 over t
 whole die, so the top routes across the block on TopMetal2 only. Signals stay on
 Metal1 to Metal5.
 
+The block's total power at the typical corner, with the activity of the workload
+run, is 36.14 mW in run R7 and 39.88 mW in run R6, as measured by the sign-off
+command's power check.
+
 The static IR drop is limited to 30 mV (2.5% of 1.2 V) on each rail, from the
 chip's supply to the block's cells, and the drops of the two levels add. The
 block's own share was measured by the sign-off command's ir check at the typical
-corner, with the activity of the workload run (39.88 mW in run R6) and an ideal
-supply on every TopMetal1 pin shape. The figure therefore holds only where the
-top contacts every strap.
+corner, with the activity of the workload run and an ideal supply on every
+TopMetal1 pin shape. The figure therefore holds only where the top contacts every
+strap. Release 2.2's worst ``VDD`` drop lies at a driver of the ``clk_core``
+H-tree (``clk_core_htree_1_1_driver``).
 
-.. list-table:: Static IR drop (run R6, commit 53d12d7, sign-off ir check)
+.. list-table:: Static IR drop (runs R6, commit 53d12d7, and R7, commit d27f98d, sign-off ir check)
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 12 12 26 24 26
 
    * - rail
+     - release
      - inside the block
      - limit
      - left to the top
    * - ``VDD``
+     - 2.1
      - 0.854 mV (0.071%)
      - 30 mV (2.5%)
      - 29.15 mV (2.429%)
+   * - ``VDD``
+     - 2.2
+     - 1.811 mV (0.151%)
+     - 30 mV (2.5%)
+     - 28.19 mV (2.349%)
    * - ``VSS``
+     - 2.1
      - 0.879 mV (0.073%)
      - 30 mV (2.5%)
      - 29.12 mV (2.427%)
+   * - ``VSS``
+     - 2.2
+     - 0.763 mV (0.064%)
+     - 30 mV (2.5%)
+     - 29.24 mV (2.436%)
 
 Scan
 ====
@@ -206,41 +294,56 @@ between two lockup latches. The other chains are on ``clk_core`` alone. In shift
 ``scan_en`` and ``test_mode`` are high and both clocks run at 40 ns from one
 tester edge.
 
-.. list-table:: Scan chains, traced in the final database (run R6, commit 53d12d7)
+.. list-table:: Scan chains, traced in the final databases of runs R6 and R7
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 21 21 18 24
 
    * - chains
-     - flops
+     - flops, release 2.1
+     - flops, release 2.2
      - lockup latches
      - clocks
    * - 0
+     - 1,099
      - 1,099
      - 2
      - ``clk_core``, ``clk_ring``
    * - 1
      - 1,102
+     - 1,099
      - 0
      - ``clk_core``
    * - 2 to 4
+     - 1,099 each
      - 1,099 each
      - 0
      - ``clk_core``
    * - 5 to 7
      - 1,098 each
+     - 1,099 each
      - 0
      - ``clk_core``
 
-Chain 1 is three flops longer than in release 2.0. The release 2.1 ECO added the
-registers ``stat_pair_index[0]`` to ``stat_pair_index[2]`` and stitched them into
-that chain after ``stat_pair[9]``.
+Release 2.2 stitches its chains anew on its own placement, so every chain holds
+1,099 flops, 8,792 in all as in release 2.1, and the chip's scan patterns must be
+generated on release 2.2's netlist. In run R7 ``make check-scan-shift`` shifted a
+pattern through all eight chains of the final database in 1,099 shifts at 40 ns.
+In release 2.1, chain 1 was three flops longer than in release 2.0, because the
+ECO stitched the added registers ``stat_pair_index[0]`` to
+``stat_pair_index[2]`` into it after ``stat_pair[9]``.
+
+``scan_en`` and ``test_mode`` are held by case analysis in both modes, so their
+nets are checked by ``make check-final`` with that case analysis lifted. In run
+R7 the worst transition at the slow corner was 1.128 ns on the ``scan_en`` tree
+and 0.170 ns on ``test_mode``, against the 1.5 ns limit.
 
 Hand-off views
 ==============
 
-``make views`` builds the views from the final database of release 2.1
-(``build/eunice_arq/fix/final.odb``) into ``build/eunice_arq/fix/views`` and then
-runs ``make check-views`` on them.
+``make views`` builds the views from the final database
+(``build/eunice_arq/final.odb``) into ``build/eunice_arq/views`` and then runs
+``make check-views`` on them. Release 2.1's views were built the same way from
+``build/eunice_arq/fix/final.odb`` into ``build/eunice_arq/fix/views``.
 
 .. list-table::
    :header-rows: 1
@@ -274,13 +377,20 @@ runs ``make check-views`` on them.
      -
      - the figures of these notes
 
+In run R7 ``make check-views`` failed on the clock paths (see
+`Clock insertion delay`_), and make deleted ``summary.rpt`` with the failure.
+Every other view was written and passed the other items of the check. The
+figures of ``summary.rpt`` are left in ``build/eunice_arq/views_parts``, in
+``design.rpt``, ``slow.rpt``, ``typical.rpt`` and ``fast.rpt``.
+
 Each corner's parasitics and timing model are written in an OpenROAD session
 that has only that corner loaded. With several corners in one session, every
 model would take the slow corner's clock-to-output, which hides hold misses at
 the top. The models are written without a driving cell on any input, because a
 driving cell on the clock pin enters every arc of the model and one on a data
 input enters its checks, while the top times its own drivers. The ``clk_core``
-pin loads its driver with 0.0196 pF in the slow model. The effect of an
+pin loads its driver with 0.0194 pF in release 2.2's slow model (0.0196 pF in
+release 2.1's). The effect of an
 ``sg13g2_buf_4`` driver there was last measured in run R1, whose pin presented
 0.191 pF. In that run the driver added about 0.30 ns, and ``make check-final``
 measured a mean register arrival of 3.453 ns with it against 3.151 ns in the
@@ -297,6 +407,8 @@ error or unmatched object. It also fails on a missing or empty view, a pin or
 obstruction on TopMetal2, a supply pin off TopMetal1, a signal pin on another
 edge than its interface's, an SDC that sources a file or names a variable or an
 absolute path, and models that give the same clock-to-output at two corners.
+Since release 2.2 it also fails when a model's minimum or maximum clock path or
+the views' mean register arrival lies more than 0.05 ns from release 2.1's.
 ``make check-views-fails`` shows it rejecting such inputs.
 
 Timing of the views
@@ -310,12 +422,13 @@ figures are taken in the final database over every register clock pin of the
 clock, midway between the early and late arrival, with the clock gates and SRAM
 clock pins left out. Both count from the clock pin with an ideal edge.
 
-.. list-table:: Clock insertion delay in ns (run R6, commit 53d12d7, views built from its final database)
+.. list-table:: Clock insertion delay in ns (runs R6, commit 53d12d7, and R7, commit d27f98d, views built from each run's final database)
    :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
+   :widths: 14 12 10 12 12 14 14 12
 
    * - clock
      - corner
+     - release
      - model min
      - model max
      - registers min
@@ -323,50 +436,171 @@ clock pins left out. Both count from the clock pin with an ideal edge.
      - registers max
    * - ``clk_core``
      - slow
+     - 2.1
      - 1.801
      - 2.374
      - 1.835
      - 2.068
      - 2.349
    * - ``clk_core``
+     - slow
+     - 2.2
+     - 1.710
+     - 2.533
+     - 1.727
+     - 2.126
+     - 2.495
+   * - ``clk_core``
      - typical
+     - 2.1
      - 1.176
      - 1.579
      - 1.194
      - 1.347
      - 1.559
    * - ``clk_core``
+     - typical
+     - 2.2
+     - 1.123
+     - 1.692
+     - 1.137
+     - 1.392
+     - 1.646
+   * - ``clk_core``
      - fast
+     - 2.1
      - 0.808
      - 1.108
      - 0.826
      - 0.932
      - 1.093
+   * - ``clk_core``
+     - fast
+     - 2.2
+     - 0.783
+     - 1.192
+     - 0.796
+     - 0.975
+     - 1.163
    * - ``clk_ring``
      - slow
+     - 2.1
      - 2.000
      - 2.375
      - 2.019
      - 2.202
      - 2.274
    * - ``clk_ring``
+     - slow
+     - 2.2
+     - 2.010
+     - 2.446
+     - 2.030
+     - 2.224
+     - 2.332
+   * - ``clk_ring``
      - typical
+     - 2.1
      - 1.274
      - 1.542
      - 1.288
      - 1.409
      - 1.460
    * - ``clk_ring``
+     - typical
+     - 2.2
+     - 1.270
+     - 1.581
+     - 1.287
+     - 1.417
+     - 1.487
+   * - ``clk_ring``
      - fast
+     - 2.1
      - 0.889
      - 1.054
      - 0.901
      - 0.977
      - 1.012
+   * - ``clk_ring``
+     - fast
+     - 2.2
+     - 0.875
+     - 1.079
+     - 0.888
+     - 0.982
+     - 1.029
 
-The spread of ``clk_core`` over its registers (0.51 ns at the slow corner) and
-its latest arrival are within the specification's clock tree budget, as
-measured by ``make check-final`` on the same database.
+Release 2.2's ``clk_core`` tree is wider than release 2.1's. At the slow corner
+its model paths start 0.091 ns earlier and end 0.159 ns later, and its mean
+register arrival is 0.058 ns later. ``clk_ring`` moved by at most 0.071 ns (model
+maximum, slow corner). The specification holds each clock's mean register
+arrival and the views' minimum and maximum clock paths within 0.05 ns of release
+2.1's, because the top counts every port budget from that arrival (Eunice-ARQ
+specification, section Clock arrival held for the top level). ``make
+check-views`` finds release 2.2 outside that range for ``clk_core`` at every
+corner and for ``clk_ring`` at the slow corner.
+
+``make check-final`` measures the mean register arrival on the final layout's
+own parasitics. At the slow corner it reads 0.054 ns later than the views in both
+releases.
+
+.. list-table:: Mean register arrival in ns, ``make check-final`` (runs R6 and R7)
+   :header-rows: 1
+   :widths: 18 16 18 18 16 14
+
+   * - clock
+     - corner
+     - release 2.1
+     - release 2.2
+     - moved
+     - limit
+   * - ``clk_core``
+     - slow
+     - 2.122
+     - 2.180
+     - +0.058
+     - 0.050
+   * - ``clk_core``
+     - typical
+     - 1.379
+     - 1.425
+     - +0.046
+     - 0.050
+   * - ``clk_core``
+     - fast
+     - 0.952
+     - 0.994
+     - +0.042
+     - 0.050
+   * - ``clk_ring``
+     - slow
+     - 2.262
+     - 2.282
+     - +0.020
+     - 0.050
+   * - ``clk_ring``
+     - typical
+     - 1.444
+     - 1.452
+     - +0.008
+     - 0.050
+   * - ``clk_ring``
+     - fast
+     - 0.998
+     - 1.003
+     - +0.005
+     - 0.050
+
+In release 2.1 the spread of ``clk_core`` over its registers (0.515 ns at the
+slow corner) and its latest arrival were within the specification's clock tree
+budget, as measured by ``make check-final`` on the same database. In release 2.2
+the same check fails on three figures: the ``clk_core`` spread of 0.768 ns at the
+slow corner against 0.60 ns, the mean arrival at the slow corner above, and two
+pins of the clock network over the 0.15 ns transition limit (worst 0.265 ns at
+the slow corner, 0.222 ns at typical and 0.192 ns at fast, at
+``clock_slew_grt_2_1/A``). The latest register arrival, 2.548 ns at the slow
+corner, is within its limit of 2.56 ns.
 
 Port timing of the models
 -------------------------
@@ -384,126 +618,280 @@ budgets count from the mean register arrival, so a port meets its budget when:
 * and, for the resets, the recovery requirement is at most the 8.533 ns bound.
 
 The table gives the worst port of each group as the model's figure and the
-margin to the budget. Every margin is positive at every corner.
+margin to the budget, for both releases. Every margin is positive at every
+corner in both.
 
-.. list-table:: Port timing of the models in ns, model / margin (run R6, commit 53d12d7, views built from its final database)
+.. list-table:: Port timing of the models in ns, model / margin (runs R6, commit 53d12d7, and R7, commit d27f98d, views built from each run's final database)
    :header-rows: 1
-   :widths: 14 16 10 20 20 20
+   :widths: 14 14 10 10 18 17 17
 
    * - ports
      - check
      - budget
+     - release
      - slow
      - typical
      - fast
    * - ``igr_*``
      - setup
      - 4.877
+     - 2.1
      - 1.919 / 0.891
      - 1.034 / 2.497
      - 0.612 / 3.333
    * - ``igr_*``
+     - setup
+     - 4.877
+     - 2.2
+     - 1.661 / 1.090
+     - 0.897 / 2.587
+     - 0.467 / 3.435
+   * - ``igr_*``
      - hold
      - -0.050
+     - 2.1
      - 1.215 / 0.803
      - 0.874 / 0.423
      - 0.652 / 0.230
+   * - ``igr_*``
+     - hold
+     - -0.050
+     - 2.2
+     - 1.354 / 0.723
+     - 0.946 / 0.396
+     - 0.705 / 0.220
    * - ``igr_tready``
      - clock-to-out
      - 4.877
+     - 2.1
      - 2.752 / 4.193
      - 1.730 / 4.494
      - 1.158 / 4.651
+   * - ``igr_tready``
+     - clock-to-out
+     - 4.877
+     - 2.2
+     - 2.560 / 4.443
+     - 1.635 / 4.635
+     - 1.117 / 4.735
    * - ``egr*_tready``
      - setup
      - 4.477
+     - 2.1
      - 0.660 / 1.750
      - 0.314 / 2.816
      - 0.139 / 3.406
    * - ``egr*_tready``
+     - setup
+     - 4.477
+     - 2.2
+     - 0.748 / 1.602
+     - 0.294 / 2.791
+     - 0.071 / 3.431
+   * - ``egr*_tready``
      - hold
      - -0.050
+     - 2.1
      - 1.374 / 0.644
      - 0.892 / 0.405
      - 0.625 / 0.257
+   * - ``egr*_tready``
+     - hold
+     - -0.050
+     - 2.2
+     - 1.370 / 0.706
+     - 0.923 / 0.419
+     - 0.675 / 0.250
    * - ``egr*``
      - clock-to-out
      - 4.477
+     - 2.1
      - 3.759 / 2.786
      - 2.373 / 3.451
      - 1.587 / 3.822
+   * - ``egr*``
+     - clock-to-out
+     - 4.477
+     - 2.2
+     - 3.267 / 3.336
+     - 2.070 / 3.799
+     - 1.400 / 4.053
    * - ``ack*``
      - setup
      - 3.977
+     - 2.1
      - -0.778 / 2.687
      - -0.537 / 3.168
      - -0.396 / 3.441
    * - ``ack*``
+     - setup
+     - 3.977
+     - 2.2
+     - -0.547 / 2.397
+     - -0.407 / 2.992
+     - -0.322 / 3.323
+   * - ``ack*``
      - hold
      - -0.050
+     - 2.1
      - 1.440 / 0.578
      - 0.949 / 0.348
      - 0.672 / 0.210
+   * - ``ack*``
+     - hold
+     - -0.050
+     - 2.2
+     - 1.434 / 0.642
+     - 0.966 / 0.376
+     - 0.705 / 0.220
    * - ``sts*``
      - setup
      - 3.977
+     - 2.1
      - -0.818 / 2.728
      - -0.558 / 3.188
      - -0.407 / 3.452
    * - ``sts*``
+     - setup
+     - 3.977
+     - 2.2
+     - -0.791 / 2.642
+     - -0.562 / 3.147
+     - -0.428 / 3.430
+   * - ``sts*``
      - hold
      - -0.050
+     - 2.1
      - 1.087 / 0.931
      - 0.728 / 0.569
      - 0.508 / 0.374
+   * - ``sts*``
+     - hold
+     - -0.050
+     - 2.2
+     - 1.144 / 0.932
+     - 0.778 / 0.564
+     - 0.558 / 0.367
    * - ``ring_in*``
      - setup
      - 23.744
+     - 2.1
      - -0.289 / 21.830
      - -0.229 / 22.564
      - -0.215 / 22.982
    * - ``ring_in*``
+     - setup
+     - 23.744
+     - 2.2
+     - -0.153 / 21.673
+     - -0.136 / 22.463
+     - -0.145 / 22.907
+   * - ``ring_in*``
      - hold
      - -0.050
+     - 2.1
      - 1.697 / 0.455
      - 1.094 / 0.265
      - 0.782 / 0.145
+   * - ``ring_in*``
+     - hold
+     - -0.050
+     - 2.2
+     - 1.221 / 0.953
+     - 0.793 / 0.574
+     - 0.558 / 0.375
    * - ``ring_out*``
      - clock-to-out
      - 23.744
+     - 2.1
      - 2.871 / 23.075
      - 1.812 / 23.340
      - 1.243 / 23.478
+   * - ``ring_out*``
+     - clock-to-out
+     - 23.744
+     - 2.2
+     - 2.881 / 23.088
+     - 1.811 / 23.350
+     - 1.241 / 23.485
    * - ``scan_in``
      - setup
      - 4.864
+     - 2.1
      - -0.364 / 3.160
      - -0.194 / 3.711
      - -0.105 / 4.036
    * - ``scan_in``
+     - setup
+     - 4.864
+     - 2.2
+     - -0.691 / 3.429
+     - -0.431 / 3.902
+     - -0.295 / 4.184
+   * - ``scan_in``
      - hold
      - -0.050
+     - 2.1
      - 1.228 / 0.790
      - 0.868 / 0.429
      - 0.638 / 0.244
+   * - ``scan_in``
+     - hold
+     - -0.050
+     - 2.2
+     - 1.410 / 0.667
+     - 0.936 / 0.406
+     - 0.672 / 0.254
    * - ``scan_out``
      - clock-to-out
      - 4.864
+     - 2.1
      - 4.602 / 2.330
      - 2.885 / 3.325
      - 1.897 / 3.899
+   * - ``scan_out``
+     - clock-to-out
+     - 4.864
+     - 2.2
+     - 4.338 / 2.652
+     - 2.716 / 3.540
+     - 1.800 / 4.039
    * - ``rst_core_n``
      - recovery
      - 8.533
+     - 2.1
      - -1.258 / 9.791
      - -0.879 / 9.412
+     - -0.635 / 9.168
+   * - ``rst_core_n``
+     - recovery
+     - 8.533
+     - 2.2
+     - -1.240 / 9.773
+     - -0.863 / 9.396
      - -0.635 / 9.168
    * - ``rst_ring_n``
      - recovery
      - 8.533
+     - 2.1
      - -1.668 / 10.201
      - -1.081 / 9.614
      - -0.769 / 9.302
+   * - ``rst_ring_n``
+     - recovery
+     - 8.533
+     - 2.2
+     - -1.660 / 10.193
+     - -1.077 / 9.610
+     - -0.772 / 9.305
+
+Against release 2.1, the margins of release 2.2 moved by -0.290 to +0.550 ns.
+The setup margins of ``ack*``, ``ring_in*``, ``egr*_tready`` and ``sts*`` shrank
+by up to 0.290 ns and the hold margins of ``scan_in`` and ``igr_*`` by up to
+0.123 ns, the most at the slow corner. The clock-to-output margins of ``egr*``,
+``scan_out`` and ``igr_tready`` and the hold margin of ``ring_in*`` grew. The
+smallest margin is 0.220 ns (``igr_*`` and ``ack*`` hold, fast corner), against
+0.145 ns (``ring_in*`` hold, fast corner) in release 2.1.
 
 The models are written in functional mode, so ``scan_en`` and ``test_mode`` have
 no arc, nor do the reserved ack bits ``ackN_data[47:45]``. The shift mode is not
@@ -511,10 +899,13 @@ modelled, and flat timing of the chip in shift uses the netlist, the
 SPEF and ``eunice_arq_shift.sdc``.
 
 Because the models leave out the 5% derates, their margins are mostly larger
-than the block's own slack on the same ports. ``summary.rpt`` gives that slack as
-well, timed flat in the session that writes each model, with the derates and
-without driving cells. It is positive for every group at every corner and lies up
-to 0.40 ns below the model's margin (``rst_core_n`` recovery, slow corner). Only
-the clock-to-output slack of ``igr_tready`` at the typical and fast corners and
-of ``ring_out_data[7]`` at every corner exceeds the margin, by at most
-0.016 ns. The chip should therefore time the models with derates of its own.
+than the block's own slack on the same ports. The views' report gives that slack
+as well, timed flat in the session that writes each model, with the derates and
+without driving cells. It is positive for every group at every corner in both
+releases and lies up to 0.40 ns below the model's margin (``rst_core_n``
+recovery, slow corner). Only the clock-to-output slack of ``igr_tready`` and
+``ring_out_data`` exceeds the margin. In release 2.1 that is ``igr_tready`` at the
+typical and fast corners and ``ring_out_data[7]`` at every corner, by at most
+0.016 ns, and in release 2.2 ``igr_tready`` and ``ring_out_data[3]`` at every
+corner, by at most 0.027 ns. The chip should therefore time the models with
+derates of its own.

@@ -135,7 +135,13 @@ byte-identical ``synth.v``, ``scan.odb``, ``floorplan.odb``, ``pdn.odb``,
 ``place.odb``) and run R7b (8 threads, its own ``place.odb``, equal to A4's) ran
 the clock-tree and global-route stages of commit bbee005, whose clock-tree script
 C7 held with one comment less. Their ``cts.odb`` and ``grt.odb`` are
-byte-identical (md5 f43cf066... and 8bd97b52...).
+byte-identical (md5 f43cf066... and 8bd97b52...). A second build of commit
+bbee005 then ran fill, detailed routing, both ECO rounds and the final stage at
+8 threads from C7's ``grt.odb``, and its ``fill.odb``, ``route.odb``,
+``eco_first.odb``, ``eco.odb`` and ``final.odb`` are byte-identical to R7b's, so
+that commit gives the same database at every stage. Commit d27f98d (run R7) was
+built once through the final stage, and A4 shares its stages through
+placement only.
 
 Run R7
 ~~~~~~

@@ -47,7 +47,7 @@ Release 2.2's figures come from run R7 and release 2.1's from run R6, both measu
 | views' `clk_core` clock paths, slow: minimum / maximum | within 0.05 ns of R6 | 1.801 / 2.374 ns | **1.710 / 2.533 ns** |
 | clock-pin slew at typical, port registers to the mean | 150 ps, 0.5 ns | 116 ps, 0.281 ns | 82 ps, 0.373 ns |
 | estimate against the routed extraction, worst slack | about 0.25 ns at the worst endpoints | -0.001 ns at global route, -1.296 ns routed (139 endpoints) | -0.030 ns at global route, -0.089 ns routed (1 endpoint) |
-| repeatability, two builds at 8 threads | identical through global route | `cts.odb` and `grt.odb` differed in every rebuild | identical through placement (A4, R7 and R7b); for R7b's commit also through the clock tree and global route (trial C7 at 6 threads and R7b) and detailed routing (R7b and a second build from C7's global route) |
+| repeatability, two builds at 8 threads | identical through global route | `cts.odb` and `grt.odb` differed in every rebuild | identical through placement (A4, R7 and R7b); for R7b's commit also through the clock tree and global route (trial C7 at 6 threads and R7b) and every later stage to the final database (R7b and a second build from C7's global route) |
 | IR drop per rail | at most 2.5% | 0.071% / 0.073% | 0.151% / 0.064% |
 | DRC, LVS, equiv, gate-level simulation | pass | pass | pass |
 | mutants, coverage | 85% and 70%, every line and branch | 27 of 30, 17 of 20, 100% | 27 of 30, 17 of 20, 100% |
@@ -58,7 +58,7 @@ Figures in bold miss their target. The estimate row compares the global-route st
 
 ## Status
 
-Closed: the specification with the transition limits and the clock arrival held for the top level, the RTL and bench of release 2.1 as files, the sign-off configuration of release 2.2 with the power and area goals and release 2.1's frame as frozen start, synthesis clock gates for shared load enables (169 gates for 1,374 registers), shared tie cells, the clock tree's slew repair and root balancing, an estimate corrected to the extraction, a repeatable clock-tree stage, the own checks of the `scan_en` and `test_mode` nets, of the clock arrival and of the frame, each with its bad input, and run R7.
+Closed: the specification with the transition limits and the clock arrival held for the top level, the RTL and bench of release 2.1 as files, the sign-off configuration of release 2.2 with the power and area goals and release 2.1's frame as frozen start, synthesis clock gates for shared load enables (169 gates for 1,374 registers), shared tie cells, the clock tree's slew repair and root balancing, an estimate corrected to the extraction, a repeatable clock-tree stage, the own checks of the `scan_en` and `test_mode` nets, of the clock arrival and of the frame, each with its bad input, run R7, `make views` on it (every view written, the clock-path part of `check-views` failing) and the release run on it (`signoff run signoff/eunice_arq.toml --release`: SIGNOFF FAIL, failed frozen and goals, record 19 of 19). `.ci/run` passed on a clean clone of commit d1b6885 (4 passed, 0 failed, 18 minutes at 4 threads); the later commits change documents, records, `signoff/pending` and, in 995c97f, only the clock-tree and timing scripts, which CI does not run.
 
 Open, each listed in `signoff/pending` with its figure:
 
