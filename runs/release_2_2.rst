@@ -273,5 +273,13 @@ Release 2.2 is R7's layout. ``make views`` on it wrote every view, and
    FAIL clock paths: clk_ring slow: model min 2.010 ns (release 2.1 2.000), model max 2.446 ns (release 2.1 2.375), register mean 2.224 ns (release 2.1 2.202), largest move +0.071, limit 0.050
 
 ``make check-frame`` on R7's final DEF passed (die, core and 608 pins equal to
-release 2.1's frame). The misses of R7 stand in ``signoff/pending``, each with
+release 2.1's frame). The release run on R7's database, ``signoff run
+signoff/eunice_arq.toml --release`` with the pending rows of commit 995c97f,
+allows nothing open and ended:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL eunice_arq (not signed off): 29 passed; failed: frozen, goals; not applicable: rebuilt, levels, faults
+ The misses of R7 stand in ``signoff/pending``, each with
 its figure. Release 2.2 is not signed off.

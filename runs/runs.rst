@@ -403,6 +403,16 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - not run
      - 1,056,257
+   * - v2.2
+     - d27f98d on R7's database
+     - 96
+     - release run (``--release``), SIGNOFF FAIL on frozen and the goals
+     - +0.255 sign-off
+     - 0 sign-off
+     - +0.045
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,055,912
 
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
