@@ -281,5 +281,5 @@ allows nothing open and ended:
 
    PASS  record       19 of 19 items passed, 0 s
    SIGNOFF FAIL eunice_arq (not signed off): 29 passed; failed: frozen, goals; not applicable: rebuilt, levels, faults
- The misses of R7 stand in ``signoff/pending``, each with
-its figure. Release 2.2 is not signed off.
+
+The misses of R7 stand in ``signoff/pending``, each with its figure. Release 2.2 is not signed off.
