@@ -297,8 +297,9 @@ and mode changes. The review gave cases P1 to P5.
      - serious
      - Both SDCs set 0.15 ns on every pin of the clock network and 1.5 ns on data
        pins. The slow corner binds.
-     - Sign-off electrical and clocks, and the clock slew part of
-       ``make check-final`` at three corners, on the release run
+     - Run R7: sign-off electrical and clocks passed; the clock slew part of
+       ``make check-final`` failed at 2 pins (0.265 ns at the slow corner),
+       listed in ``signoff/pending``
    * - P2
      - A shorter clock tree moves the mean register arrival that every port
        budget counts from (release 2.1: 2.068 ns at the slow corner in the views).
@@ -308,9 +309,10 @@ and mode changes. The review gave cases P1 to P5.
      - Each clock's mean register arrival, and the views' minimum and maximum
        clock paths, stay within 0.05 ns of release 2.1's at each corner. Each
        tree is brought up to the reference with buffers at its root.
-     - The arrival part of ``make check-final`` and the clock-path part of
-       ``make check-views``, with figures before and after in the integration
-       notes
+     - Run R7: the arrival part of ``make check-final`` failed at the slow
+       corner (``clk_core`` +0.058 ns) and the clock-path part of
+       ``make check-views`` failed (``clk_core`` maximum +0.159 ns), listed in
+       ``signoff/pending``; figures before and after in the integration notes
    * - P3
      - Both modes hold ``scan_en`` and ``test_mode`` by case analysis, so sign-off
        never sees their nets, and a stripped ``scan_en`` tree would pass.
@@ -319,7 +321,8 @@ and mode changes. The review gave cases P1 to P5.
      - An own check lifts the case analysis and holds those nets to 1.5 ns and
        Liberty's capacitance at the slow corner. It was seen failing on a copy
        with the ``scan_en`` buffers removed.
-     - The test-net part of ``make check-final`` on the release run
+     - Run R7: the test-net part of ``make check-final`` passed (``scan_en``
+       1.128 ns at worst)
    * - P4
      - Once the 2.1 bench is locked as files, ``signoff lock`` fails on the v2.0
        and v2.1 commits, whose ``tb/`` holds the 2.0 bench.
@@ -338,5 +341,5 @@ and mode changes. The review gave cases P1 to P5.
        written once by ``flow/frozen_start.tcl`` from release 2.1's final
        database. The patches and their make targets are gone from the sources.
      - The sign-off frozen group cannot read a start without cells (a pending
-       row says so), so ``make check-frame`` compares the die, core and pins on
-       the release run
+       row says so), so ``make check-frame`` compares the die, core and pins;
+       it passed on run R7's final layout
