@@ -58,7 +58,7 @@ Figures in bold miss their target. The estimate row compares the global-route st
 
 ## Status
 
-Closed: the specification with the transition limits and the clock arrival held for the top level, the RTL and bench of release 2.1 as files, the sign-off configuration of release 2.2 with the power and area goals and release 2.1's frame as frozen start, synthesis clock gates for shared load enables (169 gates for 1,374 registers), shared tie cells, the clock tree's slew repair and root balancing, an estimate corrected to the extraction, a repeatable clock-tree stage, the own checks of the `scan_en` and `test_mode` nets, of the clock arrival and of the frame, each with its bad input, run R7, `make views` on it (every view written, the clock-path part of `check-views` failing) and the release run on it (`signoff run signoff/eunice_arq.toml --release`: SIGNOFF FAIL, failed frozen and goals, record 19 of 19). `.ci/run` passed on a clean clone of commit d1b6885 (4 passed, 0 failed, 18 minutes at 4 threads); the later commits change documents, records, `signoff/pending` and, in 995c97f, only the clock-tree and timing scripts, which CI does not run.
+Closed: the specification with the transition limits and the clock arrival held for the top level, the RTL and bench of release 2.1 as files, the sign-off configuration of release 2.2 with the power and area goals and release 2.1's frame as frozen start, synthesis clock gates for shared load enables (169 gates for 1,374 registers), shared tie cells, the clock tree's slew repair and root balancing, an estimate corrected to the extraction, a repeatable clock-tree stage, the own checks of the `scan_en` and `test_mode` nets, of the clock arrival and of the frame, each with its bad input, run R7, `make views` on it (every view written, the clock-path part of `check-views` failing) and the release run on it (`signoff run signoff/eunice_arq.toml --release`: SIGNOFF FAIL, failed frozen and goals, record 19 of 19). `.ci/run` passed on a clean clone of commit f634368 with an empty HOME (4 passed, 0 failed, 20 minutes at 4 threads), which includes `make bench-windows`; the later commits change documents only.
 
 Open, each listed in `signoff/pending` with its figure:
 
@@ -78,7 +78,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 
 | target | what it does |
 |---|---|
-| `make ci` | what CI runs (about 15 minutes at 4 threads) |
+| `make ci` | what CI runs (about 20 minutes at 4 threads) |
 | `make ci-function` | the lock, design, testbench, coverage and mutant checks of the sign-off command |
 | `make ci-flow` | synthesis, scan replacement, floorplan, power grid, global placement, chain stitching and legal placement, with the withdrawn-macro and floorplan checks |
 | `make ci-early` | the early sign-off run on the globally placed database |
