@@ -121,9 +121,14 @@ $(BUILD_DIR)/cts.odb: $(STAMPS)/cts.hash
 	$(call stage,cts,$(OPENROAD) flow/cts.tcl)
 	@cat $(BUILD_DIR)/cts/sram_clocks.rpt $(BUILD_DIR)/cts/summary.rpt
 
+# the clock network finished on a global route
+$(STAMPS)/grt_clock.hash: $(BUILD_DIR)/cts.odb flow/clock_route.tcl flow/clock_tree.tcl $(WIRE_RC) $(LATE) $(COMMON) $(SDC)
+$(BUILD_DIR)/grt_clock.odb: $(STAMPS)/grt_clock.hash
+	$(call stage,grt_clock,$(OPENROAD) flow/clock_route.tcl)
+
 # global route, repair at its parasitics, antenna diodes; a route with overflow fails here
 grt: $(BUILD_DIR)/grt.odb $(BUILD_DIR)/grt.png
-$(STAMPS)/grt.hash: $(BUILD_DIR)/cts.odb flow/global_route.tcl $(WIRE_RC) $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/grt.hash: $(BUILD_DIR)/grt_clock.odb flow/global_route.tcl $(WIRE_RC) $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.hash
 	$(call stage,grt,$(OPENROAD) flow/global_route.tcl)
 	@cat $(BUILD_DIR)/grt/summary.rpt

@@ -42,27 +42,186 @@ proc clock_buffer {master_name name x y input} {
   return $output
 }
 
-# repeaters along a straight run, at most a span apart; returns the net at the far end
-proc clock_run {input from to span prefix keepouts} {
+# the macros with their halos, which a clock run goes round, and the channels under 40 um between
+# them, which have no rows for a repeater. The SRAMs block the vertical layers, so the router takes
+# a branch across one the long way round (run R7: a 470 um branch routed as 1,200 um read 0.265 ns
+# of slew at the slow corner); a repeater put in a channel was legalised 220 um away (trial T5), and
+# a run down the 60 um channel between the bank columns read over 0.13 ns on the global route
+# (trial T7).
+proc macro_obstacles {} {
+  set boxes [macro_keepouts]
+  set fillers {}
+  foreach a $boxes {
+    lassign $a ax0 ay0 ax1 ay1
+    foreach b $boxes {
+      lassign $b bx0 by0 bx1 by1
+      set low_y [expr {max($ay0, $by0)}]
+      set high_y [expr {min($ay1, $by1)}]
+      if {$bx0 > $ax1 && $bx0 - $ax1 < 40 && $high_y > $low_y} { lappend fillers [list $ax1 $low_y $bx0 $high_y] }
+      set low_x [expr {max($ax0, $bx0)}]
+      set high_x [expr {min($ax1, $bx1)}]
+      if {$by0 > $ay1 && $by0 - $ay1 < 40 && $high_x > $low_x} { lappend fillers [list $low_x $ay1 $high_x $by0] }
+    }
+  }
+  concat $boxes $fillers
+}
+
+# an axis-parallel segment that enters no obstacle
+proc segment_free {xa ya xb yb obstacles} {
+  set lx [expr {min($xa, $xb)}]
+  set hx [expr {max($xa, $xb)}]
+  set ly [expr {min($ya, $yb)}]
+  set hy [expr {max($ya, $yb)}]
+  foreach box $obstacles {
+    lassign $box x0 y0 x1 y1
+    if {$hx > $x0 && $lx < $x1 && $hy > $y0 && $ly < $y1} { return 0 }
+  }
+  return 1
+}
+
+# the shortest rectilinear path round the obstacles, as a list of corner points from start to end:
+# an L along x first if it is free, else along y first, else the shortest path on the grid of the
+# end points' and the obstacles' edge lines (a channel's centre line where two obstacles face)
+proc route_around {from to obstacles} {
   lassign $from x0 y0
   lassign $to x1 y1
-  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-  set count [expr {int(ceil($length / $span))}]
+  if {[segment_free $x0 $y0 $x1 $y0 $obstacles] && [segment_free $x1 $y0 $x1 $y1 $obstacles]} {
+    return [list $from [list $x1 $y0] $to]
+  }
+  if {[segment_free $x0 $y0 $x0 $y1 $obstacles] && [segment_free $x0 $y1 $x1 $y1 $obstacles]} {
+    return [list $from [list $x0 $y1] $to]
+  }
+  set xs [list $x0 $x1]
+  set ys [list $y0 $y1]
+  foreach box $obstacles {
+    lassign $box bx0 by0 bx1 by1
+    lappend xs [expr {$bx0 - 1.0}] [expr {$bx1 + 1.0}]
+    lappend ys [expr {$by0 - 1.0}] [expr {$by1 + 1.0}]
+  }
+  # a channel between two facing obstacles is taken along its centre line
+  foreach a $obstacles {
+    foreach b $obstacles {
+      lassign $a ax0 ay0 ax1 ay1
+      lassign $b bx0 by0 bx1 by1
+      if {$bx0 > $ax1 && $bx0 - $ax1 < 100} { lappend xs [expr {($ax1 + $bx0) / 2.0}] }
+      if {$by0 > $ay1 && $by0 - $ay1 < 100} { lappend ys [expr {($ay1 + $by0) / 2.0}] }
+    }
+  }
+  set xs [lsort -real -unique $xs]
+  set ys [lsort -real -unique $ys]
+  set nx [llength $xs]
+  set ny [llength $ys]
+  # Dijkstra over the grid points that lie outside every obstacle
+  set start [list [lsearch -real -exact $xs $x0] [lsearch -real -exact $ys $y0]]
+  set goal [list [lsearch -real -exact $xs $x1] [lsearch -real -exact $ys $y1]]
+  set distance [dict create $start 0.0]
+  set previous [dict create]
+  set open [list $start]
+  set done [dict create]
+  while {[llength $open]} {
+    set best ""
+    foreach node $open {
+      if {$best eq "" || [dict get $distance $node] < [dict get $distance $best]} { set best $node }
+    }
+    set open [lsearch -all -inline -not -exact $open $best]
+    if {$best eq $goal} break
+    dict set done $best 1
+    lassign $best i j
+    set bx [lindex $xs $i]
+    set by [lindex $ys $j]
+    foreach {di dj} {1 0 -1 0 0 1 0 -1} {
+      set ni [expr {$i + $di}]
+      set nj [expr {$j + $dj}]
+      if {$ni < 0 || $nj < 0 || $ni >= $nx || $nj >= $ny} continue
+      set next [list $ni $nj]
+      if {[dict exists $done $next]} continue
+      set cx [lindex $xs $ni]
+      set cy [lindex $ys $nj]
+      if {![segment_free $bx $by $cx $cy $obstacles]} continue
+      set length [expr {[dict get $distance $best] + abs($cx - $bx) + abs($cy - $by)}]
+      if {![dict exists $distance $next] || $length < [dict get $distance $next] - 1e-6} {
+        if {![dict exists $distance $next]} { lappend open $next }
+        dict set distance $next $length
+        dict set previous $next $best
+      }
+    }
+  }
+  if {![dict exists $previous $goal]} { error "no clock path round the macros from $from to $to" }
+  set points {}
+  set node $goal
+  while {1} {
+    lassign $node i j
+    set points [linsert $points 0 [list [lindex $xs $i] [lindex $ys $j]]]
+    if {$node eq $start} break
+    set node [dict get $previous $node]
+  }
+  # only the corners stay
+  set corners [list [lindex $points 0]]
+  for {set k 1} {$k < [llength $points] - 1} {incr k} {
+    lassign [lindex $corners end] ax ay
+    lassign [lindex $points $k] bx by
+    lassign [lindex $points [expr {$k + 1}]] cx cy
+    if {($ax == $bx && $bx == $cx) || ($ay == $by && $by == $cy)} continue
+    lappend corners [list $bx $by]
+  }
+  lappend corners [lindex $points end]
+  return $corners
+}
+
+# repeaters along the path round the macros, at most a span apart. On a path round a macro they
+# stand at its corners, which lie in the rows beside the macros, and evenly between them: a repeater
+# put on the straight run through a channel between macros found no row there and was legalised
+# 220 um away, which left 810 um of wire and 0.68 ns of slew (trial T5). Returns the net at the far end.
+proc clock_run {input from to span prefix keepouts} {
+  set path [route_around $from $to [macro_obstacles]]
+  set length 0.0
+  set marks {}
+  for {set k 1} {$k < [llength $path]} {incr k} {
+    lassign [lindex $path [expr {$k - 1}]] ax ay
+    lassign [lindex $path $k] bx by
+    set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+    if {$k < [llength $path] - 1} { lappend marks $length }
+  }
+  if {[llength $path] > 3} {
+    set fixed {}
+    foreach mark $marks {
+      if {$mark >= 50 && $length - $mark >= 50} { lappend fixed $mark }
+    }
+  } else {
+    set fixed {}
+  }
+  set stops {}
+  set low 0.0
+  foreach high [concat $fixed $length] {
+    set count [expr {max(1, int(ceil(($high - $low) / $span)))}]
+    for {set index 1} {$index < $count} {incr index} { lappend stops [expr {$low + ($high - $low) * $index / $count}] }
+    if {$high < $length} { lappend stops $high }
+    set low $high
+  }
   set net $input
-  for {set index 1} {$index < $count} {incr index} {
-    set fraction [expr {double($index) / $count}]
-    # along x first, then y, as the wire is routed
-    set walked [expr {$fraction * $length}]
-    set run_x [expr {abs($x1 - $x0)}]
-    if {$walked <= $run_x} {
-      set x [expr {$x0 + ($x1 > $x0 ? $walked : -$walked)}]
-      set y $y0
-    } else {
-      set x $x1
-      set y [expr {$y0 + ($y1 > $y0 ? 1 : -1) * ($walked - $run_x)}]
+  set index 1
+  foreach stop $stops {
+    # the point at that walked length
+    set walked 0.0
+    for {set k 1} {$k < [llength $path]} {incr k} {
+      lassign [lindex $path [expr {$k - 1}]] ax ay
+      lassign [lindex $path $k] bx by
+      set piece [expr {abs($bx - $ax) + abs($by - $ay)}]
+      if {$walked + $piece >= $stop} {
+        set part [expr {$piece > 0 ? ($stop - $walked) / $piece : 0}]
+        set x [expr {$ax + $part * ($bx - $ax)}]
+        set y [expr {$ay + $part * ($by - $ay)}]
+        break
+      }
+      set walked [expr {$walked + $piece}]
     }
     lassign [free_point $x $y $keepouts] x y
     set net [clock_buffer sg13g2_buf_16 ${prefix}_repeater_$index $x $y $net]
+    incr index
+  }
+  if {[llength $path] > 3} {
+    puts [format "clock run %s: %.0f um round the macros through %s, %d repeaters" $prefix $length \
+      [join [lmap point [lrange $path 1 end-1] { format "(%.0f %.0f)" {*}$point }] " "] [llength $stops]]
   }
   return $net
 }
@@ -85,7 +244,7 @@ proc htree_level {input box level levels span prefix keepouts} {
   set side 0
   foreach half $halves {
     lassign $half hx0 hy0 hx1 hy1
-    set target [list [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}]]
+    set target [free_point [expr {($hx0 + $hx1) / 2.0}] [expr {($hy0 + $hy1) / 2.0}] $keepouts]
     set start [clock_buffer sg13g2_buf_16 ${prefix}_${side}_driver $px $py $input]
     set branch [clock_run $start [list $px $py] $target $span ${prefix}_${side} $keepouts]
     lappend taps {*}[htree_level $branch $half [expr {$level + 1}] $levels $span ${prefix}_${side} $keepouts]
@@ -94,7 +253,9 @@ proc htree_level {input box level levels span prefix keepouts} {
   return $taps
 }
 
-# pins split in halves across the longer side of their box until each part holds at most a count
+# pins split in two across the longer side of their box until each part holds at most a count; the
+# first part takes a multiple of the count, so that the parts come out full rather than halved to
+# about half the count each (285 gates made 61 groups of 4.7 by halving, trial T3)
 proc compact_groups {iterms count} {
   if {[llength $iterms] <= $count} { return [list $iterms] }
   set xs {}
@@ -106,7 +267,7 @@ proc compact_groups {iterms count} {
   }
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
   set sorted [lsort -command [list apply {{axis a b} { expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]} }} $axis] $iterms]
-  set half [expr {[llength $sorted] / 2}]
+  set half [expr {$count * int(ceil([llength $sorted] / (2.0 * $count)))}]
   concat [compact_groups [lrange $sorted 0 [expr {$half - 1}]] $count] [compact_groups [lrange $sorted $half end] $count]
 }
 
@@ -149,7 +310,7 @@ proc build_clock_distribution {port levels span trunk_span} {
   set port_y [microns [$pin yMin]]
   set net [clock_buffer sg13g2_buf_16 ${port}_port_buffer $port_x $port_y $root]
   set centre [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
-  set net [clock_run $net [list $port_x $port_y] $centre $trunk_span ${port}_trunk $keepouts]
+  set net [clock_run $net [list $port_x $port_y] [free_point {*}$centre $keepouts] $trunk_span ${port}_trunk $keepouts]
   set taps [htree_level $net $box 0 $levels $span ${port}_htree $keepouts]
 
   # a clock gate whose registers lie in several regions gets a copy in each further region, so
@@ -194,6 +355,47 @@ proc build_clock_distribution {port levels span trunk_span} {
   }
   puts "clock gates: $clones copies for registers in further regions"
 
+  # a gate with more than eight loads gets a copy for each further compact group of eight, at the
+  # group's centre, so that every gated register is two cells below its gate's clock pin (the gate
+  # and a sg13g2_buf_8) rather than four (run R7 and trial T1: the gate, a sg13g2_buf_8 for the
+  # gate's slew, a sg13g2_buf_16 and a leaf buffer, which put 5,000 gated registers 0.25 ns behind
+  # the ungated ones and the mean arrival 0.1 ns after release 2.1's); the copies share the enable
+  set parts 0
+  set copies {}
+  foreach iterm $sinks {
+    set gate [$iterm getInst]
+    if {[[$gate getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set output [[$gate findITerm GCLK] getNet]
+    set loads {}
+    foreach load [$output getITerms] {
+      if {[$load isInputSignal]} { lappend loads $load }
+    }
+    if {[llength $loads] <= 8} continue
+    set index 0
+    foreach group [compact_groups $loads 8] {
+      if {![llength $group]} continue
+      if {!$index} {
+        set target $gate
+      } else {
+        set target [odb::dbInst_create $block [$gate getMaster] [$gate getName]_part_$index]
+        foreach pin {GATE SCE} { [$target findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        [$target findITerm CLK] connect $root
+        set net [odb::dbNet_create $block [$output getName]_part_$index]
+        $net setSigType CLOCK
+        [$target findITerm GCLK] connect $net
+        foreach load $group { $load disconnect; $load connect $net }
+        lappend copies [$target findITerm CLK]
+        incr parts
+      }
+      lassign [centre_of $group] x y
+      $target setLocation [dbu $x] [dbu $y]
+      $target setPlacementStatus PLACED
+      incr index
+    }
+  }
+  set sinks [concat $sinks $copies]
+  puts "clock gates: $parts copies for groups of eight registers"
+
   # a copy takes its scan enable from the nearest net of the scan_en tree rather than its original's
   # net, which is where the original stands; those long branches reached 4 ns at the slow corner
   # after global routing (trial A1)
@@ -221,7 +423,7 @@ proc build_clock_distribution {port levels span trunk_span} {
   }
   set moved 0
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
-    if {![string match *_region_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    if {![regexp {_(region|part)_} [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
     lassign [$inst getLocation] x y
     set best ""
     foreach entry $enable_nets {
@@ -263,29 +465,36 @@ proc build_clock_distribution {port levels span trunk_span} {
       foreach iterm $registers { $iterm connect $net }
       lappend local_nets $net
     }
-    # gates in compact groups of up to 8, each group on a buffer of its own at the group's centre
-    # and without a tree, so that the tree builder neither deepens nor moves it; beyond seven
-    # groups the group buffers hang on a buffer of their own, one for every eight
+    # gates in compact groups of up to 8, each group on a sg13g2_buf_8 of its own at the group's
+    # centre, since eight sg13g2_buf_16 inputs (128 fF) took the middle buffer above them over the
+    # slew limit and the repair then split it, one level more for the whole tap (trial T3); beyond
+    # seven groups the group buffers hang on a sg13g2_buf_16 of their own, one for every eight,
+    # level by level
     set group 0
     set group_inputs {}
     foreach members [compact_groups $gates 8] {
       if {![llength $members]} continue
       lassign [centre_of $members] x y
       lassign [free_point $x $y $keepouts] x y
-      set net [clock_buffer sg13g2_buf_16 ${port}_tap_${index}_gates_$group $x $y $tap_net]
+      set net [clock_buffer sg13g2_buf_8 ${port}_tap_${index}_gates_$group $x $y $tap_net]
       foreach iterm $members { $iterm connect $net }
       lappend group_inputs [[[$net getFirstOutput] getInst] findITerm A]
       incr group
     }
-    if {[llength $group_inputs] > 7} {
+    set level 0
+    while {[llength $group_inputs] > 7} {
       set middle 0
+      set next {}
       foreach members [compact_groups $group_inputs 8] {
         lassign [centre_of $members] x y
         lassign [free_point $x $y $keepouts] x y
-        set net [clock_buffer sg13g2_buf_16 ${port}_tap_${index}_middle_$middle $x $y $tap_net]
+        set net [clock_buffer sg13g2_buf_16 ${port}_tap_${index}_middle[expr {$level ? "_$level" : ""}]_$middle $x $y $tap_net]
         foreach iterm $members { $iterm disconnect; $iterm connect $net }
+        lappend next [[[$net getFirstOutput] getInst] findITerm A]
         incr middle
       }
+      set group_inputs $next
+      incr level
     }
     puts [format "clock tap %s %d: %d registers and small gates, %d gates in %d groups" $port $index [llength $registers] [llength $gates] $group]
     incr index
@@ -372,14 +581,16 @@ proc downstream {net arrivals cache_name} {
 
 # early parts of a clock's tree get buffers in series ahead of the highest driver whose registers
 # all arrive early, until every register is within the spread of the latest; returns the count
-proc pad_early_branches {clock spread prefix} {
+proc pad_early_branches {clock spread prefix {estimate -placement}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sg13g2_buf_2]
   set step 0.15
   set total 0
   for {set pass 0} {$pass < 8} {incr pass} {
-    estimate_parasitics -placement
+    estimate_parasitics $estimate
     set arrivals [tree_arrivals $clock]
+    # on the global route, the new buffers' nets are routed in an incremental route of each pass
+    if {$estimate eq "-global_routing"} { global_route -start_incremental }
     set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
     set floor [expr {$latest - $spread}]
     array unset cache
@@ -444,8 +655,9 @@ proc pad_early_branches {clock spread prefix} {
       }
     }
     puts [format "clock padding %s pass %d: latest %.3f ns, floor %.3f ns, %d drivers delayed, %d buffers so far" $clock $pass $latest $floor $padded $total]
+    if {$padded} { detailed_placement }
+    if {$estimate eq "-global_routing"} { global_route -end_incremental }
     if {!$padded} break
-    detailed_placement
   }
   return $total
 }
@@ -461,11 +673,12 @@ proc arrival_summary {clock} {
 
 
 # a local tree below a clock net: its loads in compact groups of up to 8, each on a buffer at the
-# group's centre, level by level until the net itself drives at most 8; a clock gate first gets a
-# buffer beside it, since the gate is the smallest size. That buffer is a sg13g2_buf_8 for up to
-# eight loads, since a sg13g2_buf_16's input alone took the gate's output over 0.12 ns at the slow
-# corner (trial A2), and a sg13g2_buf_16 above that, which brought the latest registers 0.05 ns
-# earlier (trial C5)
+# group's centre (sg13g2_buf_8 at the leaves, sg13g2_buf_16 above), level by level until the net
+# itself drives at most 8. A clock gate, which drives at most eight loads once it is copied for each
+# group (build_clock_distribution), first gets a sg13g2_buf_8 beside it when it has more than two
+# loads or loads spread over more than 30 um, since the gate comes in one size only: a
+# sg13g2_buf_16's input alone (16 fF) took the gate's output over 0.13 ns at the slow corner, and
+# four registers within 60 um did too (147 gates in trial T3).
 proc build_local_tree {net prefix} {
   set block [ord::get_db_block]
   set sinks {}
@@ -484,10 +697,10 @@ proc build_local_tree {net prefix} {
   set span [microns [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
   set driver [[$net getFirstOutput] getInst]
   set count 0
-  if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && ([llength $sinks] > 4 || $span > 60)} {
+  if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" && ([llength $sinks] > 2 || $span > 30)} {
     lassign [$driver getLocation] x y
     foreach iterm $sinks { $iterm disconnect }
-    set net [clock_buffer [expr {[llength $sinks] > 8 ? "sg13g2_buf_16" : "sg13g2_buf_8"}] ${prefix}_drive [expr {[microns $x] + 3.0}] [microns $y] $net]
+    set net [clock_buffer sg13g2_buf_8 ${prefix}_drive [expr {[microns $x] + 3.0}] [microns $y] $net]
     foreach iterm $sinks { $iterm connect $net }
     incr count
   }

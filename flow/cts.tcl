@@ -108,7 +108,9 @@ puts [arrival_summary clk_core]
 # runs again and again (trial A3), so the repair judges clock wires at Metal4's figures.
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
-repair_clock_net_slew 0.150 clock_slew_tree -placement
+# 0.13 ns, the global-route stage's figure, so that a clock gate over it gets its buffer here, ahead of
+# the balancing, and not after it (run R7: 184 gates took a buffer at global route, 0.13 ns late)
+repair_clock_net_slew 0.130 clock_slew_tree -placement
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
@@ -220,7 +222,7 @@ puts "sram clocks: $chain_index delay buffers in series"
 # again after the SRAM buffers, which lengthen the tree nets that they are hung on
 set_wire_rc -clock -layer Metal4
 estimate_parasitics -placement
-repair_clock_net_slew 0.150 clock_slew -placement
+repair_clock_net_slew 0.130 clock_slew -placement
 source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
@@ -231,13 +233,11 @@ read_constraints $sdc_func
 estimate_parasitics -placement
 
 # the top level counts every port budget from release 2.1's mean register arrival, so each tree is
-# brought up to it with buffers at its root: run R6's trees read 2.181 ns (clk_core) and 2.263 ns
-# (clk_ring) on this estimate at the slow corner, against 2.122 and 2.262 ns on its final layout. clk_ring following clk_core's insertion delay
-# also keeps the crossing paths of the shift mode, which clocks both from one tester edge, from
-# failing hold.
-balance_clock_root clk_core 2.181 sg13g2_buf_16 slow core_delay
-detailed_placement
-estimate_parasitics -placement
+# brought up to it with buffers at its root. clk_core is brought there at the global route, whose
+# estimate follows the extraction more closely (flow/clock_route.tcl); clk_ring is brought here to
+# 2.263 ns, which run R6's tree read on this estimate at the slow corner against 2.262 ns on its
+# final layout. clk_ring following clk_core's insertion delay also keeps the crossing paths of the
+# shift mode, which clocks both from one tester edge, from failing hold.
 balance_clock_root clk_ring 2.263 sg13g2_buf_16 slow ring_delay
 detailed_placement
 estimate_parasitics -placement

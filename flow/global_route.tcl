@@ -6,7 +6,7 @@ set_thread_count $threads
 set reports $build/grt
 file mkdir $reports
 
-read_db $build/cts.odb
+read_db $build/grt_clock.odb
 set block [ord::get_db_block]
 read_views {slow fast}
 set ::clock_tree_built 1

@@ -280,7 +280,7 @@ proc mean_arrival {clock corner} {
 
 # buffers in series at the root of one clock until its mean register arrival is within half a
 # buffer of the reference clock's, or of a reference given in ns; returns the number of buffers
-proc balance_clock_root {clock reference master corner prefix} {
+proc balance_clock_root {clock reference master corner prefix {estimate -placement}} {
   set block [ord::get_db_block]
   set target [expr {[string is double -strict $reference] ? $reference : [mean_arrival $reference $corner]}]
   if {[mean_arrival $clock $corner] >= $target} {
@@ -294,20 +294,33 @@ proc balance_clock_root {clock reference master corner prefix} {
   for {set round 0} {$round < 12} {incr round} {
     set gap [expr {$target - [mean_arrival $clock $corner]}]
     if {$count && $gap < $step / 2} break
-    # the first buffer drives the old root load, so the step is known only after a few; approach from below
-    set add [expr {$count ? max(1, int(0.7 * $gap / $step)) : 2}]
+    # the first buffer drives the old root load, so the step is known only after it; approach from below
+    set add [expr {$count ? max(1, int(0.7 * $gap / $step)) : 1}]
+    if {$estimate eq "-global_routing"} { global_route -start_incremental }
+    # the buffers are made in the database rather than with insert_buffer, which left the global-route
+    # parasitics inconsistent for the repairs after it (EST-0104, trial T8)
     for {set i 0} {$i < $add} {incr i} {
       set net [[$block findBTerm $clock] getNet]
-      set first [[lindex [$net getITerms] 0] getInst]
+      set loads [lsearch -all -inline -not -exact [$net getITerms] NULL]
+      set first [[lindex $loads 0] getInst]
       lassign [$first getLocation] x y
-      insert_buffer -buffer_cell $master -net [$net getName] -location [list [microns $x] [microns $y]] \
-        -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] ${prefix}_$count]
+      set output [odb::dbNet_create $block ${prefix}_net_$count]
+      foreach iterm $loads { $iterm disconnect; $iterm connect $output }
+      [$cell findITerm A] connect $net
+      [$cell findITerm X] connect $output
+      $cell setLocation $x $y
+      $cell setPlacementStatus PLACED
       incr count
     }
     foreach net [$block getNets] {
       if {[string match ${prefix}_net_* [$net getName]]} { $net setSigType CLOCK }
     }
-    estimate_parasitics -placement
+    if {$estimate eq "-global_routing"} {
+      detailed_placement
+      global_route -end_incremental
+    }
+    estimate_parasitics $estimate
     set step [expr {([mean_arrival $clock $corner] - $start) / $count}]
     if {$step <= 0} { error "buffers at the root of $clock did not delay it" }
   }
@@ -508,8 +521,8 @@ proc split_far_clock_loads {radius span master_name prefix} {
 
 # every pin of the clock network within the SDC's clock-path limit, at the slow corner on the current
 # estimate: a buffer driver takes the next size up to sg13g2_buf_16, a clock gate gets a sg13g2_buf_8 at
-# its output, and a sg13g2_buf_16 still over has its loads split in two halves along the longer side,
-# each on a buffer of its own at the half's centre. Without an estimate it makes one pass, for use
+# its output, a sg13g2_buf_16 still over gives the far half of its loads along the longer side to a
+# copy of itself, and one that drives a single load gets a buffer halfway along the wire. Without an estimate it makes one pass, for use
 # inside an incremental global route, where a new estimate left the parasitics inconsistent for the
 # repairs after it (EST-0104, trial A3).
 proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
@@ -551,19 +564,44 @@ proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
         if {!$found} { lassign [[$iterm getInst] getLocation] x y }
         lappend loads [list $x $y $iterm]
       }
-      if {$master eq "sg13g2_slgcp_1"} {
+      set xs [lmap load $loads { lindex $load 0 }]
+      set ys [lmap load $loads { lindex $load 1 }]
+      set spread [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+      lassign [$driver getAvgXY] found x0 y0
+      if {!$found} { lassign [$inst getLocation] x0 y0 }
+      set reach [expr {abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $x0) + abs([tcl::mathop::+ {*}$ys] / [llength $ys] - $y0)}]
+      if {$master eq "sg13g2_slgcp_1" && [llength $loads] == 1} {
         set groups [list $loads]
-      } elseif {[llength $loads] > 1} {
-        set xs [lmap load $loads { lindex $load 0 }]
-        set ys [lmap load $loads { lindex $load 1 }]
+      } elseif {[llength $loads] > 1 && ($master eq "sg13g2_slgcp_1" || $spread >= $reach / 4)} {
+        # a copy of the driver beside it, a clock gate's on the same enable, takes the far half of
+        # the loads, so that no level is added below: a buffer for each half added one on whole
+        # taps, 0.11 ns on the mean arrival (trial T6)
         set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
         set loads [lsort -integer -index $axis $loads]
         set half [expr {([llength $loads] + 1) / 2}]
-        set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
+        lassign [$inst getLocation] x y
+        set cell [odb::dbInst_create $block [$inst getMaster] ${prefix}_$inserted]
+        set output [odb::dbNet_create $block ${prefix}_net_$inserted]
+        $output setSigType CLOCK
+        foreach load [lrange $loads $half end] {
+          set iterm [lindex $load 2]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        if {$master eq "sg13g2_slgcp_1"} {
+          foreach pin {CLK GATE SCE} { [$cell findITerm $pin] connect [[$inst findITerm $pin] getNet] }
+          [$cell findITerm GCLK] connect $output
+        } else {
+          [$cell findITerm A] connect [[$inst findITerm A] getNet]
+          [$cell findITerm X] connect $output
+        }
+        $cell setLocation $x $y
+        $cell setPlacementStatus PLACED
+        incr inserted
+        incr step
+        continue
       } else {
-        lassign [$driver getAvgXY] found x0 y0
-        lassign [lindex $loads 0] x1 y1
-        set groups [list [list [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] [lindex $loads 0 2]]]]
+        set groups [list $loads]
       }
       foreach group $groups {
         set sum_x 0
@@ -575,8 +613,14 @@ proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
         if {$master eq "sg13g2_slgcp_1"} {
           lassign [$inst getLocation] x y
         } else {
-          set x [expr {$sum_x / [llength $group]}]
-          set y [expr {$sum_y / [llength $group]}]
+          # loads that lie together far from their driver go behind a buffer halfway along the wire:
+          # one at the loads would leave the wire and its slew as they were (run R7: two such buffers
+          # in series on an H-tree branch, 0.25 ns later and still 0.265 ns of slew)
+          set x [expr {($x0 + $sum_x / [llength $group]) / 2}]
+          set y [expr {($y0 + $sum_y / [llength $group]) / 2}]
+          lassign [free_point [microns $x] [microns $y] [macro_keepouts]] x y
+          set x [dbu $x]
+          set y [dbu $y]
         }
         set size [expr {$master eq "sg13g2_slgcp_1" ? "sg13g2_buf_8" : "sg13g2_buf_16"}]
         set cell [odb::dbInst_create $block [[ord::get_db] findMaster $size] ${prefix}_$inserted]
