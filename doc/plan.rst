@@ -455,39 +455,69 @@ which finds every object by query on the placed database:
    the centre, and repeaters stand at most 600 um apart, so that no net carries
    both branches' wire. A node that would fall on a macro or its halo moves to
    the nearest free point.
+#. Every run takes the shortest rectilinear path round the macros with their
+   halos, and round the channels under 40 um between them, which hold no rows.
+   The SRAMs block the vertical layers, so a straight branch across the bank
+   stack was routed the long way round, 1,200 um for 470 um, and read 0.265 ns
+   of slew (run R7). A run that goes round a macro has a repeater at each corner
+   of its path, since the corners lie in the rows beside the macros, and further
+   ones evenly between them. The branch to the south-west quadrant runs 1,384 um
+   west of the bank columns with two repeaters.
 #. Each register clock pin and clock gate joins the region of its nearest tap. A
-   gate whose registers lie in several regions gets a copy in each further region,
-   placed at the centre of that region's share, fed by the same enable net and
-   taking ``scan_en`` from the nearest net of its tree.
+   gate whose registers lie in several regions gets a copy in each further region.
+   A gate with more than eight loads then gets a copy for each further compact
+   group of eight, placed at the group's centre (513 copies on run R7's
+   placement). Every copy shares its gate's enable and takes ``scan_en`` from the
+   nearest net of its tree. A gated register is thus two cells below its gate's
+   clock pin, the gate and at most one buffer. With one gate for all its
+   registers, the gate's output took a buffer for its slew, a ``sg13g2_buf_16``
+   and a leaf buffer, and 5,000 gated registers came 0.25 ns behind the ungated
+   ones.
 #. At each tap one ``sg13g2_buf_16`` drives the region's registers, and the gates
-   hang in compact groups of up to eight, each group on its own ``sg13g2_buf_16``
-   at the group's centre. Beyond seven groups the group buffers hang on a further
-   ``sg13g2_buf_16`` for every eight.
-#. Each local net, the registers' and every gated one, gets a tree of clusters:
-   the loads are split in halves across the longer side of their box until each
-   part holds at most eight, each part gets a buffer at its centre
-   (``sg13g2_buf_8`` at the leaves, ``sg13g2_buf_16`` above), and the step repeats
-   until the net drives at most eight. A gate with more than four loads, or with
-   loads spread over more than 60 um, first gets a buffer beside it, since the
-   gate comes in one size only: a ``sg13g2_buf_8`` for up to eight loads, whose
-   small input keeps the gate's own output edge within the limit below, and a
-   ``sg13g2_buf_16`` for more.
-#. Every pin of the clock network over 0.15 ns at the slow corner is then
-   repaired: a buffer driver takes the next size up to ``sg13g2_buf_16``, a gate
-   gets a ``sg13g2_buf_8`` at its output, and a ``sg13g2_buf_16`` still over has
-   its loads split in halves, each on a buffer of its own. The repair judges
-   clock wires at Metal4's resistance, because the estimate's clock wire
-   resistance, about four times the extracted one, stands for the vias of short
-   leaf nets and overstates long runs.
+   hang in compact groups of up to eight, each group on a ``sg13g2_buf_8`` at the
+   group's centre. Beyond seven groups the group buffers hang on further
+   ``sg13g2_buf_16`` cells, one for every eight, level by level. Eight
+   ``sg13g2_buf_16`` inputs (128 fF) took such a buffer over the slew limit.
+#. Each local net gets a tree of clusters: the loads are split in two across the
+   longer side of their box, the first part taking a multiple of eight, until
+   each part holds at most eight. Each part gets a buffer at its centre
+   (``sg13g2_buf_8`` at the leaves, ``sg13g2_buf_16`` above), and the step
+   repeats until the net drives at most eight. A gate with more than two loads,
+   or with loads spread over more than 30 um, first gets a ``sg13g2_buf_8``
+   beside it, since the gate comes in one size only and a ``sg13g2_buf_16``'s
+   input alone (16 fF) takes its output edge over 0.13 ns at the slow corner.
+#. Every pin of the clock network over 0.13 ns at the slow corner is then
+   repaired. A buffer driver takes the next size up to ``sg13g2_buf_16``. A
+   ``sg13g2_buf_16`` or a gate still over gives the far half of its loads to a
+   copy of itself beside it, fed from the same net, so that no level is added
+   below it, unless that net already drives eight loads. Loads that lie
+   together far from their driver get a buffer halfway along the wire. The repair judges clock wires at Metal4's resistance, because
+   the estimate's clock wire resistance stands for the vias of short leaf nets
+   and overstates long runs.
 #. The early branches are then delayed. Ahead of the highest driver whose
    registers all arrive early, ``sg13g2_buf_2`` cells are put in series, at most
-   four in one pass, until every register arrives within 0.40 ns of the latest at
-   the slow corner on placement parasitics (0.35 ns for ``clk_ring``). This
-   leaves 0.2 ns of the register skew budget below to routing.
-#. The SRAM clock pins are hung on the tree as described below, and the clock
-   network is repaired again.
-#. Each clock is brought to release 2.1's mean register arrival with buffers in
-   series at its root (see `Clock arrival held for the top level`_).
+   four in one pass, until every register arrives within 0.55 ns of the latest at
+   the slow corner on placement parasitics (0.28 ns for ``clk_ring``). Only the
+   grossly early branches of ``clk_core`` are delayed here, since this estimate
+   misjudged the branches by up to 0.14 ns.
+#. The SRAM clock pins are hung on the tree as described below, the clock
+   network is repaired again, and ``clk_ring`` is brought to its reference
+   arrival with buffers in series at its root.
+#. The tree of ``clk_core`` is finished on a global route (``grt_clock`` stage,
+   ``flow/clock_route.tcl``), whose estimate follows the extraction of the routed
+   block within about 0.05 ns in arrival and 0.01 ns in clock slew (runs R7 and
+   T1), where the placement estimate was off by 0 to 0.14 ns from branch to
+   branch. The slew repair runs twice more at 0.13 ns, the early branches are
+   delayed to within 0.45 ns of the latest, after the clock-tree stage's delays
+   have come out of branches that this estimate finds late, and buffers at the
+   root bring the mean register arrival to 2.168 ns, release 2.1's 2.122 ns plus
+   the 0.046 ns by which the global route read later than the extraction in run
+   R7 (see `Clock arrival held for the top level`_). One root buffer moves the
+   mean by about 0.09 ns, so the result can lie half of that from the target. An SRAM clock that
+   the balancing left more than 0.15 ns early against its read registers then
+   gets ``sg13g2_buf_2`` cells in series ahead of its buffer. The data repairs then start from a route of their
+   own, since ``repair_design`` stopped with EST-0104 (inconsistent parasitics)
+   after these edits in one session.
 
 ``clk_ring`` reaches only the ring node in the west region, 704 registers behind
 seven gates, and the tree builder serves it with clusters of at most 8 sinks
@@ -509,13 +539,14 @@ of its own buffer.
 
 Repair buffers that placement leaves on clock nets are removed before the tree
 is built, so that every register and gate is a load of its clock's root net. The
-clock network is repaired twice more on the global-route estimate, against
-0.13 ns. In run R7 that repaired 210 clock nets after the balancing and put up
-to 0.28 ns on two taps, the balancing delays came out about 0.13 ns faster on
-the extraction than on the estimate, and the routed block's registers came out
-0.77 ns apart at the slow corner, over the budget below (Eunice-ARQ runs, run
-R7). In
-``shift`` both clocks come from one tester edge, so the root of ``clk_ring`` is delayed to its own reference arrival, which lies 0.14 ns after
+global-route stage measures the clock network again against 0.13 ns after its
+data repairs. In run R7, whose tree was balanced on the placement estimate alone,
+that repair took 210 clock nets after the balancing and put up to 0.28 ns on two
+taps, and the routed block's registers came out 0.77 ns apart at the slow corner
+(Eunice-ARQ runs, run R7).
+
+In ``shift`` both clocks come from one tester edge, so the root of ``clk_ring``
+is delayed to its own reference arrival, which lies 0.14 ns after
 ``clk_core``'s. Without that delay the crossing paths missed hold in ``shift`` by
 up to 2.5 ns (run M10). In ``func`` the delay changes nothing that is timed,
 since the ring ports count from the ring's own mean arrival and the crossings
@@ -581,11 +612,14 @@ figures are those of run R6, kept in ``flow/clock_reference.tcl``:
 
 The check-final mean is about 0.054 ns above the views' mean because the
 functional SDC drives the clock ports through ``sg13g2_buf_4`` and the views'
-constraints leave the driving cell out. The clock-tree stage brings each mean to
-the figure that run R6's own tree reads on the same estimate (2.181 ns for
-``clk_core`` and 2.263 ns for ``clk_ring`` at the slow corner), with buffers at
-the root. It can delay a tree but not hasten it, so a tree that comes out later
-than the reference stays later.
+constraints leave the driving cell out. The global-route stage brings the mean of
+``clk_core`` to 2.168 ns on its own estimate, and the clock-tree stage brings
+``clk_ring`` to the 2.263 ns that run R6's tree reads on the placement estimate,
+both with buffers at the root. Buffers can delay a tree but not hasten it, so a
+tree that comes out later than the reference stays later. The tree is therefore
+built short enough to need root delay: in trial T9 on run R7's placement,
+``clk_core`` read 1.936 to 2.459 ns of late arrival on the global route before
+one ``sg13g2_buf_16`` at its root brought the mean to 0.030 ns over 2.168 ns.
 
 Insertion delay that the die allows
 -----------------------------------
@@ -599,8 +633,9 @@ corner, whatever the spacing between 400 and 750 um (trial T3 on placement
 parasitics: 0.150 ns after the port buffer, 0.689 ns at the centre, 1.35 to
 1.38 ns at the taps), so no tap can come earlier than about 1.3 ns. Below a tap,
 an ungated register needs the tap's buffer and one or two cluster levels, about
-0.45 ns. A gated register needs a group buffer, the gate (0.22 to 0.26 ns), the
-buffer beside it and one or two cluster levels, about 0.8 ns. The latest register
+0.45 ns. A gated register needs a group buffer, the gate (0.22 to 0.26 ns) and
+at most one buffer beside it, about 0.6 ns, since each gate has a copy for every
+eight of its registers. The latest register
 therefore arrives at about 2.2 to 2.5 ns at the slow corner, within the budget of
 2.56 ns below, and delaying the early branches brings every other register within
 0.35 ns of it.

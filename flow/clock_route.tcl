@@ -39,16 +39,26 @@ foreach pass {1 2} {
 estimate_parasitics -global_routing
 puts [arrival_summary clk_core]
 
-# early branches within 0.45 ns of the latest (late arrivals), which leaves the extraction under
-# the 0.60 ns budget with the spread of this estimate against it
+# the clock-tree stage's delays come out of branches that this estimate finds late, then early
+# branches are delayed to within 0.45 ns of the latest (late arrivals), which leaves the extraction
+# under the 0.60 ns budget with the spread of this estimate against it
+puts "clock unpadding: [unpad_late_branches clk_core 0.45 clock_pad -global_routing] buffers out"
+puts [arrival_summary clk_core]
 pad_early_branches clk_core 0.45 route_pad -global_routing
 puts [arrival_summary clk_core]
 
-# release 2.1's mean register arrival of clk_core, 2.122 ns, plus this estimate's 0.046 ns
+# release 2.1's mean register arrival of clk_core, 2.122 ns, plus the 0.046 ns by which the global
+# route read later than the extraction in run R7; a root buffer moves the mean by about 0.09 ns, so
+# the result can lie half of that from the target (trial T9: 2.198 ns here, 2.173 ns routed)
 balance_clock_root clk_core 2.168 sg13g2_buf_16 slow route_core_delay -global_routing
 estimate_parasitics -global_routing
 puts [arrival_summary clk_core]
 puts [arrival_summary clk_ring]
+
+# the SRAM clocks were hung on the tree at the clock-tree stage; the balancing here can leave one
+# early against its read registers (trial T9: bank 3 at -0.351 ns on the routed block)
+puts "sram clocks: [delay_early_sram_clocks route_sram_delay -global_routing] delay buffers in series"
+report_sram_clocks $reports/sram_clocks.rpt {slow fast}
 report_clock_nets $reports/clock_nets.rpt
 
 write_db $build/grt_clock.odb

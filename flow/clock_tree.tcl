@@ -724,3 +724,65 @@ proc build_local_tree {net prefix} {
   }
   return $count
 }
+
+# balancing delays of the clock-tree stage whose registers all arrive late on the current estimate
+# are taken out again, the whole series or one buffer of it, as long as the branch stays within the
+# spread of the latest: the placement estimate misjudged the branches by up to 0.14 ns, and its
+# delays left most registers of trial T9 late, the mean 0.05 ns over its target while the earliest
+# and latest registers were on target. Returns the number of buffers taken out.
+proc unpad_late_branches {clock spread prefix estimate} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set pass 0} {$pass < 4} {incr pass} {
+    estimate_parasitics $estimate
+    set arrivals [tree_arrivals $clock]
+    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+    set floor [expr {$latest - $spread}]
+    array unset cache
+    set taken 0
+    set lowered 0.0
+    if {$estimate eq "-global_routing"} { global_route -start_incremental }
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+      if {![string match ${prefix}_* [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      # the last buffer of a series: its output feeds inputs that are not another such buffer
+      set output [[$inst findITerm X] getNet]
+      set loads [lsearch -all -inline -not -exact [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+      if {![llength $loads]} continue
+      set low ""
+      foreach load $loads {
+        set target [$load getInst]
+        if {[string match ${prefix}_* [$target getName]] || ![regexp {^sg13g2_(buf|slgcp)} [[$target getMaster] getName]]} { set low ""; break }
+        set below [expr {[[$target getMaster] getName] eq "sg13g2_slgcp_1" ? [$target findITerm GCLK] : [$target findITerm X]}]
+        if {$below eq "NULL" || [$below getNet] eq "NULL"} { set low ""; break }
+        set range [downstream [$below getNet] $arrivals cache]
+        if {$range eq ""} { set low ""; break }
+        if {$low eq "" || [lindex $range 0] < $low} { set low [lindex $range 0] }
+      }
+      if {$low eq ""} continue
+      set input [[$inst findITerm A] getNet]
+      set driver [$input getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set feed 0
+      foreach iterm [$input getITerms] { if {[$iterm isInputSignal]} { incr feed } }
+      if {$feed - 1 + [llength $loads] > 8} continue
+      set delay [expr {[get_property [sta::find_pin "[$inst getName]/X"] arrival_max_rise] - \
+        [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]}]
+      # a branch inside one already taken out this pass has lost that delay too
+      if {$low - $delay - $lowered < $floor} continue
+      set lowered [expr {$lowered + $delay}]
+      # this buffer comes out: its loads go back to the buffer's input net
+      foreach load $loads {
+        $load disconnect
+        $load connect $input
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      incr taken
+      incr removed
+    }
+    if {$estimate eq "-global_routing"} { global_route -end_incremental }
+    puts [format "clock unpadding %s pass %d: latest %.3f ns, floor %.3f ns, %d buffers out" $clock $pass $latest $floor $taken]
+    if {!$taken} break
+  }
+  return $removed
+}

@@ -116,14 +116,14 @@ source [file join [file dirname [info script]] wire_rc.tcl]
 estimate_parasitics -placement
 
 # balance
-# early branches wait behind buffers until every register arrives within 0.40 ns of the latest,
-# which leaves 0.2 ns of the 0.60 ns skew budget to routing; 0.35 ns put the mean 0.02 ns further
-# from release 2.1's (trial C6)
+# early branches wait behind buffers until every register arrives within 0.40 ns of the latest;
+# the global-route stage takes out those that its estimate finds late and balances to 0.45 ns
 pad_early_branches clk_core 0.40 clock_pad
 estimate_parasitics -placement
 puts [arrival_summary clk_core]
-# the slew repair's larger drivers left clk_ring's registers 0.65 ns apart (trial A3)
-pad_early_branches clk_ring 0.35 ring_pad
+# the slew repair's larger drivers left clk_ring's registers 0.65 ns apart (trial A3), and at 0.35 ns
+# the views' latest clk_ring path came 0.095 ns after release 2.1's (trial T9)
+pad_early_branches clk_ring 0.28 ring_pad
 estimate_parasitics -placement
 puts [arrival_summary clk_ring]
 
@@ -190,34 +190,8 @@ dict for {macro root} $sram_clocks {
 }
 estimate_parasitics -placement
 
-# an SRAM clock still more than 0.15 ns early gets buffers in series ahead of its own buffer,
-# about 0.1 ns each at the slow corner, so that it ends up to 0.15 ns ahead of its read registers
-set chain_master [[ord::get_db] findMaster sg13g2_buf_2]
-set chain_index 0
-dict for {macro root} $sram_clocks {
-  set pin [$macro findITerm A_CLK]
-  set buffer [[[$pin getNet] getFirstOutput] getInst]
-  for {set step 0} {$step < 12} {incr step} {
-    set offset [expr {[pin_arrival "[$macro getName]/A_CLK" slow] - [dict get $targets $macro]}]
-    if {$offset >= -0.15} break
-    set input [$buffer findITerm A]
-    set source [$input getNet]
-    set cell [odb::dbInst_create $block $chain_master sram_clock_delay_$chain_index]
-    set net [odb::dbNet_create $block sram_clock_delay_net_$chain_index]
-    $net setSigType CLOCK
-    [$cell findITerm A] connect $source
-    $input disconnect
-    $input connect $net
-    [$cell findITerm X] connect $net
-    $cell setLocation {*}[$buffer getLocation]
-    $cell setPlacementStatus PLACED
-    incr chain_index
-    estimate_parasitics -placement
-  }
-}
-detailed_placement
-estimate_parasitics -placement
-puts "sram clocks: $chain_index delay buffers in series"
+# an SRAM clock still more than 0.15 ns early gets buffers in series ahead of its own buffer
+puts "sram clocks: [delay_early_sram_clocks sram_clock_delay -placement] delay buffers in series"
 
 # again after the SRAM buffers, which lengthen the tree nets that they are hung on
 set_wire_rc -clock -layer Metal4
@@ -235,10 +209,11 @@ estimate_parasitics -placement
 # the top level counts every port budget from release 2.1's mean register arrival, so each tree is
 # brought up to it with buffers at its root. clk_core is brought there at the global route, whose
 # estimate follows the extraction more closely (flow/clock_route.tcl); clk_ring is brought here to
-# 2.263 ns, which run R6's tree read on this estimate at the slow corner against 2.262 ns on its
-# final layout. clk_ring following clk_core's insertion delay also keeps the crossing paths of the
+# 2.240 ns on this estimate at the slow corner: at run R6's 2.263 ns its views' latest clock path
+# came 0.095 ns after release 2.1's (trial T9), and at 2.200 ns with tighter balancing its mean
+# arrival came 0.059 ns early (trial T10). clk_ring following clk_core's insertion delay also keeps the crossing paths of the
 # shift mode, which clocks both from one tester edge, from failing hold.
-balance_clock_root clk_ring 2.263 sg13g2_buf_16 slow ring_delay
+balance_clock_root clk_ring 2.240 sg13g2_buf_16 slow ring_delay
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks $reports/sram_clocks.rpt {slow fast}

@@ -289,6 +289,13 @@ proc balance_clock_root {clock reference master corner prefix {estimate -placeme
     return 0
   }
   set start [mean_arrival $clock $corner]
+  # a sg13g2_buf_16 at the root of either tree delays it by about 0.09 ns at the slow corner, so a
+  # tree within half of that of its target stays as it is (trial T10 overshot by 0.089 ns from 0.001 ns)
+  if {$target - $start < 0.045} {
+    puts [format "clock balance: %s arrives %.3f ns before its target %.3f ns, no buffer added" $clock \
+      [expr {$target - $start}] $target]
+    return 0
+  }
   set count 0
   set step 0.0
   for {set round 0} {$round < 12} {incr round} {
@@ -570,13 +577,22 @@ proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
       lassign [$driver getAvgXY] found x0 y0
       if {!$found} { lassign [$inst getLocation] x0 y0 }
       set reach [expr {abs([tcl::mathop::+ {*}$xs] / [llength $xs] - $x0) + abs([tcl::mathop::+ {*}$ys] / [llength $ys] - $y0)}]
-      if {$master eq "sg13g2_slgcp_1" && [llength $loads] == 1} {
+      set feed 0
+      foreach iterm [[[$inst findITerm [expr {$master eq "sg13g2_slgcp_1" ? "CLK" : "A"}]] getNet] getITerms] {
+        if {[$iterm isInputSignal]} { incr feed }
+      }
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      if {$master eq "sg13g2_slgcp_1" && ([llength $loads] == 1 || $feed >= 8)} {
         set groups [list $loads]
+      } elseif {[llength $loads] > 1 && $spread >= $reach / 4 && $feed >= 8} {
+        set loads [lsort -integer -index $axis $loads]
+        set half [expr {([llength $loads] + 1) / 2}]
+        set groups [list [lrange $loads 0 [expr {$half - 1}]] [lrange $loads $half end]]
       } elseif {[llength $loads] > 1 && ($master eq "sg13g2_slgcp_1" || $spread >= $reach / 4)} {
         # a copy of the driver beside it, a clock gate's on the same enable, takes the far half of
         # the loads, so that no level is added below: a buffer for each half added one on whole
-        # taps, 0.11 ns on the mean arrival (trial T6)
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        # taps, 0.11 ns on the mean arrival (trial T6). A driver whose own net already has eight
+        # loads is split the old way, since a copy took one net to nine (trial T9).
         set loads [lsort -integer -index $axis $loads]
         set half [expr {([llength $loads] + 1) / 2}]
         lassign [$inst getLocation] x y
@@ -612,6 +628,9 @@ proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
         }
         if {$master eq "sg13g2_slgcp_1"} {
           lassign [$inst getLocation] x y
+        } elseif {[llength $groups] > 1} {
+          set x [expr {$sum_x / [llength $group]}]
+          set y [expr {$sum_y / [llength $group]}]
         } else {
           # loads that lie together far from their driver go behind a buffer halfway along the wire:
           # one at the loads would leave the wire and its slew as they were (run R7: two such buffers
@@ -646,4 +665,46 @@ proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
   }
   puts "clock net slew: $resized drivers resized, $inserted buffers inserted"
   return $inserted
+}
+
+# an SRAM clock more than 0.15 ns ahead of the mean arrival at its read-data registers gets
+# sg13g2_buf_2 cells in series ahead of its own buffer, about 0.1 ns each at the slow corner;
+# returns the number added
+proc delay_early_sram_clocks {prefix estimate} {
+  set block [ord::get_db_block]
+  set chain_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set added 0
+  foreach macro [macro_instances] {
+    set registers [read_registers $macro]
+    if {![llength $registers]} { error "no read-data register found for [$macro getName]" }
+    set sum 0.0
+    foreach register $registers { set sum [expr {$sum + [pin_arrival "[$register getName]/CLK" slow]}] }
+    set target [expr {$sum / [llength $registers]}]
+    set pin [$macro findITerm A_CLK]
+    set buffer [[[$pin getNet] getFirstOutput] getInst]
+    for {set step 0} {$step < 12} {incr step} {
+      if {[pin_arrival "[$macro getName]/A_CLK" slow] - $target >= -0.15} break
+      if {$estimate eq "-global_routing"} { global_route -start_incremental }
+      set input [$buffer findITerm A]
+      set source [$input getNet]
+      set cell [odb::dbInst_create $block $chain_master ${prefix}_$added]
+      set net [odb::dbNet_create $block ${prefix}_net_$added]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect $source
+      $input disconnect
+      $input connect $net
+      [$cell findITerm X] connect $net
+      $cell setLocation {*}[$buffer getLocation]
+      $cell setPlacementStatus PLACED
+      incr added
+      if {$estimate eq "-global_routing"} {
+        detailed_placement
+        global_route -end_incremental
+      }
+      estimate_parasitics $estimate
+    }
+  }
+  if {$estimate ne "-global_routing"} { detailed_placement }
+  estimate_parasitics $estimate
+  return $added
 }
