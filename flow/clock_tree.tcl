@@ -725,11 +725,12 @@ proc build_local_tree {net prefix} {
   return $count
 }
 
-# balancing delays of the clock-tree stage whose registers all arrive late on the current estimate
-# are taken out again, the whole series or one buffer of it, as long as the branch stays within the
-# spread of the latest: the placement estimate misjudged the branches by up to 0.14 ns, and its
-# delays left most registers of trial T9 late, the mean 0.05 ns over its target while the earliest
-# and latest registers were on target. Returns the number of buffers taken out.
+# balancing delays of the clock-tree stage come out again, one buffer of a series at a time, where
+# the latest register below them stays 0.1 ns over the floor of the spread; the early part of such a
+# branch is then delayed further down by pad_early_branches. The placement estimate misjudged the
+# branches by up to 0.14 ns, and its delays above whole taps left the gated registers of trial T9
+# late, the mean 0.05 ns over its target while the earliest and latest registers were on target.
+# Returns the number of buffers taken out.
 proc unpad_late_branches {clock spread prefix estimate} {
   set block [ord::get_db_block]
   set removed 0
@@ -749,6 +750,7 @@ proc unpad_late_branches {clock spread prefix estimate} {
       set loads [lsearch -all -inline -not -exact [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
       if {![llength $loads]} continue
       set low ""
+      set high ""
       foreach load $loads {
         set target [$load getInst]
         if {[string match ${prefix}_* [$target getName]] || ![regexp {^sg13g2_(buf|slgcp)} [[$target getMaster] getName]]} { set low ""; break }
@@ -757,6 +759,7 @@ proc unpad_late_branches {clock spread prefix estimate} {
         set range [downstream [$below getNet] $arrivals cache]
         if {$range eq ""} { set low ""; break }
         if {$low eq "" || [lindex $range 0] < $low} { set low [lindex $range 0] }
+        if {$high eq "" || [lindex $range 1] > $high} { set high [lindex $range 1] }
       }
       if {$low eq ""} continue
       set input [[$inst findITerm A] getNet]
@@ -767,8 +770,9 @@ proc unpad_late_branches {clock spread prefix estimate} {
       if {$feed - 1 + [llength $loads] > 8} continue
       set delay [expr {[get_property [sta::find_pin "[$inst getName]/X"] arrival_max_rise] - \
         [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]}]
-      # a branch inside one already taken out this pass has lost that delay too
-      if {$low - $delay - $lowered < $floor} continue
+      # a branch inside one already taken out this pass has lost that delay too; the early part of
+      # the branch is delayed again further down by pad_early_branches
+      if {$high - $delay - $lowered < $floor + 0.10} continue
       set lowered [expr {$lowered + $delay}]
       # this buffer comes out: its loads go back to the buffer's input net
       foreach load $loads {
