@@ -51,6 +51,7 @@ puts [arrival_summary clk_core]
 # route read later than the extraction in run R7; a root buffer moves the mean by about 0.09 ns, so
 # the result can lie half of that from the target (trial T9: 2.198 ns here, 2.173 ns routed)
 balance_clock_root clk_core 2.168 sg13g2_buf_16 slow route_core_delay -global_routing
+puts "clock trim: [trim_mean clk_core 0.45 2.178 -global_routing] delays out"
 estimate_parasitics -global_routing
 puts [arrival_summary clk_core]
 puts [arrival_summary clk_ring]

@@ -790,3 +790,59 @@ proc unpad_late_branches {clock spread prefix estimate} {
   }
   return $removed
 }
+
+# a tree whose root buffer left its mean over the target sheds whole delays, one at a time, wherever
+# no register below one then falls under the floor of the spread, until the mean is within reach
+proc trim_mean {clock spread target estimate} {
+  set block [ord::get_db_block]
+  set removed 0
+  for {set round 0} {$round < 8} {incr round} {
+    estimate_parasitics $estimate
+    if {[mean_arrival $clock slow] <= $target} break
+    set arrivals [tree_arrivals $clock]
+    set floor [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $spread}]
+    array unset cache
+    set best ""
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
+      if {![regexp {^(route|clock)_pad_} [$inst getName]] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [[$inst findITerm X] getNet]
+      set loads [lsearch -all -inline -not -exact [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : ""} }] ""]
+      if {![llength $loads]} continue
+      set low ""
+      foreach load $loads {
+        set target_inst [$load getInst]
+        if {[regexp {^(route|clock)_pad_} [$target_inst getName]] || ![regexp {^sg13g2_(buf|slgcp)} [[$target_inst getMaster] getName]]} { set low ""; break }
+        set below [expr {[[$target_inst getMaster] getName] eq "sg13g2_slgcp_1" ? [$target_inst findITerm GCLK] : [$target_inst findITerm X]}]
+        if {$below eq "NULL" || [$below getNet] eq "NULL"} { set low ""; break }
+        set range [downstream [$below getNet] $arrivals cache]
+        if {$range eq ""} { set low ""; break }
+        if {$low eq "" || [lindex $range 0] < $low} { set low [lindex $range 0] }
+      }
+      if {$low eq ""} continue
+      set input [[$inst findITerm A] getNet]
+      set driver [$input getFirstOutput]
+      if {$driver eq "NULL"} continue
+      set feed 0
+      foreach iterm [$input getITerms] { if {[$iterm isInputSignal]} { incr feed } }
+      if {$feed - 1 + [llength $loads] > 8} continue
+      set delay [expr {[get_property [sta::find_pin "[$inst getName]/X"] arrival_max_rise] - \
+        [get_property [sta::find_pin "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] arrival_max_rise]}]
+      if {$low - $delay < $floor} continue
+      set best [list $inst $loads $input $output]
+      break
+    }
+    if {$best eq ""} break
+    lassign $best inst loads input output
+    if {$estimate eq "-global_routing"} { global_route -start_incremental }
+    foreach load $loads {
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    if {$estimate eq "-global_routing"} { global_route -end_incremental }
+    incr removed
+  }
+  estimate_parasitics $estimate
+  return $removed
+}

@@ -209,11 +209,11 @@ estimate_parasitics -placement
 # the top level counts every port budget from release 2.1's mean register arrival, so each tree is
 # brought up to it with buffers at its root. clk_core is brought there at the global route, whose
 # estimate follows the extraction more closely (flow/clock_route.tcl); clk_ring is brought here to
-# 2.240 ns on this estimate at the slow corner: at run R6's 2.263 ns its views' latest clock path
+# 2.235 ns on this estimate at the slow corner: at run R6's 2.263 ns its views' latest clock path
 # came 0.095 ns after release 2.1's (trial T9), and at 2.200 ns with tighter balancing its mean
 # arrival came 0.059 ns early (trial T10). clk_ring following clk_core's insertion delay also keeps the crossing paths of the
 # shift mode, which clocks both from one tester edge, from failing hold.
-balance_clock_root clk_ring 2.240 sg13g2_buf_16 slow ring_delay
+balance_clock_root clk_ring 2.235 sg13g2_buf_16 slow ring_delay
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks $reports/sram_clocks.rpt {slow fast}

@@ -332,7 +332,40 @@ proc balance_clock_root {clock reference master corner prefix {estimate -placeme
     if {$step <= 0} { error "buffers at the root of $clock did not delay it" }
   }
   set gap [expr {$target - [mean_arrival $clock $corner]}]
-  puts [format "clock balance: %d buffers at the root of %s, %.3f ns from %s at the %s corner" $count $clock $gap $reference $corner]
+
+  # finer steps: a buffer of the series one size down, which delays the tree by some 0.01 to 0.03 ns,
+  # as long as that brings the mean nearer the target (trial T10: ten root buffers left clk_ring
+  # 0.042 ns short, and an eleventh would have overshot by 0.05 ns)
+  set trimmed 0
+  for {set index 0} {$index < $count} {incr index} {
+    set inst [$block findInst ${prefix}_$index]
+    foreach size {sg13g2_buf_8 sg13g2_buf_4} {
+      if {$gap <= 0.005} break
+      set old [$inst getMaster]
+      if {$estimate eq "-global_routing"} { global_route -start_incremental }
+      $inst swapMaster [[ord::get_db] findMaster $size]
+      if {$estimate eq "-global_routing"} {
+        detailed_placement
+        global_route -end_incremental
+      }
+      estimate_parasitics $estimate
+      set next [expr {$target - [mean_arrival $clock $corner]}]
+      if {abs($next) < abs($gap)} {
+        set gap $next
+        incr trimmed
+        continue
+      }
+      if {$estimate eq "-global_routing"} { global_route -start_incremental }
+      $inst swapMaster $old
+      if {$estimate eq "-global_routing"} {
+        detailed_placement
+        global_route -end_incremental
+      }
+      estimate_parasitics $estimate
+      break
+    }
+  }
+  puts [format "clock balance: %d buffers at the root of %s, %d of them smaller, %.3f ns from %s at the %s corner" $count $clock $trimmed $gap $reference $corner]
   return $count
 }
 
