@@ -128,7 +128,7 @@ $(BUILD_DIR)/grt_clock.odb: $(STAMPS)/grt_clock.hash
 
 # global route, repair at its parasitics, antenna diodes; a route with overflow fails here
 grt: $(BUILD_DIR)/grt.odb $(BUILD_DIR)/grt.png
-$(STAMPS)/grt.hash: $(BUILD_DIR)/grt_clock.odb flow/global_route.tcl $(WIRE_RC) $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/grt.hash: $(BUILD_DIR)/grt_clock.odb flow/global_route.tcl flow/clock_tree.tcl $(WIRE_RC) $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/grt.odb: $(STAMPS)/grt.hash
 	$(call stage,grt,$(OPENROAD) flow/global_route.tcl)
 	@cat $(BUILD_DIR)/grt/summary.rpt

@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 source $macro_list
 set_thread_count $threads
 set reports $build/grt
