@@ -145,7 +145,7 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.hash
 
 # repair on extracted parasitics of the routed block, then an incremental route of the changed nets
 eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.png
-$(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl flow/clock_tree.tcl $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
 	$(call stage,eco_first,ECO_FROM=route.odb ECO_TO=eco_first.odb ECO_REPORTS=eco_first $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD_DIR)/eco_first/summary.rpt

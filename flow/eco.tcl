@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] config.tcl]
 source [file join [file dirname [info script]] checks.tcl]
 source [file join [file dirname [info script]] timing.tcl]
+source [file join [file dirname [info script]] clock_tree.tcl]
 source $macro_list
 set_thread_count $threads
 # one round reads ECO_FROM and writes ECO_TO; the make stage runs two, because the cells that a
@@ -228,6 +229,10 @@ set before_figures [report_state before]
 remove_fillers
 set before [netlist_state]
 global_route -start_incremental
+# clock pins on the extracted wires, 5 ps inside the limit: the global route's estimate leaves a few
+# between 0.15 and 0.16 ns (run R10: clock_local_6_1_0/A at 0.154 ns); the new cells are placed with
+# the others below
+repair_clock_net_slew 0.145 clock_slew_$::env(ECO_REPORTS) "" 1 0
 hold_clock_nets
 # repair_design skips nets held constant by case analysis, so the scan-enable tree is repaired with it free
 unset_case_analysis [get_ports scan_en]

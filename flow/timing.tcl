@@ -565,7 +565,7 @@ proc split_far_clock_loads {radius span master_name prefix} {
 # copy of itself, and one that drives a single load gets a buffer halfway along the wire. Without an estimate it makes one pass, for use
 # inside an incremental global route, where a new estimate left the parasitics inconsistent for the
 # repairs after it (EST-0104, trial A3).
-proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
+proc repair_clock_net_slew {limit prefix estimate {passes 4} {place 1}} {
   set block [ord::get_db_block]
   set inserted 0
   set resized 0
@@ -692,7 +692,7 @@ proc repair_clock_net_slew {limit prefix estimate {passes 4}} {
       incr step
     }
     puts "clock net slew pass $pass: [llength $over] nets over [format %.3f $limit] ns, $step repaired"
-    detailed_placement
+    if {$place} { detailed_placement }
     if {$estimate eq ""} break
     estimate_parasitics $estimate
   }
