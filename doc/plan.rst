@@ -507,17 +507,21 @@ which finds every object by query on the placed database:
    ``flow/clock_route.tcl``), whose estimate follows the extraction of the routed
    block within about 0.05 ns in arrival and 0.01 ns in clock slew (runs R7 and
    T1), where the placement estimate was off by 0 to 0.14 ns from branch to
-   branch. The slew repair runs twice more at 0.13 ns, the early branches are
-   delayed to within 0.45 ns of the latest, after the clock-tree stage's delays
-   have come out of branches that this estimate finds late, and buffers at the
-   root bring the mean register arrival to 2.168 ns, release 2.1's 2.122 ns plus
+   branch. The slew repair runs twice more at 0.13 ns. The clock-tree stage's
+   delays then come out, one buffer at a time, wherever the latest register
+   below one stays 0.1 ns over the floor of the spread, since that stage put
+   some above whole taps whose gated registers this estimate finds late. The
+   early branches are delayed to within 0.45 ns of the latest, further down
+   where a delay came out, and buffers at the root bring the mean register
+   arrival to 2.168 ns, release 2.1's 2.122 ns plus
    the 0.046 ns by which the global route read later than the extraction in run
    R7 (see `Clock arrival held for the top level`_). One root buffer moves the
-   mean by about 0.09 ns, so the result can lie half of that from the target. An SRAM clock that
-   the balancing left more than 0.15 ns early against its read registers then
-   gets ``sg13g2_buf_2`` cells in series ahead of its buffer. The data repairs then start from a route of their
-   own, since ``repair_design`` stopped with EST-0104 (inconsistent parasitics)
-   after these edits in one session.
+   mean by about 0.09 ns, so the result can lie half of that from the target.
+   An SRAM clock that the balancing left more than 0.15 ns early against its
+   read registers then gets ``sg13g2_buf_2`` cells in series ahead of its
+   buffer. The data repairs start from a route of their own, since
+   ``repair_design`` stopped with EST-0104 (inconsistent parasitics) after these
+   edits in one session.
 
 ``clk_ring`` reaches only the ring node in the west region, 704 registers behind
 seven gates, and the tree builder serves it with clusters of at most 8 sinks
@@ -614,8 +618,8 @@ The check-final mean is about 0.054 ns above the views' mean because the
 functional SDC drives the clock ports through ``sg13g2_buf_4`` and the views'
 constraints leave the driving cell out. The global-route stage brings the mean of
 ``clk_core`` to 2.168 ns on its own estimate, and the clock-tree stage brings
-``clk_ring`` to the 2.263 ns that run R6's tree reads on the placement estimate,
-both with buffers at the root. Buffers can delay a tree but not hasten it, so a
+``clk_ring`` to 2.240 ns on the placement estimate, both with buffers at the
+root. Buffers can delay a tree but not hasten it, so a
 tree that comes out later than the reference stays later. The tree is therefore
 built short enough to need root delay: in trial T9 on run R7's placement,
 ``clk_core`` read 1.936 to 2.459 ns of late arrival on the global route before

@@ -259,6 +259,175 @@ The registers spread by 0.475 ns on the clock-tree stage's estimate and by
 tree rather than from the repairs after it. Release 2.2 therefore stays on R7's
 flow (commit 995c97f takes bbee005 back).
 
+Clock tree on the global route
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run R7's registers spread 0.768 ns at the slow corner. Every register's clock
+path was traced on R7's global route and on its extraction (``clk_core``, 8,090
+registers), and two causes came out. The H-tree branch to the south-west
+quadrant ran straight across bank macros 4 and 2, which block the vertical
+layers, so the router took it 1,200 um round the east end of the bank column.
+The slew repair then split its two loads into one buffer each, placed at the
+loads, twice. The two buffers in series put 0.25 ns on 541 registers and left
+0.265 ns of slew. The other cause was the repair of 184 gate outputs at global
+route, after the balancing, each with a ``sg13g2_buf_8`` that added 0.13 ns to
+about 5,000 gated registers.
+
+The clock-tree trials T1 to T11 below (not the trials T1 to T4 of releases 1.0
+and 2.0) changed the tree step by step. Each ran the clock-tree and global-route
+stages on R7's ``place.odb`` at 8 threads, except T11, which reran the two
+global-route stages on T9's clock tree at 4 threads. Arrivals are those of
+``check-final`` (midway between early and late) unless the table says late.
+
+.. list-table:: Clock-tree trials of release 2.2 (``clk_core``, slow corner)
+   :header-rows: 1
+   :widths: 7 45 48
+
+   * - trial
+     - change
+     - result
+   * - T1
+     - runs round the macros, a single load's repair buffer halfway along its
+       wire, the clock-tree stage's repair at 0.13 ns
+     - global route repaired 11 clock nets rather than 210. Global route: 1.956
+       to 2.585 ns, mean 2.293 ns (R7: 1.834 to 2.621 ns, mean 2.226 ns). The
+       gates' buffers now came ahead of the balancing, and a gated register sat
+       four cells below its gate.
+   * - T2
+     - leaf buffers one size down
+     - the latest register came 0.05 ns later. Stopped at the clock-tree stage.
+   * - T3
+     - a copy of each gate for every group of eight registers
+     - 628 copies. The slew repair split the middle buffers above the gate
+       groups, a level more on whole taps, and the mean rose 0.19 ns (late).
+   * - T4
+     - groups filled to eight, middle buffers level by level
+     - global route stopped with EST-0104 after the balancing edits.
+   * - T5, T6
+     - gate groups on ``sg13g2_buf_8``, a gate's own buffer from three loads
+     - the repair added 38 buffers rather than 147. The repeater on the run down
+       the channel between the bank columns found no row and was legalised
+       220 um away, which left 0.68 ns of slew on the global route.
+   * - T7
+     - repeaters at the path's corners, repairs by copies of the driver, the
+       ``grt_clock`` stage
+     - the channel run still read over 0.13 ns, and the clock-tree stage's root
+       buffers overshot by 0.166 ns.
+   * - T8
+     - ``clk_core`` balanced at its root on the global route only
+     - ``insert_buffer`` at the root stopped the next repair with EST-0104.
+   * - T9
+     - runs round the channels under 40 um as well (1,384 um west of the bank
+       columns for the south-west branch), root buffers made in the database;
+       run on to the final database
+     - global route: 1.918 to 2.426 ns, mean 2.225 ns. Routed (``check-final``):
+       skew 0.531 ns, insertion 2.372 ns, no clock pin over 0.15 ns (worst
+       0.145 ns), mean +0.051 ns at the slow corner and +0.031 / +0.029 ns at
+       the typical and fast ones. Views: ``clk_core`` slow minimum 1.772 ns,
+       maximum 2.358 ns, mean 2.119 ns (+0.051 ns); ``clk_ring`` slow maximum
+       2.470 ns (+0.095 ns). Bank 3's SRAM clock came 0.351 ns ahead of its
+       read registers, one ``clk_ring`` net drove 9 loads, and sign-off read
+       36.54 mW, setup +0.372 ns and hold +0.033 ns.
+   * - T10
+     - ``clk_ring`` balanced to 0.28 ns and 2.200 ns, ``clk_core`` balanced at
+       the clock-tree stage only where 0.55 ns early
+     - the global-route stage padded two whole halves, and its first root buffer
+       overshot by 0.089 ns from 0.001 ns under the target. ``clk_ring``'s mean
+       came 0.059 ns early on the estimate of the routed block.
+   * - T11
+     - the clock-tree stage's delays taken out where the latest register below
+       stays 0.1 ns over the floor, and the early part delayed further down
+     - 4 delays out and 13 in lower down, one root buffer 0.009 ns under the
+       target. Global route: 1.932 to 2.434 ns, mean 2.199 ns, which T9's
+       offsets to its extraction put at 1.855 to 2.380 ns, mean 2.147 ns.
+
+The estimate of the global-route stage reads each register 0.027 ns later on
+average than the ``grt_clock`` stage's (-0.066 to +0.082 ns), since the data
+repairs start from a route of their own, and the extraction of the routed block
+reads 0.052 ns earlier again (-0.217 to +0.043 ns, trial T9).
+
+The views' minimum, maximum and mean must all lie within 0.05 ns of release
+2.1's, and the tree's shape decides whether one shift at the root can meet all
+three. In T9 the mean stood 0.347 ns above the minimum (release 2.1: 0.267 ns)
+and 0.239 ns below the maximum (0.306 ns), since the clock-tree stage's delays
+above whole taps held the gated registers late, so only a shift of -0.021 to
+-0.001 ns would have met all three, and one root buffer moves the tree by
+0.09 ns. T11 took those delays out.
+
+RTL clock gating
+~~~~~~~~~~~~~~~~
+
+The power goal rests on gating the RTL's register groups that take the clock
+every cycle (`Release 2.2: where the power and area go`_). Two variants were
+written and checked against the locked bench, on release 2.1's RTL and without
+a layout:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 45 48
+
+   * - trial
+     - change
+     - result
+   * - G1
+     - load enables on the counters (on a nonzero step), on ``timeout_cycles``,
+       ``block_time_less`` and ``sts_rate_q`` (when the new value differs from
+       the held one) and on six ack merge vectors, 1,080 flops and 20 gates;
+       about 4.9 mW by the recovery table
+     - equivalence with release 2.1's modules proved with eqy (and a wrong
+       enable seen failing in each module), bench and coverage pass, 40,713
+       cells (R7's synthesis 40,100). Mutants 26 of 30 and 16 of 20: a stuck bit
+       of the new ``timeout_cycles`` compare survives, since the bench never
+       changes one bit of it alone
+   * - G2
+     - G1 without the three change-detect enables: counters and the six ack
+       merge vectors, 928 flops; about 4.2 mW
+     - equivalence proved, bench and coverage pass, 40,399 cells. Mutants 27 of
+       30 and 16 of 20: the control draw now holds ``mark_prev`` stuck at 0 in
+       the unchanged carrier (survivor 102), which release 2.1's draw did not
+       hold
+
+Neither variant keeps the mutant score of release 2.1 (27 of 30 and 17 of 20),
+and the bench is locked, so neither RTL change went into release 2.2.
+
+Runs R8 to R12
+~~~~~~~~~~~~~~
+
+Each of these runs is ``make signoff SIGNOFF_ARGS=--record THREADS=8
+SIGNOFF_CORES=8`` from a clean clone with an empty build folder. R8 (commit
+fb051e1) was stopped in its clock-tree stage, once trial T11 had shown the
+better way to take the clock-tree stage's delays out. R9 (commit 8b0dcd4) stopped
+in its global-route stage: the stage's last clock slew repair placed a far load's
+buffer with a procedure that the stage no longer sourced (``invalid command name
+"macro_keepouts"``). Its ``grt_clock`` stage had brought ``clk_ring`` only to
+10 root buffers, 0.042 ns short of its target, where an eleventh would have
+overshot, which led to the finer root steps of commit 13daf16. R10 is commit
+3a5f3c8. R11, a trial of the global-route stage's last clock repair at 0.14 ns
+and ``clk_ring`` at 2.225 ns, was stopped in detailed routing to give its cores to
+R12.
+
+R10 passed every group of the sign-off command but the goals (power 36.38 mW,
+standard-cell area 1,053,985 um2) and frozen (its ``tool:`` row). Its
+``check-final`` passed every part but one clock-network pin, at 0.154 ns at the
+slow corner (``clock_local_6_1_0/A``, limit 0.15 ns), and its views passed
+``check-views``:
+
+.. code-block:: text
+
+   PASS skew clk_core func slow: 0.561 ns at 8090 registers (arrival 1.835 to 2.396, mean 2.116), limit 0.600
+   PASS arrival clk_core func slow: mean 2.116 ns at 8090 registers, release 2.1 2.122 ns, moved -0.006, limit 0.050
+   PASS arrival clk_ring func slow: mean 2.246 ns at 704 registers, release 2.1 2.262 ns, moved -0.016, limit 0.050
+   FAIL clock slew func slow: 1 of 14221 clock-tree pins over 0.150 ns, worst 0.154 ns at clock_local_6_1_0/A
+   PASS clock paths: clk_core slow: model min 1.763 ns (release 2.1 1.801), model max 2.367 ns (release 2.1 2.374), register mean 2.062 ns (release 2.1 2.068), largest move -0.038, limit 0.050
+   PASS clock paths: clk_ring slow: model min 1.968 ns (release 2.1 2.000), model max 2.366 ns (release 2.1 2.375), register mean 2.189 ns (release 2.1 2.202), largest move -0.032, limit 0.050
+
+That pin's net, driven by ``clock_local_6_2_0``, had read under 0.13 ns on the
+global route. The ECO rounds therefore repair the clock network's pins on the
+extracted wires to 0.145 ns ahead of their data repairs (commit 6750885). On
+R10's routed database that round repaired 2 clock nets (one driver resized, one
+copy), rerouted 112 nets and left no router marker or antenna net. R12 is
+commit 6750885.
+
 Release 2.2
 ~~~~~~~~~~~
 
