@@ -297,9 +297,9 @@ and mode changes. The review gave cases P1 to P5.
      - serious
      - Both SDCs set 0.15 ns on every pin of the clock network and 1.5 ns on data
        pins. The slow corner binds.
-     - Run R7: sign-off electrical and clocks passed; the clock slew part of
-       ``make check-final`` failed at 2 pins (0.265 ns at the slow corner),
-       listed in ``signoff/pending``
+     - Run R12: sign-off electrical and clocks passed, and the clock slew part
+       of ``make check-final`` passed (0.137 ns at worst at the slow corner). Runs R7 (2 pins, 0.265 ns) and R10 (one
+       pin, 0.154 ns) had failed it
    * - P2
      - A shorter clock tree moves the mean register arrival that every port
        budget counts from (release 2.1: 2.068 ns at the slow corner in the views).
@@ -309,10 +309,11 @@ and mode changes. The review gave cases P1 to P5.
      - Each clock's mean register arrival, and the views' minimum and maximum
        clock paths, stay within 0.05 ns of release 2.1's at each corner. Each
        tree is brought up to the reference with buffers at its root.
-     - Run R7: the arrival part of ``make check-final`` failed at the slow
-       corner (``clk_core`` +0.058 ns) and the clock-path part of
-       ``make check-views`` failed (``clk_core`` maximum +0.159 ns), listed in
-       ``signoff/pending``; figures before and after in the integration notes
+     - Run R12: the arrival part of ``make check-final`` passed at every corner (``clk_core`` -0.007 ns at the slow corner) and the
+       clock-path part of ``make check-views`` passed (largest move -0.038 ns,
+       ``clk_core`` minimum at the slow corner); run R7 had failed both
+       (``clk_core`` +0.058 ns and +0.159 ns). Figures before and after in the
+       integration notes
    * - P3
      - Both modes hold ``scan_en`` and ``test_mode`` by case analysis, so sign-off
        never sees their nets, and a stripped ``scan_en`` tree would pass.
@@ -321,8 +322,8 @@ and mode changes. The review gave cases P1 to P5.
      - An own check lifts the case analysis and holds those nets to 1.5 ns and
        Liberty's capacitance at the slow corner. It was seen failing on a copy
        with the ``scan_en`` buffers removed.
-     - Run R7: the test-net part of ``make check-final`` passed (``scan_en``
-       1.128 ns at worst)
+     - Runs R7 and R12: the test-net part of ``make check-final`` passed
+       (``scan_en`` at most 1.053 ns in R12)
    * - P4
      - Once the 2.1 bench is locked as files, ``signoff lock`` fails on the v2.0
        and v2.1 commits, whose ``tb/`` holds the 2.0 bench.
@@ -342,4 +343,4 @@ and mode changes. The review gave cases P1 to P5.
        database. The patches and their make targets are gone from the sources.
      - The sign-off frozen group cannot read a start without cells (a pending
        row says so), so ``make check-frame`` compares the die, core and pins;
-       it passed on run R7's final layout
+       it passed on the final layouts of runs R7 and R12

@@ -12,28 +12,28 @@ registers are given in the Eunice-ARQ interface, and its structure and floorplan
 in the Eunice-ARQ specification.
 
 Release 2.2 is a new implementation of release 2.1's RTL at release 2.1's
-outline, rows and pins, made by run R7 (commit d27f98d). Its placement, clock
+outline, rows and pins, made by run R12 (commit 6750885). Its placement, clock
 tree and routing are new, and both modes' constraints now limit transitions. The
-abstract did not change. ``make check-frame`` compared the final layout of run R7
+abstract did not change. ``make check-frame`` compared the final layout of run R12
 with release 2.1's outline, rows and pins and found the die, the core and all
 608 pins equal in layer, shape, place and orientation, so the pin order is
-unchanged as well. The abstract ``eunice_arq.lef`` of run R7 is byte-identical to
+unchanged as well. The abstract ``eunice_arq.lef`` of run R12 is byte-identical to
 that of run R6.
 
-Release 2.2 is not signed off. Its sign-off run ended SIGNOFF FAIL because the
-block missed the power and area goals of the release, with 36.14 mW against at
-most 35.9 mW and 1,055,912 um2 of standard cells against at most 1,013,000 um2.
-The frozen group is open, because the sign-off command cannot read a start that
-holds no cells, and ``make check-frame`` compares the frame in its place. Every
-other group passed, with a setup slack of +0.255 ns and a hold slack of
-+0.045 ns. The project's own checks of the clock tree and of the views fail as
-well (see `Clock insertion delay`_).
+Release 2.2 is not signed off. The sign-off run of run R12 ended SIGNOFF OPEN,
+because the block missed the power and area goals of the release, with 36.40 mW
+against at most 35.9 mW and 1,054,070 um2 of standard cells against at most
+1,013,000 um2. The frozen group is open as well, because the sign-off command
+cannot read a start that holds no cells, and ``make check-frame`` compares the
+frame in its place. Every other group passed, with a setup slack of +0.299 ns and
+a hold slack of +0.048 ns, and ``make check-views`` passes on its views (see
+`Clock insertion delay`_).
 
 Release 2.1 therefore remains the release that the top level integrates. It is a
 functional ECO on the routed layout of release 2.0, signed off on run R6
 (commit 53d12d7), whose sign-off run ended SIGNOFF PASS. Release 2.1's figures
 come from run R6, with its views built from its final database
-(``build/eunice_arq/fix/final.odb``), and release 2.2's from run R7, with its
+(``build/eunice_arq/fix/final.odb``), and release 2.2's from run R12, with its
 views built from ``build/eunice_arq/final.odb``. Every table names its run.
 
 Changes in release 2.2
@@ -41,28 +41,34 @@ Changes in release 2.2
 
 The abstract, the power straps and the pins are those of release 2.1, so a
 floorplan and power grid made for release 2.1 take release 2.2 as they are. What
-changes for the top is the clock arrival, the port timing, the transition limits
-in the constraints and the scan chains.
+changes for the top is the port timing, the transition limits in the
+constraints and the scan chains. The mean clock arrival at the registers is
+held to release 2.1's.
 
-.. list-table:: Release 2.2 against release 2.1 (runs R7 and R6)
+The ``clk_core`` tree is new. An H-tree brings the clock to eight regional taps,
+each clock gate is copied for every further compact group of eight registers,
+and the tree is finished on a global route, where its last slew repair and its
+balancing take place (Eunice-ARQ specification, section Clock distribution).
+
+.. list-table:: Release 2.2 against release 2.1 (runs R12 and R6)
    :header-rows: 1
    :widths: 40 30 30
 
    * - figure
      - release 2.1 (R6)
-     - release 2.2 (R7)
+     - release 2.2 (R12)
    * - abstract, die, core, pins and pin order
      -
      - unchanged
    * - ``clk_core`` mean register arrival, slow corner (views)
      - 2.068 ns
-     - 2.126 ns
+     - 2.061 ns
    * - ``clk_core`` model clock paths, slow corner
      - 1.801 to 2.374 ns
-     - 1.710 to 2.533 ns
+     - 1.763 to 2.367 ns
    * - smallest port margin of the models
      - 0.145 ns (``ring_in*`` hold, fast)
-     - 0.220 ns (``igr_*`` and ``ack*`` hold, fast)
+     - 0.167 ns (``igr_*`` hold, fast)
    * - transition limits in both SDCs
      - none
      - 1.5 ns on data, 0.15 ns on the clock network
@@ -71,13 +77,13 @@ in the constraints and the scan chains.
      - 1,099 flops each
    * - total power, typical corner, workload run
      - 39.88 mW
-     - 36.14 mW
+     - 36.40 mW
    * - standard-cell area
      - 1,066,381 um2
-     - 1,055,912 um2
+     - 1,054,070 um2
    * - static IR drop inside the block, worst rail
      - 0.879 mV (``VSS``)
-     - 1.811 mV (``VDD``)
+     - 1.400 mV (``VDD``)
 
 Clocks and resets
 =================
@@ -101,7 +107,7 @@ Clocks and resets
 The resets are synchronized inside the block, so the chip needs no reset
 synchronizer of its own. Each reset is released through a synchronizer of two
 flops in its own domain (``u_core_reset`` on ``clk_core`` and ``u_ring_reset`` on
-``clk_ring`` in runs R6 and R7). The minimum length of 160 ns is four ``clk_ring``
+``clk_ring`` in runs R6 and R12). The minimum length of 160 ns is four ``clk_ring``
 periods, which lets the other domain's synchronizer see the reset. It holds in
 both modes.
 
@@ -120,7 +126,7 @@ not change.
 All signal pins are on the west and east edges, on Metal3, 1.0 x 0.2 um, evenly
 spaced over the core height. None is on the north or south edge, so the block can
 abut other blocks there. The order below runs from south to north, and the
-pitches are those of runs R6 and R7.
+pitches are those of runs R6 and R12.
 
 .. list-table::
    :header-rows: 1
@@ -215,7 +221,7 @@ The supply nets are ``VDD`` and ``VSS``. The block's supply pins are its vertica
 TopMetal1 straps, which run the full height of the die and which the top level
 contacts from TopMetal2. The nets alternate every 37.8 um.
 
-.. list-table:: Supply pins (runs R6 and R7, equal in both, views built from each run's final database)
+.. list-table:: Supply pins (runs R6 and R12, equal in both, views built from each run's final database)
    :header-rows: 1
    :widths: 14 22 14 16 18 16
 
@@ -244,7 +250,7 @@ whole die, so the top routes across the block on TopMetal2 only. Signals stay on
 Metal1 to Metal5.
 
 The block's total power at the typical corner, with the activity of the workload
-run, is 36.14 mW in run R7 and 39.88 mW in run R6, as measured by the sign-off
+run, is 36.40 mW in run R12 and 39.88 mW in run R6, as measured by the sign-off
 command's power check.
 
 The static IR drop is limited to 30 mV (2.5% of 1.2 V) on each rail, from the
@@ -253,9 +259,9 @@ block's own share was measured by the sign-off command's ir check at the typical
 corner, with the activity of the workload run and an ideal supply on every
 TopMetal1 pin shape. The figure therefore holds only where the top contacts every
 strap. Release 2.2's worst ``VDD`` drop lies at a driver of the ``clk_core``
-H-tree (``clk_core_htree_1_1_driver``).
+H-tree (``clk_core_htree_1_0_driver`` in run R12).
 
-.. list-table:: Static IR drop (runs R6, commit 53d12d7, and R7, commit d27f98d, sign-off ir check)
+.. list-table:: Static IR drop (runs R6, commit 53d12d7, and R12, commit 6750885, sign-off ir check)
    :header-rows: 1
    :widths: 12 12 26 24 26
 
@@ -271,9 +277,9 @@ H-tree (``clk_core_htree_1_1_driver``).
      - 29.15 mV (2.429%)
    * - ``VDD``
      - 2.2
-     - 1.811 mV (0.151%)
+     - 1.400 mV (0.117%)
      - 30 mV (2.5%)
-     - 28.19 mV (2.349%)
+     - 28.60 mV (2.383%)
    * - ``VSS``
      - 2.1
      - 0.879 mV (0.073%)
@@ -281,9 +287,9 @@ H-tree (``clk_core_htree_1_1_driver``).
      - 29.12 mV (2.427%)
    * - ``VSS``
      - 2.2
-     - 0.763 mV (0.064%)
+     - 0.912 mV (0.076%)
      - 30 mV (2.5%)
-     - 29.24 mV (2.436%)
+     - 29.09 mV (2.424%)
 
 Scan
 ====
@@ -294,7 +300,7 @@ between two lockup latches. The other chains are on ``clk_core`` alone. In shift
 ``scan_en`` and ``test_mode`` are high and both clocks run at 40 ns from one
 tester edge.
 
-.. list-table:: Scan chains, traced in the final databases of runs R6 and R7
+.. list-table:: Scan chains, traced in the final databases of runs R6 and R12
    :header-rows: 1
    :widths: 16 21 21 18 24
 
@@ -326,15 +332,16 @@ tester edge.
 
 Release 2.2 stitches its chains anew on its own placement, so every chain holds
 1,099 flops, 8,792 in all as in release 2.1, and the chip's scan patterns must be
-generated on release 2.2's netlist. In run R7 ``make check-scan-shift`` shifted a
-pattern through all eight chains of the final database in 1,099 shifts at 40 ns.
+generated on release 2.2's netlist. ``make check-scan-shift`` shifted a pattern
+through all eight chains of run R12's final database and compared every chain
+after 1,099 shifts.
 In release 2.1, chain 1 was three flops longer than in release 2.0, because the
 ECO stitched the added registers ``stat_pair_index[0]`` to
 ``stat_pair_index[2]`` into it after ``stat_pair[9]``.
 
 ``scan_en`` and ``test_mode`` are held by case analysis in both modes, so their
 nets are checked by ``make check-final`` with that case analysis lifted. In run
-R7 the worst transition at the slow corner was 1.128 ns on the ``scan_en`` tree
+R12 the worst transition at the slow corner was 1.053 ns on the ``scan_en`` tree
 and 0.170 ns on ``test_mode``, against the 1.5 ns limit.
 
 Hand-off views
@@ -377,11 +384,10 @@ Hand-off views
      -
      - the figures of these notes
 
-In run R7 ``make check-views`` failed on the clock paths (see
-`Clock insertion delay`_), and make deleted ``summary.rpt`` with the failure.
-Every other view was written and passed the other items of the check. The
-figures of ``summary.rpt`` are left in ``build/eunice_arq/views_parts``, in
-``design.rpt``, ``slow.rpt``, ``typical.rpt`` and ``fast.rpt``.
+In run R12 ``make check-views`` passed on every item, the clock paths included
+(see `Clock insertion delay`_), so ``summary.rpt`` is kept with the views. Its
+parts are also left in ``build/eunice_arq/views_parts``, in ``design.rpt``,
+``slow.rpt``, ``typical.rpt`` and ``fast.rpt``.
 
 Each corner's parasitics and timing model are written in an OpenROAD session
 that has only that corner loaded. With several corners in one session, every
@@ -389,7 +395,7 @@ model would take the slow corner's clock-to-output, which hides hold misses at
 the top. The models are written without a driving cell on any input, because a
 driving cell on the clock pin enters every arc of the model and one on a data
 input enters its checks, while the top times its own drivers. The ``clk_core``
-pin loads its driver with 0.0194 pF in release 2.2's slow model (0.0196 pF in
+pin loads its driver with 0.0195 pF in release 2.2's slow model (0.0196 pF in
 release 2.1's). The effect of an
 ``sg13g2_buf_4`` driver there was last measured in run R1, whose pin presented
 0.191 pF. In that run the driver added about 0.30 ns, and ``make check-final``
@@ -422,7 +428,7 @@ figures are taken in the final database over every register clock pin of the
 clock, midway between the early and late arrival, with the clock gates and SRAM
 clock pins left out. Both count from the clock pin with an ideal edge.
 
-.. list-table:: Clock insertion delay in ns (runs R6, commit 53d12d7, and R7, commit d27f98d, views built from each run's final database)
+.. list-table:: Clock insertion delay in ns (runs R6, commit 53d12d7, and R12, commit 6750885, views built from each run's final database)
    :header-rows: 1
    :widths: 14 12 10 12 12 14 14 12
 
@@ -445,11 +451,11 @@ clock pins left out. Both count from the clock pin with an ideal edge.
    * - ``clk_core``
      - slow
      - 2.2
-     - 1.710
-     - 2.533
-     - 1.727
-     - 2.126
-     - 2.495
+     - 1.763
+     - 2.367
+     - 1.782
+     - 2.061
+     - 2.343
    * - ``clk_core``
      - typical
      - 2.1
@@ -461,11 +467,11 @@ clock pins left out. Both count from the clock pin with an ideal edge.
    * - ``clk_core``
      - typical
      - 2.2
-     - 1.123
-     - 1.692
-     - 1.137
-     - 1.392
-     - 1.646
+     - 1.149
+     - 1.550
+     - 1.165
+     - 1.342
+     - 1.513
    * - ``clk_core``
      - fast
      - 2.1
@@ -477,11 +483,11 @@ clock pins left out. Both count from the clock pin with an ideal edge.
    * - ``clk_core``
      - fast
      - 2.2
-     - 0.783
-     - 1.192
-     - 0.796
-     - 0.975
-     - 1.163
+     - 0.807
+     - 1.075
+     - 0.822
+     - 0.937
+     - 1.048
    * - ``clk_ring``
      - slow
      - 2.1
@@ -493,11 +499,11 @@ clock pins left out. Both count from the clock pin with an ideal edge.
    * - ``clk_ring``
      - slow
      - 2.2
-     - 2.010
-     - 2.446
-     - 2.030
-     - 2.224
-     - 2.332
+     - 1.968
+     - 2.366
+     - 1.990
+     - 2.189
+     - 2.296
    * - ``clk_ring``
      - typical
      - 2.1
@@ -509,11 +515,11 @@ clock pins left out. Both count from the clock pin with an ideal edge.
    * - ``clk_ring``
      - typical
      - 2.2
-     - 1.270
-     - 1.581
-     - 1.287
-     - 1.417
-     - 1.487
+     - 1.251
+     - 1.529
+     - 1.268
+     - 1.393
+     - 1.462
    * - ``clk_ring``
      - fast
      - 2.1
@@ -525,82 +531,82 @@ clock pins left out. Both count from the clock pin with an ideal edge.
    * - ``clk_ring``
      - fast
      - 2.2
-     - 0.875
-     - 1.079
-     - 0.888
-     - 0.982
-     - 1.029
+     - 0.868
+     - 1.044
+     - 0.881
+     - 0.963
+     - 1.010
 
-Release 2.2's ``clk_core`` tree is wider than release 2.1's. At the slow corner
-its model paths start 0.091 ns earlier and end 0.159 ns later, and its mean
-register arrival is 0.058 ns later. ``clk_ring`` moved by at most 0.071 ns (model
-maximum, slow corner). The specification holds each clock's mean register
-arrival and the views' minimum and maximum clock paths within 0.05 ns of release
-2.1's, because the top counts every port budget from that arrival (Eunice-ARQ
-specification, section Clock arrival held for the top level). ``make
-check-views`` finds release 2.2 outside that range for ``clk_core`` at every
-corner and for ``clk_ring`` at the slow corner.
+Release 2.2's clock trees arrive slightly earlier than release 2.1's. At the
+slow corner the ``clk_core`` model paths start 0.038 ns earlier and end 0.007 ns
+earlier, and its mean register arrival is 0.007 ns earlier. ``clk_ring`` moved
+by at most 0.032 ns (model minimum, slow corner). The specification holds each
+clock's mean register arrival and the views' minimum and maximum clock paths
+within 0.05 ns of release 2.1's, because the top counts every port budget from
+that arrival (Eunice-ARQ specification, section Clock arrival held for the top
+level). ``make check-views`` finds both clocks of release 2.2 within that range
+at every corner, with a largest move of 0.038 ns (``clk_core`` model minimum,
+slow corner).
 
 ``make check-final`` measures the mean register arrival on the final layout's
 own parasitics. At the slow corner it reads 0.054 ns later than the views in both
-releases.
+run R6 and run R12.
 
-.. list-table:: Mean register arrival in ns, ``make check-final`` (runs R6 and R7)
+.. list-table:: Mean register arrival in ns, ``make check-final`` (runs R6 and R12)
    :header-rows: 1
    :widths: 18 16 18 18 16 14
 
    * - clock
      - corner
-     - release 2.1
-     - release 2.2
+     - release 2.1 (R6)
+     - release 2.2 (R12)
      - moved
      - limit
    * - ``clk_core``
      - slow
      - 2.122
-     - 2.180
-     - +0.058
+     - 2.115
+     - -0.007
      - 0.050
    * - ``clk_core``
      - typical
      - 1.379
-     - 1.425
-     - +0.046
+     - 1.374
+     - -0.005
      - 0.050
    * - ``clk_core``
      - fast
      - 0.952
-     - 0.994
-     - +0.042
+     - 0.957
+     - +0.005
      - 0.050
    * - ``clk_ring``
      - slow
      - 2.262
-     - 2.282
-     - +0.020
+     - 2.246
+     - -0.016
      - 0.050
    * - ``clk_ring``
      - typical
      - 1.444
-     - 1.452
-     - +0.008
+     - 1.427
+     - -0.017
      - 0.050
    * - ``clk_ring``
      - fast
      - 0.998
-     - 1.003
-     - +0.005
+     - 0.983
+     - -0.015
      - 0.050
 
 In release 2.1 the spread of ``clk_core`` over its registers (0.515 ns at the
 slow corner) and its latest arrival were within the specification's clock tree
-budget, as measured by ``make check-final`` on the same database. In release 2.2
-the same check fails on three figures: the ``clk_core`` spread of 0.768 ns at the
-slow corner against 0.60 ns, the mean arrival at the slow corner above, and two
-pins of the clock network over the 0.15 ns transition limit (worst 0.265 ns at
-the slow corner, 0.222 ns at typical and 0.192 ns at fast, at
-``clock_slew_grt_2_1/A``). The latest register arrival, 2.548 ns at the slow
-corner, is within its limit of 2.56 ns.
+budget, as measured by ``make check-final`` on the same database. In run R12
+the spread is 0.561 ns at the slow corner (0.226 ns at the fast one), the latest
+arrival 2.397 ns against 2.56 ns, and no pin of the clock network is over the
+0.15 ns transition limit (worst 0.137 ns at the slow corner). Run R7, the first
+layout of release 2.2, had failed the spread (0.768 ns), the mean arrival at the
+slow corner (+0.058 ns) and the transition limit at two pins (0.265 ns).
 
 Port timing of the models
 -------------------------
@@ -621,7 +627,7 @@ The table gives the worst port of each group as the model's figure and the
 margin to the budget, for both releases. Every margin is positive at every
 corner in both.
 
-.. list-table:: Port timing of the models in ns, model / margin (runs R6, commit 53d12d7, and R7, commit d27f98d, views built from each run's final database)
+.. list-table:: Port timing of the models in ns, model / margin (runs R6, commit 53d12d7, and R12, commit 6750885, views built from each run's final database)
    :header-rows: 1
    :widths: 14 14 10 10 18 17 17
 
@@ -643,9 +649,9 @@ corner in both.
      - setup
      - 4.877
      - 2.2
-     - 1.661 / 1.090
-     - 0.897 / 2.587
-     - 0.467 / 3.435
+     - 0.924 / 1.892
+     - 0.507 / 3.028
+     - 0.322 / 3.618
    * - ``igr_*``
      - hold
      - -0.050
@@ -657,9 +663,9 @@ corner in both.
      - hold
      - -0.050
      - 2.2
-     - 1.354 / 0.723
-     - 0.946 / 0.396
-     - 0.705 / 0.220
+     - 1.361 / 0.650
+     - 0.964 / 0.327
+     - 0.720 / 0.167
    * - ``igr_tready``
      - clock-to-out
      - 4.877
@@ -671,9 +677,9 @@ corner in both.
      - clock-to-out
      - 4.877
      - 2.2
-     - 2.560 / 4.443
-     - 1.635 / 4.635
-     - 1.117 / 4.735
+     - 2.728 / 4.210
+     - 1.745 / 4.473
+     - 1.197 / 4.617
    * - ``egr*_tready``
      - setup
      - 4.477
@@ -685,9 +691,9 @@ corner in both.
      - setup
      - 4.477
      - 2.2
-     - 0.748 / 1.602
-     - 0.294 / 2.791
-     - 0.071 / 3.431
+     - 1.071 / 1.345
+     - 0.488 / 2.647
+     - 0.186 / 3.354
    * - ``egr*_tready``
      - hold
      - -0.050
@@ -699,9 +705,9 @@ corner in both.
      - hold
      - -0.050
      - 2.2
-     - 1.370 / 0.706
-     - 0.923 / 0.419
-     - 0.675 / 0.250
+     - 1.203 / 0.807
+     - 0.818 / 0.474
+     - 0.608 / 0.279
    * - ``egr*``
      - clock-to-out
      - 4.477
@@ -713,9 +719,9 @@ corner in both.
      - clock-to-out
      - 4.477
      - 2.2
-     - 3.267 / 3.336
-     - 2.070 / 3.799
-     - 1.400 / 4.053
+     - 3.456 / 3.081
+     - 2.186 / 3.633
+     - 1.476 / 3.938
    * - ``ack*``
      - setup
      - 3.977
@@ -727,9 +733,9 @@ corner in both.
      - setup
      - 3.977
      - 2.2
-     - -0.547 / 2.397
-     - -0.407 / 2.992
-     - -0.322 / 3.323
+     - -0.592 / 2.508
+     - -0.460 / 3.095
+     - -0.376 / 3.416
    * - ``ack*``
      - hold
      - -0.050
@@ -741,9 +747,9 @@ corner in both.
      - hold
      - -0.050
      - 2.2
-     - 1.434 / 0.642
-     - 0.966 / 0.376
-     - 0.705 / 0.220
+     - 1.387 / 0.624
+     - 0.937 / 0.355
+     - 0.691 / 0.196
    * - ``sts*``
      - setup
      - 3.977
@@ -755,9 +761,9 @@ corner in both.
      - setup
      - 3.977
      - 2.2
-     - -0.791 / 2.642
-     - -0.562 / 3.147
-     - -0.428 / 3.430
+     - -0.673 / 2.589
+     - -0.476 / 3.112
+     - -0.368 / 3.407
    * - ``sts*``
      - hold
      - -0.050
@@ -769,9 +775,9 @@ corner in both.
      - hold
      - -0.050
      - 2.2
-     - 1.144 / 0.932
-     - 0.778 / 0.564
-     - 0.558 / 0.367
+     - 1.081 / 0.930
+     - 0.729 / 0.563
+     - 0.532 / 0.355
    * - ``ring_in*``
      - setup
      - 23.744
@@ -783,9 +789,9 @@ corner in both.
      - setup
      - 23.744
      - 2.2
-     - -0.153 / 21.673
-     - -0.136 / 22.463
-     - -0.145 / 22.907
+     - -0.135 / 21.691
+     - -0.120 / 22.471
+     - -0.129 / 22.911
    * - ``ring_in*``
      - hold
      - -0.050
@@ -797,9 +803,9 @@ corner in both.
      - hold
      - -0.050
      - 2.2
-     - 1.221 / 0.953
-     - 0.793 / 0.574
-     - 0.558 / 0.375
+     - 1.176 / 0.963
+     - 0.763 / 0.580
+     - 0.535 / 0.378
    * - ``ring_out*``
      - clock-to-out
      - 23.744
@@ -811,9 +817,9 @@ corner in both.
      - clock-to-out
      - 23.744
      - 2.2
-     - 2.881 / 23.088
-     - 1.811 / 23.350
-     - 1.241 / 23.485
+     - 2.803 / 23.130
+     - 1.764 / 23.373
+     - 1.208 / 23.499
    * - ``scan_in``
      - setup
      - 4.864
@@ -825,9 +831,9 @@ corner in both.
      - setup
      - 4.864
      - 2.2
-     - -0.691 / 3.429
-     - -0.431 / 3.902
-     - -0.295 / 4.184
+     - -0.463 / 3.266
+     - -0.334 / 3.856
+     - -0.260 / 4.187
    * - ``scan_in``
      - hold
      - -0.050
@@ -839,9 +845,9 @@ corner in both.
      - hold
      - -0.050
      - 2.2
-     - 1.410 / 0.667
-     - 0.936 / 0.406
-     - 0.672 / 0.254
+     - 1.239 / 0.771
+     - 0.799 / 0.493
+     - 0.562 / 0.325
    * - ``scan_out``
      - clock-to-out
      - 4.864
@@ -853,9 +859,9 @@ corner in both.
      - clock-to-out
      - 4.864
      - 2.2
-     - 4.338 / 2.652
-     - 2.716 / 3.540
-     - 1.800 / 4.039
+     - 3.958 / 2.966
+     - 2.489 / 3.717
+     - 1.727 / 4.074
    * - ``rst_core_n``
      - recovery
      - 8.533
@@ -867,9 +873,9 @@ corner in both.
      - recovery
      - 8.533
      - 2.2
-     - -1.240 / 9.773
-     - -0.863 / 9.396
-     - -0.635 / 9.168
+     - -0.990 / 9.523
+     - -0.682 / 9.215
+     - -0.495 / 9.028
    * - ``rst_ring_n``
      - recovery
      - 8.533
@@ -881,17 +887,18 @@ corner in both.
      - recovery
      - 8.533
      - 2.2
-     - -1.660 / 10.193
-     - -1.077 / 9.610
-     - -0.772 / 9.305
+     - -1.659 / 10.192
+     - -1.070 / 9.603
+     - -0.761 / 9.294
 
-Against release 2.1, the margins of release 2.2 moved by -0.290 to +0.550 ns.
-The setup margins of ``ack*``, ``ring_in*``, ``egr*_tready`` and ``sts*`` shrank
-by up to 0.290 ns and the hold margins of ``scan_in`` and ``igr_*`` by up to
-0.123 ns, the most at the slow corner. The clock-to-output margins of ``egr*``,
-``scan_out`` and ``igr_tready`` and the hold margin of ``ring_in*`` grew. The
-smallest margin is 0.220 ns (``igr_*`` and ``ack*`` hold, fast corner), against
-0.145 ns (``ring_in*`` hold, fast corner) in release 2.1.
+Against release 2.1, the margins of release 2.2 moved by -0.405 to +1.001 ns.
+The setup margins of ``egr*_tready``, ``ack*``, ``sts*`` and ``ring_in*`` shrank
+by up to 0.405 ns and the recovery margin of ``rst_core_n`` by up to 0.268 ns,
+the most at the slow corner. The hold margin of ``igr_*`` shrank by up to
+0.153 ns, and no other hold margin by more than 0.019 ns. The setup margin of
+``igr_*``, the clock-to-output margins of ``scan_out`` and ``egr*`` and the hold
+margin of ``ring_in*`` grew. The smallest margin is 0.167 ns (``igr_*`` hold,
+fast corner), against 0.145 ns (``ring_in*`` hold, fast corner) in release 2.1.
 
 The models are written in functional mode, so ``scan_en`` and ``test_mode`` have
 no arc, nor do the reserved ack bits ``ackN_data[47:45]``. The shift mode is not
@@ -906,6 +913,6 @@ releases and lies up to 0.40 ns below the model's margin (``rst_core_n``
 recovery, slow corner). Only the clock-to-output slack of ``igr_tready`` and
 ``ring_out_data`` exceeds the margin. In release 2.1 that is ``igr_tready`` at the
 typical and fast corners and ``ring_out_data[7]`` at every corner, by at most
-0.016 ns, and in release 2.2 ``igr_tready`` and ``ring_out_data[3]`` at every
-corner, by at most 0.027 ns. The chip should therefore time the models with
-derates of its own.
+0.016 ns, and in release 2.2 ``igr_tready`` at the typical and fast corners and
+``ring_out_data[4]`` at every corner, by at most 0.038 ns. The chip should
+therefore time the models with derates of its own.

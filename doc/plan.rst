@@ -547,7 +547,10 @@ global-route stage measures the clock network again against 0.13 ns after its
 data repairs. In run R7, whose tree was balanced on the placement estimate alone,
 that repair took 210 clock nets after the balancing and put up to 0.28 ns on two
 taps, and the routed block's registers came out 0.77 ns apart at the slow corner
-(Eunice-ARQ runs, run R7).
+(Eunice-ARQ runs, run R7). Each ECO round then repairs the clock network's pins
+on the extracted wires to 0.145 ns before its data repairs, since one pin that
+the global route's estimate left under 0.13 ns read 0.154 ns on the routed block
+of run R10.
 
 In ``shift`` both clocks come from one tester edge, so the root of ``clk_ring``
 is delayed to its own reference arrival, which lies 0.14 ns after

@@ -428,10 +428,47 @@ R10's routed database that round repaired 2 clock nets (one driver resized, one
 copy), rerouted 112 nets and left no router marker or antenna net. R12 is
 commit 6750885.
 
-Release 2.2
-~~~~~~~~~~~
+Run R12 and release 2.2
+~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 2.2 is R7's layout. ``make views`` on it wrote every view, and
+Run R12 (commit 6750885, from 17:07) built databases byte-identical to R10's at
+every stage from ``synth.v`` to ``route.odb``: the clock-tree and both
+global-route stages, which the repeatability cause of run R7 had made differ,
+included. Its first ECO round repaired the two clock nets over 0.145 ns on the
+extracted wires, as the test on R10's routed database had, and started its data
+repair from -0.208 ns at one endpoint (global route: +0.037 ns). Its figures
+are in the README's table. ``make views`` and ``check-views`` passed:
+
+.. code-block:: text
+
+   PASS clock paths: clk_core slow: model min 1.763 ns (release 2.1 1.801), model max 2.367 ns (release 2.1 2.374), register mean 2.061 ns (release 2.1 2.068), largest move -0.038, limit 0.050
+   PASS clock paths: clk_core typical: model min 1.149 ns (release 2.1 1.176), model max 1.550 ns (release 2.1 1.579), register mean 1.342 ns (release 2.1 1.347), largest move -0.029, limit 0.050
+   PASS clock paths: clk_core fast: model min 0.807 ns (release 2.1 0.808), model max 1.075 ns (release 2.1 1.108), register mean 0.937 ns (release 2.1 0.932), largest move -0.033, limit 0.050
+   PASS clock paths: clk_ring slow: model min 1.968 ns (release 2.1 2.000), model max 2.366 ns (release 2.1 2.375), register mean 2.189 ns (release 2.1 2.202), largest move -0.032, limit 0.050
+   PASS clock paths: clk_ring typical: model min 1.251 ns (release 2.1 1.274), model max 1.529 ns (release 2.1 1.542), register mean 1.393 ns (release 2.1 1.409), largest move -0.023, limit 0.050
+   PASS clock paths: clk_ring fast: model min 0.868 ns (release 2.1 0.889), model max 1.044 ns (release 2.1 1.054), register mean 0.963 ns (release 2.1 0.977), largest move -0.021, limit 0.050
+   check-views: PASS
+
+The sign-off run ended SIGNOFF OPEN with 28 groups passing and frozen and the
+goals on their rows (power 36.40 mW, clock network 15.10 mW; standard-cell area
+1,054,070 um2; setup +0.299 ns, hold +0.048 ns in ``shift`` at the fast corner;
+mutants 27 of 30 and 17 of 20; IR 0.117% and 0.076%). Every own check passed,
+``check-final`` among them:
+
+.. code-block:: text
+
+   PASS skew clk_core func slow: 0.561 ns at 8090 registers (arrival 1.836 to 2.397, mean 2.115), limit 0.600
+   PASS arrival clk_core func slow: mean 2.115 ns at 8090 registers, release 2.1 2.122 ns, moved -0.007, limit 0.050
+   PASS arrival clk_ring func slow: mean 2.246 ns at 704 registers, release 2.1 2.262 ns, moved -0.016, limit 0.050
+   PASS clock slew func slow: 0 of 14225 clock-tree pins over 0.150 ns, worst 0.137 ns at clock_local_5_0_5/A
+
+Release 2.2 is not signed off: its power and area goals stay open, and frozen
+stands on its ``tool:`` row with ``make check-frame`` (passed) in its place.
+
+Views and release run of R7
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R7's layout was the first candidate for release 2.2. ``make views`` on it wrote every view, and
 ``check-views`` failed on its clock-path part only:
 
 .. code-block:: text

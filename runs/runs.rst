@@ -403,7 +403,67 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - not run
      - 1,056,257
-   * - v2.2
+   * - T9
+     - release 2.1, 1fa594b
+     - 96
+     - trial to the final database and partial sign-off (power, clocks, slack, electrical)
+     - +0.372 sign-off
+     - 0 sign-off
+     - +0.033
+     - 0
+     - not run
+     - 1,053,822
+   * - T11
+     - release 2.1, 8b0dcd4
+     - 96
+     - global route from T9's clock tree, 4 threads
+     - +0.038
+     - 0
+     - +0.026
+     - 0
+     - not run
+     - not recorded
+   * - R8
+     - release 2.1, fb051e1
+     - 96
+     - record run, stopped at the clock tree
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - R9
+     - release 2.1, 8b0dcd4
+     - 96
+     - record run, stopped at global route (``macro_keepouts`` unknown)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - R10
+     - release 2.1, 3a5f3c8
+     - 96
+     - record run, SIGNOFF OPEN (frozen and the goals on their rows); check-final failed at one clock pin (0.154 ns)
+     - +0.310 sign-off
+     - 0 sign-off
+     - +0.048
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,053,985
+   * - R12
+     - release 2.1, 6750885
+     - 96
+     - record run (``make signoff --record``), SIGNOFF OPEN (frozen and the goals on their rows); every own check passed; release 2.2
+     - +0.299 sign-off
+     - 0 sign-off
+     - +0.048
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,054,070
+   * - R7 release
      - d27f98d on R7's database
      - 96
      - release run (``--release``), SIGNOFF FAIL on frozen and the goals
@@ -417,7 +477,7 @@ Runs used 8 threads unless the record says otherwise.
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b and the release 2.2 clock-tree trials C1 to C7, which are not the clock probes C5 to C7 above) and `Estimate against extraction`_.
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12) and `Estimate against extraction`_.
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst

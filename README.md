@@ -2,75 +2,73 @@
 
 Eunice-ARQ is the cross-carrier ARQ retransmit scheduler of a four-carrier bonded backhaul modem. It takes the framer's 64-bit stream at one word per cycle, cuts it into 32-word blocks with a sequence header and a CRC-32 word, and keeps each block in a retransmit buffer of 512x64 SRAMs (six at the default block window of 96 blocks) until the far end acknowledges it. Every block is sent on the carrier that is expected to deliver it first, and blocks that are reported lost or that time out are resent on the carrier that is then the earliest. A 256x32 SRAM holds the per-block descriptors, and a register ring on its own clock holds the configuration and the counters. The block is built flat on IHP SG13G2 at 8.533 ns (clk_core, 117.19 MHz).
 
-![Routed layout of release 2.2 (run R7): six bank macros in two columns of three on the southern half with their registers along the pin edges, the descriptor macro in the north-east corner, clock buffers in yellow](doc/images/layout.png)
+![Routed layout of release 2.2 (run R12): six bank macros in two columns of three on the southern half with their registers along the pin edges, the descriptor macro in the north-east corner, clock buffers in yellow](doc/images/layout.png)
 
-The picture shows release 2.2 from run R7, routed, drawn by `flow/picture.py` from its final database (`build/eunice_arq/final.odb`).
+The picture shows release 2.2 from run R12, routed, drawn by `flow/picture.py` from its final database (`build/eunice_arq/final.odb`).
 
 ## Release
 
-Release 2.2 is commit d27f98d, built by run R7, and it is **not signed off**. It is a new implementation of release 2.1's RTL at release 2.1's outline, rows and pins, since the top level has already integrated release 2.1's abstract, and it recovers power and area with transition limits in both modes' SDCs (1.5 ns on data pins, 0.15 ns on every pin of the clock network). Run R7, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of d27f98d with an empty build folder (96 minutes), ended SIGNOFF FAIL: 28 groups passed, the power and area goals failed, and frozen stayed open on its `tool:` row. The project's `check-final` failed on three clock parts and `check-views` on the views' clock paths, listed under Status. `signoff/pending` now lists every miss, so a sign-off run on R7's database ends SIGNOFF OPEN at best. Commit bbee005 changed the clock-tree stage for run R7b, and commit 995c97f took that back. The other commits after d27f98d change records, documents, `make signoff`'s order of own checks and `signoff/pending`, not the stages, so `make final` on this commit builds R7's layout.
+Release 2.2 is commit 6750885, built by run R12, and it is **not signed off**. It is a new implementation of release 2.1's RTL at release 2.1's outline, rows and pins, since the top level has already integrated release 2.1's abstract, and it recovers power and area with transition limits in both modes' SDCs (1.5 ns on data pins, 0.15 ns on every pin of the clock network). Run R12, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 6750885 with an empty build folder (106 minutes), ended SIGNOFF OPEN. Every group of the sign-off command passed but the power and area goals, which stand in `signoff/pending` after their attempts, and the frozen group, which stands on its `tool:` row with `make check-frame` in its place. Every own check passed: `make signoff-own` (check-final with the clock arrival and the clock slew, the scan shift, the four-state reset and the withdrawn-shape checks), `make check-frame` and every bad input. `make views` and `check-views` passed on its database. The commits after 6750885 change records and documents only, so `make final` on this commit builds R12's layout.
 
 Release 2.1 (commit 53d12d7, run R6) stays the signed-off release. Its RTL and bench are now files in `rtl/` and `tb/` (the bench as locked), and the ECO patches and their make targets are gone. Releases 2.0 (0fada57, run R5) and 2.1 still build their databases and views from their own commits, and their sign-off stands on runs R5 and R6. On those commits `signoff lock` now fails, because the bench that release 2.1 applied as a patch is locked as a file. Release 1.0 (382bed1, run R3) was handed over not signed off. Their records stay in `runs/`.
 
 ## Targets and results
 
-Release 2.2's figures come from run R7 and release 2.1's from run R6, both measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
+Release 2.2's figures come from run R12 and release 2.1's from run R6, both measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
 
-| figure | target | release 2.1 (R6) | release 2.2 (R7) |
+| figure | target | release 2.1 (R6) | release 2.2 (R12) |
 |---|---|---|---|
-| total power | at most 35.9 mW | 39.88 mW | **36.14 mW** (9.4% less; missed) |
-| sequential (flops, latches) | | 18.43 mW | 14.69 mW |
-| clock network (clock buffers and gates) | | 15.16 mW | 14.88 mW |
-| combinational (logic, buffers, hold cells, inverters) | | 3.47 mW | 3.76 mW |
+| total power | at most 35.9 mW | 39.88 mW | **36.40 mW** (8.7% less; missed) |
+| sequential (flops, latches) | | 18.43 mW | 14.68 mW |
+| clock network (clock buffers and gates) | | 15.16 mW | 15.10 mW |
+| combinational (logic, buffers, hold cells, inverters) | | 3.47 mW | 3.81 mW |
 | macros | | 2.82 mW | 2.82 mW |
 | leakage, all cells | | 0.017 mW | 0.017 mW |
-| standard-cell area | at most 1,013,000 um2 | 1,066,381 um2 | **1,055,912 um2** (1.0% less; missed) |
-| standard cells in the final database, fill aside | at most 53,000 | 59,282 | **55,448** (missed) |
-| flops | | 8,792, 558,363 um2 | 8,792, 558,632 um2 |
-| logic | | 29,332, 278,605 um2 | 27,233, 261,713 um2 |
-| data buffers | | 7,770, 77,186 um2 | 9,635, 97,275 um2 |
-| clock buffers | | 1,932, 56,412 um2 | 2,339, 65,968 um2 |
-| clock gates | | 323, 9,963 um2 | 464, 14,312 um2 |
+| standard-cell area | at most 1,013,000 um2 | 1,066,381 um2 | **1,054,070 um2** (1.2% less; missed) |
+| standard cells in the final database, fill aside | at most 53,000 | 59,282 | **55,343** (missed) |
+| flops | | 8,792, 558,363 um2 | 8,792, 558,639 um2 |
+| logic | | 29,332, 278,605 um2 | 27,233, 261,874 um2 |
+| data buffers | | 7,770, 77,186 um2 | 9,757, 98,845 um2 |
+| clock buffers | | 1,932, 56,412 um2 | 1,734, 48,419 um2 |
+| clock gates | | 323, 9,963 um2 | 977, 30,135 um2 |
 | tie cells | | 5,402, 39,206 um2 | 1,409, 10,226 um2 |
-| hold cells | | 1,387, 22,649 um2 | 1,557, 25,425 um2 |
-| inverters | | 4,087, 22,551 um2 | 3,786, 21,045 um2 |
-| worst data transition, slow corner | at most 1.5 ns | 2.352 ns, 927 pins over (R6's layout under the new SDC) | 1.357 ns, none over |
-| worst clock-network transition, slow corner | at most 0.15 ns | 0.354 ns, 192 pins over (R6's layout) | **0.265 ns, 2 pins over** |
-| `scan_en` and `test_mode` nets, slow corner, case analysis lifted | 1.5 ns, Liberty capacitance | 1.538 ns at 2 pins | 1.128 ns, 0.338 of 0.6 pF |
-| worst capacitance against its limit | Liberty | 295.8 of 300 fF | 49.5 of 64 fF (an SRAM output) |
-| setup slack, slow corner, `func` | at least +0.10 ns | +0.222 ns | +0.255 ns |
-| hold slack, every corner and mode | at least 0 | +0.016 ns (`shift`, fast) | +0.045 ns (fast) |
-| `clk_core` register skew, slow / fast | at most 0.60 ns | 0.515 / 0.267 ns | **0.768** / 0.368 ns |
-| insertion delay, slow | at most 2.56 ns | 2.403 ns | 2.548 ns |
-| `clk_core` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.122 / 1.379 / 0.952 ns | **2.180** / 1.425 / 0.994 ns |
-| `clk_ring` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.262 / 1.444 / 0.998 ns | 2.282 / 1.452 / 1.003 ns |
-| views' `clk_core` clock paths, slow: minimum / maximum | within 0.05 ns of R6 | 1.801 / 2.374 ns | **1.710 / 2.533 ns** |
-| clock-pin slew at typical, port registers to the mean | 150 ps, 0.5 ns | 116 ps, 0.281 ns | 82 ps, 0.373 ns |
-| estimate against the routed extraction, worst slack | about 0.25 ns at the worst endpoints | -0.001 ns at global route, -1.296 ns routed (139 endpoints) | -0.030 ns at global route, -0.089 ns routed (1 endpoint) |
-| repeatability, two builds at 8 threads | identical through global route | `cts.odb` and `grt.odb` differed in every rebuild | identical through placement (A4, R7 and R7b); for R7b's commit also through the clock tree and global route (trial C7 at 6 threads and R7b) and every later stage to the final database (R7b and a second build from C7's global route) |
-| IR drop per rail | at most 2.5% | 0.071% / 0.073% | 0.151% / 0.064% |
+| hold cells | | 1,387, 22,649 um2 | 1,453, 23,727 um2 |
+| inverters | | 4,087, 22,551 um2 | 3,786, 21,058 um2 |
+| worst data transition, slow corner | at most 1.5 ns | 2.352 ns, 927 pins over (R6's layout under the new SDC) | 1.325 ns, none over |
+| worst clock-network transition, slow corner | at most 0.15 ns | 0.354 ns, 192 pins over (R6's layout) | 0.137 ns, none over |
+| `scan_en` and `test_mode` nets, slow corner, case analysis lifted | 1.5 ns, Liberty capacitance | 1.538 ns at 2 pins | 1.053 ns, 0.319 of 0.6 pF |
+| worst capacitance against its limit | Liberty | 295.8 of 300 fF | 33.94 of 64 fF (an SRAM output) |
+| setup slack, slow corner, `func` | at least +0.10 ns | +0.222 ns | +0.299 ns |
+| hold slack, every corner and mode | at least 0 | +0.016 ns (`shift`, fast) | +0.048 ns (`shift`, fast) |
+| `clk_core` register skew, slow / fast | at most 0.60 ns | 0.515 / 0.267 ns | 0.561 / 0.226 ns |
+| insertion delay, slow | at most 2.56 ns | 2.403 ns | 2.397 ns |
+| `clk_core` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.122 / 1.379 / 0.952 ns | 2.115 / 1.374 / 0.957 ns |
+| `clk_ring` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.262 / 1.444 / 0.998 ns | 2.246 / 1.427 / 0.983 ns |
+| views' `clk_core` clock paths, slow: minimum / maximum / register mean | within 0.05 ns of R6 | 1.801 / 2.374 / 2.068 ns | 1.763 / 2.367 / 2.061 ns |
+| views' `clk_ring` clock paths, slow: minimum / maximum / register mean | within 0.05 ns of R6 | 2.000 / 2.375 / 2.202 ns | 1.968 / 2.366 / 2.189 ns |
+| clock-pin slew at typical, port registers to the mean | 150 ps, 0.5 ns | 116 ps, 0.281 ns | 74 ps, 0.160 ns |
+| estimate against the routed extraction, worst slack | about 0.25 ns at the worst endpoints | -0.001 ns at global route, -1.296 ns routed (139 endpoints) | +0.037 ns at global route, -0.208 ns routed (1 endpoint) |
+| repeatability, two builds at 8 threads | identical through global route | `cts.odb` and `grt.odb` differed in every rebuild | runs R10 and R12 byte-identical at every stage from `synth.v` to `route.odb`, the clock-tree and both global-route stages included |
+| IR drop per rail | at most 2.5% | 0.071% / 0.073% | 0.117% / 0.076% |
 | DRC, LVS, equiv, gate-level simulation | pass | pass | pass |
 | mutants, coverage | 85% and 70%, every line and branch | 27 of 30, 17 of 20, 100% | 27 of 30, 17 of 20, 100% |
 | bench: throughput, latency, resends, stalls | 1.0 word a cycle, 8 cycles, 125 per thousand, 0 | 1.0, 7, 150, 0 | 1.0, 7, 150, 0 |
 | outline and pins | release 2.1's | | die, core and 608 pins equal (`make check-frame`) |
 
-Figures in bold miss their target. The estimate row compares the global-route stage's own report with the first ECO round's extraction of the routed block. `runs/` holds the measurement of release 2.1 (Release 2.2: where the power and area go), the trials (Release 2.2 recovery) and the correlation (Estimate against extraction).
+Figures in bold miss their target. The estimate row compares the global-route stage's own report with the first ECO round's extraction of the routed block. `runs/` holds the measurement of release 2.1 (Release 2.2: where the power and area go), the trials (Release 2.2 recovery, with the clock-tree trials T1 to T11 and the RTL gating trials G1 and G2) and the correlation (Estimate against extraction).
 
 ## Status
 
-Closed: the specification with the transition limits and the clock arrival held for the top level, the RTL and bench of release 2.1 as files, the sign-off configuration of release 2.2 with the power and area goals and release 2.1's frame as frozen start, synthesis clock gates for shared load enables (169 gates for 1,374 registers), shared tie cells, the clock tree's slew repair and root balancing, an estimate corrected to the extraction, a repeatable clock-tree stage, the own checks of the `scan_en` and `test_mode` nets, of the clock arrival and of the frame, each with its bad input, run R7, `make views` on it (every view written, the clock-path part of `check-views` failing) and the release run on it (`signoff run signoff/eunice_arq.toml --release`: SIGNOFF FAIL, failed frozen and goals, record 19 of 19). `.ci/run` passed on a clean clone of commit f634368 with an empty HOME (4 passed, 0 failed, 20 minutes at 4 threads), which includes `make bench-windows`; the later commits change documents only.
+Closed: the specification with the transition limits and the clock arrival held for the top level, the RTL and bench of release 2.1 as files, the sign-off configuration of release 2.2 with the power and area goals and release 2.1's frame as frozen start, synthesis clock gates for shared load enables (169 gates for 1,374 registers), shared tie cells, a clock tree that goes round the macros, copies each clock gate for every eight registers, repairs its slew by copying drivers and is finished on the global route to release 2.1's clock arrival, an estimate corrected to the extraction, a repeatable flow, the own checks of the `scan_en` and `test_mode` nets, of the clock arrival and of the frame, each with its bad input, run R12 with every own check passing, and `make views` with `check-views` passing. `.ci/run` passed on a clean clone of commit 6750885 with an empty HOME (4 passed, 0 failed, about 20 minutes at 4 threads), which includes `make bench-windows`; the later commits change records and documents only.
 
 Open, each listed in `signoff/pending` with its figure:
 
-- the power goal, 36.14 mW against 35.9 mW, after three attempts (synthesis clock gates, gate drive and H-tree drivers sized to the clock slew limit, the clock slew repair at 0.12 ns in run R7b). About 1,700 registers that the RTL updates without a load enable still take the clock every cycle; gating those groups in the RTL is the next step;
-- the area goal, 1,055,912 um2 against 1,013,000 um2, and the project's cell count (55,448 against 53,000), after three attempts (shared tie cells, enable multiplexers removed by the clock gates, sizing down on slack, which broke hold and was not kept). The repair buffers for the 1.5 ns data limit on the corrected estimate grew by 20,089 um2, and 1,557 hold cells stay at the SRAM inputs and input ports;
-- the `clk_core` register skew of 0.768 ns at the slow corner (limit 0.60 ns): the global-route stage's clock repair of 210 nets after the balancing put up to 0.28 ns on two taps, and the balancing delays came out about 0.13 ns faster on the extraction than on the estimate;
-- the `clk_core` mean register arrival, 0.058 ns after release 2.1's at the slow corner (limit 0.05 ns), and the views' clock paths (`clk_core` minimum and maximum 0.09 and 0.16 ns from release 2.1's at the slow corner), which move every boundary path at the top by that much;
-- two clock-network pins at 0.265 ns at the slow corner, inputs of buffers that the global-route stage's second clock pass placed;
-- the frozen group of the sign-off command, which cannot read a start without cells (`tool:` row); `make check-frame` stands in and passed;
+- the power goal, 36.40 mW against 35.9 mW, after four attempts (synthesis clock gates, clock drivers sized to the slew limit, the clock slew repair at 0.12 ns in run R7b, and RTL clock gating of the counters and ack merge vectors in trials G1 and G2, which was not kept because neither variant held the mutant score of 27 of 30 and 17 of 20 against the locked bench). The clock network stays near 15 mW, and about 2,000 registers that the RTL updates without a load enable take the clock every cycle;
+- the area goal, 1,054,070 um2 against 1,013,000 um2, and the project's cell count (55,343 against 53,000), after three attempts (shared tie cells, enable multiplexers removed by the clock gates, sizing down on slack, which broke hold and was not kept). The repair buffers for the 1.5 ns data limit and the hold cells at the SRAM inputs and input ports limit it;
+- the frozen group of the sign-off command, which cannot read a start without cells (`tool:` row, tried again with signoff 1.6d); `make check-frame` stands in and passed;
 - from before: three surviving mutants, no directed tests for the round robin of several lanes on one bank or for new-before-resend order, no shift-mode Liberty, models without OCV.
 
-Run R7b, the same flow with the clock slew repair at 0.12 ns at the clock-tree stage, read a register skew of 0.790 ns, an insertion delay of 2.575 ns and 36.27 mW, so release 2.2 stays on R7's flow. The design has one level, so flat timing across levels does not apply.
+The design has one level, so flat timing across levels does not apply.
 
 ## Running
 
@@ -85,10 +83,10 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers of the placed design |
 | `make check-macros` | no withdrawn SRAM shape in the macro list, the RTL or any built netlist or database |
 | `make check-constraints` | both mode constraints read cleanly on the placed design |
-| `make final` | clock tree, global and detailed routing, fill, two ECO rounds on the extracted routed block, final database and GDS |
+| `make final` | clock tree, the clock network finished on a global route (`grt_clock`), global and detailed routing, fill, two ECO rounds on the extracted routed block, final database and GDS |
 | `make views` | the hand-off views in `build/eunice_arq/views` (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, one SDC per mode, a summary), checked by `check-views`, whose clock-path part holds them to release 2.1's |
 | `make check-views`, `make check-views-fails` | the views' check and its bad inputs |
-| `make signoff` | everything from synthesis to the GDS as needed, then the whole sign-off command on `signoff/eunice_arq.toml`, the project's own checks (`make signoff-own`, `make check-frame`) and their bad inputs; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` (96 minutes from an empty build folder at 8 threads in run R7) |
+| `make signoff` | everything from synthesis to the GDS as needed, then the whole sign-off command on `signoff/eunice_arq.toml`, the project's own checks (`make signoff-own`, `make check-frame`) and their bad inputs; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` (about 100 minutes from an empty build folder at 8 threads in run R12) |
 | `make signoff-own` | `check-final` (outline, region density, pin sides, TopMetal2, clock skew, insertion delay, SRAM clocks, mean clock arrival against release 2.1, clock-network slew at three corners, the `scan_en` and `test_mode` nets), the scan shift simulation on the final database, the four-state reset simulation and the withdrawn-shape check |
 | `make check-frame`, `make check-frame-fails` | the final layout's die, core and pins against release 2.1's frame (`signoff/eunice_arq_frame.def`, written by `flow/frozen_start.tcl`), and its bad input |
 | `make check-xprop`, `make check-scan-shift` | the four-state reset simulation and the scan shift simulation |
