@@ -462,6 +462,16 @@ mutants 27 of 30 and 17 of 20; IR 0.117% and 0.076%). Every own check passed,
    PASS arrival clk_ring func slow: mean 2.246 ns at 704 registers, release 2.1 2.262 ns, moved -0.016, limit 0.050
    PASS clock slew func slow: 0 of 14225 clock-tree pins over 0.150 ns, worst 0.137 ns at clock_local_5_0_5/A
 
+Release 2.2 is commit 6750885 with R12's database, tagged v2.2. The release run
+on it (``signoff run signoff/eunice_arq.toml --release`` with R12's
+``runs/signoff.csv``) ended:
+
+.. code-block:: text
+
+   ERROR frozen       0 of 1 items passed, 121 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF FAIL eunice_arq (not signed off): 29 passed; failed: frozen, goals; not applicable: rebuilt, levels, faults
+
 Release 2.2 is not signed off: its power and area goals stay open, and frozen
 stands on its ``tool:`` row with ``make check-frame`` (passed) in its place.
 
