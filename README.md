@@ -8,7 +8,7 @@ The picture shows release 2.2 from run R12, routed, drawn by `flow/picture.py` f
 
 ## Release
 
-Release 2.2 is commit 6750885, built by run R12, and it is **not signed off**. It is a new implementation of release 2.1's RTL at release 2.1's outline, rows and pins, since the top level has already integrated release 2.1's abstract, and it recovers power and area with transition limits in both modes' SDCs (1.5 ns on data pins, 0.15 ns on every pin of the clock network). Run R12, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 6750885 with an empty build folder (106 minutes), ended SIGNOFF OPEN. Every group of the sign-off command passed but the power and area goals, which stand in `signoff/pending` after their attempts, and the frozen group, which stands on its `tool:` row with `make check-frame` in its place. Every own check passed: `make signoff-own` (check-final with the clock arrival and the clock slew, the scan shift, the four-state reset and the withdrawn-shape checks), `make check-frame` and every bad input. `make views` and `check-views` passed on its database. The release run (`signoff run signoff/eunice_arq.toml --release`), which allows nothing open, ended SIGNOFF FAIL on frozen and the goals, with 29 groups passing and the record of run R12 (19 of 19). The commits after 6750885 change records and documents only, so `make final` on this commit builds R12's layout.
+Release 2.2 is commit 6750885 (tag v2.2), built by run R12, and it is **not signed off**. It is a new implementation of release 2.1's RTL at release 2.1's outline, rows and pins, since the top level has already integrated release 2.1's abstract, and it recovers power and area with transition limits in both modes' SDCs (1.5 ns on data pins, 0.15 ns on every pin of the clock network). Run R12, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 6750885 with an empty build folder (106 minutes), ended SIGNOFF OPEN. Every group of the sign-off command passed but the power and area goals, which stand in `signoff/pending` after their attempts, and the frozen group, which stands on its `tool:` row with `make check-frame` in its place. Every own check passed: `make signoff-own` (check-final with the clock arrival and the clock slew, the scan shift, the four-state reset and the withdrawn-shape checks), `make check-frame` and every bad input. `make views` and `check-views` passed on its database. The release run (`signoff run signoff/eunice_arq.toml --release`), which allows nothing open, ended SIGNOFF FAIL on frozen and the goals, with 29 groups passing and the record of run R12 (19 of 19). The commits after 6750885 change records and documents only, so `make final` on this commit builds R12's layout.
 
 Release 2.1 (commit 53d12d7, run R6) stays the signed-off release. Its RTL and bench are now files in `rtl/` and `tb/` (the bench as locked), and the ECO patches and their make targets are gone. Releases 2.0 (0fada57, run R5) and 2.1 still build their databases and views from their own commits, and their sign-off stands on runs R5 and R6. On those commits `signoff lock` now fails, because the bench that release 2.1 applied as a patch is locked as a file. Release 1.0 (382bed1, run R3) was handed over not signed off. Their records stay in `runs/`.
 
