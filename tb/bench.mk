@@ -1,6 +1,7 @@
 BENCH_BUILD ?= build/bench_windows
 BENCH_WINDOWS ?= 112 128
-BENCH_TESTS ?= $(shell python3 -c 'import json; print(" ".join(p.split("=", 1)[1] for p in json.load(open("design.json"))["bench"]["plusargs"] if p.startswith("+test=") and " " not in p))')
+BENCH_TESTS ?=
+BENCH_LIST := python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]'
 BENCH_PLUSARGS ?=
 BENCH_PERIOD := +period_ns=8.533
 
@@ -40,15 +41,28 @@ $(BENCH_BUILD)/w%/bench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json tb
 	  $(BENCH_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 	@cp $(@D)/obj/bench $@
 
-# the window read from the ID register must be the one built
+# every run of design.json with its whole plusargs, at each window, and the
+# window read from the ID register must be the one built; BENCH_TESTS picks
+# runs by their +test= lists, for bench-windows-fails
 bench-windows: $(foreach window,$(BENCH_WINDOWS),$(BENCH_BUILD)/w$(window)/bench)
 	@status=0; \
+	listed=$$(python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))'); \
 	for window in $(BENCH_WINDOWS); do \
-	  for test in $(BENCH_TESTS); do \
-	    $(call bench_run,$(BENCH_BUILD)/w$$window/$$test,$(BENCH_BUILD)/w$$window/bench +test=$$test,bench-windows: W=$$window test=$$test); \
-	    grep -q "block window $$window," $(BENCH_BUILD)/w$$window/$$test.log || \
-	      { echo "bench-windows: W=$$window test=$$test did not run at block window $$window"; status=1; }; \
-	  done; \
+	  count=0; number=0; \
+	  while read -r plusargs; do \
+	    number=$$((number + 1)); \
+	    test=$$(echo "$$plusargs" | sed -n 's/^+test=\([^ ]*\).*/\1/p'); \
+	    if [ -n "$(BENCH_TESTS)" ] && ! echo " $(BENCH_TESTS) " | grep -q " $$test "; then continue; fi; \
+	    count=$$((count + 1)); \
+	    $(call bench_run,$(BENCH_BUILD)/w$$window/run$$number,$(BENCH_BUILD)/w$$window/bench $$plusargs,bench-windows: W=$$window $$plusargs); \
+	    grep -q "block window $$window," $(BENCH_BUILD)/w$$window/run$$number.log || \
+	      { echo "bench-windows: W=$$window $$plusargs did not run at block window $$window"; status=1; }; \
+	  done < <($(BENCH_LIST)); \
+	  if [ -z "$(BENCH_TESTS)" ] && [ $$count -ne $$listed ]; then \
+	    echo "bench-windows: W=$$window ran $$count runs, design.json lists $$listed"; status=1; \
+	  fi; \
+	  if [ -n "$(BENCH_TESTS)" ]; then echo "bench-windows: W=$$window ran $$count of $$listed runs, as BENCH_TESTS picks"; fi; \
+	  if [ $$count -eq 0 ]; then echo "bench-windows: W=$$window ran no run"; status=1; fi; \
 	done; \
 	exit $$status
 
@@ -60,10 +74,15 @@ bench-windows-fails: $(foreach window,$(BENCH_WINDOWS),$(BENCH_BUILD)/w$(window)
 	  > $(BENCH_BUILD)/fails.log 2>&1; then \
 	  cat $(BENCH_BUILD)/fails.log; echo "bench-windows-fails: the run with $(BENCH_WINDOWS_FAULT) passed"; exit 1; fi
 	@for window in $(BENCH_WINDOWS); do \
-	  grep -q "W=$$window test=workload FAILED" $(BENCH_BUILD)/fails.log || \
+	  grep -q "W=$$window +test=workload FAILED" $(BENCH_BUILD)/fails.log || \
 	    { cat $(BENCH_BUILD)/fails.log; echo "bench-windows-fails: W=$$window failed for another reason"; exit 1; }; \
 	done
 	@echo "bench-windows-fails: $(BENCH_WINDOWS_FAULT) rejected as expected at W=$(BENCH_WINDOWS)"
+	@if $(MAKE) --no-print-directory bench-windows BENCH_LIST="echo +test=ring" > $(BENCH_BUILD)/short.log 2>&1; then \
+	  cat $(BENCH_BUILD)/short.log; echo "bench-windows-fails: a list of one run passed"; exit 1; fi
+	@grep -q "ran 1 runs, design.json lists" $(BENCH_BUILD)/short.log || \
+	  { cat $(BENCH_BUILD)/short.log; echo "bench-windows-fails: the short list failed for another reason"; exit 1; }
+	@echo "bench-windows-fails: a list shorter than design.json's rejected as expected"
 
 # every line of tests/cases/bench_faults.txt must end in BENCH FAIL at the design's own window
 $(BENCH_BUILD)/default/bench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json tb/bench.mk
