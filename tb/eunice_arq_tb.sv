@@ -1383,6 +1383,7 @@ module eunice_arq_tb;
       "loss_reuse": test_loss_reuse();
       "overwrite": test_overwrite();
       "send_time": test_send_time();
+      "new_before_resend": test_new_before_resend();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3374,6 +3375,144 @@ module eunice_arq_tb;
                        counts_after[4] - counts_before[4]));
     end
     drain_and_check(1'b1);
+  endtask
+
+  // a new block and a resend ready for one carrier in one cycle
+
+  // Carrier 0 alone has a rate. Block q is sent and not acknowledged, and a
+  // loss report for q is sampled a swept number of cycles before the last
+  // payload word of the next block n. Lone runs give the cycles from a report
+  // to word 0 of its resend and from a last payload word to word 0 of its
+  // block on the idle lane, and both are queued that many cycles before word 0
+  // shows. The two meet where the resend would have been queued in the cycle
+  // of the block-complete event of n, which must go first.
+  task automatic test_new_before_resend();
+    int resend_latency;
+    int new_latency;
+    int meet_lead;
+    int meets;
+    int rounds;
+    start_up();
+    ring_write(ADDR_TIMEOUT_BASE, 60000);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 100, 8, 1, 0, 0);
+      status_rate[carrier] = (carrier == 0) ? 128 : 0;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+
+    // resend alone
+    begin
+      int lost;
+      longint report;
+      send_lost_block(lost);
+      report = cycle + 4;
+      ack_at(report, 2, 1'b1, seq_of(lost), 32'h1);
+      for (int guard = 0; guard < 400 && count_attempts(seq_of(lost)) < 2; guard++) @(posedge clk_core);
+      if (count_attempts(seq_of(lost)) < 2) begin
+        fail($sformatf("sequence %0d was not resent after a loss report on an idle carrier", seq_of(lost)));
+        finish_run();
+      end
+      resend_latency = int'(model.blocks[lost].packets[1].first_visible - report);
+      wait_cycles(200);
+    end
+
+    // new block alone
+    begin
+      int fresh;
+      fresh = model.blocks.size();
+      send_blocks(1, 256);
+      for (int guard = 0; guard < 400 && count_attempts(seq_of(fresh)) < 1; guard++) @(posedge clk_core);
+      if (count_attempts(seq_of(fresh)) < 1) begin
+        fail($sformatf("sequence %0d was not sent on an idle carrier", seq_of(fresh)));
+        finish_run();
+      end
+      new_latency = int'(model.blocks[fresh].packets[0].first_visible - model.blocks[fresh].last_word_cycle);
+      wait_cycles(200);
+    end
+    meet_lead = resend_latency - new_latency;
+    note($sformatf("word 0 shows %0d cycles after a loss report and %0d cycles after a last payload word, so the two meet with the report %0d cycles ahead",
+                   resend_latency, new_latency, meet_lead));
+    if (meet_lead < 0 || meet_lead > PAYLOAD_WORDS - 8) begin
+      fail($sformatf("a report %0d cycles ahead of the last payload word cannot be placed", meet_lead));
+      finish_run();
+    end
+
+    // from the resend clearly first to the new block clearly first
+    meets = 0;
+    rounds = 0;
+    for (int lead = meet_lead + 3; lead >= meet_lead - 3; lead--) begin
+      int lost;
+      int fresh;
+      longint report;
+      longint last_word;
+      longint resend_queued;
+      longint new_queued;
+      longint resend_shown;
+      longint new_shown;
+      bit met;
+      send_lost_block(lost);
+      fresh = model.blocks.size();
+      offer_blocks(1, 256);
+      while (model.blocks.size() <= fresh) @(posedge clk_core);
+      report = model.blocks[fresh].alloc_cycle + PAYLOAD_WORDS - 1 - lead;
+      if (report < cycle + 2) begin
+        fail($sformatf("the report for sequence %0d %0d cycles ahead of the last payload word came too late to place",
+                       seq_of(lost), lead));
+        continue;
+      end
+      ack_at(report, 2, 1'b1, seq_of(lost), 32'h1);
+      wait_ingress_done();
+      for (int guard = 0; guard < 400 && (count_attempts(seq_of(lost)) < 2 || count_attempts(seq_of(fresh)) < 1); guard++)
+        @(posedge clk_core);
+      wait_cycles(100);
+      rounds++;
+      if (count_attempts(seq_of(lost)) != 2 || count_attempts(seq_of(fresh)) != 1) begin
+        fail($sformatf("sequence %0d was sent %0d times and sequence %0d %0d times, with a report %0d cycles ahead of the last payload word",
+                       seq_of(lost), count_attempts(seq_of(lost)), seq_of(fresh), count_attempts(seq_of(fresh)), lead));
+        continue;
+      end
+
+      // where each would have been queued, from the lone runs
+      last_word = model.blocks[fresh].last_word_cycle;
+      resend_queued = report + resend_latency;
+      new_queued = last_word + new_latency;
+      met = (resend_queued == new_queued);
+      resend_shown = model.blocks[lost].packets[1].first_visible;
+      new_shown = model.blocks[fresh].packets[0].first_visible;
+      if (inject == "resend_first" && met) resend_shown = new_shown - 1;
+      note($sformatf("report %0d cycles ahead of the last payload word: resend due at %0d, new block at %0d, word 0 of the resend at %0d, of the new block at %0d",
+                     last_word - report, resend_queued, new_queued, resend_shown, new_shown));
+      if (met) meets++;
+
+      if (model.blocks[lost].packets[1].lane != 0 || model.blocks[fresh].packets[0].lane != 0) begin
+        fail($sformatf("sequences %0d and %0d went to carriers %0d and %0d, only carrier 0 has a rate", seq_of(lost),
+                       seq_of(fresh), model.blocks[lost].packets[1].lane, model.blocks[fresh].packets[0].lane));
+      end else if (resend_queued < new_queued) begin
+        if (resend_shown != resend_queued || new_shown <= resend_shown)
+          fail($sformatf("the resend of sequence %0d, due %0d cycles ahead of sequence %0d, showed word 0 at %0d, expected %0d, and the new block at %0d",
+                         seq_of(lost), new_queued - resend_queued, seq_of(fresh), resend_shown, resend_queued, new_shown));
+      end else begin
+        if (new_shown != new_queued || resend_shown <= new_shown + BLOCK_WORDS - 1)
+          fail($sformatf("sequence %0d showed word 0 at %0d, expected %0d, and the resend of sequence %0d at %0d, although the resend was due %s",
+                         seq_of(fresh), new_shown, new_queued, seq_of(lost), resend_shown,
+                         met ? "in the cycle of the new block's event" : $sformatf("%0d cycles after it", resend_queued - new_queued)));
+      end
+    end
+    $display("new block and resend met in %0d of %0d rounds", meets, rounds);
+    if (meets == 0) fail("the new block's event and the resend never met in one cycle");
+    drain_and_check(1'b1);
+  endtask
+
+  // one block sent to its end on the idle lane and lost without a report
+  task automatic send_lost_block(output int lost);
+    lost = model.blocks.size();
+    lose(seq_of(lost), 0, FATE_LOSE_SILENT);
+    send_blocks(1, 256);
+    for (int guard = 0; guard < 400 && model.blocks[lost].complete_sends() == 0; guard++) @(posedge clk_core);
+    if (model.blocks[lost].complete_sends() == 0) fail($sformatf("sequence %0d was not sent to its end", seq_of(lost)));
+    wait_cycles(60);
   endtask
 
   // run
