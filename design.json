@@ -36,8 +36,8 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency",
-      "+test=wrap",
+      "+test=latency,new_before_resend",
+      "+test=wrap,bank_round_robin",
       "+test=giveup,send_time",
       "+test=stall,queue_edge",
       "+test=loss",

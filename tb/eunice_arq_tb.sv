@@ -1384,6 +1384,7 @@ module eunice_arq_tb;
       "overwrite": test_overwrite();
       "send_time": test_send_time();
       "new_before_resend": test_new_before_resend();
+      "bank_round_robin": test_bank_round_robin();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3514,6 +3515,212 @@ module eunice_arq_tb;
     if (model.blocks[lost].complete_sends() == 0) fail($sformatf("sequence %0d was not sent to its end", seq_of(lost)));
     wait_cycles(60);
   endtask
+
+  // reads of one bank by several lanes
+
+  // Each lane in turn takes a block of one bank with its tready low, so that it
+  // reads the bank alone until its skid buffer is full and then waits with word
+  // 0 on its port. The lane served last is the last one filled, or a lane that
+  // then sends a whole block of that bank. With ingress paused, every tready
+  // rises in one cycle, and from the first word that the lanes no longer take
+  // together, the bank must serve them in turn from the lane after that one.
+  task automatic test_bank_round_robin();
+    int orders[5][4] = '{'{0, 1, 2, 3}, '{3, 0, 2, 1}, '{2, 0, 3, -1}, '{1, 3, 0, -1}, '{3, 1, 0, 2}};
+    int presets[5] = '{-1, -1, 1, -1, -1};
+    int bank_count;
+    int first_index;
+    start_up();
+    ring_write(ADDR_TIMEOUT_BASE, 60000);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 100, 8, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+    bank_count = window / 16;
+    first_index = model.blocks.size();
+
+    foreach (orders[scenario]) begin
+      int lanes[$];
+      int blocks[$];
+      int served_last;
+      int bank;
+      longint release_cycle;
+      for (int position = 0; position < 4; position++)
+        if (orders[scenario][position] >= 0) lanes.push_back(orders[scenario][position]);
+      bank = model.blocks.size() % bank_count;
+
+      // fill each lane from the bank, with the blocks between on that lane first
+      foreach (lanes[position]) begin
+        int lane;
+        int fillers;
+        lane = lanes[position];
+        for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
+        wait_cycles(40);
+        fillers = (bank - model.blocks.size() % bank_count + bank_count) % bank_count;
+        if (fillers > 0) begin
+          int last;
+          last = model.blocks.size() + fillers - 1;
+          send_blocks(fillers, 256);
+          for (int guard = 0; guard < 1000 && model.blocks[last].complete_sends() == 0; guard++) @(posedge clk_core);
+          wait_cycles(8);
+        end
+        ready_hold[lane] = 1'b1;
+        blocks.push_back(model.blocks.size());
+        send_blocks(1, 256);
+        wait_cycles(60);
+      end
+      served_last = lanes[lanes.size() - 1];
+
+      // a whole block of the bank on another lane moves the pointer there
+      if (presets[scenario] >= 0) begin
+        int preset;
+        preset = model.blocks.size() + (bank - model.blocks.size() % bank_count + bank_count) % bank_count;
+        for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == presets[scenario]) ? 128 : 0);
+        wait_cycles(40);
+        send_blocks(preset - model.blocks.size() + 1, 256);
+        for (int guard = 0; guard < 1000 && model.blocks[preset].complete_sends() == 0; guard++) @(posedge clk_core);
+        if (model.blocks[preset].complete_sends() != 1 || model.blocks[preset].packets[0].lane != presets[scenario])
+          fail($sformatf("sequence %0d of bank %0d did not go out whole on egr%0d", seq_of(preset), bank,
+                         presets[scenario]));
+        served_last = presets[scenario];
+      end
+
+      wait_cycles(20);
+      release_cycle = cycle;
+      if (ingress_last_accept + 40 > release_cycle)
+        fail($sformatf("ingress took a word at cycle %0d, too close to the release of the lanes at %0d",
+                       ingress_last_accept, release_cycle));
+      foreach (blocks[position])
+        if (model.blocks[blocks[position]].first_start() >= release_cycle)
+          fail($sformatf("sequence %0d of bank %0d did not wait on egr%0d with word 0 shown before the release",
+                         seq_of(blocks[position]), bank, lanes[position]));
+      foreach (lanes[position]) ready_hold[lanes[position]] = 1'b0;
+      for (int guard = 0; guard < 1000 && model.blocks[blocks[blocks.size() - 1]].complete_sends() == 0; guard++)
+        @(posedge clk_core);
+      wait_cycles(200);
+      check_round_robin(bank, lanes, blocks, served_last);
+    end
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
+    wait_cycles(400);
+
+    // a stale entry reads its bank before the lane discards it, which the ports
+    // never show, so every block of the test must have been outstanding until
+    // its packet started, and nothing may have been resent, dropped or timed out
+    for (int index = first_index; index < model.blocks.size(); index++) begin
+      arq_block block;
+      block = model.blocks[index];
+      if (block.packets.size() != 1 || block.complete_sends() != 1 || block.last_attempt() != 0
+          || block.first_ack() <= block.packets[0].first_visible || block.reuse_cycle != NEVER)
+        fail($sformatf("sequence %0d was not sent once from an entry that stayed current, so a stale entry may have moved the round robin",
+                       block.seq));
+    end
+    begin
+      int addresses[5] = '{ADDR_RESENDS, ADDR_DROPS, 'h4c, ADDR_LOSSES, 'h58};
+      wait_ring_cycles(70);
+      foreach (addresses[index]) begin
+        logic [31:0] value;
+        ring_read(addresses[index], value);
+        if (value !== 0)
+          fail($sformatf("register %02h reads %0d during the round robin test, so its lane queues may have held stale entries",
+                         addresses[index], value));
+      end
+    end
+    drain_and_check(1'b1);
+  endtask
+
+  // Words that the lanes take in one cycle came from their skid buffers. From
+  // the first word that they take apart, each word was read from the bank in
+  // its own cycle and shows a fixed number of edges after its grant, so the
+  // port order is the grant order.
+  function automatic void check_round_robin(int bank, int lanes[$], int blocks[$], int served_last);
+    int count;
+    int expected[$];
+    longint cycles[4][BLOCK_WORDS];
+    int next_word[4];
+    int apart;
+    int served;
+    string order;
+    count = lanes.size();
+    for (int step = 1; step <= 4; step++)
+      foreach (lanes[position])
+        if (lanes[position] == ((served_last + step) & 3)) expected.push_back(position);
+
+    foreach (blocks[position]) begin
+      arq_block block;
+      block = model.blocks[blocks[position]];
+      if (block.packets.size() != 1 || block.packets[0].lane != lanes[position] || block.complete_sends() != 1
+          || block.packets[0].word_cycles.size() != BLOCK_WORDS) begin
+        fail($sformatf("sequence %0d of bank %0d was not sent once to its end on egr%0d", block.seq, bank,
+                       lanes[position]));
+        return;
+      end
+      for (int word = 0; word < BLOCK_WORDS; word++) cycles[position][word] = block.packets[0].word_cycles[word];
+    end
+
+    apart = -1;
+    for (int word = 0; word < BLOCK_WORDS && apart < 0; word++)
+      foreach (lanes[position])
+        if (cycles[position][word] != cycles[0][word]) apart = word;
+    if (apart <= 0) begin
+      fail($sformatf("lanes %s took the words of bank %0d %s, so they never contended for it",
+                     lane_list(lanes), bank, (apart == 0) ? "apart from word 0 on" : "all together"));
+      return;
+    end
+    if (inject == "round_robin" && !inject_done) begin
+      longint swapped;
+      swapped = cycles[expected[0]][apart];
+      cycles[expected[0]][apart] = cycles[expected[1]][apart];
+      cycles[expected[1]][apart] = swapped;
+      inject_done = 1'b1;
+    end
+
+    // merge the lanes' words from there in port order
+    foreach (lanes[position]) next_word[position] = apart;
+    served = 0;
+    order = "";
+    while (1) begin
+      int pick;
+      pick = -1;
+      foreach (lanes[position])
+        if (next_word[position] < BLOCK_WORDS
+            && (pick < 0 || cycles[position][next_word[position]] < cycles[pick][next_word[pick]]))
+          pick = position;
+      if (pick < 0) break;
+      foreach (lanes[position])
+        if (position != pick && next_word[position] < BLOCK_WORDS
+            && cycles[position][next_word[position]] == cycles[pick][next_word[pick]]) begin
+          fail($sformatf("egr%0d and egr%0d took words %0d and %0d of bank %0d in one cycle after they had been apart",
+                         lanes[pick], lanes[position], next_word[pick], next_word[position], bank));
+          return;
+        end
+      if (served < 2 * count) order = $sformatf("%s %0d", order, lanes[pick]);
+      if (pick != expected[served % count]) begin
+        fail($sformatf("bank %0d served egr%0d where round robin after egr%0d gives egr%0d, at word %0d (port order from word %0d:%s)",
+                       bank, lanes[pick], served_last, lanes[expected[served % count]], next_word[pick], apart, order));
+        return;
+      end
+      if (next_word[pick] > apart && cycles[pick][next_word[pick]] - cycles[pick][next_word[pick] - 1] != count) begin
+        fail($sformatf("egr%0d took word %0d of bank %0d %0d cycles after word %0d, with %0d lanes reading the bank in turn",
+                       lanes[pick], next_word[pick], bank, cycles[pick][next_word[pick]] - cycles[pick][next_word[pick] - 1],
+                       next_word[pick] - 1, count));
+        return;
+      end
+      next_word[pick]++;
+      served++;
+    end
+    note($sformatf("bank %0d: lanes %s filled in that order, egr%0d served last, port order from word %0d:%s ...",
+                   bank, lane_list(lanes), served_last, apart, order));
+  endfunction
+
+  function automatic string lane_list(int lanes[$]);
+    string text;
+    text = "";
+    foreach (lanes[position])
+      text = (position == 0) ? $sformatf("%0d", lanes[position]) : $sformatf("%s,%0d", text, lanes[position]);
+    return text;
+  endfunction
 
   // run
 
