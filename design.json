@@ -45,7 +45,7 @@
       "+test=collide,loss_reuse",
       "+test=ring",
       "+test=core_reset,reset_order",
-      "+test=ring_reset",
+      "+test=ring_reset,timeout_bits",
       "+test=joint_reset"
     ]
   },

@@ -32,6 +32,7 @@ module eunice_arq_tb;
   localparam int ADDR_RESENDS = 'h44;
   localparam int ADDR_DROPS = 'h48;
   localparam int ADDR_LOSSES = 'h54;
+  localparam int ADDR_TIMEOUTS = 'h58;
 
   // clocks, resets, run control
 
@@ -1385,6 +1386,7 @@ module eunice_arq_tb;
       "send_time": test_send_time();
       "new_before_resend": test_new_before_resend();
       "bank_round_robin": test_bank_round_robin();
+      "timeout_bits": test_timeout_bits();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3721,6 +3723,396 @@ module eunice_arq_tb;
       text = (position == 0) ? $sformatf("%0d", lanes[position]) : $sformatf("%s,%0d", text, lanes[position]);
     return text;
   endfunction
+
+  // timeout bits
+
+  // A stuck bit of the timeout in force moves a resend by its weight. The
+  // interface's bounds (scan time, re-pick and the first send's start) resolve
+  // only the weights above this window, so lower bits are shown by pairs of
+  // timeouts whose scan visits come a whole number of periods apart.
+  int timeout_level[4];
+  bit timeout_one[3][16];
+  bit timeout_zero[3][16];
+  bit timeout_pair[16];
+  int probe_repeat[int];
+  int probe_timeouts = 0;
+  int probe_shift = 0;
+  int scan_period = 0;
+
+  function automatic int timeout_window();
+    return 4 * window + REPICK_CYCLES + 8;
+  endfunction
+
+  function automatic int level_band(int level);
+    return (level >= 8) ? 2 : (level >= 4) ? 1 : 0;
+  endfunction
+
+  task automatic wait_settled(int limit, string what);
+    int guard;
+    guard = 0;
+    while (!(lanes_idle() && far_ends_idle() && directed_due.size() == 0 && all_acknowledged()) && guard < limit) begin
+      @(posedge clk_core);
+      guard++;
+    end
+    if (guard >= limit) fail($sformatf("%s: blocks still outstanding %0d cycles later", what, limit));
+  endtask
+
+  // counter changes since the last call, from copies at most 64 clk_ring cycles old
+  longint counter_mark[3];
+
+  task automatic timeout_counters(int losses, int timeouts, int resends, string what);
+    int addresses[3] = '{ADDR_LOSSES, ADDR_TIMEOUTS, ADDR_RESENDS};
+    int expected[3];
+    longint change[3];
+    expected = '{losses, timeouts, resends};
+    wait_ring_cycles(70);
+    foreach (addresses[index]) begin
+      logic [31:0] value;
+      ring_read(addresses[index], value);
+      change[index] = longint'(value) - counter_mark[index];
+      counter_mark[index] = value;
+    end
+    if (inject == "timeout_bit" && what == "sweep") change[1]++;
+    if (change[0] != expected[0] || change[1] != expected[1] || change[2] != expected[2])
+      fail($sformatf("%s: LOSSES +%0d, TIMEOUTS +%0d, RESENDS +%0d, expected +%0d, +%0d, +%0d", what, change[0],
+                     change[1], change[2], expected[0], expected[1], expected[2]));
+  endtask
+
+  // One block lost on every attempt. From attempt 1 on, each attempt is queued
+  // a fixed time after the scan visit that timed out the one before, so two
+  // consecutive attempts lie a whole number of scan periods apart. Below 64
+  // cycles attempt 1 can cut attempt 0 short, so attempts 2 and 3 are used.
+  task automatic timeout_probe(int timeout, output int repeats);
+    int index;
+    int seq;
+    int first;
+    longint deadline;
+    longint interval;
+    arq_block block;
+    if (probe_repeat.exists(timeout)) begin
+      repeats = probe_repeat[timeout];
+      return;
+    end
+    repeats = -1;
+    first = (timeout < 64) ? 2 : 1;
+    ring_write(ADDR_TIMEOUT_BASE, timeout);
+    wait_ring_cycles(34);
+    index = model.blocks.size();
+    seq = seq_of(index);
+    lose(seq, -1, FATE_LOSE_SILENT);
+    send_blocks(1, 256);
+    deadline = cycle + (first + 1) * (timeout + 1 + 4 * window + REPICK_CYCLES) + 100;
+    while (count_attempts(seq) < first + 2 && cycle < deadline) @(posedge clk_core);
+    ack_at(cycle + 2, 0, 1'b0, seq, 32'h1);
+    wait_settled(400, $sformatf("timeout %0d probe", timeout));
+    block = model.blocks[index];
+    probe_timeouts += block.packets.size() - 1;
+    if (block.packets.size() != first + 2) begin
+      fail($sformatf("timeout %0d: sequence %0d lost on every attempt was sent %0d times, expected attempts 0 to %0d",
+                     timeout, seq, block.packets.size(), first + 1));
+      return;
+    end
+    if (block.packets[1].first_visible - block.last_word_cycle < timeout + 1)
+      fail($sformatf("timeout %0d: sequence %0d was resent %0d cycles after its last payload word", timeout, seq,
+                     block.packets[1].first_visible - block.last_word_cycle));
+    if (!block.packets[first - 1].ended || block.packets[first - 1].finish + 8 > block.packets[first].first_visible)
+      fail($sformatf("timeout %0d: attempt %0d of sequence %0d did not start on an idle lane", timeout, first, seq));
+    interval = block.packets[first + 1].first_visible - block.packets[first].first_visible + probe_shift;
+    probe_shift = 0;
+    if (scan_period == 0) scan_period = int'(interval);
+    if (scan_period < 1 || scan_period > 4 * window) begin
+      fail($sformatf("timeout 0: attempts %0d and %0d of sequence %0d lie %0d cycles apart, not one scan of at most %0d",
+                     first, first + 1, seq, scan_period, 4 * window));
+      scan_period = -1;
+      return;
+    end
+    if (interval % scan_period != 0)
+      fail($sformatf("timeout %0d: attempts %0d and %0d of sequence %0d lie %0d cycles apart, not a whole number of %0d-cycle scan periods",
+                     timeout, first, first + 1, seq, interval, scan_period));
+    repeats = int'(interval / scan_period);
+    probe_repeat[timeout] = repeats;
+  endtask
+
+  function automatic int expected_repeats(int timeout, int step);
+    return (timeout < step) ? 1 : (timeout - step) / scan_period + 2;
+  endfunction
+
+  // the smallest timeout that waits for a second scan visit, then each low bit
+  // clear and set on either side of a step, with the level held at 0 or 1
+  task automatic timeout_pairs();
+    int low;
+    int high;
+    int step;
+    int repeats;
+    ring_write(ADDR_DECAY, 1);
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == 2) ? 64 : 0);
+    wait_cycles(60);
+
+    timeout_probe(0, repeats);
+    if (scan_period < 1) return;
+    timeout_probe(scan_period, repeats);
+    if (repeats != 2) begin
+      fail($sformatf("a timeout of one scan period (%0d cycles) waited %0d periods", scan_period, repeats));
+      return;
+    end
+    low = 0;
+    high = scan_period;
+    while (high - low > 1) begin
+      int middle;
+      middle = (low + high) / 2;
+      timeout_probe(middle, repeats);
+      if (repeats == 1) begin
+        low = middle;
+      end else if (repeats == 2) begin
+        high = middle;
+      end else begin
+        fail($sformatf("timeout %0d, below one scan period, waited %0d periods", middle, repeats));
+        return;
+      end
+    end
+    step = high;
+    $display("timeout_bits: scan period %0d cycles, a second visit from timeout %0d", scan_period, step);
+
+    for (int bit_index = 0; (1 << bit_index) <= timeout_window(); bit_index++) begin
+      int weight;
+      int below;
+      int best;
+      int repeats_low;
+      int repeats_high;
+      weight = 1 << bit_index;
+      below = -1;
+      best = -1;
+      for (int crossing = step; crossing < step + 4 * scan_period && below < 0; crossing += scan_period)
+        for (int value = crossing - 1; value >= crossing - weight && value >= 0; value--)
+          if (!value[bit_index]) begin
+            int known;
+            known = int'(probe_repeat.exists(value)) + int'(probe_repeat.exists(value + weight));
+            if (known > best) begin
+              best = known;
+              below = value;
+            end
+          end
+      if (below < 0) begin
+        fail($sformatf("bit %0d: no timeout pair found across a scan step", bit_index));
+        continue;
+      end
+      timeout_probe(below, repeats_low);
+      if (inject == "timeout_bit" && bit_index == 2) begin
+        probe_repeat.delete(below + weight);
+        probe_shift = 1 - scan_period;
+      end
+      timeout_probe(below + weight, repeats_high);
+      if (repeats_low != expected_repeats(below, step) || repeats_high != expected_repeats(below + weight, step))
+        fail($sformatf("bit %0d: timeouts %0d and %0d waited %0d and %0d scan periods, expected %0d and %0d",
+                       bit_index, below, below + weight, repeats_low, repeats_high, expected_repeats(below, step),
+                       expected_repeats(below + weight, step)));
+      else
+        timeout_pair[bit_index] = 1'b1;
+      $display("timeout_bits: bit %0d at level 0 or 1 on carrier 2: timeouts %0d and %0d, %0d and %0d scan periods",
+               bit_index, below, below + weight, repeats_low, repeats_high);
+    end
+
+    ring_write(ADDR_DECAY, 0);
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 64);
+    wait_cycles(60);
+  endtask
+
+  // Applied loss reports take carrier 1 to level 4 and carrier 2 to level 8.
+  // The rate is high here so that the backlog estimate has run out before the
+  // sweep, whose first blocks must find every carrier at the same estimate.
+  task automatic timeout_raise_levels();
+    for (int carrier = 1; carrier <= 2; carrier++) begin
+      int first;
+      int reports;
+      reports = 4 * carrier;
+      for (int other = 0; other < 4; other++) set_rate(other, (other == carrier) ? 255 : 0);
+      wait_cycles(60);
+      first = model.blocks.size();
+      for (int index = 0; index < reports; index++) lose(seq_of(first + index), 0, FATE_LOSE_REPORT);
+      send_blocks(reports, 256);
+      wait_settled(6000, $sformatf("loss reports on carrier %0d", carrier));
+      for (int index = first; index < first + reports; index++)
+        if (carrier_of(index) != carrier || model.blocks[index].packets.size() != 2)
+          fail($sformatf("sequence %0d, reported lost to raise carrier %0d, went to carrier %0d and was sent %0d times",
+                         seq_of(index), carrier, carrier_of(index), model.blocks[index].packets.size()));
+      timeout_level[carrier] += reports;
+    end
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 64);
+    wait_cycles(60);
+  endtask
+
+  // TIMEOUT_BASE walked through one bit at a time from bit 9, with one block
+  // lost without a report on each carrier in use. Blocks sent back to back on
+  // idle carriers with equal rates and link delays go to carriers 0, 1, 2, 3
+  // in turn, and carrier 3 joins at level 0 when carrier 0 reaches 4.
+  task automatic timeout_sweep();
+    int blocks_timed;
+    blocks_timed = 0;
+    for (int bit_index = 9; bit_index < 16; bit_index++) begin
+      int base;
+      int count;
+      int first;
+      int expected[4];
+      longint deadline;
+      bit all_resent;
+      base = 1 << bit_index;
+      count = (timeout_level[0] >= 4) ? 4 : 3;
+      ring_write(ADDR_TIMEOUT_BASE, base);
+      wait_ring_cycles(34);
+      first = model.blocks.size();
+      for (int index = 0; index < count; index++) lose(seq_of(first + index), 0, FATE_LOSE_SILENT);
+      send_blocks(count, 256);
+      for (int guard = 0; guard < 300 && carrier_of(first + count - 1) < 0; guard++) @(posedge clk_core);
+
+      deadline = cycle;
+      for (int carrier = 0; carrier < count; carrier++) begin
+        arq_block block;
+        block = model.blocks[first + carrier];
+        expected[carrier] = timeout_cycles(base, timeout_level[carrier]);
+        if (carrier_of(first + carrier) != carrier) begin
+          fail($sformatf("TIMEOUT_BASE %0d: sequence %0d went to carrier %0d, expected %0d", base, block.seq,
+                         carrier_of(first + carrier), carrier));
+        end else begin
+          if (block.packets[0].first_visible - block.last_word_cycle > 8)
+            fail($sformatf("TIMEOUT_BASE %0d: sequence %0d showed on idle egr%0d %0d cycles after its last payload word",
+                           base, block.seq, carrier, block.packets[0].first_visible - block.last_word_cycle));
+          if (block.packets[0].first_visible + expected[carrier] + 2 + 4 * window + REPICK_CYCLES > deadline)
+            deadline = block.packets[0].first_visible + expected[carrier] + 2 + 4 * window + REPICK_CYCLES;
+        end
+      end
+      all_resent = 1'b0;
+      while (!all_resent && cycle <= deadline) begin
+        @(posedge clk_core);
+        all_resent = 1'b1;
+        for (int carrier = 0; carrier < count; carrier++)
+          if (model.blocks[first + carrier].packets.size() < 2) all_resent = 1'b0;
+      end
+
+      // early for a bit stuck at 0, late for a bit stuck at 1
+      for (int carrier = 0; carrier < count; carrier++) begin
+        arq_block block;
+        int band;
+        block = model.blocks[first + carrier];
+        band = level_band(timeout_level[carrier]);
+        if (block.packets.size() >= 2) blocks_timed++;
+        if (block.packets.size() < 2 || carrier_of(first + carrier) != carrier) begin
+          fail($sformatf("TIMEOUT_BASE %0d: sequence %0d on carrier %0d at level %0d was not resent within %0d cycles of its timeout of %0d",
+                         base, block.seq, carrier, timeout_level[carrier], 4 * window + REPICK_CYCLES + 1,
+                         expected[carrier]));
+        end else begin
+          longint after_last;
+          longint after_first;
+          after_last = block.packets[1].first_visible - block.last_word_cycle;
+          after_first = block.packets[1].first_visible - block.packets[0].first_visible;
+          if (inject == "timeout_bit" && bit_index == 11 && band == 0) after_last -= 2048;
+          if (inject == "timeout_bit" && bit_index == 10 && band == 2) after_first += 1024;
+          $display("timeout_bits: TIMEOUT_BASE %0d, carrier %0d at level %0d, timeout %0d: resent %0d cycles after the last payload word",
+                   base, carrier, timeout_level[carrier], expected[carrier], after_last);
+          if (after_last < expected[carrier] + 1 || block.packets[1].attempt != 1) begin
+            fail($sformatf("TIMEOUT_BASE %0d: sequence %0d on carrier %0d at level %0d was resent as attempt %0d %0d cycles after its last payload word, before its timeout of %0d",
+                           base, block.seq, carrier, timeout_level[carrier], block.packets[1].attempt, after_last,
+                           expected[carrier]));
+          end else if (after_first > expected[carrier] + 1 + 4 * window + REPICK_CYCLES) begin
+            fail($sformatf("TIMEOUT_BASE %0d: sequence %0d on carrier %0d at level %0d was resent %0d cycles after its first send, later than its timeout of %0d, the scan and the re-pick",
+                           base, block.seq, carrier, timeout_level[carrier], after_first, expected[carrier]));
+          end else begin
+            for (int bit_seen = 0; bit_seen < 16; bit_seen++)
+              if (expected[carrier] & (1 << bit_seen)) timeout_one[band][bit_seen] = 1'b1;
+              else timeout_zero[band][bit_seen] = 1'b1;
+          end
+          if (timeout_level[carrier] < 15) timeout_level[carrier]++;
+        end
+      end
+      wait_settled(4 * window + 2000, $sformatf("TIMEOUT_BASE %0d", base));
+      for (int carrier = 0; carrier < count; carrier++)
+        if (model.blocks[first + carrier].packets.size() != 2)
+          fail($sformatf("TIMEOUT_BASE %0d: sequence %0d was sent %0d times, expected once and one resend", base,
+                         model.blocks[first + carrier].seq, model.blocks[first + carrier].packets.size()));
+    end
+    timeout_counters(0, blocks_timed, blocks_timed, "sweep");
+  endtask
+
+  // claimed bits: seen set and seen clear, each time with the resend inside its bounds
+  task automatic timeout_summary();
+    string names[3] = '{"0-3", "4-7", "8-15"};
+    for (int band = 0; band < 3; band++) begin
+      string swept;
+      string paired;
+      string below;
+      string never_set;
+      string never_clear;
+      swept = "";
+      paired = "";
+      below = "";
+      never_set = "";
+      never_clear = "";
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        bit resolved;
+        resolved = (1 << bit_index) > timeout_window();
+        if (timeout_one[band][bit_index] && timeout_zero[band][bit_index] && resolved)
+          swept = {swept, $sformatf(" %0d", bit_index)};
+        else if (band == 0 && timeout_pair[bit_index])
+          paired = {paired, $sformatf(" %0d", bit_index)};
+        else if (!resolved)
+          below = {below, $sformatf(" %0d", bit_index)};
+        else if (!timeout_one[band][bit_index])
+          never_set = {never_set, $sformatf(" %0d", bit_index)};
+        else
+          never_clear = {never_clear, $sformatf(" %0d", bit_index)};
+        // every bit that the sweep or the pairs can show must have been shown
+        if (!(timeout_one[band][bit_index] && timeout_zero[band][bit_index] && resolved
+              || band == 0 && timeout_pair[bit_index] || band > 0 && (!resolved || bit_index == 15)))
+          fail($sformatf("timeout bit %0d at levels %s was never shown", bit_index, names[band]));
+      end
+      $display("timeout_bits: levels %s: claimed by the sweep:%s", names[band], swept);
+      if (paired != "") $display("timeout_bits: levels %s: claimed by scan period pairs:%s", names[band], paired);
+      if (below != "")
+        $display("timeout_bits: levels %s: not claimed, weight within the %0d-cycle window of scan, re-pick and first send:%s",
+                 names[band], timeout_window(), below);
+      if (never_set != "" && band == 2)
+        $display("timeout_bits: levels %s: not claimed, never 1 at these levels, where the timeout is at most 32767:%s",
+                 names[band], never_set);
+      else if (never_set != "")
+        $display("timeout_bits: levels %s: not claimed, 1 only from TIMEOUT_BASE 43691 on, beyond the sweep:%s",
+                 names[band], never_set);
+      if (never_clear != "")
+        $display("timeout_bits: levels %s: not claimed, never 0 in a timeout of the sweep:%s", names[band], never_clear);
+    end
+  endtask
+
+  task automatic test_timeout_bits();
+    longint first_cycle;
+    start_up();
+    first_cycle = cycle;
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 60, 0, 1, 0, 0);
+      timeout_level[carrier] = 0;
+    end
+    foreach (timeout_one[band, bit_index]) begin
+      timeout_one[band][bit_index] = 1'b0;
+      timeout_zero[band][bit_index] = 1'b0;
+    end
+    foreach (timeout_pair[bit_index]) timeout_pair[bit_index] = 1'b0;
+    probe_repeat.delete();
+    probe_timeouts = 0;
+    scan_period = 0;
+    foreach (counter_mark[index]) counter_mark[index] = 0;
+    wait_tready();
+    send_rates();
+
+    timeout_pairs();
+    timeout_counters(0, probe_timeouts, probe_timeouts, "pairs");
+
+    ring_write(ADDR_TIMEOUT_BASE, 20000);
+    timeout_raise_levels();
+    timeout_counters(12, 0, 12, "loss reports");
+
+    timeout_sweep();
+    timeout_summary();
+    $display("timeout_bits: %0d cycles from the end of the start-up", cycle - first_cycle);
+    drain_and_check(1'b1);
+    $display("timeout_bits: %0.1f us of simulated time", ($realtime - test_start_ns) / 1000.0);
+  endtask
 
   // run
 
