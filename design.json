@@ -43,7 +43,7 @@
       "+test=loss",
       "+test=roundtrip,overwrite",
       "+test=collide,loss_reuse",
-      "+test=ring",
+      "+test=ring,report_meets_timeout",
       "+test=core_reset,reset_order",
       "+test=ring_reset,timeout_bits",
       "+test=joint_reset"

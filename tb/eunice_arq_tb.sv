@@ -1387,6 +1387,7 @@ module eunice_arq_tb;
       "new_before_resend": test_new_before_resend();
       "bank_round_robin": test_bank_round_robin();
       "timeout_bits": test_timeout_bits();
+      "report_meets_timeout": test_report_meets_timeout();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4112,6 +4113,217 @@ module eunice_arq_tb;
     $display("timeout_bits: %0d cycles from the end of the start-up", cycle - first_cycle);
     drain_and_check(1'b1);
     $display("timeout_bits: %0.1f us of simulated time", ($realtime - test_start_ns) / 1000.0);
+  endtask
+
+  // loss report against the block's own timeout
+
+  task automatic meet_start_block(int carrier, output int index);
+    for (int other = 0; other < 4; other++) set_rate(other, (other == carrier) ? 128 : 0);
+    wait_cycles(24);
+    index = model.blocks.size();
+    lose(seq_of(index), -1, FATE_LOSE_SILENT);
+    send_blocks(1, 256);
+  endtask
+
+  task automatic meet_wait_attempt(int index, int attempt, int guard, output longint visible);
+    for (int count = 0; count < guard && model.blocks[index].packets.size() <= attempt; count++) @(posedge clk_core);
+    visible = (model.blocks[index].packets.size() > attempt) ? model.blocks[index].packets[attempt].first_visible : -1;
+  endtask
+
+  // back to back reads, each returning the copy held when its address byte entered
+  task automatic meet_read_counters(int addresses[4], output logic [31:0] values[4]);
+    ring_frame frames[4];
+    foreach (addresses[index]) ring_send(8'h00, 8'(addresses[index]), 32'h0, frames[index]);
+    foreach (frames[index]) begin
+      ring_wait(frames[index]);
+      values[index] = {frames[index].reply[5], frames[index].reply[4], frames[index].reply[3], frames[index].reply[2]};
+    end
+  endtask
+
+  // Each block is lost on every attempt and is the only one outstanding.
+  // Attempt 0 times out on its own, so attempt 1 is queued a fixed number of
+  // cycles after a scan visit of the block's slot, and its own timeout falls
+  // the same distance after its word 0 in every block. The report for attempt
+  // 1 is placed at an offset from that timeout.
+  task automatic test_report_meets_timeout();
+    int period;
+    int timeout;
+    int addresses[4] = '{ADDR_RESENDS, 'h4c, ADDR_LOSSES, 'h58};
+    logic [31:0] counts_before[4];
+    logic [31:0] counts_after[4];
+    int offsets[$];
+    int blocks;
+    int index;
+    int visit_gap;
+    int report_latency;
+    int window_cycles;
+    int meets;
+    int timed_out;
+    int given_up;
+    start_up();
+
+    // one and a half scan periods: the timeout of attempt 1 then falls two
+    // periods after its word 0, and a report one period earlier still finds
+    // attempt 1 sent to its end
+    period = window + 1;
+    timeout = 3 * period / 2;
+    ring_write(ADDR_TIMEOUT_BASE, timeout);
+    ring_write(ADDR_RETRY_BASE, 2);
+    ring_write(ADDR_DECAY, 0);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 100, 0, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+
+    // every cycle around the timeout, then every third cycle back to one scan
+    // period before it. The carrier unit alternates which of two events offered
+    // in one cycle goes first, so the same cycle is tried twice.
+    for (int offset = 3; offset >= -3; offset--) offsets.push_back(offset);
+    offsets.push_back(0);
+    for (int offset = -6; offset > -period; offset -= 3) offsets.push_back(offset);
+    blocks = 2 + offsets.size();
+
+    // level reset and counter reads after each block
+    window_cycles = int'(104.0 * RING_PERIOD_NS / period_ns);
+    visit_gap = 0;
+    report_latency = 0;
+    meets = 0;
+    timed_out = 0;
+    given_up = 0;
+    meet_read_counters(addresses, counts_before);
+    meet_start_block(0, index);
+
+    for (int block = 0; block < blocks; block++) begin
+      int carrier;
+      int next_index;
+      int offset;
+      longint first_resend;
+      longint second_resend;
+      longint report_cycle;
+      longint probe_cycle;
+      longint reads_done;
+      longint resends;
+      longint giveups;
+      longint losses;
+      longint timeouts;
+      bit met;
+
+      // block 0 times out on attempt 1 too, block 1 has attempt 1 reported
+      // well before its timeout, the rest are the sweep
+      carrier = block % 4;
+      offset = (block >= 2) ? offsets[block - 2] : 0;
+      meet_wait_attempt(index, 1, 2 * timeout + 4 * window + 400, first_resend);
+      if (first_resend < 0) begin
+        fail($sformatf("sequence %0d was not resent after its first timeout", seq_of(index)));
+        break;
+      end
+      report_cycle = -1;
+      if (block == 1) report_cycle = first_resend + 48;
+      if (block >= 2) begin
+        report_cycle = first_resend + visit_gap - report_latency + offset;
+        if (report_cycle < first_resend + 48) begin
+          fail($sformatf("a report %0d cycles from the timeout would come before attempt 1 of sequence %0d has been sent",
+                         offset, seq_of(index)));
+          break;
+        end
+      end
+      if (report_cycle >= 0) ack_at(report_cycle, carrier, 1'b1, seq_of(index), 32'h1);
+      meet_wait_attempt(index, 2, 2 * timeout + 4 * window + 400, second_resend);
+      if (second_resend < 0) begin
+        fail($sformatf("sequence %0d was not resent after its second loss", seq_of(index)));
+        break;
+      end
+      if (block == 0) visit_gap = int'(second_resend - first_resend);
+      if (block == 1) report_latency = int'(second_resend - report_cycle);
+
+      // carrier level 2 now, so the report on attempt 2 raises it to 3 and
+      // gives the block up at retry base 2; at level 4 it would be resent
+      probe_cycle = second_resend + 40;
+      ack_at(probe_cycle, (carrier + 1) % 4, 1'b1, seq_of(index), 32'h1);
+      while (cycle < probe_cycle + 12) @(posedge clk_core);
+
+      // the counters reach the ring within 64 clk_ring cycles; the next block
+      // may be sent meanwhile, as long as it cannot time out before the reads
+      next_index = -1;
+      reads_done = 0;
+      fork
+        begin
+          longint start;
+          start = ring_cycle;
+          ring_write(ADDR_DECAY, 1);
+          wait_ring_cycles(36);
+          ring_write(ADDR_DECAY, 0);
+          while (ring_cycle < start + 64) @(posedge clk_ring);
+          meet_read_counters(addresses, counts_after);
+          wait_ring_cycles(6);
+          reads_done = cycle;
+        end
+        if (block + 1 < blocks) begin
+          wait_cycles(window_cycles - timeout - 40);
+          meet_start_block((block + 1) % 4, next_index);
+        end
+      join
+      if (next_index >= 0 && model.blocks[next_index].last_word_cycle + timeout + 1 <= reads_done)
+        fail($sformatf("the counter reads of sequence %0d ended at cycle %0d, after the next block could time out",
+                       seq_of(index), reads_done));
+      if (model.blocks[index].packets.size() != 3) begin
+        fail($sformatf("sequence %0d was sent %0d times, so the loss level of carrier %0d rose more than once per loss report or timeout",
+                       seq_of(index), model.blocks[index].packets.size(), carrier));
+        ack_at(cycle + 2, 0, 1'b0, seq_of(index), 32'h1);
+      end
+
+      resends = longint'(counts_after[0]) - longint'(counts_before[0]);
+      giveups = longint'(counts_after[1]) - longint'(counts_before[1]);
+      losses = longint'(counts_after[2]) - longint'(counts_before[2]);
+      timeouts = longint'(counts_after[3]) - longint'(counts_before[3]);
+      counts_before = counts_after;
+
+      // a timeout decided one cycle ahead of the report's own decision met it
+      // in the carrier unit. One decided in the same cycle is no meeting: the
+      // timeout went first, and the ack merge offers a report it was refused
+      // again only two cycles later, when the slot already waits. A report
+      // applied first can have met a timeout too, which the ports cannot show.
+      met = timeouts == 2 && block >= 2 && report_cycle + report_latency - second_resend == 1;
+      if (met) begin
+        meets++;
+        note($sformatf("sequence %0d: report %0d cycles from the timeout, sampled at cycle %0d, met the timeout that resent it at %0d",
+                       seq_of(index), offset, report_cycle, second_resend));
+        if (inject == "meet_resend" && !inject_done) begin
+          resends++;
+          inject_done = 1'b1;
+        end
+      end
+      timed_out += (timeouts == 2);
+      given_up += (giveups == 1 && model.blocks[index].packets.size() == 3);
+
+      if (resends != 2 || giveups != 1 || losses + timeouts != 3 || timeouts < 1)
+        fail($sformatf("sequence %0d, report %0d cycles from the timeout: RESENDS +%0d GIVEUPS +%0d LOSSES +%0d TIMEOUTS +%0d, expected RESENDS +2, GIVEUPS +1 and LOSSES + TIMEOUTS +3",
+                       seq_of(index), offset, resends, giveups, losses, timeouts));
+      else if (block == 0 && timeouts != 2)
+        fail($sformatf("sequence %0d with no report on attempt 1 did not time out", seq_of(index)));
+      else if (block == 1 && timeouts != 1)
+        fail($sformatf("sequence %0d reported lost %0d cycles after attempt 1 was not resent on the report",
+                       seq_of(index), report_cycle - first_resend));
+      else if (block >= 2 && timeouts == 1 && second_resend != report_cycle + report_latency)
+        fail($sformatf("sequence %0d reported lost at cycle %0d was resent at %0d, not %0d cycles after the report as before",
+                       seq_of(index), report_cycle, second_resend, report_latency));
+      else if (block >= 2 && timeouts == 2 && second_resend > report_cycle + report_latency)
+        fail($sformatf("sequence %0d timed out and was resent at %0d, after a report sampled at %0d would have resent it",
+                       seq_of(index), second_resend, report_cycle));
+
+      index = next_index;
+    end
+
+    $display("report meets timeout: %0d blocks, %0d given up at loss level 3; reports from %0d to %0d cycles around the timeout in %0d sweeps, %0d ending in a timeout",
+             blocks, given_up, offsets[$], offsets[0], offsets.size(), timed_out - 1);
+    $display("report meets timeout: timeout resend %0d cycles after word 0 of attempt 1, report resend %0d cycles after the report",
+             visit_gap, report_latency);
+    $display("report meets timeout: decisions met in %0d of %0d sweeps", meets, offsets.size());
+    if (meets == 0) fail("no loss report met its block's timeout in the carrier unit");
+    drain_and_check(1'b1);
   endtask
 
   // run
