@@ -30,3 +30,25 @@ max = 35.9
 [[goal]]
 figure = "cell_area_um2"
 max = 1013000
+
+# planted design faults that the bench must catch
+
+[[fault]]
+name = "mark_prev_stuck"
+patch = "tests/cases/mark_prev_stuck.patch"
+fails = "bench"
+
+[[fault]]
+name = "timeout_bit_stuck"
+patch = "tests/cases/timeout_bit_stuck.patch"
+fails = "bench"
+
+[[fault]]
+name = "bank_fixed_priority"
+patch = "tests/cases/bank_fixed_priority.patch"
+fails = "bench"
+
+[[fault]]
+name = "resend_before_new"
+patch = "tests/cases/resend_before_new.patch"
+fails = "bench"
