@@ -39,14 +39,14 @@
       "+test=latency,new_before_resend",
       "+test=wrap,bank_round_robin",
       "+test=giveup,send_time",
-      "+test=stall,queue_edge",
+      "+test=stall,queue_edge,rate_bits",
       "+test=loss",
       "+test=roundtrip,overwrite",
       "+test=collide,loss_reuse",
-      "+test=ring,report_meets_timeout",
+      "+test=ring,report_meets_timeout,link_bits",
       "+test=core_reset,reset_order",
       "+test=ring_reset,timeout_bits",
-      "+test=joint_reset"
+      "+test=joint_reset,config_transfer"
     ]
   },
   "spec": "doc/plan.rst",

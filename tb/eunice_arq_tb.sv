@@ -1388,6 +1388,9 @@ module eunice_arq_tb;
       "bank_round_robin": test_bank_round_robin();
       "timeout_bits": test_timeout_bits();
       "report_meets_timeout": test_report_meets_timeout();
+      "config_transfer": test_config_transfer();
+      "rate_bits": test_rate_bits();
+      "link_bits": test_link_bits();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4323,6 +4326,208 @@ module eunice_arq_tb;
              visit_gap, report_latency);
     $display("report meets timeout: decisions met in %0d of %0d sweeps", meets, offsets.size());
     if (meets == 0) fail("no loss report met its block's timeout in the carrier unit");
+    drain_and_check(1'b1);
+  endtask
+
+  // a write whose transfer a ring reset cuts
+
+  // clk_core is stopped before the write, so the core cannot take the file that
+  // the ring then offers, and the ring reset clears the request. clk_core runs
+  // again while the ring is still in reset. In the second round clk_ring stops
+  // before the reset and runs again 4 us after clk_core, so the ring's side of
+  // the cut transfer stays as it was while the core runs. The core keeps the
+  // configuration that it held (TIMEOUT_BASE 60000) until it holds the default
+  // file, so blocks that the written 0 would time out at the next scan visit
+  // are not resent before igr_tready rises.
+  task automatic test_config_transfer();
+    start_up();
+    ring_write(ADDR_TIMEOUT_BASE, 60000);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 100, 8, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+
+    for (int round = 0; round < 2; round++) begin
+      int first;
+      longint ready_cycle;
+      longint oldest_wait;
+      first = model.blocks.size();
+      for (int index = 0; index < 4; index++) lose(seq_of(first + index), 0, FATE_LOSE_SILENT);
+      send_blocks(4, 256);
+      for (int guard = 0; guard < 600 && model.blocks[first + 3].complete_sends() == 0; guard++) @(posedge clk_core);
+      if (model.blocks[first + 3].complete_sends() == 0)
+        fail($sformatf("round %0d: the blocks were not sent before the write", round));
+
+      // the last transfer and its acknowledge are over before clk_core stops
+      wait_ring_cycles(40);
+      core_clock_stop();
+      ring_write(ADDR_TIMEOUT_BASE, 0);
+      wait_ring_cycles(4);
+      if (round == 1) ring_clock_stop();
+      fork
+        ring_reset_pulse(12000.0);
+        begin
+          #(50.0 + real'(random.below(20000)) / 1000.0);
+          core_clock_start();
+          if (round == 1) begin
+            #(4000.0);
+            ring_clock_run = 1'b1;
+          end
+        end
+      join
+      wait_tready();
+      ready_cycle = cycle;
+
+      // the default 3072 is held from here on, and it must not have timed out
+      // any of the blocks yet either
+      oldest_wait = ready_cycle - model.blocks[first].last_word_cycle;
+      if (oldest_wait + 40 > 3072)
+        fail($sformatf("round %0d: the first block waited %0d cycles when igr_tready rose, too close to the default timeout",
+                       round, oldest_wait));
+      for (int index = 0; index < 4; index++) begin
+        int attempts;
+        attempts = count_attempts(seq_of(first + index));
+        if (inject == "cut_transfer" && round == 0 && index == 0) attempts++;
+        if (attempts != 1)
+          fail($sformatf("round %0d: sequence %0d was sent %0d times by cycle %0d, when igr_tready rose after a ring reset that cut the transfer of TIMEOUT_BASE 0",
+                         round, seq_of(first + index), attempts, ready_cycle));
+      end
+
+      // the default timeout then resends them, and the far end takes the resends
+      wait_cycles(3072 + 4 * window + 600);
+      for (int index = 0; index < 4; index++)
+        if (last_attempt_of(seq_of(first + index)) != 1)
+          fail($sformatf("round %0d: sequence %0d went up to attempt %0d under the default TIMEOUT_BASE, expected 1",
+                         round, seq_of(first + index), last_attempt_of(seq_of(first + index))));
+      ring_write(ADDR_TIMEOUT_BASE, 60000);
+      wait_ring_cycles(40);
+    end
+    send_blocks(10, 256);
+    drain_and_check(1'b1);
+  endtask
+
+  // carrier availability and block time at every single-bit rate
+
+  task automatic rate_probe(int expected, int rates[4], string what);
+    int index;
+    int carrier;
+    for (int other = 0; other < 4; other++) set_rate(other, rates[other]);
+    wait_cycles(40);
+    index = model.blocks.size();
+    send_blocks(1, 256);
+    for (int guard = 0; guard < 300 && carrier_of(index) < 0; guard++) @(posedge clk_core);
+    carrier = carrier_of(index);
+    if (inject == "rate_pick" && !inject_done) begin
+      carrier = (carrier + 1) % 4;
+      inject_done = 1'b1;
+    end
+    if (carrier != expected)
+      fail($sformatf("%s, rates %0d %0d %0d %0d: the block went to carrier %0d, expected %0d", what, rates[0], rates[1],
+                     rates[2], rates[3], carrier, expected));
+  endtask
+
+  task automatic test_rate_bits();
+    int checked_before;
+    start_up();
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 60, 8, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+      pick_link[carrier] = 0;
+    end
+    wait_tready();
+    send_rates();
+
+    // the pick check follows packets by sequence, so the first one of the
+    // epoch must have named its sequence before it starts
+    send_blocks(2, 256);
+    wait_cycles(300);
+    checked_before = pick_checked;
+    pick_check = 1'b1;
+
+    // each carrier alone: any other pick means its rate was read as 0
+    for (int carrier = 0; carrier < 4; carrier++)
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        int rates[4] = '{0, 0, 0, 0};
+        rates[carrier] = 1 << bit_index;
+        rate_probe(carrier, rates, $sformatf("carrier %0d alone", carrier));
+      end
+
+    // carrier 0 against carrier 1 at a link delay of 65535, since with every
+    // rate 0 carrier 0 is picked anyway
+    ring_write(ADDR_LINK_DELAY0 + 4, 65535);
+    wait_ring_cycles(32);
+    pick_link[1] = 65535;
+    for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+      int rates[4] = '{0, 255, 0, 0};
+      rates[0] = 1 << bit_index;
+      rate_probe(0, rates, "carrier 0 against a distant carrier 1");
+    end
+    ring_write(ADDR_LINK_DELAY0 + 4, 0);
+    wait_ring_cycles(32);
+    pick_link[1] = 0;
+
+    // bursts on a pair, one carrier at a single-bit rate and the next at 255, so
+    // that the block time of the first decides which of the two is earlier
+    for (int carrier = 0; carrier < 4; carrier++)
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        for (int other = 0; other < 4; other++)
+          set_rate(other, (other == carrier) ? 1 << bit_index : (other == (carrier + 1) % 4) ? 255 : 0);
+        wait_cycles(60);
+        send_blocks(6, 256);
+      end
+    wait_cycles(300);
+    pick_check = 1'b0;
+    note($sformatf("carrier pick checked on %0d blocks", pick_checked - checked_before));
+    if (pick_checked - checked_before != 32 + 8 + 4 * 8 * 6)
+      fail($sformatf("carrier pick checked on %0d blocks, expected %0d", pick_checked - checked_before,
+                     32 + 8 + 4 * 8 * 6));
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
+    drain_and_check(1'b1);
+  endtask
+
+  // every bit of every LINK_DELAY decides a pick
+
+  // Carrier c has a link delay of 2^k and the next carrier 2^k - 1, with the
+  // other two unavailable, so the next carrier is earlier by one cycle. Bit k of
+  // c read as 0, or a bit from k up of the next carrier read as 1, turns the pick.
+  task automatic test_link_bits();
+    start_up();
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 60, 8, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      int next;
+      next = (carrier + 1) % 4;
+      for (int other = 0; other < 4; other++) set_rate(other, (other == carrier || other == next) ? 128 : 0);
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        int index;
+        int picked;
+        ring_write(ADDR_LINK_DELAY0 + 4 * carrier, 1 << bit_index);
+        ring_write(ADDR_LINK_DELAY0 + 4 * next, (1 << bit_index) - 1);
+        wait_ring_cycles(32);
+        index = model.blocks.size();
+        send_blocks(1, 256);
+        for (int guard = 0; guard < 300 && carrier_of(index) < 0; guard++) @(posedge clk_core);
+        picked = carrier_of(index);
+        if (inject == "link_pick" && carrier == 0 && bit_index == 0) picked = carrier;
+        if (picked != next)
+          fail($sformatf("LINK_DELAY%0d %0d and LINK_DELAY%0d %0d: the block went to carrier %0d, expected %0d", carrier,
+                         1 << bit_index, next, (1 << bit_index) - 1, picked, next));
+      end
+      ring_write(ADDR_LINK_DELAY0 + 4 * carrier, 0);
+      ring_write(ADDR_LINK_DELAY0 + 4 * next, 0);
+    end
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
+    send_blocks(10, 256);
     drain_and_check(1'b1);
   endtask
 
