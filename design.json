@@ -38,15 +38,15 @@
       "+test=workload",
       "+test=latency,new_before_resend",
       "+test=wrap,bank_round_robin",
-      "+test=giveup,send_time",
+      "+test=giveup,send_time,deep_retry",
       "+test=stall,queue_edge,rate_bits",
       "+test=loss",
       "+test=roundtrip,overwrite",
-      "+test=collide,loss_reuse",
+      "+test=collide,loss_reuse,abort_lanes",
       "+test=ring,report_meets_timeout,link_bits",
       "+test=core_reset,reset_order",
       "+test=ring_reset,timeout_bits",
-      "+test=joint_reset,config_transfer"
+      "+test=joint_reset,config_transfer,held_clock_lanes"
     ]
   },
   "spec": "doc/plan.rst",

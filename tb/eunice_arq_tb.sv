@@ -182,6 +182,7 @@ module eunice_arq_tb;
   int ready_accumulator[4] = '{default: 0};
   bit ready_hold[4] = '{default: 1'b0};
   bit hold_last_word[4] = '{default: 1'b0};
+  int hold_word[4] = '{default: -1};
   arq_packet current_packet[4];
   bit word_held[4] = '{default: 1'b0};
   logic [63:0] held_data[4] = '{default: '0};
@@ -671,9 +672,15 @@ module eunice_arq_tb;
     return current_packet[lane].words.size() == BLOCK_WORDS - 1;
   endfunction
 
+  // tready falls once hold_word words of the packet are taken
+  function automatic bit word_waits(int lane);
+    if (hold_word[lane] < 0 || current_packet[lane] == null) return 1'b0;
+    return current_packet[lane].words.size() == hold_word[lane];
+  endfunction
+
   function automatic void drive_egress_ready();
     for (int lane = 0; lane < 4; lane++) begin
-      if (ready_hold[lane] || last_word_waits(lane)) begin
+      if (ready_hold[lane] || last_word_waits(lane) || word_waits(lane)) begin
         egr_tready[lane] <= 1'b0;
       end else begin
         ready_accumulator[lane] += ready_rate[lane];
@@ -1177,6 +1184,7 @@ module eunice_arq_tb;
     wait_ingress_done();
     for (int lane = 0; lane < 4; lane++) begin
       ready_hold[lane] = 1'b0;
+      hold_word[lane] = -1;
       ready_rate[lane] = 256;
     end
     timeout_wait = model.timeout_high(cycle) + 4 * window + 400;
@@ -1188,6 +1196,12 @@ module eunice_arq_tb;
       if (cycle - quiet_since > 64 && all_acknowledged()) break;
       if (cycle - quiet_since > timeout_wait) break;
     end
+
+    // every packet ends with tlast, an aborted one with the abort word
+    for (int lane = 0; lane < 4; lane++)
+      if (current_packet[lane] != null || inject == "open_packet" && lane == 3)
+        fail($sformatf("egr%0d still holds a packet open %0d cycles into the drain, with egr%0d_tready high",
+                       lane, cycle - drain_start, lane));
     model.sweep_cycle = cycle;
     sweep_acks();
     wait_cycles(40);
@@ -1356,6 +1370,7 @@ module eunice_arq_tb;
       ready_accumulator[lane] = 0;
       ready_hold[lane] = 1'b0;
       hold_last_word[lane] = 1'b0;
+      hold_word[lane] = -1;
       status_rate[lane] = 64;
       status_pending[lane] = -1;
       idle_from[lane].delete();
@@ -1391,6 +1406,9 @@ module eunice_arq_tb;
       "config_transfer": test_config_transfer();
       "rate_bits": test_rate_bits();
       "link_bits": test_link_bits();
+      "deep_retry": test_deep_retry();
+      "abort_lanes": test_abort_lanes();
+      "held_clock_lanes": test_held_clock_lanes();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4528,6 +4546,288 @@ module eunice_arq_tb;
     end
     for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
     send_blocks(10, 256);
+    drain_and_check(1'b1);
+  endtask
+
+  // a loss report decided while every other slot holds attempt 15
+
+  // Blocks in every slot but one are reported lost on attempts 0 to 14, and a
+  // report for the block left at attempt 0 is then decided. A resend with any
+  // attempt but 1 means that another slot's attempt reached the decision. That
+  // block is raised to 15 in turn, and a new block in the slot that an ack
+  // frees is decided the same way, so the first block's slot is covered too.
+  function automatic void check_climb(int index, int top, string what);
+    arq_block block;
+    bit steps;
+    block = model.blocks[index];
+    steps = block.complete_sends() == top + 1;
+    foreach (block.packets[attempt])
+      if (block.packets[attempt].attempt != attempt || inject == "climb" && attempt == top) steps = 1'b0;
+    if (!steps)
+      fail($sformatf("%s: sequence %0d was sent to its end %0d times up to attempt %0d, expected each attempt from 0 to %0d once",
+                     what, block.seq, block.complete_sends(), block.last_attempt(), top));
+  endfunction
+
+  task automatic deep_report(int index, string what);
+    int attempt;
+    ack_at(cycle + 2, index % 4, 1'b1, seq_of(index), 32'h1);
+    for (int guard = 0; guard < 400 && model.blocks[index].packets.size() < 2; guard++) @(posedge clk_core);
+    attempt = (model.blocks[index].packets.size() < 2) ? -1 : model.blocks[index].packets[1].attempt;
+    if (inject == "deep_attempt") attempt = attempt | 8;
+    if (attempt != 1)
+      fail($sformatf("%s: sequence %0d reported lost at attempt 0 was resent with attempt %0d within 400 cycles, expected 1",
+                     what, seq_of(index), attempt));
+  endtask
+
+  task automatic test_deep_retry();
+    int first;
+    int low;
+    int fresh;
+    longint climb_start;
+    start_up();
+    ring_write(ADDR_RETRY_BASE, 15);
+    ring_write(ADDR_TIMEOUT_BASE, 65535);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 60, 8, 32, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+
+    // a decay step in every cycle keeps the loss levels at 0 or 1, so the
+    // timeout stays at 65535 cycles
+    ring_write(ADDR_DECAY, 1);
+    wait_cycles(200);
+    first = model.blocks.size();
+    low = first + window - 1;
+    for (int index = first; index < low; index++) begin
+      lose(seq_of(index), 15, FATE_LOSE_SILENT);
+      lose(seq_of(index), -1, FATE_LOSE_REPORT);
+    end
+    lose(seq_of(low), 0, FATE_LOSE_SILENT);
+    climb_start = cycle;
+    send_blocks(window, 256);
+    for (int guard = 0; guard < 600; guard++) begin
+      int done;
+      done = 0;
+      for (int index = first; index < low; index++) done += (model.blocks[index].complete_sends() == 16);
+      if (done == window - 1) break;
+      wait_cycles(100);
+    end
+    wait_cycles(200);
+    note($sformatf("%0d blocks climbed to attempt 15 in %0d cycles", window - 1, cycle - climb_start));
+    for (int index = first; index < low; index++) check_climb(index, 15, "climb to the retry limit");
+    check_climb(low, 0, "block left at attempt 0");
+
+    lose(seq_of(low), 15, FATE_LOSE_SILENT);
+    lose(seq_of(low), -1, FATE_LOSE_REPORT);
+    deep_report(low, "every other slot at attempt 15");
+    for (int guard = 0; guard < 60 && model.blocks[low].complete_sends() < 16; guard++) wait_cycles(100);
+    wait_cycles(200);
+    check_climb(low, 15, "climb of the block decided first");
+
+    // an ack frees the slot of the first block for a new one
+    ack_at(cycle + 2, 1, 1'b0, seq_of(first), 32'h1);
+    wait_cycles(40);
+    fresh = model.blocks.size();
+    lose(seq_of(fresh), 0, FATE_LOSE_SILENT);
+    send_blocks(1, 256);
+    for (int guard = 0; guard < 400 && model.blocks[fresh].complete_sends() == 0; guard++) @(posedge clk_core);
+    deep_report(fresh, "a new block among slots at attempt 15");
+    wait_cycles(400);
+    sweep_acks();
+    drain_and_check(1'b1);
+  endtask
+
+  // packets aborted on every lane
+
+  // First a block times out while its packet waits on the port, held after a
+  // different word on each lane, so the spare word behind the port is full
+  // when the abort is due. Then the resend of the window base is dropped by
+  // the next allocation, once while it streams with egrN_tready high and once
+  // while it waits on the port.
+  bit abort_case_injected = 1'b0;
+
+  function automatic bit abort_case(bit reached, string what);
+    if (inject == "abort_case" && !abort_case_injected) begin
+      abort_case_injected = 1'b1;
+      reached = 1'b0;
+    end
+    if (!reached) fail($sformatf("%s: the packet was not on its port when the abort was due", what));
+    return reached;
+  endfunction
+
+  function automatic void check_abort(arq_packet packet, string what);
+    bit aborted;
+    aborted = packet.ended && packet.aborted;
+    if (inject == "abort_lane" && packet.lane == 3) aborted = 1'b0;
+    if (!aborted && packet.ended)
+      fail($sformatf("%s: the packet of sequence %0d on egr%0d ended after %0d words without the abort word", what,
+                     packet.seq, packet.lane, packet.words.size()));
+    else if (!aborted)
+      fail($sformatf("%s: the packet of sequence %0d on egr%0d stays open after %0d words", what, packet.seq,
+                     packet.lane, packet.words.size()));
+  endfunction
+
+  task automatic test_abort_lanes();
+    int first;
+    start_up();
+    ring_write(ADDR_TIMEOUT_BASE, 400);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 60, 4, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+
+    // timeout while the packet waits on its port
+    for (int lane = 0; lane < 4; lane++) begin
+      int index;
+      int held;
+      arq_block block;
+      string what;
+      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
+      wait_cycles(40);
+      index = model.blocks.size();
+      held = 2 + 9 * lane;
+      what = $sformatf("timeout with word %0d waiting on egr%0d", held, lane);
+      lose(seq_of(index), 0, FATE_LOSE_SILENT);
+      hold_word[lane] = held;
+      send_blocks(1, 256);
+      for (int guard = 0; guard < 400 && count_attempts(seq_of(index)) < 1; guard++) @(posedge clk_core);
+      block = model.blocks[index];
+      if (block.packets.size() > 0)
+        while (cycle < model.timeout_deadline(block.packets[0].first_visible) + 20) @(posedge clk_core);
+      if (abort_case(block.packets.size() > 0 && block.packets[0].lane == lane && !block.packets[0].ended
+                     && block.packets[0].words.size() == held, what)) begin
+        hold_word[lane] = -1;
+        wait_cycles(300);
+        check_abort(block.packets[0], what);
+      end
+      hold_word[lane] = -1;
+    end
+
+    // drop while the resend streams, then while it waits
+    ring_write(ADDR_TIMEOUT_BASE, 60000);
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
+    wait_cycles(600);
+    first = model.blocks.size();
+    for (int index = 0; index < window + 8; index++) lose(seq_of(first + index), -1, FATE_LOSE_SILENT);
+    send_blocks(window, 256);
+    for (int guard = 0; guard < 2000 && model.blocks[first + window - 1].complete_sends() == 0; guard++)
+      @(posedge clk_core);
+    for (int step = 0; step < 8; step++) begin
+      int lane;
+      int words;
+      arq_block block;
+      string what;
+      lane = step % 4;
+      words = (step < 4) ? 3 : 9 * lane;
+      what = (step < 4) ? $sformatf("drop while streaming on egr%0d", lane)
+                        : $sformatf("drop with word %0d waiting on egr%0d", words, lane);
+      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
+      wait_cycles(40);
+      block = model.blocks[first + step];
+      if (step >= 4) hold_word[lane] = words;
+      ack_at(cycle + 2, lane, 1'b1, block.seq, 32'h1);
+      for (int guard = 0; guard < 300 && !(block.packets.size() == 2 && block.packets[1].words.size() >= words);
+           guard++)
+        @(posedge clk_core);
+      if (block.packets.size() == 2 && block.packets[1].lane == lane && !block.packets[1].ended) begin
+        offer_blocks(1, 256);
+        wait_cycles(60);
+        hold_word[lane] = -1;
+        wait_ingress_done();
+        wait_cycles(200);
+      end
+
+      // the allocation must have met the packet on its port
+      if (abort_case(block.packets.size() == 2 && block.packets[1].lane == lane
+                     && block.reuse_cycle <= block.packets[1].finish, what))
+        check_abort(block.packets[1], what);
+      hold_word[lane] = -1;
+    end
+    sweep_acks();
+    wait_cycles(200);
+    drain_and_check(1'b1);
+  endtask
+
+  // All four lanes stream a packet, with reads in flight, when clk_core stops.
+  // Both resets are applied and released in test mode with both clocks
+  // stopped, so the first edge after them meets each lane as the reset alone
+  // left it, and every lane must then send whole packets again.
+  task automatic test_held_clock_lanes();
+    int first;
+    start_up();
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 100, 8, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+
+    // two blocks on each lane behind a held port, then every port released at once
+    for (int lane = 0; lane < 4; lane++) begin
+      ready_hold[lane] = 1'b1;
+      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
+      wait_cycles(40);
+      send_blocks(2, 256);
+    end
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
+    wait_cycles(20);
+    for (int lane = 0; lane < 4; lane++) ready_hold[lane] = 1'b0;
+    for (int guard = 0; guard < 100; guard++) begin
+      int streaming;
+      streaming = 0;
+      for (int lane = 0; lane < 4; lane++)
+        streaming += (current_packet[lane] != null && current_packet[lane].words.size() >= 6);
+      if (streaming == 4) break;
+      @(posedge clk_core);
+    end
+    core_clock_stop();
+    for (int lane = 0; lane < 4; lane++) begin
+      int words;
+      words = (current_packet[lane] == null) ? 0 : current_packet[lane].words.size();
+      if (inject == "stream_stop" && lane == 2) words = 0;
+      if (words < 6 || words > 20)
+        fail($sformatf("egr%0d had %0d words of its packet taken when clk_core stopped, expected 6 to 20", lane, words));
+    end
+    ring_clock_stop();
+    test_mode = 1'b1;
+    joint_reset_pulse(RESET_MIN_NS, 0.0);
+    wait_ns(10.0 + real'(random.below(20000)) / 1000.0);
+    core_clock_start();
+    wait_cycles(4);
+    ring_clock_run = 1'b1;
+    wait_ring_cycles(6);
+    test_mode = 1'b0;
+
+    // three blocks on each lane
+    wait_tready();
+    send_rates();
+    first = model.blocks.size();
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
+      wait_cycles(40);
+      send_blocks(3, 256);
+    end
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
+    wait_cycles(600);
+    for (int lane = 0; lane < 4; lane++) begin
+      int sent;
+      sent = 0;
+      for (int index = first; index < model.blocks.size(); index++)
+        foreach (model.blocks[index].packets[attempt])
+          if (model.blocks[index].packets[attempt].lane == lane && model.blocks[index].packets[attempt].ended
+              && !model.blocks[index].packets[attempt].aborted)
+            sent++;
+      if (inject == "lane_silent" && lane == 2) sent = 0;
+      if (sent < 3)
+        fail($sformatf("egr%0d sent %0d whole packets after the reset with clk_core stopped, expected 3", lane, sent));
+    end
     drain_and_check(1'b1);
   endtask
 
