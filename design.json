@@ -42,11 +42,11 @@
       "+test=stall,queue_edge,rate_bits",
       "+test=loss",
       "+test=roundtrip,overwrite",
-      "+test=collide,loss_reuse,abort_lanes",
-      "+test=ring,report_meets_timeout,link_bits",
+      "+test=collide,loss_reuse,abort_lanes,base_wrap_4",
+      "+test=ring,report_meets_timeout,link_bits,base_wrap_1",
       "+test=core_reset,reset_order",
-      "+test=ring_reset,timeout_bits",
-      "+test=joint_reset,config_transfer,held_clock_lanes"
+      "+test=ring_reset,timeout_bits,base_wrap_2",
+      "+test=joint_reset,config_transfer,held_clock_lanes,base_wrap_3,base_wrap_5"
     ]
   },
   "spec": "doc/plan.rst",

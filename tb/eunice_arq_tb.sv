@@ -1409,6 +1409,11 @@ module eunice_arq_tb;
       "deep_retry": test_deep_retry();
       "abort_lanes": test_abort_lanes();
       "held_clock_lanes": test_held_clock_lanes();
+      "base_wrap_1": test_base_wrap(0);
+      "base_wrap_2": test_base_wrap(1);
+      "base_wrap_3": test_base_wrap(2);
+      "base_wrap_4": test_base_wrap(3);
+      "base_wrap_5": test_base_wrap(4);
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -4828,6 +4833,105 @@ module eunice_arq_tb;
       if (sent < 3)
         fail($sformatf("egr%0d sent %0d whole packets after the reset with clk_core stopped, expected 3", lane, sent));
     end
+    drain_and_check(1'b1);
+  endtask
+
+  // window base across the slot wrap
+
+  // The window base crosses the slot wrap when the block in the last slot is
+  // released while only blocks in lower slots are outstanding. Each pass holds
+  // the block in slot W - 1, lets the far end acknowledge the blocks in slots 0
+  // to s - 1 that follow it, and holds the blocks in slots s and s + 1. The ack
+  // of the slot W - 1 block then moves the base to slot s, and a loss report
+  // for that block must still resend it. Slot s + 1 is held so that a base that
+  // skips slot s lands on a busy slot rather than an empty window.
+  // A pass takes the slot counter once round the window, so slots 0 to W - 2
+  // are shared out between the parts. No base lies above slot W - 1. The slot
+  // counter starts at 0 at the joint reset, as in the bank check, and from any
+  // other start the passes would cross the wrap at other slots.
+  localparam int BASE_WRAP_PARTS = 5;
+
+  task automatic test_base_wrap(int part);
+    int share;
+    int first_slot;
+    int end_slot;
+    int offered;
+    int released;
+    int resent;
+    start_up();
+    ring_write(ADDR_TIMEOUT_BASE, 60000);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 100, 8, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+    share = (window - 1 + BASE_WRAP_PARTS - 1) / BASE_WRAP_PARTS;
+    first_slot = part * share;
+    end_slot = (first_slot + share < window - 1) ? first_slot + share : window - 1;
+
+    offered = 0;
+    released = 0;
+    resent = 0;
+    for (int slot = first_slot; slot < end_slot; slot++) begin
+      int high;
+      int held;
+      bit next_held;
+      bit ready;
+      longint report;
+      bit was_resent;
+      high = (slot - first_slot + 1) * window - 1;
+      held = high + 1 + slot;
+      next_held = slot + 1 < window - 1;
+      lose(seq_of(high), -1, FATE_LOSE_SILENT);
+      lose(seq_of(held), 0, FATE_LOSE_SILENT);
+      if (next_held) lose(seq_of(held + 1), -1, FATE_LOSE_SILENT);
+
+      // ingress runs on up to slot W - 2, so that the next block in the last
+      // slot waits for the check, and the last pass stops after slot s + 1
+      begin
+        int upto;
+        upto = (slot + 1 < end_slot) ? high + window : held + 2;
+        if (upto > high + window) upto = high + window;
+        offer_blocks(upto - offered, 256);
+        offered = upto;
+      end
+
+      // everything before slot s released but the last-slot block, and the
+      // blocks in slots s and s + 1 outstanding, with slot s sent to its end
+      ready = 1'b0;
+      for (int guard = 0; guard < 2 * window * PAYLOAD_WORDS && !ready; guard++) begin
+        @(posedge clk_core);
+        while (released < held && (released == high || model.blocks.size() > released
+               && model.blocks[released].acks.size() > 0 && model.blocks[released].acks[0] + 4 < cycle))
+          released++;
+        ready = released == held && model.blocks.size() > held + next_held
+                && model.blocks[held].complete_sends() > 0 && model.blocks[held].packets[0].finish + 8 < cycle;
+      end
+      if (!ready) begin
+        fail($sformatf("base wrap to slot %0d: the blocks before sequence %0d were not released, or it was not sent, within %0d cycles",
+                       slot, seq_of(held), 2 * window * PAYLOAD_WORDS));
+        break;
+      end
+
+      // the base moves from the last slot to slot s, which must be in the window
+      ack_at(cycle + 2, 0, 1'b0, seq_of(high), 32'h1);
+      report = cycle + 6;
+      ack_at(report, 1, 1'b1, seq_of(held), 32'h1);
+      for (int guard = 0; guard < 600 && count_attempts(seq_of(held)) < 2; guard++) @(posedge clk_core);
+      was_resent = count_attempts(seq_of(held)) >= 2;
+      if (inject == "base_wrap" && slot == first_slot) was_resent = 1'b0;
+      if (!was_resent)
+        fail($sformatf("sequence %0d in slot %0d was not resent after its loss report at cycle %0d, once the window base had crossed the slot wrap to it",
+                       seq_of(held), slot, report));
+      else
+        resent++;
+      if (next_held) ack_at(cycle + 2, 2, 1'b0, seq_of(held + 1), 32'h1);
+    end
+    note($sformatf("base wrap: window base crossed the slot wrap to slots %0d to %0d, %0d of %0d resent after a loss report",
+                   first_slot, end_slot - 1, resent, end_slot - first_slot));
+    if (resent != end_slot - first_slot) fail("the window base did not cross the slot wrap to every slot of the part");
     drain_and_check(1'b1);
   endtask
 
