@@ -3547,17 +3547,22 @@ module eunice_arq_tb;
 
   // reads of one bank by several lanes
 
-  // Each lane in turn takes a block of one bank with its tready low, so that it
+  // Each lane in turn takes a block of its bank with its tready low, so that it
   // reads the bank alone until its skid buffer is full and then waits with word
-  // 0 on its port. The lane served last is the last one filled, or a lane that
-  // then sends a whole block of that bank. With ingress paused, every tready
-  // rises in one cycle, and from the first word that the lanes no longer take
-  // together, the bank must serve them in turn from the lane after that one.
+  // 0 on its port. The lane served last on a bank is the last one filled from
+  // it, or a lane that then sends a whole block of that bank. With ingress
+  // paused, every tready rises in one cycle, and from the first word that the
+  // lanes of one bank no longer take together, the bank must serve them in turn
+  // from the lane after that one.
   task automatic test_bank_round_robin();
-    int orders[5][4] = '{'{0, 1, 2, 3}, '{3, 0, 2, 1}, '{2, 0, 3, -1}, '{1, 3, 0, -1}, '{3, 1, 0, 2}};
-    int presets[5] = '{-1, -1, 1, -1, -1};
+    int orders[8][4] = '{'{0, 1, 2, 3}, '{3, 0, 2, 1}, '{2, 0, 3, -1}, '{1, 3, 0, -1}, '{3, 1, 0, 2},
+                         '{0, 3, 2, -1}, '{1, 2, 3, 0}, '{2, 1, 3, -1}};
+    int presets[8] = '{-1, -1, 1, -1, -1, -1, -1, -1};
     int bank_count;
     int first_index;
+    int period;
+    bit covered[8][4];
+    bit crowded[8];
     start_up();
     ring_write(ADDR_TIMEOUT_BASE, 60000);
     for (int carrier = 0; carrier < 4; carrier++) begin
@@ -3569,79 +3574,61 @@ module eunice_arq_tb;
     send_rates();
     bank_count = window / 16;
     first_index = model.blocks.size();
+    foreach (covered[bank, lane]) covered[bank][lane] = 1'b0;
+    foreach (crowded[bank]) crowded[bank] = 1'b0;
 
-    foreach (orders[scenario]) begin
-      int lanes[$];
-      int blocks[$];
-      int served_last;
+    // every pointer position of every bank, two banks at a time
+
+    // Lanes s+1 and s are filled from one bank, and lanes s+3 and s+2 from the
+    // next. Only a pointer at s serves s+1 ahead of s, so any other value that
+    // the pointer takes while its bank idles changes the order. The blocks
+    // between go out whole on lane s and read neither bank, and each round ends
+    // on the first bank of the next. The rounds come back to bank 0 after half
+    // the bank count, or after the whole count when it is odd, and s then steps.
+    period = (bank_count % 2 == 0) ? bank_count / 2 : bank_count;
+    for (int round = 0; round < 2 * bank_count; round++) begin
+      int served;
       int bank;
-      longint release_cycle;
-      for (int position = 0; position < 4; position++)
-        if (orders[scenario][position] >= 0) lanes.push_back(orders[scenario][position]);
+      int lanes[$];
+      int banks[$];
+      served = round / period;
+      bank = (2 * round) % bank_count;
+      lanes = '{(served + 1) % 4, (served + 3) % 4, served, (served + 2) % 4};
+      banks = '{bank, (bank + 1) % bank_count, bank, (bank + 1) % bank_count};
+      contend(lanes, banks, -1, covered, crowded);
+    end
+
+    // three and four lanes on one bank, one case for each bank
+    for (int scenario = 0; scenario < bank_count; scenario++) begin
+      int lanes[$];
+      int banks[$];
+      int bank;
       bank = model.blocks.size() % bank_count;
-
-      // fill each lane from the bank, with the blocks between on that lane first
-      foreach (lanes[position]) begin
-        int lane;
-        int fillers;
-        lane = lanes[position];
-        for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
-        wait_cycles(40);
-        fillers = (bank - model.blocks.size() % bank_count + bank_count) % bank_count;
-        if (fillers > 0) begin
-          int last;
-          last = model.blocks.size() + fillers - 1;
-          send_blocks(fillers, 256);
-          for (int guard = 0; guard < 1000 && model.blocks[last].complete_sends() == 0; guard++) @(posedge clk_core);
-          wait_cycles(8);
+      for (int position = 0; position < 4; position++)
+        if (orders[scenario][position] >= 0) begin
+          lanes.push_back(orders[scenario][position]);
+          banks.push_back(bank);
         end
-        ready_hold[lane] = 1'b1;
-        blocks.push_back(model.blocks.size());
-        send_blocks(1, 256);
-        wait_cycles(60);
-      end
-      served_last = lanes[lanes.size() - 1];
+      contend(lanes, banks, presets[scenario], covered, crowded);
+    end
 
-      // a whole block of the bank on another lane moves the pointer there
-      if (presets[scenario] >= 0) begin
-        int preset;
-        preset = model.blocks.size() + (bank - model.blocks.size() % bank_count + bank_count) % bank_count;
-        for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == presets[scenario]) ? 128 : 0);
-        wait_cycles(40);
-        send_blocks(preset - model.blocks.size() + 1, 256);
-        for (int guard = 0; guard < 1000 && model.blocks[preset].complete_sends() == 0; guard++) @(posedge clk_core);
-        if (model.blocks[preset].complete_sends() != 1 || model.blocks[preset].packets[0].lane != presets[scenario])
-          fail($sformatf("sequence %0d of bank %0d did not go out whole on egr%0d", seq_of(preset), bank,
-                         presets[scenario]));
-        served_last = presets[scenario];
-      end
-
-      wait_cycles(20);
-      release_cycle = cycle;
-      if (ingress_last_accept + 40 > release_cycle)
-        fail($sformatf("ingress took a word at cycle %0d, too close to the release of the lanes at %0d",
-                       ingress_last_accept, release_cycle));
-      foreach (blocks[position])
-        if (model.blocks[blocks[position]].first_start() >= release_cycle)
-          fail($sformatf("sequence %0d of bank %0d did not wait on egr%0d with word 0 shown before the release",
-                         seq_of(blocks[position]), bank, lanes[position]));
-      foreach (lanes[position]) ready_hold[lanes[position]] = 1'b0;
-      for (int guard = 0; guard < 1000 && model.blocks[blocks[blocks.size() - 1]].complete_sends() == 0; guard++)
-        @(posedge clk_core);
-      wait_cycles(200);
-      check_round_robin(bank, lanes, blocks, served_last);
+    for (int bank = 0; bank < bank_count; bank++) begin
+      for (int lane = 0; lane < 4; lane++)
+        if (!covered[bank][lane]) fail($sformatf("the order of bank %0d was never checked with egr%0d served last", bank, lane));
+      if (!crowded[bank]) fail($sformatf("the order of bank %0d was never checked with three or four lanes", bank));
     end
     for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
     wait_cycles(400);
 
     // a stale entry reads its bank before the lane discards it, which the ports
     // never show, so every block of the test must have been outstanding until
-    // its packet started, and nothing may have been resent, dropped or timed out
+    // its packet started and kept its slot until acknowledged, and nothing may
+    // have been resent, dropped or timed out
     for (int index = first_index; index < model.blocks.size(); index++) begin
       arq_block block;
       block = model.blocks[index];
       if (block.packets.size() != 1 || block.complete_sends() != 1 || block.last_attempt() != 0
-          || block.first_ack() <= block.packets[0].first_visible || block.reuse_cycle != NEVER)
+          || block.first_ack() <= block.packets[0].first_visible || block.reuse_cycle < block.first_ack())
         fail($sformatf("sequence %0d was not sent once from an entry that stayed current, so a stale entry may have moved the round robin",
                        block.seq));
     end
@@ -3659,11 +3646,121 @@ module eunice_arq_tb;
     drain_and_check(1'b1);
   endtask
 
+  // Fills the lanes in order, each from its own bank with the blocks between
+  // sent whole on that lane first, then releases them together and checks the
+  // order of every bank that was read. A preset lane then sends a whole block of
+  // the last bank before the release.
+  task automatic contend(int lanes[$], int banks[$], int preset, ref bit covered[8][4], ref bit crowded[8]);
+    int bank_count;
+    int blocks[$];
+    int preset_block;
+    longint release_cycle;
+    bank_count = window / 16;
+    preset_block = -1;
+
+    // fill each lane from its bank
+    foreach (lanes[position]) begin
+      int lane;
+      int fillers;
+      lane = lanes[position];
+      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
+      wait_cycles(12);
+      fillers = (banks[position] - model.blocks.size() % bank_count + bank_count) % bank_count;
+      if (fillers > 0) begin
+        int last;
+        last = model.blocks.size() + fillers - 1;
+        send_blocks(fillers, 256);
+        for (int guard = 0; guard < 1000 && model.blocks[last].complete_sends() == 0; guard++) @(posedge clk_core);
+        wait_cycles(8);
+      end
+      ready_hold[lane] = 1'b1;
+      blocks.push_back(model.blocks.size());
+      send_blocks(1, 256);
+      wait_cycles(16);
+    end
+
+    // a whole block of the bank on another lane moves the pointer there
+    if (preset >= 0) begin
+      int bank;
+      bank = banks[banks.size() - 1];
+      preset_block = model.blocks.size() + (bank - model.blocks.size() % bank_count + bank_count) % bank_count;
+      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == preset) ? 128 : 0);
+      wait_cycles(12);
+      send_blocks(preset_block - model.blocks.size() + 1, 256);
+      for (int guard = 0; guard < 1000 && model.blocks[preset_block].complete_sends() == 0; guard++) @(posedge clk_core);
+      if (model.blocks[preset_block].complete_sends() != 1 || model.blocks[preset_block].packets[0].lane != preset) begin
+        fail($sformatf("sequence %0d of bank %0d did not go out whole on egr%0d", seq_of(preset_block), bank, preset));
+        preset_block = -1;
+      end
+    end
+
+    // The lane served last fills its skid buffer within a few cycles of word 0,
+    // so 40 cycles from word 0 or from the preset's last word leave the bank
+    // idle long enough to show that its pointer holds.
+    for (int guard = 0; guard < 1000; guard++) begin
+      bit settled;
+      settled = (cycle >= ingress_last_accept + 40);
+      foreach (blocks[position])
+        if (cycle < model.blocks[blocks[position]].first_start() + 40) settled = 1'b0;
+      if (preset_block >= 0 && cycle < model.blocks[preset_block].packets[0].finish + 40) settled = 1'b0;
+      if (settled) break;
+      @(posedge clk_core);
+    end
+    release_cycle = cycle;
+    if (ingress_last_accept + 40 > release_cycle)
+      fail($sformatf("ingress took a word at cycle %0d, too close to the release of the lanes at %0d",
+                     ingress_last_accept, release_cycle));
+    foreach (blocks[position]) begin
+      longint shown;
+      shown = model.blocks[blocks[position]].first_start();
+      if (inject == "hold" && !inject_done && position == blocks.size() - 1) begin
+        shown = release_cycle - 1;
+        inject_done = 1'b1;
+      end
+      if (shown + 40 > release_cycle)
+        fail($sformatf("sequence %0d of bank %0d did not wait on egr%0d with word 0 shown 40 cycles before the release",
+                       seq_of(blocks[position]), banks[position], lanes[position]));
+    end
+    foreach (lanes[position]) ready_hold[lanes[position]] = 1'b0;
+    for (int guard = 0; guard < 1000; guard++) begin
+      bit done;
+      done = 1'b1;
+      foreach (blocks[position]) if (model.blocks[blocks[position]].complete_sends() == 0) done = 1'b0;
+      if (done) break;
+      @(posedge clk_core);
+    end
+    wait_cycles(8);
+
+    // each bank's lanes in the order filled
+    for (int bank = 0; bank < bank_count; bank++) begin
+      int bank_lanes[$];
+      int bank_blocks[$];
+      int served_last;
+      foreach (banks[position])
+        if (banks[position] == bank) begin
+          bank_lanes.push_back(lanes[position]);
+          bank_blocks.push_back(blocks[position]);
+        end
+      if (bank_lanes.size() == 0) continue;
+      served_last = bank_lanes[bank_lanes.size() - 1];
+      if (preset >= 0 && bank == banks[banks.size() - 1]) begin
+        if (preset_block < 0) continue;
+        served_last = preset;
+      end
+      if (check_round_robin(bank, bank_lanes, bank_blocks, served_last)) begin
+        covered[bank][served_last] = 1'b1;
+        if (bank_lanes.size() >= 3) crowded[bank] = 1'b1;
+      end
+    end
+  endtask
+
+  bit round_robin_swapped[2] = '{default: 1'b0};
+
   // Words that the lanes take in one cycle came from their skid buffers. From
   // the first word that they take apart, each word was read from the bank in
   // its own cycle and shows a fixed number of edges after its grant, so the
   // port order is the grant order.
-  function automatic void check_round_robin(int bank, int lanes[$], int blocks[$], int served_last);
+  function automatic bit check_round_robin(int bank, int lanes[$], int blocks[$], int served_last);
     int count;
     int expected[$];
     longint cycles[4][BLOCK_WORDS];
@@ -3683,7 +3780,7 @@ module eunice_arq_tb;
           || block.packets[0].word_cycles.size() != BLOCK_WORDS) begin
         fail($sformatf("sequence %0d of bank %0d was not sent once to its end on egr%0d", block.seq, bank,
                        lanes[position]));
-        return;
+        return 1'b0;
       end
       for (int word = 0; word < BLOCK_WORDS; word++) cycles[position][word] = block.packets[0].word_cycles[word];
     end
@@ -3695,14 +3792,14 @@ module eunice_arq_tb;
     if (apart <= 0) begin
       fail($sformatf("lanes %s took the words of bank %0d %s, so they never contended for it",
                      lane_list(lanes), bank, (apart == 0) ? "apart from word 0 on" : "all together"));
-      return;
+      return 1'b0;
     end
-    if (inject == "round_robin" && !inject_done) begin
+    if (inject == "round_robin" && !round_robin_swapped[count >= 3]) begin
       longint swapped;
       swapped = cycles[expected[0]][apart];
       cycles[expected[0]][apart] = cycles[expected[1]][apart];
       cycles[expected[1]][apart] = swapped;
-      inject_done = 1'b1;
+      round_robin_swapped[count >= 3] = 1'b1;
     end
 
     // merge the lanes' words from there in port order
@@ -3722,25 +3819,26 @@ module eunice_arq_tb;
             && cycles[position][next_word[position]] == cycles[pick][next_word[pick]]) begin
           fail($sformatf("egr%0d and egr%0d took words %0d and %0d of bank %0d in one cycle after they had been apart",
                          lanes[pick], lanes[position], next_word[pick], next_word[position], bank));
-          return;
+          return 1'b0;
         end
       if (served < 2 * count) order = $sformatf("%s %0d", order, lanes[pick]);
       if (pick != expected[served % count]) begin
         fail($sformatf("bank %0d served egr%0d where round robin after egr%0d gives egr%0d, at word %0d (port order from word %0d:%s)",
                        bank, lanes[pick], served_last, lanes[expected[served % count]], next_word[pick], apart, order));
-        return;
+        return 1'b0;
       end
       if (next_word[pick] > apart && cycles[pick][next_word[pick]] - cycles[pick][next_word[pick] - 1] != count) begin
         fail($sformatf("egr%0d took word %0d of bank %0d %0d cycles after word %0d, with %0d lanes reading the bank in turn",
                        lanes[pick], next_word[pick], bank, cycles[pick][next_word[pick]] - cycles[pick][next_word[pick] - 1],
                        next_word[pick] - 1, count));
-        return;
+        return 1'b0;
       end
       next_word[pick]++;
       served++;
     end
     note($sformatf("bank %0d: lanes %s filled in that order, egr%0d served last, port order from word %0d:%s ...",
                    bank, lane_list(lanes), served_last, apart, order));
+    return 1'b1;
   endfunction
 
   function automatic string lane_list(int lanes[$]);
