@@ -42,7 +42,7 @@
       "+test=stall,queue_edge,rate_bits",
       "+test=loss",
       "+test=roundtrip,overwrite",
-      "+test=collide,loss_reuse,abort_lanes,base_wrap_4",
+      "+test=collide,loss_reuse,abort_lanes,base_wrap_4,timeout_carriers",
       "+test=ring,report_meets_timeout,link_bits,base_wrap_1",
       "+test=core_reset,reset_order",
       "+test=ring_reset,timeout_bits,base_wrap_2",

@@ -1414,6 +1414,7 @@ module eunice_arq_tb;
       "base_wrap_3": test_base_wrap(2);
       "base_wrap_4": test_base_wrap(3);
       "base_wrap_5": test_base_wrap(4);
+      "timeout_carriers": test_timeout_carriers();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -3858,11 +3859,14 @@ module eunice_arq_tb;
   int timeout_level[4];
   bit timeout_one[3][16];
   bit timeout_zero[3][16];
-  bit timeout_pair[16];
+  bit timeout_pair[4][16];
   int probe_repeat[int];
   int probe_timeouts = 0;
   int probe_shift = 0;
+  int probe_carrier = 2;
   int scan_period = 0;
+  int scan_step = 0;
+  string timeout_test = "timeout_bits";
 
   function automatic int timeout_window();
     return 4 * window + REPICK_CYCLES + 8;
@@ -3898,6 +3902,7 @@ module eunice_arq_tb;
       counter_mark[index] = value;
     end
     if (inject == "timeout_bit" && what == "sweep") change[1]++;
+    if (inject == "timeout_carrier" && what == "set bits") change[1]++;
     if (change[0] != expected[0] || change[1] != expected[1] || change[2] != expected[2])
       fail($sformatf("%s: LOSSES +%0d, TIMEOUTS +%0d, RESENDS +%0d, expected +%0d, +%0d, +%0d", what, change[0],
                      change[1], change[2], expected[0], expected[1], expected[2]));
@@ -3937,6 +3942,16 @@ module eunice_arq_tb;
                      timeout, seq, block.packets.size(), first + 1));
       return;
     end
+    foreach (block.packets[attempt]) begin
+      int lane;
+      lane = block.packets[attempt].lane;
+      if (inject == "timeout_carrier" && probe_carrier == 3 && timeout >= 2 * scan_period && attempt == 1) lane = 0;
+      if (lane != probe_carrier) begin
+        fail($sformatf("timeout %0d: attempt %0d of sequence %0d went to carrier %0d, expected carrier %0d, the only one with a rate",
+                       timeout, attempt, seq, lane, probe_carrier));
+        return;
+      end
+    end
     if (block.packets[1].first_visible - block.last_word_cycle < timeout + 1)
       fail($sformatf("timeout %0d: sequence %0d was resent %0d cycles after its last payload word", timeout, seq,
                      block.packets[1].first_visible - block.last_word_cycle));
@@ -3964,39 +3979,56 @@ module eunice_arq_tb;
 
   // the smallest timeout that waits for a second scan visit, then each low bit
   // clear and set on either side of a step, with the level held at 0 or 1
-  task automatic timeout_pairs();
+  task automatic timeout_pairs(int carrier);
     int low;
     int high;
     int step;
     int repeats;
     ring_write(ADDR_DECAY, 1);
-    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == 2) ? 64 : 0);
+    for (int other = 0; other < 4; other++) set_rate(other, (other == carrier) ? 64 : 0);
     wait_cycles(60);
+    probe_repeat.delete();
+    probe_carrier = carrier;
 
-    timeout_probe(0, repeats);
-    if (scan_period < 1) return;
-    timeout_probe(scan_period, repeats);
-    if (repeats != 2) begin
-      fail($sformatf("a timeout of one scan period (%0d cycles) waited %0d periods", scan_period, repeats));
-      return;
+    // the step found on another carrier is tried first
+    step = -1;
+    if (scan_step > 0) begin
+      int repeats_below;
+      timeout_probe(scan_step - 1, repeats_below);
+      timeout_probe(scan_step, repeats);
+      if (repeats_below == 1 && repeats == 2) step = scan_step;
     end
-    low = 0;
-    high = scan_period;
-    while (high - low > 1) begin
-      int middle;
-      middle = (low + high) / 2;
-      timeout_probe(middle, repeats);
-      if (repeats == 1) begin
-        low = middle;
-      end else if (repeats == 2) begin
-        high = middle;
-      end else begin
-        fail($sformatf("timeout %0d, below one scan period, waited %0d periods", middle, repeats));
+
+    if (step < 0) begin
+      timeout_probe(0, repeats);
+      if (scan_period < 1) return;
+      timeout_probe(scan_period, repeats);
+      if (repeats != 2) begin
+        fail($sformatf("carrier %0d: a timeout of one scan period (%0d cycles) waited %0d periods of the scan's visits to a lone block",
+                       carrier, scan_period, repeats));
         return;
       end
+      low = 0;
+      high = scan_period;
+      while (high - low > 1) begin
+        int middle;
+        middle = (low + high) / 2;
+        timeout_probe(middle, repeats);
+        if (repeats == 1) begin
+          low = middle;
+        end else if (repeats == 2) begin
+          high = middle;
+        end else begin
+          fail($sformatf("carrier %0d: timeout %0d, below one scan period, waited %0d periods of the scan's visits to a lone block",
+                         carrier, middle, repeats));
+          return;
+        end
+      end
+      step = high;
+      scan_step = step;
     end
-    step = high;
-    $display("timeout_bits: scan period %0d cycles, a second visit from timeout %0d", scan_period, step);
+    $display("%s: carrier %0d: scan period %0d cycles, a second visit from timeout %0d", timeout_test, carrier,
+             scan_period, step);
 
     for (int bit_index = 0; (1 << bit_index) <= timeout_window(); bit_index++) begin
       int weight;
@@ -4022,23 +4054,24 @@ module eunice_arq_tb;
         continue;
       end
       timeout_probe(below, repeats_low);
-      if (inject == "timeout_bit" && bit_index == 2) begin
+      if (inject == "timeout_bit" && carrier == 2 && bit_index == 2
+          || inject == "timeout_carrier" && carrier == 1 && bit_index == 3) begin
         probe_repeat.delete(below + weight);
         probe_shift = 1 - scan_period;
       end
       timeout_probe(below + weight, repeats_high);
       if (repeats_low != expected_repeats(below, step) || repeats_high != expected_repeats(below + weight, step))
-        fail($sformatf("bit %0d: timeouts %0d and %0d waited %0d and %0d scan periods, expected %0d and %0d",
-                       bit_index, below, below + weight, repeats_low, repeats_high, expected_repeats(below, step),
-                       expected_repeats(below + weight, step)));
+        fail($sformatf("bit %0d on carrier %0d: timeouts %0d and %0d waited %0d and %0d scan periods, expected %0d and %0d with the scan visiting a lone block every %0d cycles",
+                       bit_index, carrier, below, below + weight, repeats_low, repeats_high,
+                       expected_repeats(below, step), expected_repeats(below + weight, step), scan_period));
       else
-        timeout_pair[bit_index] = 1'b1;
-      $display("timeout_bits: bit %0d at level 0 or 1 on carrier 2: timeouts %0d and %0d, %0d and %0d scan periods",
-               bit_index, below, below + weight, repeats_low, repeats_high);
+        timeout_pair[carrier][bit_index] = 1'b1;
+      $display("%s: bit %0d at level 0 or 1 on carrier %0d: timeouts %0d and %0d, %0d and %0d scan periods",
+               timeout_test, bit_index, carrier, below, below + weight, repeats_low, repeats_high);
     end
 
     ring_write(ADDR_DECAY, 0);
-    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 64);
+    for (int other = 0; other < 4; other++) set_rate(other, 64);
     wait_cycles(60);
   endtask
 
@@ -4176,7 +4209,7 @@ module eunice_arq_tb;
         resolved = (1 << bit_index) > timeout_window();
         if (timeout_one[band][bit_index] && timeout_zero[band][bit_index] && resolved)
           swept = {swept, $sformatf(" %0d", bit_index)};
-        else if (band == 0 && timeout_pair[bit_index])
+        else if (band == 0 && timeout_pair[2][bit_index])
           paired = {paired, $sformatf(" %0d", bit_index)};
         else if (!resolved)
           below = {below, $sformatf(" %0d", bit_index)};
@@ -4186,7 +4219,7 @@ module eunice_arq_tb;
           never_clear = {never_clear, $sformatf(" %0d", bit_index)};
         // every bit that the sweep or the pairs can show must have been shown
         if (!(timeout_one[band][bit_index] && timeout_zero[band][bit_index] && resolved
-              || band == 0 && timeout_pair[bit_index] || band > 0 && (!resolved || bit_index == 15)))
+              || band == 0 && timeout_pair[2][bit_index] || band > 0 && (!resolved || bit_index == 15)))
           fail($sformatf("timeout bit %0d at levels %s was never shown", bit_index, names[band]));
       end
       $display("timeout_bits: levels %s: claimed by the sweep:%s", names[band], swept);
@@ -4217,15 +4250,17 @@ module eunice_arq_tb;
       timeout_one[band][bit_index] = 1'b0;
       timeout_zero[band][bit_index] = 1'b0;
     end
-    foreach (timeout_pair[bit_index]) timeout_pair[bit_index] = 1'b0;
+    foreach (timeout_pair[carrier, bit_index]) timeout_pair[carrier][bit_index] = 1'b0;
     probe_repeat.delete();
     probe_timeouts = 0;
     scan_period = 0;
+    scan_step = 0;
+    timeout_test = "timeout_bits";
     foreach (counter_mark[index]) counter_mark[index] = 0;
     wait_tready();
     send_rates();
 
-    timeout_pairs();
+    timeout_pairs(2);
     timeout_counters(0, probe_timeouts, probe_timeouts, "pairs");
 
     ring_write(ADDR_TIMEOUT_BASE, 20000);
@@ -4237,6 +4272,197 @@ module eunice_arq_tb;
     $display("timeout_bits: %0d cycles from the end of the start-up", cycle - first_cycle);
     drain_and_check(1'b1);
     $display("timeout_bits: %0.1f us of simulated time", ($realtime - test_start_ns) / 1000.0);
+  endtask
+
+  // timeout bits of every carrier
+
+  bit carrier_set[4][16];
+  bit carrier_clear[4][16];
+
+  // TIMEOUT_BASE set to each weight above the window in turn, with one block on
+  // every carrier lost without a report. Each block is acknowledged once a
+  // timeout of 0 would have resent it, and early enough that the ack takes
+  // effect before its own timeout can be decided, so it must be sent once and
+  // TIMEOUTS must not move. A bit stuck at 0 leaves a timeout of 0.
+  task automatic carrier_bits_set();
+    for (int bit_index = 0; bit_index < 16; bit_index++) begin
+      int base;
+      int first;
+      bit seen[4];
+      base = 1 << bit_index;
+      if (base <= timeout_window()) continue;
+      ring_write(ADDR_TIMEOUT_BASE, base);
+      wait_ring_cycles(34);
+      first = model.blocks.size();
+      for (int index = 0; index < 4; index++) lose(seq_of(first + index), 0, FATE_LOSE_SILENT);
+      offer_blocks(4, 256);
+
+      // ack sampled on edge E takes effect on E + 3, and the earliest timeout is
+      // base + 1 cycles after the block-complete event
+      for (int index = first; index < first + 4; index++) begin
+        arq_block block;
+        longint ack_cycle;
+        for (int guard = 0; guard < 400 && carrier_of(index) < 0; guard++) @(posedge clk_core);
+        if (carrier_of(index) < 0) begin
+          fail($sformatf("TIMEOUT_BASE %0d: block %0d of 4 was not sent within 400 cycles", base, index - first + 1));
+          continue;
+        end
+        block = model.blocks[index];
+        ack_cycle = block.packets[0].first_visible + 4 * window + REPICK_CYCLES + 2;
+        if (inject == "timeout_carrier" && carrier_of(index) == 2 && bit_index == 9) ack_cycle += base / 2;
+        if (ack_cycle > block.last_word_cycle + base - 4)
+          fail($sformatf("TIMEOUT_BASE %0d: sequence %0d showed on egr%0d %0d cycles after its last payload word, too late to be acknowledged between a timeout of 0 and its own",
+                         base, block.seq, carrier_of(index), block.packets[0].first_visible - block.last_word_cycle));
+        ack_at(ack_cycle, carrier_of(index), 1'b0, block.seq, 32'h1);
+      end
+      wait_ingress_done();
+      wait_settled(4 * window + 2000, $sformatf("TIMEOUT_BASE %0d", base));
+
+      foreach (seen[carrier]) seen[carrier] = 1'b0;
+      for (int index = first; index < first + 4; index++) begin
+        arq_block block;
+        int carrier;
+        int sends;
+        carrier = carrier_of(index);
+        if (carrier < 0) continue;
+        block = model.blocks[index];
+        sends = block.packets.size();
+        if (inject == "timeout_carrier" && carrier == 3 && bit_index == 12) sends++;
+        if (sends != 1)
+          fail($sformatf("TIMEOUT_BASE %0d: sequence %0d on carrier %0d, acknowledged %0d cycles after its first send and before its timeout, was sent %0d times",
+                         base, block.seq, carrier, 4 * window + REPICK_CYCLES + 2, sends));
+        else if (!seen[carrier])
+          carrier_set[carrier][bit_index] = 1'b1;
+        seen[carrier] = 1'b1;
+      end
+      $display("timeout_carriers: TIMEOUT_BASE %0d, sent once and acknowledged before the timeout on carriers %s",
+               base, carrier_list(carrier_set, bit_index));
+    end
+    timeout_counters(0, 0, 0, "set bits");
+  endtask
+
+  function automatic string carrier_list(bit shown[4][16], int bit_index);
+    string text;
+    text = "";
+    for (int carrier = 0; carrier < 4; carrier++)
+      if (shown[carrier][bit_index]) text = (text == "") ? $sformatf("%0d", carrier) : $sformatf("%s,%0d", text, carrier);
+    return (text == "") ? "none" : text;
+  endfunction
+
+  // one block on every carrier timed out at a TIMEOUT_BASE with every bit above
+  // the window clear, so that a bit stuck at 1 makes the resend late
+  task automatic carrier_bits_clear();
+    int base;
+    int first;
+    bit seen[4];
+    base = 256;
+    ring_write(ADDR_TIMEOUT_BASE, base);
+    wait_ring_cycles(34);
+    first = model.blocks.size();
+    for (int index = 0; index < 4; index++) lose(seq_of(first + index), 0, FATE_LOSE_SILENT);
+    send_blocks(4, 256);
+    wait_settled(4 * window + base + 2000, $sformatf("TIMEOUT_BASE %0d", base));
+
+    foreach (seen[carrier]) seen[carrier] = 1'b0;
+    for (int index = first; index < first + 4; index++) begin
+      arq_block block;
+      int carrier;
+      longint after_last;
+      longint after_first;
+      carrier = carrier_of(index);
+      block = model.blocks[index];
+      if (carrier < 0 || block.packets.size() != 2) begin
+        fail($sformatf("TIMEOUT_BASE %0d: sequence %0d on carrier %0d was sent %0d times, expected once and one resend",
+                       base, block.seq, carrier, block.packets.size()));
+        continue;
+      end
+      after_last = block.packets[1].first_visible - block.last_word_cycle;
+      after_first = block.packets[1].first_visible - block.packets[0].first_visible;
+      if (inject == "timeout_carrier" && carrier == 0) after_first += 1024;
+      $display("timeout_carriers: TIMEOUT_BASE %0d, carrier %0d: resent %0d cycles after the last payload word",
+               base, carrier, after_last);
+      if (after_last < base + 1 || block.packets[1].attempt != 1)
+        fail($sformatf("TIMEOUT_BASE %0d: sequence %0d on carrier %0d was resent as attempt %0d %0d cycles after its last payload word, before its timeout",
+                       base, block.seq, carrier, block.packets[1].attempt, after_last));
+      else if (after_first > base + 1 + 4 * window + REPICK_CYCLES)
+        fail($sformatf("TIMEOUT_BASE %0d: sequence %0d on carrier %0d was resent %0d cycles after its first send, later than its timeout, the scan and the re-pick",
+                       base, block.seq, carrier, after_first));
+      else if (!seen[carrier])
+        for (int bit_index = 0; bit_index < 16; bit_index++)
+          if ((1 << bit_index) > timeout_window() && !base[bit_index]) carrier_clear[carrier][bit_index] = 1'b1;
+      seen[carrier] = 1'b1;
+    end
+    timeout_counters(0, 4, 4, "clear bits");
+  endtask
+
+  // every bit of every carrier, except the low bits of carrier 2 that
+  // timeout_bits shows, must have been shown
+  task automatic carrier_bits_summary();
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      string paired;
+      string swept;
+      string other;
+      string missing;
+      paired = "";
+      swept = "";
+      other = "";
+      missing = "";
+      for (int bit_index = 0; bit_index < 16; bit_index++) begin
+        if ((1 << bit_index) > timeout_window()) begin
+          if (carrier_set[carrier][bit_index] && carrier_clear[carrier][bit_index])
+            swept = {swept, $sformatf(" %0d", bit_index)};
+          else
+            missing = {missing, $sformatf(" %0d", bit_index)};
+        end else if (carrier == 2) begin
+          other = {other, $sformatf(" %0d", bit_index)};
+        end else if (timeout_pair[carrier][bit_index]) begin
+          paired = {paired, $sformatf(" %0d", bit_index)};
+        end else begin
+          missing = {missing, $sformatf(" %0d", bit_index)};
+        end
+      end
+      if (paired != "")
+        $display("timeout_carriers: carrier %0d at level 0 or 1: claimed by scan period pairs:%s", carrier, paired);
+      $display("timeout_carriers: carrier %0d at level 0 or 1: claimed set and clear:%s", carrier, swept);
+      if (other != "")
+        $display("timeout_carriers: carrier %0d: left to the pairs of timeout_bits:%s", carrier, other);
+      if (missing != "") fail($sformatf("timeout bits%s of carrier %0d at levels 0-3 were never shown", missing, carrier));
+    end
+  endtask
+
+  task automatic test_timeout_carriers();
+    longint first_cycle;
+    int carriers[3] = '{0, 1, 3};
+    start_up();
+    first_cycle = cycle;
+    for (int carrier = 0; carrier < 4; carrier++) far_end_setup(carrier, 60, 0, 1, 0, 0);
+    foreach (carrier_set[carrier, bit_index]) begin
+      carrier_set[carrier][bit_index] = 1'b0;
+      carrier_clear[carrier][bit_index] = 1'b0;
+      timeout_pair[carrier][bit_index] = 1'b0;
+    end
+    probe_repeat.delete();
+    probe_timeouts = 0;
+    scan_period = 0;
+    scan_step = 0;
+    timeout_test = "timeout_carriers";
+    foreach (counter_mark[index]) counter_mark[index] = 0;
+    wait_tready();
+    send_rates();
+
+    foreach (carriers[position]) timeout_pairs(carriers[position]);
+    timeout_counters(0, probe_timeouts, probe_timeouts, "pairs");
+
+    // the decay interval holds every level at 0 or 1
+    ring_write(ADDR_DECAY, 1);
+    carrier_bits_set();
+    carrier_bits_clear();
+    ring_write(ADDR_DECAY, 0);
+
+    carrier_bits_summary();
+    $display("timeout_carriers: %0d cycles from the end of the start-up", cycle - first_cycle);
+    drain_and_check(1'b1);
+    $display("timeout_carriers: %0.1f us of simulated time", ($realtime - test_start_ns) / 1000.0);
   endtask
 
   // loss report against the block's own timeout
