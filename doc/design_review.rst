@@ -344,3 +344,73 @@ and mode changes. The review gave cases P1 to P5.
      - The sign-off frozen group cannot read a start without cells (a pending
        row says so), so ``make check-frame`` compares the die, core and pins;
        it passed on the final layouts of runs R7 and R12
+
+Bench job plan
+==============
+
+The plan for the bench job adds tests for the gaps that mutant draws showed,
+ahead of the clock gating of the register groups that the recovery table names,
+with release 2.2's design unchanged. It was reviewed by reading only, in one
+part: limits, errors and mode changes, and budgets. The review gave cases B1 to
+B5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix in the plan
+     - covered by
+   * - B1
+     - Two ack channels report one block lost a cycle apart. The ack merge folds
+       the second report into the one still offered, so the carrier unit never
+       decides the slot twice, and with ``mark_prev`` stuck at 0 the port still
+       shows one resend with the right attempt. Such a test passes with the
+       fault.
+     - serious
+     - The loss report meets the block's own timeout, with its offset swept
+       across the scan's visit period, and the run fails if the two decisions
+       never met. The resend, loss and timeout counters read through the ring
+       rise once each per block, and the loss level once.
+     - ``report_meets_timeout`` in the ring run, and the planted fault
+       ``mark_prev_stuck`` failing the bench in the faults group of run R13
+   * - B2
+     - A timeout takes effect within 4 x W cycles plus the lane's start, so
+       stuck low bits fall inside the window. Each timeout raises the loss level,
+       so after a few the expected value is the base less a quarter or halved,
+       and a check against the written value fails falsely. Walking 16 bits on
+       one carrier after another runs past the watchdog.
+     - serious
+     - Expected values from the loss-level table with the decay interval holding
+       the level, passes at each step, carriers side by side, and the bits under
+       the window claimed only by a differential measurement.
+     - ``timeout_bits`` and ``timeout_carriers``, the planted fault
+       ``timeout_bit_stuck`` in the faults group of run R13, and the mutant
+       draws at four seeds (Bench for the mutant draws)
+   * - B3
+     - Power is taken from the run named workload. A test appended to it changes
+       its activity, and ``power_mw`` moves past the record's tolerance.
+     - serious
+     - No test joins the workload run.
+     - Run R13: power and the other recorded figures within the record's
+       tolerance of run R12's
+   * - B4
+     - ``make bench-windows`` kept only runs whose plusargs were a bare
+       ``+test=``, so a run with further plusargs was skipped without a message
+       while the target passed.
+     - serious
+     - New tests join as names inside ``+test=``, and bench-windows fails when it
+       runs fewer runs than design.json lists.
+     - ``make bench-windows`` now runs every listed run with its whole plusargs
+       and counts them; ``make bench-windows-fails`` shows the count failing on a
+       one-run list. Both run in CI
+   * - B5
+     - The command draws no chosen mutant, and G1's compare does not exist in
+       release 2.2, so the two mutants cannot be run as mutants.
+     - serious
+     - Each is a patch that plants it in a copy of rtl/, with a ``[[fault]]``
+       entry that must fail the bench. G1's case aims at the timeout path of
+       release 2.2.
+     - The faults group of the sign-off command in run R13

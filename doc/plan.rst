@@ -277,6 +277,15 @@ record (send time first), and the scan reads. Up to four records wait in
 registers, and a resend is pushed only while at most two wait, so no write is
 dropped and only the scan is delayed.
 
+The timeout scan reads both descriptor words of a slot whose block is
+outstanding and not waiting in the resend queue, in two cycles, and passes any
+other slot in one. It waits at a slot that it reads while the port serves a
+write or while its event queue of four has no room. With one block outstanding
+and no writes, the scan therefore visits that block every ``W + 1`` cycles (97
+at ``W`` = 96). An overdue visit puts a timeout event in the queue, which the
+carrier unit takes in the next cycle unless it takes a loss event then. The
+bench's timeout tests measure the low bits of the timeout against this period.
+
 The owner check compares slot, sequence and attempt only. An entry that waits in
 a stalled lane for ``lcm(4096, W)`` blocks (12,288 blocks or 3.1 ms at ``W`` =
 96) can match a new block with the same three values, and that block is then
@@ -1106,6 +1115,56 @@ The twelve bench runs pass under the sign-off command's bench check at
 ``W`` = 96 (run R1). The latency run gives 7 cycles, counted to the edge at which
 the carrier takes word 0. ``make bench-windows`` passes all twelve runs at 112
 and 128 (Eunice-ARQ runs, section Mutants and coverage).
+
+Each bench run is a list of tests, each from its own joint reset and under its
+own watchdog of 1 ms. The tests after the first in each list were added for the
+gaps that mutant draws at four seeds showed, ahead of the clock gating of the
+counters, the ack merge vectors, the carrier's rates and timeouts, the egress
+engines and the descriptor events. No test joins the workload run, whose
+activity gives the power figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - run
+     - tests added and what they hold
+   * - ``latency``
+     - ``new_before_resend``: a new block and a resend ready for the only
+       available carrier in one cycle, swept until they meet; the new block is
+       queued first
+   * - ``wrap``
+     - ``bank_round_robin``: lanes due on one bank are served round robin from
+       the lane after the one served last, on every bank and from every pointer
+       position, after idle cycles of the bank
+   * - ``giveup``, ``send_time``
+     - ``deep_retry``: a decision while every other slot holds attempts up to 15
+       sends attempt 1
+   * - ``stall``, ``queue_edge``
+     - ``rate_bits``: each carrier alone at each single-bit rate takes the block,
+       and single-bit rates against 255 follow the pick rule
+   * - ``collide``, ``loss_reuse``
+     - ``abort_lanes``: timeouts and drops end a packet with the abort word on
+       every lane, with the spare word full and empty; ``base_wrap_4``
+   * - ``ring``
+     - ``report_meets_timeout``: a loss report swept across its block's own
+       timeout, so that one slot is decided twice in consecutive cycles, counts
+       once in ``RESENDS``, once in ``LOSSES`` or ``TIMEOUTS`` and raises the loss
+       level once; ``link_bits``: each ``LINK_DELAYn`` bit moves the pick;
+       ``base_wrap_1``
+   * - ``ring_reset``
+     - ``timeout_bits``: ``TIMEOUT_BASE`` walked one bit at a time at each step of
+       the loss-level table, the bits under the timeout window measured against
+       the scan period; ``base_wrap_2``
+   * - ``joint_reset``
+     - ``config_transfer``: a ``TIMEOUT_BASE`` write whose transfer a ring reset
+       cuts is never used by the core; ``held_clock_lanes``: every lane's read
+       engine through a test-mode reset with both clocks stopped;
+       ``base_wrap_3``, ``base_wrap_5``
+
+The five ``base_wrap`` tests move the window base across the slot wrap to every
+slot but the last, and a loss report for that slot must give its resend. Every
+run's drain also fails a lane that still holds a packet open.
 
 The ARQ message rules and the ack merge pipeline are model-checked in Murphi
 (``make model``). In the last run of that target both models pass, each fault
