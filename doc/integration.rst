@@ -20,6 +20,11 @@ with release 2.1's outline, rows and pins and found the die, the core and all
 unchanged as well. The abstract ``eunice_arq.lef`` of run R12 is byte-identical to
 that of run R6.
 
+Release 2.3 (commit 2838953, run R13) changes the testbench only. Run R13
+rebuilt run R12's databases byte for byte, so the layout, the abstract, the
+netlists and the views of release 2.2 stand for release 2.3 unchanged. The views
+were not written again from run R13.
+
 Release 2.2 is not signed off. The sign-off run of run R12 ended SIGNOFF OPEN,
 because the block missed the power and area goals of the release, with 36.40 mW
 against at most 35.9 mW and 1,054,070 um2 of standard cells against at most

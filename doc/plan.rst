@@ -1112,7 +1112,7 @@ changed, and runs every bench run at each. 112 is the window with an odd number
 of banks.
 
 The twelve bench runs pass under the sign-off command's bench check at
-``W`` = 96 (run R1). The latency run gives 7 cycles, counted to the edge at which
+``W`` = 96 (run R1, and with the tests added below, run R13). The latency run gives 7 cycles, counted to the edge at which
 the carrier takes word 0. ``make bench-windows`` passes all twelve runs at 112
 and 128 (Eunice-ARQ runs, section Mutants and coverage).
 

@@ -133,6 +133,10 @@ Survivors
      - The register is loaded in every cycle and read only under a valid flag
        that is reset, so no input sequence shows it.
 
+The bench of release 2.3 keeps these three with the same reasons and adds tests
+for what the default draw and three further draws showed (`Release 2.3: the
+bench for the mutant draws`_).
+
 Other checks added
 ~~~~~~~~~~~~~~~~~~
 

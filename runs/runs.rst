@@ -463,6 +463,16 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers; drc and lvs pass
      - 1,054,070
+   * - R13
+     - release 2.1, 2838953
+     - 96
+     - record run (``make signoff --record``), SIGNOFF OPEN (frozen and the goals on their rows), faults 4 of 4; every own check passed; release 2.3, R12's layout rebuilt byte for byte
+     - +0.299 sign-off
+     - 0 sign-off
+     - +0.048
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,054,070
    * - R7 release
      - d27f98d on R7's database
      - 96
@@ -477,7 +487,7 @@ Runs used 8 threads unless the record says otherwise.
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12) and `Estimate against extraction`_.
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ and `Release 2.3: the bench for the mutant draws`_ (R13).
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst
@@ -489,3 +499,4 @@ E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, 
 .. include:: recovery.rst
 .. include:: release_2_2.rst
 .. include:: correlation.rst
+.. include:: bench_2_3.rst
