@@ -369,6 +369,11 @@ took 99 minutes and exited 0.
    PASS  faults       4 of 4 items passed, 106 s
    SIGNOFF OPEN eunice_arq (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, levels, record
 
+The release run on run R13's database (``signoff run signoff/eunice_arq.toml
+--release``), which allows nothing open, ended ``SIGNOFF FAIL eunice_arq (not
+signed off): 30 passed; failed: frozen, goals``, with the record of run R13
+passing 19 of 19 and the faults group 4 of 4.
+
 ``.ci/run`` on a clean clone of commit 2838953 with an empty HOME passed (4
 passed, 0 failed, about 21 minutes at 4 threads), ``make bench-windows`` with
 all twelve runs at W = 112 and 128 included.

@@ -473,6 +473,16 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers; drc and lvs pass
      - 1,054,070
+   * - R13 release
+     - 2838953 on R13's database
+     - 96
+     - release run (``--release``), SIGNOFF FAIL on frozen and the goals, record 19 of 19, faults 4 of 4
+     - +0.299 sign-off
+     - 0 sign-off
+     - +0.048
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,054,070
    * - R7 release
      - d27f98d on R7's database
      - 96

@@ -8,7 +8,7 @@ The picture shows releases 2.2 and 2.3 (runs R12 and R13 built the same layout),
 
 ## Release
 
-Release 2.3 is commit 2838953 (tag v2.3), built by run R13, and it is **not signed off**. It is release 2.2's design (`rtl/`, `constraints/` and `flow/` as in commit 6750885) with a bench grown for the gaps that mutant draws at four seeds showed, as the start of the next design job, which will gate the clocks of the register groups that the new tests exercise. Run R13, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 2838953 with an empty build folder (99 minutes), rebuilt run R12's layout byte for byte (every database from `synth.v` to `final.odb`, and `final.gds` but for the time stamps of its records) and ended SIGNOFF OPEN, as R12 did: every group passed but the power and area goals and the frozen group, which stand on their rows in `signoff/pending`. The grown bench passed on the RTL and on both netlists (gatesim, 24 of 24), the faults group caught the four planted design faults, and every own check and bad input passed. The commits after 2838953 change records and documents only.
+Release 2.3 is commit 2838953 (tag v2.3), built by run R13, and it is **not signed off**. It is release 2.2's design (`rtl/`, `constraints/` and `flow/` as in commit 6750885) with a bench grown for the gaps that mutant draws at four seeds showed, as the start of the next design job, which will gate the clocks of the register groups that the new tests exercise. Run R13, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 2838953 with an empty build folder (99 minutes), rebuilt run R12's layout byte for byte (every database from `synth.v` to `final.odb`, and `final.gds` but for the time stamps of its records) and ended SIGNOFF OPEN, as R12 did: every group passed but the power and area goals and the frozen group, which stand on their rows in `signoff/pending`. The grown bench passed on the RTL and on both netlists (gatesim, 24 of 24), the faults group caught the four planted design faults, and every own check and bad input passed. The release run on R13's database (`signoff run signoff/eunice_arq.toml --release`) ended SIGNOFF FAIL on frozen and the goals alone, with 30 groups passing and the record 19 of 19. The commits after 2838953 change records and documents only.
 
 Release 2.2 (commit 6750885, tag v2.2, run R12) is the same design with release 2.1's bench. It is a new implementation of release 2.1's RTL at release 2.1's outline, rows and pins, since the top level has already integrated release 2.1's abstract, and it recovers power and area with transition limits in both modes' SDCs (1.5 ns on data pins, 0.15 ns on every pin of the clock network). Run R12 ended SIGNOFF OPEN on the same rows, `make views` and `check-views` passed on its database, and its release run (`signoff run signoff/eunice_arq.toml --release`), which allows nothing open, ended SIGNOFF FAIL on frozen and the goals, with 29 groups passing and the record of run R12 (19 of 19).
 
