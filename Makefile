@@ -167,11 +167,12 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.odb flow/stream.py
 $(BUILD_DIR)/cts.png $(BUILD_DIR)/grt.png $(BUILD_DIR)/route.png $(BUILD_DIR)/eco.png $(BUILD_DIR)/final.png: $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb flow/picture.py
 	$(call stage,picture_$*,$(KLAYOUT_PYTHON) flow/picture.py $(BUILD_DIR)/$*/picture.txt $@)
 
-# hand-off views, each corner's parasitics and timing model in a session of its own, because with several
-# corners loaded every model takes the slow clock-to-output
+# hand-off views, each corner's parasitics and each mode's timing models at each corner in a session of their own,
+# because with several corners loaded every model takes the slow clock-to-output
 VIEWS := $(RELEASE_DIR)/views
 VIEW_PARTS := $(RELEASE_DIR)/views_parts
 VIEW_CHECK := $(RELEASE_DIR)/views_check
+VIEW_FAULTS := $(BUILD_DIR)/faults/views
 .PHONY: check-views check-views-fails
 
 views: $(VIEWS)/summary.rpt
@@ -183,21 +184,32 @@ $(VIEWS)/summary.rpt: $(STAMPS)/views.hash
 	$(call stage,views_parasitics_fast,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=parasitics VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
 	$(call stage,views_constraints_func,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=constraints VIEW_MODE=func $(OPENROAD) flow/views.tcl)
 	$(call stage,views_constraints_shift,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=constraints VIEW_MODE=shift $(OPENROAD) flow/views.tcl)
-	$(call stage,views_model_slow,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_CORNER=slow $(OPENROAD) flow/views.tcl)
-	$(call stage,views_model_typical,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_CORNER=typical $(OPENROAD) flow/views.tcl)
-	$(call stage,views_model_fast,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_CORNER=fast $(OPENROAD) flow/views.tcl)
+	$(call stage,views_model_func_slow,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_MODE=func VIEW_CORNER=slow \
+	  $(OPENROAD) flow/views.tcl)
+	$(call stage,views_model_func_typical,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_MODE=func VIEW_CORNER=typical \
+	  $(OPENROAD) flow/views.tcl)
+	$(call stage,views_model_func_fast,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_MODE=func VIEW_CORNER=fast \
+	  $(OPENROAD) flow/views.tcl)
+	$(call stage,views_model_shift_slow,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_MODE=shift VIEW_CORNER=slow \
+	  $(OPENROAD) flow/views.tcl)
+	$(call stage,views_model_shift_typical,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_MODE=shift VIEW_CORNER=typical \
+	  $(OPENROAD) flow/views.tcl)
+	$(call stage,views_model_shift_fast,BUILD_DIR=$(RELEASE_DIR) VIEW_STEP=model VIEW_MODE=shift VIEW_CORNER=fast \
+	  $(OPENROAD) flow/views.tcl)
 	@cp $(RELEASE_DIR)/final.gds $(VIEWS)/$(DESIGN).gds
-	@cat $(VIEW_PARTS)/design.rpt $(VIEW_PARTS)/slow.rpt $(VIEW_PARTS)/typical.rpt $(VIEW_PARTS)/fast.rpt > $@
+	@cat $(VIEW_PARTS)/design.rpt $(foreach mode,func shift,$(foreach corner,slow typical fast,$(VIEW_PARTS)/$(mode)_$(corner).rpt)) > $@
 	@$(CHECKS_PYTHON) scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --build $(VIEW_CHECK)
 	@ls -l $(VIEWS)
 
 # every view present, the abstract's pins and layers, self-contained constraints read back alone on the
-# netlist, and a different clock-to-output at each corner
+# netlist, every set of timing models with a different clock-to-output at each corner, and the models with
+# the derates later and earlier than those without them by the derates
 check-views:
 	@$(CHECKS_PYTHON) scripts/check_views.py --views $(VIEWS) --design $(DESIGN) --build $(VIEW_CHECK)
 
 # the check must reject an abstract with a TopMetal2 pin and a pin on the north edge, constraints that
-# source a file by its absolute path, and one timing model given for every corner
+# source a file by its absolute path, one timing model given for every corner, a set of models without
+# one shift model, and a model without derates given as the derated one
 check-views-fails:
 	$(call expect_failure,views_lef_top_metal2,$(CHECKS_PYTHON) scripts/check_views.py --lef tests/cases/views_faults.lef \
 	  --design $(DESIGN),FAIL lef: VDD has a shape on TopMetal2)
@@ -210,6 +222,16 @@ check-views-fails:
 	$(call expect_failure,views_liberty_corners,$(CHECKS_PYTHON) scripts/check_views.py \
 	  --liberty slow=tests/cases/views_faults.lib typical=tests/cases/views_faults.lib fast=tests/cases/views_faults.lib \
 	  --design $(DESIGN),FAIL liberty: slow and typical give the same clock-to-output)
+	@rm -rf $(VIEW_FAULTS) && mkdir -p $(LOGS)
+	@$(CHECKS_PYTHON) tests/cases/views_models.py $(VIEW_FAULTS)/clean --design $(DESIGN) && \
+	  $(CHECKS_PYTHON) scripts/check_views.py --models $(VIEW_FAULTS)/clean --design $(DESIGN) > $(LOGS)/views_models_clean.log 2>&1 || \
+	  { cat $(LOGS)/views_models_clean.log; echo "check-views-fails: the generated models fail without a fault"; exit 1; }
+	@$(CHECKS_PYTHON) tests/cases/views_models.py $(VIEW_FAULTS)/no_shift --design $(DESIGN) --drop $(DESIGN)_shift_typical.lib
+	$(call expect_failure,views_models_no_shift,$(CHECKS_PYTHON) scripts/check_views.py --models $(VIEW_FAULTS)/no_shift \
+	  --design $(DESIGN),FAIL models: missing or empty: $(DESIGN)_shift_typical.lib)
+	@$(CHECKS_PYTHON) tests/cases/views_models.py $(VIEW_FAULTS)/underated --design $(DESIGN) --underated $(DESIGN)_slow_derated.lib
+	$(call expect_failure,views_models_underated,$(CHECKS_PYTHON) scripts/check_views.py --models $(VIEW_FAULTS)/underated \
+	  --design $(DESIGN),FAIL derates func slow: clk_core max clock tree path)
 
 # withdrawn shapes anywhere in the build
 check-macros: $(BUILD_DIR)/macros.tcl

@@ -371,8 +371,20 @@ Hand-off views
      -
      - abstract for floorplan, power grid, placement and routing
    * - ``eunice_arq_slow.lib``, ``eunice_arq_typical.lib``, ``eunice_arq_fast.lib``
-     - slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
-     - timing model of the block as one cell
+     - ``func``, slow (1.08 V, 125 C), typical (1.20 V, 25 C), fast (1.32 V, -40 C)
+     - timing model of the block as one cell, without derates
+   * - ``eunice_arq_shift_slow.lib``, ``eunice_arq_shift_typical.lib``,
+       ``eunice_arq_shift_fast.lib``
+     - ``shift``, the same corners
+     - timing model in scan shift, without derates
+   * - ``eunice_arq_slow_derated.lib``, ``eunice_arq_typical_derated.lib``,
+       ``eunice_arq_fast_derated.lib``
+     - ``func``, the same corners
+     - timing model with the constraints' derates
+   * - ``eunice_arq_shift_slow_derated.lib``, ``eunice_arq_shift_typical_derated.lib``,
+       ``eunice_arq_shift_fast_derated.lib``
+     - ``shift``, the same corners
+     - timing model in scan shift with the constraints' derates
    * - ``eunice_arq.v``
      -
      - netlist without supply pins, for flat timing and gate-level simulation
@@ -391,23 +403,39 @@ Hand-off views
 
 In run R12 ``make check-views`` passed on every item, the clock paths included
 (see `Clock insertion delay`_), so ``summary.rpt`` is kept with the views. Its
-parts are also left in ``build/eunice_arq/views_parts``, in ``design.rpt``,
-``slow.rpt``, ``typical.rpt`` and ``fast.rpt``.
+parts are also left in ``build/eunice_arq/views_parts``, in ``design.rpt`` and
+one report for each mode and corner, from ``func_slow.rpt`` to ``shift_fast.rpt``
+(``slow.rpt``, ``typical.rpt`` and ``fast.rpt`` in runs R6 and R12).
 
-Each corner's parasitics and timing model are written in an OpenROAD session
-that has only that corner loaded. With several corners in one session, every
-model would take the slow corner's clock-to-output, which hides hold misses at
-the top. The models are written without a driving cell on any input, because a
-driving cell on the clock pin enters every arc of the model and one on a data
-input enters its checks, while the top times its own drivers. The ``clk_core``
-pin loads its driver with 0.0195 pF in release 2.2's slow model (0.0196 pF in
-release 2.1's). The effect of an
+Each corner's parasitics, and the timing models of each mode and corner, are
+written in an OpenROAD session that has only that corner loaded. With several
+corners in one session, every model would take the slow corner's
+clock-to-output, which hides hold misses at the top. The models are written
+without a driving cell on any input, because a driving cell on the clock pin
+enters every arc of the model and one on a data input enters its checks, while
+the top times its own drivers. The ``clk_core`` pin loads its driver with
+0.0195 pF in release 2.2's slow model (0.0196 pF in release 2.1's). The effect of an
 ``sg13g2_buf_4`` driver there was last measured in run R1, whose pin presented
 0.191 pF. In that run the driver added about 0.30 ns, and ``make check-final``
 measured a mean register arrival of 3.453 ns with it against 3.151 ns in the
-views. The models carry no on-chip variation, since ``write_timing_model``
-leaves the derates aside, and give no minimum clock-to-output. They list ``VDD``
-and ``VSS`` as inputs without arcs.
+views. The models give no minimum clock-to-output, and they list ``VDD`` and
+``VSS`` as inputs without arcs.
+
+Since release 2.4 the views hold two sets of timing models, each in both modes
+at all three corners. The shift models time both clocks at 40 ns with the scan
+ports constrained as in ``eunice_arq_shift.sdc``, where ``scan_en`` and
+``test_mode`` are held high, so these two ports have no arc. The set without
+derates is written as before and carries no on-chip variation, since
+``write_timing_model`` leaves the derates aside. The derated set carries the
+constraints' derates, 0.95 early and 1.05 late on cell and net delays. It is
+written in the same session, after the timer's delays have been written to SDF,
+scaled by these derates and annotated back, so its clock tree paths are those
+of the block timed flat with the derates. Register setup and hold times are not
+derated, as in the constraints, nor is the change of a clock-to-output with the
+load, which the table takes from the output cell's library. The top reads the
+set without derates when it applies OCV derates of its own to the block's arcs,
+and the derated set when it does not. A derated set must never be derated again
+by the top, since the block's paths would then carry the derates twice.
 
 The two SDC files stand alone. They are written out by the timer after the
 project's constraints have been read on the final database with every corner
@@ -420,7 +448,13 @@ edge than its interface's, an SDC that sources a file or names a variable or an
 absolute path, and models that give the same clock-to-output at two corners.
 Since release 2.2 it also fails when a model's minimum or maximum clock path or
 the views' mean register arrival lies more than 0.05 ns from release 2.1's.
-``make check-views-fails`` shows it rejecting such inputs.
+This holds the functional models without derates only. Since release 2.4 every
+set must be present and parsable, differ at each corner, and each derated
+model must have clock tree paths within 0.005 of the early and late derates
+times those of the matching model without derates, and no check or delay below
+it. A model without derates given as a derated one therefore fails.
+``make check-views-fails`` shows it rejecting such inputs, and a set that lacks
+one shift model.
 
 Timing of the views
 ===================
@@ -905,12 +939,12 @@ the most at the slow corner. The hold margin of ``igr_*`` shrank by up to
 margin of ``ring_in*`` grew. The smallest margin is 0.167 ns (``igr_*`` hold,
 fast corner), against 0.145 ns (``ring_in*`` hold, fast corner) in release 2.1.
 
-The models are written in functional mode, so ``scan_en`` and ``test_mode`` have
-no arc, nor do the reserved ack bits ``ackN_data[47:45]``. The shift mode is not
-modelled, and flat timing of the chip in shift uses the netlist, the
-SPEF and ``eunice_arq_shift.sdc``.
+The table gives the functional models without derates, in which ``scan_en`` and
+``test_mode`` have no arc, nor do the reserved ack bits ``ackN_data[47:45]``.
+Releases 2.1 and 2.2 have no shift model, and flat timing of the chip in shift
+uses the netlist, the SPEF and ``eunice_arq_shift.sdc``.
 
-Because the models leave out the 5% derates, their margins are mostly larger
+Because these models leave out the 5% derates, their margins are mostly larger
 than the block's own slack on the same ports. The views' report gives that slack
 as well, timed flat in the session that writes each model, with the derates and
 without driving cells. It is positive for every group at every corner in both
@@ -920,4 +954,4 @@ recovery, slow corner). Only the clock-to-output slack of ``igr_tready`` and
 typical and fast corners and ``ring_out_data[7]`` at every corner, by at most
 0.016 ns, and in release 2.2 ``igr_tready`` at the typical and fast corners and
 ``ring_out_data[4]`` at every corner, by at most 0.038 ns. The chip should
-therefore time the models with derates of its own.
+therefore time these models with derates of its own, or read the derated set.

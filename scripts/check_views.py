@@ -14,6 +14,8 @@ SUPPLY_LAYER = "TopMetal1"
 TOP_LAYERS = ("TopMetal2", "TopVia2")
 CELL_LIBRARY = "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
 SRAM_LIBRARY = "sg13g2_sram/lib/{}_typ_1p20V_25C.lib"
+DELAY_TABLES = ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")
+DERATE_TOLERANCE = 0.005
 
 failures = []
 
@@ -202,8 +204,8 @@ def read_back(sdc, netlist, build):
         result(True, "sdc", f"{sdc.name} read back alone on {netlist.name}: {summary.group(0).removeprefix('views: ')}, no error or warning")
 
 
-def clock_to_output(path):
-    arcs = {}
+def model_tables(path):
+    tables = {}
     pin = None
     kind = None
     related = None
@@ -229,37 +231,145 @@ def clock_to_output(path):
         if match:
             table = match.group(1)
             continue
-        if "values(" in line and kind == "rising_edge" and table in ("cell_rise", "cell_fall"):
+        if "values(" in line and table in DELAY_TABLES:
             match = re.match(r'\s*values\("([^"]+)"\);', line)
             if not match:
                 result(False, "liberty", f"unparsed table at line {number} of {path}")
                 return None
-            arcs[(pin, related, table)] = tuple(float(value) for value in match.group(1).split(","))
-    return arcs
+            key = (pin, related, kind, table)
+            tables[key] = tables.get(key, ()) + tuple(float(value) for value in match.group(1).split(","))
+    return tables
 
 
-def check_liberty(files):
+def clock_to_output(path):
+    tables = model_tables(path)
+    if tables is None:
+        return None
+    return {(pin, related, table): values for (pin, related, kind, table), values in tables.items()
+            if kind == "rising_edge" and table in ("cell_rise", "cell_fall")}
+
+
+def check_liberty(files, label=None):
+    part = f"liberty {label}" if label else "liberty"
     tables = {}
     for corner in CORNERS:
         path = files.get(corner)
         if path is None or not path.exists() or path.stat().st_size == 0:
-            result(False, "liberty", f"the {corner} model {path} is missing or empty")
+            result(False, part, f"the {corner} model {path} is missing or empty")
             return
         arcs = clock_to_output(path)
         if arcs is None:
             return
         if not arcs:
-            result(False, "liberty", f"{path} has no clock-to-output arc")
+            result(False, part, f"{path} has no clock-to-output arc")
             return
         tables[corner] = arcs
     for index, first in enumerate(CORNERS):
         for second in CORNERS[index + 1:]:
             if tables[first] == tables[second]:
-                result(False, "liberty", f"{first} and {second} give the same clock-to-output")
+                result(False, part, f"{first} and {second} give the same clock-to-output")
     worst = {corner: max(max(values) for values in arcs.values()) for corner, arcs in tables.items()}
     ordered = worst["slow"] > worst["typical"] > worst["fast"]
-    result(ordered, "liberty", "largest clock-to-output in the tables " + ", ".join(f"{corner} {worst[corner]:.3f} ns" for corner in CORNERS)
+    result(ordered, part, "largest clock-to-output in the tables " + ", ".join(f"{corner} {worst[corner]:.3f} ns" for corner in CORNERS)
            + ("" if ordered else ", not slowest at the slow corner and fastest at the fast one"))
+
+
+def read_derates(path):
+    if not path.exists():
+        result(False, "derates", f"{path} does not exist")
+        return None
+    derates = {}
+    text = path.read_text().replace("\\\n", " ")
+    for line in text.splitlines():
+        words = line.split()
+        if not words or words[0] != "set_timing_derate":
+            continue
+        sides = [word[1:] for word in words[1:] if word in ("-early", "-late")]
+        kinds = [word[1:] for word in words[1:] if word in ("-cell_delay", "-net_delay")]
+        values = [word for word in words[1:] if re.match(r"^\d+(\.\d+)?$", word)]
+        if len(sides) != 1 or len(values) != 1 or len(sides) + len(kinds) + 1 != len(words) - 1:
+            result(False, "derates", f"{path.name} has a derate other than an early or late cell or net delay derate: {line.strip()}")
+            return None
+        for kind in kinds or ("cell_delay", "net_delay"):
+            derates.setdefault(sides[0], {})[kind] = float(values[0])
+    if sorted(derates) != ["early", "late"] or any(len(kinds) != 2 for kinds in derates.values()):
+        result(False, "derates", f"{path.name} does not give early and late derates of both cell and net delays")
+        return None
+    return {side: (min(kinds.values()), max(kinds.values())) for side, kinds in derates.items()}
+
+
+def tree_paths(tables, clock):
+    shortest = [min(values) for (pin, _, kind, _), values in tables.items() if pin == clock and kind == "min_clock_tree_path"]
+    longest = [max(values) for (pin, _, kind, _), values in tables.items() if pin == clock and kind == "max_clock_tree_path"]
+    if not shortest or not longest:
+        return None
+    return min(shortest), max(longest)
+
+
+def check_derates(plain_files, derated_files, derates, label):
+    for corner in CORNERS:
+        part = f"derates {label} {corner}"
+        plain_path = plain_files[corner]
+        derated_path = derated_files[corner]
+        if not plain_path.exists() or not derated_path.exists():
+            result(False, part, f"{plain_path.name} or {derated_path.name} is missing")
+            continue
+        plain = model_tables(plain_path)
+        derated = model_tables(derated_path)
+        if plain is None or derated is None:
+            continue
+        if set(plain) != set(derated):
+            result(False, part, f"{derated_path.name} and {plain_path.name} do not have the same arcs")
+            continue
+        clocks = sorted({pin for (pin, _, kind, _) in plain if kind == "max_clock_tree_path"})
+        if not clocks:
+            result(False, part, f"{plain_path.name} has no clock tree path")
+            continue
+        figures = []
+        failed = len(failures)
+        for clock in clocks:
+            paths = (tree_paths(plain, clock), tree_paths(derated, clock))
+            if None in paths or min(paths[0]) <= 0:
+                result(False, part, f"{clock} has no minimum and maximum clock tree path in {plain_path.name} or {derated_path.name}")
+                continue
+            for index, (name, side) in enumerate((("min", "early"), ("max", "late"))):
+                ratio = paths[1][index] / paths[0][index]
+                low, high = derates[side]
+                if not low - DERATE_TOLERANCE <= ratio <= high + DERATE_TOLERANCE:
+                    expected = f"{low:.3f}" if low == high else f"{low:.3f} to {high:.3f}"
+                    result(False, part, f"{clock} {name} clock tree path {paths[1][index]:.3f} ns is {ratio:.3f} times "
+                           f"the {paths[0][index]:.3f} ns without derates, {expected} expected from the {side} derate")
+                figures.append(f"{clock} {name} {paths[1][index]:.3f} ns ({ratio:.3f})")
+        lower = [key for key, values in plain.items() if key[2] != "min_clock_tree_path"
+                 and any(new < old - 0.0005 for new, old in zip(derated[key], values))]
+        for pin, related, kind, table in lower[:5]:
+            result(False, part, f"{kind} {table} of {pin} from {related} is lower than without derates")
+        if len(lower) > 5:
+            result(False, part, f"{len(lower) - 5} more arcs are lower than without derates")
+        if len(failures) == failed:
+            result(True, part, f"{', '.join(figures)}, no check or delay lower than without derates")
+
+
+def model_files(folder, design):
+    sets = {}
+    for mode in MODES:
+        prefix = design if mode == "func" else f"{design}_{mode}"
+        sets[mode] = {corner: folder / f"{prefix}_{corner}.lib" for corner in CORNERS}
+        sets[f"{mode} derated"] = {corner: folder / f"{prefix}_{corner}_derated.lib" for corner in CORNERS}
+    return sets
+
+
+def check_models(folder, design):
+    sets = model_files(folder, design)
+    files = [path for corners in sets.values() for path in corners.values()]
+    empty = [path.name for path in files if not path.exists() or path.stat().st_size == 0]
+    result(not empty, "models", f"missing or empty: {', '.join(empty)}" if empty else f"{len(files)} timing models in {folder}")
+    for label, corners in sets.items():
+        check_liberty(corners, label)
+    for mode in MODES:
+        derates = read_derates(folder / f"{design}_{mode}.sdc")
+        if derates is not None:
+            check_derates(sets[mode], sets[f"{mode} derated"], derates, mode)
 
 
 def read_clock_reference(path):
@@ -352,6 +462,7 @@ def main():
     parser.add_argument("--sdc", type=Path, nargs="+")
     parser.add_argument("--netlist", type=Path, help="netlist on which --sdc is read back")
     parser.add_argument("--liberty", nargs="+", metavar="CORNER=FILE")
+    parser.add_argument("--models", type=Path, help="folder whose timing models alone are checked, with the derates of its SDC files")
     parser.add_argument("--summary", type=Path, help="views summary whose clock tables are held to the reference")
     parser.add_argument("--clock-reference", type=Path, default=Path(__file__).resolve().parent.parent / "flow" / "clock_reference.tcl")
     arguments = parser.parse_args()
@@ -360,15 +471,17 @@ def main():
     if arguments.views:
         views = arguments.views
         expected = [f"{design}.gds", f"{design}.lef", f"{design}.v", f"{design}_pg.v", "summary.rpt"]
-        expected += [f"{design}_{corner}.{kind}" for corner in CORNERS for kind in ("lib", "spef")]
+        expected += [f"{design}_{corner}.spef" for corner in CORNERS]
         expected += [f"{design}_{mode}.sdc" for mode in MODES]
         empty = [name for name in expected if not (views / name).exists() or (views / name).stat().st_size == 0]
-        result(not empty, "views", f"missing or empty: {', '.join(empty)}" if empty else f"{len(expected)} views in {views}")
+        result(not empty, "views", f"missing or empty: {', '.join(empty)}" if empty else f"{len(expected)} views besides the timing models in {views}")
         check_lef(views / f"{design}.lef", design)
         for mode in MODES:
             check_sdc(views / f"{design}_{mode}.sdc", views / f"{design}.v", arguments.build)
-        check_liberty({corner: views / f"{design}_{corner}.lib" for corner in CORNERS})
+        check_models(views, design)
         check_clock_paths(views / "summary.rpt", arguments.clock_reference)
+    if arguments.models:
+        check_models(arguments.models, design)
     if arguments.lef:
         check_lef(arguments.lef, design)
     for path in arguments.sdc or []:
@@ -381,8 +494,8 @@ def main():
         check_liberty(files)
     if arguments.summary:
         check_clock_paths(arguments.summary, arguments.clock_reference)
-    if not (arguments.views or arguments.lef or arguments.sdc or arguments.liberty or arguments.summary):
-        result(False, "views", "nothing to check: give --views, --lef, --sdc, --liberty or --summary")
+    if not (arguments.views or arguments.models or arguments.lef or arguments.sdc or arguments.liberty or arguments.summary):
+        result(False, "views", "nothing to check: give --views, --models, --lef, --sdc, --liberty or --summary")
 
     if failures:
         print(f"check-views: FAIL ({len(failures)} failed)")
