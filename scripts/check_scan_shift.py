@@ -89,7 +89,7 @@ def main():
     netlist = build / "netlist.v"
     if netlist.exists():
         netlist.unlink()
-    environment = dict(os.environ, SCAN_DB=str(database), SCAN_NETLIST=str(netlist))
+    environment = dict(os.environ, NETLIST_DB=str(database), NETLIST_FILE=str(netlist))
     run(["openroad", "-no_init", "-no_splash", "-threads", args.threads, "-exit", str(SCRIPTS / "write_netlist.tcl")],
         build / "netlist.log", 600, environment)
     if not netlist.is_file():

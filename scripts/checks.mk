@@ -3,11 +3,13 @@ CHECKS_PYTHON ?= python3
 
 XPROP_SOURCES ?= $(RTL)
 XPROP_BUILD ?= $(CHECKS)/xprop
+XPROP_DB ?= $(FINAL_DB)
+XPROP_NETLIST_BUILD ?= $(CHECKS)/xprop_netlist
 SCAN_DB ?= $(BUILD_DIR)/place.odb
 SCAN_REPORT ?= $(BUILD_DIR)/stitch/chains.rpt
 SCAN_BUILD ?= $(CHECKS)/scan
 
-.PHONY: check-xprop check-xprop-fails check-scan-shift check-scan-shift-fails
+.PHONY: check-xprop check-xprop-fails check-xprop-netlist check-scan-shift check-scan-shift-fails
 
 # run a check on a bad input, which must fail with a line matching the pattern given
 define expect_check_failure
@@ -25,6 +27,10 @@ check-xprop:
 check-xprop-fails:
 	$(call expect_check_failure,xprop_stub,$(MAKE) --no-print-directory check-xprop \
 	  XPROP_SOURCES=tests/cases/xprop_stub.sv XPROP_BUILD=$(CHECKS)/xprop_stub,egr2_tlast unknown)
+
+# the same reset on the netlist of a database, with the kit's cell and SRAM models and every gated clock watched
+check-xprop-netlist:
+	@$(CHECKS_PYTHON) scripts/check_xprop.py --db $(XPROP_DB) --build $(XPROP_NETLIST_BUILD) --threads $(THREADS)
 
 # shift through every chain of the stitched netlist
 check-scan-shift:
@@ -55,7 +61,7 @@ FINAL_CHECKS ?= $(BUILD_DIR)/final_checks
 FINAL_MODES ?= func shift
 FINAL_LINES := '^(PASS|FAIL|SKIP|INFO|Error)'
 
-.PHONY: check-final check-final-fails signoff-own
+.PHONY: check-final check-final-fails check-xprop-netlist-fails signoff-own
 
 # the project's own checks on the routed layout; every part runs, and any failure fails the target
 check-final:
@@ -119,11 +125,23 @@ check-final-fails:
 	  --design $(DESIGN),"FAIL clock paths: clk_core slow" "FAIL clock paths: clk_core typical" "FAIL clock paths: clk_core fast" \
 	  "FAIL clock paths: clk_ring slow" "FAIL clock paths: clk_ring typical" "FAIL clock paths: clk_ring fast")
 
+check-xprop-netlist-fails:
+	@mkdir -p $(FINAL_FAULTS)
+	@FINAL_DB=$(FINAL_DB) FAULT_DB=$(FINAL_FAULTS)/gate_enable.odb $(OPENROAD) tests/cases/gate_enable_open.tcl \
+	  > $(FINAL_FAULTS)/gate_enable_open.log 2>&1 || { tail -n 20 $(FINAL_FAULTS)/gate_enable_open.log; exit 1; }
+	$(call expect_final_failure,xprop_gate_enable,$(MAKE) --no-print-directory check-xprop-netlist \
+	  XPROP_DB=$(FINAL_FAULTS)/gate_enable.odb XPROP_NETLIST_BUILD=$(FINAL_FAULTS)/xprop_netlist,\
+	  "check-xprop-netlist: FAIL: 1 of [0-9]+ clock gates give an unknown gated clock after the resets")
+	@gate=$$(sed -n 's/^gate enable open: //p' $(FINAL_FAULTS)/gate_enable_open.log); \
+	grep -F "clock gates give an unknown gated clock after the resets, first $$gate (" $(FINAL_CHECKS)/xprop_gate_enable.log || \
+	  { echo "check-xprop-netlist-fails: the failure does not name the open gate $$gate"; exit 1; }
+
 # the project's own scripts after sign-off, on the final database
 signoff-own:
 	@status=0; \
-	for target in check-final check-scan-shift check-xprop check-macros; do \
-	  $(MAKE) --no-print-directory $$target SCAN_DB=$(FINAL_DB) SCAN_BUILD=$(FINAL_CHECKS)/scan XPROP_BUILD=$(FINAL_CHECKS)/xprop || \
+	for target in check-final check-scan-shift check-xprop check-xprop-netlist check-macros; do \
+	  $(MAKE) --no-print-directory $$target SCAN_DB=$(FINAL_DB) SCAN_BUILD=$(FINAL_CHECKS)/scan XPROP_BUILD=$(FINAL_CHECKS)/xprop \
+	    XPROP_DB=$(FINAL_DB) XPROP_NETLIST_BUILD=$(FINAL_CHECKS)/xprop_netlist || \
 	    { echo "signoff-own: $$target failed"; status=1; }; \
 	done; \
 	exit $$status

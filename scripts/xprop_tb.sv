@@ -7,6 +7,7 @@ module xprop_tb;
   localparam real RESET_NS = 160.0;
   localparam int LATER_CYCLES = 400;
   localparam int LAST_CYCLES = 4800;
+  localparam int CONTROLS = 18;
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
@@ -98,7 +99,7 @@ module xprop_tb;
   end
 
   // control outputs
-  wire [17:0] control = {scan_out, ring_out_valid, egr_tlast, egr_tvalid, igr_tready};
+  wire [CONTROLS-1:0] control = {scan_out, ring_out_valid, egr_tlast, egr_tvalid, igr_tready};
 
   function automatic string control_name(input int index);
     if (index == 0) return "igr_tready";
@@ -117,13 +118,13 @@ module xprop_tb;
   endfunction
 
   int failures = 0;
-  int unknown_samples [18];
-  string first_unknown [18];
+  int unknown_samples [CONTROLS];
+  string first_unknown [CONTROLS];
   bit checking = 1'b0;
   bit released = 1'b0;
 
   task automatic check_control(input string when);
-    for (int i = 0; i < 18; i++) begin
+    for (int i = 0; i < CONTROLS; i++) begin
       if ($isunknown(control[i])) begin
         failures++;
         if (unknown_samples[i] == 0) first_unknown[i] = $sformatf("%b %s at %0.3f ns", control[i], when, $realtime);
@@ -182,13 +183,14 @@ module xprop_tb;
     if (ready_cycle < 0) $display("xprop: igr_tready did not rise within %0d clk_core cycles", LAST_CYCLES);
     else $display("xprop: igr_tready rose %0d clk_core cycles after the resets ended", ready_cycle);
 
-    for (int i = 0; i < 18; i++) begin
+    for (int i = 0; i < CONTROLS; i++) begin
       if (unknown_samples[i] > 0)
         $display("xprop: %s unknown in %0d samples, first %s", control_name(i), unknown_samples[i], first_unknown[i]);
     end
 
-    if (failures == 0) $display("XPROP PASS: no control output unknown from the reset to %0d clk_core cycles after it", LAST_CYCLES);
-    else $display("XPROP FAIL: %0d samples of control outputs unknown", failures);
+    if (failures == 0) $display("XPROP PASS: none of %0d control outputs unknown from the reset to %0d clk_core cycles after it",
+                              CONTROLS, LAST_CYCLES);
+    else $display("XPROP FAIL: %0d samples of %0d control outputs unknown", failures, CONTROLS);
     $finish;
   end
 

@@ -26,7 +26,8 @@ ci-early: build/eunice_arq/place.odb
 signoff: $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for target in signoff-own check-frame check-final-fails check-scan-shift-fails check-frame-fails; do \
+	for target in signoff-own check-frame check-final-fails check-xprop-netlist-fails check-scan-shift-fails \
+	    check-frame-fails; do \
 	  $(MAKE) --no-print-directory $$target SCAN_DB=$(FINAL_DB) || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
