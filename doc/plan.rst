@@ -1166,6 +1166,14 @@ The five ``base_wrap`` tests move the window base across the slot wrap to every
 slot but the last, and a loss report for that slot must give its resend. Every
 run's drain also fails a lane that still holds a packet open.
 
+Two four-state simulations in Icarus start from an unknown state, hold both
+resets low together for their minimum length and fail if a control output is
+unknown after it: ``make check-xprop`` on the RTL, and
+``make check-xprop-netlist`` on the netlist of the final database with the
+PDK's standard-cell and SRAM models. The netlist run also fails if the gated
+clock of any clock gate is unknown while the clocks run with ``scan_en`` and
+``test_mode`` low, because such a gate leaves every flop behind it unknown.
+
 The ARQ message rules and the ack merge pipeline are model-checked in Murphi
 (``make model``). In the last run of that target both models pass, each fault
 variant fails with its expected error, and each full model takes about 2.5

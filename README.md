@@ -110,9 +110,10 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `make views` | the hand-off views in `build/eunice_arq/views` (GDS, abstract LEF, Liberty and SPEF at three corners, netlists, one SDC per mode, a summary), checked by `check-views`, whose clock-path part holds them to release 2.1's |
 | `make check-views`, `make check-views-fails` | the views' check and its bad inputs |
 | `make signoff` | everything from synthesis to the GDS as needed, then the whole sign-off command on `signoff/eunice_arq.toml`, the project's own checks (`make signoff-own`, `make check-frame`) and their bad inputs; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` (99 minutes from an empty build folder at 8 threads in run R13) |
-| `make signoff-own` | `check-final` (outline, region density, pin sides, TopMetal2, clock skew, insertion delay, SRAM clocks, mean clock arrival against release 2.1, clock-network slew at three corners, the `scan_en` and `test_mode` nets), the scan shift simulation on the final database, the four-state reset simulation and the withdrawn-shape check |
+| `make signoff-own` | `check-final` (outline, region density, pin sides, TopMetal2, clock skew, insertion delay, SRAM clocks, mean clock arrival against release 2.1, clock-network slew at three corners, the `scan_en` and `test_mode` nets), the scan shift simulation on the final database, the four-state reset simulation on the RTL and on the final netlist, and the withdrawn-shape check |
 | `make check-frame`, `make check-frame-fails` | the final layout's die, core and pins against release 2.1's frame (`signoff/eunice_arq_frame.def`, written by `flow/frozen_start.tcl`), and its bad input |
 | `make check-xprop`, `make check-scan-shift` | the four-state reset simulation and the scan shift simulation |
+| `make check-xprop-netlist`, `make check-xprop-netlist-fails` | the four-state reset simulation on the netlist of `FINAL_DB` with the PDK's cell and SRAM models, which also fails when a clock gate's gated clock is unknown after reset, and its bad input, a copy of the database with one gate's enable left undriven |
 | `make bench-windows`, `make bench-windows-fails`, `make bench-faults` | every bench run of design.json at block windows of 112 and 128 (failing when fewer run than are listed), its bad inputs, and the bench's own bad inputs |
 | `make model` | the Murphi models (outside CI) |
 
