@@ -170,7 +170,8 @@ while the logic behind it is in reset.
      - ``clk_core``
      - 0
      - scan chain outputs, tied low in the RTL and driven by the chains after
-       scan insertion
+       scan insertion, where each follows the last flop of its chain and has no
+       defined value in functional operation
 
 Ingress
 =======

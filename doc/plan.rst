@@ -1173,6 +1173,10 @@ unknown after it: ``make check-xprop`` on the RTL, and
 PDK's standard-cell and SRAM models. The netlist run also fails if the gated
 clock of any clock gate is unknown while the clocks run with ``scan_en`` and
 ``test_mode`` low, because such a gate leaves every flop behind it unknown.
+The netlist run checks ten control outputs, without ``scan_out``. After scan
+insertion each ``scan_out`` follows the last flop of its chain, and on seven of
+the eight chains that flop holds data without a reset (run R13's database), so
+the port has no defined value in functional operation.
 
 The ARQ message rules and the ack merge pipeline are model-checked in Murphi
 (``make model``). In the last run of that target both models pass, each fault

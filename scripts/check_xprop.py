@@ -229,7 +229,8 @@ def main():
 
     image = build / "xprop.vvp"
     tops = ["xprop_tb"] + (["xprop_gates"] if args.db else [])
-    command = ["iverilog", "-g2012", "-DFUNCTIONAL", "-o", str(image), str(SCRIPTS / "xprop_tb.sv")]
+    command = ["iverilog", "-g2012", "-DFUNCTIONAL"] + (["-DNETLIST"] if args.db else [])
+    command += ["-o", str(image), str(SCRIPTS / "xprop_tb.sv")]
     command += [str(source) for source in sources]
     if args.db:
         command.append(str(monitor))

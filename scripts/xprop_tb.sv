@@ -7,7 +7,13 @@ module xprop_tb;
   localparam real RESET_NS = 160.0;
   localparam int LATER_CYCLES = 400;
   localparam int LAST_CYCLES = 4800;
+`ifdef NETLIST
+  // after scan insertion each scan_out follows the last flop of its chain, which is a data flop
+  // without reset on most chains, so the port carries no functional value and is left out here
+  localparam int CONTROLS = 10;
+`else
   localparam int CONTROLS = 18;
+`endif
 
   logic clk_core = 1'b0;
   logic clk_ring = 1'b0;
@@ -99,7 +105,11 @@ module xprop_tb;
   end
 
   // control outputs
+`ifdef NETLIST
+  wire [CONTROLS-1:0] control = {ring_out_valid, egr_tlast, egr_tvalid, igr_tready};
+`else
   wire [CONTROLS-1:0] control = {scan_out, ring_out_valid, egr_tlast, egr_tvalid, igr_tready};
+`endif
 
   function automatic string control_name(input int index);
     if (index == 0) return "igr_tready";
