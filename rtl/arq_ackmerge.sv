@@ -264,6 +264,9 @@ module arq_ackmerge
   slots_t loss_spread;
   slots_t ack_mask;
   slots_t loss_mask;
+  logic place_any;
+  logic ack_any;
+  logic loss_any;
 
   assign alloc_set = slot_bit(alloc, next_slot);
 
@@ -288,6 +291,12 @@ module arq_ackmerge
     end
   end
 
+  // without a placed ack both spreads are empty, so a mask loads only while
+  // an ack is placed or to clear itself
+  assign place_any = |place_valid;
+  assign ack_any = |ack_mask;
+  assign loss_any = |loss_mask;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       alloc_prev <= 1'b0;
@@ -297,8 +306,12 @@ module arq_ackmerge
     end else begin
       alloc_prev <= alloc;
       alloc_prev_slot <= next_slot;
-      ack_mask <= ack_spread & ~guard;
-      loss_mask <= loss_spread & ~guard;
+      if (place_any || ack_any) begin
+        ack_mask <= ack_spread & ~guard;
+      end
+      if (place_any || loss_any) begin
+        loss_mask <= loss_spread & ~guard;
+      end
     end
   end
 
@@ -333,7 +346,10 @@ module arq_ackmerge
       next_slot <= '0;
       next_seq <= '0;
     end else begin
-      busy <= kept | alloc_set;
+      // only an allocation or a clear changes a busy bit
+      if (alloc || giveup_valid || ack_any) begin
+        busy <= kept | alloc_set;
+      end
       base_slot <= base_found ? base_pick : next_slot;
       window_busy <= base_found || alloc;
       if (alloc) begin
@@ -380,7 +396,10 @@ module arq_ackmerge
       loss_valid <= 1'b0;
       loss_slot <= '0;
     end else begin
-      lost <= (lost | lost_hits) & ~clear & ~alloc_set & ~mark_set & ~slot_bit(loss_accept, loss_slot);
+      // lost bits are set only from the loss mask
+      if (loss_any || lost != '0) begin
+        lost <= (lost | lost_hits) & ~clear & ~alloc_set & ~mark_set & ~slot_bit(loss_accept, loss_slot);
+      end
       loss_valid <= lost_found;
       loss_slot <= lost_pick;
     end
@@ -410,7 +429,10 @@ module arq_ackmerge
       pend_valid <= 1'b0;
       pend_slot <= '0;
     end else begin
-      pending <= (pending | pending_set) & ~clear & ~alloc_set & ~slot_bit(pend_take, pend_slot);
+      // pending bits are set only by a mark or a spill, and pending_found is any bit set
+      if (mark_ready || spill || pending_found) begin
+        pending <= (pending | pending_set) & ~clear & ~alloc_set & ~slot_bit(pend_take, pend_slot);
+      end
       pend_valid <= pending_found && !(pend_take && pending_pick == pend_slot);
       pend_slot <= pending_pick;
     end
@@ -531,7 +553,9 @@ module arq_ackmerge
       count_drops <= 1'b0;
       count_giveups <= 1'b0;
     end else begin
-      acked <= busy & ack_mask;
+      if (ack_any || acked != '0) begin
+        acked <= busy & ack_mask;
+      end
       count_giveups <= |(busy & giveup_clear & ~ack_mask);
       count_drops <= |(busy & alloc_set & ~ack_mask & ~giveup_clear);
     end

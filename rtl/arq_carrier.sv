@@ -75,7 +75,7 @@ module arq_carrier
 
   localparam logic [BACKLOG_BITS-1:0] BACKLOG_MAX = '1;
 
-  // status input registers
+  // status input registers, the rates loaded only when an input differs
   logic [3:0] sts_valid_q;
   logic [3:0][7:0] sts_rate_q;
 
@@ -85,7 +85,9 @@ module arq_carrier
       sts_rate_q <= '0;
     end else begin
       sts_valid_q <= sts_valid;
-      sts_rate_q <= sts_rate;
+      if (sts_rate != sts_rate_q) begin
+        sts_rate_q <= sts_rate;
+      end
     end
   end
 
@@ -94,15 +96,19 @@ module arq_carrier
   logic [3:0][3:0] divide_count;
   logic [3:0][BLOCK_TIME_BITS-1:0] block_time;
   logic [3:0][BLOCK_TIME_BITS-1:0] block_time_less;
+  logic [3:0][BLOCK_TIME_BITS-1:0] block_time_decrement;
 
-  // block_time_less keeps the decrement out of the backlog adder
+  for (genvar c = 0; c < 4; c++) begin : g_decrement
+    assign block_time_decrement[c] = block_time[c] - 1'b1;
+  end
+
+  // block_time_less keeps the decrement out of the backlog adder, and it
+  // follows block_time a cycle later, only when the two differ
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       block_time_less <= {4{BLOCK_TIME_BITS'(127)}};
-    end else begin
-      for (int c = 0; c < 4; c++) begin
-        block_time_less[c] <= block_time[c] - 1'b1;
-      end
+    end else if (block_time_less != block_time_decrement) begin
+      block_time_less <= block_time_decrement;
     end
   end
 
@@ -255,6 +261,7 @@ module arq_carrier
   end
 
   logic [3:0][3:0] level_next;
+  logic [3:0][15:0] timeout_next;
 
   for (genvar c = 0; c < 4; c++) begin : g_level
     logic [4:0] level_sum;
@@ -263,20 +270,31 @@ module arq_carrier
                      - 5'(decay_tick && loss_level[c] != 0);
     assign level_next[c] = level_sum[4] ? 4'd15 : level_sum[3:0];
 
+    always_comb begin
+      if (loss_level[c] >= 4'd8) begin
+        timeout_next[c] = cfg_timeout_base >> 1;
+      end else if (loss_level[c] >= 4'd4) begin
+        timeout_next[c] = cfg_timeout_base - (cfg_timeout_base >> 2);
+      end else begin
+        timeout_next[c] = cfg_timeout_base;
+      end
+    end
+
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         loss_level[c] <= '0;
-        timeout_cycles[c] <= '0;
       end else begin
         loss_level[c] <= level_next[c];
-        if (loss_level[c] >= 4'd8) begin
-          timeout_cycles[c] <= cfg_timeout_base >> 1;
-        end else if (loss_level[c] >= 4'd4) begin
-          timeout_cycles[c] <= cfg_timeout_base - (cfg_timeout_base >> 2);
-        end else begin
-          timeout_cycles[c] <= cfg_timeout_base;
-        end
       end
+    end
+  end
+
+  // the timeouts load only when a level or the base moves them
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      timeout_cycles <= '0;
+    end else if (timeout_cycles != timeout_next) begin
+      timeout_cycles <= timeout_next;
     end
   end
 

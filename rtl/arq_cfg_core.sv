@@ -175,15 +175,14 @@ module arq_cfg_core (
     end
   end
 
-  // a step of zero holds the count, so the counters need no clock gate and
-  // take their reset on the core clock
+  // a counter loads only on a nonzero step, which synthesis turns into its clock gate
   for (genvar n = 0; n < COUNTERS; n++) begin : g_counter
     logic [31:0] value;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
-      end else begin
+      end else if (step_q[n] != '0) begin
         value <= value + 32'(step_q[n]);
       end
     end
