@@ -127,3 +127,30 @@ signoff-own:
 	    { echo "signoff-own: $$target failed"; status=1; }; \
 	done; \
 	exit $$status
+
+EQUIV_BASE ?= 283895304f5d530704b131de3954534165d22864
+EQUIV_BUILD ?= $(CHECKS)/equiv_gating
+EQUIV_FAULTS ?= tests/cases/equiv_faults.txt
+EQUIV_GATING = $(CHECKS_PYTHON) scripts/equiv_gating.py --base $(EQUIV_BASE) --jobs $(THREADS)
+
+.PHONY: equiv-gating equiv-gating-fails
+
+# every rtl/ module that differs from release 2.3 (commit 2838953), proved sequentially equivalent to it
+equiv-gating:
+	@$(EQUIV_GATING) --rtl $(RTL_DIR) --build $(EQUIV_BUILD)
+
+# each wrong enable of the list must fail its proof at the register it names; a missing release commit, a
+# changed module without a proof set-up and an edit that matches no line must stop the check before any proof
+equiv-gating-fails:
+	$(call expect_check_failure,equiv_base_missing,$(EQUIV_GATING) --base 0000000000000000000000000000000000000000 \
+	  --rtl $(RTL_DIR) --build $(EQUIV_BUILD)/base_missing,FAIL: commit 0000000000000000000000000000000000000000 is not in this clone)
+	@rm -rf $(EQUIV_BUILD)/no_setup/rtl && mkdir -p $(EQUIV_BUILD)/no_setup/rtl && cp $(RTL_DIR)/*.sv $(EQUIV_BUILD)/no_setup/rtl/
+	@echo "// edited" >> $(EQUIV_BUILD)/no_setup/rtl/arq_crc32.sv
+	$(call expect_check_failure,equiv_no_setup,$(EQUIV_GATING) --rtl $(EQUIV_BUILD)/no_setup/rtl \
+	  --build $(EQUIV_BUILD)/no_setup,FAIL: arq_crc32 differs from release 2.3 and has no proof set-up)
+	@mkdir -p $(EQUIV_BUILD)/unmatched
+	@awk -F'\t' -v OFS='\t' '!done && NF == 4 && !/^#/ { $$2 = "missing " $$2; done = 1 } { print }' $(EQUIV_FAULTS) \
+	  > $(EQUIV_BUILD)/unmatched/faults.txt
+	$(call expect_check_failure,equiv_edit_unmatched,$(EQUIV_GATING) --rtl $(RTL_DIR) --build $(EQUIV_BUILD)/unmatched \
+	  --faults $(EQUIV_BUILD)/unmatched/faults.txt,matches no line of)
+	@$(EQUIV_GATING) --rtl $(RTL_DIR) --build $(EQUIV_BUILD)/faults --faults $(EQUIV_FAULTS)
