@@ -509,14 +509,22 @@ module arq_ackmerge
   // lookups are and-or trees and the slot bits do not fan out to every entry
   slots_t event_select;
   logic event_select_busy;
+  slots_t event_decoded;
+
+  // both decoded copies load only when they differ from what they would take
+  assign event_decoded = slot_bit(1'b1, event_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_select <= slots_t'(1);
       decide_select <= slots_t'(1);
     end else begin
-      event_select <= slot_bit(1'b1, event_next);
-      decide_select <= event_select;
+      if (event_decoded != event_select) begin
+        event_select <= event_decoded;
+      end
+      if (decide_select != event_select) begin
+        decide_select <= event_select;
+      end
     end
   end
 
