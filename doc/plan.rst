@@ -1252,3 +1252,67 @@ SDCs (`Transition limits`_). Synthesis adds clock gates for shared load enables
 are shared, and the clock tree is built to the new clock limit and to release
 2.1's mean arrival (`Clock arrival held for the top level`_). The scan chains
 hold 1,099 flops each in release 2.2 (run R7).
+
+Release 2.3 changes no RTL. Its testbench grew (`Verification`_).
+
+Release 2.4 adds load enables to register groups that took the clock in every
+cycle. The reason is power. On release 2.3's layout (run R13) the registers
+behind no clock gate took 9.80 mW at their clock pins, and the clock buffers that
+served them alone another 6.96 mW, while most of these registers kept their value
+in over 90% of the workload's cycles. The groups were ranked by that power times
+the share of cycles in which none of their flops changes, and every group from
+the top down to the smallest of the first gating trial's groups got an enable.
+Each enable is written in the RTL as ``if (enable) q <= d``, and synthesis maps
+it to the library's clock gate with ``scan_en`` on its test enable
+(`Clock distribution`_). An enable that compares the new value with the held one
+is used where the RTL holds no condition for the update.
+
+.. list-table:: Load enables in release 2.4 (flops at W = 96)
+   :header-rows: 1
+   :widths: 16 30 44 10
+
+   * - unit
+     - registers
+     - enable
+     - flops
+   * - ``arq_cfg_core``
+     - the eleven event counters
+     - a nonzero step
+     - 352
+   * - ``arq_carrier``
+     - ``timeout_cycles``
+     - the value from the loss levels and the base differs from the held one
+     - 64
+   * - ``arq_carrier``
+     - ``block_time_less``
+     - ``block_time`` less one differs from the held value
+     - 56
+   * - ``arq_carrier``
+     - ``sts_rate_q``
+     - a status rate differs from the held one
+     - 32
+   * - ``arq_ackmerge``
+     - ``ack_mask``, ``loss_mask``
+     - an ack is placed, or the mask holds a bit to clear
+     - 192
+   * - ``arq_ackmerge``
+     - ``busy``
+     - an allocation, a give-up or an acknowledged bit
+     - 96
+   * - ``arq_ackmerge``
+     - ``lost``, ``acked``
+     - the loss or ack mask holds a bit, or the vector does
+     - 192
+   * - ``arq_ackmerge``
+     - ``pending``
+     - a mark, a spill or a pending bit
+     - 96
+   * - ``arq_ackmerge``
+     - ``event_select``, ``decide_select``
+     - the decoded slot differs from the held copy
+     - 192
+
+Each changed module is proved sequentially equivalent with release 2.3's module
+by ``make equiv-gating``, so no port sees a change. Every gated flop stays on
+its scan chain, and each new gate takes ``scan_en`` on its test enable, so shift
+clocks every flop.
