@@ -439,9 +439,11 @@ Clock distribution
 
 The RTL instantiates 199 clock gates (``sg13g2_slgcp_1``) for its gated register
 groups. Synthesis adds a gate for every other load enable that three or more
-registers on a clock port share (``clockgate``), 169 gates for 1,374 registers,
-since those registers otherwise took their clock every cycle and their enable
-multiplexers took more area than the gate. Each added gate takes ``scan_en`` on
+registers on a clock port share (``clockgate``), 191 gates for 2,646 registers
+in release 2.4 (169 for 1,374 in release 2.2), since those registers otherwise
+took their clock every cycle and their enable multiplexers took more area than
+the gate. Release 2.4's load enables (`Changes after RTL freeze`_) reach the
+clock gate the same way. Each added gate takes ``scan_en`` on
 its test enable, as the RTL's gates do. A register behind one of the RTL's gates
 whose enable the synthesis would gate again instead gets a gate on the port clock
 with the AND of both enables. The two latches open in the same phase and both
