@@ -30,6 +30,7 @@ all: place
 -include signoff/signoff.mk
 -include tb/bench.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 
 # run one stage with its log; on failure the end of the log is shown
 define stage

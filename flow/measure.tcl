@@ -22,14 +22,19 @@ file mkdir $reports
 set database [existing [required MEASURE_DB] MEASURE_DB]
 set activity [existing [required MEASURE_ACTIVITY] MEASURE_ACTIVITY]
 set scope [required MEASURE_SCOPE]
+# global_route takes the parasitics from the database's global route instead of extracted files
 set spef {}
-foreach item [required MEASURE_SPEF] {
-  if {![regexp {^(typical|slow|fast)=(.+)$} $item -> corner file]} { error "measure: MEASURE_SPEF item $item is not corner=file" }
-  dict set spef $corner [existing $file "MEASURE_SPEF, $corner"]
+set estimate [expr {[required MEASURE_SPEF] eq "global_route"}]
+if {!$estimate} {
+  foreach item $::env(MEASURE_SPEF) {
+    if {![regexp {^(typical|slow|fast)=(.+)$} $item -> corner file]} { error "measure: MEASURE_SPEF item $item is not corner=file" }
+    dict set spef $corner [existing $file "MEASURE_SPEF, $corner"]
+  }
+  foreach corner {typical slow fast} {
+    if {![dict exists $spef $corner]} { error "measure: MEASURE_SPEF gives no file for the $corner corner" }
+  }
 }
-foreach corner {typical slow fast} {
-  if {![dict exists $spef $corner]} { error "measure: MEASURE_SPEF gives no file for the $corner corner" }
-}
+set changes [expr {[info exists ::env(MEASURE_CHANGES)] ? [existing $::env(MEASURE_CHANGES) MEASURE_CHANGES] : ""}]
 
 # stage of each instance
 set stage_of {}
@@ -55,7 +60,17 @@ foreach corner {typical slow fast} {
 read_views {typical slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func 0
-foreach corner {typical slow fast} { read_spef -corner $corner [dict get $spef $corner] }
+if {$estimate} {
+  source $platform/setRC.tcl
+  # wire_rc.tcl scales the nominal rules for the slow and fast corners, and typical takes them as they are
+  set stream [open [file join [file dirname [info script]] wire_rc.tcl]]
+  eval [string map {"slow 1.12" "slow 1.12 typical 1.00"} [read $stream]]
+  close $stream
+  estimate_parasitics -global_routing
+} else {
+  foreach corner {typical slow fast} { read_spef -corner $corner [dict get $spef $corner] }
+}
+set parasitics [expr {$estimate ? "global-route estimate" : "SPEF [file tail [dict get $spef typical]]"}]
 
 proc plain {name} { string map {\\ {}} $name }
 
@@ -310,7 +325,7 @@ foreach group {sequential "clock network" combinational macros} {
   lappend rows [list $group [llength $names] [mw [total $names 0]] [mw [total $names 1]] [mw [total $names 2]] [mw [total $names 3]]]
 }
 lappend rows [list total [llength $everything] [mw [total $everything 0]] [mw [total $everything 1]] [mw [total $everything 2]] [mw [total $everything 3]]]
-write_table $reports/power.rpt "Power by group, typical corner, [file tail $activity] under $scope (pins: $origin_note)" \
+write_table $reports/power.rpt "Power by group, typical corner, [file tail $activity] under $scope, $parasitics (pins: $origin_note)" \
   {group cells "internal mW" "switching mW" "leakage mW" "total mW"} $rows "%-16s %8s %12s %13s %11s %9s"
 
 set by_unit {}
@@ -733,6 +748,143 @@ foreach inst [dict get $by_class "clock buffer"] {
 set stream [open $reports/clock_gates.rpt a]
 puts $stream [format "clock buffers that serve ungated registers alone: %d, %s mW\n" [llength $ungated_tree] [mw [total $ungated_tree]]]
 close $stream
+
+# register groups, the gate that serves each, and for the ungated ones the clock power and the share of
+# cycles in which any register of the group changes
+proc group_name {name} {
+  regsub -all {\[\d+\]} [plain $name] {[*]} group
+  regsub {_reg(_\d+)?$} $group {} group
+  return $group
+}
+proc gate_kind {name} {
+  if {![dict exists $::gated_flops $name]} { return none }
+  expr {[regexp {^enable_gate_\d+} [dict get $::gated_flops $name]] ? "synthesis" : "RTL"}
+}
+proc clock_pin_load {name} {
+  set master [[[ord::get_db_block] findInst $name] getMaster]
+  set pin [expr {[$master findMTerm CLK] ne "NULL" ? "CLK" : "GATE_N"}]
+  if {![dict exists $::pin_loads [$master getName]]} {
+    set port [lindex [get_lib_pins -quiet sg13g2_stdcell_typ*/[$master getName]/$pin] 0]
+    if {$port eq ""} { error "measure: no typical Liberty pin [$master getName]/$pin" }
+    dict set ::pin_loads [$master getName] [get_property $port capacitance]
+  }
+  dict get $::pin_loads [$master getName]
+}
+if {$changes eq ""} {
+  puts "measure: MEASURE_CHANGES is not set, so no register group table is written"
+} else {
+  set stream [open $changes]
+  set lines [split [string trim [read $stream]] \n]
+  close $stream
+  if {[lindex $lines 0] ne "group\tgate\tclock\tflops\tobserved\tcycles\tchanged"} { error "measure: $changes does not start with its header" }
+  set observed {}
+  foreach line [lrange $lines 1 end] {
+    lassign [split $line \t] group kind clock flops seen cycles changed
+    if {[llength [split $line \t]] != 7 || ![string is integer -strict $cycles] || $cycles == 0} { error "measure: unparsed line in $changes: $line" }
+    dict set observed [list $group $kind] [list $clock $flops $seen $cycles $changed]
+  }
+
+  # ungated-only clock buffers apportioned to the registers below by clock-pin load
+  set pin_loads {}
+  set tree_share {}
+  foreach name $ungated_tree {
+    set sinks {}
+    set nets [list [output_net [$block findInst $name]]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [loads $net] {
+        set load [[$iterm getInst] getName]
+        if {[dict exists $clock_cell $load]} { lappend nets [output_net [$iterm getInst]] } else { lappend sinks $load }
+      }
+    }
+    set sum [tcl::mathop::+ 0.0 {*}[lmap sink $sinks { clock_pin_load $sink }]]
+    foreach sink $sinks {
+      dict set tree_share $sink [expr {([dict exists $tree_share $sink] ? [dict get $tree_share $sink] : 0.0) + \
+        [total [list $name]] * [clock_pin_load $sink] / $sum}]
+    }
+  }
+
+  set parts {}
+  foreach name $all_flops { dict lappend parts [list [group_name $name] [gate_kind $name]] $name }
+  dict for {key names} $parts {
+    if {![dict exists $observed $key]} { error "measure: $changes has no line for [join $key {, }]" }
+    if {[lindex [dict get $observed $key] 1] != [llength $names]} {
+      error "measure: $changes counts [lindex [dict get $observed $key] 1] registers in [join $key {, }], the database [llength $names]"
+    }
+  }
+  if {[dict size $observed] != [dict size $parts]} { error "measure: $changes lists [dict size $observed] groups, the database [dict size $parts]" }
+
+  set rows {}
+  set kinds {}
+  foreach key [lsort [dict keys $parts]] {
+    lassign $key group kind
+    dict set kinds $group $kind [llength [dict get $parts $key]]
+  }
+  foreach group [lsort [dict keys $kinds]] {
+    set counts [lmap kind {synthesis RTL none} { expr {[dict exists $kinds $group $kind] ? [dict get $kinds $group $kind] : 0} }]
+    set gates {}
+    foreach kind {synthesis RTL} {
+      if {![dict exists $parts [list $group $kind]]} continue
+      foreach name [dict get $parts [list $group $kind]] { dict set gates [plain [regsub {(_region_\d+)?(_part_\d+)?$} [dict get $gated_flops $name] {}]] 1 }
+    }
+    set served [expr {[lindex $counts 2] == 0 ? "gated" : ([lindex $counts 2] == [tcl::mathop::+ {*}$counts] ? "none" : "partly")}]
+    set first [lindex [lsort [dict keys $gates]] 0]
+    lappend rows [list [string range $group end-55 end] [tcl::mathop::+ {*}$counts] {*}$counts $served \
+      [expr {[dict size $gates] ? "[dict size $gates]: [string range $first end-39 end]" : "-"}]]
+  }
+  set all_rows $rows
+
+  set rows {}
+  set sums {0 0.0 0.0 0.0}
+  dict for {key names} $parts {
+    lassign $key group kind
+    if {$kind ne "none"} continue
+    lassign [dict get $observed $key] clock flops seen cycles changed
+    set pin [tcl::mathop::+ 0.0 {*}[lmap name $names { dict get $clock_only $name }]]
+    set tree [tcl::mathop::+ 0.0 {*}[lmap name $names { expr {[dict exists $tree_share $name] ? [dict get $tree_share $name] : 0.0} }]]
+    set fraction [expr {$seen ? double($changed) / $cycles : 0.0}]
+    lappend rows [list [string range $group end-55 end] [llength $names] [mw $pin] [mw $tree] [mw [expr {$pin + $tree}]] \
+      [mw [total $names]] $clock $changed $cycles [format %.4f $fraction] [expr {$seen == $flops ? "" : "$seen of $flops seen"}]]
+    set sums [list [expr {[lindex $sums 0] + [llength $names]}] [expr {[lindex $sums 1] + $pin}] [expr {[lindex $sums 2] + $tree}] \
+      [expr {[lindex $sums 3] + [total $names]}]]
+  }
+  set rows [lsort -real -decreasing -index 4 $rows]
+  set ranked {}
+  set rank 0
+  foreach row $rows { lappend ranked [list [incr rank] {*}$row] }
+  lassign $sums count pin tree registers
+  lappend ranked [list "" "all [llength $rows] ungated groups" $count [mw $pin] [mw $tree] [mw [expr {$pin + $tree}]] [mw $registers] "" "" "" "" ""]
+  set tree_left [expr {[total $ungated_tree] - $tree}]
+
+  set gated_names [dict keys $gated_flops]
+  set ungated_names {}
+  foreach name $all_flops { if {![dict exists $gated_flops $name]} { lappend ungated_names $name } }
+  set synthesis_count 0
+  foreach name $gated_names { if {[gate_kind $name] eq "synthesis"} { incr synthesis_count } }
+  set stream [open $reports/groups.rpt w]
+  puts $stream "Register groups and their clock gates, [file tail $database], [file tail $activity] under $scope, $parasitics\n"
+  puts $stream [format "registers                         %6d" [llength $all_flops]]
+  puts $stream [format "behind a synthesis gate           %6d" $synthesis_count]
+  puts $stream [format "behind an RTL gate                %6d" [expr {[llength $gated_names] - $synthesis_count}]]
+  puts $stream [format "behind no gate                    %6d" [llength $ungated_names]]
+  puts $stream [format "share behind a gate               %6.1f%%" [expr {100.0 * [llength $gated_names] / [llength $all_flops]}]]
+  puts $stream [format "power of gated registers          %9s mW" [mw [total $gated_names]]]
+  puts $stream [format "power of ungated registers        %9s mW" [mw [total $ungated_names]]]
+  puts $stream [format "clock-pin power of ungated        %9s mW" [mw $pin]]
+  puts $stream [format "ungated-only clock buffers        %9s mW (%d cells)" [mw [total $ungated_tree]] [llength $ungated_tree]]
+  puts $stream [format "register groups                   %6d (%d ungated in full, %d in part)" [dict size $kinds] \
+    [llength [lsearch -all -index 5 $all_rows none]] [llength [lsearch -all -index 5 $all_rows partly]]]
+  puts $stream ""
+  close $stream
+  if {abs($tree_left) > 1e-9} { error "measure: [mw $tree_left] mW of the ungated-only clock buffers went to no register" }
+  write_table $reports/groups.rpt "Ungated register groups ranked by clock-pin power and their share of the ungated-only clock buffers (mW), with the power of their registers in the workload and the clock cycles in which any of them changes" \
+    {rank group flops "clock pin" tree "pin+tree" registers clock changed cycles fraction note} $ranked \
+    "%4s %-56s %6s %10s %8s %9s %10s %-9s %8s %7s %9s %s"
+  write_table $reports/groups.rpt "Every register group: registers behind a synthesis gate, an RTL gate and none, and the gates that serve it (count: first name)" \
+    {group flops synthesis RTL none served gates} $all_rows "%-56s %6s %10s %6s %6s %-7s %s"
+  puts "measure: [llength $gated_names] of [llength $all_flops] registers behind a gate, [llength $rows] ungated groups, ungated clock pins [mw $pin] mW and tree [mw $tree] mW"
+}
 
 # transition and capacitance by class of net
 # scan_en and test_mode are free here, since case analysis leaves their nets without a slew
