@@ -538,3 +538,138 @@ is partly behind a gate. Its 20 registers here are the lanes' ``read_word``
      - 16.756
      -
      -
+
+Gating plan
+~~~~~~~~~~~
+
+A gate saves about the clock-pin and tree power of its group in the cycles in
+which none of the group's flops changes, so the groups are ranked by the sum of
+the two columns times the share of quiet cycles. The egress engines
+(``engine``, 64 flops behind ``enable_gate_19`` and its copies), the
+descriptor's event registers (``u_desc.event_seq`` and ``event_slot``, 76 flops),
+``cfg_link_delay``, ``rate`` and ``block_time`` already load on shared enables
+behind synthesis gates and are left as they are.
+
+.. list-table:: Ungated groups ranked by the power a gate can save (mW)
+   :header-rows: 1
+   :widths: 6 40 10 14 16 14
+
+   * - rank
+     - group
+     - flops
+     - pin + tree
+     - quiet cycles
+     - saving
+   * - 1
+     - ``u_cfg.counter``
+     - 352
+     - 2.699
+     - 94.27%
+     - 2.544
+   * - 2
+     - ``u_ackmerge.pending``
+     - 96
+     - 0.862
+     - 99.45%
+     - 0.857
+   * - 3
+     - ``u_ackmerge.decide_select``
+     - 96
+     - 0.860
+     - 99.46%
+     - 0.855
+   * - 4
+     - ``u_ackmerge.lost``
+     - 96
+     - 0.836
+     - 99.54%
+     - 0.832
+   * - 5
+     - ``u_ackmerge.busy``
+     - 96
+     - 0.850
+     - 96.57%
+     - 0.821
+   * - 6
+     - ``u_ackmerge.event_select``
+     - 96
+     - 0.808
+     - 99.46%
+     - 0.804
+   * - 7
+     - ``u_ackmerge.loss_mask``
+     - 96
+     - 0.763
+     - 99.54%
+     - 0.759
+   * - 8
+     - ``u_ackmerge.acked``
+     - 96
+     - 0.782
+     - 96.64%
+     - 0.756
+   * - 9
+     - ``u_ackmerge.ack_mask``
+     - 96
+     - 0.760
+     - 91.71%
+     - 0.697
+   * - 10
+     - ``timeout_cycles``
+     - 64
+     - 0.543
+     - 99.98%
+     - 0.543
+   * - 11
+     - ``u_carrier.block_time_less``
+     - 56
+     - 0.455
+     - 99.97%
+     - 0.455
+   * - 12
+     - ``u_carrier.sts_rate_q``
+     - 32
+     - 0.297
+     - 99.97%
+     - 0.297
+   * - 13
+     - ``u_carrier.backlog``
+     - 80
+     - 0.635
+     - 43.08%
+     - 0.274
+   * - 14
+     - ``u_desc.ram_wdata``
+     - 32
+     - 0.256
+     - 91.83%
+     - 0.235
+   * - 15
+     - ``g_bank[*].u_bank.addr_q``
+     - 54
+     - 0.375
+     - 41.72%
+     - 0.156
+
+The smallest group of the first gating trial (G1 in the record of release 2.2)
+is ``sts_rate_q``, at rank 12. Two groups that G1 left out rank above it,
+``decide_select`` and ``event_select``, so release 2.4 gates ranks 1 to 12,
+1,272 flops at W = 96. Below rank 12 each group saves less than 0.3 mW before the
+cost of its gate and copies, and ``backlog`` and ``addr_q`` change in more than
+half of all cycles.
+
+The RTL holds an update condition for the counters (a nonzero step) and for the
+ack merge's six per-slot vectors (a placed ack, a mark, a spill, an allocation,
+a give-up or a set bit). ``timeout_cycles``, ``block_time_less``, ``sts_rate_q``
+and the two decoded event copies load every cycle from values that change in
+under 0.6% of cycles, so their enables compare the new value with the held one.
+The compares add about 300 cells at synthesis (40,713 cells with G1's groups,
+41,012 with all twelve) and switch only when their inputs change. An enable
+built from the event slot's own index would need registers that release 2.3's
+module does not have, and the sequential equivalence proof, which starts from
+any state of the shared registers, fails on it, so the decoded copies compare
+their full width instead.
+
+Gating ranks 1 to 12 was estimated from this table at 9.7 mW at most, less the
+gates' own power. Trial R14, with G1's ten groups gated alone, gave 29.04 mW at
+sign-off, and the record of release 2.4 gives the figures of the release.
