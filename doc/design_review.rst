@@ -414,3 +414,74 @@ B5.
        entry that must fail the bench. G1's case aims at the timeout path of
        release 2.2.
      - The faults group of the sign-off command in run R13
+
+Release 2.4 plan
+================
+
+The plan for release 2.4 gates the clocks of RTL register groups for power, in a
+new implementation at release 2.2's outline and pins against release 2.3's
+locked bench. It was reviewed by reading only, in one part: ordinary operation,
+limits and mode changes, and budgets. The review gave cases K1 to K5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix in the plan
+     - covered by
+   * - K1
+     - The views' clock paths are held to release 2.1's, which came from models
+       without derates. Models with the constraints' 5% early and late derates
+       read about 0.1 ns wider, so check-views fails with nothing changed, and a
+       top level that derates the block's arcs itself would derate them twice.
+     - serious
+     - The set without derates is written as before and carries the hold to
+       release 2.1's clock paths. A derated set in both modes is written beside
+       it, and the integration notes say which set the top reads and that a
+       derated set is never derated again.
+     - ``check-views`` on release 2.4's views, which holds each derated model
+       to its own model without derates times the derates, and
+       ``check-views-fails`` with a derated model that lacks its derates and a
+       missing shift model
+   * - K2
+     - A frozen start taken from release 2.2's final layout is a netlist and a
+       routed database, which the repository does not hold, and a file outside
+       it is absent in the record run's empty build folder.
+     - serious
+     - The frozen group keeps the frame start and its ``tool:`` row, and
+       ``make check-frame`` stands in.
+     - ``make check-frame`` in ``make signoff`` of release 2.4's record run
+   * - K3
+     - The power table of release 2.2 was measured on release 2.1's layout,
+       before the synthesis clock gates, so it counted groups that are now
+       gated and ranked the rest against inflated figures, and its activity run
+       was not committed.
+     - serious
+     - The table is measured afresh on release 2.3's layout by a committed make
+       target that runs the activity itself, gated groups are marked and left
+       out, and the gated set is the first trial's groups plus every group that
+       ranks above the smallest of them.
+     - ``make power-table`` and the table with its gating plan in the run
+       records (Release 2.4: power by register group on release 2.3's layout),
+       and the power group of release 2.4's record run
+   * - K4
+     - The four-state reset simulation runs on the RTL only, and a synthesis
+       clock gate whose enable is unknown after reset exists only in the
+       netlist.
+     - minor
+     - The simulation also runs on the final netlist with the kit's cell and
+       SRAM models, watching every gated clock, with a bad input.
+     - ``make check-xprop-netlist`` in ``make signoff-own`` and
+       ``check-xprop-netlist-fails`` with one gate's enable left undriven
+   * - K5
+     - The gated groups load every cycle, so their gates replace no hold
+       multiplexer, and the gates, their copies and the enables add area and
+       cells while the plan counted the job as an attempt on area.
+     - minor
+     - Area and cells are reported as a cost against release 2.3, whose figures
+       stay the best of their rows, and the job is not an attempt on area.
+     - The README's table of release 2.3 against release 2.4 and the pending
+       rows of area and cell count
