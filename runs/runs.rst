@@ -483,6 +483,26 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers; drc and lvs pass
      - 1,054,070
+   * - R14
+     - release 2.4 trial, ceb2da4
+     - 96
+     - final database (trial, G1's ten groups gated); sign-off power and slack groups alone: 29.04 mW; ``check-final`` passed
+     - +0.182 sign-off
+     - 0 sign-off
+     - +0.016
+     - 0
+     - 0 markers
+     - 1,063,759
+   * - R15
+     - release 2.4, 3ff8e9f
+     - 96
+     - final database (trial, every planned group gated), byte-identical to R16's from ``synth.v`` to ``final.odb``; global route -0.487 ns at 3 endpoints, closed by the first ECO round; sign-off power, electrical, slack and clocks groups passed, 27.72 mW
+     - +0.203 sign-off
+     - 0 sign-off
+     - +0.022
+     - 0
+     - 0 markers
+     - 1,072,183
    * - R7 release
      - d27f98d on R7's database
      - 96
@@ -497,7 +517,7 @@ Runs used 8 threads unless the record says otherwise.
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ and `Release 2.3: the bench for the mutant draws`_ (R13).
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ `Release 2.3: the bench for the mutant draws`_ (R13), `Release 2.4: power by register group on release 2.3's layout`_, `Release 2.4: equivalence of the gated RTL with release 2.3`_ and `Release 2.4: RTL clock gating for power`_ (R14 to R17).
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst
@@ -510,3 +530,6 @@ E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, 
 .. include:: release_2_2.rst
 .. include:: correlation.rst
 .. include:: bench_2_3.rst
+.. include:: power_2_4.rst
+.. include:: equiv_2_4.rst
+.. include:: release_2_4.rst
