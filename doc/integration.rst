@@ -25,6 +25,17 @@ rebuilt run R12's databases byte for byte, so the layout, the abstract, the
 netlists and the views of release 2.2 stand for release 2.3 unchanged. The views
 were not written again from run R13.
 
+Release 2.4 (commit 9e03cf2, run R16) gates the clocks of twelve register groups
+that took the clock in every cycle, at release 2.2's outline, rows, pins and pin
+order. Its RTL is proved equivalent to release 2.3's module by module, so the
+ports behave exactly as before. ``make check-frame`` found the die, the core and
+all 608 pins of run R16 equal to release 2.1's, and the abstract
+``eunice_arq.lef`` of run R16 is byte-identical to release 2.3's. The power falls
+from 36.40 to 27.72 mW. What changes for the top is the port timing and the
+clock paths of the models (`Changes in release 2.4`_). The views' clock paths are
+no longer all within 0.05 ns of release 2.1's, which the release requires, so
+release 2.4 is not signed off either.
+
 Release 2.2 is not signed off. The sign-off run of run R12 ended SIGNOFF OPEN,
 because the block missed the power and area goals of the release, with 36.40 mW
 against at most 35.9 mW and 1,054,070 um2 of standard cells against at most
@@ -89,6 +100,57 @@ balancing take place (Eunice-ARQ specification, section Clock distribution).
    * - static IR drop inside the block, worst rail
      - 0.879 mV (``VSS``)
      - 1.400 mV (``VDD``)
+
+Changes in release 2.4
+======================
+
+The abstract, the power straps and the pins are those of release 2.1. The new
+clock gates sit in the planned clock distribution, each copied for every group
+of eight registers. The mean clock arrival at the registers stays within
+0.05 ns of release 2.1's at every corner, but the spread of the clock paths is
+narrower, so the models' latest ``clk_core`` path is 0.10 ns earlier than in
+release 2.3. Ports whose registers now sit behind a gate need more setup time:
+``sts*_rate`` feeds the compare that enables ``sts_rate_q``, and its setup from
+the mean clock arrival grows from 1.388 to 3.284 ns at the slow corner, still
+0.693 ns inside its budget.
+
+.. list-table:: Release 2.4 against release 2.3, models without derates (runs R16 and R13, release 2.3's views written with release 2.4's views flow on R13's database)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 2.3 (R13)
+     - release 2.4 (R16)
+   * - abstract, die, core, pins and pin order
+     -
+     - unchanged
+   * - ``clk_core`` model clock paths, slow / typical / fast
+     - 1.763 to 2.367 / 1.149 to 1.550 / 0.807 to 1.075 ns
+     - 1.737 to 2.266 / 1.128 to 1.498 / 0.790 to 1.053 ns
+   * - ``clk_core`` mean register arrival, slow / typical / fast (views)
+     - 2.061 / 1.342 / 0.937 ns
+     - 2.029 / 1.321 / 0.923 ns
+   * - ``clk_ring`` model clock paths, slow / typical / fast
+     - 1.968 to 2.366 / 1.251 to 1.529 / 0.868 to 1.044 ns
+     - 2.053 to 2.439 / 1.300 to 1.586 / 0.899 to 1.093 ns
+   * - ``sts*`` setup from the mean arrival, slow (margin to the budget)
+     - 1.388 ns (2.589 ns)
+     - 3.284 ns (0.693 ns)
+   * - ``igr_*`` setup from the mean arrival, slow (margin)
+     - 2.985 ns (1.892 ns)
+     - 3.739 ns (1.138 ns)
+   * - ``egr*`` clock-to-output from the mean arrival, slow (margin)
+     - 1.396 ns (3.081 ns)
+     - 1.263 ns (3.214 ns)
+   * - smallest port margin of the models
+     - 0.167 ns (``igr_*`` hold, fast)
+     - 0.151 ns (``sts*`` hold, fast)
+   * - total power, typical corner, workload run
+     - 36.40 mW
+     - 27.72 mW
+   * - standard-cell area
+     - 1,054,070 um2
+     - 1,072,183 um2
 
 Clocks and resets
 =================

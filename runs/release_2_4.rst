@@ -258,3 +258,87 @@ work for the next bench job:
        ``place_valid``, which is the only change in its fan-out.
 
 The reasons for the last two are by reading the RTL, not by a proof.
+
+Record run R16
+~~~~~~~~~~~~~~
+
+R16 is one uninterrupted ``make signoff SIGNOFF_ARGS=--record THREADS=8
+SIGNOFF_CORES=8`` from a clean clone of commit 9e03cf2 with an empty build
+folder. It took 138 minutes, beside R17 and other runs, and exited 0. Its
+databases are byte-identical to R15's from ``synth.v`` to ``final.odb``, so the
+flow's figures of R15 above are R16's.
+
+.. code-block:: text
+
+   OPEN  frozen       0 of 1 items passed, 139 s
+   PASS  electrical   19 of 19 items passed, 346 s
+   PASS  slack        42 of 42 items passed, 357 s
+   PASS  power        4 of 4 items passed, 699 s
+   PASS  clocks       16 of 16 items passed, 743 s
+   PASS  mutants      2 of 2 items passed, 1266 s
+   PASS  drc          3 of 3 items passed, 2392 s
+   OPEN  goals        6 of 7 items passed, 0 s
+   PASS  faults       4 of 4 items passed, 132 s
+   SIGNOFF OPEN eunice_arq (not signed off): 29 passed; open: frozen, goals; not applicable: rebuilt, levels, record
+
+The goals item left open is the standard-cell area (1,072,183 um2 against
+1,013,000 um2). Power is 27.715 mW (sequential 8.57, clock network 12.52,
+combinational 3.81, macros 2.82 mW), setup +0.203 ns at the slow corner in
+``func``, hold +0.022 ns (``shift``, fast), IR drop 0.065% and 0.086%, mutants 26
+of 30 and 19 of 20, coverage 100%, bench run time 16.33 s. ``--record`` wrote
+the new figures into ``runs/signoff.csv`` (power, area, slack, synthesis cells,
+timed endpoints, wire length).
+
+Every own check and bad input of ``make signoff`` passed. ``check-final`` gave:
+
+.. code-block:: text
+
+   PASS skew clk_core func slow: 0.487 ns at 8090 registers (arrival 1.810 to 2.296, mean 2.083), limit 0.600
+   PASS insertion clk_core func slow: latest arrival 2.296 ns at a register or SRAM clock pin, limit 2.560
+   PASS skew clk_core func fast: 0.221 ns at 8090 registers (arrival 0.824 to 1.045, mean 0.943), limit 0.600
+   PASS arrival clk_core func slow: mean 2.083 ns at 8090 registers, release 2.1 2.122 ns, moved -0.039, limit 0.050
+   PASS arrival clk_core func typical: mean 1.353 ns at 8090 registers, release 2.1 1.379 ns, moved -0.026, limit 0.050
+   PASS arrival clk_core func fast: mean 0.943 ns at 8090 registers, release 2.1 0.952 ns, moved -0.009, limit 0.050
+   PASS arrival clk_ring func slow: mean 2.298 ns at 704 registers, release 2.1 2.262 ns, moved +0.036, limit 0.050
+   PASS clock slew func slow: 0 of 14505 clock-tree pins over 0.150 ns, worst 0.133 ns at clk_core_tap_3_gates_2/A
+   PASS scan_en slew slow: 0 of 13469 pins over 1.500 ns on 1747 nets to 9976 loads, worst 1.163 ns at g_bank[0].u_bank.wbus_data[87]_reg/SCE
+   XPROP GATES PASS: no gated clock of 1160 clock gates unknown from the end of the resets to 4800 clk_core cycles after it
+   SCAN SHIFT PASS: 8 chains, 2262 shifts
+
+The scan chains hold 1,099 flops each, as in release 2.2, and every gated flop
+is on a chain. The netlist's bad input for ``check-xprop-netlist`` took the first
+gate by name, here ``clock_slew_tree_23``, a copy that the clock tree's slew
+repair made, and was rejected.
+
+Repeatability
+~~~~~~~~~~~~~
+
+R17 is ``make route THREADS=8`` from a second clean clone of 9e03cf2 (52
+minutes). Its ``synth.v``, ``scan.odb``, ``place.odb``, ``cts.odb``,
+``grt_clock.odb``, ``grt.odb`` and ``route.odb`` are byte-identical to R16's.
+
+Views
+~~~~~
+
+``make views check-views check-views-fails THREADS=4`` on R16's database wrote
+all twelve models, and every part of ``check-views`` passed but the clock paths,
+so the target failed. The derated models read 0.950 and 1.050 times the models
+without derates, as they must, and every bad input of ``check-views-fails`` was
+rejected. The abstract ``eunice_arq.lef`` is byte-identical to release 2.3's.
+
+.. code-block:: text
+
+   FAIL clock paths: clk_core slow: model min 1.737 ns (release 2.1 1.801), model max 2.266 ns (release 2.1 2.374), register mean 2.029 ns (release 2.1 2.068), largest move -0.108, limit 0.050
+   FAIL clock paths: clk_core typical: model min 1.128 ns (release 2.1 1.176), model max 1.498 ns (release 2.1 1.579), register mean 1.321 ns (release 2.1 1.347), largest move -0.081, limit 0.050
+   FAIL clock paths: clk_core fast: model min 0.790 ns (release 2.1 0.808), model max 1.053 ns (release 2.1 1.108), register mean 0.923 ns (release 2.1 0.932), largest move -0.055, limit 0.050
+   FAIL clock paths: clk_ring slow: model min 2.053 ns (release 2.1 2.000), model max 2.439 ns (release 2.1 2.375), register mean 2.238 ns (release 2.1 2.202), largest move +0.064, limit 0.050
+   PASS clock paths: clk_ring typical: model min 1.300 ns (release 2.1 1.274), model max 1.586 ns (release 2.1 1.542), register mean 1.426 ns (release 2.1 1.409), largest move +0.044, limit 0.050
+   PASS clock paths: clk_ring fast: model min 0.899 ns (release 2.1 0.889), model max 1.093 ns (release 2.1 1.054), register mean 0.990 ns (release 2.1 0.977), largest move +0.039, limit 0.050
+
+The gates pulled the latest ``clk_core`` registers in by about 0.10 ns against
+release 2.3 (register maximum 2.343 to 2.242 ns in the views, slow), while the
+earliest moved 0.03 ns and the mean 0.03 ns, and ``clk_ring``'s balance came out
+0.04 ns late with the new placement. The trials were judged on ``check-final``
+and not on the views, so this showed only in R16. A root delay within the
+ranges given in ``signoff/pending`` is the next step, as an ECO stage on R16's
+routed database, with hold at the fast corner to be checked.

@@ -503,6 +503,26 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers
      - 1,072,183
+   * - R16
+     - release 2.4, 9e03cf2
+     - 96
+     - record run (``make signoff --record``), SIGNOFF OPEN (frozen and the area goal on their rows), power 27.72 mW, faults 4 of 4; every own check passed; check-views failed on the views' clock paths
+     - +0.203 sign-off
+     - 0 sign-off
+     - +0.022
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,072,183
+   * - R17
+     - release 2.4, 9e03cf2
+     - 96
+     - route (``make route``, second clean clone), byte-identical to R16 from ``synth.v`` to ``route.odb``
+     - -0.487 estimate
+     - -0.552 estimate
+     - +0.072
+     - 0
+     - 0
+     - 1,072,183 at R16's final stage
    * - R7 release
      - d27f98d on R7's database
      - 96
