@@ -342,3 +342,27 @@ earliest moved 0.03 ns and the mean 0.03 ns, and ``clk_ring``'s balance came out
 and not on the views, so this showed only in R16. A root delay within the
 ranges given in ``signoff/pending`` is the next step, as an ECO stage on R16's
 routed database, with hold at the fast corner to be checked.
+
+Release run and CI
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/eunice_arq.toml --release`` on R16's database, with R16's
+``runs/signoff.csv``, ended ``SIGNOFF FAIL eunice_arq (not signed off): 30
+passed; failed: frozen, goals``, the goals on the area alone, with the record 19
+of 19 and faults 4 of 4. ``.ci/run`` with an empty HOME passed on clean clones of
+commits 1e6c26b and d9eadbd (4 passed, 0 failed, about 19 minutes each at 4
+threads); the commits between them and after change records and documents only.
+
+Not done
+~~~~~~~~
+
+- The views' clock paths miss their target (``signoff/pending``), with no
+  attempt in this release.
+- The global-route stage can leave nets that its last incremental route made
+  long over the slew limit (R15), which the first ECO round then repairs. The
+  stage script was not changed.
+- The estimate gap at the worst endpoints is 0.29 ns (R16: -0.487 ns at global
+  route, -0.196 ns routed), against about 0.25 ns.
+- ``make power-table`` was not run on R16's own database; R15's is
+  byte-identical.
+- The wrong enables of ``make equiv-gating-fails`` ran at W = 96 only.

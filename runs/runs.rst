@@ -523,6 +523,16 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0
      - 1,072,183 at R16's final stage
+   * - R16 release
+     - 9e03cf2 on R16's database
+     - 96
+     - release run (``--release``), SIGNOFF FAIL on frozen and the area goal, record 19 of 19, faults 4 of 4
+     - +0.203 sign-off
+     - 0 sign-off
+     - +0.022
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,072,183
    * - R7 release
      - d27f98d on R7's database
      - 96
