@@ -21,7 +21,7 @@ SDC := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc
 MACRO_CHECK := flow/check_macros.tcl
 
 .DELETE_ON_ERROR:
-.PHONY: all setup synth scan floorplan pdn place cts grt route eco final views check-macros check-macros-fails \
+.PHONY: all setup synth scan floorplan pdn place cts grt route eco clock-shift final views check-macros check-macros-fails \
 	check-floorplan check-floorplan-fails check-constraints check-flow-fails check-stream-fails ci-flow clean FORCE
 
 all: place
@@ -146,17 +146,24 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.hash
 
 # repair on extracted parasitics of the routed block, then an incremental route of the changed nets
 eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.png
-$(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl flow/clock_tree.tcl $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl flow/netlist_diff.tcl flow/clock_tree.tcl $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
 	$(call stage,eco_first,ECO_FROM=route.odb ECO_TO=eco_first.odb ECO_REPORTS=eco_first $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD_DIR)/eco_first/summary.rpt
 	$(call stage,eco,ECO_FROM=eco_first.odb ECO_TO=eco.odb ECO_REPORTS=eco $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD_DIR)/eco/summary.rpt
 
+# both clock trees moved at their root to release 2.1's arrival, then an incremental route of the changed nets
+clock-shift: $(BUILD_DIR)/clock_shift.odb
+$(STAMPS)/clock_shift.hash: $(BUILD_DIR)/eco.odb flow/clock_shift.tcl flow/netlist_diff.tcl $(LATE) $(COMMON)
+$(BUILD_DIR)/clock_shift.odb: $(STAMPS)/clock_shift.hash
+	$(call stage,clock_shift,$(OPENROAD) flow/clock_shift.tcl)
+	@cat $(BUILD_DIR)/clock_shift/edits.rpt
+
 # final database, DEF and netlist, timing on extracted parasitics, and the GDS
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/place.png $(BUILD_DIR)/cts.png $(BUILD_DIR)/grt.png \
 	$(BUILD_DIR)/route.png $(BUILD_DIR)/eco.png $(BUILD_DIR)/final.png
-$(STAMPS)/final.hash: $(BUILD_DIR)/eco.odb flow/final.tcl $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/final.hash: $(BUILD_DIR)/clock_shift.odb flow/final.tcl $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.hash
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
 	@cat $(BUILD_DIR)/final/summary.rpt

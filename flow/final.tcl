@@ -6,7 +6,7 @@ set_thread_count $threads
 set reports $build/final
 file mkdir $reports
 
-read_db $build/eco.odb
+read_db $build/clock_shift.odb
 set block [ord::get_db_block]
 
 # legality, supplies and layers of the routed block
