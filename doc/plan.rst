@@ -563,6 +563,18 @@ on the extracted wires to 0.145 ns before its data repairs, since one pin that
 the global route's estimate left under 0.13 ns read 0.154 ns on the routed block
 of run R10.
 
+After the ECO rounds on the routed block, a last stage (``clock_shift``,
+``flow/clock_shift.tcl``) moves both trees as a whole at their root, because
+release 2.4's clock gates and their copies left ``clk_core`` early and
+``clk_ring`` late against release 2.1 (`Clock arrival held for the top level`_).
+Two ``sg13g2_inv_8`` go between the ``clk_core`` port and its first root buffer.
+On ``clk_ring`` the root delay buffer next to the port comes out and the second
+buffer after the port goes down to ``sg13g2_buf_4``. Every register, gate and
+SRAM clock of a tree moves by the same delay, so register-to-register timing
+inside a clock does not change, the port budgets move with the mean arrival that
+they count from, and the functional crossings are bounded without clock latency.
+The changed nets get an incremental route with the rest of the block locked.
+
 In ``shift`` both clocks come from one tester edge, so the root of ``clk_ring``
 is delayed to its own reference arrival, which lies 0.14 ns after
 ``clk_core``'s. Without that delay the crossing paths missed hold in ``shift`` by
@@ -638,6 +650,19 @@ tree that comes out later than the reference stays later. The tree is therefore
 built short enough to need root delay: in trial T9 on run R7's placement,
 ``clk_core`` read 1.936 to 2.459 ns of late arrival on the global route before
 one ``sg13g2_buf_16`` at its root brought the mean to 0.030 ns over 2.168 ns.
+
+In release 2.4 (run R16) the tree of ``clk_core`` still came out early on the
+routed block: its views' longest path was 0.108 ns and its shortest 0.064 ns
+before release 2.1's, while ``clk_ring``'s were 0.064 ns and 0.053 ns after. The
+``clock_shift`` stage (`Clock distribution`_) therefore moves both trees on the
+routed block, where the arrival is known. Its edits were chosen by timing trial
+root edits on run R16's routed block (``scripts/clock_shift_trial.tcl``), once
+with the functional constraints as ``check-final`` counts the mean and once
+without the driving cells as the views are written. The two differ at the root:
+a small cell at the port gains from the port's lighter load under the functional
+constraints and not in the views. One ``sg13g2_buf_16`` at the root of
+``clk_core`` moves the views' mean by 0.092 ns at the slow corner, past the
+0.089 ns that the mean allows, so an inverter pair is used instead.
 
 Insertion delay that the die allows
 -----------------------------------
