@@ -445,7 +445,9 @@ limits and mode changes, and budgets. The review gave cases K1 to K5.
      - ``check-views`` on release 2.4's views, which holds each derated model
        to its own model without derates times the derates, and
        ``check-views-fails`` with a derated model that lacks its derates and a
-       missing shift model
+       missing shift model; on release 2.4 (run R16) the derated checks passed
+       and the clock paths failed, and on release 2.4.1 (run R18) every part
+       passed
    * - K2
      - A frozen start taken from release 2.2's final layout is a netlist and a
        routed database, which the repository does not hold, and a file outside

@@ -36,6 +36,14 @@ clock paths of the models (`Changes in release 2.4`_). The views' clock paths ar
 no longer all within 0.05 ns of release 2.1's, which the release requires, so
 release 2.4 is not signed off either.
 
+Release 2.4.1 (commit 8fdc109, run R18) is release 2.4's routed layout with both
+clock trees moved at their root (`Changes in release 2.4.1`_). Its views' clock
+paths and each clock's mean register arrival are within 0.05 ns of release 2.1's
+at every corner, and its abstract ``eunice_arq.lef`` is byte-identical to
+release 2.4's. Run R18's sign-off ended SIGNOFF OPEN on the area goal and the
+frozen group's ``tool:`` row, so release 2.4.1 is not signed off either, and the
+top should take release 2.4.1's views in place of release 2.4's.
+
 Release 2.2 is not signed off. The sign-off run of run R12 ended SIGNOFF OPEN,
 because the block missed the power and area goals of the release, with 36.40 mW
 against at most 35.9 mW and 1,054,070 um2 of standard cells against at most
@@ -151,6 +159,68 @@ the mean clock arrival grows from 1.388 to 3.284 ns at the slow corner, still
    * - standard-cell area
      - 1,054,070 um2
      - 1,072,183 um2
+
+
+Changes in release 2.4.1
+========================
+
+Release 2.4.1 changes only the two clock roots of release 2.4's routed block. Two
+``sg13g2_inv_8`` stand between the ``clk_core`` port and its first root buffer,
+and the ``clk_ring`` root has one delay buffer fewer and one sized down to
+``sg13g2_buf_4`` (Eunice-ARQ specification, section Clock distribution). Each
+tree moves as a whole, so the port timing counted from the mean clock arrival is
+within 0.004 ns of release 2.4's, and only the figures counted from the clock
+pin move with the tree.
+
+.. list-table:: Release 2.4.1 against release 2.4 and release 2.1, models without derates (runs R18, R16 and R6)
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - release 2.1 (R6)
+     - release 2.4 (R16)
+     - release 2.4.1 (R18)
+   * - ``clk_core`` model clock paths, slow / typical / fast
+     - 1.801 to 2.374 / 1.176 to 1.579 / 0.808 to 1.108 ns
+     - 1.737 to 2.266 / 1.128 to 1.498 / 0.790 to 1.053 ns
+     - 1.806 to 2.342 / 1.175 to 1.550 / 0.825 to 1.090 ns
+   * - ``clk_core`` mean register arrival, slow / typical / fast (views)
+     - 2.068 / 1.347 / 0.932 ns
+     - 2.029 / 1.321 / 0.923 ns
+     - 2.101 / 1.370 / 0.959 ns
+   * - ``clk_ring`` model clock paths, slow / typical / fast
+     - 2.000 to 2.375 / 1.274 to 1.542 / 0.889 to 1.054 ns
+     - 2.053 to 2.439 / 1.300 to 1.586 / 0.899 to 1.093 ns
+     - 2.009 to 2.351 / 1.270 to 1.528 / 0.874 to 1.052 ns
+   * - ``clk_ring`` mean register arrival, slow / typical / fast (views)
+     - 2.202 / 1.409 / 0.977 ns
+     - 2.238 / 1.426 / 0.990 ns
+     - 2.194 / 1.396 / 0.965 ns
+   * - ``sts*`` setup from the mean arrival, slow (margin to the budget)
+     -
+     - 3.284 ns (0.693 ns)
+     - 3.288 ns (0.689 ns)
+   * - ``igr_*`` setup from the mean arrival, slow (margin)
+     -
+     - 3.739 ns (1.138 ns)
+     - 3.743 ns (1.134 ns)
+   * - ``egr*`` clock-to-output from the mean arrival, slow (margin)
+     -
+     - 1.263 ns (3.214 ns)
+     - 1.266 ns (3.211 ns)
+   * - ``rst_core_n`` / ``rst_ring_n`` recovery at the port, slow (margin)
+     -
+     - -0.997 / -1.092 ns (9.530 / 9.625 ns)
+     - -1.066 / -1.048 ns (9.599 / 9.581 ns)
+   * - smallest port margin of the models
+     -
+     - 0.151 ns (``sts*`` hold, fast)
+     - 0.149 ns (``sts*`` hold, fast)
+
+The reset ports are bounded by a maximum delay from the port rather than from the
+mean arrival, so their recovery moves with the tree: 0.069 ns more margin on
+``rst_core_n`` and 0.044 ns less on ``rst_ring_n`` at the slow corner, both over
+9.5 ns.
 
 Clocks and resets
 =================

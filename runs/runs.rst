@@ -533,6 +533,56 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers; drc and lvs pass
      - 1,072,183
+   * - C1 (2.4.1)
+     - 8fdc109's stage with ``sg13g2_inv_8`` then ``sg13g2_inv_16``, on R16's ``eco.odb``
+     - 96
+     - final database (root-shift trial), check-final and check-views passed, 0.007 ns left on the slow-corner mean
+     - +0.203 sign-off
+     - 0 sign-off
+     - +0.039
+     - 0
+     - 0 markers
+     - 1,072,160
+   * - C2 (2.4.1)
+     - 8fdc109's stage on R16's ``eco.odb``, 4 threads
+     - 96
+     - final database (root-shift trial), byte-identical to R18's ``clock_shift.odb`` and ``final.odb``; check-final, check-views and the timing groups passed
+     - +0.203 sign-off
+     - 0 sign-off
+     - +0.039
+     - 0
+     - 0 markers
+     - 1,072,143
+   * - R18
+     - release 2.4.1, 8fdc109
+     - 96
+     - record run (``make signoff --record``), SIGNOFF OPEN (frozen and the area goal on their rows), power 27.72 mW, faults 4 of 4; every own check passed; check-views passed
+     - +0.203 sign-off
+     - 0 sign-off
+     - +0.039
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,072,143
+   * - R19
+     - release 2.4.1, 8fdc109
+     - 96
+     - final (``make final``, second clean clone), byte-identical to R18 from ``synth.v`` to ``final.odb``
+     - -0.487 estimate
+     - -0.552 estimate
+     - +0.072
+     - 0
+     - 0
+     - 1,072,143 at R18's final stage
+   * - R18 release
+     - 8fdc109 on R18's database
+     - 96
+     - release run (``--release``), R18_RELEASE_ROW
+     - +0.203 sign-off
+     - 0 sign-off
+     - +0.039
+     - 0
+     - 0 markers; drc and lvs pass
+     - 1,072,143
    * - R7 release
      - d27f98d on R7's database
      - 96

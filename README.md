@@ -2,77 +2,81 @@
 
 Eunice-ARQ is the cross-carrier ARQ retransmit scheduler of a four-carrier bonded backhaul modem. It takes the framer's 64-bit stream at one word per cycle, cuts it into 32-word blocks with a sequence header and a CRC-32 word, and keeps each block in a retransmit buffer of 512x64 SRAMs (six at the default block window of 96 blocks) until the far end acknowledges it. Every block is sent on the carrier that is expected to deliver it first, and blocks that are reported lost or that time out are resent on the carrier that is then the earliest. A 256x32 SRAM holds the per-block descriptors, and a register ring on its own clock holds the configuration and the counters. The block is built flat on IHP SG13G2 at 8.533 ns (clk_core, 117.19 MHz).
 
-![Routed layout of release 2.4 (run R16): six bank macros in two columns of three on the southern half with their registers along the pin edges, the descriptor macro in the north-east corner, clock buffers and gates in yellow](doc/images/layout.png)
+![Routed layout of release 2.4.1 (run R18): six bank macros in two columns of three on the southern half with their registers along the pin edges, the descriptor macro in the north-east corner, clock buffers and gates in yellow](doc/images/layout.png)
 
-The picture shows release 2.4, routed, drawn by `flow/picture.py` from run R16's final database (`build/eunice_arq/final.odb`).
+The picture shows release 2.4.1, routed, drawn by `flow/picture.py` from the final database of run R19, which is byte-identical to run R18's (`build/eunice_arq/final.odb`).
 
 ## Release
 
-Release 2.4 is commit 9e03cf2 (tag v2.4), built by run R16, and it is **not signed off**. It is release 2.3's RTL with load enables on twelve register groups that took the clock in every cycle (1,272 flops at the default window), so that synthesis puts them behind clock gates, re-implemented with release 2.2's flow at release 2.2's outline, rows, pins and pin order and checked against release 2.3's locked bench. The groups were chosen from a power table measured afresh on release 2.3's layout with `make power-table`. Each changed module is proved sequentially equivalent with release 2.3's (`make equiv-gating`). Run R16, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 9e03cf2 with an empty build folder (138 minutes), ended SIGNOFF OPEN: every group passed but the area goal and the frozen group, which stand on their rows in `signoff/pending`. Power fell from 36.40 to **27.72 mW** against the 35.9 mW goal. `make signoff` ran every own check and bad input and exited 0. The hand-off views were written from R16, and `check-views` fails on one target of this release: the views' clock paths are no longer within 0.05 ns of release 2.1's (see Status). The release run on R16's database (`signoff run signoff/eunice_arq.toml --release`) ended SIGNOFF FAIL on frozen and the area goal alone, with 30 groups passing and the record 19 of 19. `.ci/run` with an empty HOME passed on clean clones of commits 1e6c26b and d9eadbd (4 passed, 0 failed, about 19 minutes at 4 threads). Commit 9e03cf2 builds R16's layout; the commits after it change records, documents and `signoff/pending` only.
+Release 2.4.1 is commit 8fdc109 (tag v2.4.1), built by run R18, and it completes release 2.4's job. It is release 2.4 (commit 9e03cf2, tag v2.4, run R16) with one stage more on the routed database, `clock_shift` (`flow/clock_shift.tcl`), which moves both clock trees as a whole at their root: two `sg13g2_inv_8` between the `clk_core` port and its first root buffer, and on `clk_ring` one root delay buffer fewer and one sized down to `sg13g2_buf_4`. Release 2.4 had missed one of its targets, the views' clock paths within 0.05 ns of release 2.1's (`clk_core` slow maximum 0.108 ns early, `clk_ring` 0.064 ns late); release 2.4.1 meets it at every corner, with the largest move 0.033 ns. Release 2.4 is release 2.3's RTL with load enables on twelve register groups that took the clock in every cycle (1,272 flops at the default window), so that synthesis puts them behind clock gates, re-implemented with release 2.2's flow at release 2.2's outline, rows, pins and pin order and checked against release 2.3's locked bench. The groups were chosen from a power table measured afresh on release 2.3's layout with `make power-table`, and each changed module is proved sequentially equivalent with release 2.3's (`make equiv-gating`).
 
-Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the grown bench, and release 2.2 (commit 6750885, tag v2.2, run R12) is a new implementation of release 2.1's RTL with transition limits in both modes' SDCs. Release 2.1 (commit 53d12d7, run R6) stays the signed-off release. Releases 2.0 (0fada57, run R5), 2.1, 2.2 and 2.3 still build their databases and views from their own commits. Since release 2.3's bench is locked, `signoff lock` passes on 2838953 and 9e03cf2 and fails on 0fada57, 53d12d7 and 6750885, whose `tb/eunice_arq_tb.sv` is the older bench; their sign-off stands on runs R5, R6 and R12. Release 1.0 (382bed1, run R3) was handed over not signed off. Their records stay in `runs/`.
+Run R18, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 8fdc109 with an empty build folder (170 minutes, beside run R19 and trials), ended SIGNOFF OPEN: every group passed but the area goal and the frozen group, which stand on their rows in `signoff/pending`. Power is **27.72 mW** against the 35.9 mW goal (36.40 mW in release 2.3). `make signoff` ran every own check and bad input and exited 0. `make views` on R18 wrote all twelve models and `check-views` passed, with the abstract LEF byte-identical to release 2.3's. Run R19, `make final` from a second clean clone of 8fdc109, gave databases byte-identical to R18's from `synth.v` to `final.odb`, and R18's are byte-identical to R16's through `eco.odb`. RELEASE_RUN `.ci/run` with an empty HOME passed on a clean clone of commit 57c3635 (4 passed, 0 failed, 24 minutes at 4 threads), whose sources and flow are 8fdc109's. Commit 8fdc109 builds R18's layout; the commits after it change records, documents, `signoff/pending`, the trial script `scripts/clock_shift_trial.tcl` and its input, none of which the build reads.
+
+Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the grown bench, and release 2.2 (commit 6750885, tag v2.2, run R12) is a new implementation of release 2.1's RTL with transition limits in both modes' SDCs. Release 2.1 (commit 53d12d7, run R6) stays the signed-off release. Releases 2.0 (0fada57, run R5), 2.1, 2.2, 2.3 and 2.4 still build their databases and views from their own commits. Since release 2.3's bench is locked, `signoff lock` passes on 2838953, 9e03cf2 and 8fdc109 (run R18's lock group) and fails on 0fada57, 53d12d7 and 6750885, whose `tb/eunice_arq_tb.sv` is the older bench; their sign-off stands on runs R5, R6 and R12. Release 1.0 (382bed1, run R3) was handed over not signed off. Their records stay in `runs/`.
 
 ## Targets and results
 
-Release 2.4's figures come from run R16, release 2.3's from run R13 (the same layout as release 2.2's run R12) and release 2.1's from run R6, measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
+Release 2.4.1's figures come from run R18, release 2.4's from run R16, release 2.3's from run R13 (the same layout as release 2.2's run R12) and release 2.1's from run R6, measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
 
-| figure | target | release 2.1 (R6) | release 2.3 (R13) | release 2.4 (R16) |
-|---|---|---|---|---|
-| total power | at most 35.9 mW (aim 34.5 mW) | 39.88 mW | 36.40 mW | **27.72 mW** (23.9% under R13) |
-| sequential (flops, latches) | | 18.43 mW | 14.68 mW | 8.57 mW |
-| clock network (clock buffers and gates) | | 15.16 mW | 15.10 mW | 12.52 mW |
-| combinational (logic, buffers, hold cells, inverters) | | 3.47 mW | 3.81 mW | 3.81 mW |
-| macros | | 2.82 mW | 2.82 mW | 2.82 mW |
-| leakage, all cells | | 0.017 mW | 0.017 mW | 0.017 mW |
-| registers behind a clock gate | | 5,723 of 8,794 (65.1%) | 6,713 (76.3%) | 7,986 (90.8%) |
-| standard-cell area | at most 1,013,000 um2 | 1,066,381 um2 | 1,054,070 um2 (best) | 1,072,183 um2 (cost of the gating, not an attempt) |
-| standard cells in the final database, fill aside | at most 53,000 | 59,282 | 55,343 (best) | 56,688 (cost, not an attempt) |
-| flops | | 8,792, 558,363 um2 | 8,792, 558,639 um2 | 8,792, 558,652 um2 |
-| logic | | 29,332, 278,605 um2 | 27,233, 261,874 um2 | 27,953, 269,847 um2 |
-| data buffers | | 7,770, 77,186 um2 | 9,757, 98,845 um2 | 10,115, 105,168 um2 |
-| clock buffers | | 1,932, 56,412 um2 | 1,734, 48,419 um2 | 1,691, 46,846 um2 |
-| clock gates | | 323, 9,963 um2 | 977, 30,135 um2 | 1,160, 35,780 um2 |
-| tie cells | | 5,402, 39,206 um2 | 1,409, 10,226 um2 | 1,400, 10,161 um2 |
-| hold cells | | 1,387, 22,649 um2 | 1,453, 23,727 um2 | 1,364, 22,274 um2 |
-| inverters | | 4,087, 22,551 um2 | 3,786, 21,058 um2 | 3,956, 22,010 um2 |
-| worst data transition, slow corner | at most 1.5 ns | 2.352 ns, 927 pins over (R6's layout under the new SDC) | 1.325 ns, none over | 1.344 ns, none over |
-| worst clock-network transition, slow corner | at most 0.15 ns | 0.354 ns, 192 pins over (R6's layout) | 0.137 ns, none over | 0.133 ns, none over |
-| `scan_en` and `test_mode` nets, slow corner, case analysis lifted | 1.5 ns, Liberty capacitance | 1.538 ns at 2 pins | 1.053 ns, 0.319 of 0.6 pF | 1.163 ns, 0.350 of 0.6 pF |
-| setup slack, slow corner, `func` | at least +0.10 ns | +0.222 ns | +0.299 ns | +0.203 ns |
-| hold slack, every corner and mode | at least 0 | +0.016 ns (`shift`, fast) | +0.048 ns (`shift`, fast) | +0.022 ns (`shift`, fast) |
-| `clk_core` register skew, slow / fast | at most 0.60 ns | 0.515 / 0.267 ns | 0.561 / 0.226 ns | 0.487 / 0.221 ns |
-| insertion delay, slow | at most 2.56 ns | 2.403 ns | 2.397 ns | 2.296 ns |
-| `clk_core` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.122 / 1.379 / 0.952 ns | 2.115 / 1.374 / 0.957 ns | 2.083 / 1.353 / 0.943 ns |
-| `clk_ring` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.262 / 1.444 / 0.998 ns | 2.246 / 1.427 / 0.983 ns | 2.298 / 1.462 / 1.011 ns |
-| views' `clk_core` clock paths, slow: minimum / maximum / register mean | within 0.05 ns of R6 | 1.801 / 2.374 / 2.068 ns | 1.763 / 2.367 / 2.061 ns | **1.737 / 2.266 / 2.029 ns** (maximum -0.108) |
-| views' `clk_ring` clock paths, slow: minimum / maximum / register mean | within 0.05 ns of R6 | 2.000 / 2.375 / 2.202 ns | 1.968 / 2.366 / 2.189 ns | **2.053 / 2.439 / 2.238 ns** (maximum +0.064) |
-| clock-pin slew at typical, port registers to the mean | 150 ps, 0.5 ns | 116 ps, 0.281 ns | 74 ps, 0.160 ns | 83 ps, 0.150 ns |
-| estimate against the routed extraction, worst slack | about 0.25 ns at the worst endpoints | -0.001 ns at global route, -1.296 ns routed (139 endpoints) | +0.037 ns at global route, -0.208 ns routed (1 endpoint) | **-0.487 ns at global route (3 endpoints), -0.196 ns routed (3 endpoints)**, 0.29 ns apart |
-| repeatability, two builds at 8 threads | identical through routing | `cts.odb` and `grt.odb` differed in every rebuild | runs R10 and R12 byte-identical from `synth.v` to `route.odb` | runs R16 and R17, two clean clones of 9e03cf2, byte-identical from `synth.v` to `route.odb` (and R15 to R16 through `final.odb`) |
-| IR drop per rail | at most 2.5% | 0.071% / 0.073% | 0.117% / 0.076% | 0.065% / 0.086% |
-| DRC, LVS, equiv, gate-level simulation | pass | pass | pass | pass |
-| mutants (default draw), coverage | 85% and 70%, every line and branch | 27 of 30, 17 of 20, 100% | 27 of 30, 19 of 20, 100% | 26 of 30, 19 of 20, 100% |
-| mutant draws at seeds 1, 2 and 4 (outside sign-off) | 26 of 30 and 14 of 20 each | | 30/30 and 20/20, 26/30 and 18/20, 29/30 and 19/20 | 30/30 and 20/20, 27/30 and 18/20, 27/30 and 19/20 |
-| planted design faults caught by the bench (faults group) | every one | | 4 of 4 | 4 of 4 |
-| bench run time, sum of the twelve runs at one thread | under 40 s | | 19.44 s | 16.33 s |
-| bench: throughput, latency, resends, stalls | 1.0 word a cycle, 8 cycles, 125 per thousand, 0 | 1.0, 7, 150, 0 | 1.0, 7, 150, 0 | 1.0, 7, 150, 0 |
-| outline and pins | release 2.1's | | die, core and 608 pins equal (`make check-frame`) | die, core and 608 pins equal (`make check-frame`); abstract LEF byte-identical to R13's views |
+| figure | target | release 2.1 (R6) | release 2.3 (R13) | release 2.4 (R16) | release 2.4.1 (R18) |
+|---|---|---|---|---| --- |
+| total power | at most 35.9 mW (aim 34.5 mW) | 39.88 mW | 36.40 mW | **27.72 mW** (23.9% under R13) | **27.72 mW** (27.720, +0.004 mW in the clock roots) |
+| sequential (flops, latches) | | 18.43 mW | 14.68 mW | 8.57 mW | 8.57 mW |
+| clock network (clock buffers and gates) | | 15.16 mW | 15.10 mW | 12.52 mW | 12.52 mW |
+| combinational (logic, buffers, hold cells, inverters) | | 3.47 mW | 3.81 mW | 3.81 mW | 3.81 mW |
+| macros | | 2.82 mW | 2.82 mW | 2.82 mW | 2.82 mW |
+| leakage, all cells | | 0.017 mW | 0.017 mW | 0.017 mW | 0.017 mW |
+| registers behind a clock gate | | 5,723 of 8,794 (65.1%) | 6,713 (76.3%) | 7,986 (90.8%) | 7,986 (90.8%) |
+| standard-cell area | at most 1,013,000 um2 | 1,066,381 um2 | 1,054,070 um2 (best) | 1,072,183 um2 (cost of the gating, not an attempt) | 1,072,143 um2 (cost, not an attempt) |
+| standard cells in the final database, fill aside | at most 53,000 | 59,282 | 55,343 (best) | 56,688 (cost, not an attempt) | 56,689 (cost, not an attempt) |
+| flops | | 8,792, 558,363 um2 | 8,792, 558,639 um2 | 8,792, 558,652 um2 | 8,792, 558,652 um2 |
+| logic | | 29,332, 278,605 um2 | 27,233, 261,874 um2 | 27,953, 269,847 um2 | 27,953, 269,847 um2 |
+| data buffers | | 7,770, 77,186 um2 | 9,757, 98,845 um2 | 10,115, 105,168 um2 | 10,115, 105,168 um2 |
+| clock buffers | | 1,932, 56,412 um2 | 1,734, 48,419 um2 | 1,691, 46,846 um2 | 1,692, 46,806 um2 (the two root inverters counted here) |
+| clock gates | | 323, 9,963 um2 | 977, 30,135 um2 | 1,160, 35,780 um2 | 1,160, 35,780 um2 |
+| tie cells | | 5,402, 39,206 um2 | 1,409, 10,226 um2 | 1,400, 10,161 um2 | 1,400, 10,161 um2 |
+| hold cells | | 1,387, 22,649 um2 | 1,453, 23,727 um2 | 1,364, 22,274 um2 | 1,364, 22,274 um2 |
+| inverters | | 4,087, 22,551 um2 | 3,786, 21,058 um2 | 3,956, 22,010 um2 | 3,956, 22,010 um2 |
+| worst data transition, slow corner | at most 1.5 ns | 2.352 ns, 927 pins over (R6's layout under the new SDC) | 1.325 ns, none over | 1.344 ns, none over | 1.344 ns, none over |
+| worst clock-network transition, slow corner | at most 0.15 ns | 0.354 ns, 192 pins over (R6's layout) | 0.137 ns, none over | 0.133 ns, none over | 0.133 ns, none over |
+| `scan_en` and `test_mode` nets, slow corner, case analysis lifted | 1.5 ns, Liberty capacitance | 1.538 ns at 2 pins | 1.053 ns, 0.319 of 0.6 pF | 1.163 ns, 0.350 of 0.6 pF | 1.163 ns, 0.350 of 0.6 pF |
+| setup slack, slow corner, `func` | at least +0.10 ns | +0.222 ns | +0.299 ns | +0.203 ns | +0.203 ns |
+| hold slack, every corner and mode | at least 0 | +0.016 ns (`shift`, fast) | +0.048 ns (`shift`, fast) | +0.022 ns (`shift`, fast) | +0.039 ns (fast, both modes) |
+| `clk_core` register skew, slow / fast | at most 0.60 ns | 0.515 / 0.267 ns | 0.561 / 0.226 ns | 0.487 / 0.221 ns | 0.487 / 0.221 ns |
+| insertion delay, slow | at most 2.56 ns | 2.403 ns | 2.397 ns | 2.296 ns | 2.367 ns |
+| `clk_core` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.122 / 1.379 / 0.952 ns | 2.115 / 1.374 / 0.957 ns | 2.083 / 1.353 / 0.943 ns | 2.154 / 1.402 / 0.979 ns |
+| `clk_ring` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.262 / 1.444 / 0.998 ns | 2.246 / 1.427 / 0.983 ns | 2.298 / 1.462 / 1.011 ns | 2.257 / 1.433 / 0.987 ns |
+| views' `clk_core` clock paths, slow: minimum / maximum / register mean | within 0.05 ns of R6 | 1.801 / 2.374 / 2.068 ns | 1.763 / 2.367 / 2.061 ns | **1.737 / 2.266 / 2.029 ns** (maximum -0.108) | 1.806 / 2.342 / 2.101 ns (largest move +0.033) |
+| views' `clk_ring` clock paths, slow: minimum / maximum / register mean | within 0.05 ns of R6 | 2.000 / 2.375 / 2.202 ns | 1.968 / 2.366 / 2.189 ns | **2.053 / 2.439 / 2.238 ns** (maximum +0.064) | 2.009 / 2.351 / 2.194 ns (largest move -0.024) |
+| clock-pin slew at typical, port registers to the mean | 150 ps, 0.5 ns | 116 ps, 0.281 ns | 74 ps, 0.160 ns | 83 ps, 0.150 ns | 83 ps, 0.150 ns |
+| estimate against the routed extraction, worst slack | about 0.25 ns at the worst endpoints | -0.001 ns at global route, -1.296 ns routed (139 endpoints) | +0.037 ns at global route, -0.208 ns routed (1 endpoint) | **-0.487 ns at global route (3 endpoints), -0.196 ns routed (3 endpoints)**, 0.29 ns apart | as R16: **0.29 ns apart** |
+| repeatability, two builds at 8 threads | identical through routing | `cts.odb` and `grt.odb` differed in every rebuild | runs R10 and R12 byte-identical from `synth.v` to `route.odb` | runs R16 and R17, two clean clones of 9e03cf2, byte-identical from `synth.v` to `route.odb` (and R15 to R16 through `final.odb`) | runs R18 and R19, two clean clones of 8fdc109, byte-identical from `synth.v` to `final.odb` (GDS equal but for its records' dates), and R18 to R16 through `eco.odb` |
+| IR drop per rail | at most 2.5% | 0.071% / 0.073% | 0.117% / 0.076% | 0.065% / 0.086% | 0.065% / 0.086% |
+| DRC, LVS, equiv, gate-level simulation | pass | pass | pass | pass | pass |
+| mutants (default draw), coverage | 85% and 70%, every line and branch | 27 of 30, 17 of 20, 100% | 27 of 30, 19 of 20, 100% | 26 of 30, 19 of 20, 100% | 26 of 30, 19 of 20, 100% |
+| mutant draws at seeds 1, 2 and 4 (outside sign-off) | 26 of 30 and 14 of 20 each | | 30/30 and 20/20, 26/30 and 18/20, 29/30 and 19/20 | 30/30 and 20/20, 27/30 and 18/20, 27/30 and 19/20 | as release 2.4 (the same RTL) |
+| planted design faults caught by the bench (faults group) | every one | | 4 of 4 | 4 of 4 | 4 of 4 |
+| bench run time, sum of the twelve runs at one thread | under 40 s | | 19.44 s | 16.33 s | 23.36 s (on a machine busy with three other runs; R16's 16.33 s for the same bench and RTL) |
+| bench: throughput, latency, resends, stalls | 1.0 word a cycle, 8 cycles, 125 per thousand, 0 | 1.0, 7, 150, 0 | 1.0, 7, 150, 0 | 1.0, 7, 150, 0 | 1.0, 7, 150, 0 |
+| outline and pins | release 2.1's | | die, core and 608 pins equal (`make check-frame`) | die, core and 608 pins equal (`make check-frame`); abstract LEF byte-identical to R13's views | die, core and 608 pins equal (`make check-frame`); abstract LEF byte-identical to R13's views |
 
-Figures in bold miss their target, or stand out in the power row. The estimate row compares the global-route stage's own report with the first ECO round's extraction of the routed block. The register counts come from `make power-table` (R13 and R15, whose databases are byte-identical to R16's). `runs/` holds the power table and the gating plan (Release 2.4: power by register group on release 2.3's layout), the equivalence proofs (Release 2.4: equivalence of the gated RTL with release 2.3) and the trials and the record run (Release 2.4: RTL clock gating for power).
+Figures in bold miss their target, or stand out in the power row. The estimate row compares the global-route stage's own report with the first ECO round's extraction of the routed block. The register counts come from `make power-table` (R13 and R15, whose databases are byte-identical to R16's); R18 changes only the two clock roots, so its cell classes are R16's with those cells (`runs/`, Release 2.4.1: clock root shift). `runs/` holds the power table and the gating plan (Release 2.4: power by register group on release 2.3's layout), the equivalence proofs (Release 2.4: equivalence of the gated RTL with release 2.3) the trials and the record run (Release 2.4: RTL clock gating for power) and the clock root shift with its trials and runs R18 and R19 (Release 2.4.1: clock root shift).
 
 ## Status
 
 Closed in release 2.4: the power goal (27.72 mW), a committed power table with its activity run (`make power-table`), load enables on the twelve ranked register groups with each changed module proved equivalent to release 2.3's and a wrong enable failing in each, the four-state reset run on the final netlist with every gated clock watched (`make check-xprop-netlist`), shift-mode timing models and a derated set of models in both modes with their checks, the design review's cases K1 to K5 in `doc/design_review.rst`, and run R16 with every own check and bad input passing.
 
+Closed in release 2.4.1: the views' clock paths, within 0.05 ns of release 2.1's at every corner (largest move +0.033 ns, `clk_core` slow mean), with each clock's mean register arrival within 0.05 ns as well (`clk_core` +0.032 / +0.023 / +0.027 ns, `clk_ring` -0.005 / -0.011 / -0.011 ns at slow / typical / fast), by the `clock_shift` stage on release 2.4's routed database; and run R18 with every own check and bad input passing.
+
 Open (each in `signoff/pending` with its figure):
 
-- the views' clock paths. With the gates, the latest `clk_core` registers arrive 0.10 ns earlier than in release 2.3 and the earliest 0.03 ns earlier, so the slow model's maximum clock path is 2.266 ns against release 2.1's 2.374 ns and its minimum 1.737 against 1.801 ns (typical maximum -0.081 ns, fast -0.055 ns); `clk_ring`'s slow paths moved +0.053 and +0.064 ns. The mean arrival that `check-final` measures moved -0.039 ns for `clk_core` and +0.036 ns for `clk_ring` at the slow corner, within its limit. No attempt was made in this release. A root delay of +0.06 to +0.09 ns on `clk_core` and -0.02 to -0.08 ns on `clk_ring` (slow corner) would bring all three figures and that mean within their limits at every corner, and it must be judged on hold at the fast corner, where the worst hold slack is +0.022 ns;
-- the area goal, 1,054,070 um2 in R13 against 1,013,000 um2, and the project's cell count (55,343 against 53,000), after three attempts in release 2.2. Release 2.4 adds its gates, enables and buffers at a cost of 18,113 um2 and 1,345 cells;
-- the frozen group of the sign-off command, which cannot read a start without cells (`tool:` row, tried again with signoff 1.6d); `make check-frame` stands in and passed;
-- the estimate gap at R16's worst endpoints, 0.29 ns: the global route read -0.487 ns at three endpoints behind two nets that the route took round the bank macros after the stage's last electrical repair, and the first ECO round repaired them;
+- the area goal, 1,054,070 um2 in R13 against 1,013,000 um2, and the project's cell count (55,343 against 53,000), after three attempts in release 2.2. Release 2.4 adds its gates, enables and buffers at a cost of 18,113 um2 and 1,345 cells, and release 2.4.1 has 1,072,143 um2 and 56,689 cells;
+- the frozen group of the sign-off command, which cannot read a start without cells (`tool:` row, tried again with signoff 1.6d in run R18); `make check-frame` stands in and passed;
+- the estimate gap at R16's worst endpoints, 0.29 ns (R18 has the same global route and ECO rounds): the global route read -0.487 ns at three endpoints behind two nets that the route took round the bank macros after the stage's last electrical repair, and the first ECO round repaired them;
 - mutants that survive the locked bench, each with its change and reason in `runs/`: 15, 22 and 29 and control 97 of the default draw as before, and new in this release 3 of the default draw (a stuck bit of the `timeout_cycles` enable compare, which only opens the gate more often) and 2 and 19 at seed 4 (two ack placement registers without reset, which load every cycle from reset registers); at seed 2, 5, 22 and 23 and control 91 and 103, at seed 4 22 and control 112;
 - the mutant draw at seed 3, which the sign-off command cannot run (its mutated model fails the clean bench's reset check); seed 4 was drawn instead;
 - weaknesses of the bench, as in release 2.3: the low timeout bits rely on the scan's visit period, two tests compare port times with latencies measured in the same run, the `base_wrap` parts take up to 926 us of the 1 ms watchdog at W = 128, a rate replaced within 16 cycles is left undefined, and the ack merge's per-slot carrier tree and a timeout abort with the spare word empty are not covered;
+- the `clock_shift` stage applies fixed edits, chosen by timing trial edits on run R16's routed block, and measures nothing itself: a change upstream of the ECO rounds that moves either tree needs new trials, and `check-final` and `check-views` are what would show a tree out of its window;
 - the derated timing models scale cell and net delays by the constraints' derates through SDF, and leave setup and hold times and output slews underated;
 - `scan_out` has no defined value in functional operation after scan insertion, so the netlist's four-state run leaves it out;
 - the power table's clock-gate model is a continuous-assignment latch, not the bench's, because Verilator's internal error in `V3Localize` stops the traced netlist with the bench's model.
@@ -105,10 +109,10 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers of the placed design |
 | `make check-macros` | no withdrawn SRAM shape in the macro list, the RTL or any built netlist or database |
 | `make check-constraints` | both mode constraints read cleanly on the placed design |
-| `make final` | clock tree, the clock network finished on a global route (`grt_clock`), global and detailed routing, fill, two ECO rounds on the extracted routed block, final database and GDS |
+| `make final` | clock tree, the clock network finished on a global route (`grt_clock`), global and detailed routing, fill, two ECO rounds on the extracted routed block, the clock root shift (`clock_shift`), final database and GDS |
 | `make views` | the hand-off views in `build/eunice_arq/views` (GDS, abstract LEF, SPEF at three corners, timing models of both modes at three corners with and without the constraints' derates, netlists, one SDC per mode, a summary), checked by `check-views`, which holds the functional models without derates to release 2.1's clock paths and each derated model to its own model times the derates |
 | `make check-views`, `make check-views-fails` | the views' check and its bad inputs |
-| `make signoff` | everything from synthesis to the GDS as needed, then the whole sign-off command on `signoff/eunice_arq.toml`, the project's own checks (`make signoff-own`, `make check-frame`) and their bad inputs; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` (99 minutes from an empty build folder at 8 threads in run R13 on an idle machine, 138 minutes in run R16 beside other runs) |
+| `make signoff` | everything from synthesis to the GDS as needed, then the whole sign-off command on `signoff/eunice_arq.toml`, the project's own checks (`make signoff-own`, `make check-frame`) and their bad inputs; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` (99 minutes from an empty build folder at 8 threads in run R13 on an idle machine, 138 minutes in run R16 and 170 in run R18 beside other runs) |
 | `make signoff-own` | `check-final` (outline, region density, pin sides, TopMetal2, clock skew, insertion delay, SRAM clocks, mean clock arrival against release 2.1, clock-network slew at three corners, the `scan_en` and `test_mode` nets), the scan shift simulation on the final database, the four-state reset simulation on the RTL and on the final netlist, and the withdrawn-shape check |
 | `make check-frame`, `make check-frame-fails` | the final layout's die, core and pins against release 2.1's frame (`signoff/eunice_arq_frame.def`, written by `flow/frozen_start.tcl`), and its bad input |
 | `make check-xprop`, `make check-scan-shift` | the four-state reset simulation and the scan shift simulation |
@@ -116,6 +120,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `make bench-windows`, `make bench-windows-fails`, `make bench-faults` | every bench run of design.json at block windows of 112 and 128 (failing when fewer run than are listed), its bad inputs, and the bench's own bad inputs |
 | `make power-table` | the workload on the netlist of a database (`POWER_DB`, the final database by default) and power by group, unit, cell class and RTL register group with each group's clock gate and the cycles in which it changes; `POWER_SPEF=global_route` measures a database before routing; `make power-table-fails` shows its bad inputs |
 | `make equiv-gating`, `make equiv-gating-fails` | each module of `rtl/` that differs from release 2.3's proved sequentially equivalent with eqy (the ack merge at W = 96, 112 and 128), and the wrong enables of `tests/cases/equiv_faults.txt` failing at their register |
+| `scripts/clock_shift_trial.tcl` | trial edits at the clock roots of a routed block timed on its extracted parasitics, as the final check and as the views count the mean arrival (outside CI; run with `openroad`, see its header) |
 | `make model` | the Murphi models (outside CI) |
 
 Every generated file is written under `build/`.
