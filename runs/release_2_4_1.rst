@@ -234,7 +234,7 @@ any corner (the integration notes give the table).
 Release run and CI
 ~~~~~~~~~~~~~~~~~~
 
-RELEASE_TEXT
+The release run on R18's database had not ended when this was written.
 
 Not done
 ~~~~~~~~

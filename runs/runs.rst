@@ -576,7 +576,7 @@ Runs used 8 threads unless the record says otherwise.
    * - R18 release
      - 8fdc109 on R18's database
      - 96
-     - release run (``--release``), R18_RELEASE_ROW
+     - release run (``--release``), not ended when this row was written
      - +0.203 sign-off
      - 0 sign-off
      - +0.039
