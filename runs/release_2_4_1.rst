@@ -234,7 +234,13 @@ any corner (the integration notes give the table).
 Release run and CI
 ~~~~~~~~~~~~~~~~~~
 
-The release run on R18's database had not ended when this was written.
+``signoff run signoff/eunice_arq.toml --release`` on R18's database, with R18's
+``runs/signoff.csv``, ended ``SIGNOFF FAIL eunice_arq (not signed off): 30
+passed; failed: frozen, goals``, the goals on the area alone, with the record 19
+of 19 and faults 4 of 4. ``.ci/run`` with an empty HOME passed on clean clones of
+commits 57c3635 and d1da4d7 (4 passed, 0 failed, 24 and 21 minutes at 4
+threads); they differ from 8fdc109 in records, documents, the trial script and
+its input only.
 
 Not done
 ~~~~~~~~

@@ -576,7 +576,7 @@ Runs used 8 threads unless the record says otherwise.
    * - R18 release
      - 8fdc109 on R18's database
      - 96
-     - release run (``--release``), not ended when this row was written
+     - release run (``--release``), SIGNOFF FAIL on frozen and the area goal, record 19 of 19, faults 4 of 4
      - +0.203 sign-off
      - 0 sign-off
      - +0.039

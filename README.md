@@ -10,7 +10,7 @@ The picture shows release 2.4.1, routed, drawn by `flow/picture.py` from the fin
 
 Release 2.4.1 is commit 8fdc109 (tag v2.4.1), built by run R18, and it completes release 2.4's job. It is release 2.4 (commit 9e03cf2, tag v2.4, run R16) with one stage more on the routed database, `clock_shift` (`flow/clock_shift.tcl`), which moves both clock trees as a whole at their root: two `sg13g2_inv_8` between the `clk_core` port and its first root buffer, and on `clk_ring` one root delay buffer fewer and one sized down to `sg13g2_buf_4`. Release 2.4 had missed one of its targets, the views' clock paths within 0.05 ns of release 2.1's (`clk_core` slow maximum 0.108 ns early, `clk_ring` 0.064 ns late); release 2.4.1 meets it at every corner, with the largest move 0.033 ns. Release 2.4 is release 2.3's RTL with load enables on twelve register groups that took the clock in every cycle (1,272 flops at the default window), so that synthesis puts them behind clock gates, re-implemented with release 2.2's flow at release 2.2's outline, rows, pins and pin order and checked against release 2.3's locked bench. The groups were chosen from a power table measured afresh on release 2.3's layout with `make power-table`, and each changed module is proved sequentially equivalent with release 2.3's (`make equiv-gating`).
 
-Run R18, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 8fdc109 with an empty build folder (170 minutes, beside run R19 and trials), ended SIGNOFF OPEN: every group passed but the area goal and the frozen group, which stand on their rows in `signoff/pending`. Power is **27.72 mW** against the 35.9 mW goal (36.40 mW in release 2.3). `make signoff` ran every own check and bad input and exited 0. `make views` on R18 wrote all twelve models and `check-views` passed, with the abstract LEF byte-identical to release 2.3's. Run R19, `make final` from a second clean clone of 8fdc109, gave databases byte-identical to R18's from `synth.v` to `final.odb`, and R18's are byte-identical to R16's through `eco.odb`. The release run on R18's database (`signoff run signoff/eunice_arq.toml --release`) had not ended when this was written. `.ci/run` with an empty HOME passed on a clean clone of commit 57c3635 (4 passed, 0 failed, 24 minutes at 4 threads), whose sources and flow are 8fdc109's. Commit 8fdc109 builds R18's layout; the commits after it change records, documents, `signoff/pending`, the trial script `scripts/clock_shift_trial.tcl` and its input, none of which the build reads.
+Run R18, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 8fdc109 with an empty build folder (170 minutes, beside run R19 and trials), ended SIGNOFF OPEN: every group passed but the area goal and the frozen group, which stand on their rows in `signoff/pending`. Power is **27.72 mW** against the 35.9 mW goal (36.40 mW in release 2.3). `make signoff` ran every own check and bad input and exited 0. `make views` on R18 wrote all twelve models and `check-views` passed, with the abstract LEF byte-identical to release 2.3's. Run R19, `make final` from a second clean clone of 8fdc109, gave databases byte-identical to R18's from `synth.v` to `final.odb`, and R18's are byte-identical to R16's through `eco.odb`. The release run on R18's database (`signoff run signoff/eunice_arq.toml --release`) ended SIGNOFF FAIL on frozen and the area goal alone, with 30 groups passing, the record 19 of 19 and faults 4 of 4. `.ci/run` with an empty HOME passed on clean clones of commits 57c3635 and d1da4d7 (4 passed, 0 failed, 24 and 21 minutes at 4 threads), whose sources and flow are 8fdc109's. Commit 8fdc109 builds R18's layout; the commits after it change records, documents, `signoff/pending`, the trial script `scripts/clock_shift_trial.tcl` and its input, none of which the build reads.
 
 Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the grown bench, and release 2.2 (commit 6750885, tag v2.2, run R12) is a new implementation of release 2.1's RTL with transition limits in both modes' SDCs. Release 2.1 (commit 53d12d7, run R6) stays the signed-off release. Releases 2.0 (0fada57, run R5), 2.1, 2.2, 2.3 and 2.4 still build their databases and views from their own commits. Since release 2.3's bench is locked, `signoff lock` passes on 2838953, 9e03cf2 and 8fdc109 (run R18's lock group) and fails on 0fada57, 53d12d7 and 6750885, whose `tb/eunice_arq_tb.sv` is the older bench; their sign-off stands on runs R5, R6 and R12. Release 1.0 (382bed1, run R3) was handed over not signed off. Their records stay in `runs/`.
 
