@@ -1,9 +1,17 @@
 DESIGN := eunice_arq
+# eunice_arq is the default block at a window of 96; eunice_arq_w128 is the derivative at 128
+LEVEL ?= eunice_arq
+LEVELS := eunice_arq eunice_arq_w128
 THREADS ?= 8
-BUILD_DIR ?= build/$(DESIGN)
+# a sub-make for another level must not inherit this level's folder, so the environment is not read here
+BUILD_DIR := build/$(LEVEL)
 RELEASE_DIR ?= $(BUILD_DIR)
 RTL_DIR ?= rtl
-export BUILD_DIR RTL_DIR THREADS
+export BUILD_DIR RTL_DIR THREADS LEVEL
+
+ifeq ($(filter $(LEVEL),$(LEVELS)),)
+$(error LEVEL=$(LEVEL) is none of $(LEVELS))
+endif
 
 SHELL := /bin/bash
 OPENROAD := openroad -no_init -no_splash -threads $(THREADS) -exit
@@ -14,8 +22,15 @@ STAMPS := $(BUILD_DIR)/stamps
 LOGS := $(BUILD_DIR)/logs
 RUNTIMES := $(BUILD_DIR)/runtimes.txt
 
+# a derivative reads its own copy of the top in place of rtl/eunice_arq.sv
 RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
-COMMON := flow/config.tcl flow/checks.tcl
+LEVEL_SETTINGS :=
+ifneq ($(LEVEL),eunice_arq)
+RTL := $(filter-out $(RTL_DIR)/eunice_arq.sv,$(RTL)) designs/$(LEVEL)/eunice_arq.sv
+LEVEL_SETTINGS := flow/$(LEVEL).tcl
+endif
+export RTL_FILES := $(RTL)
+COMMON := flow/config.tcl flow/checks.tcl $(LEVEL_SETTINGS)
 WIRE_RC := flow/wire_rc.tcl
 SDC := constraints/func.sdc constraints/shift.sdc constraints/electrical.sdc
 MACRO_CHECK := flow/check_macros.tcl
@@ -35,7 +50,7 @@ all: place
 # run one stage with its log; on failure the end of the log is shown
 define stage
 	@mkdir -p $(LOGS)
-	@echo "$(DESIGN): $(1)"
+	@echo "$(LEVEL): $(1)"
 	@start=$$(date +%s); \
 	$(2) > $(LOGS)/$(1).log 2>&1 || { tail -n 40 $(LOGS)/$(1).log; echo "$(1) failed, see $(LOGS)/$(1).log"; exit 1; }; \
 	echo "$(1) $$(( $$(date +%s) - start )) s, $(THREADS) threads" >> $(RUNTIMES)
@@ -163,7 +178,9 @@ $(BUILD_DIR)/clock_shift.odb: $(STAMPS)/clock_shift.hash
 # final database, DEF and netlist, timing on extracted parasitics, and the GDS
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/place.png $(BUILD_DIR)/cts.png $(BUILD_DIR)/grt.png \
 	$(BUILD_DIR)/route.png $(BUILD_DIR)/eco.png $(BUILD_DIR)/final.png
-$(STAMPS)/final.hash: $(BUILD_DIR)/clock_shift.odb flow/final.tcl $(LATE) $(COMMON) $(SDC)
+# the clock root shift holds the default block to release 2.1's arrival; a derivative has no such reference
+export FINAL_FROM := $(if $(filter eunice_arq,$(LEVEL)),clock_shift,eco)
+$(STAMPS)/final.hash: $(BUILD_DIR)/$(FINAL_FROM).odb flow/final.tcl $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.hash
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
 	@cat $(BUILD_DIR)/final/summary.rpt
@@ -294,6 +311,26 @@ check-flow-fails: $(BUILD_DIR)/place.odb
 # the stream script must refuse a layout without its SRAMs
 check-stream-fails:
 	$(call expect_failure,stream_no_sram,$(KLAYOUT_PYTHON) flow/stream.py tests/cases/no_sram.def $(BUILD_DIR)/faults/no_sram.gds $(DESIGN),places no SRAM)
+
+# the derivative's top: rtl/eunice_arq.sv with the planned window as its default
+TOP_COPY := sh scripts/top_copy.sh
+TOP_COPY_ARGS := rtl/eunice_arq.sv designs/eunice_arq_w128/eunice_arq.sv 128
+TOP_COPY_FAULT := build/checks/top_copy/eunice_arq.sv
+.PHONY: top-copy check-top-copy check-top-copy-fails
+
+top-copy:
+	@$(TOP_COPY) write $(TOP_COPY_ARGS)
+
+check-top-copy:
+	@$(TOP_COPY) check $(TOP_COPY_ARGS)
+
+# a copy that differs from its source in one more line than the window default must fail
+check-top-copy-fails:
+	@mkdir -p $(dir $(TOP_COPY_FAULT))
+	@sed 's/^  localparam int BANK_COUNT = BLOCK_WINDOW \/ 16;$$/  localparam int BANK_COUNT = BLOCK_WINDOW \/ 32;/' \
+	  designs/eunice_arq_w128/eunice_arq.sv > $(TOP_COPY_FAULT)
+	@! cmp -s designs/eunice_arq_w128/eunice_arq.sv $(TOP_COPY_FAULT) || { echo "check-top-copy-fails: the fault edit matched nothing"; exit 1; }
+	$(call expect_failure,top_copy_other_line,$(TOP_COPY) check rtl/eunice_arq.sv $(TOP_COPY_FAULT) 128,FAIL top copy: .* differs from rtl)
 
 ci-flow: place check-macros check-macros-fails check-floorplan check-floorplan-fails check-constraints check-flow-fails \
 	check-stream-fails

@@ -144,7 +144,7 @@ if {$part eq "layout"} {
   dict for {name values} $figures {
     lassign $values rows area count
     if {$name eq "elsewhere"} {
-      result [expr {$count == 0}] density "$count cells outside the four regions"
+      result [expr {$count == 0}] density "$count cells outside the regions"
       continue
     }
     set density [expr {$rows > 0 ? $area / $rows : 1.0}]

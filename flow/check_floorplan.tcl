@@ -83,36 +83,39 @@ foreach inst [macro_instances] {
   }
 }
 set bottoms [lsort -integer [dict keys $rows]]
-result [expr {[llength $bottoms] == 3}] "macro rows" "[llength $bottoms] rows of bank macros, 3 planned"
+set planned [llength $bank_row_orient]
+result [expr {[llength $bottoms] == $planned}] "macro rows" "[llength $bottoms] rows of bank macros, $planned planned"
 result [expr {[llength $bottoms] && [lindex $bottoms 0] == [$core yMin]}] "macro rows" "lowest row on the southern core edge"
-set expected {MX R0 MX}
 set columns [lsort -integer -unique [lmap inst [concat {*}[dict values $rows]] {[$inst getBBox] xMin}]]
 set index 0
 foreach bottom $bottoms {
   foreach inst [dict get $rows $bottom] {
-    set orient [lindex $expected $index]
+    set orient [lindex $bank_row_orient $index]
     result [expr {[$inst getOrient] eq $orient}] orientation "[$inst getName] is [$inst getOrient] in row $index, $orient expected"
     set bank [bank_index $inst]
     set column [lsearch -exact $columns [[$inst getBBox] xMin]]
-    result [expr {$bank / 2 == $index && $bank % 2 == $column}] "bank order" "bank $bank in row $index, column $column"
+    result [expr {[bank_slot $bank] eq [list $index $column]}] "bank order" "bank $bank in row $index, column $column"
   }
   incr index
 }
-if {[llength $bottoms] == 3 && [llength $columns] == 2} {
+if {[llength $bottoms] == $planned && [llength $columns] == 2} {
   set sample [lindex [dict get $rows [lindex $bottoms 0]] 0]
   set height [[$sample getMaster] getHeight]
   set width [[$sample getMaster] getWidth]
-  lassign [lmap lower [lrange $bottoms 0 1] upper [lrange $bottoms 1 2] {microns [expr {$upper - $lower - $height}]}] channel back
-  set gap [microns [expr {[lindex $columns 1] - [lindex $columns 0] - $width}]]
   set tolerance $row_height
-  result [expr {abs($channel - $pin_channel) <= $tolerance}] channels [format "pin channel %.2f um, %.0f planned" $channel $pin_channel]
-  result [expr {abs($back - $back_gap) <= $tolerance}] channels [format "back-to-back gap %.2f um, %.0f planned" $back $back_gap]
+  for {set row 0} {$row < $planned - 1} {incr row} {
+    set gap [microns [expr {[lindex $bottoms [expr {$row + 1}]] - [lindex $bottoms $row] - $height}]]
+    set want [lindex $bank_row_gaps $row]
+    set kind [expr {[lindex $bank_row_orient $row] eq "MX" ? "pin channel" : "back-to-back gap"}]
+    result [expr {abs($gap - $want) <= $tolerance}] channels [format "%s above row %d %.2f um, %.0f planned" $kind $row $gap $want]
+  }
+  set gap [microns [expr {[lindex $columns 1] - [lindex $columns 0] - $width}]]
   result [expr {abs($gap - $column_gap) <= $site_width}] channels [format "column gap %.2f um, %.0f planned" $gap $column_gap]
 
   # the column gap is a routing corridor without rows
   set gap_x0 [expr {[lindex $columns 0] + $width}]
   set gap_x1 [lindex $columns 1]
-  set gap_y1 [expr {[lindex $bottoms 2] + $height}]
+  set gap_y1 [expr {[lindex $bottoms end] + $height}]
   set inside {}
   foreach row [$block getRows] {
     set rbox [$row getBBox]
@@ -155,22 +158,25 @@ foreach inst [macro_instances] {
   }
   result [expr {![llength $intruders]}] halo "[$inst getName]: [llength $intruders] rows or cells inside the halo [lrange $intruders 0 2]"
 }
-if {[llength $bottoms] == 3} {
-  set first [lindex [dict get $rows [lindex $bottoms 1]] 0]
-  set gap_y0 [[$first getBBox] yMax]
-  set gap_y1 [lindex $bottoms 2]
-  set gap_x0 [$core xMax]
-  set gap_x1 [$core xMin]
-  foreach inst [concat [dict get $rows [lindex $bottoms 1]] [dict get $rows [lindex $bottoms 2]]] {
-    set gap_x0 [expr {min($gap_x0, [[$inst getBBox] xMin])}]
-    set gap_x1 [expr {max($gap_x1, [[$inst getBBox] xMax])}]
+if {[llength $bottoms] == $planned} {
+  for {set row 0} {$row < $planned - 1} {incr row} {
+    if {[lindex $bank_row_orient $row] ne "R0"} continue
+    set first [lindex [dict get $rows [lindex $bottoms $row]] 0]
+    set gap_y0 [[$first getBBox] yMax]
+    set gap_y1 [lindex $bottoms [expr {$row + 1}]]
+    set gap_x0 [$core xMax]
+    set gap_x1 [$core xMin]
+    foreach inst [concat [dict get $rows [lindex $bottoms $row]] [dict get $rows $gap_y1]] {
+      set gap_x0 [expr {min($gap_x0, [[$inst getBBox] xMin])}]
+      set gap_x1 [expr {max($gap_x1, [[$inst getBBox] xMax])}]
+    }
+    set covered 0
+    foreach blockage [$block getBlockages] {
+      set bbox [$blockage getBBox]
+      if {[$bbox xMin] <= $gap_x0 && [$bbox xMax] >= $gap_x1 && [$bbox yMin] <= $gap_y0 && [$bbox yMax] >= $gap_y1} { set covered 1 }
+    }
+    result $covered blockage "back-to-back gap [box_text $gap_x0 $gap_y0 $gap_x1 $gap_y1] under a placement blockage"
   }
-  set covered 0
-  foreach blockage [$block getBlockages] {
-    set bbox [$blockage getBBox]
-    if {[$bbox xMin] <= $gap_x0 && [$bbox xMax] >= $gap_x1 && [$bbox yMin] <= $gap_y0 && [$bbox yMax] >= $gap_y1} { set covered 1 }
-  }
-  result $covered blockage "back-to-back gap [box_text $gap_x0 $gap_y0 $gap_x1 $gap_y1] under a placement blockage"
 }
 
 # pins: signal pins on the west and east edges only, each interface on its side

@@ -131,14 +131,25 @@ proc floorplan_regions {bank_master} {
     dict set rows [microns [$box yMin]] [microns [$box yMax]]
   }
   set bottoms [lsort -real [dict keys $rows]]
-  if {[llength $bottoms] != 3} { error "bank macros stand in [llength $bottoms] rows, 3 expected" }
-  set tops {}
-  foreach bottom $bottoms { lappend tops [dict get $rows $bottom] }
-  return [list \
-    west $cx0 $cy0 $x0 $cy1 \
-    east $x1 $cy0 $cx1 $cy1 \
-    channel $x0 [lindex $tops 0] $x1 [lindex $bottoms 1] \
-    north_band $x0 [lindex $tops 2] $x1 $cy1]
+  set planned [llength $::bank_row_orient]
+  if {[llength $bottoms] != $planned} { error "bank macros stand in [llength $bottoms] rows, $planned expected" }
+
+  # a pin channel lies between a row planned in MX and the row above it
+  set channels {}
+  for {set row 0} {$row < $planned - 1} {incr row} {
+    if {[lindex $::bank_row_orient $row] eq "MX"} {
+      lappend channels [dict get $rows [lindex $bottoms $row]] [lindex $bottoms [expr {$row + 1}]]
+    }
+  }
+  set regions [list west $cx0 $cy0 $x0 $cy1 east $x1 $cy0 $cx1 $cy1]
+  set index 0
+  foreach {bottom top} $channels {
+    set name [expr {[llength $channels] > 2 ? "channel_[string index abcd $index]" : "channel"}]
+    lappend regions $name $x0 $bottom $x1 $top
+    incr index
+  }
+  lappend regions north_band $x0 [dict get $rows [lindex $bottoms end]] $x1 $cy1
+  return $regions
 }
 
 # cell area over row area in each region; a cell counts where its centre lies

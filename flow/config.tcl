@@ -53,6 +53,13 @@ set west_region 150.0
 set column_gap 60.0
 set pin_channel 210.0
 set back_gap 20.0
+# bank rows from the south: orientation of each row and the gap above it
+set bank_row_orient {MX R0 MX}
+set bank_row_gaps [list $pin_channel $back_gap]
+# bank b stands in column b mod 2 and row b / 2, so each write bus (slot parity) feeds one column
+proc bank_slot {index} {
+  list [expr {$index / 2}] [expr {$index % 2}]
+}
 set macro_halo_x 20.0
 set macro_halo_y 10.0
 set pin_layer Metal3
@@ -79,3 +86,8 @@ set top_signal_layer Metal5
 set top_supply_layer TopMetal1
 set forbidden_layers {TopMetal2}
 set sdc_func constraints/func.sdc
+
+# a derivative level replaces the settings that differ
+if {[info exists ::env(LEVEL)] && $::env(LEVEL) ne "eunice_arq"} {
+  source [file join [file dirname [info script]] $::env(LEVEL).tcl]
+}

@@ -6,7 +6,8 @@ set_thread_count $threads
 set reports $build/final
 file mkdir $reports
 
-read_db $build/clock_shift.odb
+# the default block's clock root shift, or the last ECO round where a level has none
+read_db $build/$::env(FINAL_FROM).odb
 set block [ord::get_db_block]
 
 # legality, supplies and layers of the routed block

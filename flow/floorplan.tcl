@@ -89,27 +89,27 @@ set bank_height [microns [$master getHeight]]
 set descriptor [lindex $descriptor 0]
 set descriptor_width [microns [[$descriptor getMaster] getWidth]]
 set descriptor_height [microns [[$descriptor getMaster] getHeight]]
+set row_count [llength $bank_row_orient]
 set array_width [expr {2 * $bank_width + $column_gap}]
-set array_height [expr {3 * $bank_height + $pin_channel + $back_gap}]
+set array_height [expr {$row_count * $bank_height + [tcl::mathop::+ {*}$bank_row_gaps]}]
 if {$west_region + $array_width > $core_width || $array_height + $descriptor_height > $core_height} {
   error "the macro array ($array_width x $array_height um) does not fit the core ($core_width x $core_height um)"
 }
 
-# two columns of three rows on the southern core edge
-# the lower two rows face the pin channel, the top row faces the northern band
+# two columns of bank rows on the southern core edge
+# a row in MX has its pins on top and an R0 row above it faces it across a pin channel;
+# an R0 row under an MX row stands back to back with it
 set column_x [list [snap_x [expr {$core_x + $west_region}]]]
 lappend column_x [snap_x [expr {[lindex $column_x 0] + $bank_width + $column_gap}]]
 set row_y [list $core_y]
-lappend row_y [snap_y [expr {[lindex $row_y 0] + $bank_height + $pin_channel}]]
-lappend row_y [snap_y [expr {[lindex $row_y 1] + $bank_height + $back_gap}]]
-set row_orient {MX R0 MX}
+foreach gap $bank_row_gaps {
+  lappend row_y [snap_y [expr {[lindex $row_y end] + $bank_height + $gap}]]
+}
 
-# bank b stands in column b mod 2 and row b / 2, so each write bus (slot parity) feeds one column
 dict for {index inst} $banks {
-  set column [expr {$index % 2}]
-  set row [expr {$index / 2}]
+  lassign [bank_slot $index] row column
   place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] [lindex $row_y $row]] \
-    -orientation [lindex $row_orient $row] -exact
+    -orientation [lindex $bank_row_orient $row] -exact
 }
 
 # descriptor table on the northern core edge just inside the east region, pins facing south;
@@ -134,9 +134,18 @@ foreach inst [macro_instances] {
 }
 set array_x0 [lindex $column_x 0]
 set array_x1 [expr {[lindex $column_x 1] + $bank_width}]
-set back_y0 [expr {[lindex $row_y 1] + $bank_height}]
-set back_y1 [lindex $row_y 2]
-create_blockage -region [list $array_x0 $back_y0 $array_x1 $back_y1]
+set channels {}
+set back_gaps {}
+for {set row 0} {$row < $row_count - 1} {incr row} {
+  set gap_y0 [expr {[lindex $row_y $row] + $bank_height}]
+  set gap_y1 [lindex $row_y [expr {$row + 1}]]
+  if {[lindex $bank_row_orient $row] eq "R0"} {
+    lappend back_gaps [expr {$gap_y1 - $gap_y0}]
+    create_blockage -region [list $array_x0 $gap_y0 $array_x1 $gap_y1]
+  } else {
+    lappend channels [expr {$gap_y1 - $gap_y0}]
+  }
+}
 # row pieces narrower than the TopMetal1 pitch can miss every strap of one net (PDN-0179),
 # and this also leaves the column gap free of cells as a vertical routing corridor
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $tm1_pitch
@@ -203,9 +212,14 @@ puts $stream [format "%-40s %12.4f" "starting utilization" $utilization]
 puts $stream [format "%-40s %12.1f" "west region (um)" [expr {$array_x0 - $core_x}]]
 puts $stream [format "%-40s %12.1f" "east region (um)" [expr {$core_x + $core_width - $array_x1}]]
 puts $stream [format "%-40s %12.1f" "column gap (um)" [expr {[lindex $column_x 1] - [lindex $column_x 0] - $bank_width}]]
-puts $stream [format "%-40s %12.1f" "pin channel (um)" [expr {[lindex $row_y 1] - [lindex $row_y 0] - $bank_height}]]
-puts $stream [format "%-40s %12.1f" "back-to-back gap (um)" [expr {$back_y1 - $back_y0}]]
-puts $stream [format "%-40s %12.1f" "northern band (um)" [expr {$core_y + $core_height - [lindex $row_y 2] - $bank_height}]]
+set index 0
+foreach channel $channels {
+  set label [expr {[llength $channels] > 1 ? "pin channel [string index ABCD $index] (um)" : "pin channel (um)"}]
+  puts $stream [format "%-40s %12.1f" $label $channel]
+  incr index
+}
+foreach gap $back_gaps { puts $stream [format "%-40s %12.1f" "back-to-back gap (um)" $gap] }
+puts $stream [format "%-40s %12.1f" "northern band (um)" [expr {$core_y + $core_height - [lindex $row_y end] - $bank_height}]]
 puts $stream ""
 puts $stream [format "%-44s %-8s %10s %10s %s" instance orient x y master]
 foreach inst [macro_instances] {

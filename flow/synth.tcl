@@ -9,7 +9,7 @@ read_liberty -lib -overwrite $cell_lib(slow)
 foreach lib $macro_libs(slow) { read_liberty -lib -overwrite $lib }
 
 # design
-set sources [lsort [glob $::env(RTL_DIR)/*.sv]]
+set sources $::env(RTL_FILES)
 read_slang -D SYNTHESIS --ignore-assertions --top $design {*}$sources
 hierarchy -check -top $design
 

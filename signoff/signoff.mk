@@ -1,10 +1,10 @@
 SIGNOFF ?= signoff
-SIGNOFF_CONFIG ?= signoff/eunice_arq.toml
+SIGNOFF_CONFIG ?= signoff/$(LEVEL).toml
 SIGNOFF_CORES ?= 8
 # --record renews runs/signoff.csv after a change that moves the main figures
 SIGNOFF_ARGS ?=
 
-.PHONY: ci ci-function ci-early signoff check-frame check-frame-fails
+.PHONY: ci ci-function ci-early ci-derivative signoff check-frame check-frame-fails
 
 ci: ci-function
 	$(MAKE) check-xprop check-xprop-fails
@@ -12,13 +12,21 @@ ci: ci-function
 	$(MAKE) ci-flow
 	$(MAKE) ci-early
 	$(MAKE) check-floorplan
+	$(MAKE) ci-derivative
 
 ci-function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/eunice_arq.function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/$(LEVEL).function
 
 # constraints and taps on the placed, stitched database, before the clock tree
-ci-early: build/eunice_arq/place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early build/eunice_arq/place.odb
+ci-early: $(BUILD_DIR)/place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --early $(BUILD_DIR)/place.odb
+
+# the derivative at the planned window: its top against rtl/, its function groups and its flow through placement
+ci-derivative:
+	$(MAKE) check-top-copy check-top-copy-fails
+	$(MAKE) LEVEL=eunice_arq_w128 ci-function
+	$(MAKE) LEVEL=eunice_arq_w128 ci-flow
+	$(MAKE) LEVEL=eunice_arq_w128 ci-early
 
 # the sign-off command, then the project's own checks on the same layout and their bad inputs;
 # every part runs, each in a make of its own, so that one failure does not skip the rest (run R7

@@ -1,0 +1,17 @@
+# the derivative at the planned window: eight banks in two columns of four rows
+set bank_count 8
+set pin_channel 210.0
+set bank_row_orient {MX R0 MX R0}
+set bank_row_gaps [list $pin_channel $back_gap $pin_channel]
+# banks of one slot parity face one channel, so each write bus runs along one channel:
+# even banks in channel A (rows 0 and 1), odd banks in channel B (rows 2 and 3)
+proc bank_slot {index} {
+  set channel [expr {$index % 2}]
+  set place [expr {$index / 2}]
+  list [expr {2 * $channel + $place / 2}] [expr {$place % 2}]
+}
+
+# outline frozen at the derivative's trial netlist, as derived by the floorplan stage from its first
+# scan-replaced netlist at W = 128 (952,910 um2 of cells and 1,250,308 um2 of macros at 52%, width 1.6 x height)
+set frozen_core {2611.68 1621.62}
+set frozen_die {2631.84 1644.30}
