@@ -297,7 +297,10 @@ proc nearest_tap {taps x y} {
 # the H-tree of a clock from its port; returns the nets of the regions' local trees
 proc build_clock_distribution {port levels span trunk_span} {
   set block [ord::get_db_block]
-  set keepouts [macro_keepouts]
+  # branch ends and repeaters also stay out of the narrow channels between macros, which have no
+  # rows and which a clock run cannot enter (a level centre of the derivative's first floorplan fell
+  # in the column gap between its keep-outs)
+  set keepouts [macro_obstacles]
   set root [[$block findBTerm $port] getNet]
   set sinks {}
   foreach iterm [$root getITerms] {
