@@ -129,25 +129,29 @@ puts [arrival_summary clk_ring]
 
 # each SRAM clock pin gets a buffer from the ungated tree net whose arrival, one buffer later,
 # comes nearest the mean arrival at the SRAM's read-data registers
+# the search widens to 600 um where no tree net lies within 300 um, as for the derivative's descriptor
+# macro, whose neighbours on the northern edge are all behind clock gates
 proc nearest_source {root pin target delay} {
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  set best {}
-  foreach net [ungated_clock_nets $root] {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || [llength [$net getITerms]] > 8 || [string match sram_clock_* [$net getName]]} continue
-    lassign [[$driver getInst] getLocation] x y
-    if {[microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > 300} continue
-    set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
-    # a late SRAM clock comes off the read path, an early one only off the input paths, which have
-    # slack, and an early one can be brought up by the delay chain below
-    set error [expr {$arrival + $delay - $target}]
-    set cost [expr {$error > 0 ? 4 * $error : -$error}]
-    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+  foreach reach {300 600} {
+    set best {}
+    foreach net [ungated_clock_nets $root] {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || [llength [$net getITerms]] > 8 || [string match sram_clock_* [$net getName]]} continue
+      lassign [[$driver getInst] getLocation] x y
+      if {[microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > $reach} continue
+      set arrival [pin_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]" slow]
+      # a late SRAM clock comes off the read path, an early one only off the input paths, which have
+      # slack, and an early one can be brought up by the delay chain below
+      set error [expr {$arrival + $delay - $target}]
+      set cost [expr {$error > 0 ? 4 * $error : -$error}]
+      if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $arrival] }
+    }
+    if {$best ne ""} { return [lrange $best 1 2] }
   }
-  if {$best eq ""} { error "no tree net within 300 um of [[$pin getInst] getName]/A_CLK" }
-  lrange $best 1 2
+  error "no tree net within 600 um of [[$pin getInst] getName]/A_CLK"
 }
 
 set sram_buffer [[ord::get_db] findMaster sg13g2_buf_4]
