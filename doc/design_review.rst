@@ -487,3 +487,81 @@ limits and mode changes, and budgets. The review gave cases K1 to K5.
        stay the best of their rows, and the job is not an attempt on area.
      - The README's table of release 2.3 against release 2.4 and the pending
        rows of area and cell count
+
+Derivative plan
+===============
+
+The plan for the derivative ``eunice_arq_w128`` hardens the same RTL at the
+planned window of 128, with eight bank macros and the descriptor macro, as a
+flat block with its own outline and sign-off level. It was reviewed by reading
+only, in one part: ordinary operation, limits and mode changes, and budgets. The
+review gave cases D1 to D5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix in the plan
+     - covered by
+   * - D1
+     - Views named ``eunice_arq_w128`` match no RTL module. A chip's design file
+       that instantiates the block's RTL without a parameter beside such a
+       macro either fails to elaborate or simulates the 96-block top against
+       the 128-block layout. The stream-out step and the command's DRC and LVS
+       also hold the GDS to the database's top cell.
+     - serious
+     - Module, GDS top cell, LEF macro, Liberty cell and netlist keep the name
+       ``eunice_arq``. The derivative's top is handed over as committed RTL.
+       Release, library folder and ``ID`` register tell the blocks apart.
+     - The integration notes (section Derivative at the planned window) give
+       the names and how the blocks are told apart. The derivative's views, and
+       the command's DRC and LVS on its GDS, planned
+   * - D2
+     - A define for the window needs ``rtl/eunice_arq.sv`` edited, which
+       changes the default block's sources and breaks the bench make file's
+       match on the literal default. A copy generated under ``build/`` is
+       absent when CI's first sign-off step reads the design file. A copy in
+       ``rtl/`` gives the default block's synthesis two modules
+       ``eunice_arq``.
+     - serious
+     - A committed copy of ``rtl/eunice_arq.sv`` outside ``rtl/`` that differs
+       only in the default, written by ``make top-copy`` and held equal to its
+       source by a check in CI. ``rtl/``, ``design.json`` and the bench's make
+       file stay as they are.
+     - ``make check-top-copy`` and ``make check-top-copy-fails`` in
+       ``make ci``, passed. The default block rebuilt byte for byte, planned
+   * - D3
+     - A pin channel at the plan's lower bound of 180 um overflows. The default
+       block's channel at 179.1 um routed clean before the clock tree (run P3)
+       and showed 116 overflow at its east mouth with the tree and hold
+       buffers (run M2). Each derivative channel carries four banks' read
+       data, requests and grants, as that channel does.
+     - serious
+     - Both channels at least 210 um. The floorplan is judged on the global
+       route after the clock tree and hold repair, not at placement.
+     - The trial table of channel and corridor widths with their overflow after
+       the clock tree, in the run records, planned
+   * - D4
+     - The derivative's limits have no ``die_area_um2`` and the flow derives the
+       outline, so a die enlarged to clear overflow during the trials would
+       pass sign-off although the outline must not grow after RTL freeze.
+     - serious
+     - The outline is derived from the first scan-replaced netlist at
+       ``W`` = 128, frozen as the core and die in the derivative's flow
+       settings and held by the floorplan check's starting utilization. It is
+       locked as a goal on ``die_area_um2`` at the derivative's RTL freeze.
+     - ``make check-floorplan`` in ``make ci``, whose frozen-outline and
+       starting-utilization checks passed on the derivative's placed trial
+       database (52.02%, die 2,631.84 x 1,644.30 um). The ``die_area_um2``
+       goal, planned
+   * - D5
+     - Once the derivative's limits are locked, ``signoff lock`` fails on the
+       default block's release commits, which hold no copy of them, so run
+       R18's lock result can no longer be repeated from 8fdc109.
+     - minor
+     - The README says so, and the default block's sign-off rests on its
+       recorded run.
+     - The README, which says so

@@ -9,7 +9,8 @@ on IHP SG13G2. At its default block window of 96 it contains six
 shape. The block sits between the framer on its west side and
 the four carrier modems and decoders on its east side. Its function, ports and
 registers are given in the Eunice-ARQ interface, and its structure and floorplan
-in the Eunice-ARQ specification.
+in the Eunice-ARQ specification. A derivative at a block window of 128 is
+described in `Derivative at the planned window`_.
 
 Release 2.2 is a new implementation of release 2.1's RTL at release 2.1's
 outline, rows and pins, made by run R12 (commit 6750885). Its placement, clock
@@ -1087,3 +1088,30 @@ typical and fast corners and ``ring_out_data[7]`` at every corner, by at most
 0.016 ns, and in release 2.2 ``igr_tready`` at the typical and fast corners and
 ``ring_out_data[4]`` at every corner, by at most 0.038 ns. The chip should
 therefore time these models with derates of its own, or read the derated set.
+
+Derivative at the planned window
+================================
+
+The derivative ``eunice_arq_w128`` is the same RTL at a block window of 128,
+with eight buffer macros and the descriptor macro, hardened as a flat block of
+its own on a die of 2,631.84 x 1,644.30 um (Eunice-ARQ specification, section
+Derivative at the planned window). A chip carries either the derivative or the
+default block. No views of the derivative have been delivered yet.
+
+Its views keep the default block's names. The module, the GDS top cell, the LEF
+macro, the Liberty cell and the netlist's module are all ``eunice_arq``, since
+that is the module name of the derivative's RTL top. The chip's design file
+reads ``designs/eunice_arq_w128/eunice_arq.sv`` in place of
+``rtl/eunice_arq.sv`` and instantiates ``eunice_arq`` without a parameter, which
+gives the window of 128. The two files define the same module, so a chip's file
+list holds only one of them.
+
+The two blocks are told apart by their release, by the library folder that each
+is delivered in, and by the ``ID`` register. Its field ``ID[7:0]`` carries the
+block window, so the register reads 0x45410180 in the derivative and 0x45410160
+in the default block (Eunice-ARQ interface, section Register map).
+
+The ports, their sides, layer and order, the port budgets and both modes'
+constraints are the default block's, with the pins spread over the derivative's
+longer edges. Its clock arrival is not held to release 2.1's, so the top takes
+the mean register arrival and clock paths from the derivative's own views.

@@ -37,7 +37,9 @@ Level and parameter
 The design has one level, ``eunice_arq``, which is the top module, the sign-off
 name and the build folder. Its 42,409 cells and seven macros (run R1) fit one
 OpenROAD run, so no partition is hardened. Flat timing across levels therefore
-does not apply.
+does not apply. A derivative at the planned window of 128, ``eunice_arq_w128``,
+is a second flat block built from the same RTL (`Derivative at the planned
+window`_).
 
 The block window ``W`` is the parameter ``BLOCK_WINDOW``, a multiple of 16 from
 96 to 128. The buffer has ``NB = W / 16`` banks of 16 blocks each (6, 7 or 8).
@@ -62,9 +64,9 @@ planned 31,000 cells.
      - 46,276
      - 8
 
-Every figure below that depends on the window is given for ``W`` = 96. The
-windows of 112 and 128 remain supported by the RTL and are exercised by
-``make bench-windows`` (see `Verification`_).
+Every figure below that depends on the window is given for ``W`` = 96, except
+in the derivative's section. The windows of 112 and 128 remain supported by the
+RTL and are exercised by ``make bench-windows`` (see `Verification`_).
 
 Size
 ----
@@ -860,9 +862,10 @@ netlist would need a larger core at 52%. A later RTL change needs a reason from
 a report, a review or a failing test. The changes made since are listed in
 `Changes after RTL freeze`_. The sizes below are those of the frozen RTL.
 
-The floorplan is drawn for ``W`` = 96 (``NB`` = 6). The floorplan script stops
-when it finds another number of bank macros, so a window of 112 or 128 needs the
-array redrawn.
+The floorplan is drawn for ``W`` = 96 (``NB`` = 6), and for 128 in the
+derivative (`Derivative at the planned window`_). The floorplan script stops
+when it finds another number of bank macros than its level's settings give, so
+a window of 112 has no floorplan.
 
 Macro array
 -----------
@@ -1129,8 +1132,9 @@ The sustained workload run (``+test=workload``) prints ``FIGURE words_per_cycle`
 latency run alone prints ``FIGURE latency_cycles``. The specification's limits
 hold these to at least 1.0, at most 0, at least 125 and at most 8.
 
-The sign-off testbench runs at the default block window of 96 only, because it
-cannot override parameters. At 96 the window does not divide the sequence space,
+The default block's sign-off testbench runs at its window of 96 only, because
+it cannot override parameters. The derivative's configuration runs the same
+bench on its own top at 128. At 96 the window does not divide the sequence space,
 so ``+test=wrap`` there covers the placement of acks across the wrap.
 ``make bench-windows`` covers the windows of 112 and 128 outside sign-off.
 Verilator's ``-G`` reaches only the testbench's top module, so the target builds
@@ -1355,3 +1359,256 @@ Each changed module is proved sequentially equivalent with release 2.3's module
 by ``make equiv-gating``, so no port sees a change. Every gated flop stays on
 its scan chain, and each new gate takes ``scan_en`` on its test enable, so shift
 clocks every flop.
+
+Derivative at the planned window
+================================
+
+The derivative ``eunice_arq_w128`` is the same RTL at ``BLOCK_WINDOW`` = 128, for
+a modem whose round trip needs the 32.8 us that this window covers (24.6 us at
+96). It holds eight bank macros and the descriptor macro and is hardened as a
+flat block of its own. A chip carries either the derivative or the default
+block. The default block, release 2.4.1 (commit 8fdc109, run R18), stays as it
+is.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 32 44
+
+   * - item
+     - default block
+     - derivative
+   * - level and sign-off name
+     - ``eunice_arq``
+     - ``eunice_arq_w128``
+   * - build folder
+     - ``build/eunice_arq``
+     - ``build/eunice_arq_w128``
+   * - sign-off configuration
+     - ``signoff/eunice_arq.toml``
+     - ``signoff/eunice_arq_w128.toml``, with locked limits of the same name
+   * - design file
+     - ``design.json``
+     - ``designs/eunice_arq_w128.json``
+   * - top module and its source
+     - ``eunice_arq``, ``rtl/eunice_arq.sv``
+     - ``eunice_arq``, ``designs/eunice_arq_w128/eunice_arq.sv``
+   * - flow settings
+     - ``flow/config.tcl``
+     - ``flow/config.tcl``, then ``flow/eunice_arq_w128.tcl`` for the settings
+       that differ
+   * - ``W`` and bank macros
+     - 96, six
+     - 128, eight
+
+The make targets build the derivative with ``LEVEL=eunice_arq_w128`` and the
+default block without ``LEVEL``.
+
+Top copy
+--------
+
+The derivative's top is a committed copy of ``rtl/eunice_arq.sv`` that differs
+from it only in the ``BLOCK_WINDOW`` default, 128, whose line names the target
+that writes it. ``make top-copy`` writes the copy. ``make check-top-copy`` fails
+when the copy differs from its source in any other line, and
+``make check-top-copy-fails`` shows it failing on a copy with one more changed
+line. Both run in ``make ci``. The copy lies outside ``rtl/``, because the
+default block's synthesis reads every file there and would find two modules
+``eunice_arq``. ``rtl/``, ``design.json`` and the bench's make file stay as they
+are.
+
+The copy keeps the module name ``eunice_arq``. The locked testbench instantiates
+``eunice_arq`` without a parameter and reads the window from the ``ID`` register,
+so the same bench runs on the derivative under its own configuration. A chip's
+design file instantiates the derivative in the same way, and its views carry the
+same name (Eunice-ARQ integration notes, section Derivative at the planned
+window).
+
+Macros and slots
+----------------
+
+Eight ``RM_IHPSG13_1P_512x64_c2_bm_bist`` banks hold the buffer, and the
+``RM_IHPSG13_1P_256x32_c2_bm_bist`` descriptor table uses all 256 of its words.
+Slot ``s`` lives in bank ``s mod 8`` (`Slots, banks and write buses`_). With
+eight banks the bus select folds to a constant as it does at 96, so the even
+banks take write bus 0 and the odd banks write bus 1.
+
+Outline
+-------
+
+The outline is derived as the default block's is (`Sizes and margins`_), from
+52% starting utilization of the scan-replaced netlist with a die 1.6 times as
+wide as it is high. The core lies 10.08 um inside the die on the east and west
+and 11.34 um on the north and south, on the site and row grid. The figures
+below come from release 2.4.1's RTL at ``W`` = 128 through the flow of commit
+ebe135b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - quantity
+     - derivation
+   * - synthesis
+     - 46,410 cells, of which 9,588 flops (41,012 and 8,792 at ``W`` = 96 in run
+       R18)
+   * - macro area
+     - 8 x 150,102.4 + 49,488.5 = 1,250,307.7 um2
+   * - standard cells
+     - 952,910.2 um2 after scan replacement
+   * - core area
+     - (952,910.2 + 1,250,307.7) / 0.52 = 4,236,957.5 um2
+   * - core
+     - 2,611.68 x 1,621.62 um on the site and row grid, 52.02% starting
+       utilization
+   * - die
+     - 2,631.84 x 1,644.30 um, a ratio of 1.6006
+   * - macro array
+     - 2 x 784.48 + 59.84 = 1,628.8 um wide, 4 x 191.34 + 2 x 209.34 + 20.34 =
+       1,204.4 um high
+   * - west region
+     - 150.2 um
+   * - east region
+     - 2,611.68 - 150.24 - 1,628.80 = 832.6 um
+   * - northern band
+     - 1,621.62 - 1,204.38 = 417.2 um
+   * - pins
+     - 106 on the west edge and 500 on the east edge over 1,611.6 um, one every
+       15.20 um and every 3.22 um
+
+The core and die are frozen in the derivative's flow settings. The floorplan
+stage stops if a netlist would need a larger core at 52%, and
+``make check-floorplan`` fails when the placed die differs from the frozen one
+or the starting utilization lies outside 51.5% to 52.5%. The outline is locked
+as a goal on ``die_area_um2`` in the derivative's limits at its RTL freeze,
+which has not been declared yet.
+
+Macro array and regions
+-----------------------
+
+The eight banks form two columns of four rows on the southern core edge, 150.2 um
+from the west core edge. The 59.8 um gap between the columns holds no rows and is
+kept as a vertical routing corridor. From the south the rows are MX, R0, MX and
+R0. Rows 0 and 1 face pin channel A, rows 2 and 3 face pin channel B, and rows 1
+and 2 stand back to back, 20.3 um apart under a hard placement blockage. Both
+channels are 209.3 um, the default block's channel on the row grid, because each
+carries the read data, requests and grants of four banks as that channel does
+(`Regions`_). The floorplan is judged on the global route after the clock tree
+and hold repair, which must show no overflow.
+
+Bank ``b`` faces channel A when it is even and channel B when it is odd, so each
+write bus runs along one channel. Within its channel ``c`` (0 for A, 1 for B) the
+bank takes place ``p = b div 2``, in column ``p mod 2`` and row
+``2c + p div 2``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - bank
+     - channel
+     - row
+     - column
+     - orientation
+   * - 0
+     - A
+     - 0
+     - 0
+     - MX
+   * - 1
+     - B
+     - 2
+     - 0
+     - MX
+   * - 2
+     - A
+     - 0
+     - 1
+     - MX
+   * - 3
+     - B
+     - 2
+     - 1
+     - MX
+   * - 4
+     - A
+     - 1
+     - 0
+     - R0
+   * - 5
+     - B
+     - 3
+     - 0
+     - R0
+   * - 6
+     - A
+     - 1
+     - 1
+     - R0
+   * - 7
+     - B
+     - 3
+     - 1
+     - R0
+
+Every bank faces a channel, so the two channels hold the arbitration, request
+registers and read-data registers of all eight banks, and the read data runs east
+along them. The descriptor macro is R0 on the northern core edge over the east
+region, 40.2 um east of the right column with its pins facing south and its
+lower left corner at (1829.28, 1512.00) um on the die.
+
+The west region holds ingress, the ring node and the synchronizers. The east
+region holds the ack merge, the carrier pick, the descriptor logic, the crossbar
+and the egress lanes, with the egress and ack registers along the east edge. The
+northern band takes the logic that the east region cannot hold. No region is
+fenced, and the floorplan check holds each region and each channel to 55% after
+placement.
+
+Pins, power grid and constraints
+--------------------------------
+
+The pins have the default block's names, sides, layer, size and order
+(`Pins and layers`_), spread evenly over the derivative's core height less 5 um
+at each end. The power grid has the default block's straps, widths, pitches and
+offsets (`Power grid`_). Both modes read the default block's constraints
+unchanged, with the same clocks, port budgets, drivers, loads and transition
+limits.
+
+Targets
+-------
+
+The default block's targets hold for the derivative: the clock periods and
+uncertainties, the port budgets (`Port budgets`_), the transition limits
+(`Transition limits`_), the clock tree budget (`Insertion delay that the die
+allows`_), latency within 8 cycles, one word a cycle with resends of one block in
+eight and no stall, a static drop of 2.5% per rail, signals up to Metal5 and
+supplies up to TopMetal1, eight scan chains within 5% of each other, 55% in each
+region and the planned 62,000 cells. The derivative's configuration runs the
+locked bench, coverage, mutants and planted faults on its own top at 128
+(Eunice-ARQ runs, section Derivative eunice_arq_w128: function groups at
+W = 128).
+
+.. list-table:: What differs from the default block
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - item
+     - default block
+     - derivative
+   * - power goal
+     - at most 35.9 mW, typical corner, workload run
+     - the same goal in the derivative's own configuration, since the block's
+       share of the modem's power does not grow with the reach
+   * - standard-cell area
+     - goal of at most 1,013,000 um2
+     - no goal, reported against the default block's
+   * - final stage
+     - reads the clock root shift (`Clock distribution`_)
+     - reads the last ECO round (``eco.odb``)
+   * - clock arrival
+     - within 0.05 ns of release 2.1's (`Clock arrival held for the top
+       level`_)
+     - no window against an earlier release, since no top level has integrated
+       the block
+   * - outline and pins
+     - release 2.1's frame (``make check-frame``)
+     - the derivative's own frozen outline, with no frame of an earlier release
