@@ -172,3 +172,15 @@ equiv-gating-fails:
 	$(call expect_check_failure,equiv_edit_unmatched,$(EQUIV_GATING) --rtl $(RTL_DIR) --build $(EQUIV_BUILD)/unmatched \
 	  --faults $(EQUIV_BUILD)/unmatched/faults.txt,matches no line of)
 	@$(EQUIV_GATING) --rtl $(RTL_DIR) --build $(EQUIV_BUILD)/faults --faults $(EQUIV_FAULTS)
+
+UNITS_BUILD := $(BUILD_DIR)/units
+
+.PHONY: unit-counts
+
+# cells, flops and area by unit from a synthesis that keeps the hierarchy
+# TMPDIR is set to /tmp because abc can hang with another temporary folder
+unit-counts: $(BUILD_DIR)/macros.tcl
+	@mkdir -p $(UNITS_BUILD)
+	@TMPDIR=/tmp YOSYS_MAX_THREADS=$(THREADS) $(YOSYS) scripts/unit_counts.tcl > $(UNITS_BUILD)/unit_counts.log 2>&1 || \
+	  { tail -n 40 $(UNITS_BUILD)/unit_counts.log; echo "unit-counts failed, see $(UNITS_BUILD)/unit_counts.log"; exit 1; }
+	@cat $(UNITS_BUILD)/units.rpt
