@@ -532,7 +532,8 @@ review gave cases D1 to D5.
        source by a check in CI. ``rtl/``, ``design.json`` and the bench's make
        file stay as they are.
      - ``make check-top-copy`` and ``make check-top-copy-fails`` in
-       ``make ci``, passed. The default block rebuilt byte for byte, planned
+       ``make ci``, passed. The default block rebuilt byte for byte from
+       ``synth.v`` to ``final.odb`` against release 2.4.1's run R18 (run R20)
    * - D3
      - A pin channel at the plan's lower bound of 180 um overflows. The default
        block's channel at 179.1 um routed clean before the clock tree (run P3)
@@ -543,7 +544,9 @@ review gave cases D1 to D5.
      - Both channels at least 210 um. The floorplan is judged on the global
        route after the clock tree and hold repair, not at placement.
      - The trial table of channel and corridor widths with their overflow after
-       the clock tree, in the run records, planned
+       the clock tree (Eunice-ARQ runs, Derivative eunice_arq_w128: trial
+       netlist, outline and floorplan). No trial has yet routed without
+       overflow
    * - D4
      - The derivative's limits have no ``die_area_um2`` and the flow derives the
        outline, so a die enlarged to clear overflow during the trials would

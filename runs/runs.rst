@@ -583,6 +583,106 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 markers; drc and lvs pass
      - 1,072,143
+   * - R20
+     - 6b48471 (release 2.4.1's RTL with the derivative's level settings)
+     - 96
+     - final (``make final``, clean clone), byte-identical to R18 from ``synth.v`` to ``final.odb``
+     - -0.487 estimate
+     - -0.552 estimate
+     - +0.072
+     - 0
+     - 0
+     - 1,072,143 at R18's final stage
+   * - D1
+     - 6b48471, derivative ``eunice_arq_w128``
+     - 128
+     - function groups (lock, design, bench, coverage, mutants) and faults, 26 of 30 and 18 of 20, faults 4 of 4
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 812,444 at synthesis
+   * - W1
+     - ebe135b, derivative
+     - 128
+     - clock tree; ``grt_clock`` stopped after 50 minutes in its first global route
+     - -0.286 placed, -0.010 after the tree
+     - -2.846 placed
+     - +0.030
+     - 27,858 estimate; 18,538 and 21,633 at 30 iterations (placed, after the tree)
+     - not run
+     - 1,204,876 after the tree
+   * - W2
+     - W1 and the lane read-data registers anchored
+     - 128
+     - placement
+     - -0.109
+     - -0.368
+     - not timed
+     - 33,781 estimate
+     - not run
+     - not recorded
+   * - W3
+     - W2 and a fence round the crossbar
+     - 128
+     - placement, every other cell spread over the die
+     - -8.471
+     - -12,710.8
+     - not timed
+     - 934,516 estimate
+     - not run
+     - not recorded
+   * - W4
+     - W2 and the descriptor macro in the middle of the east region
+     - 128
+     - clock tree; stopped in ``grt_clock``
+     - -0.544 placed, -0.024 after the tree
+     - -12.672 placed
+     - +0.030
+     - 31,444 estimate
+     - not run
+     - 1,207,458 after the tree
+   * - W5
+     - W4 with a 120 um corridor
+     - 128
+     - clock tree; stopped in ``grt_clock``
+     - -0.441 placed, -1.012 after the tree
+     - -7.438 placed
+     - +0.030
+     - 44,598 estimate
+     - not run
+     - 1,202,922 after the tree
+   * - W6
+     - W2 and the crossbar's cells anchored
+     - 128
+     - clock tree
+     - -0.528 placed, -0.777 after the tree
+     - -10.125 placed
+     - +0.030
+     - 32,563 and 35,327 at 30 iterations (placed, after the tree)
+     - not run
+     - 1,212,876 after the tree
+   * - W7
+     - W6 and partial blockages over the channels
+     - 128
+     - legalization failed (DPL-0036, 331 cells)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - not recorded
+   * - W8
+     - W6 and soft blockages over the channels
+     - 128
+     - clock tree
+     - -0.126 placed, -0.131 after the tree
+     - -0.367 placed
+     - +0.029
+     - 37,569 at 30 iterations (placed)
+     - not run
+     - 1,215,904 after the tree
    * - R7 release
      - d27f98d on R7's database
      - 96
@@ -597,7 +697,7 @@ Runs used 8 threads unless the record says otherwise.
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ `Release 2.3: the bench for the mutant draws`_ (R13), `Release 2.4: power by register group on release 2.3's layout`_, `Release 2.4: equivalence of the gated RTL with release 2.3`_ `Release 2.4: RTL clock gating for power`_ (R14 to R17) and `Release 2.4.1: clock root shift`_ (the root-shift trials C1 and C2 of release 2.4.1, which are not release 2.2's clock-tree trials C1 and C2, and runs R18 and R19).
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ `Release 2.3: the bench for the mutant draws`_ (R13), `Release 2.4: power by register group on release 2.3's layout`_, `Release 2.4: equivalence of the gated RTL with release 2.3`_ `Release 2.4: RTL clock gating for power`_ (R14 to R17) and `Release 2.4.1: clock root shift`_ (the root-shift trials C1 and C2 of release 2.4.1, which are not release 2.2's clock-tree trials C1 and C2, and runs R18 and R19), `Derivative eunice_arq_w128: function groups at W = 128`_ (D1) and `Derivative eunice_arq_w128: trial netlist, outline and floorplan`_ (W1 and later, and run R20 of the default block).
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst
@@ -614,3 +714,5 @@ E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, 
 .. include:: equiv_2_4.rst
 .. include:: release_2_4.rst
 .. include:: release_2_4_1.rst
+.. include:: w128_function.rst
+.. include:: w128_floorplan.rst

@@ -14,6 +14,32 @@ Run R18, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF
 
 Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the grown bench, and release 2.2 (commit 6750885, tag v2.2, run R12) is a new implementation of release 2.1's RTL with transition limits in both modes' SDCs. Release 2.1 (commit 53d12d7, run R6) stays the signed-off release. Releases 2.0 (0fada57, run R5), 2.1, 2.2, 2.3 and 2.4 still build their databases and views from their own commits. Since release 2.3's bench is locked, `signoff lock` passes on 2838953, 9e03cf2 and 8fdc109 (run R18's lock group) and fails on 0fada57, 53d12d7 and 6750885, whose `tb/eunice_arq_tb.sv` is the older bench; their sign-off stands on runs R5, R6 and R12. Release 1.0 (382bed1, run R3) was handed over not signed off. Their records stay in `runs/`.
 
+## Derivative `eunice_arq_w128`
+
+The derivative is the same RTL at the planned block window of 128 (a round trip of 32.8 us against 24.6 us at 96), with eight 512x64 bank macros and the 256x32 descriptor macro, hardened as its own flat block under the level name `eunice_arq_w128`. Its sign-off configuration is `signoff/eunice_arq_w128.toml` with the locked `signoff/eunice_arq_w128.limits.toml`, its design file `designs/eunice_arq_w128.json`, its flow settings `flow/eunice_arq_w128.tcl`, and it builds in `build/eunice_arq_w128` with `make LEVEL=eunice_arq_w128 ...`. Without `LEVEL` every target builds the default block as before. The top module keeps the name `eunice_arq`, so the derivative reads `designs/eunice_arq_w128/eunice_arq.sv`, a copy of `rtl/eunice_arq.sv` that differs only in the `BLOCK_WINDOW` default. `make top-copy` writes it and `make check-top-copy` in `make ci` holds it to its source. The default block's release stays 2.4.1.
+
+| figure | target | derivative (commit and run) |
+|---|---|---|
+| bench: throughput, latency, resends, stalls | 1.0 word a cycle, 8 cycles, 125 per thousand, 0 | 1.0, 7, 154, 0 (function run at 6b48471, `runs/`, Derivative eunice_arq_w128: function groups at W = 128) |
+| bench run time, sum of the twelve runs | under 40 s | 31.35 s (W = 96 on the same machine: 21.97 s) |
+| coverage, mutants (default draw) | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 26 of 30 and 18 of 20 |
+| planted design faults | every one | 4 of 4 |
+| cells and registers at synthesis | | 46,410 and 9,588 (R18 at W = 96: 41,012 and 8,792) |
+| outline | 52% starting utilization, width 1.6 x height | die 2,631.84 x 1,644.30 um, core 2,611.68 x 1,621.62 um, 52.02%, frozen in the flow settings |
+
+![Placed derivative, trial W1 (commit ebe135b's flow): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro on the northern edge over the east region](doc/images/w128_place.png)
+
+Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 (lock, design, bench, coverage, mutants) and the faults group; the outline derived from the first scan-replaced netlist at W = 128 and frozen; CI running the derivative's function groups and its flow through placement with the floorplan, withdrawn-shape and early sign-off checks; the default block's databases rebuilt byte for byte against R18 with the level settings in the flow (run R20, commits 6b48471 and 9f715c9).
+
+Open:
+
+- a floorplan whose global route after the clock tree and hold repair has no overflow. Of eight trials (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan), the plan as written (W1) has the least, 21,633 after the tree on a 30-iteration global route with `-allow_congestion`, with setup -0.010 ns and hold met on the placement estimate. The excess is vertical over the macro rows: at the middle of rows 1 and 2, 599 nets with every pin west of the east region have about 524 tracks in the west region and the corridor, and 256 of the nets between the channels are bank read data to crossbar gates placed in the other channel. Keeping logic out of the channels moved the overflow to row 3 and the northern band. The next attempts are a corridor sized from those nets and held free of rows at any width, and the crossbar's trees built per channel in the RTL at W = 128;
+- the insertion delay: on W1's placement estimate the latest register arrives at 2.857 ns after the tree, against 2.56 ns, with two branches of the H-tree taken round the macros through the west region (1,487 and 1,452 um);
+- the first full pass with its recorded sign-off run, views and release, and the derivative's RTL freeze (the outline is frozen in the flow settings but not yet locked as a goal);
+- mutant 106 of the control draw, a survivor at W = 128 only (a pick-tree node of slots 108 to 111), beside the default block's survivors; the reasons are in `runs/`.
+
+Since the derivative's limits are locked, `signoff lock` fails on the default block's release commits (8fdc109 and before), which hold no copy of them, so release 2.4.1's lock result stands on run R18 alone, as the earlier releases' stand on their recorded runs.
+
 ## Targets and results
 
 Release 2.4.1's figures come from run R18, release 2.4's from run R16, release 2.3's from run R13 (the same layout as release 2.2's run R12) and release 2.1's from run R6, measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
@@ -102,7 +128,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 
 | target | what it does |
 |---|---|
-| `make ci` | what CI runs (about 21 minutes at 4 threads) |
+| `make ci` | what CI runs, both levels (63 minutes at 4 threads on a clean clone of commit 93e1922 beside place-and-route runs) |
 | `make ci-function` | the lock, design, testbench, coverage and mutant checks of the sign-off command |
 | `make ci-flow` | synthesis, scan replacement, floorplan, power grid, global placement, chain stitching and legal placement, with the withdrawn-macro and floorplan checks |
 | `make ci-early` | the early sign-off run on the globally placed database |
