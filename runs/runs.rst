@@ -683,6 +683,36 @@ Runs used 8 threads unless the record says otherwise.
      - 37,569 at 30 iterations (placed)
      - not run
      - 1,215,904 after the tree
+   * - W9
+     - W1 with a 150 um corridor without rows
+     - 128
+     - placement
+     - -0.417
+     - -3.803
+     - not timed
+     - 43,773 estimate; 40,039 at 30 iterations
+     - not run
+     - not recorded
+   * - W10
+     - W1 with the crossbar per channel in the RTL (not kept)
+     - 128
+     - placement
+     - -0.396
+     - -7.122
+     - not timed
+     - 25,553 estimate; 14,439 at 30 iterations
+     - not run
+     - not recorded
+   * - W11
+     - W10 and the lane registers anchored
+     - 128
+     - placement
+     - -0.403
+     - -6.900
+     - not timed
+     - 41,678 estimate; 38,365 at 30 iterations
+     - not run
+     - not recorded
    * - R7 release
      - d27f98d on R7's database
      - 96

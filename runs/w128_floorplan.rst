@@ -221,6 +221,30 @@ repair took 1,218 s.
      - -0.126 / -0.367
      - 46,099; 37,569 at 30 iterations
      - setup -0.131, hold +0.055 and +0.029
+   * - W9
+     - W1 with a 150 um corridor whose row pieces are taken out
+     - 149.8
+     - 742.6
+     - 23.7 / 45.3 / 35.6 / 38.8 / 45.4
+     - -0.417 / -3.803
+     - 43,773; 40,039 at 30 iterations
+     - not run
+   * - W10
+     - W1 with the crossbar's trees built per channel in the RTL
+     - 59.8
+     - 832.6
+     - 16.8 / 43.9 / 35.9 / 39.7 / 41.1
+     - -0.396 / -7.122
+     - 25,553; 14,439 at 30 iterations
+     - not run
+   * - W11
+     - W10 and the lane registers anchored as in W2
+     - 59.8
+     - 832.6
+     - 19.6 / 45.6 / 27.9 / 34.9 / 44.2
+     - -0.403 / -6.900
+     - 41,678; 38,365 at 30 iterations
+     - not run
 
 No trial reached a global route without overflow, so none was routed, and the
 floorplan target of this stage is still open. W1, the plan as written, has the
@@ -272,8 +296,42 @@ usage of 65535) beside the macro. W5's 120 um corridor kept row pieces, since
 between the halos it is wider than the strap pitch that ``cut_rows`` keeps, so
 the corridor held cells and its setup fell to -1.012 ns after the tree.
 
-Only the W1 settings are in the flow. The anchors, the fence, the blockages and
-the descriptor's position of W2 to W8 were trial edits and are not kept.
+W9 widened the corridor to 150 um and took out the row pieces that ``cut_rows``
+leaves in it, so that it held no cells, at the cost of 90 um of the east region.
+Its placement estimate rose, since the east region and the channels, now wider
+apart, carry more of the traffic.
+
+W10 tried the other cause, the crossbar's structure. At W = 128 alone, each lane's
+and-or tree was written as two halves, the even banks and the odd banks, kept
+apart through synthesis by ``(* keep *)`` and joined at the lane register::
+
+    if (BANK_COUNT == 8) begin : g_channel_halves
+      (* keep *) logic [63:0] even_data;
+      (* keep *) logic [63:0] odd_data;
+      ...
+      always_ff @(posedge data_clk) begin
+        stored <= even_data | odd_data;
+      end
+    end else begin : g_one_tree
+      always_ff @(posedge data_clk) begin
+        stored <= data;
+      end
+    end
+
+With the default block's register assignment kept whole inside the ``else``
+branch, synthesis at W = 96 gave a ``synth.v`` byte-identical to run R18's, while
+a first version that kept one assignment after the branches did not (41,156
+cells against 41,012). At W = 128 the halves add 378 cells (46,788) and raise
+starting utilization to 52.08%, inside the outline's tolerance. W10 has the least
+overflow of all trials at placement, 14,439 at 30 iterations against W1's 18,538,
+with 4,196 vertical over rows 1 and 2 against 6,334. It was neither taken through
+the clock tree nor given the bench, mutant and equivalence runs that an RTL change
+needs, so it is not in ``rtl/``. With the lane registers also anchored (W11) the
+estimate rose again.
+
+Only the W1 settings are in the flow. The anchors, the fence, the blockages, the
+descriptor's position, the wider corridor and the crossbar's halves of W2 to W11
+were trial edits and are not kept.
 
 Clock tree
 ~~~~~~~~~~
@@ -301,9 +359,11 @@ settings. Its databases are byte-identical to run R18's from ``synth.v`` to
 Next
 ~~~~
 
-The vertical capacity over the macro rows decides this floorplan. Two changes
-are planned: a corridor sized for the nets that cross rows 1 and 2 and row 3 and
-held free of rows at any width (W9 starts it at 150 um), and the crossbar's
-and-or trees built per channel (even banks and odd banks merged apart, the
-halves joined at the lane register), which is an RTL change at W = 128 alone
-with the report above as its reason.
+The vertical capacity over the macro rows decides this floorplan. The best
+lead is W10's crossbar built per channel, an RTL change at W = 128 alone with the
+report above as its reason: it is to be taken through the clock tree and the
+flow's own global route, with the locked bench at both windows, the mutant draws
+and an equivalence proof of ``arq_xbar`` at W = 96. The rest of the overflow
+over rows 1 and 2 and row 3 comes from logic of the east region that the placer
+spreads into channel B and the northern band (``u_ackmerge.event_select`` and its
+per-slot logic), which the trials W6 to W9 moved but did not remove.

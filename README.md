@@ -33,7 +33,7 @@ Closed: the locked limits, the configuration, the design file and the top copy w
 
 Open:
 
-- a floorplan whose global route after the clock tree and hold repair has no overflow. Of eight trials (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan), the plan as written (W1) has the least, 21,633 after the tree on a 30-iteration global route with `-allow_congestion`, with setup -0.010 ns and hold met on the placement estimate. The excess is vertical over the macro rows: at the middle of rows 1 and 2, 599 nets with every pin west of the east region have about 524 tracks in the west region and the corridor, and 256 of the nets between the channels are bank read data to crossbar gates placed in the other channel. Keeping logic out of the channels moved the overflow to row 3 and the northern band. The next attempts are a corridor sized from those nets and held free of rows at any width, and the crossbar's trees built per channel in the RTL at W = 128;
+- a floorplan whose global route after the clock tree and hold repair has no overflow. Of eleven trials (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan), the plan as written (W1) has the least, 21,633 after the tree on a 30-iteration global route with `-allow_congestion`, with setup -0.010 ns and hold met on the placement estimate. The excess is vertical over the macro rows: at the middle of rows 1 and 2, 599 nets with every pin west of the east region have about 524 tracks in the west region and the corridor, and 256 of the nets between the channels are bank read data to crossbar gates placed in the other channel. Keeping logic out of the channels moved the overflow to row 3 and the northern band, and a 150 um corridor without rows did not help. The crossbar's trees built per channel in the RTL at W = 128 (trial W10, W = 96's netlist unchanged) gave the least overflow at placement, 14,439 against W1's 18,538, and is the next attempt, through the clock tree and with the bench, mutant and equivalence runs that an RTL change needs;
 - the insertion delay: on W1's placement estimate the latest register arrives at 2.857 ns after the tree, against 2.56 ns, with two branches of the H-tree taken round the macros through the west region (1,487 and 1,452 um);
 - the first full pass with its recorded sign-off run, views and release, and the derivative's RTL freeze (the outline is frozen in the flow settings but not yet locked as a goal);
 - mutant 106 of the control draw, a survivor at W = 128 only (a pick-tree node of slots 108 to 111), beside the default block's survivors; the reasons are in `runs/`.
@@ -124,11 +124,11 @@ Before is release 2.2's bench (run R12 for the default draw), after is release 2
 
 ## Running
 
-The test command is `make ci`. It runs the design, testbench, coverage and mutant checks of the sign-off command on the sources, the four-state reset simulation, the bench at the other block windows and its planted faults, the flow through placement, the early constraint checks on the placed database and the floorplan check. CI runs it through `.ci/run`.
+The test command is `make ci`. It runs the design, testbench, coverage and mutant checks of the sign-off command on the sources, the four-state reset simulation, the bench at the other block windows and its planted faults, the flow through placement, the early constraint checks on the placed database and the floorplan check, then the same for the derivative with its top copy's check. CI runs it through `.ci/run` at 4 threads.
 
 | target | what it does |
 |---|---|
-| `make ci` | what CI runs, both levels (63 minutes at 4 threads on a clean clone of commit 93e1922 beside place-and-route runs) |
+| `make ci` | what CI runs, both levels (61 minutes at 4 threads on a clean clone of commit 750cde9, with an empty HOME, beside place-and-route runs) |
 | `make ci-function` | the lock, design, testbench, coverage and mutant checks of the sign-off command |
 | `make ci-flow` | synthesis, scan replacement, floorplan, power grid, global placement, chain stitching and legal placement, with the withdrawn-macro and floorplan checks |
 | `make ci-early` | the early sign-off run on the globally placed database |
@@ -148,6 +148,10 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `make equiv-gating`, `make equiv-gating-fails` | each module of `rtl/` that differs from release 2.3's proved sequentially equivalent with eqy (the ack merge at W = 96, 112 and 128), and the wrong enables of `tests/cases/equiv_faults.txt` failing at their register |
 | `scripts/clock_shift_trial.tcl` | trial edits at the clock roots of a routed block timed on its extracted parasitics, as the final check and as the views count the mean arrival (outside CI; run with `openroad`, see its header) |
 | `make model` | the Murphi models (outside CI) |
+| `LEVEL=eunice_arq_w128` | any flow or check target above for the derivative, in `build/eunice_arq_w128` |
+| `make top-copy`, `make check-top-copy`, `make check-top-copy-fails` | the derivative's top written from `rtl/eunice_arq.sv`, held to it, and the check's bad input |
+| `make ci-derivative` | the derivative's part of `make ci`: the top copy's check, its function groups, its flow through placement with the floorplan and withdrawn-shape checks, and its early sign-off run |
+| `make unit-counts` | cells, flops and area by RTL unit from a synthesis that keeps the hierarchy (`build/LEVEL/units/units.rpt`) |
 
 Every generated file is written under `build/`.
 
