@@ -606,7 +606,7 @@ Runs used 8 threads unless the record says otherwise.
    * - W1
      - ebe135b, derivative
      - 128
-     - clock tree; ``grt_clock`` stopped after 50 minutes in its first global route
+     - clock tree; ``grt_clock`` stopped on GRT-0116 after 51 minutes
      - -0.286 placed, -0.010 after the tree
      - -2.846 placed
      - +0.030

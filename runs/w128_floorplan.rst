@@ -162,8 +162,8 @@ repair took 1,218 s.
      - -0.286 / -2.846
      - 27,858 (Metal4 14,958); 18,538 at 30 iterations
      - setup -0.010, hold +0.117 (slow) and +0.030 (fast) on the placement
-       estimate; 21,633 at 30 iterations; ``grt_clock`` stopped after 50
-       minutes in its first global route
+       estimate; 21,633 at 30 iterations; ``grt_clock`` stopped on GRT-0116
+       after 51 minutes
    * - W2
      - lane read-data registers anchored at the array's east end
      - 59.8
@@ -249,8 +249,14 @@ repair took 1,218 s.
 No trial reached a global route without overflow, so none was routed, and the
 floorplan target of this stage is still open. W1, the plan as written, has the
 least overflow, 18,538 at placement and 21,633 after the clock tree and hold
-repair (30 iterations). The flow's own global route of W1 after the tree did
-not finish within 50 minutes.
+repair (30 iterations). The flow's own ``grt_clock`` stage, run again to its
+end on W1 after the tree, stopped after 51 minutes on its first global route::
+
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+Its congestion report lists 19,233 congested grid edges, whose overflow adds up
+to 43,564 (W6: 86,982). That sum is taken from the report's entries and is not
+the router's own total, which the stage did not print.
 
 Where the overflow lies
 ~~~~~~~~~~~~~~~~~~~~~~~
