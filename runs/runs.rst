@@ -696,13 +696,13 @@ Runs used 8 threads unless the record says otherwise.
    * - W10
      - W1 with the crossbar per channel in the RTL (not kept)
      - 128
-     - placement
-     - -0.396
-     - -7.122
-     - not timed
-     - 25,553 estimate; 14,439 at 30 iterations
+     - clock tree
+     - -0.396 placed, +0.036 after the tree
+     - -7.122 placed
+     - +0.030
+     - 25,553 estimate; 14,439 and 17,792 at 30 iterations (placed, after the tree)
      - not run
-     - not recorded
+     - 1,200,970 after the tree
    * - W11
      - W10 and the lane registers anchored
      - 128

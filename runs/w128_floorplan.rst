@@ -236,7 +236,8 @@ repair took 1,218 s.
      - 16.8 / 43.9 / 35.9 / 39.7 / 41.1
      - -0.396 / -7.122
      - 25,553; 14,439 at 30 iterations
-     - not run
+     - setup +0.036, hold +0.101 (slow) and +0.030 (fast) on the placement
+       estimate; 17,792 at 30 iterations, 4,488 of it vertical over rows 1 and 2
    * - W11
      - W10 and the lane registers anchored as in W2
      - 59.8
@@ -329,10 +330,11 @@ branch, synthesis at W = 96 gave a ``synth.v`` byte-identical to run R18's, whil
 a first version that kept one assignment after the branches did not (41,156
 cells against 41,012). At W = 128 the halves add 378 cells (46,788) and raise
 starting utilization to 52.08%, inside the outline's tolerance. W10 has the least
-overflow of all trials at placement, 14,439 at 30 iterations against W1's 18,538,
-with 4,196 vertical over rows 1 and 2 against 6,334. It was neither taken through
-the clock tree nor given the bench, mutant and equivalence runs that an RTL change
-needs, so it is not in ``rtl/``. With the lane registers also anchored (W11) the
+overflow of all trials, 14,439 at 30 iterations at placement against W1's 18,538,
+and 17,792 after the clock tree and hold repair against W1's 21,633, with setup
++0.036 ns and hold met there on the placement estimate. It was not given the
+bench, mutant and equivalence runs that an RTL change needs, so it is not in
+``rtl/``. With the lane registers also anchored (W11) the
 estimate rose again.
 
 Only the W1 settings are in the flow. The anchors, the fence, the blockages, the
@@ -367,9 +369,9 @@ Next
 
 The vertical capacity over the macro rows decides this floorplan. The best
 lead is W10's crossbar built per channel, an RTL change at W = 128 alone with the
-report above as its reason: it is to be taken through the clock tree and the
-flow's own global route, with the locked bench at both windows, the mutant draws
-and an equivalence proof of ``arq_xbar`` at W = 96. The rest of the overflow
+report above as its reason: it needs the locked bench at both windows, the mutant
+draws and an equivalence proof of ``arq_xbar`` at W = 96, and 17,792 overflow
+remain after its clock tree. The rest of the overflow
 over rows 1 and 2 and row 3 comes from logic of the east region that the placer
 spreads into channel B and the northern band (``u_ackmerge.event_select`` and its
 per-slot logic), which the trials W6 to W9 moved but did not remove.

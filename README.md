@@ -33,7 +33,7 @@ Closed: the locked limits, the configuration, the design file and the top copy w
 
 Open:
 
-- a floorplan whose global route after the clock tree and hold repair has no overflow. Of eleven trials (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan), the plan as written (W1) has the least, 21,633 after the tree on a 30-iteration global route with `-allow_congestion`, with setup -0.010 ns and hold met on the placement estimate. The excess is vertical over the macro rows: at the middle of rows 1 and 2, 599 nets with every pin west of the east region have about 524 tracks in the west region and the corridor, and 256 of the nets between the channels are bank read data to crossbar gates placed in the other channel. Keeping logic out of the channels moved the overflow to row 3 and the northern band, and a 150 um corridor without rows did not help. The crossbar's trees built per channel in the RTL at W = 128 (trial W10, W = 96's netlist unchanged) gave the least overflow at placement, 14,439 against W1's 18,538, and is the next attempt, through the clock tree and with the bench, mutant and equivalence runs that an RTL change needs;
+- a floorplan whose global route after the clock tree and hold repair has no overflow. Of eleven trials (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan), the plan as written (W1) has the least, 21,633 after the tree on a 30-iteration global route with `-allow_congestion`, with setup -0.010 ns and hold met on the placement estimate. The excess is vertical over the macro rows: at the middle of rows 1 and 2, 599 nets with every pin west of the east region have about 524 tracks in the west region and the corridor, and 256 of the nets between the channels are bank read data to crossbar gates placed in the other channel. Keeping logic out of the channels moved the overflow to row 3 and the northern band, and a 150 um corridor without rows did not help. The crossbar's trees built per channel in the RTL at W = 128 (trial W10, W = 96's netlist unchanged) gave the least overflow, 14,439 against W1's 18,538 at placement and 17,792 against 21,633 after the tree with setup +0.036 ns, and is the next attempt, with the bench, mutant and equivalence runs that an RTL change needs;
 - the insertion delay: on W1's placement estimate the latest register arrives at 2.857 ns after the tree, against 2.56 ns, with two branches of the H-tree taken round the macros through the west region (1,487 and 1,452 um);
 - the first full pass with its recorded sign-off run, views and release, and the derivative's RTL freeze (the outline is frozen in the flow settings but not yet locked as a goal);
 - mutant 106 of the control draw, a survivor at W = 128 only (a pick-tree node of slots 108 to 111), beside the default block's survivors; the reasons are in `runs/`.
