@@ -1360,6 +1360,18 @@ by ``make equiv-gating``, so no port sees a change. Every gated flop stays on
 its scan chain, and each new gate takes ``scan_en`` on its test enable, so shift
 clocks every flop.
 
+For the derivative (`Derivative at the planned window`_), ``arq_xbar`` builds
+each lane's read-data tree as two halves when it has eight banks, one over the
+even banks and one over the odd banks, and joins them at the lane register. The
+even banks face pin channel A and the odd banks pin channel B, and with a single
+tree the global placer drew the and-or gates into one channel, so that 256 bank
+read-data nets crossed the macro rows (floorplan trial W1). The halves carry
+``keep`` attributes, so that synthesis does not merge them into one tree again.
+With six banks the module elaborates as before, and the default block's
+synthesized netlist is byte-identical to run R18's. ``make equiv-gating`` proves
+``arq_xbar`` equivalent with release 2.3's module at windows 96, 112 and 128, and
+the locked testbench passes at 96 and 128 (run D2).
+
 Derivative at the planned window
 ================================
 

@@ -47,8 +47,28 @@ module arq_xbar #(
 
     logic [63:0] stored;
 
-    always_ff @(posedge data_clk) begin
-      stored <= data;
+    // eight banks stand in two pin channels by bus parity, so each channel's banks are merged
+    // apart and the halves meet at the lane register, at the east end of both channels
+    if (BANK_COUNT == 8) begin : g_channel_halves
+      (* keep *) logic [63:0] even_data;
+      (* keep *) logic [63:0] odd_data;
+
+      always_comb begin
+        even_data = '0;
+        odd_data = '0;
+        for (int b = 0; b < BANK_COUNT; b += 2) begin
+          even_data = even_data | ({64{hit[b]}} & bank_rdata[b]);
+          odd_data = odd_data | ({64{hit[b + 1]}} & bank_rdata[b + 1]);
+        end
+      end
+
+      always_ff @(posedge data_clk) begin
+        stored <= even_data | odd_data;
+      end
+    end else begin : g_one_tree
+      always_ff @(posedge data_clk) begin
+        stored <= data;
+      end
     end
 
     assign lane_rdata[l] = stored;

@@ -349,3 +349,70 @@ Not run
 - Mutant draws at seeds 1, 2 and 4 at W = 128.
 - ``--record``, and any run of the command's record or goals groups.
 - A trace of survivors 3, 22 and 106 in a development build.
+
+Run D2: the crossbar per channel
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At W = 128 each lane's and-or read-data tree of ``arq_xbar`` is built as two
+halves, the even banks and the odd banks, joined at the lane register
+(``g_channel_halves``). The reason is floorplan trial W1 of the derivative, in
+which 256 bank read-data nets crossed the macro rows to crossbar gates placed in
+the other channel (Derivative eunice_arq_w128: trial netlist, outline and
+floorplan). At W = 96 and 112 the module elaborates as before. Run D2 is the set
+of checks below on release 2.4.1's sources with that change, in a clean working
+tree of commit 4832540 with the patch applied, at 3 threads on a shared machine.
+``make equiv-gating-fails`` ran later on the same sources with the window field
+described at the end of this section.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 14 44
+
+   * - check
+     - time
+     - result
+   * - ``make synth`` (default block), ``cmp`` with run R18's ``synth.v``
+     - 38 s
+     - identical (41,012 cells, 8,792 registers)
+   * - ``make equiv-gating``
+     - 853 s
+     - PASS, 8 proofs; ``arq_xbar`` at 96, 112 and 128 (268 partitions each,
+       42 to 44 s), ``arq_ackmerge`` at the three windows, ``arq_carrier``,
+       ``arq_cfg_core``
+   * - ``make equiv-gating-fails``
+     - 11 min
+     - 5 of 5 wrong edits rejected at their register, the new one in the odd
+       half at W = 128 at ``arq_xbar.g_lane.0.stored.0``
+   * - ``make ci-function`` (W = 96)
+     - 670 s
+     - design 14/14, bench 16/16, coverage 1084/1084 lines and 438/438
+       branches, mutants 26/30 and 19/20
+   * - ``make LEVEL=eunice_arq_w128 ci-function``
+     - 840 s
+     - design 14/14, bench 16/16, coverage 1090/1090 lines and 438/438
+       branches, mutants 26/30 and 18/20
+   * - ``make bench-windows``, ``make check-xprop``
+     - 198 s, 2 s
+     - PASS, 12 of 12 runs at W = 112 and at W = 128; no control output unknown
+
+Both function runs ended SIGNOFF PARTIAL with four groups passing, because the
+command's lock group reads the locked limits beside the working tree and found
+none in that location (N/A). The lock group was run again on a copy of the same
+files where they could be found, and passed 3 of 3 at both levels. The bench
+figures are unchanged at both windows (1.0 word a cycle, no stall, 150 and 154
+resends per thousand, latency 7), and every run's ``clk_core`` cycle count
+equals the earlier records. The bench took 17.27 s at W = 96 and 25.12 s at W =
+128 (CPU time on a shared machine, so the fall from run D1 is not a speed-up).
+
+The draw at W = 96 and its verdicts equal run R18's. At W = 128 the draw holds
+56 mutants, 55 of them the same changes as run D1's with the same verdicts under
+new numbers. One caught mutant left the draw (a clock gate's ``clk_in`` stuck at
+1) and one entered it, bit 47 of the ``even_data`` term of lane 3 inverted, which
+``test=workload`` catches. The survivors are the six of run D1 (3, 15, 22, 29,
+control 97 and control 106 there, numbered 4, 15, 23, 30, 97 and 106 in D2), with
+the reasons given above. The six lines of coverage that W = 128 adds are the
+halves.
+
+The mutant test of the equivalence check only proves a module at its first
+window, where ``arq_xbar`` builds one tree, so the list of wrong edits gained an
+optional window field, and the edit in the odd half is proved at W = 128.

@@ -20,6 +20,7 @@ SETUPS = {
     "arq_cfg_core": [{}],
     "arq_carrier": [{}],
     "arq_ackmerge": [{"BLOCK_WINDOW": window} for window in WINDOWS],
+    "arq_xbar": [{"BLOCK_WINDOW": window} for window in WINDOWS],
 }
 
 
@@ -208,11 +209,15 @@ def read_faults(path):
         if not line.strip() or line.startswith("#"):
             continue
         fields = line.split("\t")
-        if len(fields) != 4 or not all(field.strip() for field in fields):
-            fail(f"{path}:{number} is not four tab-separated fields (module, line, replacement, register)")
-        module, original, replacement, register = (field.strip() for field in fields)
+        if len(fields) not in (4, 5) or not all(field.strip() for field in fields):
+            fail(f"{path}:{number} is not four or five tab-separated fields (module, line, replacement, register, window)")
+        module, original, replacement, register = (field.strip() for field in fields[:4])
+        window = fields[4].strip() if len(fields) == 5 else None
+        if window is not None and not window.isdigit():
+            fail(f"{path}:{number} gives the window '{window}', not a number")
         cases.append({"line": number, "module": module, "original": original,
-                      "replacement": replacement, "register": register})
+                      "replacement": replacement, "register": register,
+                      "window": int(window) if window else None})
     if not cases:
         fail(f"{path} lists no wrong enable")
     return cases
@@ -304,6 +309,9 @@ def faults(args, path, modules, release, rtl, build):
         if case["module"] not in SETUPS:
             problems.append(f"{path}:{case['line']} names {case['module']}, which has no proof set-up")
             continue
+        if case["window"] is not None and {"BLOCK_WINDOW": case["window"]} not in SETUPS[case["module"]]:
+            problems.append(f"{path}:{case['line']} proves {case['module']} at a window that its set-up does not have")
+            continue
         problem = apply_fault(case, rtl, build / "faults" / f"line{case['line']}")
         if problem:
             problems.append(f"{path}:{case['line']}: {problem}")
@@ -315,11 +323,11 @@ def faults(args, path, modules, release, rtl, build):
     if problems:
         fail(f"{len(problems)} problems in {path}")
 
-    # the first parameter set of each module is enough to show the proof failing
+    # the module's first parameter set shows the proof failing, unless the case names the window whose code it edits
     missed = []
     for case in cases:
         module = case["module"]
-        parameters = SETUPS[module][0]
+        parameters = {"BLOCK_WINDOW": case["window"]} if case["window"] is not None else SETUPS[module][0]
         name = f"fault_line{case['line']}_{run_name(module, parameters)}"
         verdict, proved, failed, seconds, log = prove(name, module, parameters, release,
                                                       build / "faults" / f"line{case['line']}", build,
