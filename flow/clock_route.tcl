@@ -16,9 +16,7 @@ source $platform/setRC.tcl
 source [file join [file dirname [info script]] wire_rc.tcl]
 set_dont_use [concat $dont_use sg13g2_buf_1]
 set_routing_layers -signal $signal_layers
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+dict for {layers adjustment} $route_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
 global_route -congestion_report_file $reports/congestion.rpt
 estimate_parasitics -global_routing
 foreach net [$block getNets] { $net setDoNotTouch 0 }

@@ -82,6 +82,8 @@ set macro_m5_offset 5.0
 # placement
 set place_density 0.50
 set signal_layers Metal2-Metal5
+# global-route layer adjustments, read by the placement estimate and both routing stages
+set route_adjustments {Metal2 0.65 Metal3 0.5 Metal4-Metal5 0.15}
 set top_signal_layer Metal5
 set top_supply_layer TopMetal1
 set forbidden_layers {TopMetal2}

@@ -15,3 +15,11 @@ proc bank_slot {index} {
 # scan-replaced netlist at W = 128 (952,910 um2 of cells and 1,250,308 um2 of macros at 52%, width 1.6 x height)
 set frozen_core {2611.68 1621.62}
 set frozen_die {2631.84 1644.30}
+
+# the east region holds the ack merge and the egress lanes: at the default block's density they spread
+# into channel B and the northern band on both sides of row 3, and their nets then cross the macro rows
+set place_density 0.60
+
+# the macro rows leave only the west region and the corridor to vertical routes, and the channels to
+# the detours that lead there, so the router keeps less of Metal2 and Metal3 in reserve
+set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4-Metal5 0.05}

@@ -20,9 +20,7 @@ set_max_fanout 8 [current_design]
 
 # Metal2 carries the cell pins and Metal3 most short horizontal wires, so they are derated most;
 # the detailed router then finishes in about half the time of a flat derating
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+dict for {layers adjustment} $route_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
 
 # a route with overflow stops the stage here
 global_route -congestion_report_file $reports/congestion.rpt -verbose

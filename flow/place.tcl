@@ -111,9 +111,7 @@ dict for {name figures} [region_densities $bank_master] {
 close $stream
 
 # congestion estimate from two rounds of global routing; the route itself comes with the routing stage
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-Metal5 0.15
+dict for {layers adjustment} $route_adjustments { set_global_routing_layer_adjustment $layers $adjustment }
 utl::redirectFileBegin $reports/congestion.rpt
 global_route -allow_congestion -congestion_iterations 2 -verbose
 utl::redirectFileEnd
