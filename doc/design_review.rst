@@ -545,8 +545,10 @@ review gave cases D1 to D5.
        route after the clock tree and hold repair, not at placement.
      - The trial table of channel and corridor widths with their overflow after
        the clock tree (Eunice-ARQ runs, Derivative eunice_arq_w128: trial
-       netlist, outline and floorplan). No trial has yet routed without
-       overflow
+       netlist, outline and floorplan). Trial W16 (commit fcb8d0b), with
+       channels of 209.3 um, finished the flow's ``grt_clock`` and ``grt``
+       stages after the clock tree and hold repair without overflow. Detailed
+       routing not yet run
    * - D4
      - The derivative's limits have no ``die_area_um2`` and the flow derives the
        outline, so a die enlarged to clear overflow during the trials would

@@ -944,8 +944,10 @@ grouped by carrier. No pin is on the north or south edge. The pins are on
 Metal3, 1.0 x 0.2 um, evenly spaced over the core height less 5 um at each end,
 in the order given in the Eunice-ARQ integration notes.
 
-Signals are routed on Metal1 to Metal5. The macros block Metal1 to Metal4, so
-nets that cross them use Metal5. Nothing is drawn on TopMetal2, which belongs to
+Signals are routed on Metal1 to Metal5. The macros block Metal1 to Metal4, and
+Metal5 is free over them, but the global router gives Metal5 over a macro no
+capacity, so signal routes pass between the macros (run R18's routed block holds
+one Metal5 segment over a macro). Nothing is drawn on TopMetal2, which belongs to
 the top level.
 
 Power grid
@@ -1505,7 +1507,8 @@ and 2 stand back to back, 20.3 um apart under a hard placement blockage. Both
 channels are 209.3 um, the default block's channel on the row grid, because each
 carries the read data, requests and grants of four banks as that channel does
 (`Regions`_). The floorplan is judged on the global route after the clock tree
-and hold repair, which must show no overflow.
+and hold repair, which must show no overflow. Trial W16 (commit fcb8d0b) meets
+this in the flow's own ``grt_clock`` and ``grt`` stages.
 
 Bank ``b`` faces channel A when it is even and channel B when it is odd, so each
 write bus runs along one channel. Within its channel ``c`` (0 for A, 1 for B) the
@@ -1574,6 +1577,19 @@ and the egress lanes, with the egress and ack registers along the east edge. The
 northern band takes the logic that the east region cannot hold. No region is
 fenced, and the floorplan check holds each region and each channel to 55% after
 placement.
+
+The derivative places at a target density of 0.60 (0.50 in the default block).
+At 0.50 the east region held about half of its logic, and the ack merge and the
+egress lanes stood on both sides of a macro row, in a channel and in the northern
+band, so that their own nets had to cross the rows. At 0.60 the east region holds
+48% and no region passes 40% elsewhere. The macro rows leave vertical routes only
+the west region and the corridor, and the global router gives Metal5 over a
+macro no capacity (`Pins and layers`_), so the derivative's global routes keep
+less of each layer back for the detailed router: adjustments of 0.30 on Metal2
+and Metal3 and 0.05 on Metal4 and Metal5, against 0.65, 0.5 and 0.15 in the
+default block. With the default block's adjustments the global route after the
+clock tree overflowed (Eunice-ARQ runs, section Derivative eunice_arq_w128:
+trial netlist, outline and floorplan).
 
 Pins, power grid and constraints
 --------------------------------

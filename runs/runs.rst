@@ -723,6 +723,56 @@ Runs used 8 threads unless the record says otherwise.
      - 41,678 estimate; 38,365 at 30 iterations
      - not run
      - not recorded
+   * - W12
+     - W10 and hard blockages over the middle of both channels
+     - 128
+     - clock tree
+     - -0.453 placed, -1.109 after the tree
+     - -3.944 placed
+     - +0.029
+     - 28,656 estimate; 486 at 50 iterations with W16's adjustments (after the tree)
+     - not run
+     - 1,203,435 after the tree
+   * - W13
+     - W12 and the lane registers anchored
+     - 128
+     - clock tree
+     - -0.231 placed, +0.035 after the tree
+     - -1.655 placed
+     - +0.031
+     - 35,320 estimate; 9,670 at 50 iterations with W16's adjustments (after the tree)
+     - not run
+     - 1,206,064 after the tree
+   * - W14
+     - W10 at a placement density of 0.60
+     - 128
+     - clock tree
+     - -0.261 placed, -0.221 after the tree
+     - -1.647 placed
+     - +0.034
+     - 13,925 estimate; after the tree at 50 iterations 9,218 (default block's adjustments), 2,916 (0.55/0.45/0.15), 0 (0.45/0.40/0.10 and 0.30/0.30/0.05)
+     - not run
+     - 1,187,469 after the tree
+   * - W15
+     - W10's database after the tree, global-route adjustments 0.30/0.30/0.05
+     - 128
+     - ``grt_clock`` stopped on GRT-0116 (187 congested edges)
+     - not timed
+     - not timed
+     - not timed
+     - 103 at 30 iterations (probe)
+     - not run
+     - 1,200,970 after the tree
+   * - W16
+     - fcb8d0b, derivative
+     - 128
+     - ``grt`` (both global routes without overflow)
+     - -0.261 placed, -0.221 after the tree, -0.130 at the end of ``grt``
+     - -0.175 at the end of ``grt``
+     - -0.200 (fast, 31 endpoints) at the end of ``grt``
+     - 0
+     - not run
+     - 1,204,252 at the end of ``grt``
    * - R7 release
      - d27f98d on R7's database
      - 96

@@ -2,8 +2,8 @@ Derivative eunice_arq_w128: trial netlist, outline and floorplan
 -----------------------------------------------------------------
 
 The derivative is release 2.4.1's RTL at ``BLOCK_WINDOW`` = 128 with eight bank
-macros, built by ``make LEVEL=eunice_arq_w128`` at 8 threads. The RTL did not
-change for it.
+macros, built by ``make LEVEL=eunice_arq_w128`` at 8 threads. The only RTL change
+for it came from trial W10 and landed with run D2 (the crossbar per channel).
 
 Trial netlist
 ~~~~~~~~~~~~~
@@ -246,12 +246,40 @@ repair took 1,218 s.
      - -0.403 / -6.900
      - 41,678; 38,365 at 30 iterations
      - not run
+   * - W12
+     - W10 and hard blockages over the middle of both channels, 60 um kept at
+       each pin edge
+     - 59.8
+     - 832.6
+     - 23.3 / 46.8 / 23.4 / 25.9 / 45.8
+     - -0.453 / -3.944
+     - 28,656
+     - setup -1.109 (57 endpoints), hold +0.068 and +0.029; 486 at 50
+       iterations with W16's adjustments
+   * - W13
+     - W12 and the lane registers anchored as in W2
+     - 59.8
+     - 832.6
+     - 30.4 / 47.2 / 20.9 / 22.9 / 45.9
+     - -0.231 / -1.655
+     - 35,320
+     - setup +0.035, hold +0.067 and +0.031; 9,670 at 50 iterations with W16's
+       adjustments
+   * - W14
+     - W10 at a placement density of 0.60
+     - 59.8
+     - 832.6
+     - 10.5 / 48.1 / 30.4 / 39.5 / 36.1
+     - -0.261 / -1.647
+     - 13,925
+     - setup -0.221 (1 endpoint), hold +0.063 and +0.034; at 50 iterations
+       9,218 with the default block's adjustments and 0 with W16's
 
-No trial reached a global route without overflow, so none was routed, and the
-floorplan target of this stage is still open. W1, the plan as written, has the
-least overflow, 18,538 at placement and 21,633 after the clock tree and hold
-repair (30 iterations). The flow's own ``grt_clock`` stage, run again to its
-end on W1 after the tree, stopped after 51 minutes on its first global route::
+Of W1 to W11, none reached a global route without overflow. W1, the plan as
+written, had the least of the first nine, 18,538 at placement and 21,633 after
+the clock tree and hold repair (30 iterations). The flow's own ``grt_clock``
+stage, run again to its end on W1 after the tree, stopped after 51 minutes on
+its first global route::
 
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
@@ -334,12 +362,144 @@ overflow of all trials, 14,439 at 30 iterations at placement against W1's 18,538
 and 17,792 after the clock tree and hold repair against W1's 21,633, with setup
 +0.036 ns and hold met there on the placement estimate. It was not given the
 bench, mutant and equivalence runs that an RTL change needs, so it is not in
-``rtl/``. With the lane registers also anchored (W11) the
+``rtl/`` at the time. With the lane registers also anchored (W11) the
 estimate rose again.
 
-Only the W1 settings are in the flow. The anchors, the fence, the blockages, the
-descriptor's position, the wider corridor and the crossbar's halves of W2 to W11
-were trial edits and are not kept.
+Density and route adjustments
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The nets that still crossed a macro row in W10 after the tree were counted again
+by unit. Each pin's cell was given the unit of its name where it has one
+(registers) and otherwise the unit of most of its neighbours, and a net counts
+when its pins lie on both sides of the row and all west of the east region.
+Across rows 1 and 2, 317 nets crossed, 219 of them inside the egress lanes, whose
+logic lay in both channels (52,000 um2 in channel A and 36,000 um2 in channel B).
+Across row 3, 233 crossed, 139 of them inside the ack merge, with 27,000 um2 of
+it in channel B and 66,000 um2 in the northern band. At a placement density of
+0.50 the east region holds about half of the logic planned for it, and the rest
+spills into the channels and the northern band, so that one unit stands on both
+sides of a macro row.
+
+W12 to W14 attacked the spill. Hard blockages over the middle of both channels
+(W12) pushed it north and cost setup. With the lane registers anchored as well
+(W13), the lane nets across rows 1 and 2 fell from 219 to 72, but 93 ack-merge
+nets still crossed row 3. A placement density of 0.60 (W14) kept the ack merge
+in the east region (13 of its nets across row 3, 84 nets in all) with every
+region within the 55% limit.
+
+That left the router's reserve. The layer adjustments keep part of each layer's
+tracks back for the detailed router, and the default block's values (0.65 on
+Metal2, 0.5 on Metal3 and 0.15 above) were chosen for detailed-routing time on a
+die where vertical routes pass between the macros. Here the macro rows leave
+vertical routes only the west region and the corridor, and the detours that lead
+there run along the channels on Metal3. Global routes of the databases after the
+tree at lower adjustments gave these totals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - adjustments on Metal2 / Metal3 / Metal4 and Metal5
+     - W10 (30 iterations)
+     - W14 (50 iterations)
+   * - 0.65 / 0.50 / 0.15, the default block's
+     - 17,792
+     - 9,218, mostly in the east region
+   * - 0.55 / 0.45 / 0.15
+     - not run
+     - 2,916
+   * - 0.35 / 0.50 / 0.15
+     - 11,680
+     - not run
+   * - 0.45 / 0.40 / 0.10
+     - 3,650
+     - 0, after 2 min 37 s of congestion iterations
+   * - 0.30 / 0.30 / 0.05
+     - 103; the flow's ``grt_clock`` on this database (trial W15) stopped on
+       GRT-0116 with 187 congested edges
+     - 0, with no congestion iteration (17 s)
+
+Only W14's placement routes, and only with less reserve. The derivative keeps
+0.30 on Metal2 and Metal3 and 0.05 above, the lowest setting tried, which left
+W14 without any congestion iteration. Both the density and the adjustments are
+level settings (``place_density`` and ``route_adjustments`` in
+``flow/eunice_arq_w128.tcl``), and the default block's flow issues the same
+commands as before.
+
+Trial W16 (called F2 in commit fcb8d0b's message) is
+``make LEVEL=eunice_arq_w128 grt`` at 8 threads from an empty build folder, with
+the sources and flow of commit fcb8d0b. A trial of W14 with the lane registers
+anchored as well was stopped in its clock tree once W14 had routed. Its databases through the
+clock tree match W14's figures (63,875 cells, 1,187,469 um2, setup -0.221 ns).
+``grt_clock`` took 206 s and ``grt`` 293 s, and both global routes finished
+without overflow, the second after 9 congestion iterations::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    Metal2          554710        196424           35.41%             0 /  0 /  0
+    Metal3          654043        311704           47.66%             0 /  0 /  0
+    Metal4          782604        110746           14.15%             0 /  0 /  0
+    Metal5          879169        198725           22.60%             0 /  0 /  0
+    Total          2870526        817599           28.48%             0 /  0 /  0
+
+.. list-table:: Trial W16 in ``func`` on the global route
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - point
+     - slow setup (ns)
+     - slow hold (ns)
+     - fast hold (ns)
+     - failing
+   * - placed (ideal clocks)
+     - -0.261
+     - not timed
+     - not timed
+     - TNS -1.647
+   * - after the tree and hold repair (placement estimate)
+     - -0.221
+     - +0.063
+     - +0.034
+     - 1 setup
+   * - first global route, before repair
+     - -0.572
+     - -0.137
+     - -0.073
+     - 35 setup, 5 and 15 hold
+   * - end of ``grt``
+     - -0.130
+     - -0.080
+     - -0.200
+     - 5 setup (TNS -0.175), 6 and 31 hold (TNS -0.228 and -1.825)
+
+The stage's hold repair met hold (+0.032 ns at its last of 19 endpoints), and
+the clock-slew and antenna repairs after it (268 antenna violations, 132
+jumpers and 12 diodes) moved the clocks, so 31 endpoints miss hold at the fast
+corner at the end of the stage. Shift mode meets hold after its own repair
+(+0.117 and +0.031 ns). In the default block the ECO rounds on the extracted
+routed database take the last misses. Two clock pins of 9,599 read over 0.15 ns
+(the worst 0.240 ns), and the registers of ``clk_core`` arrive from 2.280 to
+3.086 ns (mean 2.601 ns) on the global route. These are the first full pass's
+items, with the insertion delay below.
+
+Routing over the macros
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The specification expects nets to cross the macros on Metal5, which the macros
+do not obstruct. The global router gives that layer no capacity over a macro. A
+test net from the west region to the east region level with the middle of row 2
+was routed alone on the floorplan database, before the power grid, and on the
+database after the tree: both times it left its straight line for the
+back-to-back gap and ran on Metal3 there, and the congestion reports give every
+grid edge over the macros a horizontal capacity of 0. Release 2.4.1's routed
+database (run R18) holds one Metal5 signal segment of 34,276 over a macro. The
+rows therefore block horizontal routes too, and every net between the channels
+and the bands runs through the gaps, the channels and the regions beside the
+array. The router's reason was not traced in its source.
+
+The anchors, the fence, the blockages of W7, W8 and W12, the descriptor's
+position and the wider corridors of W2 to W13 were trial edits and are not kept.
+The crossbar per channel (W10) is in ``rtl/`` since run D2, and the density and
+adjustments of W14 are in the flow.
 
 Clock tree
 ~~~~~~~~~~
@@ -354,7 +514,9 @@ the slow corner, W1's registers arrive from 2.396 to 2.857 ns (mean 2.717 ns)
 after the tree and its balancing, against 1.976 to 2.439 ns in the default
 block's R18, so the insertion delay is about 0.3 ns over the specification's
 2.56 ns before routing. Each SRAM clock lies within 0.14 ns of its read-data
-registers.
+registers. On trial W16's global route the registers of ``clk_core`` arrive from
+2.280 to 3.086 ns, so both the insertion delay and the spread (0.81 ns against
+the 0.60 ns skew limit) are open.
 
 Default block
 ~~~~~~~~~~~~~
@@ -367,11 +529,8 @@ settings. Its databases are byte-identical to run R18's from ``synth.v`` to
 Next
 ~~~~
 
-The vertical capacity over the macro rows decides this floorplan. The best
-lead is W10's crossbar built per channel, an RTL change at W = 128 alone with the
-report above as its reason: it needs the locked bench at both windows, the mutant
-draws and an equivalence proof of ``arq_xbar`` at W = 96, and 17,792 overflow
-remain after its clock tree. The rest of the overflow
-over rows 1 and 2 and row 3 comes from logic of the east region that the placer
-spreads into channel B and the northern band (``u_ackmerge.event_select`` and its
-per-slot logic), which the trials W6 to W9 moved but did not remove.
+The floorplan target of this stage is met by trial W16. The first full pass
+takes W16's settings to detailed routing, where the lower reserve must still
+route without violations, and then to the ECO rounds, which must take the hold
+misses above. The clock tree needs its insertion delay and spread brought within
+2.56 and 0.60 ns, with the delay's path traced first.

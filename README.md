@@ -20,21 +20,27 @@ The derivative is the same RTL at the planned block window of 128 (a round trip 
 
 | figure | target | derivative (commit and run) |
 |---|---|---|
-| bench: throughput, latency, resends, stalls | 1.0 word a cycle, 8 cycles, 125 per thousand, 0 | 1.0, 7, 154, 0 (function run at 6b48471, `runs/`, Derivative eunice_arq_w128: function groups at W = 128) |
+| bench: throughput, latency, resends, stalls | 1.0 word a cycle, 8 cycles, 125 per thousand, 0 | 1.0, 7, 154, 0 (function runs D1 at 6b48471 and D2 with the crossbar change of 22e02e1, `runs/`, Derivative eunice_arq_w128: function groups at W = 128) |
 | bench run time, sum of the twelve runs | under 40 s | 31.35 s (W = 96 on the same machine: 21.97 s) |
 | coverage, mutants (default draw) | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 26 of 30 and 18 of 20 |
 | planted design faults | every one | 4 of 4 |
 | cells and registers at synthesis | | 46,410 and 9,588 (R18 at W = 96: 41,012 and 8,792) |
 | outline | 52% starting utilization, width 1.6 x height | die 2,631.84 x 1,644.30 um, core 2,611.68 x 1,621.62 um, 52.02%, frozen in the flow settings |
+| placed setup, slow corner, `func` | at least -0.43 ns | -0.261 ns (trial W16, commit fcb8d0b) |
+| global route after the clock tree and hold repair | no overflow, setup nearly met | 0 overflow in the flow's `grt_clock` and `grt` stages; setup -0.130 ns at 5 endpoints at the end of `grt` (trial W16) |
 
-![Placed derivative, trial W1 (commit ebe135b's flow): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro on the northern edge over the east region](doc/images/w128_place.png)
+![Derivative after its global route, trial W16 (commit fcb8d0b): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro on the northern edge over the east region, the logic packed into the east region and the northern band, clock buffers and gates in yellow](doc/images/w128_place.png)
 
-Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 (lock, design, bench, coverage, mutants) and the faults group; the outline derived from the first scan-replaced netlist at W = 128 and frozen; CI running the derivative's function groups and its flow through placement with the floorplan, withdrawn-shape and early sign-off checks; the default block's databases rebuilt byte for byte against R18 with the level settings in the flow (run R20, commits 6b48471 and 9f715c9).
+The picture is drawn by `flow/picture.py` from trial W16's `build/eunice_arq_w128/grt.odb`.
+
+Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 (lock, design, bench, coverage, mutants) and the faults group, again at both windows after the RTL change (run D2); the outline derived from the first scan-replaced netlist at W = 128 and frozen; a floorplan whose global route after the clock tree and hold repair has no overflow (trial W16: the flow's own `grt_clock` and `grt` stages, setup -0.130 ns at 5 endpoints at the end of `grt`); CI running the derivative's function groups and its flow through placement with the floorplan, withdrawn-shape and early sign-off checks; the default block's databases rebuilt byte for byte against R18 with the level settings in the flow (run R20, commits 6b48471 and 9f715c9).
+
+The floorplan took sixteen trials (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan). The macro rows leave vertical routes only the west region and the 60 um corridor, and the global router gives Metal5 over a macro no capacity, so the rows also block horizontal routes. Three changes made it route, each with its reason in that record. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone, W = 96's netlist byte-identical to R18's and the equivalence with release 2.3 proved at 96, 112 and 128), since one tree drew its gates into one channel and 256 read-data nets crossed the rows. The derivative places at a density of 0.60, since at 0.50 the ack merge and the egress lanes spilled across the rows. Its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05 against the default block's 0.65, 0.5 and 0.15), since the detours round the rows run on Metal2 and Metal3. The default block's flow issues the same commands as before.
 
 Open:
 
-- a floorplan whose global route after the clock tree and hold repair has no overflow. Of eleven trials (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan), the plan as written (W1) has the least, 21,633 after the tree on a 30-iteration global route with `-allow_congestion`, with setup -0.010 ns and hold met on the placement estimate. The excess is vertical over the macro rows: at the middle of rows 1 and 2, 599 nets with every pin west of the east region have about 524 tracks in the west region and the corridor, and 256 of the nets between the channels are bank read data to crossbar gates placed in the other channel. Keeping logic out of the channels moved the overflow to row 3 and the northern band, and a 150 um corridor without rows did not help. The crossbar's trees built per channel in the RTL at W = 128 (trial W10, W = 96's netlist unchanged) gave the least overflow, 14,439 against W1's 18,538 at placement and 17,792 against 21,633 after the tree with setup +0.036 ns, and is the next attempt, with the bench, mutant and equivalence runs that an RTL change needs;
-- the insertion delay: on W1's placement estimate the latest register arrives at 2.857 ns after the tree, against 2.56 ns, with two branches of the H-tree taken round the macros through the west region (1,487 and 1,452 um);
+- detailed routing at the derivative's lower route reserve, and the ECO rounds for the 5 setup and 31 fast-corner hold misses that the `grt` stage leaves after its clock-slew and antenna repairs (trial W16);
+- the clock tree: on trial W16's global route the registers of `clk_core` arrive from 2.280 to 3.086 ns, against an insertion delay of 2.56 ns and a skew of 0.60 ns, and two clock pins read over 0.15 ns;
 - the first full pass with its recorded sign-off run, views and release, and the derivative's RTL freeze (the outline is frozen in the flow settings but not yet locked as a goal);
 - mutant 106 of the control draw, a survivor at W = 128 only (a pick-tree node of slots 108 to 111), beside the default block's survivors; the reasons are in `runs/`.
 
