@@ -481,6 +481,17 @@ routed database take the last misses. Two clock pins of 9,599 read over 0.15 ns
 3.086 ns (mean 2.601 ns) on the global route. These are the first full pass's
 items, with the insertion delay below.
 
+The stage writes its ``func`` summary before the shift-mode hold cells go in. A
+timing probe of the stage's final ``grt.odb`` on the global-route estimate reads
+-0.381 ns at ``u_cfg.counter[287]_reg``, the end of one event counter's
+incrementer: its clock arrives at 2.922 ns and that of its launching register,
+``u_cfg.counter[256]_reg``, at 3.309 ns, and a shift-mode hold cell
+(``shift_hold_grt_47``, 0.643 ns) stands before its D pin. The counters are the
+same at W = 96, so this path comes from the spread of the clock tree and not from
+the larger window. The next four endpoints (``u_cfg.counter[286]``,
+``u_desc.check_elapsed[18]``, ``mark_giveup`` and ``u_carrier.pick[0]``) lie
+between -0.13 and +0.02 ns, and their paths were not read.
+
 Routing over the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 
