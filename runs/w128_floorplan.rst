@@ -527,7 +527,26 @@ block's R18, so the insertion delay is about 0.3 ns over the specification's
 2.56 ns before routing. Each SRAM clock lies within 0.14 ns of its read-data
 registers. On trial W16's global route the registers of ``clk_core`` arrive from
 2.280 to 3.086 ns, so both the insertion delay and the spread (0.81 ns against
-the 0.60 ns skew limit) are open.
+the 0.60 ns skew limit) are open. At the end of the clock tree stage they
+arrived from 2.410 to 2.911 ns (mean 2.649 ns), so the clock-slew repairs of the
+routing stages widened the spread.
+
+A probe of trial W16's ``grt.odb`` at the slow corner on the global-route
+estimate traced the latest register (``event_slot[5]_reg``, 3.322 ns) and the
+earliest (``u_ackmerge.base_slot[2]_reg``, 2.480 ns). Both clocks pass the same
+trunk, and both lie in the H-tree's half ``clk_core_htree_1``, ahead of which
+four pad buffers (``route_pad_0``, ``route_pad_1``, ``clock_pad_0`` and
+``clock_pad_1``) add 0.476 ns. The branch balancing of the tree and global-route
+stages put them there, to hold that half back to the latest registers of the
+other half, whose two branches run round the macros. After the H-tree's tap at
+2.152 ns, the latest register's branch holds
+five buffers from the clock-slew repairs of ``grt_clock`` and ``grt``
+(``clock_slew_grt_*`` and ``clock_slew_route_2_14``) and its leaf buffer,
+1.170 ns in all, where the earliest register's leaf lies 0.32 ns after its
+tap. The excess therefore comes from the west half's detour round the macros,
+which the balancing passes on to the east half, and from the slew repairs'
+chain on one branch. No buffer was added
+or removed for this probe.
 
 Default block
 ~~~~~~~~~~~~~
