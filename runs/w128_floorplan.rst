@@ -556,6 +556,14 @@ commit 6b48471 and then of 9f715c9, whose flow carries the derivative's level
 settings. Its databases are byte-identical to run R18's from ``synth.v`` to
 ``final.odb``, and the GDS differs only in its records' dates.
 
+Run R21 is ``make final`` of the default block at 8 threads from a clean clone of
+commit fcb8d0b, which carries the crossbar per channel in ``rtl/`` and the
+route adjustments as a level setting. Its databases are again byte-identical to
+run R18's from ``synth.v`` to ``final.odb`` (``final.def`` and ``final.v`` too),
+and the GDS differs from R18's only in its BGNLIB record and 272 BGNSTR records,
+which hold dates. The build took 58 minutes beside the CI run below and trial
+W16's detailed route.
+
 Next
 ~~~~
 
