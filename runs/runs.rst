@@ -723,16 +723,6 @@ Runs used 8 threads unless the record says otherwise.
      - 41,678 estimate; 38,365 at 30 iterations
      - not run
      - not recorded
-   * - R21
-     - fcb8d0b, default block
-     - 96
-     - ``make final`` from a clean clone, byte-identical to R18's databases from ``synth.v`` to ``final.odb``
-     - as R18
-     - as R18
-     - as R18
-     - as R18
-     - as R18
-     - as R18
    * - W12
      - W10 and hard blockages over the middle of both channels
      - 128
@@ -783,6 +773,16 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - not run
      - 1,204,252 at the end of ``grt``
+   * - R21
+     - fcb8d0b, default block
+     - 96
+     - ``make final`` from a clean clone, byte-identical to R18's databases from ``synth.v`` to ``final.odb``
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+     - as R18
    * - R7 release
      - d27f98d on R7's database
      - 96
