@@ -766,13 +766,23 @@ Runs used 8 threads unless the record says otherwise.
    * - W16
      - fcb8d0b, derivative
      - 128
-     - ``grt`` (both global routes without overflow)
+     - ``grt`` (both global routes without overflow); detailed route, 0 router markers
      - -0.261 placed, -0.221 after the tree, -0.130 at the end of ``grt``
      - -0.175 at the end of ``grt``
      - -0.200 (fast, 31 endpoints) at the end of ``grt``
      - 0
-     - not run
+     - 0 router markers, 8 antenna nets at the route stage
      - 1,204,252 at the end of ``grt``
+   * - W17
+     - W16 with clock runs through the corridor (not kept)
+     - 128
+     - ``grt`` (without overflow)
+     - -0.183 after the tree, -0.132 at the end of ``grt``
+     - -0.221 at the end of ``grt``
+     - -0.069 (fast, 26 endpoints) at the end of ``grt``
+     - 0
+     - not run
+     - not recorded
    * - R21
      - fcb8d0b, default block
      - 96

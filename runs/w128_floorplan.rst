@@ -492,6 +492,21 @@ the larger window. The next four endpoints (``u_cfg.counter[286]``,
 ``u_desc.check_elapsed[18]``, ``mark_giveup`` and ``u_carrier.pick[0]``) lie
 between -0.13 and +0.02 ns, and their paths were not read.
 
+Detailed routing at the lower reserve
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Trial W16 was taken on through the flow's ``fill`` and ``route`` stages at 6
+threads, as a trial of the first full pass. The detailed router ended its third
+optimization iteration without violations (255, then 146, then 0), and the
+stage's reports read::
+
+    router markers: 0
+    nets breaking the antenna rules: 8
+
+The stage's wall time, 5,466 s, includes about 41 minutes in which the process
+was held while CI ran on the same machine. The antenna nets are left to the ECO
+rounds, as in the default block.
+
 Routing over the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -547,6 +562,19 @@ tap. The excess therefore comes from the west half's detour round the macros,
 which the balancing passes on to the east half, and from the slew repairs'
 chain on one branch. No buffer was added
 or removed for this probe.
+
+Trial W17 repeated W16 from its placement with one change in the clock tree: a
+clock run may pass through the corridor between the columns, while buffers stay
+out of it as before. The west half's two level-one branches then ran 1,045 and
+1,010 um through the corridor, against 1,487 and 1,452 um round the west region.
+The registers of ``clk_core`` arrived from 2.279 to 2.791 ns at the end of the
+clock tree stage (W16: 2.410 to 2.911 ns), from 2.403 to 2.925 ns after
+``grt_clock`` (W16: 2.280 to 3.086 ns) and from 2.336 to 3.124 ns on the final
+global-route database (W16: 2.480 to 3.322 ns). Its ``grt`` stage also ended
+without overflow, with setup -0.132 ns at 7 endpoints and hold at the fast corner
+-0.069 ns at 26 (W16: -0.200 ns at 31). The change helps by about 0.2 ns at the
+latest register but leaves the slew repairs' spread, so it was not kept, and the
+flow is W16's.
 
 Default block
 ~~~~~~~~~~~~~
