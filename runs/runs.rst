@@ -766,7 +766,7 @@ Runs used 8 threads unless the record says otherwise.
    * - W16
      - fcb8d0b, derivative
      - 128
-     - ``grt`` (both global routes without overflow); detailed route, 0 router markers
+     - ``grt`` (both global routes without overflow); detailed route, 0 router markers; ``eco_first`` stopped on one antenna net after its repairs (extracted before them: -0.468 setup, -0.163 and -0.115 hold)
      - -0.261 placed, -0.221 after the tree, -0.130 at the end of ``grt``
      - -0.175 at the end of ``grt``
      - -0.200 (fast, 31 endpoints) at the end of ``grt``

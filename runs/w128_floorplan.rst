@@ -507,6 +507,25 @@ The stage's wall time, 5,466 s, includes about 41 minutes in which the process
 was held while CI ran on the same machine. The antenna nets are left to the ECO
 rounds, as in the default block.
 
+The first ECO round (``eco_first``, 8 threads) then timed the extracted routed
+block and repaired it::
+
+    corner   check  worst (ns)   total (ns)   failing
+    slow     setup      -0.468       -4.837        31
+    slow     hold       -0.163       -2.506        41
+    fast     setup       2.727        0.000         0
+    fast     hold       -0.115       -2.030        61
+    eco: 194 new or resized cells, 464 nets rerouted
+    eco: 0 router markers, 1 nets breaking the antenna rules
+    Error: eco.tcl, 263 the ECO route left 0 router markers and 1 antenna nets
+
+Its five antenna rounds took the violations down one diode at a time, and one
+net stayed over the limit, ``net33722`` into ``g_bank[6].u_bank.u_sram.wdata[39]_reg/D``
+(cumulative area ratio 279 on Metal3 against 200), so the stage stopped as it
+is written to. The timing after the round's repairs was not reported, since the
+stage ends before its summary. The default block's ECO rounds never met this
+limit.
+
 Routing over the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 

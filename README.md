@@ -39,8 +39,8 @@ The floorplan took sixteen trials (`runs/`, Derivative eunice_arq_w128: trial ne
 
 Open:
 
-- detailed routing at the derivative's lower route reserve, and the ECO rounds for the 5 setup and 31 fast-corner hold misses that the `grt` stage leaves after its clock-slew and antenna repairs (trial W16);
-- the clock tree: on trial W16's global route the registers of `clk_core` arrive from 2.280 to 3.086 ns, against an insertion delay of 2.56 ns and a skew of 0.60 ns, and two clock pins read over 0.15 ns;
+- the ECO rounds: trial W16 routed in detail with no router marker at the derivative's lower route reserve, and its first ECO round repaired the extracted block (setup -0.468 ns, hold -0.163 ns slow and -0.115 ns fast before its repairs) but stopped on one net still over the antenna limit after five rounds of one diode each;
+- the clock tree: on trial W16's final global route the registers of `clk_core` arrive from 2.480 to 3.322 ns, against an insertion delay of 2.56 ns and a skew of 0.60 ns, and two clock pins read over 0.15 ns. The west half of the H-tree detours round the macros, the balancing holds the east half back by 0.476 ns of pad buffers, and the routing stages' slew repairs leave a chain of five buffers on the latest branch (`runs/`);
 - the first full pass with its recorded sign-off run, views and release, and the derivative's RTL freeze (the outline is frozen in the flow settings but not yet locked as a goal);
 - mutant 106 of the control draw, a survivor at W = 128 only (a pick-tree node of slots 108 to 111), beside the default block's survivors; the reasons are in `runs/`.
 
