@@ -608,8 +608,9 @@ commit fcb8d0b, which carries the crossbar per channel in ``rtl/`` and the
 route adjustments as a level setting. Its databases are again byte-identical to
 run R18's from ``synth.v`` to ``final.odb`` (``final.def`` and ``final.v`` too),
 and the GDS differs from R18's only in its BGNLIB record and 272 BGNSTR records,
-which hold dates. The build took 58 minutes beside the CI run below and trial
-W16's detailed route.
+which hold dates. The build took 58 minutes beside a CI run and trial W16's
+detailed route. The sign-off command's frozen group, run again alone on R21's
+database with signoff 1.6d, stopped as it did on R18's (``signoff/pending``).
 
 Next
 ~~~~
