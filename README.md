@@ -21,13 +21,13 @@ The derivative is the same RTL at the planned block window of 128 (a round trip 
 | figure | target | derivative (commit and run) |
 |---|---|---|
 | bench: throughput, latency, resends, stalls | 1.0 word a cycle, 8 cycles, 125 per thousand, 0 | 1.0, 7, 154, 0 (function runs D1 at 6b48471 and D2 with the crossbar change of 22e02e1, `runs/`, Derivative eunice_arq_w128: function groups at W = 128) |
-| bench run time, sum of the twelve runs | under 40 s | 31.35 s (W = 96 on the same machine: 21.97 s) |
+| bench run time, sum of the twelve runs | under 40 s | 31.35 s in D1 (W = 96 on the same machine: 21.97 s), 25.12 s in D2 (CPU time on a shared machine) |
 | coverage, mutants (default draw) | 90%; 26 of 30 and 14 of 20 | 100% of lines and branches; 26 of 30 and 18 of 20 |
 | planted design faults | every one | 4 of 4 |
 | cells and registers at synthesis | | 46,410 and 9,588 (R18 at W = 96: 41,012 and 8,792) |
 | outline | 52% starting utilization, width 1.6 x height | die 2,631.84 x 1,644.30 um, core 2,611.68 x 1,621.62 um, 52.02%, frozen in the flow settings |
 | placed setup, slow corner, `func` | at least -0.43 ns | -0.261 ns (trial W16, commit fcb8d0b) |
-| global route after the clock tree and hold repair | no overflow, setup nearly met | 0 overflow in the flow's `grt_clock` and `grt` stages; setup -0.130 ns at 5 endpoints at the end of `grt` (trial W16) |
+| global route after the clock tree and hold repair | no overflow, setup nearly met | 0 overflow in the flow's `grt_clock` and `grt` stages; setup -0.130 ns at 5 endpoints in the `grt` stage's summary, -0.381 ns at one event counter on its final database after the shift hold cells (trial W16) |
 
 ![Derivative after its global route, trial W16 (commit fcb8d0b): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro on the northern edge over the east region, the logic packed into the east region and the northern band, clock buffers and gates in yellow](doc/images/w128_place.png)
 
@@ -35,7 +35,7 @@ The picture is drawn by `flow/picture.py` from trial W16's `build/eunice_arq_w12
 
 Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 (lock, design, bench, coverage, mutants) and the faults group, again at both windows after the RTL change (run D2); the outline derived from the first scan-replaced netlist at W = 128 and frozen; a floorplan whose global route after the clock tree and hold repair has no overflow (trial W16: the flow's own `grt_clock` and `grt` stages, setup -0.130 ns at 5 endpoints at the end of `grt`); CI running the derivative's function groups and its flow through placement with the floorplan, withdrawn-shape and early sign-off checks; the default block's databases rebuilt byte for byte against R18 with the level settings in the flow (run R20, commits 6b48471 and 9f715c9) and again with the crossbar change and the route adjustments as a level setting (run R21, commit fcb8d0b).
 
-The floorplan took sixteen trials (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan). The macro rows leave vertical routes only the west region and the 60 um corridor, and the global router gives Metal5 over a macro no capacity, so the rows also block horizontal routes. Three changes made it route, each with its reason in that record. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone, W = 96's netlist byte-identical to R18's and the equivalence with release 2.3 proved at 96, 112 and 128), since one tree drew its gates into one channel and 256 read-data nets crossed the rows. The derivative places at a density of 0.60, since at 0.50 the ack merge and the egress lanes spilled across the rows. Its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05 against the default block's 0.65, 0.5 and 0.15), since the detours round the rows run on Metal2 and Metal3. The default block's flow issues the same commands as before.
+The floorplan took seventeen trials (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan). The macro rows leave vertical routes only the west region and the 60 um corridor, and the global router gives Metal5 over a macro no capacity, so the rows also block horizontal routes. Three changes made it route, each with its reason in that record. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone, W = 96's netlist byte-identical to R18's and the equivalence with release 2.3 proved at 96, 112 and 128), since one tree drew its gates into one channel and 256 read-data nets crossed the rows. The derivative places at a density of 0.60, since at 0.50 the ack merge and the egress lanes spilled across the rows. Its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05 against the default block's 0.65, 0.5 and 0.15), since the detours round the rows run on Metal2 and Metal3. The default block's flow issues the same commands as before.
 
 Open:
 
