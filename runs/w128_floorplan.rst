@@ -522,7 +522,10 @@ block and repaired it::
 Its five antenna rounds took the violations down one diode at a time, and one
 net stayed over the limit, ``net33722`` into ``g_bank[6].u_bank.u_sram.wdata[39]_reg/D``
 (cumulative area ratio 279 on Metal3 against 200), so the stage stopped as it
-is written to. The timing after the round's repairs was not reported, since the
+is written to. The net is bit 39 of the even banks' write bus, driven by a
+buffer at x = 649 um in channel A and running about 900 um east to bank 6's
+register at x = 1,508 um, and the four diodes that the rounds put beside that
+register did not bring its ratio under the limit. The timing after the round's repairs was not reported, since the
 stage ends before its summary. The default block's ECO rounds never met this
 limit.
 
