@@ -134,7 +134,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 
 | target | what it does |
 |---|---|
-| `make ci` | what CI runs, both levels (37 minutes at 4 threads on a clean clone of commit ade3e3e, with an empty HOME, beside a default-block build at 8 threads; 61 minutes on 750cde9 beside more place-and-route runs) |
+| `make ci` | what CI runs, both levels (36 minutes at 4 threads on a clean clone of commit 538bb60 with an empty HOME, 37 minutes on ade3e3e beside a default-block build at 8 threads, 61 minutes on 750cde9 beside more place-and-route runs) |
 | `make ci-function` | the lock, design, testbench, coverage and mutant checks of the sign-off command |
 | `make ci-flow` | synthesis, scan replacement, floorplan, power grid, global placement, chain stitching and legal placement, with the withdrawn-macro and floorplan checks |
 | `make ci-early` | the early sign-off run on the globally placed database |
