@@ -527,8 +527,13 @@ foreach clock {clk_core clk_ring} {
   }
 }
 
-# mean register arrival against release 2.1's, since the top level counts every port budget from it
-if {$mode eq "func"} {
+# mean register arrival against release 2.1's, since the top level counts every port budget from it;
+# the derivative has no integrated start and no release 2.1 figure, so its trees are held by the skew
+# and insertion lines above only
+set level [expr {[info exists ::env(LEVEL)] ? $::env(LEVEL) : "eunice_arq"}]
+if {$mode eq "func" && $level ne "eunice_arq"} {
+  puts "SKIP arrival $mode: $level has no integrated start, so no release 2.1 arrival applies; skew and insertion hold its trees"
+} elseif {$mode eq "func"} {
   source [file join [file dirname [info script]] clock_reference.tcl]
   set reference {}
   foreach {clock corner registers model_min model_max views_mean} $clock_reference { dict set reference $clock $corner $registers }

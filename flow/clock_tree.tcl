@@ -66,6 +66,26 @@ proc macro_obstacles {} {
   concat $boxes $fillers
 }
 
+# the obstacles that a clock run goes round; with eight banks the column gap stays open to runs,
+# though never to buffers: there the west half of the H-tree went round the macros through the west
+# region (branches of 1,487 and 1,452 um in trial W16, 1,045 and 1,010 um through the gap in trial W17)
+proc clock_route_obstacles {} {
+  global bank_count
+  if {$bank_count != 8} { return [macro_obstacles] }
+  set boxes [macro_keepouts]
+  set fillers {}
+  foreach a $boxes {
+    lassign $a ax0 ay0 ax1 ay1
+    foreach b $boxes {
+      lassign $b bx0 by0 bx1 by1
+      set low_x [expr {max($ax0, $bx0)}]
+      set high_x [expr {min($ax1, $bx1)}]
+      if {$by0 > $ay1 && $by0 - $ay1 < 40 && $high_x > $low_x} { lappend fillers [list $low_x $ay1 $high_x $by0] }
+    }
+  }
+  concat $boxes $fillers
+}
+
 # an axis-parallel segment that enters no obstacle
 proc segment_free {xa ya xb yb obstacles} {
   set lx [expr {min($xa, $xb)}]
@@ -173,7 +193,7 @@ proc route_around {from to obstacles} {
 # put on the straight run through a channel between macros found no row there and was legalised
 # 220 um away, which left 810 um of wire and 0.68 ns of slew (trial T5). Returns the net at the far end.
 proc clock_run {input from to span prefix keepouts} {
-  set path [route_around $from $to [macro_obstacles]]
+  set path [route_around $from $to [clock_route_obstacles]]
   set length 0.0
   set marks {}
   for {set k 1} {$k < [llength $path]} {incr k} {

@@ -117,6 +117,7 @@ check-final-fails:
 	  > $(FINAL_FAULTS)/scan_enable_strip.log 2>&1 || { tail -n 20 $(FINAL_FAULTS)/scan_enable_strip.log; exit 1; }
 	$(call expect_final_failure,final_scan_enable,FINAL_CHECK=test FINAL_DB=$(FINAL_FAULTS)/scan_enable.odb FINAL_SPEF="$(FINAL_SPEF)" \
 	  $(OPENROAD) flow/check_final.tcl,"FAIL scan_en slew slow" "FAIL scan_en capacitance slow")
+ifeq ($(LEVEL),eunice_arq)
 	$(call expect_final_failure,final_clock_shift,FINAL_CHECK=clocks FINAL_MODE=func FINAL_SDC=tests/cases/clock_shift.sdc \
 	  FINAL_DB=$(FINAL_DB) FINAL_SPEF="$(FINAL_SPEF)" $(OPENROAD) flow/check_final.tcl,\
 	  "FAIL arrival clk_core func slow" "FAIL arrival clk_core func typical" "FAIL arrival clk_core func fast" \
@@ -124,6 +125,9 @@ check-final-fails:
 	$(call expect_final_failure,views_clock_shift,$(CHECKS_PYTHON) scripts/check_views.py --summary tests/cases/views_clock_faults.rpt \
 	  --design $(DESIGN),"FAIL clock paths: clk_core slow" "FAIL clock paths: clk_core typical" "FAIL clock paths: clk_core fast" \
 	  "FAIL clock paths: clk_ring slow" "FAIL clock paths: clk_ring typical" "FAIL clock paths: clk_ring fast")
+else
+	@echo "SKIP final_clock_shift, views_clock_shift: $(LEVEL) has no release 2.1 arrival to hold, and check_final says SKIP for it"
+endif
 
 check-xprop-netlist-fails:
 	@mkdir -p $(FINAL_FAULTS)

@@ -31,11 +31,20 @@ ci-derivative:
 # the sign-off command, then the project's own checks on the same layout and their bad inputs;
 # every part runs, each in a make of its own, so that one failure does not skip the rest (run R7
 # left check-frame out after signoff-own failed), and any failure fails the target
+# the parts after the sign-off command, by level: the frame of release 2.1 is the default block's integrated start, which the
+# derivative does not have (its outline is held by check-final's frozen outline); its top is a copy, so
+# the copy check runs, and its power table on the bench workload stands beside sign-off's power figure
+ifeq ($(LEVEL),eunice_arq)
+SIGNOFF_OWN := signoff-own check-frame check-final-fails check-xprop-netlist-fails check-scan-shift-fails check-frame-fails
+else
+SIGNOFF_OWN := signoff-own check-final-fails check-xprop-netlist-fails check-scan-shift-fails check-top-copy \
+  check-top-copy-fails power-table
+endif
+
 signoff: $(RELEASE_DIR)/final.odb $(RELEASE_DIR)/final.gds
 	@status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || status=1; \
-	for target in signoff-own check-frame check-final-fails check-xprop-netlist-fails check-scan-shift-fails \
-	    check-frame-fails; do \
+	for target in $(SIGNOFF_OWN); do \
 	  $(MAKE) --no-print-directory $$target SCAN_DB=$(FINAL_DB) || status=1; \
 	done; \
 	if [ $$status -ne 0 ]; then echo "make signoff: FAIL"; exit 1; fi; \
