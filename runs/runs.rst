@@ -774,7 +774,7 @@ Runs used 8 threads unless the record says otherwise.
      - 0 router markers, 8 antenna nets at the route stage
      - 1,204,252 at the end of ``grt``
    * - W17
-     - W16 with clock runs through the corridor (not kept)
+     - W16 with clock runs through the corridor (left out at first, in the flow since b9e2987)
      - 128
      - ``grt`` (without overflow)
      - -0.183 after the tree, -0.132 at the end of ``grt``
@@ -782,6 +782,16 @@ Runs used 8 threads unless the record says otherwise.
      - -0.069 (fast, 26 endpoints) at the end of ``grt``
      - 0
      - not run
+     - not recorded
+   * - W18
+     - W16's ``eco_first`` database at its stop, one buffer split
+     - 128
+     - incremental route of the split net, 0 router markers, 0 antenna nets (``repair_antennas -jumper_only`` on the same database: 1)
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0
      - not recorded
    * - R21
      - fcb8d0b, default block

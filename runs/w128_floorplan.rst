@@ -529,6 +529,20 @@ register did not bring its ratio under the limit. The timing after the round's r
 stage ends before its summary. The default block's ECO rounds never met this
 limit.
 
+Trial W18 took the stage's ``unclean.odb`` (written at the stop) and put the
+violated gate pin behind a ``sg13g2_buf_4`` at its own position, then rerouted
+the two nets incrementally (8 threads, about 6 minutes). The detailed
+placer moved the buffer 28.7 um; the router ended with 0 violations after
+11, 5 and 0, and ``check_antennas`` then found no net over the limit. A second
+trial on the same database with ``repair_antennas -jumper_only`` (the router's
+jumper insertion) left the net as it was (1 violation, and the router warns that
+it repairs detailed routes in one iteration only). Commit b9e2987 puts the
+buffer split in ``flow/eco.tcl``: after the diode rounds, up to two rounds split
+the nets that the report still names, and a net left over the limit goes on to
+sign-off's antenna check instead of stopping the stage; router markers still
+stop it. The split's report parser stops on a report that names no violated
+pin (tried on a hand-written report with one net and no violation).
+
 Routing over the macros
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -595,8 +609,10 @@ clock tree stage (W16: 2.410 to 2.911 ns), from 2.403 to 2.925 ns after
 global-route database (W16: 2.480 to 3.322 ns). Its ``grt`` stage also ended
 without overflow, with setup -0.132 ns at 7 endpoints and hold at the fast corner
 -0.069 ns at 26 (W16: -0.200 ns at 31). The change helps by about 0.2 ns at the
-latest register but leaves the slew repairs' spread, so it was not kept, and the
-flow is W16's.
+latest register but leaves the slew repairs' spread. It was first left out; the
+first full pass (commit b9e2987) takes it, since it is better at the global
+route on every clock and hold figure read, and the slew repairs' chain remains
+the open part.
 
 Default block
 ~~~~~~~~~~~~~
