@@ -793,6 +793,16 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0
      - not recorded
+   * - W19
+     - W17 with the tree stage's clock-slew repairs at 0.110 ns in place of 0.130 ns (not kept)
+     - 128
+     - ``grt_clock``; stopped in ``grt`` to free the cores
+     - not read
+     - not read
+     - not read
+     - not read
+     - not run
+     - not recorded
    * - R21
      - fcb8d0b, default block
      - 96

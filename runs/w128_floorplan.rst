@@ -614,6 +614,17 @@ first full pass (commit b9e2987) takes it, since it is better at the global
 route on every clock and hold figure read, and the slew repairs' chain remains
 the open part.
 
+Trial W19 asked whether the routing stages' slew repairs would go away if the
+tree stage left more margin. It is W17 with the tree stage's two clock-slew
+repairs at 0.110 ns in place of 0.130 ns (the limit that the routing stages
+use). The tree stage then repaired 96 nets over four passes (W17: 68 over
+three), but ``grt_clock`` still found 27 clock nets over 0.130 ns on its first
+global route (W17: 40) and put 30 buffers on them (W17: 31), and the registers
+of ``clk_core`` arrived from 2.519 to 3.044 ns after it (W17: 2.403 to 2.925 ns).
+The placement estimate of the clock wires does not foresee which nets the global
+route lengthens, so a tighter target at the tree only adds buffers; W19 was
+stopped in ``grt`` and is not kept.
+
 Default block
 ~~~~~~~~~~~~~
 
