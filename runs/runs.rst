@@ -813,6 +813,16 @@ Runs used 8 threads unless the record says otherwise.
      - as R18
      - as R18
      - as R18
+   * - R22
+     - b9e2987, default block
+     - 96
+     - ``make final`` from a clean clone (66 minutes, beside run R23), byte-identical to R18's databases from ``synth.v`` to ``final.odb`` (``final.def`` and ``final.v`` too; the GDS differs in its BGNLIB record and 272 BGNSTR date records alone)
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+     - as R18
    * - R7 release
      - d27f98d on R7's database
      - 96
