@@ -1492,9 +1492,18 @@ ebe135b.
 The core and die are frozen in the derivative's flow settings. The floorplan
 stage stops if a netlist would need a larger core at 52%, and
 ``make check-floorplan`` fails when the placed die differs from the frozen one
-or the starting utilization lies outside 51.5% to 52.5%. The outline is locked
-as a goal on ``die_area_um2`` in the derivative's limits at its RTL freeze,
-which has not been declared yet.
+or the starting utilization lies outside 51.5% to 52.5%.
+
+RTL freeze of the derivative is declared on the RTL of commit b9e2987 (``rtl/``
+and its top copy ``designs/eunice_arq_w128/eunice_arq.sv``), which its first full
+pass built and signed off (run R23, SIGNOFF PASS). The pass called for no RTL
+change; the last one, the crossbar per channel at eight banks, is listed under
+`Changes after RTL freeze`_. From the freeze on, the die of 2,631.84 x 1,644.30 um
+and the core of 2,611.68 x 1,621.62 um are fixed: besides the flow settings they
+stand as a goal on ``die_area_um2`` (at most 4,327,535 um2) in the derivative's
+sign-off configuration, since its locked limits carry none. A later RTL change
+needs a reason from a report, a review or a failing test, and must leave the
+default block's netlist byte-identical.
 
 Macro array and regions
 -----------------------
