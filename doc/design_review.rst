@@ -518,7 +518,8 @@ review gave cases D1 to D5.
        Release, library folder and ``ID`` register tell the blocks apart.
      - The integration notes (section Derivative at the planned window) give
        the names and how the blocks are told apart. The derivative's views, and
-       the command's DRC and LVS on its GDS, planned
+       the command's DRC and LVS on its GDS: DRC and LVS passed on run R23's
+       GDS, whose top cell is ``eunice_arq``; the views, planned
    * - D2
      - A define for the window needs ``rtl/eunice_arq.sv`` edited, which
        changes the default block's sources and breaks the bench make file's
@@ -547,8 +548,9 @@ review gave cases D1 to D5.
        the clock tree (Eunice-ARQ runs, Derivative eunice_arq_w128: trial
        netlist, outline and floorplan). Trial W16 (commit fcb8d0b), with
        channels of 209.3 um, finished the flow's ``grt_clock`` and ``grt``
-       stages after the clock tree and hold repair without overflow. Detailed
-       routing not yet run
+       stages after the clock tree and hold repair without overflow. Run R23
+       (commit b9e2987) routed in detail with 0 router markers and passed
+       sign-off's DRC
    * - D4
      - The derivative's limits have no ``die_area_um2`` and the flow derives the
        outline, so a die enlarged to clear overflow during the trials would
@@ -560,8 +562,12 @@ review gave cases D1 to D5.
        locked as a goal on ``die_area_um2`` at the derivative's RTL freeze.
      - ``make check-floorplan`` in ``make ci``, whose frozen-outline and
        starting-utilization checks passed on the derivative's placed trial
-       database (52.02%, die 2,631.84 x 1,644.30 um). The ``die_area_um2``
-       goal, planned
+       database (52.02%, die 2,631.84 x 1,644.30 um), and ``check-final``'s
+       frozen outline on run R23's final database. The ``die_area_um2`` goal
+       (at most 4,327,535 um2) stands in the derivative's configuration since
+       its RTL freeze, after run R23; a partial sign-off run with the goals group
+       on R23's database (configuration of commit 4492b6d) passed all six goals,
+       the die at 4,327,534 um2
    * - D5
      - Once the derivative's limits are locked, ``signoff lock`` fails on the
        default block's release commits, which hold no copy of them, so run

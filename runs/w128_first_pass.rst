@@ -189,6 +189,13 @@ and 18 of 20, coverage 100% of 1,090 lines and 438 branches; faults 4 of 4; DRC
 final report reads setup +0.045 ns and hold +0.027 ns at the fast corner; the
 releases' tables give sign-off's figures, and so does this record.
 
+After the run, the derivative's RTL freeze put its die on a goal,
+``die_area_um2`` at most 4,327,535 um2, in ``signoff/eunice_arq_w128.toml``. A
+partial sign-off run on R23's database with the configuration of commit 4492b6d
+(``--only lock,design,bench,placement,routing,power,goals``, its own ``--out``)
+passed all six goals, the die at 4,327,534 um2 (SIGNOFF PARTIAL, as any
+``--only`` run).
+
 ``--record`` added the derivative's 17 rows to ``runs/signoff.csv`` and left the
 default block's rows from run R18 as they were.
 
