@@ -134,7 +134,14 @@ database holds 40 slew buffers from the tree stage, 38 from ``grt``, 51 from
 judged short, so the routing stages repair their slew with buffers in series on
 single branches, and the balancing holds the other branches back to them. Trial
 W19 (the tree's slew repairs at 0.110 ns) showed that a tighter target at the
-tree does not prevent this (27 nets repaired in ``grt_clock`` against 40).
+tree does not prevent this (27 nets repaired in ``grt_clock`` against 40). A
+probe compared the slews at the 12,904 clock-tree input pins of R23's
+``grt.odb`` on the global-route estimate with those of ``final.odb`` on the
+extracted parasitics (the trees differ by the ECO rounds' one slew buffer): the
+estimate reads 0.0018 ns higher on average (median 0.0013 ns, and the extracted
+slew is 0.97 of the estimate at the 2,719 pins over 0.08 ns), so the routing
+stages' repairs answer slews that the extraction confirms, not a pessimistic
+estimate.
 No buffer was added or removed for this trace.
 
 Routing
