@@ -10,8 +10,9 @@ stage's buffer split for antenna nets (trial W18). Through ``grt.odb`` its
 databases are byte-identical to trial W17's (``place.odb`` to W16's), which was
 built at 8 threads from another worktree.
 
-The sign-off command ended **SIGNOFF PASS** (30 groups passed; frozen, rebuilt,
-levels and record not applicable). The project's own ``check-final`` failed on
+The sign-off command ended **SIGNOFF PASS** (30 groups passed; frozen, rebuilt
+and levels not applicable, and record not compared, since ``runs/signoff.csv``
+held no row of this level before). The project's own ``check-final`` failed on
 the clock trees, so ``make signoff`` ended FAIL, with every other own check and
 every bad input passing. The stages took 5,812 s (97 minutes) from synthesis to
 the GDS, and ``route`` 2,466 s of it.

@@ -18,7 +18,7 @@ Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the
 
 The derivative is the same RTL at the planned block window of 128 (a round trip of 32.8 us against 24.6 us at 96), with eight 512x64 bank macros and the 256x32 descriptor macro, hardened as its own flat block under the level name `eunice_arq_w128`. Its sign-off configuration is `signoff/eunice_arq_w128.toml` with the locked `signoff/eunice_arq_w128.limits.toml`, its design file `designs/eunice_arq_w128.json`, its flow settings `flow/eunice_arq_w128.tcl`, and it builds in `build/eunice_arq_w128` with `make LEVEL=eunice_arq_w128 ...`. Without `LEVEL` every target builds the default block as before. The top module keeps the name `eunice_arq`, so the derivative reads `designs/eunice_arq_w128/eunice_arq.sv`, a copy of `rtl/eunice_arq.sv` that differs only in the `BLOCK_WINDOW` default. `make top-copy` writes it and `make check-top-copy` in `make ci` holds it to its source. The default block's release stays 2.4.1.
 
-Run R23 is the derivative's first full pass and its recorded sign-off run: one uninterrupted `make LEVEL=eunice_arq_w128 THREADS=8 signoff SIGNOFF_ARGS=--record` from a clean clone of commit b9e2987 with an empty build folder (2 hours 32 minutes). The sign-off command ended **SIGNOFF PASS** (30 groups passed; frozen, rebuilt, levels and record do not apply to a block with no integrated start). `make signoff` ended FAIL on one own check, `check-final`, whose clock lines miss: `clk_core` insertion delay 2.733 ns against 2.56 ns, register skew 0.696 ns (`clk_core`) and 0.684 ns (`clk_ring`) against 0.60 ns at the slow corner, and two SRAM clocks (banks 2 and 6) 0.294 and 0.269 ns before their read-data registers against 0.256 ns. Every other own check and every bad input passed. Its figures stand in the derivative's column of the table under Targets and results, and the record is in `runs/` (Derivative eunice_arq_w128: first full pass and recorded sign-off run).
+Run R23 is the derivative's first full pass and its recorded sign-off run: one uninterrupted `make LEVEL=eunice_arq_w128 THREADS=8 signoff SIGNOFF_ARGS=--record` from a clean clone of commit b9e2987 with an empty build folder (2 hours 32 minutes). The sign-off command ended **SIGNOFF PASS** (30 groups passed; frozen, rebuilt and levels do not apply to this block, and record wrote its 17 figures to `runs/signoff.csv` without a comparison, since the file held none of this level). `make signoff` ended FAIL on one own check, `check-final`, whose clock lines miss: `clk_core` insertion delay 2.733 ns against 2.56 ns, register skew 0.696 ns (`clk_core`) and 0.684 ns (`clk_ring`) against 0.60 ns at the slow corner, and two SRAM clocks (banks 2 and 6) 0.294 and 0.269 ns before their read-data registers against 0.256 ns. Every other own check and every bad input passed. Its figures stand in the derivative's column of the table under Targets and results, and the record is in `runs/` (Derivative eunice_arq_w128: first full pass and recorded sign-off run).
 
 ![Derivative eunice_arq_w128 routed, run R23 (commit b9e2987): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro in the north-east corner, the logic in the east region, the channels and the northern band, clock buffers and gates in yellow](doc/images/w128_layout.png)
 
@@ -34,7 +34,7 @@ Open (each in `signoff/pending` with its figure and next step):
 
 - the clock trees (`w128-insertion`): insertion 2.733 ns against 2.56 ns and register skew 0.696 / 0.684 ns against 0.60 ns at the slow corner. At the latest register, 0.57 ns of its 2.90 ns (derated) are balancing pads and 1.04 ns slew-repair buffers, four of them in series after one tap, which the routing stages add where the global route lengthens clock nets. Trials W17 (clock runs through the column gap, kept) and W19 (a tighter slew target at the tree, not kept) are the attempts so far;
 - two SRAM clocks (`w128-sram-clock`), banks 2 and 6, 0.294 and 0.269 ns before their read-data registers against 0.256 ns;
-- the derivative's views and release, which this job did not ask for; the views' clock-path check holds any level to release 2.1's figures;
+- the derivative's views and a release of it, not built yet; the views' clock-path check holds any level to release 2.1's figures, so it needs a level switch first;
 - mutant 106 of the control draw, a survivor at W = 128 only (a pick-tree node of slots 108 to 111), beside the default block's survivors; the reasons are in `runs/`.
 
 Since the derivative's limits are locked, `signoff lock` fails on the default block's release commits (8fdc109 and before), which hold no copy of them, so release 2.4.1's lock result stands on run R18 alone, as the earlier releases' stand on their recorded runs.
