@@ -194,8 +194,11 @@ bench workload (clock network 15.59, sequential 8.94, combinational 4.32, macros
 bench 1.0 word a cycle, 7 cycles, 154 per thousand, 0 stalls; mutants 26 of 30
 and 18 of 20, coverage 100% of 1,090 lines and 438 branches; faults 4 of 4; DRC
 (862 rules), LVS, equivalence and gate-level simulation passed. The flow's own
-final report reads setup +0.045 ns and hold +0.027 ns at the fast corner; the
-releases' tables give sign-off's figures, and so does this record.
+final report reads setup +0.045 ns and hold +0.027 ns at the fast corner, lower
+than sign-off as in the default block (run R22, byte-identical to R18: +0.063 ns
+setup in the flow's report against sign-off's +0.203 ns); the cause of the gap
+was not traced here. The releases' tables give sign-off's figures, and so does
+this record.
 
 After the run, the derivative's RTL freeze put its die on a goal,
 ``die_area_um2`` at most 4,327,535 um2, in ``signoff/eunice_arq_w128.toml``. A
