@@ -10,6 +10,11 @@ stage's buffer split for antenna nets (trial W18). Through ``grt.odb`` its
 databases are byte-identical to trial W17's (``place.odb`` to W16's), which was
 built at 8 threads from another worktree.
 
+Run R24, ``make LEVEL=eunice_arq_w128 THREADS=8 final`` from a second clean clone
+of b9e2987 (96 minutes), gave databases byte-identical to R23's from ``synth.v``
+to ``final.odb``, with ``final.def`` and ``final.v``; the GDS differs in its
+BGNLIB record and 273 BGNSTR date records alone.
+
 The sign-off command ended **SIGNOFF PASS** (30 groups passed; frozen, rebuilt
 and levels not applicable, and record not compared, since ``runs/signoff.csv``
 held no row of this level before). The project's own ``check-final`` failed on

@@ -26,7 +26,7 @@ The picture is drawn by `flow/picture.py` from run R23's `build/eunice_arq_w128/
 
 RTL freeze of the derivative is declared on the RTL of commit b9e2987, and its outline is fixed: die 2,631.84 x 1,644.30 um, core 2,611.68 x 1,621.62 um, in the flow settings and as a goal on `die_area_um2` (at most 4,327,535 um2) in `signoff/eunice_arq_w128.toml`. A later RTL change needs a reason from a report, a review or a failing test, and must leave the default block's netlist byte-identical.
 
-Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 and the faults group (runs D1, D2 and R23); the outline and floorplan (seventeen trials, `runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan); the first full pass through the ECO rounds, fill, the final database and the GDS (run R23), with sign-off's timing, electrical, clock, power, drop, DRC, LVS, equivalence and gate-level groups passing: setup +0.216 ns, hold +0.045 ns (fast, both modes), worst data transition 1.477 ns, clock pins within 0.15 ns, drop 0.117%, power 31.07 mW against 35.9 mW; scan in eight chains of 1,198 to 1,199 flops with `check-scan-shift` passing on the final database; the four-state runs on the RTL and the final netlist, the withdrawn shapes, the copy check and the power table; the estimate within 0.20 ns of the routed extraction at the worst endpoints; the derivative's RTL freeze; CI running the derivative's function groups and its flow through placement; and the default block's databases rebuilt byte for byte against R18 on this flow (run R22, commit b9e2987, after R20 and R21).
+Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 and the faults group (runs D1, D2 and R23); the outline and floorplan (seventeen trials, `runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan); the first full pass through the ECO rounds, fill, the final database and the GDS (run R23), with sign-off's timing, electrical, clock, power, drop, DRC, LVS, equivalence and gate-level groups passing: setup +0.216 ns, hold +0.045 ns (fast, both modes), worst data transition 1.477 ns, clock pins within 0.15 ns, drop 0.117%, power 31.07 mW against 35.9 mW; scan in eight chains of 1,198 to 1,199 flops with `check-scan-shift` passing on the final database; the four-state runs on the RTL and the final netlist, the withdrawn shapes, the copy check and the power table; the estimate within 0.20 ns of the routed extraction at the worst endpoints; a repeatable build (run R24 from a second clean clone, byte-identical to R23 from `synth.v` to `final.odb`); the derivative's RTL freeze; CI running the derivative's function groups and its flow through placement; and the default block's databases rebuilt byte for byte against R18 on this flow (run R22, commit b9e2987, after R20 and R21).
 
 Three changes made the derivative route, each with its reason in `runs/`. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone), since one tree drew its gates into one channel and 256 read-data nets crossed the rows. The derivative places at a density of 0.60, since at 0.50 the ack merge and the egress lanes spilled across the rows. Its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05 against the default block's 0.65, 0.5 and 0.15). For the full pass, clock runs may pass the gap between the macro columns (trial W17), and the ECO stage splits a net that its diodes leave over the antenna limit behind a buffer (trial W18; R23 did not need it). The default block's flow issues the same commands as before.
 
@@ -75,7 +75,7 @@ The derivative's column comes from run R23 (commit b9e2987): the sign-off comman
 | views' `clk_ring` clock paths, slow: minimum / maximum / register mean | within 0.05 ns of R6 | 2.000 / 2.375 / 2.202 ns | 1.968 / 2.366 / 2.189 ns | **2.053 / 2.439 / 2.238 ns** (maximum +0.064) | 2.009 / 2.351 / 2.194 ns (largest move -0.024) | no views written |
 | clock-pin slew at typical, port registers to the mean | 150 ps, 0.5 ns | 116 ps, 0.281 ns | 74 ps, 0.160 ns | 83 ps, 0.150 ns | 83 ps, 0.150 ns | 103 ps, 0.238 ns |
 | estimate against the routed extraction, worst slack | about 0.25 ns at the worst endpoints | -0.001 ns at global route, -1.296 ns routed (139 endpoints) | +0.037 ns at global route, -0.208 ns routed (1 endpoint) | **-0.487 ns at global route (3 endpoints), -0.196 ns routed (3 endpoints)**, 0.29 ns apart | as R16: **0.29 ns apart** | -0.132 ns at global route (7 endpoints), -0.335 ns routed (25 endpoints), 0.20 ns apart |
-| repeatability, two builds at 8 threads | identical through routing | `cts.odb` and `grt.odb` differed in every rebuild | runs R10 and R12 byte-identical from `synth.v` to `route.odb` | runs R16 and R17, two clean clones of 9e03cf2, byte-identical from `synth.v` to `route.odb` (and R15 to R16 through `final.odb`) | runs R18 and R19, two clean clones of 8fdc109, byte-identical from `synth.v` to `final.odb` (GDS equal but for its records' dates), and R18 to R16 through `eco.odb` | one full build; through `grt.odb` byte-identical to trial W17's (another worktree), through `place.odb` to W16's |
+| repeatability, two builds at 8 threads | identical through routing | `cts.odb` and `grt.odb` differed in every rebuild | runs R10 and R12 byte-identical from `synth.v` to `route.odb` | runs R16 and R17, two clean clones of 9e03cf2, byte-identical from `synth.v` to `route.odb` (and R15 to R16 through `final.odb`) | runs R18 and R19, two clean clones of 8fdc109, byte-identical from `synth.v` to `final.odb` (GDS equal but for its records' dates), and R18 to R16 through `eco.odb` | runs R23 and R24, two clean clones of b9e2987, byte-identical from `synth.v` to `final.odb` (GDS equal but for its records' dates) |
 | IR drop per rail | at most 2.5% | 0.071% / 0.073% | 0.117% / 0.076% | 0.065% / 0.086% | 0.065% / 0.086% | 0.117% / 0.111% |
 | DRC, LVS, equiv, gate-level simulation | pass | pass | pass | pass | pass | pass |
 | mutants (default draw), coverage | 85% and 70%, every line and branch | 27 of 30, 17 of 20, 100% | 27 of 30, 19 of 20, 100% | 26 of 30, 19 of 20, 100% | 26 of 30, 19 of 20, 100% | 26 of 30, 18 of 20, 100% |
