@@ -96,7 +96,7 @@ Closed in release 2.4.1: the views' clock paths, within 0.05 ns of release 2.1's
 Open (each in `signoff/pending` with its figure):
 
 - the area goal, 1,054,070 um2 in R13 against 1,013,000 um2, and the project's cell count (55,343 against 53,000), after three attempts in release 2.2. Release 2.4 adds its gates, enables and buffers at a cost of 18,113 um2 and 1,345 cells, and release 2.4.1 has 1,072,143 um2 and 56,689 cells;
-- the frozen group of the sign-off command, which cannot read a start without cells (`tool:` row, tried again with signoff 1.6d in run R18); `make check-frame` stands in and passed;
+- the frozen group of the sign-off command, which cannot read a start without cells (`tool:` row, tried again with signoff 1.6d in runs R18 and R22); `make check-frame` stands in and passed;
 - the estimate gap at R16's worst endpoints, 0.29 ns (R18 has the same global route and ECO rounds): the global route read -0.487 ns at three endpoints behind two nets that the route took round the bank macros after the stage's last electrical repair, and the first ECO round repaired them;
 - mutants that survive the locked bench, each with its change and reason in `runs/`: 15, 22 and 29 and control 97 of the default draw as before, and new in this release 3 of the default draw (a stuck bit of the `timeout_cycles` enable compare, which only opens the gate more often) and 2 and 19 at seed 4 (two ack placement registers without reset, which load every cycle from reset registers); at seed 2, 5, 22 and 23 and control 91 and 103, at seed 4 22 and control 112;
 - the mutant draw at seed 3, which the sign-off command cannot run (its mutated model fails the clean bench's reset check); seed 4 was drawn instead;
