@@ -86,3 +86,8 @@ min = 125
 figure = "bench_latency_cycles"
 max = 8
 
+
+# outline fixed at the derivative's RTL freeze: die 2,631.84 x 1,644.30 um
+[[goal]]
+figure = "die_area_um2"
+max = 4327535

@@ -14,12 +14,8 @@ scheme = "qualified"
 from = ["stat_pair_index[*]_reg", "stat_pair[*]_reg", "stat_next_seq[*]_reg", "stat_file_held_reg", "stat_holdoff_reg"]
 reason = "the counter pair with its own index, the sequence mirror and the status bits are held while stat_req is high, and the ring loads them only on the synchronized request"
 
-# the outline frozen at the derivative's RTL freeze: the die of 2,631.84 x 1,644.30 um
-# (4,327,534.5 um2) in flow/eunice_arq_w128.tcl, which the floorplan stage builds and never grows
-
-[[goal]]
-figure = "die_area_um2"
-max = 4327535
+# the outline frozen at the derivative's RTL freeze (2,631.84 x 1,644.30 um, flow/eunice_arq_w128.tcl) is a goal
+# of the locked limits, which the floorplan stage builds and never grows
 
 # the default block's power goal, since the block's share of the modem's power does not grow with the reach
 
