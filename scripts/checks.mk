@@ -82,6 +82,24 @@ check-final:
 	if [ $$status -ne 0 ]; then echo "check-final: FAIL, logs in $(FINAL_CHECKS)"; exit 1; fi; \
 	echo "check-final: PASS"
 
+# check_final's clock measure on a stage's global route, to judge a tree ahead of detailed routing;
+# the typical corner's slews are read on the slow parasitics, since the estimate has no typical corner
+ESTIMATE_STAGE ?= grt
+ESTIMATE_DIR ?= $(BUILD_DIR)/estimate_$(ESTIMATE_STAGE)
+
+.PHONY: clock-estimate
+clock-estimate:
+	@mkdir -p $(ESTIMATE_DIR)
+	ROUTE_SPEF_DB=$(BUILD_DIR)/$(ESTIMATE_STAGE).odb ROUTE_SPEF_DIR=$(ESTIMATE_DIR) \
+	  $(OPENROAD) scripts/route_spef.tcl > $(ESTIMATE_DIR)/spef.log 2>&1
+	@for mode in $(FINAL_MODES); do \
+	  FINAL_CHECK=clocks FINAL_MODE=$$mode FINAL_DB=$(BUILD_DIR)/$(ESTIMATE_STAGE).odb \
+	    FINAL_SPEF="slow=$(ESTIMATE_DIR)/route_slow.spef typical=$(ESTIMATE_DIR)/route_slow.spef fast=$(ESTIMATE_DIR)/route_fast.spef" \
+	    $(OPENROAD) flow/check_final.tcl > $(ESTIMATE_DIR)/clocks_$$mode.log 2>&1 || \
+	    grep -q "check(s) failed" $(ESTIMATE_DIR)/clocks_$$mode.log || { cat $(ESTIMATE_DIR)/clocks_$$mode.log; exit 1; }; \
+	  grep -E $(FINAL_LINES) $(ESTIMATE_DIR)/clocks_$$mode.log; \
+	done
+
 # a bad input must fail with every line named
 define expect_final_failure
 	@mkdir -p $(FINAL_CHECKS)
