@@ -52,6 +52,15 @@ balance_clock_root clk_core 2.168 sg13g2_buf_16 slow route_core_delay -global_ro
 puts "clock trim: [trim_mean clk_core 0.45 2.178 -global_routing] delays out"
 estimate_parasitics -global_routing
 puts [arrival_summary clk_core]
+
+# where no earlier release sets clk_ring's arrival, it is balanced on this estimate as clk_core is and
+# brought up to the mean of the clock that it follows; its tree spread from 0.35 to 0.62 ns between the
+# tree stage and this route (trial X3)
+if {$clock_ring_follows ne ""} {
+  puts "clock unpadding: [unpad_late_branches clk_ring 0.45 ring_pad -global_routing] buffers out"
+  pad_early_branches clk_ring 0.45 route_ring_pad -global_routing
+  balance_clock_root clk_ring $clock_ring_follows sg13g2_buf_16 slow route_ring_delay -global_routing
+}
 puts [arrival_summary clk_ring]
 
 # the SRAM clocks were hung on the tree at the clock-tree stage; the balancing here can leave one

@@ -302,6 +302,214 @@ proc centre_of {iterms} {
   list [microns [expr {$sum_x / [llength $iterms]}]] [microns [expr {$sum_y / [llength $iterms]}]]
 }
 
+# with region taps a sink reaches only the taps of its own region, and the west and east regions
+# also the channels and the northern band, whose ends open onto them: any other pair is a run across
+# a macro row, which the router takes the long way round (tap 6 of run R23 reached channel B from the
+# northern band through the column gap and collected eight slew-repair buffers)
+proc region_of {regions x y} {
+  set best ""
+  foreach {name x0 y0 x1 y1} $regions {
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return $name }
+    set distance [expr {max($x0 - $x, 0, $x - $x1) + max($y0 - $y, 0, $y - $y1)}]
+    if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $name] }
+  }
+  lindex $best 1
+}
+
+proc regions_joined {a b} {
+  if {$a eq $b} { return 1 }
+  set sides {west east}
+  expr {([lsearch $sides $a] >= 0) != ([lsearch $sides $b] >= 0)}
+}
+
+proc tap_for {taps x y} {
+  if {![info exists ::clock_tap_sinks]} { return [nearest_tap $taps $x $y] }
+  set region [region_of $::clock_regions $x $y]
+  set best ""
+  set index 0
+  foreach tap $taps {
+    lassign $tap tap_net tap_x tap_y tap_region
+    if {[regions_joined $region $tap_region]} {
+      set distance [expr {abs($x - $tap_x) + abs($y - $tap_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $index] }
+    }
+    incr index
+  }
+  if {$best eq ""} { error "no clock tap serves the $region region" }
+  lindex $best 1
+}
+
+# points {x y weight} split across the longer side of their box into parts of equal weight, and
+# a part wider than the span in two again
+proc split_points {points count span} {
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 && max($width, $height) <= $span || [llength $points] < 2} { return [list $points] }
+  set axis [expr {$width >= $height ? 0 : 1}]
+  set sorted [lsort -real -index $axis $points]
+  set cut 0
+  if {$count <= 1} {
+    # a part that is only too wide is cut at its middle
+    set count 2
+    set values [lmap point $sorted { lindex $point $axis }]
+    set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
+    foreach value $values { if {$value < $middle} { incr cut } }
+  } else {
+    set total 0.0
+    foreach point $sorted { set total [expr {$total + [lindex $point 2]}] }
+    set share [expr {$total * ($count / 2) / $count}]
+    set sum 0.0
+    foreach point $sorted {
+      set sum [expr {$sum + [lindex $point 2]}]
+      incr cut
+      if {$sum >= $share} break
+    }
+  }
+  set low [expr {$count / 2}]
+  set cut [expr {min(max($cut, 1), [llength $sorted] - 1)}]
+  concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $low $span] \
+    [split_points [lrange $sorted $cut end] [expr {$count - $low}] $span]
+}
+
+proc path_length {path} {
+  set length 0.0
+  for {set k 1} {$k < [llength $path]} {incr k} {
+    lassign [lindex $path [expr {$k - 1}]] ax ay
+    lassign [lindex $path $k] bx by
+    set length [expr {$length + abs($bx - $ax) + abs($by - $ay)}]
+  }
+  return $length
+}
+
+proc point_along {path walk} {
+  set walked 0.0
+  for {set k 1} {$k < [llength $path]} {incr k} {
+    lassign [lindex $path [expr {$k - 1}]] ax ay
+    lassign [lindex $path $k] bx by
+    set piece [expr {abs($bx - $ax) + abs($by - $ay)}]
+    if {$walked + $piece >= $walk} {
+      set part [expr {$piece > 0 ? ($walk - $walked) / $piece : 0}]
+      return [list [expr {$ax + $part * ($bx - $ax)}] [expr {$ay + $part * ($by - $ay)}]]
+    }
+    set walked [expr {$walked + $piece}]
+  }
+  lindex $path end
+}
+
+# taps in the floorplan's regions; within a region they are joined pair by pair, nearest by route
+# length first, at the point of the route between them where both sides have the same run to their
+# deepest tap, and each region's tree has its own run from the port. One tree over every tap put its
+# root halfway between the west region and the east one, 2,151 um from its deepest tap, and the
+# registers 0.35 ns later than the H-tree's (trial X1).
+proc region_distribution {input from sinks span port keepouts} {
+  set obstacles [clock_route_obstacles]
+  # a clock gate weighs as the groups of eight registers that it will drive
+  set points {}
+  foreach iterm $sinks {
+    set inst [$iterm getInst]
+    set weight 1
+    if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1"} {
+      set loads 0
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] { if {[$load isInputSignal]} { incr loads } }
+      set weight [expr {max(1, ($loads + 7) / 8)}]
+    }
+    lassign [$inst getLocation] x y
+    set x [microns $x]
+    set y [microns $y]
+    dict lappend points [region_of $::clock_regions $x $y] [list $x $y $weight]
+  }
+
+  set tree {}
+  set id 0
+  set roots {}
+  dict for {region members} $points {
+    set weight 0.0
+    foreach point $members { set weight [expr {$weight + [lindex $point 2]}] }
+    set count [expr {max(1, int(round($weight / $::clock_tap_sinks)))}]
+    set nodes {}
+    foreach part [split_points $members $count $::clock_tap_span] {
+      if {![llength $part]} continue
+      set x 0.0
+      set y 0.0
+      set part_weight 0.0
+      foreach point $part {
+        set x [expr {$x + [lindex $point 0] / [llength $part]}]
+        set y [expr {$y + [lindex $point 1] / [llength $part]}]
+        set part_weight [expr {$part_weight + [lindex $point 2]}]
+      }
+      lassign [free_point $x $y $keepouts] x y
+      dict set tree $id [list leaf $x $y 0.0 $region $part_weight]
+      lappend nodes $id
+      incr id
+    }
+
+    set lengths {}
+    while {[llength $nodes] > 1} {
+      set best ""
+      foreach a $nodes {
+        foreach b $nodes {
+          if {$a >= $b} continue
+          if {![dict exists $lengths $a,$b]} {
+            lassign [dict get $tree $a] kind ax ay
+            lassign [dict get $tree $b] kind bx by
+            set path [route_around [list $ax $ay] [list $bx $by] $obstacles]
+            dict set lengths $a,$b [list [path_length $path] $path]
+          }
+          set length [lindex [dict get $lengths $a,$b] 0]
+          if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $a $b] }
+        }
+      }
+      lassign $best length a b
+      set path [lindex [dict get $lengths $a,$b] 1]
+      set depth_a [lindex [dict get $tree $a] 3]
+      set depth_b [lindex [dict get $tree $b] 3]
+      set walk [expr {min($length, max(0.0, ($length + $depth_b - $depth_a) / 2.0))}]
+      lassign [free_point {*}[point_along $path $walk] $keepouts] x y
+      set depth [expr {max($depth_a + $walk, $depth_b + $length - $walk)}]
+      dict set tree $id [list node $x $y $depth $a $b]
+      set nodes [concat [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $nodes $a] $b] $id]
+      incr id
+    }
+    lappend roots [lindex $nodes 0]
+  }
+
+  # each region's run from its own driver at the port buffer
+  set taps {}
+  set side 0
+  foreach root $roots {
+    lassign [dict get $tree $root] kind x y depth
+    set length [path_length [route_around $from [list $x $y] $obstacles]]
+    puts [format "clock region %s: %.0f um from the port to its tree, %.0f um to its deepest tap" $side $length $depth]
+    set start [clock_buffer sg13g2_buf_16 ${port}_region_${side}_driver {*}$from $input]
+    set net [clock_run $start $from [list $x $y] $span ${port}_region_$side $keepouts]
+    lappend taps {*}[region_branches $tree $root $net $span ${port}_tree_$side $keepouts]
+    incr side
+  }
+  return $taps
+}
+
+proc region_branches {tree id input span prefix keepouts} {
+  set entry [dict get $tree $id]
+  lassign $entry kind x y depth
+  if {$kind eq "leaf"} {
+    lassign $entry kind x y depth region count
+    puts [format "clock tap %s at (%.0f %.0f) in %s, weight %.0f" $prefix $x $y $region $count]
+    return [list [list [clock_buffer sg13g2_buf_16 $prefix $x $y $input] $x $y $region]]
+  }
+  set taps {}
+  set side 0
+  foreach child [lrange $entry 4 5] {
+    lassign [dict get $tree $child] child_kind child_x child_y
+    set start [clock_buffer sg13g2_buf_16 ${prefix}_${side}_driver $x $y $input]
+    set branch [clock_run $start [list $x $y] [list $child_x $child_y] $span ${prefix}_${side} $keepouts]
+    lappend taps {*}[region_branches $tree $child $branch $span ${prefix}_${side} $keepouts]
+    incr side
+  }
+  return $taps
+}
+
 proc nearest_tap {taps x y} {
   set best ""
   set index 0
@@ -332,9 +540,14 @@ proc build_clock_distribution {port levels span trunk_span} {
   set port_x [expr {[microns [$pin xMax]] + 5.0}]
   set port_y [microns [$pin yMin]]
   set net [clock_buffer sg13g2_buf_16 ${port}_port_buffer $port_x $port_y $root]
-  set centre [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
-  set net [clock_run $net [list $port_x $port_y] [free_point {*}$centre $keepouts] $trunk_span ${port}_trunk $keepouts]
-  set taps [htree_level $net $box 0 $levels $span ${port}_htree $keepouts]
+  if {[info exists ::clock_tap_sinks]} {
+    set ::clock_regions [floorplan_regions $::bank_master]
+    set taps [region_distribution $net [list $port_x $port_y] $sinks $span $port $keepouts]
+  } else {
+    set centre [list [expr {([lindex $box 0] + [lindex $box 2]) / 2.0}] [expr {([lindex $box 1] + [lindex $box 3]) / 2.0}]]
+    set net [clock_run $net [list $port_x $port_y] [free_point {*}$centre $keepouts] $trunk_span ${port}_trunk $keepouts]
+    set taps [htree_level $net $box 0 $levels $span ${port}_htree $keepouts]
+  }
 
   # a clock gate whose registers lie in several regions gets a copy in each further region, so
   # that every gated tree stays local; the copies share the enable nets
@@ -346,7 +559,7 @@ proc build_clock_distribution {port levels span trunk_span} {
     foreach load [[[$gate findITerm GCLK] getNet] getITerms] {
       if {![$load isInputSignal]} continue
       lassign [[$load getInst] getLocation] x y
-      dict lappend parts [nearest_tap $taps [microns $x] [microns $y]] $load
+      dict lappend parts [tap_for $taps [microns $x] [microns $y]] $load
     }
     if {[dict size $parts] < 2} continue
     set largest ""
@@ -469,7 +682,7 @@ proc build_clock_distribution {port levels span trunk_span} {
     lassign [[$iterm getInst] getLocation] x y
     set x [microns $x]
     set y [microns $y]
-    set best [list 0 [nearest_tap $taps $x $y]]
+    set best [list 0 [tap_for $taps $x $y]]
     set kind [expr {[[[$iterm getInst] getMaster] getName] eq "sg13g2_slgcp_1" ? "gates" : "registers"}]
     dict lappend groups [lindex $best 1] $kind $iterm
   }

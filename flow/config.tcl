@@ -79,6 +79,15 @@ set macro_m5_width 1.0
 set macro_m5_pitch 20.0
 set macro_m5_offset 5.0
 
+# setup margin of the timing repairs in the clock-tree, global-route and ECO stages, in ns
+set setup_margin 0.05
+
+# clock tree
+# clk_ring's mean register arrival at the clock-tree stage in ns, or else the clock whose mean it
+# follows on the global route
+set clock_ring_reference 2.235
+set clock_ring_follows ""
+
 # placement
 set place_density 0.50
 set signal_layers Metal2-Metal5

@@ -217,7 +217,7 @@ estimate_parasitics -placement
 # came 0.095 ns after release 2.1's (trial T9), and at 2.200 ns with tighter balancing its mean
 # arrival came 0.059 ns early (trial T10). clk_ring following clk_core's insertion delay also keeps the crossing paths of the
 # shift mode, which clocks both from one tester edge, from failing hold.
-balance_clock_root clk_ring 2.235 sg13g2_buf_16 slow ring_delay
+if {$clock_ring_follows eq ""} { balance_clock_root clk_ring $clock_ring_reference sg13g2_buf_16 slow ring_delay }
 detailed_placement
 estimate_parasitics -placement
 report_sram_clocks $reports/sram_clocks.rpt {slow fast}
@@ -228,7 +228,7 @@ puts [arrival_summary clk_ring]
 
 # setup, then the scan hops' hold in shift, then functional hold, which keeps the setup slack of its own mode
 hold_clock_nets
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_scan_hold scan_hold_cts 0.03 -placement
 estimate_parasitics -placement
 repair_timing -hold -hold_margin 0.03

@@ -144,6 +144,74 @@ proc buffer_electrical_drivers {file prefix} {
   return $inserted
 }
 
+# arrival of the rising edge at the slow corner, midway between early and late, as check_final reads it
+proc sram_check_arrival {pin} {
+  sta::worst_slack_cmd max
+  dict for {clock corners} [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise] {
+    if {[dict exists $corners slow]} { return [expr {[dict get $corners slow] * 1e9}] }
+  }
+  error "no clock arrives at $pin"
+}
+
+proc sram_clock_offset {macro registers} {
+  set sum 0.0
+  foreach register $registers { set sum [expr {$sum + [sram_check_arrival "[$register getName]/CLK"]}] }
+  expr {[sram_check_arrival "[$macro getName]/A_CLK"] - $sum / [llength $registers]}
+}
+
+# each SRAM clock brought within a window of its read-data registers' mean on the extracted wires,
+# by sg13g2_buf_2 delays ahead of its own buffer; the routing stages move the two apart by up to
+# 0.17 ns where the macro and its registers hang on different branches (run R23, banks 2 and 6)
+proc set_sram_clock_delays {prefix window} {
+  set block [ord::get_db_block]
+  set chain_master [[ord::get_db] findMaster sg13g2_buf_2]
+  set changed 0
+  foreach macro [macro_instances] {
+    set registers [read_registers $macro]
+    if {![llength $registers]} { error "no read-data register found for [$macro getName]" }
+    set buffer [[[[$macro findITerm A_CLK] getNet] getFirstOutput] getInst]
+    set start [sram_clock_offset $macro $registers]
+    set offset $start
+    set added 0
+    set removed 0
+    while {$offset < -$window && $added < 8} {
+      set input [$buffer findITerm A]
+      set source [$input getNet]
+      set cell [odb::dbInst_create $block $chain_master ${prefix}_$changed]
+      set net [odb::dbNet_create $block ${prefix}_net_$changed]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect $source
+      $input disconnect
+      $input connect $net
+      [$cell findITerm X] connect $net
+      $cell setLocation {*}[$buffer getLocation]
+      $cell setPlacementStatus PLACED
+      incr changed
+      incr added
+      set offset [sram_clock_offset $macro $registers]
+    }
+    # a late SRAM clock sheds delays of the chain ahead of its buffer
+    while {$offset > $window} {
+      set input [$buffer findITerm A]
+      set driver [[$input getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ne "sg13g2_buf_2"} break
+      set delay [$driver getInst]
+      set upstream [[$delay findITerm A] getNet]
+      set between [$input getNet]
+      if {[llength [$between getITerms]] != 2} break
+      $input disconnect
+      odb::dbInst_destroy $delay
+      odb::dbNet_destroy $between
+      $input connect $upstream
+      incr changed
+      incr removed
+      set offset [sram_clock_offset $macro $registers]
+    }
+    puts [format "sram clock %s: %.3f -> %.3f ns against its registers, %d delays added, %d removed" [$macro getName] $start $offset $added $removed]
+  }
+  return $changed
+}
+
 if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
   read_db $source_db
   extract_corners $reports/before.spef
@@ -224,6 +292,9 @@ global_route -start_incremental
 # between 0.15 and 0.16 ns (run R10: clock_local_6_1_0/A at 0.154 ns); the new cells are placed with
 # the others below
 repair_clock_net_slew 0.145 clock_slew_$::env(ECO_REPORTS) "" 1 0
+if {[info exists sram_clock_window]} {
+  puts "sram clocks: [set_sram_clock_delays sram_clock_$::env(ECO_REPORTS) $sram_clock_window] delays changed"
+}
 hold_clock_nets
 # repair_design skips nets held constant by case analysis, so the scan-enable tree is repaired with it free
 unset_case_analysis [get_ports scan_en]
@@ -248,7 +319,7 @@ set_case_analysis 0 [get_ports scan_en]
 # sizing only: a resized cell keeps its pins on the extracted wires, whereas a pin swap or a new
 # buffer leaves a load pin or net that the resizer times with no wire (in run R3 the second round
 # read +0.053 ns after three pin swaps and one resize, and its extracted result -0.267 ns)
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -sequence sizeup
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup
 upsize_electrical_drivers $reports/electrical_drivers.rpt
 buffer_electrical_drivers $reports/electrical_buffers.rpt $::env(ECO_REPORTS)
 # the prefix names the round, since a second round would create cells of the first one's names

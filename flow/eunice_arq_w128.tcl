@@ -23,3 +23,26 @@ set place_density 0.60
 # the macro rows leave only the west region and the corridor to vertical routes, and the channels to
 # the detours that lead there, so the router keeps less of Metal2 and Metal3 in reserve
 set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4-Metal5 0.05}
+
+# clock taps in the floorplan's regions, so that no tap or local tree crosses a macro row: one for
+# about 150 registers or clock gates' groups of eight, and none spread over more than 600 um
+set clock_tap_sinks 150
+set clock_tap_span 600
+
+# no earlier release sets the arrival at this block's ports, and the shift mode clocks both domains
+# from one tester edge, so clk_ring follows clk_core's own tree on the global route
+set clock_ring_follows clk_core
+
+# the ECO rounds bring each SRAM clock within 0.10 ns of its read-data registers on the extracted
+# wires, so that the next extraction keeps it inside the 0.256 ns limit
+set sram_clock_window 0.10
+
+# timing reads the standard cells as sign-off does, from the platform's library: the kit's newer
+# one gives 412 input pins a capacitance range, whose upper end loads every late path (run R23's
+# final database read +0.045 ns of setup slack against sign-off's +0.216 ns). Synthesis keeps the kit's.
+set timing_lib(slow) $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set timing_lib(typical) $platform/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+set timing_lib(fast) $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
+# with the flow reading as sign-off does, the repairs keep sign-off's +0.10 ns setup target
+set setup_margin 0.10

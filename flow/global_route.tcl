@@ -30,7 +30,7 @@ report_summary $reports/routed.rpt {slow fast}
 # repair at global-route parasitics: electrical rules and setup
 hold_clock_nets
 repair_design
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # the scan hops' delay cells are added inside an incremental route, which the hold repair
 # otherwise meets with unrouted nets and crashes on (signal 11 in GlobalRouter::addDirtyNet)
@@ -57,7 +57,7 @@ estimate_parasitics -global_routing
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 # setup repair splits loads up to a fanout of 32
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental

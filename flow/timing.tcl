@@ -3,12 +3,12 @@ set cell_lib(fast) $kit/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 # the standard cells and the macros of this design at each corner
 proc read_views {corners} {
-  global cell_lib macro_libs
+  global cell_lib macro_libs timing_lib
   set used {}
   foreach inst [macro_instances] { lappend used [[$inst getMaster] getName] }
   define_corners {*}$corners
   foreach corner $corners {
-    read_liberty -corner $corner $cell_lib($corner)
+    read_liberty -corner $corner [expr {[info exists timing_lib($corner)] ? $timing_lib($corner) : $cell_lib($corner)}]
     foreach lib $macro_libs($corner) {
       foreach name [lsort -unique $used] {
         if {[string match "*/${name}_*" $lib]} { read_liberty -corner $corner $lib }
