@@ -174,22 +174,44 @@ proc set_sram_clock_delays {prefix window} {
     set offset $start
     set added 0
     set removed 0
-    while {$offset < -$window && $added < 8} {
-      set input [$buffer findITerm A]
-      set source [$input getNet]
-      set cell [odb::dbInst_create $block $chain_master ${prefix}_$changed]
-      set net [odb::dbNet_create $block ${prefix}_net_$changed]
-      $net setSigType CLOCK
-      [$cell findITerm A] connect $source
-      $input disconnect
-      $input connect $net
-      [$cell findITerm X] connect $net
-      $cell setLocation {*}[$buffer getLocation]
-      $cell setPlacementStatus PLACED
-      incr changed
-      incr added
-      set offset [sram_clock_offset $macro $registers]
+    set moved 0
+
+    # a late SRAM clock first moves its chain to the tree net within 300 um whose arrival brings it
+    # nearest its registers (trial X4: bank 7 at +0.447 ns on the global route)
+    if {$offset > $window} {
+      set head [$buffer findITerm A]
+      while {1} {
+        set driver [[$head getNet] getFirstOutput]
+        if {$driver eq "NULL" || [llength [[$head getNet] getITerms]] != 2 || \
+            ![regexp {sram_clock|route_sram_delay} [[$driver getInst] getName]]} break
+        set head [[$driver getInst] findITerm A]
+      }
+      set feed [$head getNet]
+      set feed_driver [$feed getFirstOutput]
+      set pin [sram_check_arrival "[$macro getName]/A_CLK"]
+      set through [expr {$pin - [sram_check_arrival "[[$feed_driver getInst] getName]/[[$feed_driver getMTerm] getName]"]}]
+      set target [expr {$pin - $offset}]
+      set box [[$macro findITerm A_CLK] getBBox]
+      set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set best [list [expr {abs($offset)}] $feed]
+      foreach net [ungated_clock_nets [[[$block findBTerm clk_core] getNet] getName]] {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || $net eq $feed || [llength [$net getITerms]] > 8 || [string match sram_clock_* [$net getName]]} continue
+        lassign [[$driver getInst] getLocation] x y
+        if {[microns [expr {abs($x - $pin_x) + abs($y - $pin_y)}]] > 300} continue
+        set error [expr {abs([sram_check_arrival "[[$driver getInst] getName]/[[$driver getMTerm] getName]"] + $through - $target)}]
+        if {$error < [lindex $best 0]} { set best [list $error $net] }
+      }
+      if {[lindex $best 1] ne $feed} {
+        $head disconnect
+        $head connect [lindex $best 1]
+        incr changed
+        incr moved
+        set offset [sram_clock_offset $macro $registers]
+      }
     }
+
     # a late SRAM clock sheds delays of the chain ahead of its buffer
     while {$offset > $window} {
       set input [$buffer findITerm A]
@@ -207,7 +229,33 @@ proc set_sram_clock_delays {prefix window} {
       incr removed
       set offset [sram_clock_offset $macro $registers]
     }
-    puts [format "sram clock %s: %.3f -> %.3f ns against its registers, %d delays added, %d removed" [$macro getName] $start $offset $added $removed]
+
+    # an early one gets delays, unless the last would leave it further off on the late side
+    while {$offset < -$window && $added < 8} {
+      set input [$buffer findITerm A]
+      set source [$input getNet]
+      set cell [odb::dbInst_create $block $chain_master ${prefix}_$changed]
+      set net [odb::dbNet_create $block ${prefix}_net_$changed]
+      $net setSigType CLOCK
+      [$cell findITerm A] connect $source
+      $input disconnect
+      $input connect $net
+      [$cell findITerm X] connect $net
+      $cell setLocation {*}[$buffer getLocation]
+      $cell setPlacementStatus PLACED
+      set next [sram_clock_offset $macro $registers]
+      if {$next > $window && $next > -$offset} {
+        $input disconnect
+        odb::dbInst_destroy $cell
+        odb::dbNet_destroy $net
+        $input connect $source
+        break
+      }
+      set offset $next
+      incr changed
+      incr added
+    }
+    puts [format "sram clock %s: %.3f -> %.3f ns against its registers, %d moved, %d delays added, %d removed" [$macro getName] $start $offset $moved $added $removed]
   }
   return $changed
 }
