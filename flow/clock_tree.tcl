@@ -347,27 +347,20 @@ proc split_points {points count span} {
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   if {$count <= 1 && max($width, $height) <= $span || [llength $points] < 2} { return [list $points] }
+  set count [expr {max($count, 2)}]
   set axis [expr {$width >= $height ? 0 : 1}]
   set sorted [lsort -real -index $axis $points]
-  set cut 0
-  if {$count <= 1} {
-    # a part that is only too wide is cut at its middle
-    set count 2
-    set values [lmap point $sorted { lindex $point $axis }]
-    set middle [expr {([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2.0}]
-    foreach value $values { if {$value < $middle} { incr cut } }
-  } else {
-    set total 0.0
-    foreach point $sorted { set total [expr {$total + [lindex $point 2]}] }
-    set share [expr {$total * ($count / 2) / $count}]
-    set sum 0.0
-    foreach point $sorted {
-      set sum [expr {$sum + [lindex $point 2]}]
-      incr cut
-      if {$sum >= $share} break
-    }
-  }
+  set total 0.0
+  foreach point $sorted { set total [expr {$total + [lindex $point 2]}] }
   set low [expr {$count / 2}]
+  set share [expr {$total * $low / $count}]
+  set cut 0
+  set sum 0.0
+  foreach point $sorted {
+    set sum [expr {$sum + [lindex $point 2]}]
+    incr cut
+    if {$sum >= $share} break
+  }
   set cut [expr {min(max($cut, 1), [llength $sorted] - 1)}]
   concat [split_points [lrange $sorted 0 [expr {$cut - 1}]] $low $span] \
     [split_points [lrange $sorted $cut end] [expr {$count - $low}] $span]

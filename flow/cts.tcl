@@ -81,6 +81,35 @@ foreach net [concat $local_nets [gated_nets [list [[$block findBTerm clk_core] g
 puts "clock local trees: $index nets, $local_buffers buffers"
 detailed_placement
 
+# with region taps, a lockup latch on clk_ring stands beside the flop that launches into it, inside the
+# ring's tree: one left beside its clk_core successor in channel B took its branch round row 3 and
+# collected six slew-repair buffers in series (trial X6)
+if {[info exists clock_tap_sinks]} {
+  set ring_root [[$block findBTerm clk_ring] getNet]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_lockup_* [$inst getName]]} continue
+    set gate [$inst findITerm GATE_N]
+    if {$gate eq "NULL"} { set gate [$inst findITerm GATE] }
+    if {$gate eq "NULL"} continue
+    # the latch's clock, up through clock gates to its port
+    set net [$gate getNet]
+    while {$net ne "NULL" && $net ne $ring_root && [$net getFirstOutput] ne "NULL"} {
+      set driver [[$net getFirstOutput] getInst]
+      set input [$driver findITerm [expr {[[$driver getMaster] getName] eq "sg13g2_slgcp_1" ? "CLK" : "A"}]]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    if {$net ne $ring_root} continue
+    set launch [[[$inst findITerm D] getNet] getFirstOutput]
+    if {$launch eq "NULL"} continue
+    $inst setLocation {*}[[$launch getInst] getLocation]
+    incr moved
+  }
+  detailed_placement
+  puts "clock: $moved clk_ring lockup latches beside their launching flops"
+}
+
 # clk_ring spans a corner of the core, so the tree builder serves it
 set ring_nets [list [[$block findBTerm clk_ring] getNet]]
 set ring_nets [concat $ring_nets [gated_nets $ring_nets]]

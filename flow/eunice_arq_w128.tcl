@@ -25,9 +25,9 @@ set place_density 0.60
 set route_adjustments {Metal2 0.30 Metal3 0.30 Metal4-Metal5 0.05}
 
 # clock taps in the floorplan's regions, so that no tap or local tree crosses a macro row: one for
-# about 150 registers or clock gates' groups of eight, and none spread over more than 600 um
-set clock_tap_sinks 150
-set clock_tap_span 600
+# about 300 registers or clock gates' groups of eight, and none spread over more than 700 um
+set clock_tap_sinks 300
+set clock_tap_span 700
 
 # no earlier release sets the arrival at this block's ports, and the shift mode clocks both domains
 # from one tester edge, so clk_ring follows clk_core's own tree on the global route

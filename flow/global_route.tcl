@@ -74,6 +74,15 @@ foreach pass {1 2} {
   global_route -end_incremental -congestion_report_file $reports/congestion_clock_$pass.rpt
 }
 
+# where the level balances clk_ring on the global route, both trees are balanced again after these
+# repairs, which put up to six buffers in series on one branch of clk_ring (trial X6)
+if {$clock_ring_follows ne ""} {
+  pad_early_branches clk_core 0.45 grt_pad -global_routing
+  pad_early_branches clk_ring 0.45 grt_ring_pad -global_routing
+  puts [arrival_summary clk_core]
+  puts [arrival_summary clk_ring]
+}
+
 foreach net [$block getNets] { $net setDoNotTouch 0 }
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
 
