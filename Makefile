@@ -162,10 +162,21 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.hash
 # repair on extracted parasitics of the routed block, then an incremental route of the changed nets
 eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.png
 $(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl flow/netlist_diff.tcl flow/clock_tree.tcl $(LATE) $(COMMON) $(SDC)
+# the derivative takes four rounds: on run R25's layout the second round's clock-slew split left two
+# hold endpoints at -0.017 ns at the fast corner, which a third round repaired, and its setup slack went
+# from +0.045 to +0.082 and then +0.103 ns in the third and fourth (trials E3 and E4)
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
 	$(call stage,eco_first,ECO_FROM=route.odb ECO_TO=eco_first.odb ECO_REPORTS=eco_first $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD_DIR)/eco_first/summary.rpt
+ifeq ($(LEVEL),eunice_arq)
 	$(call stage,eco,ECO_FROM=eco_first.odb ECO_TO=eco.odb ECO_REPORTS=eco $(OPENROAD) flow/eco.tcl)
+else
+	$(call stage,eco_second,ECO_FROM=eco_first.odb ECO_TO=eco_second.odb ECO_REPORTS=eco_second $(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/eco_second/summary.rpt
+	$(call stage,eco_third,ECO_FROM=eco_second.odb ECO_TO=eco_third.odb ECO_REPORTS=eco_third $(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/eco_third/summary.rpt
+	$(call stage,eco,ECO_FROM=eco_third.odb ECO_TO=eco.odb ECO_REPORTS=eco $(OPENROAD) flow/eco.tcl)
+endif
 	@cat $(BUILD_DIR)/eco/summary.rpt
 
 # both clock trees moved at their root to release 2.1's arrival, then an incremental route of the changed nets
