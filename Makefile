@@ -162,9 +162,11 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.hash
 # repair on extracted parasitics of the routed block, then an incremental route of the changed nets
 eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.png
 $(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl flow/netlist_diff.tcl flow/clock_tree.tcl $(LATE) $(COMMON) $(SDC)
-# the derivative takes four rounds: on run R25's layout the second round's clock-slew split left two
-# hold endpoints at -0.017 ns at the fast corner, which a third round repaired, and its setup slack went
-# from +0.045 to +0.082 and then +0.103 ns in the third and fourth (trials E3 and E4)
+# the derivative takes seven rounds, in the order of trials E3 to E8 on run R25's layout: the third
+# functional round repaired two hold endpoints that the second left at -0.017 ns (fast), the shift round
+# the shift mode's crossing paths, which the functional rounds do not time (20 endpoints at up to
+# -0.019 ns), and the balancing round clk_core's registers, which spread from 1.704 to 2.504 ns on the
+# extracted wires against 1.970 to 2.457 ns on the global route; a functional round follows each
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
 	$(call stage,eco_first,ECO_FROM=route.odb ECO_TO=eco_first.odb ECO_REPORTS=eco_first $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD_DIR)/eco_first/summary.rpt
@@ -175,7 +177,13 @@ else
 	@cat $(BUILD_DIR)/eco_second/summary.rpt
 	$(call stage,eco_third,ECO_FROM=eco_second.odb ECO_TO=eco_third.odb ECO_REPORTS=eco_third $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD_DIR)/eco_third/summary.rpt
-	$(call stage,eco,ECO_FROM=eco_third.odb ECO_TO=eco.odb ECO_REPORTS=eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_shift,ECO_MODE=shift ECO_FROM=eco_third.odb ECO_TO=eco_shift.odb ECO_REPORTS=eco_shift $(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/eco_shift/summary.rpt
+	$(call stage,eco_fourth,ECO_FROM=eco_shift.odb ECO_TO=eco_fourth.odb ECO_REPORTS=eco_fourth $(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/eco_fourth/summary.rpt
+	$(call stage,eco_balance,ECO_MODE=balance ECO_FROM=eco_fourth.odb ECO_TO=eco_balance.odb ECO_REPORTS=eco_balance $(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/eco_balance/summary.rpt
+	$(call stage,eco,ECO_FROM=eco_balance.odb ECO_TO=eco.odb ECO_REPORTS=eco $(OPENROAD) flow/eco.tcl)
 endif
 	@cat $(BUILD_DIR)/eco/summary.rpt
 

@@ -816,7 +816,8 @@ proc pad_early_branches {clock spread prefix {estimate -placement}} {
   set step 0.15
   set total 0
   for {set pass 0} {$pass < 8} {incr pass} {
-    estimate_parasitics $estimate
+    # with no estimate the extracted parasitics stand, and the caller places the new cells
+    if {$estimate ne ""} { estimate_parasitics $estimate }
     set arrivals [tree_arrivals $clock]
     # on the global route, the new buffers' nets are routed in an incremental route of each pass
     if {$estimate eq "-global_routing"} { global_route -start_incremental }
@@ -884,7 +885,7 @@ proc pad_early_branches {clock spread prefix {estimate -placement}} {
       }
     }
     puts [format "clock padding %s pass %d: latest %.3f ns, floor %.3f ns, %d drivers delayed, %d buffers so far" $clock $pass $latest $floor $padded $total]
-    if {$padded} { detailed_placement }
+    if {$padded && $estimate ne ""} { detailed_placement }
     if {$estimate eq "-global_routing"} { global_route -end_incremental }
     if {!$padded} break
   }

@@ -274,6 +274,19 @@ set block [ord::get_db_block]
 read_views {slow fast}
 set ::clock_tree_built 1
 read_constraints $sdc_func
+# a shift round times the shift mode alone: the functional exceptions between the clocks and from the
+# resets come off before shift.sdc is read
+set shift_round [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"}]
+set balance_round [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "balance"}]
+if {$shift_round} {
+  foreach {from to} {clk_core clk_ring clk_ring clk_core} {
+    unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
+    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
+  }
+  unset_path_exceptions -setup -from [get_ports {rst_core_n rst_ring_n}]
+  unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ring_n}]
+  read_constraints constraints/shift.sdc 0
+}
 # the gate pins over an antenna limit in a check_antennas report, by net
 proc antenna_pins {report} {
   set pins {}
@@ -336,43 +349,55 @@ set before_figures [report_state before]
 remove_fillers
 set before [netlist_state]
 global_route -start_incremental
-# clock pins on the extracted wires, 5 ps inside the limit: the global route's estimate leaves a few
-# between 0.15 and 0.16 ns (run R10: clock_local_6_1_0/A at 0.154 ns); the new cells are placed with
-# the others below
-repair_clock_net_slew 0.145 clock_slew_$::env(ECO_REPORTS) "" 1 0
-if {[info exists sram_clock_window]} {
-  puts "sram clocks: [set_sram_clock_delays sram_clock_$::env(ECO_REPORTS) $sram_clock_window] delays changed"
-}
-hold_clock_nets
-# repair_design skips nets held constant by case analysis, so the scan-enable tree is repaired with it free
-unset_case_analysis [get_ports scan_en]
-# antenna diodes count as loads here but not in sign-off, and Liberty's fanout limit of 8 binds the
-# repair whatever the SDC says; buffering such a net after routing put sg13g2_buf_2 cells on long
-# wires (trial T3's second round -0.033 -> -1.217 ns, run R4's +0.082 -> -0.262 ns), so nets with
-# diodes are held for this repair
-set diode_nets {}
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net isDoNotTouch]} continue
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
-      lappend diode_nets $net
-      $net setDoNotTouch 1
-      break
+if {$balance_round} {
+  # early branches wait behind pads on the extracted wires, since the global route read some runs
+  # round the macros later than their extraction (run R25: clk_core 1.970 to 2.457 ns on the global
+  # route and 1.704 to 2.504 ns extracted)
+  set ::clock_tree_built 1
+  puts "clock pads: [pad_early_branches clk_core 0.45 eco_pad_$::env(ECO_REPORTS) {}] clk_core, [pad_early_branches clk_ring 0.45 eco_ring_pad_$::env(ECO_REPORTS) {}] clk_ring"
+} elseif {$shift_round} {
+  # shift's crossing paths between the trees, which the functional rounds leave untimed, with delay
+  # cells on the endpoints' own short nets (run R25: 20 endpoints at up to -0.019 ns, fast)
+  repair_endpoint_hold shift_hold_$::env(ECO_REPORTS) 0.03 ""
+} else {
+  # clock pins on the extracted wires, 5 ps inside the limit: the global route's estimate leaves a few
+  # between 0.15 and 0.16 ns (run R10: clock_local_6_1_0/A at 0.154 ns); the new cells are placed with
+  # the others below
+  repair_clock_net_slew 0.145 clock_slew_$::env(ECO_REPORTS) "" 1 0
+  if {[info exists sram_clock_window]} {
+    puts "sram clocks: [set_sram_clock_delays sram_clock_$::env(ECO_REPORTS) $sram_clock_window] delays changed"
+  }
+  hold_clock_nets
+  # repair_design skips nets held constant by case analysis, so the scan-enable tree is repaired with it free
+  unset_case_analysis [get_ports scan_en]
+  # antenna diodes count as loads here but not in sign-off, and Liberty's fanout limit of 8 binds the
+  # repair whatever the SDC says; buffering such a net after routing put sg13g2_buf_2 cells on long
+  # wires (trial T3's second round -0.033 -> -1.217 ns, run R4's +0.082 -> -0.262 ns), so nets with
+  # diodes are held for this repair
+  set diode_nets {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} continue
+    foreach iterm [$net getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sg13g2_antennanp"} {
+        lappend diode_nets $net
+        $net setDoNotTouch 1
+        break
+      }
     }
   }
+  repair_design -slew_margin 20 -cap_margin 20
+  foreach net $diode_nets { $net setDoNotTouch 0 }
+  set_case_analysis 0 [get_ports scan_en]
+  # sizing only: a resized cell keeps its pins on the extracted wires, whereas a pin swap or a new
+  # buffer leaves a load pin or net that the resizer times with no wire (in run R3 the second round
+  # read +0.053 ns after three pin swaps and one resize, and its extracted result -0.267 ns)
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup
+  upsize_electrical_drivers $reports/electrical_drivers.rpt
+  buffer_electrical_drivers $reports/electrical_buffers.rpt $::env(ECO_REPORTS)
+  # the prefix names the round, since a second round would create cells of the first one's names
+  repair_scan_hold scan_hold_$::env(ECO_REPORTS) 0.03 ""
+  repair_timing -hold -hold_margin 0.03
 }
-repair_design -slew_margin 20 -cap_margin 20
-foreach net $diode_nets { $net setDoNotTouch 0 }
-set_case_analysis 0 [get_ports scan_en]
-# sizing only: a resized cell keeps its pins on the extracted wires, whereas a pin swap or a new
-# buffer leaves a load pin or net that the resizer times with no wire (in run R3 the second round
-# read +0.053 ns after three pin swaps and one resize, and its extracted result -0.267 ns)
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -sequence sizeup
-upsize_electrical_drivers $reports/electrical_drivers.rpt
-buffer_electrical_drivers $reports/electrical_buffers.rpt $::env(ECO_REPORTS)
-# the prefix names the round, since a second round would create cells of the first one's names
-repair_scan_hold scan_hold_$::env(ECO_REPORTS) 0.03 ""
-repair_timing -hold -hold_margin 0.03
 
 # only new and resized cells move; the rest stay where they were routed
 set movable {}
