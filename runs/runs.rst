@@ -843,6 +843,136 @@ Runs used 8 threads unless the record says otherwise.
      - as R23
      - as R23
      - as R23
+   * - X1
+     - b9e2987 with region taps joined into one tree (not kept)
+     - 128
+     - ``grt``; clock tree 0.37 ns later than R23's on the global route
+     - +0.017 at the end of ``grt``
+     - 0.000
+     - -0.053 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - X3
+     - b9e2987 with a run from the port for each region's tree; the platform's library and a 0.10 ns margin
+     - 128
+     - ``grt``; ``clk_core`` 1.931 to 2.473 ns, ``clk_ring`` 2.247 to 3.073 ns (``make clock-estimate``)
+     - +0.101 at the end of ``grt``
+     - 0.000
+     - -0.049 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - X4
+     - X3 with middle cuts of wide tap parts (not kept)
+     - 128
+     - ``grt``; ``clk_core`` to 2.552 ns, bank 7's SRAM clock at 2.761 ns
+     - +0.090 at the end of ``grt``
+     - 0.000
+     - -0.049 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - X5
+     - X4 with taps of 150 units and 600 um (not kept)
+     - 128
+     - ``cts``; stopped, the tree 0.20 ns later than X3's
+     - not read
+     - not read
+     - not read
+     - not run
+     - not run
+     - not recorded
+   * - X6
+     - X3 with ``clk_ring`` balanced on the global route
+     - 128
+     - ``grt``; ``clk_ring`` 2.172 to 2.855 ns
+     - +0.086 at the end of ``grt``
+     - 0.000
+     - -0.015 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - X7
+     - X6 with both trees balanced again in ``grt``
+     - 128
+     - ``grt``; ``clk_ring`` 2.336 to 2.857 ns
+     - +0.102 at the end of ``grt``
+     - 0.000
+     - +0.015 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - X8
+     - X7 with ``clk_ring``'s lockup latch beside its launching flop (the flow of commit 241ad30)
+     - 128
+     - ``grt``; ``clk_core`` 1.970 to 2.457 ns, ``clk_ring`` 2.026 to 2.390 ns
+     - +0.095 at the end of ``grt``
+     - 0.000
+     - +0.015 (fast)
+     - 0
+     - not run
+     - not recorded
+   * - R25
+     - 241ad30, derivative
+     - 128
+     - record run (``make LEVEL=eunice_arq_w128 signoff SIGNOFF_ARGS=--record``) from a clean clone, 2 h 15 min: SIGNOFF FAIL on slack (hold -0.019 ns, fast, 2 endpoints in ``func`` and 20 in ``shift``); ``make signoff`` FAIL on ``check-final`` (``clk_core`` skew 0.799 ns, two clock pins at 0.171 ns), every other own check and bad input passed; power 29.92 mW
+     - +0.045 sign-off and flow; +0.095 at the end of ``grt``
+     - 0.000
+     - -0.019 sign-off (fast, ``shift``)
+     - 0
+     - 0 (sign-off DRC and LVS passed)
+     - 1,200,307
+   * - R26
+     - 241ad30, default block
+     - 96
+     - ``make final`` from a clean clone (62 minutes, beside run R25), byte-identical to R18's databases from ``synth.v`` to ``final.odb`` (``final.def`` and ``final.v`` too; the GDS differs in its BGNLIB record and 272 BGNSTR date records alone)
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+   * - E3
+     - R25's ``eco.odb``, a third ECO round
+     - 128
+     - ECO round: hold repaired (-0.017 to +0.024 ns, fast), setup +0.045 to +0.082 ns
+     - +0.082
+     - 0.000
+     - +0.024 (fast)
+     - 0
+     - 0 markers
+     - not recorded
+   * - E4
+     - E3's database, a fourth ECO round
+     - 128
+     - ECO round: setup +0.082 to +0.103 ns
+     - +0.103
+     - 0.000
+     - +0.032 (fast)
+     - 0
+     - 0 markers
+     - not recorded
+   * - E5, E6
+     - E3's database, a shift-mode ECO round and a functional round
+     - 128
+     - ECO rounds: shift hold -0.019 ns at 18 endpoints to +0.030 ns with 188 delay cells, then setup +0.103 ns
+     - +0.103
+     - 0.000
+     - +0.032 (fast)
+     - 0
+     - 0 markers
+     - not recorded
+   * - E7, E8
+     - E6's database, a balancing round (36 pads on ``clk_core``) and a functional round, then ``final``
+     - 128
+     - ECO rounds and ``check-final``'s clocks: ``clk_core`` 1.990 to 2.489 ns, ``clk_ring`` 1.931 to 2.310 ns, clock pins 0.135 ns; sign-off's slack group passed
+     - +0.087 sign-off
+     - 0.000
+     - +0.032 sign-off (fast)
+     - 0
+     - 0 markers
+     - not recorded
    * - R7 release
      - d27f98d on R7's database
      - 96
@@ -857,7 +987,7 @@ Runs used 8 threads unless the record says otherwise.
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ `Release 2.3: the bench for the mutant draws`_ (R13), `Release 2.4: power by register group on release 2.3's layout`_, `Release 2.4: equivalence of the gated RTL with release 2.3`_ `Release 2.4: RTL clock gating for power`_ (R14 to R17) and `Release 2.4.1: clock root shift`_ (the root-shift trials C1 and C2 of release 2.4.1, which are not release 2.2's clock-tree trials C1 and C2, and runs R18 and R19), `Derivative eunice_arq_w128: function groups at W = 128`_ (D1, D2), `Derivative eunice_arq_w128: trial netlist, outline and floorplan`_ (W1 and later, and runs R20 and R21 of the default block) and `Derivative eunice_arq_w128: first full pass and recorded sign-off run`_ (R23, R24, and run R22 of the default block).
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ `Release 2.3: the bench for the mutant draws`_ (R13), `Release 2.4: power by register group on release 2.3's layout`_, `Release 2.4: equivalence of the gated RTL with release 2.3`_ `Release 2.4: RTL clock gating for power`_ (R14 to R17) and `Release 2.4.1: clock root shift`_ (the root-shift trials C1 and C2 of release 2.4.1, which are not release 2.2's clock-tree trials C1 and C2, and runs R18 and R19), `Derivative eunice_arq_w128: function groups at W = 128`_ (D1, D2), `Derivative eunice_arq_w128: trial netlist, outline and floorplan`_ (W1 and later, and runs R20 and R21 of the default block), `Derivative eunice_arq_w128: first full pass and recorded sign-off run`_ (R23, R24, and run R22 of the default block) and `Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing`_ (X1 to X8, R25, E3 to E8, and runs R26 and R28 of the default block).
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst
@@ -877,3 +1007,4 @@ E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, 
 .. include:: w128_function.rst
 .. include:: w128_floorplan.rst
 .. include:: w128_first_pass.rst
+.. include:: w128_closure.rst

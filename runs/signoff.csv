@@ -20,16 +20,16 @@ eunice_arq_w128,bench_latency_cycles,7
 eunice_arq_w128,bench_resend_permille,154
 eunice_arq_w128,bench_stall_cycles,0
 eunice_arq_w128,bench_words_per_cycle,1
-eunice_arq_w128,cell_area_um2,1.20754e+06
+eunice_arq_w128,cell_area_um2,1.20031e+06
 eunice_arq_w128,core_area_um2,4.23515e+06
 eunice_arq_w128,die_area_um2,4.32753e+06
-eunice_arq_w128,excepted_endpoints,1004
+eunice_arq_w128,excepted_endpoints,1006
 eunice_arq_w128,exceptions,10
-eunice_arq_w128,hold_slack_ns,0.045037
+eunice_arq_w128,hold_slack_ns,-0.019492
 eunice_arq_w128,max_delays_ns,8.533
 eunice_arq_w128,period_ns,8.533
-eunice_arq_w128,power_mw,31.07
-eunice_arq_w128,setup_slack_ns,0.216462
+eunice_arq_w128,power_mw,29.9196
+eunice_arq_w128,setup_slack_ns,0.044573
 eunice_arq_w128,synth_cells,46779
-eunice_arq_w128,timed_endpoints,53324
-eunice_arq_w128,wire_length_um,6.0852e+06
+eunice_arq_w128,timed_endpoints,53466
+eunice_arq_w128,wire_length_um,6.04537e+06
