@@ -576,3 +576,85 @@ review gave cases D1 to D5.
      - The README says so, and the default block's sign-off rests on its
        recorded run.
      - The README, which says so
+
+Derivative closure and release
+==============================
+
+The plan for the derivative's closure (clock trees, SRAM clocks, the flow's
+timing against sign-off, a record run) and for its release 3.0 (views, documents,
+a short README, the release run) was reviewed by reading only, in one part:
+ordinary operation, limits and mode changes, and budgets. The review gave cases
+E1 to E5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 10 30 20
+
+   * - #
+     - failing case
+     - severity
+     - fix in the plan
+     - covered by
+   * - E1
+     - Nothing is built in a new checkout, and one attempt of each step with
+       the record run takes about 4.5 hours, three attempts about 7.5 hours, so
+       a record run started late would still be going at the end of a session
+       and nothing would land.
+     - serious
+     - The work may take more than one session. Trials and records land between
+       runs, the record run starts early in a session, the byte-identity builds
+       run at its thread count with at most one beside it, and an unfinished
+       attempt stays in the pending list with what was tried.
+     - The closure record's table of runs with their start and end times
+       (runs/, Derivative eunice_arq_w128: closure of the clock trees, the SRAM
+       clocks and the flow's timing). Run R25 started 4 hours into its session;
+       the record run of the final ECO sequence is left open in the pending list
+   * - E2
+     - The flow's arrival summary reads the late arrival under the 5% derate and
+       ``check-final`` reads it without, so a gate of 2.46 ns on the flow's
+       estimate would reject every tree that passes (trial W17: 2.336 to
+       3.124 ns on the global route, 2.037 to 2.733 ns extracted).
+     - serious
+     - Trials are judged with ``check-final``'s measure on the global-route
+       parasitics (``make clock-estimate``), corrected by R23's offset between its
+       global route and its extraction, and routed with about 0.1 ns to spare.
+     - ``make clock-estimate`` and the closure record's trial table (X1 to X8).
+       Routed: R25, whose global route read ``clk_core`` from 1.970 to 2.457 ns and
+       its extraction 1.704 to 2.504 ns, so R23's offset did not carry over; the
+       ECO stage now balances the trees on the extracted wires as well
+   * - E3
+     - The ECO rounds repair setup to 0.05 ns on the flow's figure, which read
+       0.17 ns below sign-off's, so only the flow's pessimism holds sign-off above
+       its +0.10 ns target. Once the flow reads as sign-off does, an endpoint at
+       +0.07 ns ships.
+     - serious
+     - Where the derivative's timing reads as sign-off's, its repairs in the
+       tree, global-route and ECO stages keep a setup margin of 0.10 ns, as a
+       level setting.
+     - The level settings ``timing_lib`` and ``setup_margin``. Run R25: sign-off
+       setup +0.045 ns, equal to the flow's, against +0.10 ns; trial E8 +0.087 ns;
+       open in the pending list (``w128-setup-margin``)
+   * - E4
+     - ``check-final`` and the views measure clock arrival differently (the
+       views without the driving cells), so a derivative held to
+       ``check-final``'s figures within 0.05 ns fails at the slow corner, and the
+       typical models have nothing to be held to.
+     - serious
+     - The derivative's models are held to a committed table of its own clock
+       paths, written once with the views' own measure from the release database
+       by a committed generator, with ``check-final``'s figures beside it in the
+       integration notes.
+     - Planned with release 3.0: ``check-views`` and its bad input on the
+       release run
+   * - E5
+     - ``clk_ring`` misses its skew bound too, and its root is raised to release
+       2.1's mean of 2.235 ns, which no release sets for the derivative; its
+       latest register sits 0.015 ns under the insertion bound, so one
+       routing-stage slew buffer fails it.
+     - serious
+     - ``clk_ring`` is traced as ``clk_core`` is. At eight banks its root delay
+       is set from the derivative's own ``clk_core`` tree, and both clocks are
+       held to 2.56 ns of insertion and 0.60 ns of skew.
+     - ``check-final`` on both clocks: run R25, ``clk_ring`` 1.930 to 2.313 ns
+       (skew 0.383 ns), its root brought to ``clk_core``'s mean on the global
+       route

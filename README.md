@@ -10,7 +10,7 @@ The picture shows release 2.4.1, routed, drawn by `flow/picture.py` from the fin
 
 Release 2.4.1 is commit 8fdc109 (tag v2.4.1), built by run R18, and it completes release 2.4's job. It is release 2.4 (commit 9e03cf2, tag v2.4, run R16) with one stage more on the routed database, `clock_shift` (`flow/clock_shift.tcl`), which moves both clock trees as a whole at their root: two `sg13g2_inv_8` between the `clk_core` port and its first root buffer, and on `clk_ring` one root delay buffer fewer and one sized down to `sg13g2_buf_4`. Release 2.4 had missed one of its targets, the views' clock paths within 0.05 ns of release 2.1's (`clk_core` slow maximum 0.108 ns early, `clk_ring` 0.064 ns late); release 2.4.1 meets it at every corner, with the largest move 0.033 ns. Release 2.4 is release 2.3's RTL with load enables on twelve register groups that took the clock in every cycle (1,272 flops at the default window), so that synthesis puts them behind clock gates, re-implemented with release 2.2's flow at release 2.2's outline, rows, pins and pin order and checked against release 2.3's locked bench. The groups were chosen from a power table measured afresh on release 2.3's layout with `make power-table`, and each changed module is proved sequentially equivalent with release 2.3's (`make equiv-gating`).
 
-Run R18, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 8fdc109 with an empty build folder (170 minutes, beside run R19 and trials), ended SIGNOFF OPEN: every group passed but the area goal and the frozen group, which stand on their rows in `signoff/pending`. Power is **27.72 mW** against the 35.9 mW goal (36.40 mW in release 2.3). `make signoff` ran every own check and bad input and exited 0. `make views` on R18 wrote all twelve models and `check-views` passed, with the abstract LEF byte-identical to release 2.3's. Run R19, `make final` from a second clean clone of 8fdc109, gave databases byte-identical to R18's from `synth.v` to `final.odb`, and R18's are byte-identical to R16's through `eco.odb`. The release run on R18's database (`signoff run signoff/eunice_arq.toml --release`) ended SIGNOFF FAIL on frozen and the area goal alone, with 30 groups passing, the record 19 of 19 and faults 4 of 4. `.ci/run` with an empty HOME passed on clean clones of commits 57c3635 and d1da4d7 (4 passed, 0 failed, 24 and 21 minutes at 4 threads), whose sources and flow are 8fdc109's. Commit 8fdc109 builds R18's layout. The commits after it add the derivative, whose level settings and flow changes leave the default block's commands as they were: runs R20, R21 and R22 (`make final` from clean clones of 6b48471, fcb8d0b and b9e2987) rebuilt R18's databases byte for byte from `synth.v` to `final.odb`.
+Run R18, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 8fdc109 with an empty build folder (170 minutes, beside run R19 and trials), ended SIGNOFF OPEN: every group passed but the area goal and the frozen group, which stand on their rows in `signoff/pending`. Power is **27.72 mW** against the 35.9 mW goal (36.40 mW in release 2.3). `make signoff` ran every own check and bad input and exited 0. `make views` on R18 wrote all twelve models and `check-views` passed, with the abstract LEF byte-identical to release 2.3's. Run R19, `make final` from a second clean clone of 8fdc109, gave databases byte-identical to R18's from `synth.v` to `final.odb`, and R18's are byte-identical to R16's through `eco.odb`. The release run on R18's database (`signoff run signoff/eunice_arq.toml --release`) ended SIGNOFF FAIL on frozen and the area goal alone, with 30 groups passing, the record 19 of 19 and faults 4 of 4. `.ci/run` with an empty HOME passed on clean clones of commits 57c3635 and d1da4d7 (4 passed, 0 failed, 24 and 21 minutes at 4 threads), whose sources and flow are 8fdc109's. Commit 8fdc109 builds R18's layout. The commits after it add the derivative, whose level settings and flow changes leave the default block's commands as they were: runs R20, R21, R22 and R26 (`make final` from clean clones of 6b48471, fcb8d0b, b9e2987 and 241ad30) rebuilt R18's databases byte for byte from `synth.v` to `final.odb`.
 
 Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the grown bench, and release 2.2 (commit 6750885, tag v2.2, run R12) is a new implementation of release 2.1's RTL with transition limits in both modes' SDCs. Release 2.1 (commit 53d12d7, run R6) stays the signed-off release. Releases 2.0 (0fada57, run R5), 2.1, 2.2, 2.3 and 2.4 still build their databases and views from their own commits. Since release 2.3's bench is locked, `signoff lock` passes on 2838953, 9e03cf2 and 8fdc109 (run R18's lock group) and fails on 0fada57, 53d12d7 and 6750885, whose `tb/eunice_arq_tb.sv` is the older bench; their sign-off stands on runs R5, R6 and R12. Release 1.0 (382bed1, run R3) was handed over not signed off. Their records stay in `runs/`.
 
@@ -18,22 +18,24 @@ Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the
 
 The derivative is the same RTL at the planned block window of 128 (a round trip of 32.8 us against 24.6 us at 96), with eight 512x64 bank macros and the 256x32 descriptor macro, hardened as its own flat block under the level name `eunice_arq_w128`. Its sign-off configuration is `signoff/eunice_arq_w128.toml` with the locked `signoff/eunice_arq_w128.limits.toml`, its design file `designs/eunice_arq_w128.json`, its flow settings `flow/eunice_arq_w128.tcl`, and it builds in `build/eunice_arq_w128` with `make LEVEL=eunice_arq_w128 ...`. Without `LEVEL` every target builds the default block as before. The top module keeps the name `eunice_arq`, so the derivative reads `designs/eunice_arq_w128/eunice_arq.sv`, a copy of `rtl/eunice_arq.sv` that differs only in the `BLOCK_WINDOW` default. `make top-copy` writes it and `make check-top-copy` in `make ci` holds it to its source. The default block's release stays 2.4.1.
 
-Run R23 is the derivative's first full pass and its recorded sign-off run: one uninterrupted `make LEVEL=eunice_arq_w128 THREADS=8 signoff SIGNOFF_ARGS=--record` from a clean clone of commit b9e2987 with an empty build folder (2 hours 32 minutes). The sign-off command ended **SIGNOFF PASS** (30 groups passed; frozen, rebuilt and levels do not apply to this block, and record wrote its 17 figures to `runs/signoff.csv` without a comparison, since the file held none of this level). `make signoff` ended FAIL on one own check, `check-final`, whose clock lines miss: `clk_core` insertion delay 2.733 ns against 2.56 ns, register skew 0.696 ns (`clk_core`) and 0.684 ns (`clk_ring`) against 0.60 ns at the slow corner, and two SRAM clocks (banks 2 and 6) 0.294 and 0.269 ns before their read-data registers against 0.256 ns. Every other own check and every bad input passed. Its figures stand in the derivative's column of the table under Targets and results, and the record is in `runs/` (Derivative eunice_arq_w128: first full pass and recorded sign-off run).
+Run R25 is the derivative's latest recorded sign-off run: one uninterrupted `make LEVEL=eunice_arq_w128 THREADS=8 signoff SIGNOFF_ARGS=--record` from a clean clone of commit 241ad30 with an empty build folder (2 hours 15 minutes). It closes the clock insertion delay, `clk_ring`'s skew and the SRAM clocks that run R23 (commit b9e2987, SIGNOFF PASS) missed, with clock taps in the floorplan's regions, and it times the flow with the library that sign-off reads. The sign-off command ended **SIGNOFF FAIL** on one group, slack: hold -0.019 ns at the fast corner at 2 endpoints in `func` and 20 in `shift`. `make signoff` failed on `check-final`: `clk_core`'s register skew is 0.799 ns against 0.60 ns and two clock pins reach 0.171 ns against 0.15 ns. Every other own check and bad input passed. After R25 the ECO stage gained a shift-mode round, a balancing round and more functional rounds (commit c9254ae); on R25's layout that sequence (trials E3 to E8) met every clock bound of `check-final` (`clk_core` 1.990 to 2.489 ns, `clk_ring` 1.931 to 2.310 ns, clock pins within 0.135 ns) and passed sign-off's slack group with setup +0.087 ns and hold +0.032 ns. Its own record run has not been made. The derivative's column under Targets and results comes from R25, and the records are in `runs/` (Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing).
 
-![Derivative eunice_arq_w128 routed, run R23 (commit b9e2987): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro in the north-east corner, the logic in the east region, the channels and the northern band, clock buffers and gates in yellow](doc/images/w128_layout.png)
+![Derivative eunice_arq_w128 routed, run R25 (commit 241ad30): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro in the north-east corner, the logic in the east region, the channels and the northern band, clock buffers and gates in yellow](doc/images/w128_layout.png)
 
-The picture is drawn by `flow/picture.py` from run R23's `build/eunice_arq_w128/final.odb`.
+The picture is drawn by `flow/picture.py` from run R25's `build/eunice_arq_w128/final.odb`.
 
-RTL freeze of the derivative is declared on the RTL of commit b9e2987, and its outline is fixed: die 2,631.84 x 1,644.30 um, core 2,611.68 x 1,621.62 um, in the flow settings and as a goal on `die_area_um2` (at most 4,327,535 um2) in `signoff/eunice_arq_w128.toml`. A later RTL change needs a reason from a report, a review or a failing test, and must leave the default block's netlist byte-identical.
+RTL freeze of the derivative is declared on the RTL of commit b9e2987, and its outline is fixed: die 2,631.84 x 1,644.30 um, core 2,611.68 x 1,621.62 um, in the flow settings and as a goal on `die_area_um2` (at most 4,327,535 um2) in the locked `signoff/eunice_arq_w128.limits.toml`. A later RTL change needs a reason from a report, a review or a failing test, and must leave the default block's netlist byte-identical.
 
-Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 and the faults group (runs D1, D2 and R23); the outline and floorplan (seventeen trials, `runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan); the first full pass through the ECO rounds, fill, the final database and the GDS (run R23), with sign-off's timing, electrical, clock, power, drop, DRC, LVS, equivalence and gate-level groups passing: setup +0.216 ns, hold +0.045 ns (fast, both modes), worst data transition 1.477 ns, clock pins within 0.15 ns, drop 0.117%, power 31.07 mW against 35.9 mW; scan in eight chains of 1,198 to 1,199 flops with `check-scan-shift` passing on the final database; the four-state runs on the RTL and the final netlist, the withdrawn shapes, the copy check and the power table; the estimate within 0.20 ns of the routed extraction at the worst endpoints; a repeatable build (run R24 from a second clean clone, byte-identical to R23 from `synth.v` to `final.odb`); the derivative's RTL freeze; CI running the derivative's function groups and its flow through placement; and the default block's databases rebuilt byte for byte against R18 on this flow (run R22, commit b9e2987, after R20 and R21).
+Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 and the faults group (runs D1, D2, R23 and R25); the outline and floorplan (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan); the full flow through the ECO rounds, fill, the final database and the GDS, with sign-off's DRC, LVS, equivalence, gate-level, electrical, clock, power and drop groups passing in R23 and R25; the clock insertion delay (`clk_core` 2.504 ns, `clk_ring` 2.313 ns in R25 against 2.56 ns) and `clk_ring`'s skew (0.383 ns); the SRAM clocks, every one within 0.097 ns of its read-data registers in R25 (banks 2 and 6 were 0.294 and 0.269 ns early in R23); the flow's timing against sign-off's, traced to the standard-cell library (the kit's newer revision gives input pins a capacitance range, and the flow now reads the platform's, as sign-off does: R25's final report and sign-off both read setup +0.045 ns); scan in eight chains of 1,198 to 1,199 flops with `check-scan-shift` passing; the four-state runs on the RTL and the final netlist, the withdrawn shapes, the copy check and the power table (R25: 29.79 mW, clock network 14.54 mW against R23's 15.59 mW); a repeatable build (run R24, byte-identical to R23 from `synth.v` to `final.odb`); the derivative's RTL freeze; CI running the derivative's function groups and its flow through placement; and the default block's databases rebuilt byte for byte against R18 on this flow (run R26 on commit 241ad30, after R20 to R22).
 
-Three changes made the derivative route, each with its reason in `runs/`. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone), since one tree drew its gates into one channel and 256 read-data nets crossed the rows. The derivative places at a density of 0.60, since at 0.50 the ack merge and the egress lanes spilled across the rows. Its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05 against the default block's 0.65, 0.5 and 0.15). For the full pass, clock runs may pass the gap between the macro columns (trial W17), and the ECO stage splits a net that its diodes leave over the antenna limit behind a buffer (trial W18; R23 did not need it). The default block's flow issues the same commands as before.
+The derivative's flow differs from the default block's in its level settings, each with its reason in `runs/`. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone). The derivative places at a density of 0.60, and its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05). Its clock taps stand in the floorplan's regions, each region's tree has its own run from the port, and `clk_ring` is balanced on the global route and brought to `clk_core`'s mean there. Its flow timing reads the platform's standard-cell library with a setup margin of 0.10 ns. Its ECO stage sets the SRAM clocks on the extracted wires and runs seven rounds. The default block's flow issues the same commands as before.
 
 Open (each in `signoff/pending` with its figure and next step):
 
-- the clock trees (`w128-insertion`): insertion 2.733 ns against 2.56 ns and register skew 0.696 / 0.684 ns against 0.60 ns at the slow corner. At the latest register, 0.57 ns of its 2.90 ns (derated) are balancing pads and 1.04 ns slew-repair buffers, four of them in series after one tap, which the routing stages add where the global route lengthens clock nets. Trials W17 (clock runs through the column gap, kept) and W19 (a tighter slew target at the tree, not kept) are the attempts so far;
-- two SRAM clocks (`w128-sram-clock`), banks 2 and 6, 0.294 and 0.269 ns before their read-data registers against 0.256 ns;
+- the record run of commit c9254ae, whose ECO sequence trials E3 to E8 tested on R25's layout; until then the derivative's last record, R25, fails sign-off's slack group (`eunice_arq_w128:slack`) and `check-final`'s `clk_core` skew and two clock pins (`w128-insertion`);
+- setup +0.087 ns after trial E8 (+0.045 ns in R25) against the project's +0.10 ns (`w128-setup-margin`): the worst paths run from the east region to the northern band, whose trees may arrive up to 0.5 ns apart;
+- the global route reads the worst endpoints 0.50 ns above their first extraction in R25, against about 0.25 ns;
+- the default block's flow still times with the kit's library (+0.063 against sign-off's +0.203 ns on R18); its next step is the derivative's two settings, which need a new place and route of its own;
 - the derivative's views and a release of it, not built yet; the views' clock-path check holds any level to release 2.1's figures, so it needs a level switch first;
 - mutant 106 of the control draw, a survivor at W = 128 only (a pick-tree node of slots 108 to 111), beside the default block's survivors; the reasons are in `runs/`.
 
@@ -41,47 +43,47 @@ Since the derivative's limits are locked, `signoff lock` fails on the default bl
 
 ## Targets and results
 
-The derivative's column comes from run R23 (commit b9e2987): the sign-off command's figures, `check-final` for skew, insertion, arrivals and the `scan_en` nets, and `make power-table` on its final database for the registers behind a gate and the cells by class; it has its own outline and no integrated start. Release 2.4.1's figures come from run R18, release 2.4's from run R16, release 2.3's from run R13 (the same layout as release 2.2's run R12) and release 2.1's from run R6, measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
+The derivative's column comes from run R25 (commit 241ad30): the sign-off command's figures, `check-final` for skew, insertion, arrivals, clock pins and the `scan_en` nets, and `make power-table` on its final database for the power by class, the registers behind a gate and the cells by class; it has its own outline and no integrated start. Trial E8's figures, on R25's layout with the ECO sequence of commit c9254ae, stand beside the misses. Release 2.4.1's figures come from run R18, release 2.4's from run R16, release 2.3's from run R13 (the same layout as release 2.2's run R12) and release 2.1's from run R6, measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
 
-| figure | target | release 2.1 (R6) | release 2.3 (R13) | release 2.4 (R16) | release 2.4.1 (R18) | derivative `eunice_arq_w128` (R23, b9e2987) |
+| figure | target | release 2.1 (R6) | release 2.3 (R13) | release 2.4 (R16) | release 2.4.1 (R18) | derivative `eunice_arq_w128` (R25, 241ad30) |
 |---|---|---|---|---| --- | --- |
-| total power | at most 35.9 mW (aim 34.5 mW) | 39.88 mW | 36.40 mW | **27.72 mW** (23.9% under R13) | **27.72 mW** (27.720, +0.004 mW in the clock roots) | 31.07 mW (typical, the bench workload at W = 128) |
-| sequential (flops, latches) | | 18.43 mW | 14.68 mW | 8.57 mW | 8.57 mW | 8.94 mW |
-| clock network (clock buffers and gates) | | 15.16 mW | 15.10 mW | 12.52 mW | 12.52 mW | 15.59 mW |
-| combinational (logic, buffers, hold cells, inverters) | | 3.47 mW | 3.81 mW | 3.81 mW | 3.81 mW | 4.32 mW |
-| macros | | 2.82 mW | 2.82 mW | 2.82 mW | 2.82 mW | 2.21 mW (nine macros) |
+| total power | at most 35.9 mW (aim 34.5 mW) | 39.88 mW | 36.40 mW | **27.72 mW** (23.9% under R13) | **27.72 mW** (27.720, +0.004 mW in the clock roots) | 29.92 mW (typical, the bench workload at W = 128; R23 31.07 mW) |
+| sequential (flops, latches) | | 18.43 mW | 14.68 mW | 8.57 mW | 8.57 mW | 8.84 mW |
+| clock network (clock buffers and gates) | | 15.16 mW | 15.10 mW | 12.52 mW | 12.52 mW | 14.54 mW (R23 15.59 mW) |
+| combinational (logic, buffers, hold cells, inverters) | | 3.47 mW | 3.81 mW | 3.81 mW | 3.81 mW | 4.21 mW |
+| macros | | 2.82 mW | 2.82 mW | 2.82 mW | 2.82 mW | 2.20 mW (nine macros) |
 | leakage, all cells | | 0.017 mW | 0.017 mW | 0.017 mW | 0.017 mW | 0.020 mW |
 | registers behind a clock gate | | 5,723 of 8,794 (65.1%) | 6,713 (76.3%) | 7,986 (90.8%) | 7,986 (90.8%) | 8,737 of 9,590 (91.1%) |
-| standard-cell area | at most 1,013,000 um2 | 1,066,381 um2 | 1,054,070 um2 (best) | 1,072,183 um2 (cost of the gating, not an attempt) | 1,072,143 um2 (cost, not an attempt) | 1,207,538 um2 (+12.6% on R18; the default block's goal does not apply) |
-| standard cells in the final database, fill aside | at most 53,000 | 59,282 | 55,343 (best) | 56,688 (cost, not an attempt) | 56,689 (cost, not an attempt) | 65,144 (+14.9% on R18) |
-| flops | | 8,792, 558,363 um2 | 8,792, 558,639 um2 | 8,792, 558,652 um2 | 8,792, 558,652 um2 | 9,588, 609,401 um2 (and 2 latches, 58 um2) |
-| logic | | 29,332, 278,605 um2 | 27,233, 261,874 um2 | 27,953, 269,847 um2 | 27,953, 269,847 um2 | 32,495, 310,578 um2 |
-| data buffers | | 7,770, 77,186 um2 | 9,757, 98,845 um2 | 10,115, 105,168 um2 | 10,115, 105,168 um2 | 11,390, 121,059 um2 |
-| clock buffers | | 1,932, 56,412 um2 | 1,734, 48,419 um2 | 1,691, 46,846 um2 | 1,692, 46,806 um2 (the two root inverters counted here) | 2,046, 56,234 um2 |
-| clock gates | | 323, 9,963 um2 | 977, 30,135 um2 | 1,160, 35,780 um2 | 1,160, 35,780 um2 | 1,260, 38,864 um2 |
+| standard-cell area | at most 1,013,000 um2 | 1,066,381 um2 | 1,054,070 um2 (best) | 1,072,183 um2 (cost of the gating, not an attempt) | 1,072,143 um2 (cost, not an attempt) | 1,200,307 um2 (+12.0% on R18, R23 1,207,538 um2; the default block's goal does not apply) |
+| standard cells in the final database, fill aside | at most 53,000 | 59,282 | 55,343 (best) | 56,688 (cost, not an attempt) | 56,689 (cost, not an attempt) | 64,724 (+14.2% on R18, R23 65,144) |
+| flops | | 8,792, 558,363 um2 | 8,792, 558,639 um2 | 8,792, 558,652 um2 | 8,792, 558,652 um2 | 9,588, 609,399 um2 (and 2 latches, 58 um2) |
+| logic | | 29,332, 278,605 um2 | 27,233, 261,874 um2 | 27,953, 269,847 um2 | 27,953, 269,847 um2 | 32,495, 310,308 um2 |
+| data buffers | | 7,770, 77,186 um2 | 9,757, 98,845 um2 | 10,115, 105,168 um2 | 10,115, 105,168 um2 | 11,364, 120,538 um2 |
+| clock buffers | | 1,932, 56,412 um2 | 1,734, 48,419 um2 | 1,691, 46,846 um2 | 1,692, 46,806 um2 (the two root inverters counted here) | 1,950, 53,418 um2 |
+| clock gates | | 323, 9,963 um2 | 977, 30,135 um2 | 1,160, 35,780 um2 | 1,160, 35,780 um2 | 1,331, 41,054 um2 |
 | tie cells | | 5,402, 39,206 um2 | 1,409, 10,226 um2 | 1,400, 10,161 um2 | 1,400, 10,161 um2 | 1,565, 11,358 um2 |
-| hold cells | | 1,387, 22,649 um2 | 1,453, 23,727 um2 | 1,364, 22,274 um2 | 1,364, 22,274 um2 | 2,063, 33,688 um2 |
-| inverters | | 4,087, 22,551 um2 | 3,786, 21,058 um2 | 3,956, 22,010 um2 | 3,956, 22,010 um2 | 4,356, 24,235 um2 (and 379 antenna diodes, 2,063 um2) |
-| worst data transition, slow corner | at most 1.5 ns | 2.352 ns, 927 pins over (R6's layout under the new SDC) | 1.325 ns, none over | 1.344 ns, none over | 1.344 ns, none over | 1.477 ns, none over |
-| worst clock-network transition, slow corner | at most 0.15 ns | 0.354 ns, 192 pins over (R6's layout) | 0.137 ns, none over | 0.133 ns, none over | 0.133 ns, none over | 0.143 ns, none over |
-| `scan_en` and `test_mode` nets, slow corner, case analysis lifted | 1.5 ns, Liberty capacitance | 1.538 ns at 2 pins | 1.053 ns, 0.319 of 0.6 pF | 1.163 ns, 0.350 of 0.6 pF | 1.163 ns, 0.350 of 0.6 pF | 0.991 ns, 0.310 of 0.6 pF |
-| setup slack, slow corner, `func` | at least +0.10 ns | +0.222 ns | +0.299 ns | +0.203 ns | +0.203 ns | +0.216 ns |
-| hold slack, every corner and mode | at least 0 | +0.016 ns (`shift`, fast) | +0.048 ns (`shift`, fast) | +0.022 ns (`shift`, fast) | +0.039 ns (fast, both modes) | +0.045 ns (fast, both modes) |
-| `clk_core` register skew, slow / fast | at most 0.60 ns | 0.515 / 0.267 ns | 0.561 / 0.226 ns | 0.487 / 0.221 ns | 0.487 / 0.221 ns | **0.696** / 0.365 ns (`clk_ring` **0.684** / 0.310 ns) |
-| insertion delay, slow | at most 2.56 ns | 2.403 ns | 2.397 ns | 2.296 ns | 2.367 ns | **2.733 ns** |
-| `clk_core` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.122 / 1.379 / 0.952 ns | 2.115 / 1.374 / 0.957 ns | 2.083 / 1.353 / 0.943 ns | 2.154 / 1.402 / 0.979 ns | does not apply (no integrated start); 2.421 / not measured / 1.093 ns |
-| `clk_ring` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.262 / 1.444 / 0.998 ns | 2.246 / 1.427 / 0.983 ns | 2.298 / 1.462 / 1.011 ns | 2.257 / 1.433 / 0.987 ns | does not apply; 2.151 / not measured / 0.926 ns |
+| hold cells | | 1,387, 22,649 um2 | 1,453, 23,727 um2 | 1,364, 22,274 um2 | 1,364, 22,274 um2 | 1,714, 27,989 um2 |
+| inverters | | 4,087, 22,551 um2 | 3,786, 21,058 um2 | 3,956, 22,010 um2 | 3,956, 22,010 um2 | 4,356, 24,231 um2 (and 359 antenna diodes, 1,954 um2) |
+| worst data transition, slow corner | at most 1.5 ns | 2.352 ns, 927 pins over (R6's layout under the new SDC) | 1.325 ns, none over | 1.344 ns, none over | 1.344 ns, none over | none over (sign-off's electrical group; nearest its limit the descriptor macro's `A_DIN[29]`, 0.563 of 0.595 ns) |
+| worst clock-network transition, slow corner | at most 0.15 ns | 0.354 ns, 192 pins over (R6's layout) | 0.137 ns, none over | 0.133 ns, none over | 0.133 ns, none over | **0.171 ns, 2 pins over** (trial E8: 0.135 ns) |
+| `scan_en` and `test_mode` nets, slow corner, case analysis lifted | 1.5 ns, Liberty capacitance | 1.538 ns at 2 pins | 1.053 ns, 0.319 of 0.6 pF | 1.163 ns, 0.350 of 0.6 pF | 1.163 ns, 0.350 of 0.6 pF | 1.205 ns, 0.371 of 0.6 pF |
+| setup slack, slow corner, `func` | at least +0.10 ns | +0.222 ns | +0.299 ns | +0.203 ns | +0.203 ns | **+0.045 ns** (sign-off and the flow; trial E8 +0.087 ns) |
+| hold slack, every corner and mode | at least 0 | +0.016 ns (`shift`, fast) | +0.048 ns (`shift`, fast) | +0.022 ns (`shift`, fast) | +0.039 ns (fast, both modes) | **-0.019 ns** (`shift`, fast, 20 endpoints; `func` -0.017 ns at 2; trial E8 +0.032 ns) |
+| `clk_core` register skew, slow / fast | at most 0.60 ns | 0.515 / 0.267 ns | 0.561 / 0.226 ns | 0.487 / 0.221 ns | 0.487 / 0.221 ns | **0.799** / 0.371 ns (`clk_ring` 0.383 / 0.172 ns; trial E8 0.498 ns) |
+| insertion delay, slow | at most 2.56 ns | 2.403 ns | 2.397 ns | 2.296 ns | 2.367 ns | 2.504 ns (`clk_ring` 2.313 ns) |
+| `clk_core` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.122 / 1.379 / 0.952 ns | 2.115 / 1.374 / 0.957 ns | 2.083 / 1.353 / 0.943 ns | 2.154 / 1.402 / 0.979 ns | does not apply (no integrated start); 2.198 / 1.410 / 0.972 ns |
+| `clk_ring` mean register arrival, slow / typical / fast | within 0.05 ns of R6 | 2.262 / 1.444 / 0.998 ns | 2.246 / 1.427 / 0.983 ns | 2.298 / 1.462 / 1.011 ns | 2.257 / 1.433 / 0.987 ns | does not apply; 2.200 / 1.399 / 0.961 ns |
 | views' `clk_core` clock paths, slow: minimum / maximum / register mean | within 0.05 ns of R6 | 1.801 / 2.374 / 2.068 ns | 1.763 / 2.367 / 2.061 ns | **1.737 / 2.266 / 2.029 ns** (maximum -0.108) | 1.806 / 2.342 / 2.101 ns (largest move +0.033) | no views written |
 | views' `clk_ring` clock paths, slow: minimum / maximum / register mean | within 0.05 ns of R6 | 2.000 / 2.375 / 2.202 ns | 1.968 / 2.366 / 2.189 ns | **2.053 / 2.439 / 2.238 ns** (maximum +0.064) | 2.009 / 2.351 / 2.194 ns (largest move -0.024) | no views written |
-| clock-pin slew at typical, port registers to the mean | 150 ps, 0.5 ns | 116 ps, 0.281 ns | 74 ps, 0.160 ns | 83 ps, 0.150 ns | 83 ps, 0.150 ns | 103 ps, 0.238 ns |
-| estimate against the routed extraction, worst slack | about 0.25 ns at the worst endpoints | -0.001 ns at global route, -1.296 ns routed (139 endpoints) | +0.037 ns at global route, -0.208 ns routed (1 endpoint) | **-0.487 ns at global route (3 endpoints), -0.196 ns routed (3 endpoints)**, 0.29 ns apart | as R16: **0.29 ns apart** | -0.132 ns at global route (7 endpoints), -0.335 ns routed (25 endpoints), 0.20 ns apart |
-| repeatability, two builds at 8 threads | identical through routing | `cts.odb` and `grt.odb` differed in every rebuild | runs R10 and R12 byte-identical from `synth.v` to `route.odb` | runs R16 and R17, two clean clones of 9e03cf2, byte-identical from `synth.v` to `route.odb` (and R15 to R16 through `final.odb`) | runs R18 and R19, two clean clones of 8fdc109, byte-identical from `synth.v` to `final.odb` (GDS equal but for its records' dates), and R18 to R16 through `eco.odb` | runs R23 and R24, two clean clones of b9e2987, byte-identical from `synth.v` to `final.odb` (GDS equal but for its records' dates) |
-| IR drop per rail | at most 2.5% | 0.071% / 0.073% | 0.117% / 0.076% | 0.065% / 0.086% | 0.065% / 0.086% | 0.117% / 0.111% |
+| clock-pin slew at typical, port registers to the mean | 150 ps, 0.5 ns | 116 ps, 0.281 ns | 74 ps, 0.160 ns | 83 ps, 0.150 ns | 83 ps, 0.150 ns | 80 ps, 0.392 ns |
+| estimate against the routed extraction, worst slack | about 0.25 ns at the worst endpoints | -0.001 ns at global route, -1.296 ns routed (139 endpoints) | +0.037 ns at global route, -0.208 ns routed (1 endpoint) | **-0.487 ns at global route (3 endpoints), -0.196 ns routed (3 endpoints)**, 0.29 ns apart | as R16: **0.29 ns apart** | **+0.095 ns at global route, -0.408 ns routed (3 endpoints), 0.50 ns apart** |
+| repeatability, two builds at 8 threads | identical through routing | `cts.odb` and `grt.odb` differed in every rebuild | runs R10 and R12 byte-identical from `synth.v` to `route.odb` | runs R16 and R17, two clean clones of 9e03cf2, byte-identical from `synth.v` to `route.odb` (and R15 to R16 through `final.odb`) | runs R18 and R19, two clean clones of 8fdc109, byte-identical from `synth.v` to `final.odb` (GDS equal but for its records' dates), and R18 to R16 through `eco.odb` | R25's databases byte-identical to trial X8's from `synth.v` to `grt.odb`; R23 and R24 byte-identical through `final.odb` |
+| IR drop per rail | at most 2.5% | 0.071% / 0.073% | 0.117% / 0.076% | 0.065% / 0.086% | 0.065% / 0.086% | 0.113% / 0.098% |
 | DRC, LVS, equiv, gate-level simulation | pass | pass | pass | pass | pass | pass |
 | mutants (default draw), coverage | 85% and 70%, every line and branch | 27 of 30, 17 of 20, 100% | 27 of 30, 19 of 20, 100% | 26 of 30, 19 of 20, 100% | 26 of 30, 19 of 20, 100% | 26 of 30, 18 of 20, 100% |
 | mutant draws at seeds 1, 2 and 4 (outside sign-off) | 26 of 30 and 14 of 20 each | | 30/30 and 20/20, 26/30 and 18/20, 29/30 and 19/20 | 30/30 and 20/20, 27/30 and 18/20, 27/30 and 19/20 | as release 2.4 (the same RTL) | not run |
 | planted design faults caught by the bench (faults group) | every one | | 4 of 4 | 4 of 4 | 4 of 4 | 4 of 4 |
-| bench run time, sum of the twelve runs at one thread | under 40 s | | 19.44 s | 16.33 s | 23.36 s (on a machine busy with three other runs; R16's 16.33 s for the same bench and RTL) | 19.10 s (sign-off's bench group in R23) |
+| bench run time, sum of the twelve runs at one thread | under 40 s | | 19.44 s | 16.33 s | 23.36 s (on a machine busy with three other runs; R16's 16.33 s for the same bench and RTL) | 18.81 s (sign-off's bench group in R25) |
 | bench: throughput, latency, resends, stalls | 1.0 word a cycle, 8 cycles, 125 per thousand, 0 | 1.0, 7, 150, 0 | 1.0, 7, 150, 0 | 1.0, 7, 150, 0 | 1.0, 7, 150, 0 | 1.0, 7, 154, 0 |
 | outline and pins | release 2.1's | | die, core and 608 pins equal (`make check-frame`) | die, core and 608 pins equal (`make check-frame`); abstract LEF byte-identical to R13's views | die, core and 608 pins equal (`make check-frame`); abstract LEF byte-identical to R13's views | its own frozen outline: die 2,631.84 x 1,644.30 um, core 2,611.68 x 1,621.62 um, 106 west and 500 east pins (`check-final`) |
 
@@ -139,7 +141,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `make final` | clock tree, the clock network finished on a global route (`grt_clock`), global and detailed routing, fill, two ECO rounds on the extracted routed block, the clock root shift (`clock_shift`), final database and GDS |
 | `make views` | the hand-off views in `build/eunice_arq/views` (GDS, abstract LEF, SPEF at three corners, timing models of both modes at three corners with and without the constraints' derates, netlists, one SDC per mode, a summary), checked by `check-views`, which holds the functional models without derates to release 2.1's clock paths and each derated model to its own model times the derates |
 | `make check-views`, `make check-views-fails` | the views' check and its bad inputs |
-| `make signoff` | everything from synthesis to the GDS as needed, then the whole sign-off command on `signoff/eunice_arq.toml`, the project's own checks (`make signoff-own`, `make check-frame`) and their bad inputs; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` (99 minutes from an empty build folder at 8 threads in run R13 on an idle machine, 138 minutes in run R16 and 170 in run R18 beside other runs). With `LEVEL=eunice_arq_w128` it runs `signoff/eunice_arq_w128.toml`, and in place of `check-frame` (release 2.1's frame is the default block's integrated start) the copy check with its bad input and `make power-table` (152 minutes in run R23) |
+| `make signoff` | everything from synthesis to the GDS as needed, then the whole sign-off command on `signoff/eunice_arq.toml`, the project's own checks (`make signoff-own`, `make check-frame`) and their bad inputs; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` (99 minutes from an empty build folder at 8 threads in run R13 on an idle machine, 138 minutes in run R16 and 170 in run R18 beside other runs). With `LEVEL=eunice_arq_w128` it runs `signoff/eunice_arq_w128.toml`, and in place of `check-frame` (release 2.1's frame is the default block's integrated start) the copy check with its bad input and `make power-table` (152 minutes in run R23, 135 in run R25) |
 | `make signoff-own` | `check-final` (outline, region density, pin sides, TopMetal2, clock skew, insertion delay, SRAM clocks, mean clock arrival against release 2.1 (the default block only), clock-network slew at three corners, the `scan_en` and `test_mode` nets), the scan shift simulation on the final database, the four-state reset simulation on the RTL and on the final netlist, and the withdrawn-shape check |
 | `make check-frame`, `make check-frame-fails` | the final layout's die, core and pins against release 2.1's frame (`signoff/eunice_arq_frame.def`, written by `flow/frozen_start.tcl`), and its bad input |
 | `make check-xprop`, `make check-scan-shift` | the four-state reset simulation and the scan shift simulation |
@@ -150,6 +152,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `scripts/clock_shift_trial.tcl` | trial edits at the clock roots of a routed block timed on its extracted parasitics, as the final check and as the views count the mean arrival (outside CI; run with `openroad`, see its header) |
 | `make model` | the Murphi models (outside CI) |
 | `LEVEL=eunice_arq_w128` | any flow or check target above for the derivative, in `build/eunice_arq_w128` |
+| `make clock-estimate` | `check-final`'s clock measure on a stage's global route (`ESTIMATE_STAGE`, `grt` by default), to judge a clock tree ahead of detailed routing |
 | `make top-copy`, `make check-top-copy`, `make check-top-copy-fails` | the derivative's top written from `rtl/eunice_arq.sv`, held to it, and the check's bad input |
 | `make ci-derivative` | the derivative's part of `make ci`: the top copy's check, its function groups, its flow through placement with the floorplan and withdrawn-shape checks, and its early sign-off run |
 | `make unit-counts` | cells, flops and area by RTL unit from a synthesis that keeps the hierarchy (`build/LEVEL/units/units.rpt`) |
