@@ -162,11 +162,12 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.hash
 # repair on extracted parasitics of the routed block, then an incremental route of the changed nets
 eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.png
 $(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl flow/netlist_diff.tcl flow/clock_tree.tcl $(LATE) $(COMMON) $(SDC)
-# the derivative takes seven rounds, in the order of trials E3 to E8 on run R25's layout: the third
+# the derivative takes eight rounds, in the order of trials E3 to E9 on run R25's layout: the third
 # functional round repaired two hold endpoints that the second left at -0.017 ns (fast), the shift round
 # the shift mode's crossing paths, which the functional rounds do not time (20 endpoints at up to
 # -0.019 ns), and the balancing round clk_core's registers, which spread from 1.704 to 2.504 ns on the
-# extracted wires against 1.970 to 2.457 ns on the global route; a functional round follows each
+# extracted wires against 1.970 to 2.457 ns on the global route; a functional round follows each, and
+# two follow the balancing round, whose pads took setup to -0.116 ns (+0.087 and +0.113 ns after them, trials E8 and E9)
 $(BUILD_DIR)/eco.odb: $(STAMPS)/eco.hash
 	$(call stage,eco_first,ECO_FROM=route.odb ECO_TO=eco_first.odb ECO_REPORTS=eco_first $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD_DIR)/eco_first/summary.rpt
@@ -183,7 +184,9 @@ else
 	@cat $(BUILD_DIR)/eco_fourth/summary.rpt
 	$(call stage,eco_balance,ECO_MODE=balance ECO_FROM=eco_fourth.odb ECO_TO=eco_balance.odb ECO_REPORTS=eco_balance $(OPENROAD) flow/eco.tcl)
 	@cat $(BUILD_DIR)/eco_balance/summary.rpt
-	$(call stage,eco,ECO_FROM=eco_balance.odb ECO_TO=eco.odb ECO_REPORTS=eco $(OPENROAD) flow/eco.tcl)
+	$(call stage,eco_fifth,ECO_FROM=eco_balance.odb ECO_TO=eco_fifth.odb ECO_REPORTS=eco_fifth $(OPENROAD) flow/eco.tcl)
+	@cat $(BUILD_DIR)/eco_fifth/summary.rpt
+	$(call stage,eco,ECO_FROM=eco_fifth.odb ECO_TO=eco.odb ECO_REPORTS=eco $(OPENROAD) flow/eco.tcl)
 endif
 	@cat $(BUILD_DIR)/eco/summary.rpt
 
