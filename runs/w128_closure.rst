@@ -658,6 +658,11 @@ an ECO round of ``flow/eco.tcl`` on the extracted wires:
      - -0.116 to +0.087
      - -0.067 to +0.032
      - 21 cells
+   * - E9
+     - functional, on E8's (4 threads)
+     - +0.087 to +0.113
+     - +0.032
+     - 
 
 On E8's final database (``final.tcl`` from E8's round), ``check-final``'s clock
 lines all passed in ``func``::
@@ -671,20 +676,22 @@ lines all passed in ``func``::
 with every SRAM clock from -0.078 to +0.049 ns against its registers, and the
 sign-off command's slack group on the same database (``signoff run ... --only
 slack``) passed 42 of 42 items, setup +0.0874 ns and hold +0.0317 ns. The
-derivative's ECO stage is now E3 to E8's sequence after R25's two rounds: three
-functional rounds, the shift round, a functional round, the balancing round and a
-last functional round (commit c9254ae). Its own record run has not been made, so
-these figures are the trials' and not a record's.
+derivative's ECO stage is now E3 to E9's sequence after R25's two rounds: three
+functional rounds, the shift round, a functional round, the balancing round and
+two functional rounds (commit ca714ce; commit c9254ae had one after the balancing
+round). Trial E9 ran at 4 threads, the others at 8. Its own record run has not
+been made, so these figures are the trials' and not a record's.
 
 Open after this closure
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-- The record run on commit c9254ae (or later) from a clean clone, with a second
-  clean clone's ``make final`` beside it.
-- Setup reads +0.087 ns after trial E8 against the +0.10 ns target: the balancing
-  round's pads delay launches into the northern band, and the last functional
-  round sizes only. The worst paths run from the east region to the northern band
-  across the 0.5 ns that the trees may differ by.
+- The record run on commit ca714ce from a clean clone, with a second clean clone's
+  ``make final`` beside it. Run R27 was started on ca714ce at 07:58.
+- Setup read +0.087 ns after trial E8 and +0.113 ns after E9 (one more sizing
+  round), against the +0.10 ns target: the balancing round's pads delay launches
+  into the northern band, and the functional rounds size only. The worst paths run
+  from the east region to the northern band across the 0.5 ns that the trees may
+  differ by.
 - The global route still reads the worst endpoints 0.50 ns above their first
   extraction (R25), against about 0.25 ns.
 - The runs to the northern band read later on the global route than extracted, so
@@ -724,6 +731,6 @@ All on 2026-12-28 (UTC), at 8 threads unless said.
    * - CI
      - 06:24 to 07:02
      - ``.ci/run`` with an empty HOME on a clean clone of 241ad30, 4 threads: 4 passed, 0 failed
-   * - E3 to E8
-     - 06:37 to 07:42
+   * - E3 to E9
+     - 06:37 to 07:56
      - ECO trials on R25's databases (E3 and E4 beside R25's sign-off, E7 and E8 with a final stage and ``check-final``)

@@ -18,7 +18,7 @@ Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the
 
 The derivative is the same RTL at the planned block window of 128 (a round trip of 32.8 us against 24.6 us at 96), with eight 512x64 bank macros and the 256x32 descriptor macro, hardened as its own flat block under the level name `eunice_arq_w128`. Its sign-off configuration is `signoff/eunice_arq_w128.toml` with the locked `signoff/eunice_arq_w128.limits.toml`, its design file `designs/eunice_arq_w128.json`, its flow settings `flow/eunice_arq_w128.tcl`, and it builds in `build/eunice_arq_w128` with `make LEVEL=eunice_arq_w128 ...`. Without `LEVEL` every target builds the default block as before. The top module keeps the name `eunice_arq`, so the derivative reads `designs/eunice_arq_w128/eunice_arq.sv`, a copy of `rtl/eunice_arq.sv` that differs only in the `BLOCK_WINDOW` default. `make top-copy` writes it and `make check-top-copy` in `make ci` holds it to its source. The default block's release stays 2.4.1.
 
-Run R25 is the derivative's latest recorded sign-off run: one uninterrupted `make LEVEL=eunice_arq_w128 THREADS=8 signoff SIGNOFF_ARGS=--record` from a clean clone of commit 241ad30 with an empty build folder (2 hours 15 minutes). It closes the clock insertion delay, `clk_ring`'s skew and the SRAM clocks that run R23 (commit b9e2987, SIGNOFF PASS) missed, with clock taps in the floorplan's regions, and it times the flow with the library that sign-off reads. The sign-off command ended **SIGNOFF FAIL** on one group, slack: hold -0.019 ns at the fast corner at 2 endpoints in `func` and 20 in `shift`. `make signoff` failed on `check-final`: `clk_core`'s register skew is 0.799 ns against 0.60 ns and two clock pins reach 0.171 ns against 0.15 ns. Every other own check and bad input passed. After R25 the ECO stage gained a shift-mode round, a balancing round and more functional rounds (commit c9254ae); on R25's layout that sequence (trials E3 to E8) met every clock bound of `check-final` (`clk_core` 1.990 to 2.489 ns, `clk_ring` 1.931 to 2.310 ns, clock pins within 0.135 ns) and passed sign-off's slack group with setup +0.087 ns and hold +0.032 ns. Its own record run has not been made. The derivative's column under Targets and results comes from R25, and the records are in `runs/` (Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing).
+Run R25 is the derivative's latest recorded sign-off run: one uninterrupted `make LEVEL=eunice_arq_w128 THREADS=8 signoff SIGNOFF_ARGS=--record` from a clean clone of commit 241ad30 with an empty build folder (2 hours 15 minutes). It closes the clock insertion delay, `clk_ring`'s skew and the SRAM clocks that run R23 (commit b9e2987, SIGNOFF PASS) missed, with clock taps in the floorplan's regions, and it times the flow with the library that sign-off reads. The sign-off command ended **SIGNOFF FAIL** on one group, slack: hold -0.019 ns at the fast corner at 2 endpoints in `func` and 20 in `shift`. `make signoff` failed on `check-final`: `clk_core`'s register skew is 0.799 ns against 0.60 ns and two clock pins reach 0.171 ns against 0.15 ns. Every other own check and bad input passed. After R25 the ECO stage gained a shift-mode round, a balancing round and more functional rounds (commit ca714ce); on R25's layout that sequence (trials E3 to E9) met every clock bound of `check-final` (`clk_core` 1.990 to 2.489 ns, `clk_ring` 1.931 to 2.310 ns, clock pins within 0.135 ns) and passed sign-off's slack group with setup +0.087 ns and hold +0.032 ns after trial E8, and setup read +0.113 ns after one more round (E9). Its own record run has not been made. The derivative's column under Targets and results comes from R25, and the records are in `runs/` (Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing).
 
 ![Derivative eunice_arq_w128 routed, run R25 (commit 241ad30): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro in the north-east corner, the logic in the east region, the channels and the northern band, clock buffers and gates in yellow](doc/images/w128_layout.png)
 
@@ -28,12 +28,12 @@ RTL freeze of the derivative is declared on the RTL of commit b9e2987, and its o
 
 Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 and the faults group (runs D1, D2, R23 and R25); the outline and floorplan (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan); the full flow through the ECO rounds, fill, the final database and the GDS, with sign-off's DRC, LVS, equivalence, gate-level, electrical, clock, power and drop groups passing in R23 and R25; the clock insertion delay (`clk_core` 2.504 ns, `clk_ring` 2.313 ns in R25 against 2.56 ns) and `clk_ring`'s skew (0.383 ns); the SRAM clocks, every one within 0.097 ns of its read-data registers in R25 (banks 2 and 6 were 0.294 and 0.269 ns early in R23); the flow's timing against sign-off's, traced to the standard-cell library (the kit's newer revision gives input pins a capacitance range, and the flow now reads the platform's, as sign-off does: R25's final report and sign-off both read setup +0.045 ns); scan in eight chains of 1,198 to 1,199 flops with `check-scan-shift` passing; the four-state runs on the RTL and the final netlist, the withdrawn shapes, the copy check and the power table (R25: 29.79 mW, clock network 14.54 mW against R23's 15.59 mW); a repeatable build (run R24, byte-identical to R23 from `synth.v` to `final.odb`); the derivative's RTL freeze; CI running the derivative's function groups and its flow through placement; and the default block's databases rebuilt byte for byte against R18 on this flow (run R26 on commit 241ad30, after R20 to R22).
 
-The derivative's flow differs from the default block's in its level settings, each with its reason in `runs/`. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone). The derivative places at a density of 0.60, and its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05). Its clock taps stand in the floorplan's regions, each region's tree has its own run from the port, and `clk_ring` is balanced on the global route and brought to `clk_core`'s mean there. Its flow timing reads the platform's standard-cell library with a setup margin of 0.10 ns. Its ECO stage sets the SRAM clocks on the extracted wires and runs seven rounds. The default block's flow issues the same commands as before.
+The derivative's flow differs from the default block's in its level settings, each with its reason in `runs/`. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone). The derivative places at a density of 0.60, and its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05). Its clock taps stand in the floorplan's regions, each region's tree has its own run from the port, and `clk_ring` is balanced on the global route and brought to `clk_core`'s mean there. Its flow timing reads the platform's standard-cell library with a setup margin of 0.10 ns. Its ECO stage sets the SRAM clocks on the extracted wires and runs eight rounds. The default block's flow issues the same commands as before.
 
 Open (each in `signoff/pending` with its figure and next step):
 
-- the record run of commit c9254ae, whose ECO sequence trials E3 to E8 tested on R25's layout; until then the derivative's last record, R25, fails sign-off's slack group (`eunice_arq_w128:slack`) and `check-final`'s `clk_core` skew and two clock pins (`w128-insertion`);
-- setup +0.087 ns after trial E8 (+0.045 ns in R25) against the project's +0.10 ns (`w128-setup-margin`): the worst paths run from the east region to the northern band, whose trees may arrive up to 0.5 ns apart;
+- the record run of commit ca714ce, whose ECO sequence trials E3 to E9 tested on R25's layout; until then the derivative's last record, R25, fails sign-off's slack group (`eunice_arq_w128:slack`) and `check-final`'s `clk_core` skew and two clock pins (`w128-insertion`);
+- setup +0.045 ns in R25 against the project's +0.10 ns (`w128-setup-margin`; +0.087 ns after trial E8 and +0.113 ns after E9): the worst paths run from the east region to the northern band, whose trees may arrive up to 0.5 ns apart;
 - the global route reads the worst endpoints 0.50 ns above their first extraction in R25, against about 0.25 ns;
 - the default block's flow still times with the kit's library (+0.063 against sign-off's +0.203 ns on R18); its next step is the derivative's two settings, which need a new place and route of its own;
 - the derivative's views and a release of it, not built yet; the views' clock-path check holds any level to release 2.1's figures, so it needs a level switch first;
@@ -43,7 +43,7 @@ Since the derivative's limits are locked, `signoff lock` fails on the default bl
 
 ## Targets and results
 
-The derivative's column comes from run R25 (commit 241ad30): the sign-off command's figures, `check-final` for skew, insertion, arrivals, clock pins and the `scan_en` nets, and `make power-table` on its final database for the power by class, the registers behind a gate and the cells by class; it has its own outline and no integrated start. Trial E8's figures, on R25's layout with the ECO sequence of commit c9254ae, stand beside the misses. Release 2.4.1's figures come from run R18, release 2.4's from run R16, release 2.3's from run R13 (the same layout as release 2.2's run R12) and release 2.1's from run R6, measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
+The derivative's column comes from run R25 (commit 241ad30): the sign-off command's figures, `check-final` for skew, insertion, arrivals, clock pins and the `scan_en` nets, and `make power-table` on its final database for the power by class, the registers behind a gate and the cells by class; it has its own outline and no integrated start. Trial E8's figures, on R25's layout with the ECO sequence that commit c9254ae had (commit ca714ce adds one functional round), stand beside the misses. Release 2.4.1's figures come from run R18, release 2.4's from run R16, release 2.3's from run R13 (the same layout as release 2.2's run R12) and release 2.1's from run R6, measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
 
 | figure | target | release 2.1 (R6) | release 2.3 (R13) | release 2.4 (R16) | release 2.4.1 (R18) | derivative `eunice_arq_w128` (R25, 241ad30) |
 |---|---|---|---|---| --- | --- |
