@@ -731,6 +731,9 @@ All on 2026-12-28 (UTC), at 8 threads unless said.
    * - CI
      - 06:24 to 07:02
      - ``.ci/run`` with an empty HOME on a clean clone of 241ad30, 4 threads: 4 passed, 0 failed
+   * - CI
+     - 07:45 to 08:22
+     - ``.ci/run`` with an empty HOME on a clean clone of c9254ae, 4 threads: 4 passed, 0 failed
    * - E3 to E9
      - 06:37 to 07:56
      - ECO trials on R25's databases (E3 and E4 beside R25's sign-off, E7 and E8 with a final stage and ``check-final``)

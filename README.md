@@ -131,7 +131,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 
 | target | what it does |
 |---|---|
-| `make ci` | what CI runs, both levels (37 minutes at 4 threads on a clean clone of commit 660156e with an empty HOME, and 37 minutes on 2cd114c beside run R23's sign-off) |
+| `make ci` | what CI runs, both levels (36 minutes at 4 threads on a clean clone of commit c9254ae with an empty HOME, beside runs R28 and trials; 38 minutes on 241ad30 beside run R25) |
 | `make ci-function` | the lock, design, testbench, coverage and mutant checks of the sign-off command |
 | `make ci-flow` | synthesis, scan replacement, floorplan, power grid, global placement, chain stitching and legal placement, with the withdrawn-macro and floorplan checks |
 | `make ci-early` | the early sign-off run on the globally placed database |
