@@ -933,6 +933,16 @@ Runs used 8 threads unless the record says otherwise.
      - as R18
      - as R18
      - as R18
+   * - R28
+     - c9254ae, default block
+     - 96
+     - ``make final`` from a clean clone (65 minutes, beside run R27 and CI), byte-identical to R18's databases from ``synth.v`` to ``final.odb`` (``final.def`` and ``final.v`` too; the GDS differs in its BGNLIB record and 272 BGNSTR date records alone); commit ca714ce after it changes only the derivative's ECO recipe
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+     - as R18
+     - as R18
    * - E3
      - R25's ``eco.odb``, a third ECO round
      - 128

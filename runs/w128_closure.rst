@@ -734,6 +734,12 @@ All on 2026-12-28 (UTC), at 8 threads unless said.
    * - CI
      - 07:45 to 08:22
      - ``.ci/run`` with an empty HOME on a clean clone of c9254ae, 4 threads: 4 passed, 0 failed
+   * - R28
+     - 07:45 to 08:50
+     - the default block's ``make final`` from a clean clone of c9254ae, byte-identical to R18 from ``synth.v`` to ``final.odb`` (GDS: BGNLIB and 272 BGNSTR date records)
+   * - R27
+     - from 07:58
+     - derivative record run from a clean clone of ca714ce
    * - E3 to E9
      - 06:37 to 07:56
      - ECO trials on R25's databases (E3 and E4 beside R25's sign-off, E7 and E8 with a final stage and ``check-final``)

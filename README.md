@@ -10,7 +10,7 @@ The picture shows release 2.4.1, routed, drawn by `flow/picture.py` from the fin
 
 Release 2.4.1 is commit 8fdc109 (tag v2.4.1), built by run R18, and it completes release 2.4's job. It is release 2.4 (commit 9e03cf2, tag v2.4, run R16) with one stage more on the routed database, `clock_shift` (`flow/clock_shift.tcl`), which moves both clock trees as a whole at their root: two `sg13g2_inv_8` between the `clk_core` port and its first root buffer, and on `clk_ring` one root delay buffer fewer and one sized down to `sg13g2_buf_4`. Release 2.4 had missed one of its targets, the views' clock paths within 0.05 ns of release 2.1's (`clk_core` slow maximum 0.108 ns early, `clk_ring` 0.064 ns late); release 2.4.1 meets it at every corner, with the largest move 0.033 ns. Release 2.4 is release 2.3's RTL with load enables on twelve register groups that took the clock in every cycle (1,272 flops at the default window), so that synthesis puts them behind clock gates, re-implemented with release 2.2's flow at release 2.2's outline, rows, pins and pin order and checked against release 2.3's locked bench. The groups were chosen from a power table measured afresh on release 2.3's layout with `make power-table`, and each changed module is proved sequentially equivalent with release 2.3's (`make equiv-gating`).
 
-Run R18, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 8fdc109 with an empty build folder (170 minutes, beside run R19 and trials), ended SIGNOFF OPEN: every group passed but the area goal and the frozen group, which stand on their rows in `signoff/pending`. Power is **27.72 mW** against the 35.9 mW goal (36.40 mW in release 2.3). `make signoff` ran every own check and bad input and exited 0. `make views` on R18 wrote all twelve models and `check-views` passed, with the abstract LEF byte-identical to release 2.3's. Run R19, `make final` from a second clean clone of 8fdc109, gave databases byte-identical to R18's from `synth.v` to `final.odb`, and R18's are byte-identical to R16's through `eco.odb`. The release run on R18's database (`signoff run signoff/eunice_arq.toml --release`) ended SIGNOFF FAIL on frozen and the area goal alone, with 30 groups passing, the record 19 of 19 and faults 4 of 4. `.ci/run` with an empty HOME passed on clean clones of commits 57c3635 and d1da4d7 (4 passed, 0 failed, 24 and 21 minutes at 4 threads), whose sources and flow are 8fdc109's. Commit 8fdc109 builds R18's layout. The commits after it add the derivative, whose level settings and flow changes leave the default block's commands as they were: runs R20, R21, R22 and R26 (`make final` from clean clones of 6b48471, fcb8d0b, b9e2987 and 241ad30) rebuilt R18's databases byte for byte from `synth.v` to `final.odb`.
+Run R18, one uninterrupted `make signoff SIGNOFF_ARGS=--record THREADS=8 SIGNOFF_CORES=8` from a clean clone of 8fdc109 with an empty build folder (170 minutes, beside run R19 and trials), ended SIGNOFF OPEN: every group passed but the area goal and the frozen group, which stand on their rows in `signoff/pending`. Power is **27.72 mW** against the 35.9 mW goal (36.40 mW in release 2.3). `make signoff` ran every own check and bad input and exited 0. `make views` on R18 wrote all twelve models and `check-views` passed, with the abstract LEF byte-identical to release 2.3's. Run R19, `make final` from a second clean clone of 8fdc109, gave databases byte-identical to R18's from `synth.v` to `final.odb`, and R18's are byte-identical to R16's through `eco.odb`. The release run on R18's database (`signoff run signoff/eunice_arq.toml --release`) ended SIGNOFF FAIL on frozen and the area goal alone, with 30 groups passing, the record 19 of 19 and faults 4 of 4. `.ci/run` with an empty HOME passed on clean clones of commits 57c3635 and d1da4d7 (4 passed, 0 failed, 24 and 21 minutes at 4 threads), whose sources and flow are 8fdc109's. Commit 8fdc109 builds R18's layout. The commits after it add the derivative, whose level settings and flow changes leave the default block's commands as they were: runs R20, R21, R22, R26 and R28 (`make final` from clean clones of 6b48471, fcb8d0b, b9e2987, 241ad30 and c9254ae; commit ca714ce after it changes only the derivative's ECO recipe) rebuilt R18's databases byte for byte from `synth.v` to `final.odb`.
 
 Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the grown bench, and release 2.2 (commit 6750885, tag v2.2, run R12) is a new implementation of release 2.1's RTL with transition limits in both modes' SDCs. Release 2.1 (commit 53d12d7, run R6) stays the signed-off release. Releases 2.0 (0fada57, run R5), 2.1, 2.2, 2.3 and 2.4 still build their databases and views from their own commits. Since release 2.3's bench is locked, `signoff lock` passes on 2838953, 9e03cf2 and 8fdc109 (run R18's lock group) and fails on 0fada57, 53d12d7 and 6750885, whose `tb/eunice_arq_tb.sv` is the older bench; their sign-off stands on runs R5, R6 and R12. Release 1.0 (382bed1, run R3) was handed over not signed off. Their records stay in `runs/`.
 
@@ -26,7 +26,7 @@ The picture is drawn by `flow/picture.py` from run R25's `build/eunice_arq_w128/
 
 RTL freeze of the derivative is declared on the RTL of commit b9e2987, and its outline is fixed: die 2,631.84 x 1,644.30 um, core 2,611.68 x 1,621.62 um, in the flow settings and as a goal on `die_area_um2` (at most 4,327,535 um2) in the locked `signoff/eunice_arq_w128.limits.toml`. A later RTL change needs a reason from a report, a review or a failing test, and must leave the default block's netlist byte-identical.
 
-Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 and the faults group (runs D1, D2, R23 and R25); the outline and floorplan (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan); the full flow through the ECO rounds, fill, the final database and the GDS, with sign-off's DRC, LVS, equivalence, gate-level, electrical, clock, power and drop groups passing in R23 and R25; the clock insertion delay (`clk_core` 2.504 ns, `clk_ring` 2.313 ns in R25 against 2.56 ns) and `clk_ring`'s skew (0.383 ns); the SRAM clocks, every one within 0.097 ns of its read-data registers in R25 (banks 2 and 6 were 0.294 and 0.269 ns early in R23); the flow's timing against sign-off's, traced to the standard-cell library (the kit's newer revision gives input pins a capacitance range, and the flow now reads the platform's, as sign-off does: R25's final report and sign-off both read setup +0.045 ns); scan in eight chains of 1,198 to 1,199 flops with `check-scan-shift` passing; the four-state runs on the RTL and the final netlist, the withdrawn shapes, the copy check and the power table (R25: 29.79 mW, clock network 14.54 mW against R23's 15.59 mW); a repeatable build (run R24, byte-identical to R23 from `synth.v` to `final.odb`); the derivative's RTL freeze; CI running the derivative's function groups and its flow through placement; and the default block's databases rebuilt byte for byte against R18 on this flow (run R26 on commit 241ad30, after R20 to R22).
+Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 and the faults group (runs D1, D2, R23 and R25); the outline and floorplan (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan); the full flow through the ECO rounds, fill, the final database and the GDS, with sign-off's DRC, LVS, equivalence, gate-level, electrical, clock, power and drop groups passing in R23 and R25; the clock insertion delay (`clk_core` 2.504 ns, `clk_ring` 2.313 ns in R25 against 2.56 ns) and `clk_ring`'s skew (0.383 ns); the SRAM clocks, every one within 0.097 ns of its read-data registers in R25 (banks 2 and 6 were 0.294 and 0.269 ns early in R23); the flow's timing against sign-off's, traced to the standard-cell library (the kit's newer revision gives input pins a capacitance range, and the flow now reads the platform's, as sign-off does: R25's final report and sign-off both read setup +0.045 ns); scan in eight chains of 1,198 to 1,199 flops with `check-scan-shift` passing; the four-state runs on the RTL and the final netlist, the withdrawn shapes, the copy check and the power table (R25: 29.79 mW, clock network 14.54 mW against R23's 15.59 mW); a repeatable build (run R24, byte-identical to R23 from `synth.v` to `final.odb`); the derivative's RTL freeze; CI running the derivative's function groups and its flow through placement; and the default block's databases rebuilt byte for byte against R18 on this flow (runs R26 and R28 on commits 241ad30 and c9254ae, after R20 to R22).
 
 The derivative's flow differs from the default block's in its level settings, each with its reason in `runs/`. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone). The derivative places at a density of 0.60, and its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05). Its clock taps stand in the floorplan's regions, each region's tree has its own run from the port, and `clk_ring` is balanced on the global route and brought to `clk_core`'s mean there. Its flow timing reads the platform's standard-cell library with a setup margin of 0.10 ns. Its ECO stage sets the SRAM clocks on the extracted wires and runs eight rounds. The default block's flow issues the same commands as before.
 
