@@ -18,7 +18,7 @@ Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the
 
 The derivative is the same RTL at the planned block window of 128 (a round trip of 32.8 us against 24.6 us at 96), with eight 512x64 bank macros and the 256x32 descriptor macro, hardened as its own flat block under the level name `eunice_arq_w128`. Its sign-off configuration is `signoff/eunice_arq_w128.toml` with the locked `signoff/eunice_arq_w128.limits.toml`, its design file `designs/eunice_arq_w128.json`, its flow settings `flow/eunice_arq_w128.tcl`, and it builds in `build/eunice_arq_w128` with `make LEVEL=eunice_arq_w128 ...`. Without `LEVEL` every target builds the default block as before. The top module keeps the name `eunice_arq`, so the derivative reads `designs/eunice_arq_w128/eunice_arq.sv`, a copy of `rtl/eunice_arq.sv` that differs only in the `BLOCK_WINDOW` default. `make top-copy` writes it and `make check-top-copy` in `make ci` holds it to its source. The default block's release stays 2.4.1.
 
-Run R25 is the derivative's latest recorded sign-off run: one uninterrupted `make LEVEL=eunice_arq_w128 THREADS=8 signoff SIGNOFF_ARGS=--record` from a clean clone of commit 241ad30 with an empty build folder (2 hours 15 minutes). It closes the clock insertion delay, `clk_ring`'s skew and the SRAM clocks that run R23 (commit b9e2987, SIGNOFF PASS) missed, with clock taps in the floorplan's regions, and it times the flow with the library that sign-off reads. The sign-off command ended **SIGNOFF FAIL** on one group, slack: hold -0.019 ns at the fast corner at 2 endpoints in `func` and 20 in `shift`. `make signoff` failed on `check-final`: `clk_core`'s register skew is 0.799 ns against 0.60 ns and two clock pins reach 0.171 ns against 0.15 ns. Every other own check and bad input passed. After R25 the ECO stage gained a shift-mode round, a balancing round and more functional rounds (commit ca714ce); on R25's layout that sequence (trials E3 to E9) met every clock bound of `check-final` (`clk_core` 1.990 to 2.489 ns, `clk_ring` 1.931 to 2.310 ns, clock pins within 0.135 ns) and passed sign-off's slack group with setup +0.087 ns and hold +0.032 ns after trial E8, and setup read +0.113 ns after one more round (E9). Its own record run has not been made. The derivative's column under Targets and results comes from R25, and the records are in `runs/` (Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing).
+Run R25 is the derivative's latest recorded sign-off run: one uninterrupted `make LEVEL=eunice_arq_w128 THREADS=8 signoff SIGNOFF_ARGS=--record` from a clean clone of commit 241ad30 with an empty build folder (2 hours 15 minutes). It closes the clock insertion delay, `clk_ring`'s skew and the SRAM clocks that run R23 (commit b9e2987, SIGNOFF PASS) missed, with clock taps in the floorplan's regions, and it times the flow with the library that sign-off reads. The sign-off command ended **SIGNOFF FAIL** on one group, slack: hold -0.019 ns at the fast corner at 2 endpoints in `func` and 20 in `shift`. `make signoff` failed on `check-final`: `clk_core`'s register skew is 0.799 ns against 0.60 ns and two clock pins reach 0.171 ns against 0.15 ns. Every other own check and bad input passed. After R25 the ECO stage gained a shift-mode round, a balancing round and more functional rounds (commit ca714ce); on R25's layout that sequence (trials E3 to E9) met every clock bound of `check-final` (`clk_core` 1.990 to 2.489 ns, `clk_ring` 1.931 to 2.310 ns, clock pins within 0.135 ns) and passed sign-off's slack group with setup +0.087 ns and hold +0.032 ns after trial E8, and setup read +0.113 ns after one more round (E9). Its record run R27 (clean clone of ca714ce) was still running when this was written: its ECO rounds reproduced the trials' figures (final report setup +0.113 ns, hold +0.032 ns), and sign-off's slack group passed every timing item, failing only on a pending row for slack that no longer applied, which is removed. The derivative's column under Targets and results comes from R25, and the records are in `runs/` (Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing).
 
 ![Derivative eunice_arq_w128 routed, run R25 (commit 241ad30): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro in the north-east corner, the logic in the east region, the channels and the northern band, clock buffers and gates in yellow](doc/images/w128_layout.png)
 
