@@ -739,7 +739,7 @@ All on 2026-12-28 (UTC), at 8 threads unless said.
      - the default block's ``make final`` from a clean clone of c9254ae, byte-identical to R18 from ``synth.v`` to ``final.odb`` (GDS: BGNLIB and 272 BGNSTR date records)
    * - R27
      - from 07:58
-     - derivative record run from a clean clone of ca714ce: its ECO rounds reproduced trials E3 to E9's figures (the last round's extraction: setup +0.113, hold +0.098 ns slow and +0.032 ns fast), and sign-off's slack group passed all 42 timing items and failed only on the pending row ``eunice_arq_w128:slack``, under which nothing failed; the row was removed from ``signoff/pending``. The run had not finished when these records were written
+     - derivative record run from a clean clone of ca714ce: its ECO rounds reproduced trials E3 to E9's figures (the last round's extraction: setup +0.113, hold +0.098 ns slow and +0.032 ns fast), and sign-off's slack group passed all 42 timing items and failed only on the pending row ``eunice_arq_w128:slack``, under which nothing failed; the row was removed from ``signoff/pending``. ``check-final``'s clock part in ``func``, run on R27's final database beside it, passed every line: ``clk_core`` 1.990 to 2.489 ns (skew 0.498 ns), ``clk_ring`` 1.931 to 2.310 ns (0.379 ns), clock pins within 0.135 ns and all 18 SRAM clock lines. The run itself had not finished when these records were written
    * - E3 to E9
      - 06:37 to 07:56
      - ECO trials on R25's databases (E3 and E4 beside R25's sign-off, E7 and E8 with a final stage and ``check-final``)
