@@ -402,6 +402,9 @@ module eunice_arq_tb;
       model.packet_begin(current_packet[lane]);
       packet_started(current_packet[lane]);
     end
+    if (egr_tvalid[lane] && current_packet[lane] != null
+        && current_packet[lane].shown_cycles.size() == current_packet[lane].words.size())
+      current_packet[lane].shown_cycles.push_back(cycle);
 
     if (inject == "pause" && errors == 0 && inside_packet(lane) && current_packet[lane].words.size() == 2
         && current_packet[lane].word_cycles[1] == cycle - 1 && egr_tvalid[lane]
@@ -5281,6 +5284,7 @@ module eunice_arq_tb;
     trace_pick = $test$plusargs("trace_pick");
     ring_phase_ns = real'(random.below(40000)) / 1000.0;
     if (inject == "early_ack") model.inject_early_ack = 1'b1;
+    if (inject == "abort_due") model.inject_abort_due = 1'b1;
     if (inject == "deadline") model.inject_no_scan_time = 1'b1;
     if (inject == "idle") idle_limit = 1;
     fork
