@@ -40,7 +40,7 @@
       "+test=wrap,bank_round_robin",
       "+test=giveup,send_time,deep_retry",
       "+test=stall,queue_edge,rate_bits",
-      "+test=loss",
+      "+test=loss,loss_before_last",
       "+test=roundtrip,overwrite",
       "+test=collide,loss_reuse,abort_lanes,base_wrap_4,timeout_carriers",
       "+test=ring,report_meets_timeout,link_bits,base_wrap_1",

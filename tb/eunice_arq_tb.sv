@@ -183,6 +183,8 @@ module eunice_arq_tb;
   bit ready_hold[4] = '{default: 1'b0};
   bit hold_last_word[4] = '{default: 1'b0};
   int hold_word[4] = '{default: -1};
+  // the held word is taken on this edge
+  longint release_edge[4] = '{default: NEVER};
   arq_packet current_packet[4];
   bit word_held[4] = '{default: 1'b0};
   logic [63:0] held_data[4] = '{default: '0};
@@ -678,6 +680,7 @@ module eunice_arq_tb;
   // tready falls once hold_word words of the packet are taken
   function automatic bit word_waits(int lane);
     if (hold_word[lane] < 0 || current_packet[lane] == null) return 1'b0;
+    if (cycle + 1 >= release_edge[lane]) return 1'b0;
     return current_packet[lane].words.size() == hold_word[lane];
   endfunction
 
@@ -1188,6 +1191,7 @@ module eunice_arq_tb;
     for (int lane = 0; lane < 4; lane++) begin
       ready_hold[lane] = 1'b0;
       hold_word[lane] = -1;
+      release_edge[lane] = NEVER;
       ready_rate[lane] = 256;
     end
     timeout_wait = model.timeout_high(cycle) + 4 * window + 400;
@@ -1374,6 +1378,7 @@ module eunice_arq_tb;
       ready_hold[lane] = 1'b0;
       hold_last_word[lane] = 1'b0;
       hold_word[lane] = -1;
+      release_edge[lane] = NEVER;
       status_rate[lane] = 64;
       status_pending[lane] = -1;
       idle_from[lane].delete();
@@ -1418,6 +1423,7 @@ module eunice_arq_tb;
       "base_wrap_4": test_base_wrap(3);
       "base_wrap_5": test_base_wrap(4);
       "timeout_carriers": test_timeout_carriers();
+      "loss_before_last": test_loss_before_last();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -5259,6 +5265,102 @@ module eunice_arq_tb;
     note($sformatf("base wrap: window base crossed the slot wrap to slots %0d to %0d, %0d of %0d resent after a loss report",
                    first_slot, end_slot - 1, resent, end_slot - first_slot));
     if (resent != end_slot - first_slot) fail("the window base did not cross the slot wrap to every slot of the part");
+    drain_and_check(1'b1);
+  endtask
+
+  // loss report against the edge that takes word 31
+
+  // Word 31 waits on the port until edge T, and a loss report for the block is
+  // sampled on one edge from T - 3 to T + 1. Before edge T the packet is still
+  // being sent, so the report refers to an earlier attempt and is ignored. From
+  // edge T on it is applied, with one resend and one count in LOSSES.
+  task automatic test_loss_before_last();
+    int offsets[5] = '{-3, -2, -1, 0, 1};
+    start_up();
+    ring_write(ADDR_TIMEOUT_BASE, 65535);
+    ring_write(ADDR_RETRY_BASE, 15);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 100, 10, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+
+    for (int step = 0; step < 2 * $size(offsets); step++) begin
+      int offset;
+      int lane;
+      int channel;
+      int index;
+      bit applied;
+      bit resent;
+      longint last_edge;
+      logic [31:0] losses_before;
+      logic [31:0] resends_before;
+      logic [31:0] losses_after;
+      logic [31:0] resends_after;
+      arq_packet packet;
+      string what;
+
+      offset = offsets[step % $size(offsets)];
+      lane = step % 4;
+      channel = (step + step / 4) % 4;
+      applied = offset >= 0;
+      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
+      wait_cycles(40);
+      ring_read(ADDR_LOSSES, losses_before);
+      ring_read(ADDR_RESENDS, resends_before);
+
+      index = model.blocks.size();
+      lose(seq_of(index), -1, FATE_LOSE_SILENT);
+      hold_word[lane] = BLOCK_WORDS - 1;
+      send_blocks(1, 256);
+      for (int guard = 0; guard < 400; guard++) begin
+        if (model.blocks[index].packets.size() > 0 && model.blocks[index].packets[0].words.size() == BLOCK_WORDS - 1)
+          break;
+        @(posedge clk_core);
+      end
+      if (!(model.blocks[index].packets.size() > 0 && model.blocks[index].packets[0].words.size() == BLOCK_WORDS - 1)) begin
+        fail($sformatf("sequence %0d did not reach word 31 on egr%0d", seq_of(index), lane));
+        hold_word[lane] = -1;
+        continue;
+      end
+
+      // both are placed against the same edge, so the order of this task
+      // against the sampling process does not matter
+      last_edge = cycle + 8;
+      release_edge[lane] = last_edge;
+      ack_at(last_edge + offset, channel, 1'b1, seq_of(index), 32'h1);
+      what = $sformatf("loss report on ack%0d sampled on edge T%0d, where edge T takes word 31 of sequence %0d on egr%0d",
+                       channel, offset, seq_of(index), lane);
+      if (offset >= 0) what = $sformatf("loss report on ack%0d sampled on edge T+%0d, where edge T takes word 31 of sequence %0d on egr%0d",
+                                         channel, offset, seq_of(index), lane);
+      wait_cycles(400);
+      hold_word[lane] = -1;
+      release_edge[lane] = NEVER;
+
+      packet = model.blocks[index].packets[0];
+      if (packet.finish != last_edge)
+        fail($sformatf("%s: word 31 was taken at cycle %0d, not on edge T (cycle %0d)", what, packet.finish, last_edge));
+      resent = count_attempts(seq_of(index)) > 1;
+      if (inject == "loss_edge" && step == 0) resent = 1'b1;
+      if (resent && !applied)
+        fail($sformatf("%s: the block was resent as attempt %0d, but the report came while word 31 was on the port",
+                       what, last_attempt_of(seq_of(index))));
+      if (!resent && applied) fail($sformatf("%s: the block was not resent", what));
+
+      // counter copies are at most 64 clk_ring cycles old
+      wait_ring_cycles(70);
+      ring_read(ADDR_LOSSES, losses_after);
+      ring_read(ADDR_RESENDS, resends_after);
+      if (inject == "loss_count" && step == 0) losses_after++;
+      if (losses_after - losses_before != 32'(applied) || resends_after - resends_before != 32'(applied))
+        fail($sformatf("%s: LOSSES +%0d and RESENDS +%0d, expected +%0d each", what, losses_after - losses_before,
+                       resends_after - resends_before, applied));
+      ack_at(cycle + 2, 0, 1'b0, seq_of(index), 32'h1);
+      wait_cycles(100);
+    end
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
     drain_and_check(1'b1);
   endtask
 
