@@ -41,7 +41,7 @@
       "+test=giveup,send_time,deep_retry",
       "+test=stall,queue_edge,rate_bits",
       "+test=loss,loss_before_last",
-      "+test=roundtrip,overwrite",
+      "+test=roundtrip,overwrite,abort_spare_word",
       "+test=collide,loss_reuse,abort_lanes,base_wrap_4,timeout_carriers",
       "+test=ring,report_meets_timeout,link_bits,base_wrap_1",
       "+test=core_reset,reset_order",

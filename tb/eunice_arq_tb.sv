@@ -28,6 +28,7 @@ module eunice_arq_tb;
   localparam int ADDR_DECAY = 'h20;
   localparam int ADDR_BLOCKS_IN = 'h40;
   localparam int ADDR_STATUS = 'h5c;
+  localparam int ADDR_SENT0 = 'h60;
   localparam int ADDR_SENT3 = 'h6c;
   localparam int ADDR_RESENDS = 'h44;
   localparam int ADDR_DROPS = 'h48;
@@ -1424,6 +1425,7 @@ module eunice_arq_tb;
       "base_wrap_5": test_base_wrap(4);
       "timeout_carriers": test_timeout_carriers();
       "loss_before_last": test_loss_before_last();
+      "abort_spare_word": test_abort_spare_word();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -5361,6 +5363,129 @@ module eunice_arq_tb;
       wait_cycles(100);
     end
     for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
+    drain_and_check(1'b1);
+  endtask
+
+  // abort word against the word waiting behind the port
+
+  // A packet is held with word k on its port while its slot is reallocated
+  // (after an ack, or by a drop at the window limit) or its block times out
+  // and is resent on another lane. The lane is released 40 cycles later, and
+  // word k must be followed by the abort word, since the word that waits
+  // behind the port has not been sent. With word 31 on the port the packet is
+  // sent to its end instead. SENTN counts only the whole packets.
+  task automatic test_abort_spare_word();
+    // 0: slot reused after an ack, 1: drop at the window limit, 2: timeout
+    int kinds[11] = '{0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2};
+    int lanes[11] = '{3, 1, 2, 0, 1, 2, 3, 2, 3, 0, 1};
+    int held_words[11] = '{6, 30, 31, 30, 0, 15, 31, 2, 30, 31, 17};
+    string kind_names[3] = '{"slot reused after an ack", "drop at the window limit", "timeout"};
+    start_up();
+    ring_write(ADDR_TIMEOUT_BASE, 65535);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 100, 10, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+
+    foreach (kinds[index_case]) begin
+      int kind;
+      int lane;
+      int held;
+      int index;
+      int length;
+      longint due;
+      bit reached;
+      string outcome;
+      logic [31:0] sent_before;
+      logic [31:0] sent_after;
+      arq_packet packet;
+      string what;
+
+      kind = kinds[index_case];
+      lane = lanes[index_case];
+      held = held_words[index_case];
+      sweep_acks();
+      wait_cycles(200);
+      if (kind == 2 && kinds[index_case - 1] != 2) ring_write(ADDR_TIMEOUT_BASE, 400);
+      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
+      wait_cycles(40);
+      ring_read(ADDR_SENT0 + 4 * lane, sent_before);
+
+      // the packet waits with word k on the port
+      index = model.blocks.size();
+      what = $sformatf("%s with word %0d of sequence %0d on egr%0d", kind_names[kind], held, seq_of(index), lane);
+      lose(seq_of(index), (kind == 2) ? 0 : -1, FATE_LOSE_SILENT);
+      if (held == 0) ready_hold[lane] = 1'b1;
+      else hold_word[lane] = held;
+      send_blocks(1, 256);
+      reached = 1'b0;
+      for (int guard = 0; guard < 400 && !reached; guard++) begin
+        @(posedge clk_core);
+        reached = model.blocks[index].packets.size() == 1 && model.blocks[index].packets[0].lane == lane
+                  && model.blocks[index].packets[0].words.size() == held
+                  && model.blocks[index].packets[0].shown_cycles.size() == held + 1;
+      end
+      if (!reached) begin
+        fail($sformatf("%s: the packet did not reach that word", what));
+        ready_hold[lane] = 1'b0;
+        hold_word[lane] = -1;
+        continue;
+      end
+      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 0 : 128);
+      wait_cycles(40);
+
+      // the slot is taken W blocks later, or the resend starts elsewhere
+      due = NEVER;
+      if (kind == 0) ack_at(cycle + 2, lane, 1'b0, seq_of(index), 32'h1);
+      if (kind == 1)
+        for (int later = 1; later <= window; later++) lose(seq_of(index + later), -1, FATE_LOSE_SILENT);
+      if (kind == 2) begin
+        for (int guard = 0; guard < 400 + 4 * window + 400 && count_attempts(seq_of(index)) < 2; guard++)
+          @(posedge clk_core);
+        if (count_attempts(seq_of(index)) >= 2) due = model.blocks[index].packets[1].first_visible;
+      end else begin
+        send_blocks(window, 256);
+        due = model.blocks[index].reuse_cycle;
+      end
+      if (due == NEVER) begin
+        if (kind == 2) fail($sformatf("%s: the block was never resent", what));
+        else fail($sformatf("%s: the slot was never reallocated", what));
+        ready_hold[lane] = 1'b0;
+        hold_word[lane] = -1;
+        continue;
+      end
+      while (cycle < due + 40) @(posedge clk_core);
+      ready_hold[lane] = 1'b0;
+      hold_word[lane] = -1;
+      for (int guard = 0; guard < 200 && !model.blocks[index].packets[0].ended; guard++) @(posedge clk_core);
+
+      // word k, then the abort word, or the whole packet from word 31
+      packet = model.blocks[index].packets[0];
+      length = packet.words.size();
+      if (inject == "abort_word" && index_case == 2) length++;
+      outcome = $sformatf("the packet is still open after %0d words", length);
+      if (packet.ended && packet.aborted) outcome = $sformatf("the packet ended with the abort word as word %0d", length - 1);
+      else if (packet.ended) outcome = $sformatf("the packet ended after %0d words without the abort word", length);
+      if (held == BLOCK_WORDS - 1) begin
+        if (!packet.ended || packet.aborted || length != BLOCK_WORDS)
+          fail($sformatf("%s: %s, but word 31 was on the port", what, outcome));
+      end else if (!packet.ended || !packet.aborted || length != held + 2) begin
+        fail($sformatf("%s: %s, expected word %0d and then the abort word", what, outcome, held));
+      end
+
+      wait_ring_cycles(70);
+      ring_read(ADDR_SENT0 + 4 * lane, sent_after);
+      if (inject == "abort_sent" && index_case == 2) sent_after++;
+      if (sent_after - sent_before != 32'(held == BLOCK_WORDS - 1))
+        fail($sformatf("%s: SENT%0d +%0d, expected +%0d", what, lane, sent_after - sent_before,
+                       held == BLOCK_WORDS - 1));
+    end
+    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
+    sweep_acks();
+    wait_cycles(200);
     drain_and_check(1'b1);
   endtask
 
