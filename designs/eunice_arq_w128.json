@@ -44,7 +44,7 @@
       "+test=roundtrip,overwrite,abort_spare_word",
       "+test=collide,loss_reuse,abort_lanes,base_wrap_4,timeout_carriers",
       "+test=ring,report_meets_timeout,link_bits,base_wrap_1",
-      "+test=core_reset,reset_order",
+      "+test=core_reset,reset_order,holdoff_core_reset",
       "+test=ring_reset,timeout_bits,base_wrap_2",
       "+test=joint_reset,config_transfer,held_clock_lanes,base_wrap_3,base_wrap_5"
     ]

@@ -233,6 +233,9 @@ module eunice_arq_tb;
   realtime core_reset_time = -1.0;
   realtime ring_reset_time = -1.0;
   bit joint_reset = 1'b1;
+  bit holdoff_restart = 1'b0;
+  bit restart_either = 1'b0;
+  realtime holdoff_end_time = -1.0e9;
   longint core_release_cycle = 0;
   int core_edges_since_release = 0;
   bit holdoff_check = 1'b1;
@@ -319,10 +322,24 @@ module eunice_arq_tb;
     end
     if (igr_tready) begin
       if (!tready_seen_high && rst_ring_n) begin
+        string reset_name;
         holdoff_measured = int'(cycle - core_release_cycle);
+        if (inject == "holdoff_short" && holdoff_restart) holdoff_measured = HOLDOFF_CYCLES - 1;
+        reset_name = "a joint reset";
+        if (holdoff_restart) reset_name = "a core reset inside the hold-off of a joint reset";
         if (joint_reset && holdoff_check && holdoff_measured < HOLDOFF_CYCLES)
-          fail($sformatf("igr_tready rose %0d cycles after a joint reset, the hold-off is %0d",
-                         holdoff_measured, HOLDOFF_CYCLES));
+          fail($sformatf("igr_tready rose %0d cycles after %s, the hold-off is %0d", holdoff_measured, reset_name,
+                         HOLDOFF_CYCLES));
+
+        // a core reset just after the hold-off may restart it or not
+        if (restart_either) begin
+          if (holdoff_measured >= HOLDOFF_CYCLES) model.epoch_kind = EPOCH_JOINT;
+          else if (holdoff_measured > 400)
+            fail($sformatf("igr_tready rose %0d cycles after a core reset just after the hold-off, neither at once nor after a hold-off",
+                           holdoff_measured));
+          restart_either = 1'b0;
+        end
+        if (joint_reset) holdoff_end_time = $realtime;
         tready_seen_high = 1'b1;
         joint_reset = 1'b0;
         if (rst_ring_n) tready_may_be_low = 1'b0;
@@ -1048,7 +1065,12 @@ module eunice_arq_tb;
 
   task automatic core_reset_pulse(real length_ns);
     bit overlap;
-    overlap = !rst_ring_n;
+    bit inside_holdoff;
+    // a core reset alone before the hold-off of a joint reset has ended
+    // restarts as a joint reset, with the hold-off from the start
+    inside_holdoff = joint_reset && rst_ring_n;
+    overlap = !rst_ring_n || inside_holdoff;
+    restart_either = !overlap && $realtime - holdoff_end_time < 17.0 * RING_PERIOD_NS;
     core_reset_time = $realtime;
     rst_core_n = 1'b0;
     core_edges_since_release = 0;
@@ -1063,6 +1085,8 @@ module eunice_arq_tb;
     #(length_ns - RESET_SETTLE_NS);
     overlap |= !rst_ring_n;
     joint_reset = overlap;
+    holdoff_restart = inside_holdoff && rst_ring_n;
+    if (overlap) restart_either = 1'b0;
     if (overlap) model.epoch_kind = EPOCH_JOINT;
     rst_core_n = 1'b1;
   endtask
@@ -1149,6 +1173,8 @@ module eunice_arq_tb;
       end
     join
     joint_reset = 1'b1;
+    holdoff_restart = 1'b0;
+    restart_either = 1'b0;
     model.epoch_kind = EPOCH_JOINT;
     for (int carrier = 0; carrier < 4; carrier++) far_end[carrier].forget();
   endtask
@@ -1426,6 +1452,7 @@ module eunice_arq_tb;
       "timeout_carriers": test_timeout_carriers();
       "loss_before_last": test_loss_before_last();
       "abort_spare_word": test_abort_spare_word();
+      "holdoff_core_reset": test_holdoff_core_reset();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -5486,6 +5513,98 @@ module eunice_arq_tb;
     for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
     sweep_acks();
     wait_cycles(200);
+    drain_and_check(1'b1);
+  endtask
+
+  // core reset alone inside the hold-off of a joint reset
+
+  // Forty blocks are sent and not acknowledged when both resets are applied.
+  // A core reset alone 300 to 900 cycles later starts the hold-off again, and
+  // the sequence restarts at START_SEQ. The far end's acks of the forty blocks
+  // arrive 1,400 cycles after the joint reset, within the round trip that the
+  // window covers, and must find no block allocated after the joint reset. The
+  // lanes are held until then, so that a block released by them is never
+  // sent. The last round puts a ring reset alone in the hold-off instead.
+  task automatic test_holdoff_core_reset();
+    start_up();
+    ring_write(ADDR_TIMEOUT_BASE, 65535);
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 100, 10, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+
+    for (int round = 0; round < 3; round++) begin
+      longint joint_release;
+      int delay;
+      int first;
+      logic [31:0] status;
+      string what;
+
+      // blocks of this epoch up to sequence 39, all sent and outstanding
+      first = model.blocks.size();
+      for (int index = first; index < 40; index++) lose(seq_of(index), -1, FATE_LOSE_SILENT);
+      send_blocks(40 - first, 256);
+      for (int guard = 0; guard < 2000 && model.blocks[39].complete_sends() == 0; guard++) @(posedge clk_core);
+      wait_cycles(100);
+      begin
+        int missing;
+        missing = 0;
+        for (int index = 0; index < 40; index++)
+          if (model.blocks[index].complete_sends() == 0 || model.blocks[index].acks.size() > 0) missing++;
+        if (missing > 0)
+          fail($sformatf("round %0d: %0d of the 40 blocks were not sent, or were acknowledged, before the joint reset",
+                         round, missing));
+      end
+
+      joint_reset_pulse(200.0, 0.0);
+      joint_release = cycle;
+      for (int lane = 0; lane < 4; lane++) ready_hold[lane] = 1'b1;
+      for (int word = 0; word < 2; word++)
+        ack_at(joint_release + 1400 + word, word, 1'b0, 32 * word, (word == 0) ? 32'hffff_ffff : 32'hff);
+      delay = (round == 1) ? 700 + random.below(200) : 300 + random.below(200);
+      while (cycle < joint_release + delay) @(posedge clk_core);
+      if (round < 2) begin
+        what = $sformatf("core reset alone %0d cycles into the hold-off", delay);
+        core_reset_pulse(RESET_MIN_NS + real'(random.below(100)));
+      end else begin
+        what = $sformatf("ring reset alone %0d cycles into the hold-off", delay);
+        ring_reset_pulse(RESET_MIN_NS + real'(random.below(100)));
+      end
+      offer_blocks(26, 256);
+
+      while (cycle < joint_release + 1600) @(posedge clk_core);
+      for (int lane = 0; lane < 4; lane++) ready_hold[lane] = 1'b0;
+      ring_read(ADDR_STATUS, status);
+      if (inject == "holdoff_status" && round == 2) status[17] = 1'b0;
+      if (status[17:16] !== 2'b11)
+        fail($sformatf("%s: STATUS reads %08h 1,600 cycles after the joint reset, inside the hold-off", what, status));
+      wait_tready();
+      note($sformatf("%s: igr_tready rose %0d cycles after the reset", what, holdoff_measured));
+      wait_ingress_done();
+      check_restart(1'b1, what);
+
+      // every new block goes out, although acks of its sequence came in
+      for (int guard = 0; guard < 2000 && model.blocks[25].complete_sends() == 0; guard++) @(posedge clk_core);
+      wait_cycles(100);
+      begin
+        int unsent;
+        int first_unsent;
+        unsent = 0;
+        first_unsent = -1;
+        for (int index = 0; index < 26; index++)
+          if (model.blocks[index].complete_sends() == 0 || inject == "holdoff_release" && round == 2 && index == 3) begin
+            unsent++;
+            if (first_unsent < 0) first_unsent = index;
+          end
+        if (unsent > 0)
+          fail($sformatf("%s: %0d of the 26 blocks allocated after the joint reset were never sent, the first sequence %0d, as if acks from before the reset had released them",
+                         what, unsent, seq_of(first_unsent)));
+      end
+    end
+    sweep_acks();
     drain_and_check(1'b1);
   endtask
 
