@@ -36,7 +36,7 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency,new_before_resend",
+      "+test=latency,new_before_resend,file_hold_skew",
       "+test=wrap,bank_round_robin",
       "+test=giveup,send_time,deep_retry",
       "+test=stall,queue_edge,rate_bits",

@@ -14,7 +14,9 @@ BENCH_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
 	tb/sg13g2_slgcp_1.sv
-VERILATOR_BENCH := verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= \
+# the skew hook of file_hold_skew reaches inside the design, which sign-off's
+# bench may not, so it is built here alone
+VERILATOR_BENCH := verilator --binary --timing --assert --timescale 1ns/1ps -DFUNCTIONAL -DUNIT_DELAY= -DSYNCHRONIZER_SKEW \
 	-Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY \
 	--x-initial unique --x-assign unique -j $(THREADS) --top-module eunice_arq_tb -o bench
 

@@ -1453,6 +1453,7 @@ module eunice_arq_tb;
       "loss_before_last": test_loss_before_last();
       "abort_spare_word": test_abort_spare_word();
       "holdoff_core_reset": test_holdoff_core_reset();
+      "file_hold_skew": test_file_hold_skew();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -5297,6 +5298,44 @@ module eunice_arq_tb;
     drain_and_check(1'b1);
   endtask
 
+  // Each rise of the chosen bit reaches the synchronizer one clk_core cycle
+  // late, and each fall at once, so that the fall of igr_tready at a ring reset
+  // keeps its bound. This reaches inside the design, which the sign-off
+  // bench does not allow, so make builds it and sign-off does not.
+`ifdef SYNCHRONIZER_SKEW
+  localparam bit SKEW_HOOK = 1'b1;
+  int skew_order = -1;
+  logic running_late = 1'b0;
+  logic request_late = 1'b0;
+  logic [2:0] skew_value;
+
+  always @(posedge clk_core) begin
+    running_late <= dut.u_cfg.ring_running;
+    request_late <= dut.u_cfg.file_req;
+  end
+
+  // A forced expression that reads the design is updated by this simulator
+  // only at the bench's own events, and two force statements on one signal
+  // both drive it, so the one forced value is a variable that follows the
+  // design at once.
+  always @* begin
+    skew_value = {dut.u_cfg.ring_running, dut.u_cfg.file_req, dut.u_cfg.stat_ack};
+    if (skew_order == 0) skew_value[2] = dut.u_cfg.ring_running & running_late;
+    if (skew_order == 1) skew_value[1] = dut.u_cfg.file_req & request_late;
+  end
+
+  task automatic skew_force(int order);
+    skew_order = order;
+    if (order >= 0) force dut.u_cfg.u_sync.d = skew_value;
+    else release dut.u_cfg.u_sync.d;
+  endtask
+`else
+  localparam bit SKEW_HOOK = 1'b0;
+
+  task automatic skew_force(int order);
+  endtask
+`endif
+
   // loss report against the edge that takes word 31
 
   // Word 31 waits on the port until edge T, and a loss report for the block is
@@ -5605,6 +5644,70 @@ module eunice_arq_tb;
       end
     end
     sweep_acks();
+    drain_and_check(1'b1);
+  endtask
+
+  // ring_running and the file request one clk_core cycle apart
+
+  // Both bits rise on one clk_ring edge and reach the core's synchronizer by
+  // two routes, so either can be a clk_core cycle ahead. The bench's skew hook
+  // delays the rise of one of them on its way into the synchronizer, in each
+  // order in turn, over ring resets alone and joint resets in which the core
+  // leaves reset first. After each, the core must hold the file and open
+  // ingress. A build without the hook runs the same resets with no skew.
+  task automatic test_file_hold_skew();
+    string late_names[2] = '{"ring_running", "the file request"};
+    start_up();
+    for (int carrier = 0; carrier < 4; carrier++) begin
+      far_end_setup(carrier, 100, 10, 1, 0, 0);
+      status_rate[carrier] = 128;
+      set_ready(carrier, 256);
+    end
+    wait_tready();
+    send_rates();
+    if (!SKEW_HOOK) note("built without the synchronizer skew hook, so both bits reach the core together");
+
+    for (int order = 0; order < 2; order++) begin
+      skew_force(order);
+      for (int round = 0; round < 6; round++) begin
+        bit joint;
+        bit opened;
+        int limit;
+        logic [31:0] status;
+        string what;
+
+        joint = round >= 4;
+        what = $sformatf("ring reset %0d with %s a clk_core cycle late into the core's synchronizer", round + 1,
+                         late_names[order]);
+        if (joint) what = $sformatf("joint reset %0d with %s a clk_core cycle late into the core's synchronizer", round - 3,
+                                    late_names[order]);
+        wait_cycles(100 + random.below(100));
+        wait_ns(real'(random.below(40000)) / 1000.0);
+        if (joint) joint_reset_pulse(RESET_MIN_NS + real'(random.below(40)), 0.0);
+        else ring_reset_pulse(RESET_MIN_NS + real'(random.below(40)));
+
+        // the core holds the file within 32 clk_ring cycles after the reset ends
+        limit = int'(32.0 * RING_PERIOD_NS / period_ns) + 8;
+        if (joint) limit += HOLDOFF_CYCLES;
+        opened = 1'b0;
+        for (int guard = 0; guard < limit && !opened; guard++) begin
+          @(posedge clk_core);
+          opened = igr_tready;
+        end
+        // the copy of STATUS is at most 16 clk_ring cycles old
+        wait_ring_cycles(20);
+        ring_read(ADDR_STATUS, status);
+        if (inject == "file_held" && order == 1 && round == 0) opened = 1'b0;
+        if (!opened || status[16] !== 1'b1) begin
+          fail($sformatf("%s: igr_tready is %b %0d cycles after the reset, STATUS reads %08h", what, igr_tready, limit,
+                         status));
+          continue;
+        end
+        send_blocks(2, 256);
+      end
+    end
+    skew_force(-1);
+    send_blocks(4, 256);
     drain_and_check(1'b1);
   endtask
 
