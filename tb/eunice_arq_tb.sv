@@ -5336,6 +5336,15 @@ module eunice_arq_tb;
   endtask
 `endif
 
+  // One block, delivered, so that a packet names the epoch's first sequence
+  // before a test gives sequences their fates. Until then the model still
+  // holds the first sequence of the epoch before.
+  task automatic learn_epoch_start();
+    send_blocks(1, 256);
+    for (int guard = 0; guard < 400 && !model.epoch_start_known; guard++) @(posedge clk_core);
+    if (!model.epoch_start_known) fail("no packet named the first sequence after the joint reset");
+  endtask
+
   // loss report against the edge that takes word 31
 
   // Word 31 waits on the port until edge T, and a loss report for the block is
@@ -5354,6 +5363,7 @@ module eunice_arq_tb;
     end
     wait_tready();
     send_rates();
+    learn_epoch_start();
 
     for (int step = 0; step < 2 * $size(offsets); step++) begin
       int offset;
@@ -5455,6 +5465,7 @@ module eunice_arq_tb;
     end
     wait_tready();
     send_rates();
+    learn_epoch_start();
 
     foreach (kinds[index_case]) begin
       int kind;
@@ -5582,9 +5593,11 @@ module eunice_arq_tb;
       logic [31:0] status;
       string what;
 
-      // blocks of this epoch up to sequence 39, all sent and outstanding
+      // blocks of this epoch up to sequence 39, all sent and outstanding; the
+      // epoch starts at START_SEQ, 0 after every joint reset here, and is
+      // named before the model has seen a packet of it
       first = model.blocks.size();
-      for (int index = first; index < 40; index++) lose(seq_of(index), -1, FATE_LOSE_SILENT);
+      for (int index = first; index < 40; index++) lose(index, -1, FATE_LOSE_SILENT);
       send_blocks(40 - first, 256);
       for (int guard = 0; guard < 2000 && model.blocks[39].complete_sends() == 0; guard++) @(posedge clk_core);
       wait_cycles(100);
