@@ -377,8 +377,31 @@ module arq_ackmerge
   assign mark_set = decide_select & busy & {W{mark_ready}};
   assign lost_offered = slot_bit(loss_valid, loss_slot);
 
-  // an ack wins over a loss report, which counts only for a sent attempt
-  assign lost_hits = loss_mask & ~ack_mask & sent & busy;
+  // an ack wins over a loss report, which counts only for an attempt sent
+  // by the edge that sampled it. The mask stands two edges after that edge,
+  // so a sent bit set on the last edge is left out.
+  logic [3:0] sent_last;
+  logic [3:0][SLOT_BITS-1:0] sent_last_slot;
+  slots_t sent_recent;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sent_last <= '0;
+      sent_last_slot <= '0;
+    end else begin
+      sent_last <= done & ~done_stale;
+      sent_last_slot <= done_slot;
+    end
+  end
+
+  always_comb begin
+    sent_recent = '0;
+    for (int l = 0; l < 4; l++) begin
+      sent_recent = sent_recent | slot_bit(sent_last[l], sent_last_slot[l]);
+    end
+  end
+
+  assign lost_hits = loss_mask & ~ack_mask & sent & ~sent_recent & busy;
 
   arq_pick #(
     .WIDTH    (W),

@@ -15,6 +15,7 @@ module arq_cfg_core (
   input  logic [15:0]      file_decay_interval,
   input  logic             file_mirror_valid,
   input  logic [11:0]      file_mirror_seq,
+  input  logic             file_holdoff,
 
   output logic             stat_req,
   input  logic             stat_ack,
@@ -65,22 +66,28 @@ module arq_cfg_core (
   // file capture
   logic file_capture;
   logic file_held;
+  logic [1:0] early_capture;
   logic first_file;
   logic joint_fresh;
 
   assign file_capture = file_req_sync & !file_ack;
 
+  // the ring raises ring_running and its first file_req on one edge, and
+  // either bit can pass the synchronizer up to two cycles before the other,
+  // so a capture seen up to two cycles before ring_running still holds the file
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       file_ack <= 1'b0;
       file_want <= 1'b1;
       file_held <= 1'b0;
+      early_capture <= '0;
     end else begin
       file_ack <= file_req_sync;
       if (file_capture) begin
         file_want <= 1'b0;
       end
-      file_held <= ring_running_sync & (file_held | file_capture);
+      early_capture <= {early_capture[0], file_capture & !ring_running_sync};
+      file_held <= ring_running_sync & (file_held | file_capture | (|early_capture));
     end
   end
 
@@ -100,7 +107,8 @@ module arq_cfg_core (
   end
 
   // sequence restart: mirror plus margin after a core reset alone, START_SEQ
-  // and the hold-off when the ring lost the mirror too
+  // and the hold-off when the ring lost the mirror too or the core was still
+  // holding off
   logic [11:0] holdoff_count;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -116,7 +124,7 @@ module arq_cfg_core (
       if (file_capture && first_file) begin
         first_file <= 1'b0;
         seq_load <= 1'b1;
-        if (file_mirror_valid) begin
+        if (file_mirror_valid && !file_holdoff) begin
           seq_load_value <= file_mirror_seq + RESUME_MARGIN;
         end else begin
           seq_load_value <= file_start_seq;

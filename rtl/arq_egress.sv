@@ -101,8 +101,7 @@ module arq_egress #(
   logic                   committed;
   logic                   cancel;
   logic                   cancel_after;
-  logic                   abort_pending;
-  logic                   want_abort;
+  logic                   last_on_port;
   logic [4:0]             data_count;
   logic                   last_loaded;
 
@@ -121,6 +120,7 @@ module arq_egress #(
   logic                   room;
   logic                   transfer;
   logic                   load_abort;
+  logic                   spare_abort;
   logic                   load_header;
   logic                   load_data;
   logic                   emit;
@@ -225,9 +225,11 @@ module arq_egress #(
   assign owner_current = check_busy & check_seq_equal & check_attempt_equal;
 
   // before word 0 any change of owner discards the entry, after it only a new
-  // owner of the slot or a newer attempt aborts the packet
+  // owner of the slot or a newer attempt aborts the packet, until word 31 is
+  // on the port
+  assign last_on_port = last_loaded & !(spare_valid & spare_last);
   assign stale_now = check_valid & !committed & !cancel & !owner_current;
-  assign abort_now = check_valid & committed & !cancel & !last_loaded & !(check_seq_equal & check_attempt_equal);
+  assign abort_now = check_valid & committed & !cancel & !last_on_port & !(check_seq_equal & check_attempt_equal);
   assign cancel_after = cancel | stale_now | abort_now;
 
   // read requests
@@ -329,13 +331,14 @@ module arq_egress #(
 
   // the lane loads the output stage while the spare word is free, so no lane
   // logic sees egr_tready, which steers only the port register, the spare
-  // word and the events
+  // word and the events. An abort takes the place of the spare word when
+  // there is one, since that word is not on the port yet.
   assign room = !spare_valid;
-  assign want_abort = abort_pending | abort_now;
-  assign load_abort = room & want_abort;
+  assign load_abort = room & abort_now;
+  assign spare_abort = spare_valid & abort_now;
   // the header goes out one cycle ahead of word 1
   assign load_header = room & header_pipe[2] & !cancel_after;
-  assign load_data = room & committed & !cancel & !want_abort & !last_loaded & ((skid_count != 3'd0) | rdata_valid);
+  assign load_data = room & committed & !cancel & !abort_now & !last_loaded & ((skid_count != 3'd0) | rdata_valid);
   assign emit = load_abort | load_header | load_data;
   assign emit_last = load_abort | (load_data & (data_count == 5'd30));
 
@@ -354,8 +357,8 @@ module arq_egress #(
   assign transfer = egr_tvalid & egr_tready;
   assign stalled = egr_tvalid & !egr_tready;
   assign out_load = !stalled & (spare_valid | emit);
-  assign spare_load = stalled & emit;
-  assign out_next = spare_valid ? spare_word : emit_word;
+  assign spare_load = stalled & (emit | spare_abort);
+  assign out_next = spare_abort ? ABORT_WORD : spare_valid ? spare_word : emit_word;
 
   arq_clock_gate u_out_gate (
     .clk_in      (clk),
@@ -376,7 +379,7 @@ module arq_egress #(
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_word <= emit_word;
+    spare_word <= spare_abort ? ABORT_WORD : emit_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -393,14 +396,14 @@ module arq_egress #(
       egr_tvalid <= stalled | spare_valid | emit;
       spare_valid <= stalled & (spare_valid | emit);
       if (out_load) begin
-        egr_tlast <= spare_valid ? spare_last : emit_last;
-        out_is_header <= spare_valid ? spare_is_header : load_header;
-        out_is_abort <= spare_valid ? spare_is_abort : load_abort;
+        egr_tlast <= spare_valid ? spare_last | spare_abort : emit_last;
+        out_is_header <= spare_valid ? spare_is_header & !spare_abort : load_header;
+        out_is_abort <= spare_valid ? spare_is_abort | spare_abort : load_abort;
       end
       if (spare_load) begin
-        spare_last <= emit_last;
-        spare_is_header <= load_header;
-        spare_is_abort <= load_abort;
+        spare_last <= emit_last | spare_abort;
+        spare_is_header <= load_header & !spare_abort;
+        spare_is_abort <= load_abort | spare_abort;
       end
     end
   end
@@ -408,28 +411,25 @@ module arq_egress #(
   // packet state
   // a finished packet releases the engine on the registered done, a cycle after
   // its last word left, to keep egr_tready out of the lane
-  assign engine_release = engine_valid & (inflight == 3'd0) & !read_valid & (done | (cancel & !abort_pending & !egr_tvalid));
+  assign engine_release = engine_valid & (inflight == 3'd0) & !read_valid & (done | (cancel & !egr_tvalid));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       engine_valid <= 1'b0;
       committed <= 1'b0;
       cancel <= 1'b0;
-      abort_pending <= 1'b0;
       data_count <= '0;
       last_loaded <= 1'b0;
     end else if (engine_release) begin
       engine_valid <= 1'b0;
       committed <= 1'b0;
       cancel <= 1'b0;
-      abort_pending <= 1'b0;
       data_count <= '0;
       last_loaded <= 1'b0;
     end else begin
       engine_valid <= engine_valid | engine_load;
       committed <= committed | load_header;
       cancel <= cancel_after;
-      abort_pending <= want_abort & !load_abort;
       if (load_data) begin
         data_count <= data_count + 5'd1;
         last_loaded <= data_count == 5'd30;

@@ -22,6 +22,7 @@ module arq_ring #(
   output logic [15:0]      file_decay_interval,
   output logic             file_mirror_valid,
   output logic [11:0]      file_mirror_seq,
+  output logic             file_holdoff,
 
   input  logic             stat_req,
   output logic             stat_ack,
@@ -356,6 +357,7 @@ module arq_ring #(
     file_decay_interval <= decay_interval;
     file_mirror_valid <= mirror_valid;
     file_mirror_seq <= mirror_seq;
+    file_holdoff <= core_holdoff;
   end
 
 endmodule

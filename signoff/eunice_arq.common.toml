@@ -41,7 +41,7 @@ reason = "in scan shift test_mode bypasses the reset synchronizers, so each rese
 [[crossing]]
 scheme = "synchroniser"
 from = ["ring_running_reg", "file_req_reg", "stat_ack_reg"]
-reason = "ring-side handshake levels into the core, through the two-flop synchronizer u_cfg.u_sync"
+reason = "ring-side handshake levels into the core, through the two-flop synchronizer u_cfg.u_sync. ring_running and the first file_req rise on one clk_ring edge and are judged apart, because the core holds a file that it captures up to two cycles before ring_running arrives"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -50,7 +50,7 @@ reason = "core-side handshake levels into the ring, through the two-flop synchro
 
 [[crossing]]
 scheme = "qualified"
-from = ["file_start_seq[*]_reg", "file_timeout_base[*]_reg", "file_retry_base[*]_reg", "file_link_delay[*]_reg", "file_decay_interval[*]_reg", "file_mirror_valid_reg", "file_mirror_seq[*]_reg"]
+from = ["file_start_seq[*]_reg", "file_timeout_base[*]_reg", "file_retry_base[*]_reg", "file_link_delay[*]_reg", "file_decay_interval[*]_reg", "file_mirror_valid_reg", "file_mirror_seq[*]_reg", "file_holdoff_reg"]
 reason = "the configuration word is held in flops without reset while file_req is high, and the core loads it only on the synchronized request"
 
 # structure

@@ -128,6 +128,7 @@ module eunice_arq
   logic [15:0] file_decay_interval;
   logic file_mirror_valid;
   logic [11:0] file_mirror_seq;
+  logic file_holdoff;
   logic stat_req;
   logic stat_ack;
   logic [2:0] stat_index;
@@ -175,6 +176,7 @@ module eunice_arq
     .file_decay_interval (file_decay_interval),
     .file_mirror_valid   (file_mirror_valid),
     .file_mirror_seq     (file_mirror_seq),
+    .file_holdoff        (file_holdoff),
     .stat_req            (stat_req),
     .stat_ack            (stat_ack),
     .stat_index          (stat_pair_index),
@@ -199,6 +201,7 @@ module eunice_arq
     .file_decay_interval (file_decay_interval),
     .file_mirror_valid   (file_mirror_valid),
     .file_mirror_seq     (file_mirror_seq),
+    .file_holdoff        (file_holdoff),
     .stat_req            (stat_req),
     .stat_ack            (stat_ack),
     .stat_index          (stat_index),
