@@ -253,10 +253,8 @@ of the same bank by another lane, since a bank serves lanes round robin. A lane
 checks for coming ingress writes before it starts a block only in a cycle that
 follows an accepted ingress word, so a block started while ingress pauses can
 meet a write when ingress resumes. The check holds back only the first read of a
-block. A core reset also ends a packet at once (see `Resets`_). From release 2.1
-on a packet has no other pause. In release 2.0 a lane could also pause for one
-cycle after word 1 when its bank fell due for an ingress write in the cycle after
-the lane loaded the entry.
+block. A core reset also ends a packet at once (see `Resets`_). A packet has no
+other pause.
 
 With its lane idle and ``egrN_tready`` high, word 0 of a new block is taken no
 later than the eighth ``clk_core`` edge after the edge that accepts the block's
@@ -792,9 +790,7 @@ file once the core has dropped its acknowledge of any earlier transfer. A counte
 copy that a reset cuts short carries either nothing or the values from before the
 reset. A copy that meets a core reset updates only the ring's copies of the two
 counters from which it was taken, with their values from before the reset, so no
-counter reads the value of another. This holds from release 2.1 on. In release
-2.0 such a copy could land in ``BLOCKS_IN`` and ``RESENDS`` until the first copy
-after the core held the file.
+counter reads the value of another.
 
 The core leaves reset on the second or third rising edge of ``clk_core`` after
 ``rst_core_n`` rises. Ack and status words presented before that are ignored, and

@@ -779,9 +779,7 @@ domain (``clk_ring``) comes first in the order, which is then cut into eight
 chains whose lengths differ by at most one flop, so at most one chain crosses
 between the domains. The scan ports are timed against ``clk_core``, so a chain
 that holds ``clk_ring`` flops is rearranged to start and end on ``clk_core``
-flops, with half of its ``clk_core`` flops ahead of the others. Run R1 predates
-this rearrangement, and its chain 0 began at the ``clk_ring`` reset
-synchronizer, whose scan input is R1's one hold miss in ``shift``. Where a chain
+flops, with half of its ``clk_core`` flops ahead of the others. Where a chain
 changes domain, a lockup latch (``sg13g2_dllrq_1``, enabled by the clock of the
 flop before it) holds the last bit of the earlier domain. A chain does not end on
 the first stage of a synchronizer, which is swapped with an earlier flop of its
