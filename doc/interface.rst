@@ -239,26 +239,29 @@ and the far end discards it.
 Egress
 ======
 
-Each lane has a queue of 8 entries and sends packets of 32 words on its own
-interface, with ``egrN_tlast`` high on word 31. The handshake follows
-AXI4-Stream. Once ``egrN_tvalid`` is high, it stays high with ``egrN_tdata`` and
-``egrN_tlast`` unchanged until a word is transferred with ``egrN_tready`` high. A
-lane sends the blocks queued on it in queue order, new blocks and resends alike.
-A resent packet carries the payload and CRC of the first send, with its own
-attempt and carrier in word 0.
+Each lane has a queue of 8 entries besides the entry that it is sending, and
+sends packets of 32 words on its own interface, with ``egrN_tlast`` high on word
+31. The handshake follows AXI4-Stream. Once ``egrN_tvalid`` is high, it stays
+high with ``egrN_tdata`` and ``egrN_tlast`` unchanged until a word is transferred
+with ``egrN_tready`` high. A lane sends the blocks queued on it in queue order,
+new blocks and resends alike. A resent packet carries the payload and CRC of the
+first send, with its own attempt and carrier in word 0.
 
 ``egrN_tvalid`` falls between two words of a packet only when the lane's read of
 its buffer bank meets an ingress write to that bank, which goes first, or a read
-of the same bank by another lane, since a bank serves lanes round robin. A lane
-checks for coming ingress writes before it starts a block only in a cycle that
-follows an accepted ingress word, so a block started while ingress pauses can
-meet a write when ingress resumes. The check holds back only the first read of a
-block. A core reset also ends a packet at once (see `Resets`_). A packet has no
-other pause.
+of the same bank by another lane, since a bank serves lanes round robin. The
+other lane's read may be one of up to two words that it reads for a stale entry
+before it discards the entry. A lane checks for coming ingress writes before it
+starts a block only in a cycle that follows an accepted ingress word, so a block
+started while ingress pauses can meet a write when ingress resumes. The check
+holds back only the first read of a block. A core reset also ends a packet at
+once (see `Resets`_). A packet has no other pause.
 
 With its lane idle and ``egrN_tready`` high, word 0 of a new block is taken no
 later than the eighth ``clk_core`` edge after the edge that accepts the block's
-last payload word.
+last payload word. The bound holds while no lane queue is full and at most one
+other lane reads the block's bank, and each further lane that reads that bank
+meanwhile can add one cycle.
 
 Before a lane starts an entry, it checks that the entry's block is still
 outstanding and that the entry's sequence and attempt are those of the block's

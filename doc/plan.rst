@@ -266,13 +266,15 @@ Lanes, lane queues and resend queue
 
 A lane queue entry carries the block's slot, sequence and attempt. Before the
 lane starts an entry, it compares the entry with the slot's owner (busy,
-sequence and latest attempt) and discards the entry on any mismatch. While the
-packet is being sent, the lane compares the sequence and attempt only. A release
-by acknowledgement or give-up clears busy alone, so the packet finishes, while a
-new owner of the slot or a later attempt aborts it. The completed send is
-recorded in the slot's sent flag only if the entry still matches the owner with
-busy set, and not after an abort. The descriptor is written only at allocation
-and when a block is queued, so a lane does not write it, and the timeout runs
+sequence and latest attempt) and discards the entry on any mismatch. The
+comparison is registered, so the lane may have requested words 1 and 2 from the
+entry's bank by the time it discards a stale entry. While the packet is being
+sent, the lane compares the sequence and attempt only. A release by
+acknowledgement or give-up clears busy alone, so the packet finishes, while a new
+owner of the slot or a later attempt aborts it. The completed send is recorded in
+the slot's sent flag only if the entry still matches the owner with busy set, and
+not after an abort. The descriptor is written only at allocation and when a block
+is queued, so a lane does not write it, and the timeout runs
 from queueing even when the packet leaves later. The descriptor port serves, in
 order of priority, the allocation write, the two writes of the oldest queueing
 record (send time first), and the scan reads. Up to four records wait in
@@ -308,11 +310,12 @@ registers, ``egrN_tvalid`` and the lane's event registers, and no lane logic. Fo
 the same reason a finished packet frees the read engine on the registered done
 event, one cycle after its last word left.
 
+The read engine holds the entry that the lane is sending apart from its queue.
 Because a carrier whose lane queue is full is not picked, a stalled carrier stops
-taking blocks once its 8 entries are used, and its blocks time out and go to
-another carrier. A push goes to the registered pick only if that lane's queue is
-not full in the push cycle, so a lane queue takes at most one push a cycle and
-never overflows. A resend otherwise stays staged, and a new block sets its
+taking blocks once it holds 9, one in the engine and 8 in the queue, and its
+blocks time out and go to another carrier. A push goes to the registered pick
+only if that lane's queue is not full in the push cycle, so a lane queue takes at
+most one push a cycle and never overflows. A resend otherwise stays staged, and a new block sets its
 pending bit and leaves like a resend. A new block goes ahead of a staged resend
 in the same cycle.
 
@@ -361,10 +364,16 @@ at cycle 1.
    * - 7
      - word 0 taken by the carrier, and word 1 in the output register
    * - 8
-     - spare
+     - spare, taken when another lane's read of the same bank is served ahead of
+       word 1
 
 Word 0 is launched at cycle 6 and taken by the carrier at cycle 7, which is the
-figure that the testbench reports. The specification's limit is cycle 8.
+figure that the testbench reports. The specification's limit is cycle 8. Word 0
+follows the grant of word 1, so each lane that the bank serves ahead of word 1
+delays it by a cycle, and with two other lanes on the bank word 0 is taken at
+cycle 9. A lane queue that fills in the push cycle sends the block through the
+resend queue first. The bound in the Eunice-ARQ interface, section Egress, is
+therefore stated for at most one other lane on the bank and no full lane queue.
 
 Two registers lie between the macro and the lane. The read-data register sits
 next to the macro pins because the 512x64 macro's clock-to-output at the slow
