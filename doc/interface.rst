@@ -188,8 +188,10 @@ block instead (see `Window, drop and resend`_). ``igr_tready`` therefore falls
 only for the resets in `Resets`_, and it can fall inside a block. The block then
 continues with the next accepted word.
 
-A block takes its sequence number and buffer slot in the cycle that accepts its
-first payload word. Consecutive blocks take consecutive sequence numbers.
+A block takes its sequence number and buffer slot in the cycle after the edge
+that accepts its first payload word. An ack word sampled on that edge does not
+apply to the block, and one sampled on the next edge does. Consecutive blocks
+take consecutive sequence numbers.
 
 Block format
 ============
@@ -364,8 +366,9 @@ a block that leaves the resend queue takes the pick registered in that cycle.
 
 Each carrier has a loss level from 0 to 15. It rises by 1, saturating, on every
 applied loss report or timeout of a block whose latest attempt was sent on that
-carrier. It falls by 1 every ``DECAY_INTERVAL`` cycles while above zero. The
-carrier's retry limit and timeout follow from it.
+carrier. While above zero it falls by 1 at every step of one free-running counter
+of ``DECAY_INTERVAL`` cycles that the four carriers share. The carrier's retry
+limit and timeout follow from it.
 
 .. list-table::
    :header-rows: 1
