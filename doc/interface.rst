@@ -646,7 +646,8 @@ alone the copies keep their values from before the reset until the core holds th
 file and the copies resume. The counters are copied two at a time in address
 order, ``BLOCKS_IN`` and ``RESENDS`` first and ``SENT3`` last, and after a core
 reset the copies start again from ``BLOCKS_IN`` and ``RESENDS``. Either clock may
-stop for any time while the other runs. A write that waits for a stopped
+stop for any time while the other runs, except that a core reset alone needs
+``clk_ring`` running (see `Resets`_). A write that waits for a stopped
 ``clk_core`` takes effect within 32 ``clk_ring`` cycles after ``clk_core`` runs
 again.
 
@@ -759,34 +760,45 @@ through the node is lost.
        cleared, so every stored block is lost. A partial ingress block is lost.
        The ring keeps its register file, the mirror of the next sequence and its
        copies of the counters.
-     - The core receives the file, and ``igr_tready`` rises once it holds it. The
+     - The core receives the file and holds it within 32 ``clk_ring`` cycles
+       after the reset ends, and ``igr_tready`` rises once it holds it. The
        sequence resumes from the mirror plus 16, modulo 4096, so that acks for
        blocks sent before the reset fall outside the new window. There is no
-       hold-off.
+       hold-off. The mirror follows the next sequence only while ``clk_ring``
+       runs, so a core reset alone needs ``clk_ring`` running for the 16
+       ``clk_ring`` cycles before ``rst_core_n`` falls. Otherwise both resets
+       are applied.
    * - ring alone
      - Every ring register returns to its reset value. ``igr_tready`` falls by the
        third ``clk_core`` rising edge after ``rst_ring_n`` falls. The buffer,
        window, acks, lanes and counters in the core carry on, and the core keeps
-       the configuration that it holds.
-     - The core receives the default file and uses it, and ``igr_tready`` rises
-       once it holds it. The sequence carries on.
+       the configuration that it holds. A ring reset that begins and ends while
+       ``clk_core`` is stopped is not seen by the core, and ``igr_tready`` stays
+       high.
+     - The core receives the default file and holds it within 32 ``clk_ring``
+       cycles after the reset ends, and ``igr_tready`` rises once it holds it.
+       After a reset that the core did not see, it takes the default file as
+       after a write. The sequence carries on. A ring reset alone during the
+       hold-off neither ends nor restarts the hold-off, and the default
+       ``START_SEQ`` is loaded.
    * - joint
      - Both domains are cleared as above.
-     - The sequence starts from ``START_SEQ``. For 4096 ``clk_core`` cycles
-       (35.0 us) from the cycle in which the core holds the file, ``igr_tready``
-       stays low and acks and loss reports are ignored. ``STATUS[17]`` is set
-       during this hold-off.
+     - The core holds the file within 32 ``clk_ring`` cycles after both resets
+       have ended. The sequence starts from ``START_SEQ``. For 4096 ``clk_core``
+       cycles (35.0 us) from the cycle in which the core holds the file,
+       ``igr_tready`` stays low and acks and loss reports are ignored. This is
+       the hold-off, during which ``STATUS[17]`` is set.
 
 A core reset is joint when ``rst_ring_n`` is low at any time while ``rst_core_n``
 is low. When ``rst_core_n`` falls within 16 ``clk_ring`` cycles after
 ``rst_ring_n`` rises, the core either restarts as after a joint reset or resumes
-from the mirror plus 16, and either outcome is allowed. The core restarts as
-after a joint reset whenever the first file it receives carries an invalid
-mirror, which is the case until the ring has copied the next sequence after its
-own reset. Both outcomes start above every sequence sent before the ring reset,
-because ingress is closed while the ring is in reset. The hold-off is longer than
-the round trip that the window covers, so no ack from before the reset can reach
-a block allocated after it.
+from the mirror plus 16, and either outcome is allowed. Both outcomes start above
+every sequence sent before the ring reset, because ingress is closed while the
+ring is in reset. The core restarts as after a joint reset whenever the first
+file it receives carries an invalid mirror, which is the case until the ring has
+copied the next sequence after its own reset. The hold-off is longer than the
+round trip that the window covers, so no ack from before the reset can reach a
+block allocated after it.
 
 A reset of one domain can fall in any cycle of a transfer between the domains. A
 transferred word is held in flops without reset and does not change while the
@@ -804,6 +816,8 @@ from the next cycle on they are taken. ``igr_tready`` is still low in that cycle
 and stays low until the core holds the file, so ``igr_tvalid`` may be high from
 the first cycle without a word being accepted.
 
-A ring frame whose byte 0 arrives in one of the first 3 ``clk_ring`` cycles after
-``rst_ring_n`` rises is discarded whole and not forwarded. A frame whose byte 0
-arrives later is handled normally.
+A ring frame whose byte 0 is sampled on one of the first three rising edges of
+``clk_ring`` after ``rst_ring_n`` rises is discarded whole and not forwarded. The
+release synchronizer can take one edge more, so a frame whose byte 0 is sampled
+on the fourth edge may be discarded too. A frame whose byte 0 is sampled later is
+handled normally.

@@ -751,7 +751,9 @@ interface, section Resets. The rules rest on three mechanisms:
 * The ring mirrors the core's next sequence. A core reset alone resumes from the
   mirror plus 16, which covers the mirror's update interval of 16 ``clk_ring``
   cycles (at most three blocks at 256 ns per block) with margin, so acks for
-  blocks sent before the reset fall outside the new window.
+  blocks sent before the reset fall outside the new window. The mirror is
+  updated only on ``clk_ring``, so the margin covers only a core reset that
+  follows 16 cycles of running ``clk_ring``.
 * After a joint reset the mirror is invalid, so the sequence starts from
   ``START_SEQ``, and ingress and acks are held off for 4096 ``clk_core`` cycles
   (35.0 us). This is longer than the covered round trip at every window (at
@@ -760,7 +762,9 @@ interface, section Resets. The rules rest on three mechanisms:
 
 A ring reset clears the mirror and its valid bit. A core reset whose first file
 carries an invalid mirror is handled as a joint reset, with or without an
-overlapping ring reset. The copy words in both directions are held in flops
+overlapping ring reset. A ring reset alone leaves the core's hold-off counter
+running, and its default file loads the default ``START_SEQ`` while no block has
+been allocated. The copy words in both directions are held in flops
 without reset and are loaded only while their request is low, so a reset of
 either side never changes a word that the other side may capture. This includes
 the index of the counter pair, so a copy that meets a core reset still lands in
