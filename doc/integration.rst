@@ -252,8 +252,12 @@ both modes.
 A reset of one domain alone keeps the other running. A core reset that overlaps
 a ring reset is a joint reset, after which ingress and acks are held off for 4096
 ``clk_core`` cycles (35.0 us). A core reset that begins within 16 ``clk_ring``
-cycles after a ring reset ends may be handled either way. The chip's reset
-sequence must allow for this hold-off before it expects ``igr_tready``.
+cycles after a ring reset ends may be handled either way. A core reset alone
+during the hold-off starts it again, and so can one that begins within 16
+``clk_ring`` cycles after it ends. The chip's reset sequence must allow for this
+hold-off before it expects ``igr_tready``. A core reset alone needs ``clk_ring``
+running for the 16 ``clk_ring`` cycles before ``rst_core_n`` falls, and both
+resets are applied where that cannot be assured.
 
 Outline and pins
 ================

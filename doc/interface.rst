@@ -182,7 +182,7 @@ one block, counted from the end of the last core reset, and a partial block is
 lost at a core reset.
 
 ``igr_tready`` is high while the core is out of reset, holds a configuration file
-from the register ring and is outside the hold-off that follows a joint reset. It
+from the register ring and is outside the hold-off described in `Resets`_. It
 does not fall for lack of buffer space, because a full window drops its oldest
 block instead (see `Window, drop and resend`_). ``igr_tready`` therefore falls
 only for the resets in `Resets`_, and it can fall inside a block. The block then
@@ -284,8 +284,8 @@ Acks and loss reports
 =====================
 
 Each ack channel is valid-only. Every word with ``ackN_valid`` high is taken in
-that cycle, except while the core is in reset and during the hold-off after a
-joint reset, when ack words are ignored.
+that cycle, except while the core is in reset and during the hold-off, when ack
+words are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -341,10 +341,10 @@ Status words and carrier selection
 ==================================
 
 A status word is taken in every cycle in which ``stsN_valid`` is high, except
-while the core is in reset. Status words are also taken during the hold-off after
-a joint reset. ``stsN_rate`` is the carrier's rate in units of 1/256 word per
-cycle. After a core reset each rate is 64 until the carrier's first status word.
-A rate of 0 marks the carrier unavailable.
+while the core is in reset. Status words are also taken during the hold-off.
+``stsN_rate`` is the carrier's rate in units of 1/256 word per cycle. After a
+core reset each rate is 64 until the carrier's first status word. A rate of 0
+marks the carrier unavailable.
 
 The carrier of every block that is queued is picked as follows, per carrier
 ``c``:
@@ -623,7 +623,7 @@ below).
      - 1
      - 0
      - RO
-     - hold-off after a joint reset active
+     - hold-off active
    * - 0x60, 0x64, 0x68, 0x6C
      - ``SENT0`` to ``SENT3``
      - [31:0]
@@ -633,9 +633,9 @@ below).
      - packets sent to their end on carrier 0 to 3, aborted packets not counted
 
 ``START_SEQ`` is loaded into the next sequence by every transfer that arrives
-after a joint reset and before the first block is allocated, so it can be written
-during the hold-off. At any other time a write to it is stored and read back but
-has no effect on the sequence.
+after the start of a hold-off and before the first block is allocated, so it can
+be written during the hold-off. At any other time a write to it is stored and
+read back but has no effect on the sequence.
 
 The counters are 32 bits wide, wrap modulo 2^32 and are cleared by a core reset.
 They are copied to the ring at least every 64 ``clk_ring`` cycles, so a read
@@ -764,10 +764,10 @@ through the node is lost.
        after the reset ends, and ``igr_tready`` rises once it holds it. The
        sequence resumes from the mirror plus 16, modulo 4096, so that acks for
        blocks sent before the reset fall outside the new window. There is no
-       hold-off. The mirror follows the next sequence only while ``clk_ring``
-       runs, so a core reset alone needs ``clk_ring`` running for the 16
-       ``clk_ring`` cycles before ``rst_core_n`` falls. Otherwise both resets
-       are applied.
+       hold-off, unless the reset begins during one (last row). The mirror
+       follows the next sequence only while ``clk_ring`` runs, so a core reset
+       alone needs ``clk_ring`` running for the 16 ``clk_ring`` cycles before
+       ``rst_core_n`` falls. Otherwise both resets are applied.
    * - ring alone
      - Every ring register returns to its reset value. ``igr_tready`` falls by the
        third ``clk_core`` rising edge after ``rst_ring_n`` falls. The buffer,
@@ -785,9 +785,16 @@ through the node is lost.
      - Both domains are cleared as above.
      - The core holds the file within 32 ``clk_ring`` cycles after both resets
        have ended. The sequence starts from ``START_SEQ``. For 4096 ``clk_core``
-       cycles (35.0 us) from the cycle in which the core holds the file,
+       cycles (35.0 us) from the cycle in which the core takes the file,
        ``igr_tready`` stays low and acks and loss reports are ignored. This is
        the hold-off, during which ``STATUS[17]`` is set.
+   * - core alone during the hold-off
+     - As for a core reset alone.
+     - As after a joint reset. The sequence starts from ``START_SEQ``, and the
+       hold-off starts again, for 4096 ``clk_core`` cycles from the cycle in
+       which the core takes the file. A core reset alone that begins within 16
+       ``clk_ring`` cycles after the hold-off ends is handled either in this way
+       or as in the core-alone row, and either outcome is allowed.
 
 A core reset is joint when ``rst_ring_n`` is low at any time while ``rst_core_n``
 is low. When ``rst_core_n`` falls within 16 ``clk_ring`` cycles after
@@ -796,7 +803,9 @@ from the mirror plus 16, and either outcome is allowed. Both outcomes start abov
 every sequence sent before the ring reset, because ingress is closed while the
 ring is in reset. The core restarts as after a joint reset whenever the first
 file it receives carries an invalid mirror, which is the case until the ring has
-copied the next sequence after its own reset. The hold-off is longer than the
+copied the next sequence after its own reset, or carries the hold-off flag. The
+flag in the file is the ring's copy of ``STATUS[17]``, which is refreshed with the
+mirror at least every 16 ``clk_ring`` cycles. The hold-off is longer than the
 round trip that the window covers, so no ack from before the reset can reach a
 block allocated after it.
 

@@ -154,8 +154,8 @@ Units
        queue pushes
    * - ``arq_ring``
      - ring node and register file on ``clk_ring``, ring side of the
-       configuration transfer, ring copies of the counters and the sequence
-       mirror
+       configuration transfer, ring copies of the counters, the sequence
+       mirror and the hold-off flag
    * - ``arq_cfg_core``
      - core side of the configuration transfer, configuration in use, joint-reset
        hold-off, sequence load after a reset, counters and their copy to the ring
@@ -716,16 +716,27 @@ therefore arrives at about 2.2 to 2.5 ns at the slow corner, within the budget o
 
 The domains exchange three things: the configuration file from the ring to the
 core (four-phase request and acknowledge, data word in flops without reset), and
-the counters and the next-sequence mirror from the core to the ring. The
-request and acknowledge bits of each transfer, and the single bits
-``ring_running`` and ``file_want``, pass through ``arq_sync`` (two flops). The
-data words are held stable in flops without reset while the other side captures
-them. The counter copy word holds one pair of counters (``stat_pair``), the
-pair's own index (``stat_pair_index``), the next sequence and the two ``STATUS``
-flags, all loaded on the gated clock ``stat_clk`` at the start of each copy. The
-ring places the pair by ``stat_pair_index`` and not by the core's copy index
-``stat_index``, which a core reset clears. Every crossing path is bounded by the
-specification's longest ``set_max_delay`` of 8.533 ns.
+the counters and the next-sequence mirror from the core to the ring. The file
+word carries the register file, the mirror with its valid bit and the ring's copy
+of the hold-off flag. The request and acknowledge bits of each transfer, and the
+single bits ``ring_running`` and ``file_want``, pass through ``arq_sync`` (two
+flops). The data words are held stable in flops without reset while the other
+side captures them. The counter copy word holds one pair of counters
+(``stat_pair``), the pair's own index (``stat_pair_index``), the next sequence
+and the two ``STATUS`` flags, all loaded on the gated clock ``stat_clk`` at the
+start of each copy. The ring places the pair by ``stat_pair_index`` and not by
+the core's copy index ``stat_index``, which a core reset clears. Every crossing
+path is bounded by the specification's longest ``set_max_delay`` of 8.533 ns.
+
+The core holds the ring's file once it has captured it while the ring runs. After
+a ring reset the ring raises ``ring_running`` and the file request on the same
+edge, but from two flops by two routes, so the core's synchronizer can pass them
+in either order. Route skew within the 8.533 ns bound and one cycle of
+metastability part them by up to two ``clk_core`` cycles, so a request seen up to
+two ``clk_core`` cycles before ``ring_running`` counts as captured while the ring
+runs. Without this allowance the core would acknowledge a file that it does not
+hold, the ring would end the transfer, and ingress would stay closed until the
+next write or reset.
 
 One four-phase cycle of the file transfer takes about 10 ``clk_ring`` cycles,
 because the acknowledge passes a two-flop synchronizer of up to 3 ``clk_ring``
@@ -745,9 +756,10 @@ the joint reset and the hold-off after it are specified in the Eunice-ARQ
 interface, section Resets. The rules rest on three mechanisms:
 
 * When either reset ends, the ring node sends the whole register file again, and
-  ``igr_tready`` stays low until the core holds it. The core therefore takes up
-  the ring's file after every reset before it accepts a word. Until then, after a
-  ring reset alone, it keeps the configuration that it held.
+  ``igr_tready`` stays low until the core holds it, which it does once it has
+  captured the file while the ring runs (`Clocking`_). The core therefore takes
+  up the ring's file after every reset before it accepts a word. Until then,
+  after a ring reset alone, it keeps the configuration that it held.
 * The ring mirrors the core's next sequence. A core reset alone resumes from the
   mirror plus 16, which covers the mirror's update interval of 16 ``clk_ring``
   cycles (at most three blocks at 256 ns per block) with margin, so acks for
@@ -756,19 +768,25 @@ interface, section Resets. The rules rest on three mechanisms:
   follows 16 cycles of running ``clk_ring``.
 * After a joint reset the mirror is invalid, so the sequence starts from
   ``START_SEQ``, and ingress and acks are held off for 4096 ``clk_core`` cycles
-  (35.0 us). This is longer than the covered round trip at every window (at
-  most 32.8 us, at ``W`` = 128), so no ack from before the reset is still in
-  flight when the first new block is sent.
+  (35.0 us) from the core's capture of the file. This is longer than the covered
+  round trip at every window (at most 32.8 us, at ``W`` = 128), so no ack from
+  before the reset is still in flight when the first new block is sent. The file
+  also carries the ring's copy of the hold-off flag (``STATUS[17]``), so a core
+  reset alone during the hold-off starts it again from the core's capture of the
+  file and restarts the sequence at ``START_SEQ``, as a joint reset does. The
+  ring refreshes that copy with the mirror every 16 ``clk_ring`` cycles, so a
+  core reset alone within 16 ``clk_ring`` cycles after the hold-off ends can
+  start it again too.
 
-A ring reset clears the mirror and its valid bit. A core reset whose first file
-carries an invalid mirror is handled as a joint reset, with or without an
-overlapping ring reset. A ring reset alone leaves the core's hold-off counter
-running, and its default file loads the default ``START_SEQ`` while no block has
-been allocated. The copy words in both directions are held in flops
-without reset and are loaded only while their request is low, so a reset of
-either side never changes a word that the other side may capture. This includes
-the index of the counter pair, so a copy that meets a core reset still lands in
-the ring's copies of its own pair.
+A ring reset clears the mirror, its valid bit and the copy of the hold-off flag.
+A core reset whose first file carries an invalid mirror or the hold-off flag is
+handled as a joint reset, with or without an overlapping ring reset. A ring reset
+alone leaves the core's hold-off counter running, and its default file loads the
+default ``START_SEQ`` while no block has been allocated. The copy words in both
+directions are held in flops without reset and are loaded only while their
+request is low, so a reset of either side never changes a word that the other
+side may capture. This includes the index of the counter pair, so a copy that
+meets a core reset still lands in the ring's copies of its own pair.
 
 The minimum length of each reset is set by the slowest observer. A reset must be
 seen by the other domain's two-flop synchronizer, which takes up to 3
