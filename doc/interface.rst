@@ -329,11 +329,13 @@ is not affected by it.
 An applied acknowledgement releases the block. It is counted once in ``ACKED``,
 and any queued entry of the block becomes stale.
 
-An applied loss report acts only on a block whose latest attempt has been sent to
-its end. It raises the loss level of the carrier that sent that attempt, counts
-once in ``LOSSES``, and then resends the block or gives it up (see
-`Window, drop and resend`_). A loss report for a block whose latest attempt is
-still queued or being sent refers to an earlier attempt and is ignored. The
+A loss report sampled on edge ``E`` acts only on a block whose latest attempt
+has been sent to its end, with word 31 taken on edge ``E`` or earlier. It raises
+the loss level of the carrier that sent that attempt, counts once in
+``LOSSES``, and then resends the block or gives it up (see `Window, drop and
+resend`_). A loss report for a block whose latest attempt is still queued or
+being sent after edge ``E``, including one whose word 31 is still on
+``egrN_tdata``, refers to an earlier attempt and is ignored. The
 blocks named by one report are resent or given up at one block per cycle, in an
 order that is not specified.
 
@@ -687,7 +689,8 @@ Requests that meet
      - released, and the queued entry is discarded without sending
    * - acknowledgement of a block whose word 0 is on ``egrN_tdata``
      - released, and the packet is sent to its end
-   * - loss report of a block whose latest attempt is queued or being sent
+   * - loss report of a block whose latest attempt is queued or being sent,
+       with word 31 not yet taken on the edge that samples the report
      - ignored
    * - loss report of a block that is not outstanding
      - ignored

@@ -256,9 +256,14 @@ and the removal of the second allocation are reasoned, not model-checked.
 
 The loss mask is kept per slot and handed to the carrier unit one slot per cycle.
 An acknowledgement in the same mask wins over a loss report. A loss report is
-applied only if the slot's latest attempt has already been sent to its end (its
-sent flag, set by a done event whose entry still matches the owner). A report
-that arrives at any other time is discarded and never held. A pending loss bit
+applied only if the slot's latest attempt had been sent to its end by the edge
+that sampled the report. The slot's sent flag is set by a done event whose entry
+still matches the owner, on the edge after the one that takes word 31, and the
+report stands in the loss mask two edges after its sampling edge ``S``. The
+report is therefore tested against the flag as it stood after edge ``S + 1``,
+one edge before the report reaches the mask, so a report sampled while word 31
+is still on the port finds the flag clear. A report that fails the test is
+discarded and never held. A pending loss bit
 is cleared by an ack, a give-up, an allocation of the slot and a decision on it.
 
 Lanes, lane queues and resend queue
