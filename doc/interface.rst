@@ -270,7 +270,8 @@ outstanding and that the entry's sequence and attempt are those of the block's
 latest attempt. An entry that fails the check is stale and is discarded without
 sending. Once word 0 of a packet is on ``egrN_tdata``, the packet is sent to its
 end even when its block is released by an acknowledgement or given up. It is
-aborted, with the abort word in place of its next word, in two cases only:
+aborted, with the abort word in place of its next word that is not yet on
+``egrN_tdata``, in two cases only:
 
 * the packet's buffer slot is allocated to a new block, either by a drop at the
   window limit or by ordinary slot reuse after the block was released
@@ -705,7 +706,7 @@ Requests that meet
      - a block that goes to the resend queue has its packet aborted, unless word
        31 is on ``egrN_tdata``. A block that is given up finishes its packet.
    * - allocation that drops a block while its packet is being sent
-     - the packet is aborted
+     - the packet is aborted, unless word 31 is on ``egrN_tdata``
    * - allocation that drops a block with a loss report or timeout on its way
      - released once, counted in ``DROPS``, or in ``GIVEUPS`` when the give-up
        takes effect in the cycle of the allocation or earlier. A loss report or

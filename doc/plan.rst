@@ -313,7 +313,9 @@ whenever the spare word is empty, and a word that meets ``egrN_tready`` low goes
 to the spare word. ``egrN_tready`` therefore reaches only the enables of these two
 registers, ``egrN_tvalid`` and the lane's event registers, and no lane logic. For
 the same reason a finished packet frees the read engine on the registered done
-event, one cycle after its last word left.
+event, one cycle after its last word left. An abort word takes the place of the
+packet's next word that is not yet on the port, which may be the word in the
+spare register, and a packet is past aborting only once word 31 is on the port.
 
 The read engine holds the entry that the lane is sending apart from its queue.
 Because a carrier whose lane queue is full is not picked, a stalled carrier stops
