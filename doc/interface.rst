@@ -242,12 +242,12 @@ Egress
 ======
 
 Each lane has a queue of 8 entries besides the entry that it is sending, and
-sends packets of 32 words on its own interface, with ``egrN_tlast`` high on word
-31. The handshake follows AXI4-Stream. Once ``egrN_tvalid`` is high, it stays
-high with ``egrN_tdata`` and ``egrN_tlast`` unchanged until a word is transferred
-with ``egrN_tready`` high. A lane sends the blocks queued on it in queue order,
-new blocks and resends alike. A resent packet carries the payload and CRC of the
-first send, with its own attempt and carrier in word 0.
+sends packets of 32 words on its own interface, with ``egrN_tlast`` high on
+word 31. The handshake follows AXI4-Stream. Once ``egrN_tvalid`` is high, it
+stays high with ``egrN_tdata`` and ``egrN_tlast`` unchanged until a word is
+transferred with ``egrN_tready`` high. A lane sends the blocks queued on it in
+queue order, new blocks and resends alike. A resent packet carries the payload
+and CRC of the first send, with its own attempt and carrier in word 0.
 
 ``egrN_tvalid`` falls between two words of a packet only when the lane's read of
 its buffer bank meets an ingress write to that bank, which goes first, or a read

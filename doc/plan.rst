@@ -263,8 +263,8 @@ report stands in the loss mask two edges after its sampling edge ``S``. The
 report is therefore tested against the flag as it stood after edge ``S + 1``,
 one edge before the report reaches the mask, so a report sampled while word 31
 is still on the port finds the flag clear. A report that fails the test is
-discarded and never held. A pending loss bit
-is cleared by an ack, a give-up, an allocation of the slot and a decision on it.
+discarded and never held. A pending loss bit is cleared by an ack, a give-up, an
+allocation of the slot and a decision on it.
 
 Lanes, lane queues and resend queue
 ===================================
@@ -279,12 +279,12 @@ acknowledgement or give-up clears busy alone, so the packet finishes, while a ne
 owner of the slot or a later attempt aborts it. The completed send is recorded in
 the slot's sent flag only if the entry still matches the owner with busy set, and
 not after an abort. The descriptor is written only at allocation and when a block
-is queued, so a lane does not write it, and the timeout runs
-from queueing even when the packet leaves later. The descriptor port serves, in
-order of priority, the allocation write, the two writes of the oldest queueing
-record (send time first), and the scan reads. Up to four records wait in
-registers, and a resend is pushed only while at most two wait, so no write is
-dropped and only the scan is delayed.
+is queued, so a lane does not write it, and the timeout runs from queueing even
+when the packet leaves later. The descriptor port serves, in order of priority,
+the allocation write, the two writes of the oldest queueing record (send time
+first), and the scan reads. Up to four records wait in registers, and a resend is
+pushed only while at most two wait, so no write is dropped and only the scan is
+delayed.
 
 The timeout scan reads both descriptor words of a slot whose block is
 outstanding and not waiting in the resend queue, in two cycles, and passes any
@@ -322,9 +322,9 @@ Because a carrier whose lane queue is full is not picked, a stalled carrier stop
 taking blocks once it holds 9, one in the engine and 8 in the queue, and its
 blocks time out and go to another carrier. A push goes to the registered pick
 only if that lane's queue is not full in the push cycle, so a lane queue takes at
-most one push a cycle and never overflows. A resend otherwise stays staged, and a new block sets its
-pending bit and leaves like a resend. A new block goes ahead of a staged resend
-in the same cycle.
+most one push a cycle and never overflows. A resend otherwise stays staged, and a
+new block sets its pending bit and leaves like a resend. A new block goes ahead
+of a staged resend in the same cycle.
 
 The resend queue is a ``W``-bit pending mask, one bit per slot, so it has no depth
 to overflow. The attempt to send is the slot's latest attempt in the owner table.
@@ -781,9 +781,9 @@ interface, section Resets. The rules rest on three mechanisms:
   also carries the ring's copy of the hold-off flag (``STATUS[17]``), so a core
   reset alone during the hold-off starts it again from the core's capture of the
   file and restarts the sequence at ``START_SEQ``, as a joint reset does. The
-  ring refreshes that copy with the mirror every 16 ``clk_ring`` cycles, so a
-  core reset alone within 16 ``clk_ring`` cycles after the hold-off ends can
-  start it again too.
+  ring refreshes that copy with the mirror at least every 16 ``clk_ring``
+  cycles, so a core reset alone that begins within 16 ``clk_ring`` cycles after
+  the hold-off ends can start it again too.
 
 A ring reset clears the mirror, its valid bit and the copy of the hold-off flag.
 A core reset whose first file carries an invalid mirror or the hold-off flag is
