@@ -371,7 +371,7 @@ at cycle 1.
    * - 7
      - word 0 taken by the carrier, and word 1 in the output register
    * - 8
-     - spare, taken when another lane's read of the same bank is served ahead of
+     - spare, used when another lane's read of the same bank is served ahead of
        word 1
 
 Word 0 is launched at cycle 6 and taken by the carrier at cycle 7, which is the
