@@ -379,25 +379,23 @@ module arq_ackmerge
 
   // an ack wins over a loss report, which counts only for an attempt sent
   // by the edge that sampled it. The mask stands two edges after that edge,
-  // so a sent bit set on the last edge is left out.
+  // so a sent bit set on the last edge is left out. A lane's done slot holds
+  // for at least a cycle after its done, so it is not registered again.
   logic [3:0] sent_last;
-  logic [3:0][SLOT_BITS-1:0] sent_last_slot;
   slots_t sent_recent;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sent_last <= '0;
-      sent_last_slot <= '0;
     end else begin
       sent_last <= done & ~done_stale;
-      sent_last_slot <= done_slot;
     end
   end
 
   always_comb begin
     sent_recent = '0;
     for (int l = 0; l < 4; l++) begin
-      sent_recent = sent_recent | slot_bit(sent_last[l], sent_last_slot[l]);
+      sent_recent = sent_recent | slot_bit(sent_last[l], done_slot[l]);
     end
   end
 
@@ -618,6 +616,7 @@ module arq_ackmerge
       queued_once_per_attempt: assert (!(queue_valid && busy[queue_slot]) || waiting[queue_slot]);
       no_clear_of_new_block: assert (!(alloc_prev && ack_mask[alloc_prev_slot]));
       decide_select_follows: assert (decide_select == slot_bit(1'b1, decide_slot));
+      done_slot_held: assert ((sent_last & done) == '0);
     end
   end
 
