@@ -264,6 +264,7 @@ module arq_ackmerge
   slots_t loss_spread;
   slots_t ack_mask;
   slots_t loss_mask;
+  slots_t done_set;
   logic place_any;
   logic ack_any;
   logic loss_any;
@@ -309,8 +310,10 @@ module arq_ackmerge
       if (place_any || ack_any) begin
         ack_mask <= ack_spread & ~guard;
       end
+      // a report counts only for an attempt sent by the edge that sampled
+      // it, so a slot whose sent bit is set on this edge is left out
       if (place_any || loss_any) begin
-        loss_mask <= loss_spread & ~guard;
+        loss_mask <= loss_spread & ~guard & ~done_set;
       end
     end
   end
@@ -377,29 +380,8 @@ module arq_ackmerge
   assign mark_set = decide_select & busy & {W{mark_ready}};
   assign lost_offered = slot_bit(loss_valid, loss_slot);
 
-  // an ack wins over a loss report, which counts only for an attempt sent
-  // by the edge that sampled it. The mask stands two edges after that edge,
-  // so a sent bit set on the last edge is left out. A lane's done slot holds
-  // for at least a cycle after its done, so it is not registered again.
-  logic [3:0] sent_last;
-  slots_t sent_recent;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      sent_last <= '0;
-    end else begin
-      sent_last <= done & ~done_stale;
-    end
-  end
-
-  always_comb begin
-    sent_recent = '0;
-    for (int l = 0; l < 4; l++) begin
-      sent_recent = sent_recent | slot_bit(sent_last[l], done_slot[l]);
-    end
-  end
-
-  assign lost_hits = loss_mask & ~ack_mask & sent & ~sent_recent & busy;
+  // an ack wins over a loss report, which counts only for a sent attempt
+  assign lost_hits = loss_mask & ~ack_mask & sent & busy;
 
   arq_pick #(
     .WIDTH    (W),
@@ -461,7 +443,6 @@ module arq_ackmerge
 
   // per-slot attempt, carrier and progress, each slot behind its own clock gate
   slots_t queue_set;
-  slots_t done_set;
 
   assign queue_set = slot_bit(queue_valid, queue_slot);
 
@@ -616,7 +597,6 @@ module arq_ackmerge
       queued_once_per_attempt: assert (!(queue_valid && busy[queue_slot]) || waiting[queue_slot]);
       no_clear_of_new_block: assert (!(alloc_prev && ack_mask[alloc_prev_slot]));
       decide_select_follows: assert (decide_select == slot_bit(1'b1, decide_slot));
-      done_slot_held: assert ((sent_last & done) == '0);
     end
   end
 

@@ -344,7 +344,7 @@ module arq_egress #(
 
   always_comb begin
     emit_word = rdata;
-    if (load_abort) begin
+    if (load_abort || spare_abort) begin
       emit_word = ABORT_WORD;
     end else if (load_header) begin
       emit_word = {46'd0, 2'(LANE_INDEX), engine.attempt, engine.seq};
@@ -358,7 +358,7 @@ module arq_egress #(
   assign stalled = egr_tvalid & !egr_tready;
   assign out_load = !stalled & (spare_valid | emit);
   assign spare_load = stalled & (emit | spare_abort);
-  assign out_next = spare_abort ? ABORT_WORD : spare_valid ? spare_word : emit_word;
+  assign out_next = (spare_valid && !spare_abort) ? spare_word : emit_word;
 
   arq_clock_gate u_out_gate (
     .clk_in      (clk),
@@ -379,7 +379,7 @@ module arq_egress #(
   );
 
   always_ff @(posedge spare_clk) begin
-    spare_word <= spare_abort ? ABORT_WORD : emit_word;
+    spare_word <= emit_word;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
