@@ -182,14 +182,16 @@ one block, counted from the end of the last core reset, and a partial block is
 lost at a core reset.
 
 ``igr_tready`` is high while the core is out of reset, holds a configuration file
-from the register ring and is outside the hold-off that follows a joint reset. It
+from the register ring and is outside the hold-off described in `Resets`_. It
 does not fall for lack of buffer space, because a full window drops its oldest
 block instead (see `Window, drop and resend`_). ``igr_tready`` therefore falls
 only for the resets in `Resets`_, and it can fall inside a block. The block then
 continues with the next accepted word.
 
-A block takes its sequence number and buffer slot in the cycle that accepts its
-first payload word. Consecutive blocks take consecutive sequence numbers.
+A block takes its sequence number and buffer slot in the cycle after the edge
+that accepts its first payload word. An ack word sampled on that edge does not
+apply to the block, and one sampled on the next edge does. Consecutive blocks
+take consecutive sequence numbers.
 
 Block format
 ============
@@ -239,35 +241,37 @@ and the far end discards it.
 Egress
 ======
 
-Each lane has a queue of 8 entries and sends packets of 32 words on its own
-interface, with ``egrN_tlast`` high on word 31. The handshake follows
-AXI4-Stream. Once ``egrN_tvalid`` is high, it stays high with ``egrN_tdata`` and
-``egrN_tlast`` unchanged until a word is transferred with ``egrN_tready`` high. A
-lane sends the blocks queued on it in queue order, new blocks and resends alike.
-A resent packet carries the payload and CRC of the first send, with its own
-attempt and carrier in word 0.
+Each lane has a queue of 8 entries besides the entry that it is sending, and
+sends packets of 32 words on its own interface, with ``egrN_tlast`` high on
+word 31. The handshake follows AXI4-Stream. Once ``egrN_tvalid`` is high, it
+stays high with ``egrN_tdata`` and ``egrN_tlast`` unchanged until a word is
+transferred with ``egrN_tready`` high. A lane sends the blocks queued on it in
+queue order, new blocks and resends alike. A resent packet carries the payload
+and CRC of the first send, with its own attempt and carrier in word 0.
 
 ``egrN_tvalid`` falls between two words of a packet only when the lane's read of
 its buffer bank meets an ingress write to that bank, which goes first, or a read
-of the same bank by another lane, since a bank serves lanes round robin. A lane
-checks for coming ingress writes before it starts a block only in a cycle that
-follows an accepted ingress word, so a block started while ingress pauses can
-meet a write when ingress resumes. The check holds back only the first read of a
-block. A core reset also ends a packet at once (see `Resets`_). From release 2.1
-on a packet has no other pause. In release 2.0 a lane could also pause for one
-cycle after word 1 when its bank fell due for an ingress write in the cycle after
-the lane loaded the entry.
+of the same bank by another lane, since a bank serves lanes round robin. The
+other lane's read may be one of up to two words that it reads for a stale entry
+before it discards the entry. A lane checks for coming ingress writes before it
+starts a block only in a cycle that follows an accepted ingress word, so a block
+started while ingress pauses can meet a write when ingress resumes. The check
+holds back only the first read of a block. A core reset also ends a packet at
+once (see `Resets`_). A packet has no other pause.
 
 With its lane idle and ``egrN_tready`` high, word 0 of a new block is taken no
 later than the eighth ``clk_core`` edge after the edge that accepts the block's
-last payload word.
+last payload word. The bound holds while no lane queue is full and at most one
+other lane reads the block's bank, and each further lane that reads that bank
+meanwhile can add one cycle.
 
 Before a lane starts an entry, it checks that the entry's block is still
 outstanding and that the entry's sequence and attempt are those of the block's
 latest attempt. An entry that fails the check is stale and is discarded without
 sending. Once word 0 of a packet is on ``egrN_tdata``, the packet is sent to its
 end even when its block is released by an acknowledgement or given up. It is
-aborted, with the abort word in place of its next word, in two cases only:
+aborted, with the abort word in place of its next word that is not yet on
+``egrN_tdata``, in two cases only:
 
 * the packet's buffer slot is allocated to a new block, either by a drop at the
   window limit or by ordinary slot reuse after the block was released
@@ -281,8 +285,8 @@ Acks and loss reports
 =====================
 
 Each ack channel is valid-only. Every word with ``ackN_valid`` high is taken in
-that cycle, except while the core is in reset and during the hold-off after a
-joint reset, when ack words are ignored.
+that cycle, except while the core is in reset and during the hold-off, when ack
+words are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -326,11 +330,13 @@ is not affected by it.
 An applied acknowledgement releases the block. It is counted once in ``ACKED``,
 and any queued entry of the block becomes stale.
 
-An applied loss report acts only on a block whose latest attempt has been sent to
-its end. It raises the loss level of the carrier that sent that attempt, counts
-once in ``LOSSES``, and then resends the block or gives it up (see
-`Window, drop and resend`_). A loss report for a block whose latest attempt is
-still queued or being sent refers to an earlier attempt and is ignored. The
+A loss report sampled on edge ``E`` acts only on a block whose latest attempt
+has been sent to its end, with word 31 taken on edge ``E`` or earlier. It raises
+the loss level of the carrier that sent that attempt, counts once in
+``LOSSES``, and then resends the block or gives it up (see `Window, drop and
+resend`_). A loss report for a block whose latest attempt is still queued or
+being sent after edge ``E``, including one whose word 31 is still on
+``egrN_tdata``, refers to an earlier attempt and is ignored. The
 blocks named by one report are resent or given up at one block per cycle, in an
 order that is not specified.
 
@@ -338,10 +344,10 @@ Status words and carrier selection
 ==================================
 
 A status word is taken in every cycle in which ``stsN_valid`` is high, except
-while the core is in reset. Status words are also taken during the hold-off after
-a joint reset. ``stsN_rate`` is the carrier's rate in units of 1/256 word per
-cycle. After a core reset each rate is 64 until the carrier's first status word.
-A rate of 0 marks the carrier unavailable.
+while the core is in reset. Status words are also taken during the hold-off.
+``stsN_rate`` is the carrier's rate in units of 1/256 word per cycle. After a
+core reset each rate is 64 until the carrier's first status word. A rate of 0
+marks the carrier unavailable.
 
 The carrier of every block that is queued is picked as follows, per carrier
 ``c``:
@@ -363,8 +369,9 @@ a block that leaves the resend queue takes the pick registered in that cycle.
 
 Each carrier has a loss level from 0 to 15. It rises by 1, saturating, on every
 applied loss report or timeout of a block whose latest attempt was sent on that
-carrier. It falls by 1 every ``DECAY_INTERVAL`` cycles while above zero. The
-carrier's retry limit and timeout follow from it.
+carrier. While above zero it falls by 1 at every step of one free-running counter
+of ``DECAY_INTERVAL`` cycles that the four carriers share. The carrier's retry
+limit and timeout follow from it.
 
 .. list-table::
    :header-rows: 1
@@ -619,7 +626,7 @@ below).
      - 1
      - 0
      - RO
-     - hold-off after a joint reset active
+     - hold-off active
    * - 0x60, 0x64, 0x68, 0x6C
      - ``SENT0`` to ``SENT3``
      - [31:0]
@@ -629,9 +636,9 @@ below).
      - packets sent to their end on carrier 0 to 3, aborted packets not counted
 
 ``START_SEQ`` is loaded into the next sequence by every transfer that arrives
-after a joint reset and before the first block is allocated, so it can be written
-during the hold-off. At any other time a write to it is stored and read back but
-has no effect on the sequence.
+after the start of a hold-off and before the first block is allocated, so it can
+be written during the hold-off. At any other time a write to it is stored and
+read back but has no effect on the sequence.
 
 The counters are 32 bits wide, wrap modulo 2^32 and are cleared by a core reset.
 They are copied to the ring at least every 64 ``clk_ring`` cycles, so a read
@@ -642,7 +649,8 @@ alone the copies keep their values from before the reset until the core holds th
 file and the copies resume. The counters are copied two at a time in address
 order, ``BLOCKS_IN`` and ``RESENDS`` first and ``SENT3`` last, and after a core
 reset the copies start again from ``BLOCKS_IN`` and ``RESENDS``. Either clock may
-stop for any time while the other runs. A write that waits for a stopped
+stop for any time while the other runs, except that a core reset alone needs
+``clk_ring`` running (see `Resets`_). A write that waits for a stopped
 ``clk_core`` takes effect within 32 ``clk_ring`` cycles after ``clk_core`` runs
 again.
 
@@ -682,7 +690,8 @@ Requests that meet
      - released, and the queued entry is discarded without sending
    * - acknowledgement of a block whose word 0 is on ``egrN_tdata``
      - released, and the packet is sent to its end
-   * - loss report of a block whose latest attempt is queued or being sent
+   * - loss report of a block whose latest attempt is queued or being sent,
+       with word 31 not yet taken on the edge that samples the report
      - ignored
    * - loss report of a block that is not outstanding
      - ignored
@@ -697,7 +706,7 @@ Requests that meet
      - a block that goes to the resend queue has its packet aborted, unless word
        31 is on ``egrN_tdata``. A block that is given up finishes its packet.
    * - allocation that drops a block while its packet is being sent
-     - the packet is aborted
+     - the packet is aborted, unless word 31 is on ``egrN_tdata``
    * - allocation that drops a block with a loss report or timeout on its way
      - released once, counted in ``DROPS``, or in ``GIVEUPS`` when the give-up
        takes effect in the cycle of the allocation or earlier. A loss report or
@@ -755,34 +764,54 @@ through the node is lost.
        cleared, so every stored block is lost. A partial ingress block is lost.
        The ring keeps its register file, the mirror of the next sequence and its
        copies of the counters.
-     - The core receives the file, and ``igr_tready`` rises once it holds it. The
+     - The core receives the file and holds it within 32 ``clk_ring`` cycles
+       after the reset ends, and ``igr_tready`` rises once it holds it. The
        sequence resumes from the mirror plus 16, modulo 4096, so that acks for
        blocks sent before the reset fall outside the new window. There is no
-       hold-off.
+       hold-off, unless the reset begins during one (last row). The mirror
+       follows the next sequence only while ``clk_ring`` runs, so a core reset
+       alone needs ``clk_ring`` running for the 16 ``clk_ring`` cycles before
+       ``rst_core_n`` falls. Otherwise both resets are applied.
    * - ring alone
      - Every ring register returns to its reset value. ``igr_tready`` falls by the
        third ``clk_core`` rising edge after ``rst_ring_n`` falls. The buffer,
        window, acks, lanes and counters in the core carry on, and the core keeps
-       the configuration that it holds.
-     - The core receives the default file and uses it, and ``igr_tready`` rises
-       once it holds it. The sequence carries on.
+       the configuration that it holds. A ring reset that begins and ends while
+       ``clk_core`` is stopped is not seen by the core, and ``igr_tready`` stays
+       high.
+     - The core receives the default file and holds it within 32 ``clk_ring``
+       cycles after the reset ends, and ``igr_tready`` rises once it holds it.
+       After a reset that the core did not see, it takes the default file as
+       after a write. The sequence carries on. A ring reset alone during the
+       hold-off neither ends nor restarts the hold-off, and the default
+       ``START_SEQ`` is loaded.
    * - joint
      - Both domains are cleared as above.
-     - The sequence starts from ``START_SEQ``. For 4096 ``clk_core`` cycles
-       (35.0 us) from the cycle in which the core holds the file, ``igr_tready``
-       stays low and acks and loss reports are ignored. ``STATUS[17]`` is set
-       during this hold-off.
+     - The core holds the file within 32 ``clk_ring`` cycles after both resets
+       have ended. The sequence starts from ``START_SEQ``. For 4096 ``clk_core``
+       cycles (35.0 us) from the cycle in which the core takes the file,
+       ``igr_tready`` stays low and acks and loss reports are ignored. This is
+       the hold-off, during which ``STATUS[17]`` is set.
+   * - core alone during the hold-off
+     - As for a core reset alone.
+     - As after a joint reset. The sequence starts from ``START_SEQ``, and the
+       hold-off starts again, for 4096 ``clk_core`` cycles from the cycle in
+       which the core takes the file. A core reset alone that begins within 16
+       ``clk_ring`` cycles after the hold-off ends is handled either in this way
+       or as in the core-alone row, and either outcome is allowed.
 
 A core reset is joint when ``rst_ring_n`` is low at any time while ``rst_core_n``
 is low. When ``rst_core_n`` falls within 16 ``clk_ring`` cycles after
 ``rst_ring_n`` rises, the core either restarts as after a joint reset or resumes
-from the mirror plus 16, and either outcome is allowed. The core restarts as
-after a joint reset whenever the first file it receives carries an invalid
-mirror, which is the case until the ring has copied the next sequence after its
-own reset. Both outcomes start above every sequence sent before the ring reset,
-because ingress is closed while the ring is in reset. The hold-off is longer than
-the round trip that the window covers, so no ack from before the reset can reach
-a block allocated after it.
+from the mirror plus 16, and either outcome is allowed. Both outcomes start above
+every sequence sent before the ring reset, because ingress is closed while the
+ring is in reset. The core restarts as after a joint reset whenever the first
+file it receives carries an invalid mirror, which is the case until the ring has
+copied the next sequence after its own reset, or carries the hold-off flag. The
+flag in the file is the ring's copy of ``STATUS[17]``, which is refreshed with the
+mirror at least every 16 ``clk_ring`` cycles. The hold-off is longer than the
+round trip that the window covers, so no ack from before the reset can reach a
+block allocated after it.
 
 A reset of one domain can fall in any cycle of a transfer between the domains. A
 transferred word is held in flops without reset and does not change while the
@@ -792,9 +821,7 @@ file once the core has dropped its acknowledge of any earlier transfer. A counte
 copy that a reset cuts short carries either nothing or the values from before the
 reset. A copy that meets a core reset updates only the ring's copies of the two
 counters from which it was taken, with their values from before the reset, so no
-counter reads the value of another. This holds from release 2.1 on. In release
-2.0 such a copy could land in ``BLOCKS_IN`` and ``RESENDS`` until the first copy
-after the core held the file.
+counter reads the value of another.
 
 The core leaves reset on the second or third rising edge of ``clk_core`` after
 ``rst_core_n`` rises. Ack and status words presented before that are ignored, and
@@ -802,6 +829,8 @@ from the next cycle on they are taken. ``igr_tready`` is still low in that cycle
 and stays low until the core holds the file, so ``igr_tvalid`` may be high from
 the first cycle without a word being accepted.
 
-A ring frame whose byte 0 arrives in one of the first 3 ``clk_ring`` cycles after
-``rst_ring_n`` rises is discarded whole and not forwarded. A frame whose byte 0
-arrives later is handled normally.
+A ring frame whose byte 0 is sampled on one of the first three rising edges of
+``clk_ring`` after ``rst_ring_n`` rises is discarded whole and not forwarded. The
+release synchronizer can take one edge more, so a frame whose byte 0 is sampled
+on the fourth edge may be discarded too. A frame whose byte 0 is sampled later is
+handled normally.

@@ -154,8 +154,8 @@ Units
        queue pushes
    * - ``arq_ring``
      - ring node and register file on ``clk_ring``, ring side of the
-       configuration transfer, ring copies of the counters and the sequence
-       mirror
+       configuration transfer, ring copies of the counters, the sequence
+       mirror and the hold-off flag
    * - ``arq_cfg_core``
      - core side of the configuration transfer, configuration in use, joint-reset
        hold-off, sequence load after a reset, counters and their copy to the ring
@@ -256,28 +256,35 @@ and the removal of the second allocation are reasoned, not model-checked.
 
 The loss mask is kept per slot and handed to the carrier unit one slot per cycle.
 An acknowledgement in the same mask wins over a loss report. A loss report is
-applied only if the slot's latest attempt has already been sent to its end (its
-sent flag, set by a done event whose entry still matches the owner). A report
-that arrives at any other time is discarded and never held. A pending loss bit
-is cleared by an ack, a give-up, an allocation of the slot and a decision on it.
+applied only if the slot's latest attempt had been sent to its end by the edge
+that sampled the report. The slot's sent flag is set by a done event whose entry
+still matches the owner, on the edge after the one that takes word 31, and the
+report stands in the loss mask two edges after its sampling edge ``S``. The
+report is therefore tested against the flag as it stood after edge ``S + 1``,
+one edge before the report reaches the mask, so a report sampled while word 31
+is still on the port finds the flag clear. A report that fails the test is
+discarded and never held. A pending loss bit is cleared by an ack, a give-up, an
+allocation of the slot and a decision on it.
 
 Lanes, lane queues and resend queue
 ===================================
 
 A lane queue entry carries the block's slot, sequence and attempt. Before the
 lane starts an entry, it compares the entry with the slot's owner (busy,
-sequence and latest attempt) and discards the entry on any mismatch. While the
-packet is being sent, the lane compares the sequence and attempt only. A release
-by acknowledgement or give-up clears busy alone, so the packet finishes, while a
-new owner of the slot or a later attempt aborts it. The completed send is
-recorded in the slot's sent flag only if the entry still matches the owner with
-busy set, and not after an abort. The descriptor is written only at allocation
-and when a block is queued, so a lane does not write it, and the timeout runs
-from queueing even when the packet leaves later. The descriptor port serves, in
-order of priority, the allocation write, the two writes of the oldest queueing
-record (send time first), and the scan reads. Up to four records wait in
-registers, and a resend is pushed only while at most two wait, so no write is
-dropped and only the scan is delayed.
+sequence and latest attempt) and discards the entry on any mismatch. The
+comparison is registered, so the lane may have requested words 1 and 2 from the
+entry's bank by the time it discards a stale entry. While the packet is being
+sent, the lane compares the sequence and attempt only. A release by
+acknowledgement or give-up clears busy alone, so the packet finishes, while a new
+owner of the slot or a later attempt aborts it. The completed send is recorded in
+the slot's sent flag only if the entry still matches the owner with busy set, and
+not after an abort. The descriptor is written only at allocation and when a block
+is queued, so a lane does not write it, and the timeout runs from queueing even
+when the packet leaves later. The descriptor port serves, in order of priority,
+the allocation write, the two writes of the oldest queueing record (send time
+first), and the scan reads. Up to four records wait in registers, and a resend is
+pushed only while at most two wait, so no write is dropped and only the scan is
+delayed.
 
 The timeout scan reads both descriptor words of a slot whose block is
 outstanding and not waiting in the resend queue, in two cycles, and passes any
@@ -306,15 +313,18 @@ whenever the spare word is empty, and a word that meets ``egrN_tready`` low goes
 to the spare word. ``egrN_tready`` therefore reaches only the enables of these two
 registers, ``egrN_tvalid`` and the lane's event registers, and no lane logic. For
 the same reason a finished packet frees the read engine on the registered done
-event, one cycle after its last word left.
+event, one cycle after its last word left. An abort word takes the place of the
+packet's next word that is not yet on the port, which may be the word in the
+spare register, and a packet is past aborting only once word 31 is on the port.
 
+The read engine holds the entry that the lane is sending apart from its queue.
 Because a carrier whose lane queue is full is not picked, a stalled carrier stops
-taking blocks once its 8 entries are used, and its blocks time out and go to
-another carrier. A push goes to the registered pick only if that lane's queue is
-not full in the push cycle, so a lane queue takes at most one push a cycle and
-never overflows. A resend otherwise stays staged, and a new block sets its
-pending bit and leaves like a resend. A new block goes ahead of a staged resend
-in the same cycle.
+taking blocks once it holds 9, one in the engine and 8 in the queue, and its
+blocks time out and go to another carrier. A push goes to the registered pick
+only if that lane's queue is not full in the push cycle, so a lane queue takes at
+most one push a cycle and never overflows. A resend otherwise stays staged, and a
+new block sets its pending bit and leaves like a resend. A new block goes ahead
+of a staged resend in the same cycle.
 
 The resend queue is a ``W``-bit pending mask, one bit per slot, so it has no depth
 to overflow. The attempt to send is the slot's latest attempt in the owner table.
@@ -361,10 +371,16 @@ at cycle 1.
    * - 7
      - word 0 taken by the carrier, and word 1 in the output register
    * - 8
-     - spare
+     - spare, used when another lane's read of the same bank is served ahead of
+       word 1
 
 Word 0 is launched at cycle 6 and taken by the carrier at cycle 7, which is the
-figure that the testbench reports. The specification's limit is cycle 8.
+figure that the testbench reports. The specification's limit is cycle 8. Word 0
+follows the grant of word 1, so each lane that the bank serves ahead of word 1
+delays it by a cycle, and with two other lanes on the bank word 0 is taken at
+cycle 9. A lane queue that fills in the push cycle sends the block through the
+resend queue first. The bound in the Eunice-ARQ interface, section Egress, is
+therefore stated for at most one other lane on the bank and no full lane queue.
 
 Two registers lie between the macro and the lane. The read-data register sits
 next to the macro pins because the 512x64 macro's clock-to-output at the slow
@@ -707,16 +723,27 @@ therefore arrives at about 2.2 to 2.5 ns at the slow corner, within the budget o
 
 The domains exchange three things: the configuration file from the ring to the
 core (four-phase request and acknowledge, data word in flops without reset), and
-the counters and the next-sequence mirror from the core to the ring. The
-request and acknowledge bits of each transfer, and the single bits
-``ring_running`` and ``file_want``, pass through ``arq_sync`` (two flops). The
-data words are held stable in flops without reset while the other side captures
-them. The counter copy word holds one pair of counters (``stat_pair``), the
-pair's own index (``stat_pair_index``), the next sequence and the two ``STATUS``
-flags, all loaded on the gated clock ``stat_clk`` at the start of each copy. The
-ring places the pair by ``stat_pair_index`` and not by the core's copy index
-``stat_index``, which a core reset clears. Every crossing path is bounded by the
-specification's longest ``set_max_delay`` of 8.533 ns.
+the counters and the next-sequence mirror from the core to the ring. The file
+word carries the register file, the mirror with its valid bit and the ring's copy
+of the hold-off flag. The request and acknowledge bits of each transfer, and the
+single bits ``ring_running`` and ``file_want``, pass through ``arq_sync`` (two
+flops). The data words are held stable in flops without reset while the other
+side captures them. The counter copy word holds one pair of counters
+(``stat_pair``), the pair's own index (``stat_pair_index``), the next sequence
+and the two ``STATUS`` flags, all loaded on the gated clock ``stat_clk`` at the
+start of each copy. The ring places the pair by ``stat_pair_index`` and not by
+the core's copy index ``stat_index``, which a core reset clears. Every crossing
+path is bounded by the specification's longest ``set_max_delay`` of 8.533 ns.
+
+The core holds the ring's file once it has captured it while the ring runs. After
+a ring reset the ring raises ``ring_running`` and the file request on the same
+edge, but from two flops by two routes, so the core's synchronizer can pass them
+in either order. Route skew within the 8.533 ns bound and one cycle of
+metastability part them by up to two ``clk_core`` cycles, so a request seen up to
+two ``clk_core`` cycles before ``ring_running`` counts as captured while the ring
+runs. Without this allowance the core would acknowledge a file that it does not
+hold, the ring would end the transfer, and ingress would stay closed until the
+next write or reset.
 
 One four-phase cycle of the file transfer takes about 10 ``clk_ring`` cycles,
 because the acknowledge passes a two-flop synchronizer of up to 3 ``clk_ring``
@@ -736,26 +763,37 @@ the joint reset and the hold-off after it are specified in the Eunice-ARQ
 interface, section Resets. The rules rest on three mechanisms:
 
 * When either reset ends, the ring node sends the whole register file again, and
-  ``igr_tready`` stays low until the core holds it. The core therefore takes up
-  the ring's file after every reset before it accepts a word. Until then, after a
-  ring reset alone, it keeps the configuration that it held.
+  ``igr_tready`` stays low until the core holds it, which it does once it has
+  captured the file while the ring runs (`Clocking`_). The core therefore takes
+  up the ring's file after every reset before it accepts a word. Until then,
+  after a ring reset alone, it keeps the configuration that it held.
 * The ring mirrors the core's next sequence. A core reset alone resumes from the
   mirror plus 16, which covers the mirror's update interval of 16 ``clk_ring``
   cycles (at most three blocks at 256 ns per block) with margin, so acks for
-  blocks sent before the reset fall outside the new window.
+  blocks sent before the reset fall outside the new window. The mirror is
+  updated only on ``clk_ring``, so the margin covers only a core reset that
+  follows 16 cycles of running ``clk_ring``.
 * After a joint reset the mirror is invalid, so the sequence starts from
   ``START_SEQ``, and ingress and acks are held off for 4096 ``clk_core`` cycles
-  (35.0 us). This is longer than the covered round trip at every window (at
-  most 32.8 us, at ``W`` = 128), so no ack from before the reset is still in
-  flight when the first new block is sent.
+  (35.0 us) from the core's capture of the file. This is longer than the covered
+  round trip at every window (at most 32.8 us, at ``W`` = 128), so no ack from
+  before the reset is still in flight when the first new block is sent. The file
+  also carries the ring's copy of the hold-off flag (``STATUS[17]``), so a core
+  reset alone during the hold-off starts it again from the core's capture of the
+  file and restarts the sequence at ``START_SEQ``, as a joint reset does. The
+  ring refreshes that copy with the mirror at least every 16 ``clk_ring``
+  cycles, so a core reset alone that begins within 16 ``clk_ring`` cycles after
+  the hold-off ends can start it again too.
 
-A ring reset clears the mirror and its valid bit. A core reset whose first file
-carries an invalid mirror is handled as a joint reset, with or without an
-overlapping ring reset. The copy words in both directions are held in flops
-without reset and are loaded only while their request is low, so a reset of
-either side never changes a word that the other side may capture. This includes
-the index of the counter pair, so a copy that meets a core reset still lands in
-the ring's copies of its own pair.
+A ring reset clears the mirror, its valid bit and the copy of the hold-off flag.
+A core reset whose first file carries an invalid mirror or the hold-off flag is
+handled as a joint reset, with or without an overlapping ring reset. A ring reset
+alone leaves the core's hold-off counter running, and its default file loads the
+default ``START_SEQ`` while no block has been allocated. The copy words in both
+directions are held in flops without reset and are loaded only while their
+request is low, so a reset of either side never changes a word that the other
+side may capture. This includes the index of the counter pair, so a copy that
+meets a core reset still lands in the ring's copies of its own pair.
 
 The minimum length of each reset is set by the slowest observer. A reset must be
 seen by the other domain's two-flop synchronizer, which takes up to 3
@@ -779,9 +817,7 @@ domain (``clk_ring``) comes first in the order, which is then cut into eight
 chains whose lengths differ by at most one flop, so at most one chain crosses
 between the domains. The scan ports are timed against ``clk_core``, so a chain
 that holds ``clk_ring`` flops is rearranged to start and end on ``clk_core``
-flops, with half of its ``clk_core`` flops ahead of the others. Run R1 predates
-this rearrangement, and its chain 0 began at the ``clk_ring`` reset
-synchronizer, whose scan input is R1's one hold miss in ``shift``. Where a chain
+flops, with half of its ``clk_core`` flops ahead of the others. Where a chain
 changes domain, a lockup latch (``sg13g2_dllrq_1``, enabled by the clock of the
 flop before it) holds the last bit of the earlier domain. A chain does not end on
 the first stage of a synchronizer, which is swapped with an earlier flop of its

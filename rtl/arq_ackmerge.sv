@@ -264,6 +264,7 @@ module arq_ackmerge
   slots_t loss_spread;
   slots_t ack_mask;
   slots_t loss_mask;
+  slots_t done_set;
   logic place_any;
   logic ack_any;
   logic loss_any;
@@ -309,8 +310,10 @@ module arq_ackmerge
       if (place_any || ack_any) begin
         ack_mask <= ack_spread & ~guard;
       end
+      // a report counts only for an attempt sent by the edge that sampled
+      // it, so a slot whose sent bit is set on this edge is left out
       if (place_any || loss_any) begin
-        loss_mask <= loss_spread & ~guard;
+        loss_mask <= loss_spread & ~guard & ~done_set;
       end
     end
   end
@@ -440,7 +443,6 @@ module arq_ackmerge
 
   // per-slot attempt, carrier and progress, each slot behind its own clock gate
   slots_t queue_set;
-  slots_t done_set;
 
   assign queue_set = slot_bit(queue_valid, queue_slot);
 
