@@ -936,9 +936,11 @@ package arq_ref_pkg;
         add(CNT_DROPS, drop_sure, drop_possible);
         add(CNT_GIVEUPS, giveup_sure && !ack_possible && !drop_possible, giveup_possible);
 
-        // every block goes out at least once unless it was dropped
+        // every block goes out at least once unless it was dropped, or
+        // acknowledged before it started or before its slot was reused, which
+        // aborts a packet of it that is still on its port
         if (drained && block.complete_sends() == 0 && !drop_possible && !giveup_possible
-            && !(ack < sweep_cycle && ack <= block.first_start()))
+            && !(ack < sweep_cycle && (ack <= block.first_start() || reuse != NEVER && ack < reuse)))
           error($sformatf("sequence %0d (block %0d) was never sent to its end", block.seq, block.index));
         if (drained && sure_resend && !giveup_possible && ack >= sweep_cycle && reuse == NEVER)
           error($sformatf("sequence %0d: a loss report was applied after attempt %0d but no resend went out",
