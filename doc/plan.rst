@@ -1189,8 +1189,10 @@ Each bench run is a list of tests, each from its own joint reset and under its
 own watchdog of 1 ms. The tests after the first in each list were added for the
 gaps that mutant draws at four seeds showed, ahead of the clock gating of the
 counters, the ack merge vectors, the carrier's rates and timeouts, the egress
-engines and the descriptor events. No test joins the workload run, whose
-activity gives the power figure.
+engines and the descriptor events. The last test of the ``latency``, ``loss``,
+``roundtrip`` and ``core_reset`` runs holds a rule that the RTL of release 2.4.1
+broke at the ports or in the configuration crossing. No test joins the
+workload run, whose activity gives the power figure.
 
 .. list-table::
    :header-rows: 1
@@ -1201,7 +1203,10 @@ activity gives the power figure.
    * - ``latency``
      - ``new_before_resend``: a new block and a resend ready for the only
        available carrier in one cycle, swept until they meet; the new block is
-       queued first
+       queued first; ``file_hold_skew``: after ring resets alone and joint
+       resets, with ``ring_running`` or the file request a cycle late into the
+       core's synchronizer, the core holds the file within 32 ``clk_ring``
+       cycles and ingress opens
    * - ``wrap``
      - ``bank_round_robin``: lanes due on one bank are served round robin from
        the lane after the one served last, on every bank and from every pointer
@@ -1212,9 +1217,22 @@ activity gives the power figure.
    * - ``stall``, ``queue_edge``
      - ``rate_bits``: each carrier alone at each single-bit rate takes the block,
        and single-bit rates against 255 follow the pick rule
+   * - ``loss``
+     - ``loss_before_last``: a loss report sampled on each edge from three
+       before the edge that takes word 31 to one after it is ignored before
+       that edge and applied from it on, with ``LOSSES`` and ``RESENDS``
+   * - ``roundtrip``, ``overwrite``
+     - ``abort_spare_word``: with word k on the port at a slot reuse, a drop or
+       a timeout, word k is followed by the abort word, and with word 31 the
+       packet ends whole; ``SENTN`` counts only whole packets
    * - ``collide``, ``loss_reuse``
      - ``abort_lanes``: timeouts and drops end a packet with the abort word on
        every lane, with the spare word full and empty; ``base_wrap_4``
+   * - ``core_reset``, ``reset_order``
+     - ``holdoff_core_reset``: a core reset alone inside the hold-off starts it
+       again and restarts the sequence at ``START_SEQ``, acks from before the
+       joint reset release no new block, and a ring reset alone neither ends
+       nor restarts the hold-off
    * - ``ring``
      - ``report_meets_timeout``: a loss report swept across its block's own
        timeout, so that one slot is decided twice in consecutive cycles, counts
@@ -1234,6 +1252,21 @@ activity gives the power figure.
 The five ``base_wrap`` tests move the window base across the slot wrap to every
 slot but the last, and a loss report for that slot must give its resend. Every
 run's drain also fails a lane that still holds a packet open.
+
+The reference model records the first cycle in which each word is on
+``egrN_tdata``. Once a packet's slot is reallocated, or a later attempt of its
+block has started on another lane, every word shown more than 12 cycles later
+must be the abort word. A loss report counts for an attempt only when it is
+sampled on the edge that takes word 31 of that attempt or later.
+
+In a zero-delay simulation ``ring_running`` and the file request always reach
+``u_cfg.u_sync`` on the same ``clk_core`` edge. ``file_hold_skew`` therefore
+forces that synchronizer's input so that the rise of one bit arrives a cycle
+late and its fall at once. The sign-off command's bench may not reach inside
+the design, so the force is compiled only with ``SYNCHRONIZER_SKEW``, which the
+builds of ``make bench-windows`` and ``make bench-faults`` define. Sign-off's
+bench runs the same resets without the skew, and only the make targets can show
+a fault of the crossing.
 
 Two four-state simulations in Icarus start from an unknown state, hold both
 resets low together for their minimum length and fail if a control output is
