@@ -114,7 +114,7 @@ Each block has one level, so flat timing across levels does not apply.
 
 ## Bench
 
-The bench (`tb/`) checks every port against a reference model of the Eunice-ARQ interface in twelve runs, each a list of tests that start from their own joint reset. Release 2.3 added tests for what the default mutant draw and the draws at seeds 1, 2 and 4 showed, in the register groups that the next design job will clock-gate: a loss report meeting its block's own timeout so that one slot is decided twice (`report_meets_timeout`), `TIMEOUT_BASE` and every carrier's timeout walked one bit at a time at each loss level (`timeout_bits`, `timeout_carriers`), the round robin of lanes due on one bank on every bank and from every pointer position (`bank_round_robin`), new-before-resend order (`new_before_resend`), attempts up to 15 (`deep_retry`), aborts on every lane (`abort_lanes`), every lane through a test-mode reset with both clocks stopped (`held_clock_lanes`), a configuration transfer cut by a ring reset (`config_transfer`), single-bit rates and link delays (`rate_bits`, `link_bits`), and the window base crossing the slot wrap to every slot (`base_wrap_1` to `base_wrap_5`). No test joined the workload run, so power is taken from the same activity. Four later tests hold the rules that the RTL of commit e03db30 broke: a loss report sampled on each edge around the one that takes word 31 (`loss_before_last`), the abort word in place of the word that waits behind the port (`abort_spare_word`), a core reset alone inside the hold-off (`holdoff_core_reset`), and `ring_running` and the file request a cycle apart at the core's synchronizer (`file_hold_skew`, whose skew is built only by `make bench-windows` and `make bench-faults`, since the sign-off bench may not reach inside the design). This bench differs from the locked copy of release 2.3's, so `signoff lock` fails until the lock holds it. `tests/cases/bench_faults.txt` holds a bad input for every check (48 lines), and four patches in `tests/cases/` plant design faults that the sign-off faults group must see the bench catch.
+The bench (`tb/`) checks every port against a reference model of the Eunice-ARQ interface in twelve runs, each a list of tests that start from their own joint reset. Release 2.3 added tests for what the default mutant draw and the draws at seeds 1, 2 and 4 showed, in the register groups that the next design job will clock-gate: a loss report meeting its block's own timeout so that one slot is decided twice (`report_meets_timeout`), `TIMEOUT_BASE` and every carrier's timeout walked one bit at a time at each loss level (`timeout_bits`, `timeout_carriers`), the round robin of lanes due on one bank on every bank and from every pointer position (`bank_round_robin`), new-before-resend order (`new_before_resend`), attempts up to 15 (`deep_retry`), aborts on every lane (`abort_lanes`), every lane through a test-mode reset with both clocks stopped (`held_clock_lanes`), a configuration transfer cut by a ring reset (`config_transfer`), single-bit rates and link delays (`rate_bits`, `link_bits`), and the window base crossing the slot wrap to every slot (`base_wrap_1` to `base_wrap_5`). No test joined the workload run, so power is taken from the same activity. Four later tests hold the rules that the RTL of commit e03db30 broke: a loss report sampled on each edge around the one that takes word 31 (`loss_before_last`), the abort word in place of the word that waits behind the port (`abort_spare_word`), a core reset alone inside the hold-off (`holdoff_core_reset`), and `ring_running` and the file request a cycle apart at the core's synchronizer (`file_hold_skew`, whose skew is built only by `make bench-windows` and `make bench-faults`, since the sign-off bench may not reach inside the design). `tests/cases/bench_faults.txt` holds a bad input for every check (48 lines), and four patches in `tests/cases/` plant design faults that the sign-off faults group must see the bench catch.
 
 | draw | all modules, before / after | control logic, before / after |
 |---|---|---|
