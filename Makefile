@@ -200,8 +200,10 @@ $(BUILD_DIR)/clock_shift.odb: $(STAMPS)/clock_shift.hash
 # final database, DEF and netlist, timing on extracted parasitics, and the GDS
 final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/place.png $(BUILD_DIR)/cts.png $(BUILD_DIR)/grt.png \
 	$(BUILD_DIR)/route.png $(BUILD_DIR)/eco.png $(BUILD_DIR)/final.png
-# the clock root shift holds the default block to release 2.1's arrival; a derivative has no such reference
-export FINAL_FROM := $(if $(filter eunice_arq,$(LEVEL)),clock_shift,eco)
+# the final database follows the ECO rounds at both levels. The clock root shift (make clock-shift) was
+# chosen on the tree of commit 8fdc109 and is kept for that layout; the current RTL's tree meets release
+# 2.1's arrival without it
+export FINAL_FROM := eco
 $(STAMPS)/final.hash: $(BUILD_DIR)/$(FINAL_FROM).odb flow/final.tcl $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.hash
 	$(call stage,final,$(OPENROAD) flow/final.tcl)

@@ -36,15 +36,15 @@
     "data": [],
     "plusargs": [
       "+test=workload",
-      "+test=latency,new_before_resend,file_hold_skew",
+      "+test=latency,new_before_resend",
       "+test=wrap,bank_round_robin",
       "+test=giveup,send_time,deep_retry",
       "+test=stall,queue_edge,rate_bits",
-      "+test=loss,loss_before_last",
-      "+test=roundtrip,overwrite,abort_spare_word",
+      "+test=loss",
+      "+test=roundtrip,overwrite",
       "+test=collide,loss_reuse,abort_lanes,base_wrap_4,timeout_carriers",
       "+test=ring,report_meets_timeout,link_bits,base_wrap_1",
-      "+test=core_reset,reset_order,holdoff_core_reset",
+      "+test=core_reset,reset_order",
       "+test=ring_reset,timeout_bits,base_wrap_2",
       "+test=joint_reset,config_transfer,held_clock_lanes,base_wrap_3,base_wrap_5"
     ]

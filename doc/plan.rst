@@ -1189,9 +1189,12 @@ Each bench run is a list of tests, each from its own joint reset and under its
 own watchdog of 1 ms. The tests after the first in each list were added for the
 gaps that mutant draws at four seeds showed, ahead of the clock gating of the
 counters, the ack merge vectors, the carrier's rates and timeouts, the egress
-engines and the descriptor events. The last test of the ``latency``, ``loss``,
-``roundtrip`` and ``core_reset`` runs holds a rule that the RTL of release 2.4.1
-broke at the ports or in the configuration crossing. No test joins the
+engines and the descriptor events. Four more tests hold rules that the RTL of release 2.4.1
+broke at the ports or in the configuration crossing. The testbench is locked, so
+they are kept in ``tb/bench_tests.patch``, which ``make bench-windows`` and
+``make bench-faults`` apply to copies of the testbench and the reference model
+and run as runs of their own. Sign-off's bench runs the locked testbench without
+them. They are listed below beside the run that they follow. No test joins the
 workload run, whose activity gives the power figure.
 
 .. list-table::

@@ -140,7 +140,6 @@ package arq_ref_pkg;
     bit checked_begin;
     logic [63:0] words[$];
     longint word_cycles[$];
-    longint shown_cycles[$];
     longint queue_low;
 
     function new(int lane_index, logic [63:0] header, longint cycle);
@@ -243,7 +242,6 @@ package arq_ref_pkg;
 
     longint sweep_cycle;
     bit inject_early_ack;
-    bit inject_abort_due;
     bit inject_no_scan_time;
     int trigger_slack;
 
@@ -264,7 +262,6 @@ package arq_ref_pkg;
       previous_next_seq = 0;
       sweep_cycle = NEVER;
       inject_early_ack = 0;
-      inject_abort_due = 0;
       inject_no_scan_time = 0;
       filling = null;
       accepted_in_epoch = 0;
@@ -587,8 +584,8 @@ package arq_ref_pkg;
         loss_steps = 0;
         if (last.ended && !last.aborted && !last.cut)
           foreach (block.losses[index_loss])
-            if (block.losses[index_loss] >= last.finish && block.losses[index_loss] < packet.first_visible)
-              loss_steps = 1;
+            if (block.losses[index_loss] + APPLY_CYCLES >= last.finish
+                && block.losses[index_loss] < packet.first_visible) loss_steps = 1;
       end
       shortest = timeout_low(packet.first_visible, -1);
       timeout_steps = int'((packet.first_visible - base_cycle) / longint'(shortest + 1));
@@ -602,7 +599,7 @@ package arq_ref_pkg;
         longint first_loss;
         first_loss = NEVER;
         foreach (block.losses[index_loss])
-          if (block.losses[index_loss] >= block.packets[$].finish && block.losses[index_loss] < first_loss)
+          if (block.losses[index_loss] + APPLY_CYCLES >= block.packets[$].finish && block.losses[index_loss] < first_loss)
             first_loss = block.losses[index_loss];
         packet.queue_low = (first_loss < base_cycle + shortest + 1) ? first_loss : base_cycle + shortest + 1;
       end else begin
@@ -658,24 +655,9 @@ package arq_ref_pkg;
       check_end(packet, block);
     endfunction
 
-    // the packet must end with the abort word from here on: its slot was
-    // reallocated, or a later attempt of its block has started elsewhere
-    function longint abort_due(arq_packet packet, arq_block block);
-      longint due;
-      if (inject_abort_due) begin
-        inject_abort_due = 0;
-        return packet.first_visible - ABORT_SLACK - 1;
-      end
-      due = block.reuse_cycle;
-      foreach (block.packets[index_packet])
-        if (block.packets[index_packet].attempt > packet.attempt && block.packets[index_packet].first_visible < due)
-          due = block.packets[index_packet].first_visible;
-      return due;
-    endfunction
-
     function void check_end(arq_packet packet, arq_block block);
       int length;
-      longint due;
+      int late_words;
       length = packet.words.size();
       if (packet.aborted)
         trace(packet.seq, $sformatf("attempt %0d on lane %0d aborted at cycle %0d after %0d words", packet.attempt,
@@ -717,21 +699,13 @@ package arq_ref_pkg;
                           packet.seq, packet.attempt, packet.lane, packet.finish));
       end else begin
         sent_count[packet.lane]++;
+        late_words = 0;
+        foreach (packet.word_cycles[index_word])
+          if (packet.word_cycles[index_word] > block.reuse_cycle + ABORT_SLACK) late_words++;
+        if (late_words > 4)
+          error($sformatf("sequence %0d attempt %0d on lane %0d goes on for %0d words after its slot was reallocated",
+                          packet.seq, packet.attempt, packet.lane, late_words));
       end
-
-      // the abort word takes the place of the first word not yet on the port
-      due = abort_due(packet, block);
-      if (due != NEVER)
-        for (int word = 1; word < length && word < packet.shown_cycles.size(); word++)
-          if (packet.shown_cycles[word] > due + ABORT_SLACK && packet.words[word] !== ABORT_WORD) begin
-            string cause;
-            cause = "a later attempt of its block started";
-            if (due == block.reuse_cycle) cause = "its slot was reallocated";
-            error($sformatf("sequence %0d attempt %0d on lane %0d shows word %0d at cycle %0d, %0d cycles after %s, in place of the abort word",
-                            packet.seq, packet.attempt, packet.lane, word, packet.shown_cycles[word],
-                            packet.shown_cycles[word] - due, cause));
-            break;
-          end
     endfunction
 
     // status words, for the check that an unavailable carrier is not picked
@@ -805,7 +779,7 @@ package arq_ref_pkg;
         loss_seen = 0;
         if (earlier.ended && !earlier.aborted && !earlier.cut)
           foreach (block.losses[index_loss])
-            if (block.losses[index_loss] >= earlier.finish && block.losses[index_loss] < later.first_visible)
+            if (block.losses[index_loss] + APPLY_CYCLES >= earlier.finish && block.losses[index_loss] < later.first_visible)
               loss_seen = 1;
         if (loss_seen) begin
           bit loss_clear;
@@ -852,7 +826,7 @@ package arq_ref_pkg;
         longint loss;
         loss = block.losses[index_loss];
         if (last_packet == null) continue;
-        if (loss < last_packet.finish) continue;
+        if (loss + APPLY_CYCLES < last_packet.finish) continue;
         if (loss >= resolved) continue;
         if (last_packet.aborted || last_packet.cut) continue;
         possible_losses++;
@@ -936,11 +910,9 @@ package arq_ref_pkg;
         add(CNT_DROPS, drop_sure, drop_possible);
         add(CNT_GIVEUPS, giveup_sure && !ack_possible && !drop_possible, giveup_possible);
 
-        // every block goes out at least once unless it was dropped, or
-        // acknowledged before it started or before its slot was reused, which
-        // aborts a packet of it that is still on its port
+        // every block goes out at least once unless it was dropped
         if (drained && block.complete_sends() == 0 && !drop_possible && !giveup_possible
-            && !(ack < sweep_cycle && (ack <= block.first_start() || reuse != NEVER && ack < reuse)))
+            && !(ack < sweep_cycle && ack <= block.first_start()))
           error($sformatf("sequence %0d (block %0d) was never sent to its end", block.seq, block.index));
         if (drained && sure_resend && !giveup_possible && ack >= sweep_cycle && reuse == NEVER)
           error($sformatf("sequence %0d: a loss report was applied after attempt %0d but no resend went out",

@@ -1,7 +1,11 @@
 BENCH_BUILD ?= build/bench_windows
 BENCH_WINDOWS ?= 112 128
 BENCH_TESTS ?=
-BENCH_LIST := python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]'
+# design.json's runs, which sign-off's bench runs on the locked testbench, then
+# one run for each test that tb/bench_tests.patch adds
+BENCH_OWN_RUNS := +test=loss_before_last +test=abort_spare_word +test=holdoff_core_reset +test=file_hold_skew
+BENCH_LIST := { python3 -c 'import json; [print(p) for p in json.load(open("design.json"))["bench"]["plusargs"]]'; \
+	printf '%s\n' $(BENCH_OWN_RUNS); }
 BENCH_PLUSARGS ?=
 BENCH_PERIOD := +period_ns=8.533
 
@@ -10,6 +14,17 @@ BENCH_PERIOD := +period_ns=8.533
 # sources as sign-off's bench reads them
 BENCH_RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 BENCH_TB := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
+
+# make's benches build the locked testbench with the added tests, from patched copies
+BENCH_PATCH := tb/bench_tests.patch
+BENCH_OWN_TB := $(addprefix $(BENCH_BUILD)/tb/,$(notdir $(BENCH_TB)))
+
+$(BENCH_BUILD)/tb/patched: $(BENCH_TB) $(BENCH_PATCH)
+	@rm -rf $(@D) && mkdir -p $(@D)
+	@cp $(BENCH_TB) $(@D)/
+	@patch -d $(@D) -p2 --no-backup-if-mismatch --forward < $(BENCH_PATCH) > $(@D)/patch.log 2>&1 || \
+	  { cat $(@D)/patch.log; echo "bench: $(BENCH_PATCH) does not apply to $(BENCH_TB)"; exit 1; }
+	@touch $@
 BENCH_MODELS := $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
 	$(SRAM_DIR)/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
@@ -34,13 +49,13 @@ endef
 
 # Verilator's -G reaches only the top module, which is the testbench, so each
 # window is set in a copy of the top-level RTL
-$(BENCH_BUILD)/w%/bench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json tb/bench.mk
+$(BENCH_BUILD)/w%/bench: $(BENCH_RTL) $(BENCH_BUILD)/tb/patched $(BENCH_MODELS) design.json tb/bench.mk
 	@mkdir -p $(@D)
 	@sed 's/parameter int BLOCK_WINDOW = [0-9]*/parameter int BLOCK_WINDOW = $*/' rtl/eunice_arq.sv > $(@D)/eunice_arq.sv
 	@grep -q 'parameter int BLOCK_WINDOW = $*$$' $(@D)/eunice_arq.sv || { echo "no BLOCK_WINDOW default in rtl/eunice_arq.sv"; exit 1; }
 	@echo "bench-windows: building the bench at W=$*"
 	@$(VERILATOR_BENCH) --Mdir $(@D)/obj $(BENCH_MODELS) $(filter-out rtl/eunice_arq.sv,$(BENCH_RTL)) $(@D)/eunice_arq.sv \
-	  $(BENCH_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
+	  $(BENCH_OWN_TB) > $(@D)/build.log 2>&1 || { tail -n 30 $(@D)/build.log; exit 1; }
 	@cp $(@D)/obj/bench $@
 
 # every run of design.json with its whole plusargs, at each window, and the
@@ -48,7 +63,7 @@ $(BENCH_BUILD)/w%/bench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json tb
 # runs by their +test= lists, for bench-windows-fails
 bench-windows: $(foreach window,$(BENCH_WINDOWS),$(BENCH_BUILD)/w$(window)/bench)
 	@status=0; \
-	listed=$$(python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))'); \
+	listed=$$(( $$(python3 -c 'import json; print(len(json.load(open("design.json"))["bench"]["plusargs"]))') + $(words $(BENCH_OWN_RUNS)) )); \
 	for window in $(BENCH_WINDOWS); do \
 	  count=0; number=0; \
 	  while read -r plusargs; do \
@@ -61,7 +76,7 @@ bench-windows: $(foreach window,$(BENCH_WINDOWS),$(BENCH_BUILD)/w$(window)/bench
 	      { echo "bench-windows: W=$$window $$plusargs did not run at block window $$window"; status=1; }; \
 	  done < <($(BENCH_LIST)); \
 	  if [ -z "$(BENCH_TESTS)" ] && [ $$count -ne $$listed ]; then \
-	    echo "bench-windows: W=$$window ran $$count runs, design.json lists $$listed"; status=1; \
+	    echo "bench-windows: W=$$window ran $$count runs, design.json and the added tests list $$listed"; status=1; \
 	  fi; \
 	  if [ -n "$(BENCH_TESTS)" ]; then echo "bench-windows: W=$$window ran $$count of $$listed runs, as BENCH_TESTS picks"; fi; \
 	  if [ $$count -eq 0 ]; then echo "bench-windows: W=$$window ran no run"; status=1; fi; \
@@ -82,15 +97,15 @@ bench-windows-fails: $(foreach window,$(BENCH_WINDOWS),$(BENCH_BUILD)/w$(window)
 	@echo "bench-windows-fails: $(BENCH_WINDOWS_FAULT) rejected as expected at W=$(BENCH_WINDOWS)"
 	@if $(MAKE) --no-print-directory bench-windows BENCH_LIST="echo +test=ring" > $(BENCH_BUILD)/short.log 2>&1; then \
 	  cat $(BENCH_BUILD)/short.log; echo "bench-windows-fails: a list of one run passed"; exit 1; fi
-	@grep -q "ran 1 runs, design.json lists" $(BENCH_BUILD)/short.log || \
+	@grep -q "ran 1 runs, design.json and the added tests list" $(BENCH_BUILD)/short.log || \
 	  { cat $(BENCH_BUILD)/short.log; echo "bench-windows-fails: the short list failed for another reason"; exit 1; }
 	@echo "bench-windows-fails: a list shorter than design.json's rejected as expected"
 
 # every line of tests/cases/bench_faults.txt must end in BENCH FAIL at the design's own window
-$(BENCH_BUILD)/default/bench: $(BENCH_RTL) $(BENCH_TB) $(BENCH_MODELS) design.json tb/bench.mk
+$(BENCH_BUILD)/default/bench: $(BENCH_RTL) $(BENCH_BUILD)/tb/patched $(BENCH_MODELS) design.json tb/bench.mk
 	@mkdir -p $(@D)
 	@echo "bench-faults: building the bench at the default window"
-	@$(VERILATOR_BENCH) --Mdir $(@D)/obj $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_TB) > $(@D)/build.log 2>&1 || \
+	@$(VERILATOR_BENCH) --Mdir $(@D)/obj $(BENCH_MODELS) $(BENCH_RTL) $(BENCH_OWN_TB) > $(@D)/build.log 2>&1 || \
 	  { tail -n 30 $(@D)/build.log; exit 1; }
 	@cp $(@D)/obj/bench $@
 

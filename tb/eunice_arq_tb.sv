@@ -28,7 +28,6 @@ module eunice_arq_tb;
   localparam int ADDR_DECAY = 'h20;
   localparam int ADDR_BLOCKS_IN = 'h40;
   localparam int ADDR_STATUS = 'h5c;
-  localparam int ADDR_SENT0 = 'h60;
   localparam int ADDR_SENT3 = 'h6c;
   localparam int ADDR_RESENDS = 'h44;
   localparam int ADDR_DROPS = 'h48;
@@ -184,8 +183,6 @@ module eunice_arq_tb;
   bit ready_hold[4] = '{default: 1'b0};
   bit hold_last_word[4] = '{default: 1'b0};
   int hold_word[4] = '{default: -1};
-  // the held word is taken on this edge
-  longint release_edge[4] = '{default: NEVER};
   arq_packet current_packet[4];
   bit word_held[4] = '{default: 1'b0};
   logic [63:0] held_data[4] = '{default: '0};
@@ -233,9 +230,6 @@ module eunice_arq_tb;
   realtime core_reset_time = -1.0;
   realtime ring_reset_time = -1.0;
   bit joint_reset = 1'b1;
-  bit holdoff_restart = 1'b0;
-  bit restart_either = 1'b0;
-  realtime holdoff_end_time = -1.0e9;
   longint core_release_cycle = 0;
   int core_edges_since_release = 0;
   bit holdoff_check = 1'b1;
@@ -322,24 +316,10 @@ module eunice_arq_tb;
     end
     if (igr_tready) begin
       if (!tready_seen_high && rst_ring_n) begin
-        string reset_name;
         holdoff_measured = int'(cycle - core_release_cycle);
-        if (inject == "holdoff_short" && holdoff_restart) holdoff_measured = HOLDOFF_CYCLES - 1;
-        reset_name = "a joint reset";
-        if (holdoff_restart) reset_name = "a core reset inside the hold-off of a joint reset";
         if (joint_reset && holdoff_check && holdoff_measured < HOLDOFF_CYCLES)
-          fail($sformatf("igr_tready rose %0d cycles after %s, the hold-off is %0d", holdoff_measured, reset_name,
-                         HOLDOFF_CYCLES));
-
-        // a core reset just after the hold-off may restart it or not
-        if (restart_either) begin
-          if (holdoff_measured >= HOLDOFF_CYCLES) model.epoch_kind = EPOCH_JOINT;
-          else if (holdoff_measured > 400)
-            fail($sformatf("igr_tready rose %0d cycles after a core reset just after the hold-off, neither at once nor after a hold-off",
-                           holdoff_measured));
-          restart_either = 1'b0;
-        end
-        if (joint_reset) holdoff_end_time = $realtime;
+          fail($sformatf("igr_tready rose %0d cycles after a joint reset, the hold-off is %0d",
+                         holdoff_measured, HOLDOFF_CYCLES));
         tready_seen_high = 1'b1;
         joint_reset = 1'b0;
         if (rst_ring_n) tready_may_be_low = 1'b0;
@@ -422,9 +402,6 @@ module eunice_arq_tb;
       model.packet_begin(current_packet[lane]);
       packet_started(current_packet[lane]);
     end
-    if (egr_tvalid[lane] && current_packet[lane] != null
-        && current_packet[lane].shown_cycles.size() == current_packet[lane].words.size())
-      current_packet[lane].shown_cycles.push_back(cycle);
 
     if (inject == "pause" && errors == 0 && inside_packet(lane) && current_packet[lane].words.size() == 2
         && current_packet[lane].word_cycles[1] == cycle - 1 && egr_tvalid[lane]
@@ -698,7 +675,6 @@ module eunice_arq_tb;
   // tready falls once hold_word words of the packet are taken
   function automatic bit word_waits(int lane);
     if (hold_word[lane] < 0 || current_packet[lane] == null) return 1'b0;
-    if (cycle + 1 >= release_edge[lane]) return 1'b0;
     return current_packet[lane].words.size() == hold_word[lane];
   endfunction
 
@@ -1065,12 +1041,7 @@ module eunice_arq_tb;
 
   task automatic core_reset_pulse(real length_ns);
     bit overlap;
-    bit inside_holdoff;
-    // a core reset alone before the hold-off of a joint reset has ended
-    // restarts as a joint reset, with the hold-off from the start
-    inside_holdoff = joint_reset && rst_ring_n;
-    overlap = !rst_ring_n || inside_holdoff;
-    restart_either = !overlap && $realtime - holdoff_end_time < 17.0 * RING_PERIOD_NS;
+    overlap = !rst_ring_n;
     core_reset_time = $realtime;
     rst_core_n = 1'b0;
     core_edges_since_release = 0;
@@ -1085,8 +1056,6 @@ module eunice_arq_tb;
     #(length_ns - RESET_SETTLE_NS);
     overlap |= !rst_ring_n;
     joint_reset = overlap;
-    holdoff_restart = inside_holdoff && rst_ring_n;
-    if (overlap) restart_either = 1'b0;
     if (overlap) model.epoch_kind = EPOCH_JOINT;
     rst_core_n = 1'b1;
   endtask
@@ -1173,8 +1142,6 @@ module eunice_arq_tb;
       end
     join
     joint_reset = 1'b1;
-    holdoff_restart = 1'b0;
-    restart_either = 1'b0;
     model.epoch_kind = EPOCH_JOINT;
     for (int carrier = 0; carrier < 4; carrier++) far_end[carrier].forget();
   endtask
@@ -1218,7 +1185,6 @@ module eunice_arq_tb;
     for (int lane = 0; lane < 4; lane++) begin
       ready_hold[lane] = 1'b0;
       hold_word[lane] = -1;
-      release_edge[lane] = NEVER;
       ready_rate[lane] = 256;
     end
     timeout_wait = model.timeout_high(cycle) + 4 * window + 400;
@@ -1405,7 +1371,6 @@ module eunice_arq_tb;
       ready_hold[lane] = 1'b0;
       hold_last_word[lane] = 1'b0;
       hold_word[lane] = -1;
-      release_edge[lane] = NEVER;
       status_rate[lane] = 64;
       status_pending[lane] = -1;
       idle_from[lane].delete();
@@ -1450,10 +1415,6 @@ module eunice_arq_tb;
       "base_wrap_4": test_base_wrap(3);
       "base_wrap_5": test_base_wrap(4);
       "timeout_carriers": test_timeout_carriers();
-      "loss_before_last": test_loss_before_last();
-      "abort_spare_word": test_abort_spare_word();
-      "holdoff_core_reset": test_holdoff_core_reset();
-      "file_hold_skew": test_file_hold_skew();
       default: fail($sformatf("unknown test %s", name));
     endcase
   endtask
@@ -5298,432 +5259,6 @@ module eunice_arq_tb;
     drain_and_check(1'b1);
   endtask
 
-  // Each rise of the chosen bit reaches the synchronizer one clk_core cycle
-  // late, and each fall at once, so that the fall of igr_tready at a ring reset
-  // keeps its bound. This reaches inside the design, which the sign-off
-  // bench does not allow, so make builds it and sign-off does not.
-`ifdef SYNCHRONIZER_SKEW
-  localparam bit SKEW_HOOK = 1'b1;
-  int skew_order = -1;
-  logic running_late = 1'b0;
-  logic request_late = 1'b0;
-  logic [2:0] skew_value;
-
-  always @(posedge clk_core) begin
-    running_late <= dut.u_cfg.ring_running;
-    request_late <= dut.u_cfg.file_req;
-  end
-
-  // A forced expression that reads the design is updated by this simulator
-  // only at the bench's own events, and two force statements on one signal
-  // both drive it, so the one forced value is a variable that follows the
-  // design at once.
-  always @* begin
-    skew_value = {dut.u_cfg.ring_running, dut.u_cfg.file_req, dut.u_cfg.stat_ack};
-    if (skew_order == 0) skew_value[2] = dut.u_cfg.ring_running & running_late;
-    if (skew_order == 1) skew_value[1] = dut.u_cfg.file_req & request_late;
-  end
-
-  task automatic skew_force(int order);
-    skew_order = order;
-    if (order >= 0) force dut.u_cfg.u_sync.d = skew_value;
-    else release dut.u_cfg.u_sync.d;
-  endtask
-`else
-  localparam bit SKEW_HOOK = 1'b0;
-
-  task automatic skew_force(int order);
-  endtask
-`endif
-
-  // One block, delivered, so that a packet names the epoch's first sequence
-  // before a test gives sequences their fates. Until then the model still
-  // holds the first sequence of the epoch before.
-  task automatic learn_epoch_start();
-    send_blocks(1, 256);
-    for (int guard = 0; guard < 400 && !model.epoch_start_known; guard++) @(posedge clk_core);
-    if (!model.epoch_start_known) fail("no packet named the first sequence after the joint reset");
-  endtask
-
-  // loss report against the edge that takes word 31
-
-  // Word 31 waits on the port until edge T, and a loss report for the block is
-  // sampled on one edge from T - 3 to T + 1. Before edge T the packet is still
-  // being sent, so the report refers to an earlier attempt and is ignored. From
-  // edge T on it is applied, with one resend and one count in LOSSES.
-  task automatic test_loss_before_last();
-    int offsets[5] = '{-3, -2, -1, 0, 1};
-    start_up();
-    ring_write(ADDR_TIMEOUT_BASE, 65535);
-    ring_write(ADDR_RETRY_BASE, 15);
-    for (int carrier = 0; carrier < 4; carrier++) begin
-      far_end_setup(carrier, 100, 10, 1, 0, 0);
-      status_rate[carrier] = 128;
-      set_ready(carrier, 256);
-    end
-    wait_tready();
-    send_rates();
-    learn_epoch_start();
-
-    for (int step = 0; step < 2 * $size(offsets); step++) begin
-      int offset;
-      int lane;
-      int channel;
-      int index;
-      bit applied;
-      bit resent;
-      longint last_edge;
-      logic [31:0] losses_before;
-      logic [31:0] resends_before;
-      logic [31:0] losses_after;
-      logic [31:0] resends_after;
-      arq_packet packet;
-      string what;
-
-      offset = offsets[step % $size(offsets)];
-      lane = step % 4;
-      channel = (step + step / 4) % 4;
-      applied = offset >= 0;
-      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
-      wait_cycles(40);
-      ring_read(ADDR_LOSSES, losses_before);
-      ring_read(ADDR_RESENDS, resends_before);
-
-      index = model.blocks.size();
-      lose(seq_of(index), -1, FATE_LOSE_SILENT);
-      hold_word[lane] = BLOCK_WORDS - 1;
-      send_blocks(1, 256);
-      for (int guard = 0; guard < 400; guard++) begin
-        if (model.blocks[index].packets.size() > 0 && model.blocks[index].packets[0].words.size() == BLOCK_WORDS - 1)
-          break;
-        @(posedge clk_core);
-      end
-      if (!(model.blocks[index].packets.size() > 0 && model.blocks[index].packets[0].words.size() == BLOCK_WORDS - 1)) begin
-        fail($sformatf("sequence %0d did not reach word 31 on egr%0d", seq_of(index), lane));
-        hold_word[lane] = -1;
-        continue;
-      end
-
-      // both are placed against the same edge, so the order of this task
-      // against the sampling process does not matter
-      last_edge = cycle + 8;
-      release_edge[lane] = last_edge;
-      ack_at(last_edge + offset, channel, 1'b1, seq_of(index), 32'h1);
-      what = $sformatf("loss report on ack%0d sampled on edge T%0d, where edge T takes word 31 of sequence %0d on egr%0d",
-                       channel, offset, seq_of(index), lane);
-      if (offset >= 0) what = $sformatf("loss report on ack%0d sampled on edge T+%0d, where edge T takes word 31 of sequence %0d on egr%0d",
-                                         channel, offset, seq_of(index), lane);
-      wait_cycles(400);
-      hold_word[lane] = -1;
-      release_edge[lane] = NEVER;
-
-      packet = model.blocks[index].packets[0];
-      if (packet.finish != last_edge)
-        fail($sformatf("%s: word 31 was taken at cycle %0d, not on edge T (cycle %0d)", what, packet.finish, last_edge));
-      resent = count_attempts(seq_of(index)) > 1;
-      if (inject == "loss_edge" && step == 0) resent = 1'b1;
-      if (resent && !applied)
-        fail($sformatf("%s: the block was resent as attempt %0d, but the report came while word 31 was on the port",
-                       what, last_attempt_of(seq_of(index))));
-      if (!resent && applied) fail($sformatf("%s: the block was not resent", what));
-
-      // counter copies are at most 64 clk_ring cycles old
-      wait_ring_cycles(70);
-      ring_read(ADDR_LOSSES, losses_after);
-      ring_read(ADDR_RESENDS, resends_after);
-      if (inject == "loss_count" && step == 0) losses_after++;
-      if (losses_after - losses_before != 32'(applied) || resends_after - resends_before != 32'(applied))
-        fail($sformatf("%s: LOSSES +%0d and RESENDS +%0d, expected +%0d each", what, losses_after - losses_before,
-                       resends_after - resends_before, applied));
-      ack_at(cycle + 2, 0, 1'b0, seq_of(index), 32'h1);
-      wait_cycles(100);
-    end
-    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
-    drain_and_check(1'b1);
-  endtask
-
-  // abort word against the word waiting behind the port
-
-  // A packet is held with word k on its port while its slot is reallocated
-  // (after an ack, or by a drop at the window limit) or its block times out
-  // and is resent on another lane. The lane is released 40 cycles later, and
-  // word k must be followed by the abort word, since the word that waits
-  // behind the port has not been sent. With word 31 on the port the packet is
-  // sent to its end instead. SENTN counts only the whole packets.
-  task automatic test_abort_spare_word();
-    // 0: slot reused after an ack, 1: drop at the window limit, 2: timeout
-    int kinds[11] = '{0, 0, 0, 1, 1, 1, 1, 2, 2, 2, 2};
-    int lanes[11] = '{3, 1, 2, 0, 1, 2, 3, 2, 3, 0, 1};
-    int held_words[11] = '{6, 30, 31, 30, 0, 15, 31, 2, 30, 31, 17};
-    string kind_names[3] = '{"slot reused after an ack", "drop at the window limit", "timeout"};
-    start_up();
-    ring_write(ADDR_TIMEOUT_BASE, 65535);
-    for (int carrier = 0; carrier < 4; carrier++) begin
-      far_end_setup(carrier, 100, 10, 1, 0, 0);
-      status_rate[carrier] = 128;
-      set_ready(carrier, 256);
-    end
-    wait_tready();
-    send_rates();
-    learn_epoch_start();
-
-    foreach (kinds[index_case]) begin
-      int kind;
-      int lane;
-      int held;
-      int index;
-      int length;
-      longint due;
-      bit reached;
-      string outcome;
-      logic [31:0] sent_before;
-      logic [31:0] sent_after;
-      arq_packet packet;
-      string what;
-
-      kind = kinds[index_case];
-      lane = lanes[index_case];
-      held = held_words[index_case];
-      sweep_acks();
-      wait_cycles(200);
-      if (kind == 2 && kinds[index_case - 1] != 2) ring_write(ADDR_TIMEOUT_BASE, 400);
-      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 128 : 0);
-      wait_cycles(40);
-      ring_read(ADDR_SENT0 + 4 * lane, sent_before);
-
-      // the packet waits with word k on the port
-      index = model.blocks.size();
-      what = $sformatf("%s with word %0d of sequence %0d on egr%0d", kind_names[kind], held, seq_of(index), lane);
-      lose(seq_of(index), (kind == 2) ? 0 : -1, FATE_LOSE_SILENT);
-      if (held == 0) ready_hold[lane] = 1'b1;
-      else hold_word[lane] = held;
-      send_blocks(1, 256);
-      reached = 1'b0;
-      for (int guard = 0; guard < 400 && !reached; guard++) begin
-        @(posedge clk_core);
-        reached = model.blocks[index].packets.size() == 1 && model.blocks[index].packets[0].lane == lane
-                  && model.blocks[index].packets[0].words.size() == held
-                  && model.blocks[index].packets[0].shown_cycles.size() == held + 1;
-      end
-      if (!reached) begin
-        fail($sformatf("%s: the packet did not reach that word", what));
-        ready_hold[lane] = 1'b0;
-        hold_word[lane] = -1;
-        continue;
-      end
-      for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, (carrier == lane) ? 0 : 128);
-      wait_cycles(40);
-
-      // the slot is taken W blocks later, or the resend starts elsewhere
-      due = NEVER;
-      if (kind == 0) ack_at(cycle + 2, lane, 1'b0, seq_of(index), 32'h1);
-      if (kind == 1)
-        for (int later = 1; later <= window; later++) lose(seq_of(index + later), -1, FATE_LOSE_SILENT);
-      if (kind == 2) begin
-        for (int guard = 0; guard < 400 + 4 * window + 400 && count_attempts(seq_of(index)) < 2; guard++)
-          @(posedge clk_core);
-        if (count_attempts(seq_of(index)) >= 2) due = model.blocks[index].packets[1].first_visible;
-      end else begin
-        send_blocks(window, 256);
-        due = model.blocks[index].reuse_cycle;
-      end
-      if (due == NEVER) begin
-        if (kind == 2) fail($sformatf("%s: the block was never resent", what));
-        else fail($sformatf("%s: the slot was never reallocated", what));
-        ready_hold[lane] = 1'b0;
-        hold_word[lane] = -1;
-        continue;
-      end
-      while (cycle < due + 40) @(posedge clk_core);
-      ready_hold[lane] = 1'b0;
-      hold_word[lane] = -1;
-      for (int guard = 0; guard < 200 && !model.blocks[index].packets[0].ended; guard++) @(posedge clk_core);
-
-      // word k, then the abort word, or the whole packet from word 31
-      packet = model.blocks[index].packets[0];
-      length = packet.words.size();
-      if (inject == "abort_word" && index_case == 2) length++;
-      outcome = $sformatf("the packet is still open after %0d words", length);
-      if (packet.ended && packet.aborted) outcome = $sformatf("the packet ended with the abort word as word %0d", length - 1);
-      else if (packet.ended) outcome = $sformatf("the packet ended after %0d words without the abort word", length);
-      if (held == BLOCK_WORDS - 1) begin
-        if (!packet.ended || packet.aborted || length != BLOCK_WORDS)
-          fail($sformatf("%s: %s, but word 31 was on the port", what, outcome));
-      end else if (!packet.ended || !packet.aborted || length != held + 2) begin
-        fail($sformatf("%s: %s, expected word %0d and then the abort word", what, outcome, held));
-      end
-
-      wait_ring_cycles(70);
-      ring_read(ADDR_SENT0 + 4 * lane, sent_after);
-      if (inject == "abort_sent" && index_case == 2) sent_after++;
-      if (sent_after - sent_before != 32'(held == BLOCK_WORDS - 1))
-        fail($sformatf("%s: SENT%0d +%0d, expected +%0d", what, lane, sent_after - sent_before,
-                       held == BLOCK_WORDS - 1));
-    end
-    for (int carrier = 0; carrier < 4; carrier++) set_rate(carrier, 128);
-    sweep_acks();
-    wait_cycles(200);
-    drain_and_check(1'b1);
-  endtask
-
-  // core reset alone inside the hold-off of a joint reset
-
-  // Forty blocks are sent and not acknowledged when both resets are applied.
-  // A core reset alone 300 to 900 cycles later starts the hold-off again, and
-  // the sequence restarts at START_SEQ. The far end's acks of the forty blocks
-  // arrive 1,400 cycles after the joint reset, within the round trip that the
-  // window covers, and must find no block allocated after the joint reset. The
-  // lanes are held until then, so that a block released by them is never
-  // sent. The last round puts a ring reset alone in the hold-off instead.
-  task automatic test_holdoff_core_reset();
-    start_up();
-    ring_write(ADDR_TIMEOUT_BASE, 65535);
-    for (int carrier = 0; carrier < 4; carrier++) begin
-      far_end_setup(carrier, 100, 10, 1, 0, 0);
-      status_rate[carrier] = 128;
-      set_ready(carrier, 256);
-    end
-    wait_tready();
-    send_rates();
-
-    for (int round = 0; round < 3; round++) begin
-      longint joint_release;
-      int delay;
-      int first;
-      logic [31:0] status;
-      string what;
-
-      // blocks of this epoch up to sequence 39, all sent and outstanding; the
-      // epoch starts at START_SEQ, 0 after every joint reset here, and is
-      // named before the model has seen a packet of it
-      first = model.blocks.size();
-      for (int index = first; index < 40; index++) lose(index, -1, FATE_LOSE_SILENT);
-      send_blocks(40 - first, 256);
-      for (int guard = 0; guard < 2000 && model.blocks[39].complete_sends() == 0; guard++) @(posedge clk_core);
-      wait_cycles(100);
-      begin
-        int missing;
-        missing = 0;
-        for (int index = 0; index < 40; index++)
-          if (model.blocks[index].complete_sends() == 0 || model.blocks[index].acks.size() > 0) missing++;
-        if (missing > 0)
-          fail($sformatf("round %0d: %0d of the 40 blocks were not sent, or were acknowledged, before the joint reset",
-                         round, missing));
-      end
-
-      joint_reset_pulse(200.0, 0.0);
-      joint_release = cycle;
-      for (int lane = 0; lane < 4; lane++) ready_hold[lane] = 1'b1;
-      for (int word = 0; word < 2; word++)
-        ack_at(joint_release + 1400 + word, word, 1'b0, 32 * word, (word == 0) ? 32'hffff_ffff : 32'hff);
-      delay = (round == 1) ? 700 + random.below(200) : 300 + random.below(200);
-      while (cycle < joint_release + delay) @(posedge clk_core);
-      if (round < 2) begin
-        what = $sformatf("core reset alone %0d cycles into the hold-off", delay);
-        core_reset_pulse(RESET_MIN_NS + real'(random.below(100)));
-      end else begin
-        what = $sformatf("ring reset alone %0d cycles into the hold-off", delay);
-        ring_reset_pulse(RESET_MIN_NS + real'(random.below(100)));
-      end
-      offer_blocks(26, 256);
-
-      while (cycle < joint_release + 1600) @(posedge clk_core);
-      for (int lane = 0; lane < 4; lane++) ready_hold[lane] = 1'b0;
-      ring_read(ADDR_STATUS, status);
-      if (inject == "holdoff_status" && round == 2) status[17] = 1'b0;
-      if (status[17:16] !== 2'b11)
-        fail($sformatf("%s: STATUS reads %08h 1,600 cycles after the joint reset, inside the hold-off", what, status));
-      wait_tready();
-      note($sformatf("%s: igr_tready rose %0d cycles after the reset", what, holdoff_measured));
-      wait_ingress_done();
-      check_restart(1'b1, what);
-
-      // every new block goes out, although acks of its sequence came in
-      for (int guard = 0; guard < 2000 && model.blocks[25].complete_sends() == 0; guard++) @(posedge clk_core);
-      wait_cycles(100);
-      begin
-        int unsent;
-        int first_unsent;
-        unsent = 0;
-        first_unsent = -1;
-        for (int index = 0; index < 26; index++)
-          if (model.blocks[index].complete_sends() == 0 || inject == "holdoff_release" && round == 2 && index == 3) begin
-            unsent++;
-            if (first_unsent < 0) first_unsent = index;
-          end
-        if (unsent > 0)
-          fail($sformatf("%s: %0d of the 26 blocks allocated after the joint reset were never sent, the first sequence %0d, as if acks from before the reset had released them",
-                         what, unsent, seq_of(first_unsent)));
-      end
-    end
-    sweep_acks();
-    drain_and_check(1'b1);
-  endtask
-
-  // ring_running and the file request one clk_core cycle apart
-
-  // Both bits rise on one clk_ring edge and reach the core's synchronizer by
-  // two routes, so either can be a clk_core cycle ahead. The bench's skew hook
-  // delays the rise of one of them on its way into the synchronizer, in each
-  // order in turn, over ring resets alone and joint resets in which the core
-  // leaves reset first. After each, the core must hold the file and open
-  // ingress. A build without the hook runs the same resets with no skew.
-  task automatic test_file_hold_skew();
-    string late_names[2] = '{"ring_running", "the file request"};
-    start_up();
-    for (int carrier = 0; carrier < 4; carrier++) begin
-      far_end_setup(carrier, 100, 10, 1, 0, 0);
-      status_rate[carrier] = 128;
-      set_ready(carrier, 256);
-    end
-    wait_tready();
-    send_rates();
-    if (!SKEW_HOOK) note("built without the synchronizer skew hook, so both bits reach the core together");
-
-    for (int order = 0; order < 2; order++) begin
-      skew_force(order);
-      for (int round = 0; round < 6; round++) begin
-        bit joint;
-        bit opened;
-        int limit;
-        logic [31:0] status;
-        string what;
-
-        joint = round >= 4;
-        what = $sformatf("ring reset %0d with %s a clk_core cycle late into the core's synchronizer", round + 1,
-                         late_names[order]);
-        if (joint) what = $sformatf("joint reset %0d with %s a clk_core cycle late into the core's synchronizer", round - 3,
-                                    late_names[order]);
-        wait_cycles(100 + random.below(100));
-        wait_ns(real'(random.below(40000)) / 1000.0);
-        if (joint) joint_reset_pulse(RESET_MIN_NS + real'(random.below(40)), 0.0);
-        else ring_reset_pulse(RESET_MIN_NS + real'(random.below(40)));
-
-        // the core holds the file within 32 clk_ring cycles after the reset ends
-        limit = int'(32.0 * RING_PERIOD_NS / period_ns) + 8;
-        if (joint) limit += HOLDOFF_CYCLES;
-        opened = 1'b0;
-        for (int guard = 0; guard < limit && !opened; guard++) begin
-          @(posedge clk_core);
-          opened = igr_tready;
-        end
-        // the copy of STATUS is at most 16 clk_ring cycles old
-        wait_ring_cycles(20);
-        ring_read(ADDR_STATUS, status);
-        if (inject == "file_held" && order == 1 && round == 0) opened = 1'b0;
-        if (!opened || status[16] !== 1'b1) begin
-          fail($sformatf("%s: igr_tready is %b %0d cycles after the reset, STATUS reads %08h", what, igr_tready, limit,
-                         status));
-          continue;
-        end
-        send_blocks(2, 256);
-      end
-    end
-    skew_force(-1);
-    send_blocks(4, 256);
-    drain_and_check(1'b1);
-  endtask
-
   // run
 
   initial begin
@@ -5746,7 +5281,6 @@ module eunice_arq_tb;
     trace_pick = $test$plusargs("trace_pick");
     ring_phase_ns = real'(random.below(40000)) / 1000.0;
     if (inject == "early_ack") model.inject_early_ack = 1'b1;
-    if (inject == "abort_due") model.inject_abort_due = 1'b1;
     if (inject == "deadline") model.inject_no_scan_time = 1'b1;
     if (inject == "idle") idle_limit = 1;
     fork
