@@ -1434,6 +1434,16 @@ by ``make equiv-gating``, so no port sees a change. Every gated flop stays on
 its scan chain, and each new gate takes ``scan_en`` on its test enable, so shift
 clocks every flop.
 
+The current RTL mends four rules of the Eunice-ARQ interface that release
+2.4.1's RTL broke, in ``arq_ackmerge`` (a loss report is judged on the sent flag
+as it stood after its sampling edge), ``arq_egress`` (the abort word takes the
+place of the spare word, and only word 31 on the port blocks an abort),
+``arq_ring`` and ``arq_cfg_core`` (the file carries the hold-off flag, and a
+capture up to two cycles before ``ring_running`` holds the file). Each has a test
+in ``tb/bench_tests.patch`` (`Verification`_). The mends change both blocks'
+netlists. At W = 128 they add 2,551 um2 of standard cells after scan and
+remove one register.
+
 For the derivative (`Derivative at the planned window`_), ``arq_xbar`` builds
 each lane's read-data tree as two halves when it has eight banks, one over the
 even banks and one over the odd banks, and joins them at the lane register. The
@@ -1453,8 +1463,8 @@ The derivative ``eunice_arq_w128`` is the same RTL at ``BLOCK_WINDOW`` = 128, fo
 a modem whose round trip needs the 32.8 us that this window covers (24.6 us at
 96). It holds eight bank macros and the descriptor macro and is hardened as a
 flat block of its own. A chip carries either the derivative or the default
-block. The default block, release 2.4.1 (commit 8fdc109, run R18), stays as it
-is.
+block. Both are built from one RTL, and the mends of the current RTL
+(`Changes after RTL freeze`_) are laid out at both windows.
 
 .. list-table::
    :header-rows: 1
