@@ -155,10 +155,25 @@ Layout runs
    * - R31
      - Default block, commit eb64e3d (the final database now follows the ECO
        rounds at both levels) with R29's build folder: the final stage again
-       from R29's ``eco.odb``, then ``make signoff SIGNOFF_ARGS=--record``.
+       from R29's ``eco.odb``, then ``make signoff SIGNOFF_ARGS=--record``
+       (about 75 minutes beside R32 and CI). SIGNOFF FAIL on mutants alone,
+       which reads OPEN with the row of commit 5b3c924; every own check and
+       bad input passed. ``check-final``: ``clk_core`` mean arrival 2.144 ns
+       (+0.022 on release 2.1's), skew 0.514 ns, insertion 2.347 ns. Setup
+       +0.195 ns, hold +0.049 ns, power 27.81 mW, 1,080,366 um2.
    * - R32
      - Derivative, commit eb64e3d with R30's build folder (no stage rebuilt),
-       ``make LEVEL=eunice_arq_w128 signoff SIGNOFF_ARGS=--record``.
+       ``make LEVEL=eunice_arq_w128 signoff SIGNOFF_ARGS=--record``. SIGNOFF
+       FAIL on slack alone: setup -0.063 ns at 4 of 21,145 endpoints, from
+       ``sts3_rate[1]`` through two hold delay cells to the gate of
+       ``enable_gate_61_part_2``. The input delay stands on the register at the
+       mean ``clk_core`` arrival, which sign-off takes as
+       ``bank_rdata[297]_reg`` at 2.274 ns and the flow's final report as
+       ``count_losses_reg`` at 2.026 ns, where the same path read +0.186 ns.
+       Every own check and bad input passed: ``check-final`` reads ``clk_core``
+       1.842 to 2.339 ns (skew 0.497 ns) and ``clk_ring`` skew 0.365 ns, within
+       every bound that run R25 missed. Hold +0.032 ns, power 29.66 mW, mutants
+       pass at W = 128.
 
 The build folders were copied between clones of commits whose flow inputs are
 equal, and the stage stamps, which hash their inputs, left every stage before

@@ -1023,6 +1023,26 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 router markers
      - 1,211,858
+   * - R31
+     - eb64e3d, default block (R29's build, final stage from ``eco.odb``)
+     - 96
+     - ``make signoff SIGNOFF_ARGS=--record``: SIGNOFF FAIL on mutants alone (25 of 30; OPEN with the row of 5b3c924), frozen and the area goal on their rows; ``make signoff`` own checks and bad inputs all pass (``check-final``: ``clk_core`` mean 2.144 ns, +0.022 on release 2.1's); power 27.81 mW
+     - +0.195 sign-off
+     - 0.000
+     - +0.049 sign-off (fast)
+     - 0
+     - 0 (sign-off DRC and LVS passed)
+     - 1,080,366
+   * - R32
+     - eb64e3d, derivative (R30's build)
+     - 128
+     - ``make LEVEL=eunice_arq_w128 signoff SIGNOFF_ARGS=--record``: SIGNOFF FAIL on slack alone (setup -0.063 ns at 4 endpoints, input ports to a clock gate); own checks and bad inputs all pass (``check-final``: ``clk_core`` 1.842 to 2.339 ns, skew 0.497 ns; ``clk_ring`` skew 0.365 ns); power 29.66 mW
+     - -0.063 sign-off; +0.095 flow
+     - 0.000
+     - +0.032 sign-off
+     - 0
+     - 0 (sign-off DRC and LVS passed)
+     - 1,211,858
 
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),

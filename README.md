@@ -2,9 +2,40 @@
 
 Eunice-ARQ is the cross-carrier ARQ retransmit scheduler of a four-carrier bonded backhaul modem. It takes the framer's 64-bit stream at one word per cycle, cuts it into 32-word blocks with a sequence header and a CRC-32 word, and keeps each block in a retransmit buffer of 512x64 SRAMs (six at the default block window of 96 blocks) until the far end acknowledges it. Every block is sent on the carrier that is expected to deliver it first, and blocks that are reported lost or that time out are resent on the carrier that is then the earliest. A 256x32 SRAM holds the per-block descriptors, and a register ring on its own clock holds the configuration and the counters. The block is built flat on IHP SG13G2 at 8.533 ns (clk_core, 117.19 MHz).
 
-![Routed layout of release 2.4.1 (run R18): six bank macros in two columns of three on the southern half with their registers along the pin edges, the descriptor macro in the north-east corner, clock buffers and gates in yellow](doc/images/layout.png)
+![Routed layout of the current RTL at the default window (run R31, commit eb64e3d): six bank macros in two columns of three on the southern half with their registers along the pin edges, the descriptor macro in the north-east corner, clock buffers and gates in yellow](doc/images/layout.png)
 
-The picture shows release 2.4.1, routed, drawn by `flow/picture.py` from the final database of run R19, which is byte-identical to run R18's (`build/eunice_arq/final.odb`).
+The picture is drawn by `flow/picture.py` from run R31's final database.
+
+## Current RTL and its layouts
+
+The RTL of commit abdb3b8 mends four rules of the Eunice-ARQ interface that release 2.4.1's RTL (commit e03db30) broke: a loss report sampled on the edge before the one that takes word 31 was applied, an abort sent the word in the spare register first and did not abort at word 30, a core reset alone inside the hold-off ended the hold-off, and the core could miss holding the ring's file when `file_req` passed its synchronizer a cycle before `ring_running`. Each has a test in `tb/bench_tests.patch`, which fails on e03db30's RTL and passes on the mended one; the testbench itself is locked, so make applies the patch to copies of it (`runs/`, RTL mends). Both blocks were laid out again with the flow as it stood, and the default block's final database now follows its ECO rounds without release 2.4.1's clock root shift, which put this tree's mean arrival 0.094 ns after release 2.1's. The figures below come from runs R31 (default block) and R32 (derivative), `make signoff SIGNOFF_ARGS=--record` on commit eb64e3d with the build folders of runs R29 and R30 (`make final` from clean clones of abdb3b8; only the default block's final stage was rerun).
+
+| figure | target | default block (R31) | derivative `eunice_arq_w128` (R32) |
+|---|---|---|---|
+| sign-off verdict | SIGNOFF PASS | FAIL on mutants alone (25 of 30, see Open); frozen and the area goal on their rows; with the mutants row of commit 5b3c924 the verdict is OPEN | **FAIL on slack** (setup -0.063 ns, 4 endpoints) |
+| `make signoff` own checks | pass | `check-final`, `check-frame`, scan shift, four-state runs and every bad input pass | `check-final`, copy check, scan shift, four-state runs, power table and every bad input pass |
+| setup slack, slow, `func` | at least +0.10 ns | +0.195 ns | **-0.063 ns** (input ports to a clock gate; internal paths +0.095 ns in the flow) |
+| hold slack, every corner and mode | at least 0 | +0.049 ns | +0.032 ns |
+| total power (typical, bench workload) | at most 35.9 mW | 27.81 mW (clock network 12.57 mW) | 29.66 mW (clock network 14.35 mW) |
+| `clk_core` register skew / insertion, slow | 0.60 / 2.56 ns | 0.514 / 2.347 ns | 0.497 / 2.339 ns (`clk_ring` 0.365 / 2.171 ns) |
+| `clk_core` mean arrival, slow | within 0.05 ns of release 2.1 (default block) | 2.144 ns, +0.022 | does not apply |
+| standard-cell area | at most 1,013,000 um2 (default block) | **1,080,366 um2** | 1,211,858 um2 |
+| cells | about 53,000 (default block) | **57,526** | 65,837 |
+| IR drop | at most 2.5% | 0.088% | 0.097% |
+| DRC, LVS, equivalence, gate-level simulation, crossings | pass | pass | pass |
+| mutants (default draw) | 85% and 70% | **25 of 30**, control 95% | pass (control 90%) |
+| bench: twelve locked runs, one thread | under 40 s | 17.4 s, resends 150 per thousand, latency 7 | 22.3 s, 154 per thousand, 7 |
+
+Closed on the current RTL: the four mends with their tests (both benches pass at W = 96 and 128, `make bench-faults` rejects all 48 bad inputs), the locked files equal to the lock, both layouts through DRC, LVS, equivalence, gate-level simulation, electrical, clock, power and drop groups, `check-final` at both levels (the derivative's clock trees now meet every bound that run R25 missed), and `.ci/run` with an empty HOME on a clean clone of commit 5b3c924 (4 passed, 0 failed, 44 minutes at 4 threads beside runs R31 and R32).
+
+Open on the current RTL (each in `signoff/pending`):
+
+- the derivative's setup slack at the input ports: the input delays stand on the register at the mean `clk_core` arrival, which sign-off finds at 2.274 ns and the flow's final report at 2.026 ns, so the ECO rounds worked to port budgets 0.25 ns looser (`eunice_arq_w128:slack`, `w128-setup-margin`);
+- mutant 28 of the default draw, equivalent at W = 96 and counted a survivor because its proof stops at the command's time limit (`tool:` row; no own proof stands in yet);
+- the area goal and the cell count, the frozen group's `tool:` row, as before;
+- no views of the current layouts are written; release 2.4.1's views belong to commit 8fdc109.
+
+Release 2.4.1 below stays the last release; its layout (commit 8fdc109) holds the four defects.
 
 ## Release
 
@@ -20,9 +51,9 @@ The derivative is the same RTL at the planned block window of 128 (a round trip 
 
 Run R25 is the derivative's latest recorded sign-off run: one uninterrupted `make LEVEL=eunice_arq_w128 THREADS=8 signoff SIGNOFF_ARGS=--record` from a clean clone of commit 241ad30 with an empty build folder (2 hours 15 minutes). It closes the clock insertion delay, `clk_ring`'s skew and the SRAM clocks that run R23 (commit b9e2987, SIGNOFF PASS) missed, with clock taps in the floorplan's regions, and it times the flow with the library that sign-off reads. The sign-off command ended **SIGNOFF FAIL** on one group, slack: hold -0.019 ns at the fast corner at 2 endpoints in `func` and 20 in `shift`. `make signoff` failed on `check-final`: `clk_core`'s register skew is 0.799 ns against 0.60 ns and two clock pins reach 0.171 ns against 0.15 ns. Every other own check and bad input passed. After R25 the ECO stage gained a shift-mode round, a balancing round and more functional rounds (commit ca714ce); on R25's layout that sequence (trials E3 to E9) met every clock bound of `check-final` (`clk_core` 1.990 to 2.489 ns, `clk_ring` 1.931 to 2.310 ns, clock pins within 0.135 ns) and passed sign-off's slack group with setup +0.087 ns and hold +0.032 ns after trial E8, and setup read +0.113 ns after one more round (E9). Its record run R27 (clean clone of ca714ce) was still running when this was written: its ECO rounds reproduced the trials' figures (final report setup +0.113 ns, hold +0.032 ns), and sign-off's slack group passed every timing item, failing only on a pending row for slack that no longer applied, which is removed. The derivative's column under Targets and results comes from R25, and the records are in `runs/` (Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing).
 
-![Derivative eunice_arq_w128 routed, run R25 (commit 241ad30): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro in the north-east corner, the logic in the east region, the channels and the northern band, clock buffers and gates in yellow](doc/images/w128_layout.png)
+![Derivative eunice_arq_w128 routed, run R32 (layout of run R30, commit abdb3b8): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro in the north-east corner, the logic in the east region, the channels and the northern band, clock buffers and gates in yellow](doc/images/w128_layout.png)
 
-The picture is drawn by `flow/picture.py` from run R25's `build/eunice_arq_w128/final.odb`.
+The picture is drawn by `flow/picture.py` from run R30's final database. The text below describes the derivative's closure up to run R25 on the RTL of e03db30; its current figures are under Current RTL above.
 
 RTL freeze of the derivative is declared on the RTL of commit b9e2987, and its outline is fixed: die 2,631.84 x 1,644.30 um, core 2,611.68 x 1,621.62 um, in the flow settings and as a goal on `die_area_um2` (at most 4,327,535 um2) in the locked `signoff/eunice_arq_w128.limits.toml`. A later RTL change needs a reason from a report, a review or a failing test, and must leave the default block's netlist byte-identical.
 
@@ -138,7 +169,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers of the placed design |
 | `make check-macros` | no withdrawn SRAM shape in the macro list, the RTL or any built netlist or database |
 | `make check-constraints` | both mode constraints read cleanly on the placed design |
-| `make final` | clock tree, the clock network finished on a global route (`grt_clock`), global and detailed routing, fill, two ECO rounds on the extracted routed block, the clock root shift (`clock_shift`), final database and GDS |
+| `make final` | clock tree, the clock network finished on a global route (`grt_clock`), global and detailed routing, fill, the ECO rounds on the extracted routed block (two at the default block, eight at the derivative), final database and GDS |
 | `make views` | the hand-off views in `build/eunice_arq/views` (GDS, abstract LEF, SPEF at three corners, timing models of both modes at three corners with and without the constraints' derates, netlists, one SDC per mode, a summary), checked by `check-views`, which holds the functional models without derates to release 2.1's clock paths and each derated model to its own model times the derates |
 | `make check-views`, `make check-views-fails` | the views' check and its bad inputs |
 | `make signoff` | everything from synthesis to the GDS as needed, then the whole sign-off command on `signoff/eunice_arq.toml`, the project's own checks (`make signoff-own`, `make check-frame`) and their bad inputs; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` (99 minutes from an empty build folder at 8 threads in run R13 on an idle machine, 138 minutes in run R16 and 170 in run R18 beside other runs). With `LEVEL=eunice_arq_w128` it runs `signoff/eunice_arq_w128.toml`, and in place of `check-frame` (release 2.1's frame is the default block's integrated start) the copy check with its bad input and `make power-table` (152 minutes in run R23, 135 in run R25) |
@@ -146,9 +177,10 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `make check-frame`, `make check-frame-fails` | the final layout's die, core and pins against release 2.1's frame (`signoff/eunice_arq_frame.def`, written by `flow/frozen_start.tcl`), and its bad input |
 | `make check-xprop`, `make check-scan-shift` | the four-state reset simulation and the scan shift simulation |
 | `make check-xprop-netlist`, `make check-xprop-netlist-fails` | the four-state reset simulation on the netlist of `FINAL_DB` with the PDK's cell and SRAM models, which also fails when a clock gate's gated clock is unknown after reset, and its bad input, a copy of the database with one gate's enable left undriven |
-| `make bench-windows`, `make bench-windows-fails`, `make bench-faults` | every bench run of design.json at block windows of 112 and 128 (failing when fewer run than are listed), its bad inputs, and the bench's own bad inputs |
+| `make bench-windows`, `make bench-windows-fails`, `make bench-faults` | every bench run of design.json and the four runs of the tests in `tb/bench_tests.patch`, on copies of the locked testbench with the patch applied, at block windows of 112 and 128 (failing when fewer run than are listed), its bad inputs, and the bench's own bad inputs |
 | `make power-table` | the workload on the netlist of a database (`POWER_DB`, the final database by default) and power by group, unit, cell class and RTL register group with each group's clock gate and the cycles in which it changes; `POWER_SPEF=global_route` measures a database before routing; `make power-table-fails` shows its bad inputs |
-| `make equiv-gating`, `make equiv-gating-fails` | each module of `rtl/` that differs from release 2.3's proved sequentially equivalent with eqy (the ack merge at W = 96, 112 and 128), and the wrong enables of `tests/cases/equiv_faults.txt` failing at their register |
+| `make equiv-gating`, `make equiv-gating-fails` | each module of `rtl/` that differs from release 2.3's proved sequentially equivalent with eqy (the ack merge at W = 96, 112 and 128), and the wrong enables of `tests/cases/equiv_faults.txt` failing at their register; it proves release 2.4's gating (commits 9e03cf2 to e03db30) and fails on the current RTL by design, since the mends change `arq_ackmerge`, `arq_egress`, `arq_cfg_core` and `arq_ring`; outside CI |
+| `make clock-shift` | release 2.4.1's clock root shift (`flow/clock_shift.tcl`) on the ECO rounds' database; it belongs to the layout of commit 8fdc109, whose `make final` runs it, and is outside the current build and CI |
 | `scripts/clock_shift_trial.tcl` | trial edits at the clock roots of a routed block timed on its extracted parasitics, as the final check and as the views count the mean arrival (outside CI; run with `openroad`, see its header) |
 | `make model` | the Murphi models (outside CI) |
 | `LEVEL=eunice_arq_w128` | any flow or check target above for the derivative, in `build/eunice_arq_w128` |
@@ -171,6 +203,7 @@ Every generated file is written under `build/`.
 | eqy and sby (smtbmc, yices) | equivalence of the gated modules with release 2.3's (`make equiv-gating`) |
 | KLayout | GDS |
 | Python 3 | the project's checks |
+| GNU patch | the added tests on copies of the locked testbench (`make bench-windows`, `make bench-faults`) |
 | Rumur | `make model` |
 
 The IHP SG13G2 PDK is read from `$PDK_ROOT` and the flow's platform files from `$FLOW_HOME/platforms/ihp-sg13g2`.
