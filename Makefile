@@ -161,7 +161,7 @@ $(BUILD_DIR)/route.odb: $(STAMPS)/route.hash
 
 # repair on extracted parasitics of the routed block, then an incremental route of the changed nets
 eco: $(BUILD_DIR)/eco.odb $(BUILD_DIR)/eco.png
-$(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl flow/netlist_diff.tcl flow/clock_tree.tcl $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/eco.hash: $(BUILD_DIR)/route.odb flow/eco.tcl flow/reference.tcl flow/netlist_diff.tcl flow/clock_tree.tcl $(LATE) $(COMMON) $(SDC)
 # the derivative takes eight rounds, in the order of trials E3 to E9 on run R25's layout: the third
 # functional round repaired two hold endpoints that the second left at -0.017 ns (fast), the shift round
 # the shift mode's crossing paths, which the functional rounds do not time (20 endpoints at up to
@@ -204,7 +204,7 @@ final: $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.gds $(BUILD_DIR)/place.png $(BU
 # chosen on the tree of commit 8fdc109 and is kept for that layout; the current RTL's tree meets release
 # 2.1's arrival without it
 export FINAL_FROM := eco
-$(STAMPS)/final.hash: $(BUILD_DIR)/$(FINAL_FROM).odb flow/final.tcl $(LATE) $(COMMON) $(SDC)
+$(STAMPS)/final.hash: $(BUILD_DIR)/$(FINAL_FROM).odb flow/final.tcl flow/reference.tcl $(LATE) $(COMMON) $(SDC)
 $(BUILD_DIR)/final.odb: $(STAMPS)/final.hash
 	$(call stage,final,$(OPENROAD) flow/final.tcl)
 	@cat $(BUILD_DIR)/final/summary.rpt

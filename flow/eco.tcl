@@ -269,24 +269,37 @@ if {[info exists ::env(ECO_EXTRACT_ONLY)]} {
 # as skewed wires, which detailed_route later stops on (DRT-1010)
 exec env ECO_EXTRACT_ONLY=1 openroad -no_init -no_splash -threads $threads -exit [info script] > $reports/extract.log 2>@1
 
-read_db $source_db
-set block [ord::get_db_block]
-read_views {slow fast}
-set ::clock_tree_built 1
-read_constraints $sdc_func
 # a shift round times the shift mode alone: the functional exceptions between the clocks and from the
 # resets come off before shift.sdc is read
 set shift_round [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "shift"}]
 set balance_round [expr {[info exists ::env(ECO_MODE)] && $::env(ECO_MODE) eq "balance"}]
-if {$shift_round} {
-  foreach {from to} {clk_core clk_ring clk_ring clk_core} {
-    unset_path_exceptions -setup -from [get_clocks $from] -to [get_clocks $to]
-    unset_path_exceptions -hold -from [get_clocks $from] -to [get_clocks $to]
-  }
-  unset_path_exceptions -setup -from [get_ports {rst_core_n rst_ring_n}]
-  unset_path_exceptions -hold -from [get_ports {rst_core_n rst_ring_n}]
-  read_constraints constraints/shift.sdc 0
+# the constraints as a session of the slow corner alone reads them in sign-off's order (reference.tcl),
+# so that the port budgets count from the register that sign-off takes there
+exec env REFERENCE_DB=$source_db REFERENCE_CORNER=slow REFERENCE_SPEF=$reports/before.spef.slow \
+  REFERENCE_MODE=[expr {$shift_round ? "shift" : "func"}] REFERENCE_OUT=$reports/reference.txt \
+  REFERENCE_SDC=$reports/constraints.sdc \
+  openroad -no_init -no_splash -threads $threads -exit [file join [file dirname [info script]] reference.tcl] \
+  > $reports/reference.log 2>@1
+
+read_db $source_db
+set block [ord::get_db_block]
+read_views {slow fast}
+# the sign-off helper's clock arrival procedures, which the clock and SRAM measures below use
+source /opt/signoff/sdc.tcl
+set ::clock_tree_built 1
+read_corners $reports/before.spef
+read_constraints $reports/constraints.sdc [expr {!$shift_round}]
+read_corners $reports/before.spef
+# the registers taken, at the slow corner where they were ranked and at the fast corner
+set port_references {}
+set stream [open $reports/reference.txt]
+foreach line [split [string trim [read $stream]] \n] {
+  if {[llength $line] != 5} { error "unparsed line in $reports/reference.txt: $line" }
+  lassign $line corner clock pin arrival mean
+  lappend port_references [format "%-28s %s, slow %.3f (mean %.3f), fast %.3f (mean %.3f) ns" "port reference $clock" \
+    $pin $arrival $mean [pin_arrival $pin fast] [mean_arrival $clock fast]]
 }
+close $stream
 # the gate pins over an antenna limit in a check_antennas report, by net
 proc antenna_pins {report} {
   set pins {}
@@ -342,7 +355,6 @@ set_routing_layers -signal $signal_layers
 set_max_fanout 8 [current_design]
 
 # timing of the routed block as it came
-read_corners $reports/before.spef
 set before_figures [report_state before]
 
 # repair on the extracted parasitics
@@ -514,6 +526,7 @@ puts $stream [format "%-28s %16s %16d" "new or resized cells" "" [dict size $mov
 puts $stream [format "%-28s %16s %16d" "rerouted nets" "" [llength $touched]]
 puts $stream [format "%-28s %16s %16d" "router markers" "" $markers]
 puts $stream [format "%-28s %16s %16d" "antenna nets" "" $antennas]
+puts $stream [join $port_references \n]
 close $stream
 report_area $reports/summary.rpt
 puts [read [set stream [open $reports/summary.rpt]]][close $stream]

@@ -25,10 +25,8 @@ write_db $build/final.odb
 write_def $build/final.def
 write_verilog $build/final.v
 
-# timing on extracted parasitics at both corners
+# extracted parasitics at the slow and fast corners
 read_views {slow fast}
-set ::clock_tree_built 1
-read_constraints $sdc_func
 source $platform/setRC.tcl
 # the extraction rules are nominal, which gives the typical corner; the slow corner is timed at 12% more
 # capacitance and the fast one at 12% less, as the specification's corners are, and adjust_rc scales the
@@ -39,12 +37,33 @@ adjust_rc -res_factor 1.0 -cc_factor 1.12 -gndc_factor 1.12
 write_spef $reports/final_slow.spef
 adjust_rc -res_factor 1.0 -cc_factor 0.88 -gndc_factor 0.88
 write_spef $reports/final_fast.spef
+
+# slack at each corner in a session of its own, in sign-off's order (reference.tcl), so that the port
+# budgets count from the register that sign-off takes at that corner
+foreach corner {slow fast} {
+  exec env REFERENCE_DB=$build/final.odb REFERENCE_CORNER=$corner REFERENCE_SPEF=$reports/final_$corner.spef \
+    REFERENCE_MODE=func REFERENCE_OUT=$reports/reference_$corner.txt REFERENCE_REPORTS=$reports \
+    openroad -no_init -no_splash -threads $threads -exit [file join [file dirname [info script]] reference.tcl] \
+    > $reports/timing_$corner.log 2>@1
+}
+set stream [open $reports/summary.rpt w]
+puts $stream [format "%-8s %-6s %10s %12s %9s" corner check "worst (ns)" "total (ns)" failing]
+foreach corner {slow fast} {
+  puts -nonewline $stream [read [set rows [open $reports/slack_$corner.txt]]][close $rows]
+}
+puts $stream "\nport reference: corner, clock, register clock pin, its arrival and the clock's mean (ns)"
+foreach corner {slow fast} {
+  puts -nonewline $stream [read [set rows [open $reports/reference_$corner.txt]]][close $rows]
+}
+close $stream
+
+# the clock and electrical reports at both corners, in sign-off's order
 foreach corner {slow fast} { read_spef -corner $corner $reports/final_$corner.spef }
-report_summary $reports/summary.rpt {slow fast}
+set ::clock_tree_built 1
+read_constraints $sdc_func
+foreach corner {slow fast} { read_spef -corner $corner $reports/final_$corner.spef }
 report_sram_clocks $reports/sram_clocks.rpt {slow fast}
 report_clock_skew -digits 3 > $reports/skew.rpt
-report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/setup.rpt
-report_checks -path_delay min -scenes fast -group_path_count 10 -format full_clock_expanded -digits 3 > $reports/hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical.rpt
 report_area $reports/summary.rpt
 
