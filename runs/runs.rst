@@ -1047,7 +1047,7 @@ Runs used 8 threads unless the record says otherwise.
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ `Release 2.3: the bench for the mutant draws`_ (R13), `Release 2.4: power by register group on release 2.3's layout`_, `Release 2.4: equivalence of the gated RTL with release 2.3`_ `Release 2.4: RTL clock gating for power`_ (R14 to R17) and `Release 2.4.1: clock root shift`_ (the root-shift trials C1 and C2 of release 2.4.1, which are not release 2.2's clock-tree trials C1 and C2, and runs R18 and R19), `Derivative eunice_arq_w128: function groups at W = 128`_ (D1, D2), `Derivative eunice_arq_w128: trial netlist, outline and floorplan`_ (W1 and later, and runs R20 and R21 of the default block), `Derivative eunice_arq_w128: first full pass and recorded sign-off run`_ (R23, R24, and run R22 of the default block) and `Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing`_ (X1 to X8, R25, E3 to E9, and runs R26 and R28 of the default block) and `RTL mends: loss reports, aborts, the hold-off and the file crossing`_ (R29 to R32).
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ `Release 2.3: the bench for the mutant draws`_ (R13), `Release 2.4: power by register group on release 2.3's layout`_, `Release 2.4: equivalence of the gated RTL with release 2.3`_ `Release 2.4: RTL clock gating for power`_ (R14 to R17) and `Release 2.4.1: clock root shift`_ (the root-shift trials C1 and C2 of release 2.4.1, which are not release 2.2's clock-tree trials C1 and C2, and runs R18 and R19), `Derivative eunice_arq_w128: function groups at W = 128`_ (D1, D2), `Derivative eunice_arq_w128: trial netlist, outline and floorplan`_ (W1 and later, and runs R20 and R21 of the default block), `Derivative eunice_arq_w128: first full pass and recorded sign-off run`_ (R23, R24, and run R22 of the default block) and `Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing`_ (X1 to X8, R25, E3 to E9, and runs R26 and R28 of the default block) and `RTL mends: loss reports, aborts, the hold-off and the file crossing`_ (R29 to R32) and `Mutant 28: the own equivalence proof`_.
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst
@@ -1069,3 +1069,4 @@ E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, 
 .. include:: w128_first_pass.rst
 .. include:: w128_closure.rst
 .. include:: rtl_mends.rst
+.. include:: proof_mutant28.rst

@@ -206,3 +206,24 @@ unit-counts: $(BUILD_DIR)/macros.tcl
 	@TMPDIR=/tmp YOSYS_MAX_THREADS=$(THREADS) $(YOSYS) scripts/unit_counts.tcl > $(UNITS_BUILD)/unit_counts.log 2>&1 || \
 	  { tail -n 40 $(UNITS_BUILD)/unit_counts.log; echo "unit-counts failed, see $(UNITS_BUILD)/unit_counts.log"; exit 1; }
 	@cat $(UNITS_BUILD)/units.rpt
+
+PROOF_MUTANT28_BUILD ?= $(CHECKS)/proof_mutant28
+PROOF_MUTANT28_TIMEOUT ?= 300
+PROOF_MUTANT28 = $(CHECKS_PYTHON) scripts/proof_mutant28.py --rtl $(RTL_DIR) --timeout $(PROOF_MUTANT28_TIMEOUT)
+
+.PHONY: proof-mutant28 proof-mutant28-fails
+
+# mutant 28 of the default draw (behind[7] held at 0 in rotate_sum of ack channel 3), proved equivalent to
+# arq_ackmerge at W = 96 by a miter of the two copies from a common reset
+proof-mutant28:
+	@YOSYS_MAX_THREADS=$(THREADS) $(PROOF_MUTANT28) --build $(PROOF_MUTANT28_BUILD)
+
+# a mutant that places acks 128 or more behind must fail with a counterexample, and an edit that matches
+# no line must stop the check before any proof
+proof-mutant28-fails:
+	@mkdir -p $(PROOF_MUTANT28_BUILD)_cases
+	@sed 's/^assign first/missing first/' tests/cases/mutant28_first_bit7.txt > $(PROOF_MUTANT28_BUILD)_cases/unmatched.txt
+	$(call expect_check_failure,proof_mutant28_unmatched,$(PROOF_MUTANT28) --build $(PROOF_MUTANT28_BUILD)_unmatched \
+	  --edit $(PROOF_MUTANT28_BUILD)_cases/unmatched.txt,FAIL: 'missing first .*' matches 0 places)
+	$(call expect_check_failure,proof_mutant28_first_bit7,$(PROOF_MUTANT28) --build $(PROOF_MUTANT28_BUILD)_first_bit7 \
+	  --edit tests/cases/mutant28_first_bit7.txt,FAIL: counterexample: .* differs at step)

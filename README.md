@@ -31,7 +31,7 @@ Closed on the current RTL: the four mends with their tests (both benches pass at
 Open on the current RTL (each in `signoff/pending`):
 
 - the derivative's setup slack at the input ports: the input delays stand on the register at the mean `clk_core` arrival, which sign-off finds at 2.274 ns and the flow's final report at 2.026 ns, so the ECO rounds worked to port budgets 0.25 ns looser (`eunice_arq_w128:slack`, `w128-setup-margin`);
-- mutant 28 of the default draw, equivalent at W = 96 and counted a survivor because its proof stops at the command's time limit (`tool:` row; no own proof stands in yet);
+- mutant 28 of the default draw, equivalent at W = 96 and counted a survivor because its proof stops at the command's time limit (`tool:` row); its own proof, `make proof-mutant28`, is undecided within its 300 s limit and fails (`runs/proof_mutant28.rst`);
 - the area goal and the cell count, the frozen group's `tool:` row, as before;
 - no views of the current layouts are written; release 2.4.1's views belong to commit 8fdc109.
 
@@ -180,6 +180,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `make bench-windows`, `make bench-windows-fails`, `make bench-faults` | every bench run of design.json and the four runs of the tests in `tb/bench_tests.patch`, on copies of the locked testbench with the patch applied, at block windows of 112 and 128 (failing when fewer run than are listed), its bad inputs, and the bench's own bad inputs |
 | `make power-table` | the workload on the netlist of a database (`POWER_DB`, the final database by default) and power by group, unit, cell class and RTL register group with each group's clock gate and the cycles in which it changes; `POWER_SPEF=global_route` measures a database before routing; `make power-table-fails` shows its bad inputs |
 | `make equiv-gating`, `make equiv-gating-fails` | each module of `rtl/` that differs from release 2.3's proved sequentially equivalent with eqy (the ack merge at W = 96, 112 and 128), and the wrong enables of `tests/cases/equiv_faults.txt` failing at their register; it proves release 2.4's gating (commits 9e03cf2 to e03db30) and fails on the current RTL by design, since the mends change `arq_ackmerge`, `arq_egress`, `arq_cfg_core` and `arq_ring`; outside CI |
+| `make proof-mutant28`, `make proof-mutant28-fails` | mutant 28 of the default draw proved equivalent to `arq_ackmerge` at W = 96 by a miter of the two copies from a common reset (sby, abc pdr and smtbmc, 300 s limit; undecided on the current RTL, so it fails), and its bad inputs, a mutant that places acks 128 or more behind and an edit that matches no line; outside CI |
 | `make clock-shift` | release 2.4.1's clock root shift (`flow/clock_shift.tcl`) on the ECO rounds' database; it belongs to the layout of commit 8fdc109, whose `make final` runs it, and is outside the current build and CI |
 | `scripts/clock_shift_trial.tcl` | trial edits at the clock roots of a routed block timed on its extracted parasitics, as the final check and as the views count the mean arrival (outside CI; run with `openroad`, see its header) |
 | `make model` | the Murphi models (outside CI) |
