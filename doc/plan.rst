@@ -581,17 +581,19 @@ on the extracted wires to 0.145 ns before its data repairs, since one pin that
 the global route's estimate left under 0.13 ns read 0.154 ns on the routed block
 of run R10.
 
-After the ECO rounds on the routed block, a last stage (``clock_shift``,
-``flow/clock_shift.tcl``) moves both trees as a whole at their root, because
-release 2.4's clock gates and their copies left ``clk_core`` early and
-``clk_ring`` late against release 2.1 (`Clock arrival held for the top level`_).
-Two ``sg13g2_inv_8`` go between the ``clk_core`` port and its first root buffer.
-On ``clk_ring`` the root delay buffer next to the port comes out and the second
-buffer after the port goes down to ``sg13g2_buf_4``. Every register, gate and
-SRAM clock of a tree moves by the same delay, so register-to-register timing
-inside a clock does not change, the port budgets move with the mean arrival that
-they count from, and the functional crossings are bounded without clock latency.
-The changed nets get an incremental route with the rest of the block locked.
+Release 2.4.1's layout (commit 8fdc109) ends with one more stage on the routed
+block (``clock_shift``, ``flow/clock_shift.tcl``, now ``make clock-shift``), which
+moves both trees as a whole at their root, because release 2.4's clock gates and
+their copies left ``clk_core`` early and ``clk_ring`` late against release 2.1
+(`Clock arrival held for the top level`_). Two ``sg13g2_inv_8`` go between the
+``clk_core`` port and its first root buffer. On ``clk_ring`` the root delay buffer
+next to the port comes out and the second buffer after the port goes down to
+``sg13g2_buf_4``. Every register, gate and SRAM clock of a tree moves by the same
+delay, so register-to-register timing inside a clock does not change and the
+port budgets move with the mean arrival that they count from. The current RTL's
+tree meets release 2.1's arrival without these edits (run R31: ``clk_core``
++0.022 ns at the slow corner), and on it they put the mean 0.094 ns late (run
+R29), so the final database of both levels follows the last ECO round.
 
 In ``shift`` both clocks come from one tester edge, so the root of ``clk_ring``
 is delayed to its own reference arrival, which lies 0.14 ns after
@@ -671,9 +673,9 @@ one ``sg13g2_buf_16`` at its root brought the mean to 0.030 ns over 2.168 ns.
 
 In release 2.4 (run R16) the tree of ``clk_core`` still came out early on the
 routed block: its views' longest path was 0.108 ns and its shortest 0.064 ns
-before release 2.1's, while ``clk_ring``'s were 0.064 ns and 0.053 ns after. The
-``clock_shift`` stage (`Clock distribution`_) therefore moves both trees on the
-routed block, where the arrival is known. Its edits were chosen by timing trial
+before release 2.1's, while ``clk_ring``'s were 0.064 ns and 0.053 ns after.
+Release 2.4.1's ``clock_shift`` stage (`Clock distribution`_) therefore moves
+both trees on the routed block, where the arrival is known. Its edits were chosen by timing trial
 root edits on run R16's routed block (``scripts/clock_shift_trial.tcl``), once
 with the functional constraints as ``check-final`` counts the mean and once
 without the driving cells as the views are written. The two differ at the root:
@@ -1138,6 +1140,20 @@ stand between a pin and its register. Every port is registered next to its edge.
      - 16 ns of 40 ns
      - 40%
      - 23.744 ns
+
+The input and output delays count from the register that the SDC's
+``at_mean_arrival`` takes as the mean clock arrival, and which register that is
+depends on how the timer session was set up. Sign-off times each corner in a
+session of its own and reads the extracted parasitics ahead of the SDC, so it
+takes the register nearest that corner's mean on the extracted wires. The flow
+times in the same order (``flow/reference.tcl``). The final stage reports each
+corner from such a session. Each ECO round repairs with the slow and fast corners
+loaded together, where one reference pin serves both, so it reads the
+constraints as a session of the slow corner alone resolves them. Setup at the
+ports then counts from sign-off's register. Hold at the fast corner counts from
+that register's fast arrival, which can lie a few tens of picoseconds from the
+fast corner's own choice (0.046 ns earlier on the derivative's layout of run R30,
+which adds hold margin), and each round's summary gives both figures.
 
 Transition limits
 -----------------
@@ -1720,9 +1736,6 @@ W = 128).
    * - standard-cell area
      - goal of at most 1,013,000 um2
      - no goal, reported against the default block's
-   * - final stage
-     - reads the clock root shift (`Clock distribution`_)
-     - reads the last ECO round (``eco.odb``)
    * - clock arrival
      - within 0.05 ns of release 2.1's (`Clock arrival held for the top
        level`_)
