@@ -9,6 +9,15 @@ source [file join [file dirname [info script]] timing.tcl]
 source $macro_list
 set_thread_count $threads
 
+# sign-off reads the standard cells from the platform's library at both levels. The default block's other
+# stages time with the kit's, whose input-pin capacitance ranges put another register nearest the mean
+# (run R33: u_ackmerge.g_slot[65].slot_sent_reg against sign-off's u_ackmerge.g_place[2].field_q[6]_reg),
+# so the register taken here and the slack read here come from the platform's library at every level.
+foreach {corner_name lib_name} {slow slow_1p08V_125C typical typ_1p20V_25C fast fast_1p32V_m40C} {
+  set timing_lib($corner_name) $platform/lib/sg13g2_stdcell_$lib_name.lib
+  if {![file exists $timing_lib($corner_name)]} { error "reference: $timing_lib($corner_name) does not exist" }
+}
+
 foreach name {REFERENCE_DB REFERENCE_CORNER REFERENCE_SPEF REFERENCE_MODE REFERENCE_OUT} {
   if {![info exists ::env($name)] || $::env($name) eq ""} { error "reference: $name is not set" }
 }
