@@ -1145,8 +1145,10 @@ The input and output delays count from the register that the SDC's
 ``at_mean_arrival`` takes as the mean clock arrival, and which register that is
 depends on how the timer session was set up. Sign-off times each corner in a
 session of its own and reads the extracted parasitics ahead of the SDC, so it
-takes the register nearest that corner's mean on the extracted wires. The flow
-times in the same order (``flow/reference.tcl``). The final stage reports each
+takes the register nearest that corner's mean on the extracted wires, with the
+platform's standard-cell library. The flow times in the same order and with the
+same library at both levels (``flow/reference.tcl``), whatever library a level's
+other stages time with. The final stage reports each
 corner from such a session. Each ECO round repairs with the slow and fast corners
 loaded together, where one reference pin serves both, so it reads the
 constraints as a session of the slow corner alone resolves them. Setup at the

@@ -185,4 +185,5 @@ W = 96 a base 128 or more behind the next sequence leaves the placed field empty
 (its first used bit is at least 32), so bit 7 never reaches a used bit, and the
 mutant is still equivalent. Its proof now stops at the command's time limit
 (patience 4, and 8 in a trial), so it counts as a survivor and the draw scores
-25 of 30 against 26. No own proof stands in for it yet.
+25 of 30 against 26. The own proof that stands in for it is recorded under
+`Mutant 28: the own equivalence proof`_.

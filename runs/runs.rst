@@ -1043,11 +1043,61 @@ Runs used 8 threads unless the record says otherwise.
      - 0
      - 0 (sign-off DRC and LVS passed)
      - 1,211,858
+   * - R33
+     - d5dfd6b, default block (R29's build from ``route.odb``)
+     - 96
+     - ``make final`` (the two ECO rounds and the final stage again, 39 minutes), then ``make signoff SIGNOFF_ARGS=--record`` with that build (60 minutes): SIGNOFF OPEN, mutants, frozen and the area goal on their rows; own checks and bad inputs all pass (``check-final``: ``clk_core`` mean 2.145 ns, +0.023 on release 2.1's); power 27.81 mW
+     - +0.195 sign-off; +0.065 flow (kit library)
+     - 0.000
+     - +0.049 sign-off (fast)
+     - 0
+     - 0 (sign-off DRC and LVS passed)
+     - 1,080,383
+   * - R34
+     - d5dfd6b, derivative (R30's build from ``route.odb``)
+     - 128
+     - ``make LEVEL=eunice_arq_w128 final`` (the eight ECO rounds and the final stage again, 112 minutes); a sign-off run on it, stopped after its slack group, passed all 42 timing items
+     - +0.031 flow (final report, sign-off's order)
+     - 0.000
+     - +0.032 flow (fast)
+     - 0
+     - 0 router markers
+     - 1,210,479
+   * - R35
+     - 8bf4057, derivative (R34's build)
+     - 128
+     - ``make LEVEL=eunice_arq_w128 signoff SIGNOFF_ARGS=--record SIGNOFF_CORES=8`` (58 minutes): SIGNOFF PASS, 30 groups, slack 42 of 42, mutants 26 of 30 and 18 of 20; own checks and bad inputs all pass (``check-final``: ``clk_core`` skew 0.499 ns, insertion 2.329 ns); power 29.60 mW
+     - +0.031 sign-off
+     - 0.000
+     - +0.032 sign-off (fast)
+     - 0
+     - 0 (sign-off DRC and LVS passed)
+     - 1,210,479
+   * - R36
+     - 1dd5a1a, default block (a copy of R33's build)
+     - 96
+     - ``make final`` (the two ECO rounds and the final stage again with sign-off's library in the reference sessions, 35 minutes; ``eco_first.odb`` to ``final.odb`` byte-identical to R33's), then ``make signoff SIGNOFF_ARGS=--record`` with that build (54 minutes): SIGNOFF OPEN, mutants, frozen and the area goal on their rows, figures equal to R33's; own checks and bad inputs all pass; the final report now reads sign-off's setup and hold
+     - +0.195 sign-off and flow
+     - 0.000
+     - +0.049 sign-off and flow (fast)
+     - 0
+     - 0 (sign-off DRC and LVS passed)
+     - 1,080,383
+   * - R37
+     - 1dd5a1a, derivative (a copy of R34's build)
+     - 128
+     - ``make LEVEL=eunice_arq_w128 final`` (the eight ECO rounds and the final stage again, 101 minutes): ``eco_first.odb`` to ``final.odb`` byte-identical to R34's
+     - +0.031 flow
+     - 0.000
+     - +0.032 flow (fast)
+     - 0
+     - 0 router markers
+     - 1,210,479
 
 Records: `Trial netlist and first placement`_ (S1, S2), `Six-bank floorplan`_
 (P1 to P3, M2), `Mutants and coverage`_, `First routed layout`_ (M3 to M10),
 `Timing pass and first full sign-off`_ (M10 sign-off, C5, E1, M11, R1, M12 and
-E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ `Release 2.3: the bench for the mutant draws`_ (R13), `Release 2.4: power by register group on release 2.3's layout`_, `Release 2.4: equivalence of the gated RTL with release 2.3`_ `Release 2.4: RTL clock gating for power`_ (R14 to R17) and `Release 2.4.1: clock root shift`_ (the root-shift trials C1 and C2 of release 2.4.1, which are not release 2.2's clock-tree trials C1 and C2, and runs R18 and R19), `Derivative eunice_arq_w128: function groups at W = 128`_ (D1, D2), `Derivative eunice_arq_w128: trial netlist, outline and floorplan`_ (W1 and later, and runs R20 and R21 of the default block), `Derivative eunice_arq_w128: first full pass and recorded sign-off run`_ (R23, R24, and run R22 of the default block) and `Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing`_ (X1 to X8, R25, E3 to E9, and runs R26 and R28 of the default block) and `RTL mends: loss reports, aborts, the hold-off and the file crossing`_ (R29 to R32) and `Mutant 28: the own equivalence proof`_.
+E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, clock probes C7, T3, T4, R4, R5 and release 2.0), `Release 2.1 ECO`_ (F1 to F3, R6 and release 2.1), `Release 2.2: where the power and area go`_, `Release 2.2 recovery`_ (A0 to A4, Q1, R7, R7b, the release 2.2 clock-tree trials C1 to C7 and T1 to T11, which are not the clock probes C5 to C7 and trials T1 to T4 above, the RTL gating trials G1 and G2, and runs R8 to R12), `Estimate against extraction`_ `Release 2.3: the bench for the mutant draws`_ (R13), `Release 2.4: power by register group on release 2.3's layout`_, `Release 2.4: equivalence of the gated RTL with release 2.3`_ `Release 2.4: RTL clock gating for power`_ (R14 to R17) and `Release 2.4.1: clock root shift`_ (the root-shift trials C1 and C2 of release 2.4.1, which are not release 2.2's clock-tree trials C1 and C2, and runs R18 and R19), `Derivative eunice_arq_w128: function groups at W = 128`_ (D1, D2), `Derivative eunice_arq_w128: trial netlist, outline and floorplan`_ (W1 and later, and runs R20 and R21 of the default block), `Derivative eunice_arq_w128: first full pass and recorded sign-off run`_ (R23, R24, and run R22 of the default block) and `Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing`_ (X1 to X8, R25, E3 to E9, and runs R26 and R28 of the default block) and `RTL mends: loss reports, aborts, the hold-off and the file crossing`_ (R29 to R32), `Mutant 28: the own equivalence proof`_ and `Port budgets from sign-off's reference register`_ (R33 to R37).
 
 .. include:: trial_netlist.rst
 .. include:: six_bank_floorplan.rst
@@ -1070,3 +1120,4 @@ E2) and `Closure by class`_ (clock probes C6, T1, T1c, R2, R3, T2, release 1.0, 
 .. include:: w128_closure.rst
 .. include:: rtl_mends.rst
 .. include:: proof_mutant28.rst
+.. include:: port_reference.rst

@@ -2,38 +2,41 @@
 
 Eunice-ARQ is the cross-carrier ARQ retransmit scheduler of a four-carrier bonded backhaul modem. It takes the framer's 64-bit stream at one word per cycle, cuts it into 32-word blocks with a sequence header and a CRC-32 word, and keeps each block in a retransmit buffer of 512x64 SRAMs (six at the default block window of 96 blocks) until the far end acknowledges it. Every block is sent on the carrier that is expected to deliver it first, and blocks that are reported lost or that time out are resent on the carrier that is then the earliest. A 256x32 SRAM holds the per-block descriptors, and a register ring on its own clock holds the configuration and the counters. The block is built flat on IHP SG13G2 at 8.533 ns (clk_core, 117.19 MHz).
 
-![Routed layout of the current RTL at the default window (run R31, commit eb64e3d): six bank macros in two columns of three on the southern half with their registers along the pin edges, the descriptor macro in the north-east corner, clock buffers and gates in yellow](doc/images/layout.png)
+![Routed layout of the current RTL at the default window (run R33, commit d5dfd6b): six bank macros in two columns of three on the southern half with their registers along the pin edges, the descriptor macro in the north-east corner, clock buffers and gates in yellow](doc/images/layout.png)
 
-The picture is drawn by `flow/picture.py` from run R31's final database.
+The picture is drawn by `flow/picture.py` from run R33's final database, which run R36 rebuilds byte for byte.
 
 ## Current RTL and its layouts
 
-The RTL of commit abdb3b8 mends four rules of the Eunice-ARQ interface that release 2.4.1's RTL (commit e03db30) broke: a loss report sampled on the edge before the one that takes word 31 was applied, an abort sent the word in the spare register first and did not abort at word 30, a core reset alone inside the hold-off ended the hold-off, and the core could miss holding the ring's file when `file_req` passed its synchronizer a cycle before `ring_running`. Each has a test in `tb/bench_tests.patch`, which fails on e03db30's RTL and passes on the mended one; the testbench itself is locked, so make applies the patch to copies of it (`runs/`, RTL mends). Both blocks were laid out again with the flow as it stood, and the default block's final database now follows its ECO rounds without release 2.4.1's clock root shift, which put this tree's mean arrival 0.094 ns after release 2.1's. The figures below come from runs R31 (default block) and R32 (derivative), `make signoff SIGNOFF_ARGS=--record` on commit eb64e3d with the build folders of runs R29 and R30 (`make final` from clean clones of abdb3b8; only the default block's final stage was rerun).
+The RTL of commit abdb3b8 mends four rules of the Eunice-ARQ interface that release 2.4.1's RTL (commit e03db30) broke: a loss report sampled on the edge before the one that takes word 31 was applied, an abort sent the word in the spare register first and did not abort at word 30, a core reset alone inside the hold-off ended the hold-off, and the core could miss holding the ring's file when `file_req` passed its synchronizer a cycle before `ring_running`. Each has a test in `tb/bench_tests.patch`, which fails on e03db30's RTL and passes on the mended one; the testbench itself is locked, so make applies the patch to copies of it (`runs/`, RTL mends). Both blocks were placed and routed by runs R29 and R30 (`make final` from clean clones of abdb3b8), and the final database of both levels follows the last ECO round.
 
-| figure | target | default block (R31) | derivative `eunice_arq_w128` (R32) |
+The port budgets count from the register that the SDC's `at_mean_arrival` takes as the mean clock arrival. Sign-off takes it one corner a session, with the extracted parasitics read ahead of the SDC and the platform's standard-cell library. The flow does the same (`flow/reference.tcl`, at both levels): each ECO round repairs against the constraints as a session of the slow corner alone resolves them, and the final stage times each corner in a session of its own, so that its final report takes the same registers as sign-off and reads the same slack at both levels (`runs/`, Port budgets from sign-off's reference register). The current layouts are the ECO rounds and final stage on the routed databases of runs R29 and R30 as commit 1dd5a1a builds them: run R36 for the default block and run R37 for the derivative, whose databases are byte-identical to those of runs R33 and R34 (commit d5dfd6b). The figures below come from run R36 (`make final` and `make signoff SIGNOFF_ARGS=--record` on commit 1dd5a1a) and run R35 (`make LEVEL=eunice_arq_w128 signoff SIGNOFF_ARGS=--record` on commit 8bf4057 with R34's build).
+
+| figure | target | default block (R36) | derivative `eunice_arq_w128` (R35) |
 |---|---|---|---|
-| sign-off verdict | SIGNOFF PASS | FAIL on mutants alone (25 of 30, see Open); frozen and the area goal on their rows; with the mutants row of commit 5b3c924 the verdict is OPEN | **FAIL on slack** (setup -0.063 ns, 4 endpoints) |
+| sign-off verdict | SIGNOFF PASS | OPEN: mutants, frozen and the area goal on their rows | **SIGNOFF PASS** |
 | `make signoff` own checks | pass | `check-final`, `check-frame`, scan shift, four-state runs and every bad input pass | `check-final`, copy check, scan shift, four-state runs, power table and every bad input pass |
-| setup slack, slow, `func` | at least +0.10 ns | +0.195 ns | **-0.063 ns** (input ports to a clock gate; internal paths +0.095 ns in the flow) |
+| setup slack, slow, `func` | at least +0.10 ns | +0.195 ns | **+0.031 ns** (`mark_giveup_reg/D`; the final report +0.031 ns) |
 | hold slack, every corner and mode | at least 0 | +0.049 ns | +0.032 ns |
-| total power (typical, bench workload) | at most 35.9 mW | 27.81 mW (clock network 12.57 mW) | 29.66 mW (clock network 14.35 mW) |
-| `clk_core` register skew / insertion, slow | 0.60 / 2.56 ns | 0.514 / 2.347 ns | 0.497 / 2.339 ns (`clk_ring` 0.365 / 2.171 ns) |
-| `clk_core` mean arrival, slow | within 0.05 ns of release 2.1 (default block) | 2.144 ns, +0.022 | does not apply |
-| standard-cell area | at most 1,013,000 um2 (default block) | **1,080,366 um2** | 1,211,858 um2 |
-| cells | about 53,000 (default block) | **57,526** | 65,837 |
+| total power (typical, bench workload) | at most 35.9 mW | 27.81 mW | 29.60 mW |
+| `clk_core` register skew / insertion, slow | 0.60 / 2.56 ns | 0.514 / 2.347 ns (`clk_ring` 0.269 / 2.362 ns) | 0.499 / 2.329 ns (`clk_ring` 0.365 / 2.171 ns) |
+| `clk_core` mean arrival, slow | within 0.05 ns of release 2.1 (default block) | 2.145 ns, +0.023 | does not apply |
+| standard-cell area | at most 1,013,000 um2 (default block) | **1,080,383 um2** | 1,210,479 um2 (the default block's goal does not apply) |
+| cells | about 53,000 (default block) | **57,527** | 65,749 |
 | IR drop | at most 2.5% | 0.088% | 0.097% |
 | DRC, LVS, equivalence, gate-level simulation, crossings | pass | pass | pass |
-| mutants (default draw) | 85% and 70% | **25 of 30**, control 95% | pass (control 90%) |
-| bench: twelve locked runs, one thread | under 40 s | 17.4 s, resends 150 per thousand, latency 7 | 22.3 s, 154 per thousand, 7 |
+| mutants (default draw) | 85% and 70% | **25 of 30**, control 19 of 20 | 26 of 30, control 18 of 20 |
+| bench: twelve locked runs, one thread | under 40 s | 18.0 s, resends 150 per thousand, latency 7 | 19.4 s, resends 154 per thousand, latency 7 |
 
-Closed on the current RTL: the four mends with their tests (both benches pass at W = 96 and 128, `make bench-faults` rejects all 48 bad inputs), the locked files equal to the lock, both layouts through DRC, LVS, equivalence, gate-level simulation, electrical, clock, power and drop groups, `check-final` at both levels (the derivative's clock trees now meet every bound that run R25 missed), and `.ci/run` with an empty HOME on a clean clone of commit 5b3c924 (4 passed, 0 failed, 44 minutes at 4 threads beside runs R31 and R32).
+Closed on the current RTL: the four mends with their tests (both benches pass at W = 96 and 128, `make bench-faults` rejects all 48 bad inputs), the locked files equal to the lock, the port budgets of the ECO rounds and the final report counted from sign-off's reference register in sign-off's library, so that the final report reads sign-off's setup and hold at both levels (+0.195 and +0.049 ns in run R36, +0.031 and +0.032 ns in run R34), the derivative's setup at its input ports (R32's -0.063 ns), both layouts through DRC, LVS, equivalence, gate-level simulation, electrical, clock, power and drop groups, `check-final` at both levels, and CI (`.ci/run` with an empty HOME: 4 passed, 0 failed, 40 minutes at 4 threads on a clean clone of commit 8bf4057).
 
 Open on the current RTL (each in `signoff/pending`):
 
-- the derivative's setup slack at the input ports: the input delays stand on the register at the mean `clk_core` arrival, which sign-off finds at 2.274 ns and the flow's final report at 2.026 ns, so the ECO rounds worked to port budgets 0.25 ns looser (`eunice_arq_w128:slack`, `w128-setup-margin`);
-- mutant 28 of the default draw, equivalent at W = 96 and counted a survivor because its proof stops at the command's time limit (`tool:` row); its own proof, `make proof-mutant28`, is undecided within its 300 s limit and fails (`runs/proof_mutant28.rst`);
-- the area goal and the cell count, the frozen group's `tool:` row, as before;
-- no views of the current layouts are written; release 2.4.1's views belong to commit 8fdc109.
+- the derivative's setup margin, +0.031 ns in run R35 against the project's +0.10 ns (`w128-setup-margin`);
+- mutant 28 of the default draw, equivalent at W = 96 and counted a survivor because sign-off's proof stops at its time limit (`tool:` row); the own proof that stands in, `make proof-mutant28`, is undecided within its 300 s limit and fails (`runs/`, Mutant 28: the own equivalence proof);
+- the area goal and the cell count, the frozen group's `tool:` row (tried again in runs R33 and R36 with the same stop), as before;
+- no views of the current layouts are written; release 2.4.1's views belong to commit 8fdc109, and `flow/views.tcl` still takes the reference register with three corners loaded;
+- the ECO rounds time hold at the fast corner from the slow corner's register, which lay 0.005 to 0.022 ns from the fast mean in runs R33 and R34, so a port path's fast hold margin in the rounds can be that much off sign-off's; the default block's ECO repairs time with the kit's library.
 
 Release 2.4.1 below stays the last release; its layout (commit 8fdc109) holds the four defects.
 
@@ -49,34 +52,32 @@ Release 2.3 (commit 2838953, tag v2.3, run R13) is release 2.2's design with the
 
 The derivative is the same RTL at the planned block window of 128 (a round trip of 32.8 us against 24.6 us at 96), with eight 512x64 bank macros and the 256x32 descriptor macro, hardened as its own flat block under the level name `eunice_arq_w128`. Its sign-off configuration is `signoff/eunice_arq_w128.toml` with the locked `signoff/eunice_arq_w128.limits.toml`, its design file `designs/eunice_arq_w128.json`, its flow settings `flow/eunice_arq_w128.tcl`, and it builds in `build/eunice_arq_w128` with `make LEVEL=eunice_arq_w128 ...`. Without `LEVEL` every target builds the default block as before. The top module keeps the name `eunice_arq`, so the derivative reads `designs/eunice_arq_w128/eunice_arq.sv`, a copy of `rtl/eunice_arq.sv` that differs only in the `BLOCK_WINDOW` default. `make top-copy` writes it and `make check-top-copy` in `make ci` holds it to its source. The default block's release stays 2.4.1.
 
-Run R25 is the derivative's latest recorded sign-off run: one uninterrupted `make LEVEL=eunice_arq_w128 THREADS=8 signoff SIGNOFF_ARGS=--record` from a clean clone of commit 241ad30 with an empty build folder (2 hours 15 minutes). It closes the clock insertion delay, `clk_ring`'s skew and the SRAM clocks that run R23 (commit b9e2987, SIGNOFF PASS) missed, with clock taps in the floorplan's regions, and it times the flow with the library that sign-off reads. The sign-off command ended **SIGNOFF FAIL** on one group, slack: hold -0.019 ns at the fast corner at 2 endpoints in `func` and 20 in `shift`. `make signoff` failed on `check-final`: `clk_core`'s register skew is 0.799 ns against 0.60 ns and two clock pins reach 0.171 ns against 0.15 ns. Every other own check and bad input passed. After R25 the ECO stage gained a shift-mode round, a balancing round and more functional rounds (commit ca714ce); on R25's layout that sequence (trials E3 to E9) met every clock bound of `check-final` (`clk_core` 1.990 to 2.489 ns, `clk_ring` 1.931 to 2.310 ns, clock pins within 0.135 ns) and passed sign-off's slack group with setup +0.087 ns and hold +0.032 ns after trial E8, and setup read +0.113 ns after one more round (E9). Its record run R27 (clean clone of ca714ce) was still running when this was written: its ECO rounds reproduced the trials' figures (final report setup +0.113 ns, hold +0.032 ns), and sign-off's slack group passed every timing item, failing only on a pending row for slack that no longer applied, which is removed. The derivative's column under Targets and results comes from R25, and the records are in `runs/` (Derivative eunice_arq_w128: closure of the clock trees, the SRAM clocks and the flow's timing).
+The derivative's current layout is run R34's (commit d5dfd6b, the ECO rounds and final stage on run R30's routed database of the current RTL), and run R35 signed it off: **SIGNOFF PASS**, with every own check and bad input passing. Its figures are under Current RTL above and its records in `runs/` (Port budgets from sign-off's reference register). The last column under Targets and results holds run R25's figures, its layout of release 2.4.1's RTL (commit 241ad30).
 
-![Derivative eunice_arq_w128 routed, run R32 (layout of run R30, commit abdb3b8): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro in the north-east corner, the logic in the east region, the channels and the northern band, clock buffers and gates in yellow](doc/images/w128_layout.png)
+![Derivative eunice_arq_w128 routed, run R34 (commit d5dfd6b, ECO rounds on run R30's routed database): eight bank macros in two columns of four rows on the southern core edge, the descriptor macro in the north-east corner, the logic in the east region, the channels and the northern band, clock buffers and gates in yellow](doc/images/w128_layout.png)
 
-The picture is drawn by `flow/picture.py` from run R30's final database. The text below describes the derivative's closure up to run R25 on the RTL of e03db30; its current figures are under Current RTL above.
+The picture is drawn by `flow/picture.py` from run R34's final database.
 
 RTL freeze of the derivative is declared on the RTL of commit b9e2987, and its outline is fixed: die 2,631.84 x 1,644.30 um, core 2,611.68 x 1,621.62 um, in the flow settings and as a goal on `die_area_um2` (at most 4,327,535 um2) in the locked `signoff/eunice_arq_w128.limits.toml`. A later RTL change needs a reason from a report, a review or a failing test, and must leave the default block's netlist byte-identical.
 
-Closed: the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 and the faults group (runs D1, D2, R23 and R25); the outline and floorplan (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan); the full flow through the ECO rounds, fill, the final database and the GDS, with sign-off's DRC, LVS, equivalence, gate-level, electrical, clock, power and drop groups passing in R23 and R25; the clock insertion delay (`clk_core` 2.504 ns, `clk_ring` 2.313 ns in R25 against 2.56 ns) and `clk_ring`'s skew (0.383 ns); the SRAM clocks, every one within 0.097 ns of its read-data registers in R25 (banks 2 and 6 were 0.294 and 0.269 ns early in R23); the flow's timing against sign-off's, traced to the standard-cell library (the kit's newer revision gives input pins a capacitance range, and the flow now reads the platform's, as sign-off does: R25's final report and sign-off both read setup +0.045 ns); scan in eight chains of 1,198 to 1,199 flops with `check-scan-shift` passing; the four-state runs on the RTL and the final netlist, the withdrawn shapes, the copy check and the power table (R25: 29.79 mW, clock network 14.54 mW against R23's 15.59 mW); a repeatable build (run R24, byte-identical to R23 from `synth.v` to `final.odb`); the derivative's RTL freeze; CI running the derivative's function groups and its flow through placement; and the default block's databases rebuilt byte for byte against R18 on this flow (runs R26 and R28 on commits 241ad30 and c9254ae, after R20 to R22).
+Closed at the derivative (run R35 unless named): the locked limits, the configuration, the design file and the top copy with its check and bad input; the function groups at W = 128 and the faults group; the outline and floorplan (`runs/`, Derivative eunice_arq_w128: trial netlist, outline and floorplan); the full flow through the ECO rounds, fill, the final database and the GDS, with sign-off's DRC, LVS, equivalence, gate-level, electrical, clock, power and drop groups passing; the slack group, all 42 timing items (setup +0.031 ns, hold +0.032 ns); the clock trees within `check-final`'s bounds (`clk_core` skew 0.499 ns and insertion 2.329 ns, `clk_ring` 0.365 and 2.171 ns at the slow corner, every clock pin within 0.140 ns); the SRAM clocks, every one within 0.087 ns of its read-data registers; timing in the flow with sign-off's standard-cell library, the platform's (the kit's newer revision gives input pins a capacitance range); scan in eight chains of 1,198 to 1,199 flops with `check-scan-shift` passing; the four-state runs on the RTL and the final netlist, the withdrawn shapes, the copy check and the power table; a repeatable build (run R24, byte-identical to R23 from `synth.v` to `final.odb`); the derivative's RTL freeze; and CI running the derivative's function groups and its flow through placement.
 
-The derivative's flow differs from the default block's in its level settings, each with its reason in `runs/`. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone). The derivative places at a density of 0.60, and its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05). Its clock taps stand in the floorplan's regions, each region's tree has its own run from the port, and `clk_ring` is balanced on the global route and brought to `clk_core`'s mean there. Its flow timing reads the platform's standard-cell library with a setup margin of 0.10 ns. Its ECO stage sets the SRAM clocks on the extracted wires and runs eight rounds. The default block's flow issues the same commands as before.
+The derivative's flow differs from the default block's in its level settings, each with its reason in `runs/`. At eight banks the crossbar builds each lane's read-data tree per pin channel (`rtl/arq_xbar.sv`, an RTL change at W = 128 alone). The derivative places at a density of 0.60, and its global routes keep less in reserve for the detailed router (adjustments of 0.30, 0.30 and 0.05). Its clock taps stand in the floorplan's regions, each region's tree has its own run from the port, and `clk_ring` is balanced on the global route and brought to `clk_core`'s mean there. Its flow timing reads the platform's standard-cell library with a setup margin of 0.10 ns. Its ECO stage sets the SRAM clocks on the extracted wires and runs eight rounds.
 
-Open (each in `signoff/pending` with its figure and next step):
+Open at the derivative (each in `signoff/pending` with its figure, or below):
 
-- the record run of commit ca714ce, whose ECO sequence trials E3 to E9 tested on R25's layout; until then the derivative's last record, R25, fails sign-off's slack group (`eunice_arq_w128:slack`) and `check-final`'s `clk_core` skew and two clock pins (`w128-insertion`);
-- setup +0.045 ns in R25 against the project's +0.10 ns (`w128-setup-margin`; +0.087 ns after trial E8 and +0.113 ns after E9): the worst paths run from the east region to the northern band, whose trees may arrive up to 0.5 ns apart;
-- the global route reads the worst endpoints 0.50 ns above their first extraction in R25, against about 0.25 ns;
-- the default block's flow still times with the kit's library (+0.063 against sign-off's +0.203 ns on R18); its next step is the derivative's two settings, which need a new place and route of its own;
+- setup +0.031 ns in run R35 against the project's +0.10 ns (`w128-setup-margin`): the ECO rounds' last setup repair estimates the nets that it changes on wire loads, and `mark_giveup_reg/D` lost 0.044 ns when its resized cells were routed;
+- the global route read the worst endpoints 0.50 ns above their first extraction in run R25, against about 0.25 ns;
 - the derivative's views and a release of it, not built yet; the views' clock-path check holds any level to release 2.1's figures, so it needs a level switch first;
-- mutant 106 of the control draw, a survivor at W = 128 only (a pick-tree node of slots 108 to 111), beside the default block's survivors; the reasons are in `runs/`.
+- mutants that survive the locked bench at W = 128, with the draw passing (26 of 30, control 18 of 20 in run R35): 4, 15, 23 and 30 and control 97 and 106, each with its change in `runs/` (Derivative eunice_arq_w128: function groups at W = 128).
 
 Since the derivative's limits are locked, `signoff lock` fails on the default block's release commits (8fdc109 and before), which hold no copy of them, so release 2.4.1's lock result stands on run R18 alone, as the earlier releases' stand on their recorded runs.
 
 ## Targets and results
 
-The derivative's column comes from run R25 (commit 241ad30): the sign-off command's figures, `check-final` for skew, insertion, arrivals, clock pins and the `scan_en` nets, and `make power-table` on its final database for the power by class, the registers behind a gate and the cells by class; it has its own outline and no integrated start. Trial E8's figures, on R25's layout with the ECO sequence that commit c9254ae had (commit ca714ce adds one functional round), stand beside the misses. Release 2.4.1's figures come from run R18, release 2.4's from run R16, release 2.3's from run R13 (the same layout as release 2.2's run R12) and release 2.1's from run R6, measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
+The derivative's column comes from run R25 (commit 241ad30), its layout of release 2.4.1's RTL (the current layouts' figures are under Current RTL above): the sign-off command's figures, `check-final` for skew, insertion, arrivals, clock pins and the `scan_en` nets, and `make power-table` on its final database for the power by class, the registers behind a gate and the cells by class; it has its own outline and no integrated start. Trial E8's figures, on R25's layout with the ECO sequence that commit c9254ae had (commit ca714ce adds one functional round), stand beside the misses. Release 2.4.1's figures come from run R18, release 2.4's from run R16, release 2.3's from run R13 (the same layout as release 2.2's run R12) and release 2.1's from run R6, measured by the sign-off command and the project's own checks on the final layouts. Power is sign-off's `power_mw` (typical corner, the bench workload) split by class of cell. The outline is frozen at a die of 2,391.36 x 1,493.10 um (core 2,371.20 x 1,470.42 um).
 
-| figure | target | release 2.1 (R6) | release 2.3 (R13) | release 2.4 (R16) | release 2.4.1 (R18) | derivative `eunice_arq_w128` (R25, 241ad30) |
+| figure | target | release 2.1 (R6) | release 2.3 (R13) | release 2.4 (R16) | release 2.4.1 (R18) | derivative `eunice_arq_w128` (R25, 241ad30, release 2.4.1's RTL) |
 |---|---|---|---|---| --- | --- |
 | total power | at most 35.9 mW (aim 34.5 mW) | 39.88 mW | 36.40 mW | **27.72 mW** (23.9% under R13) | **27.72 mW** (27.720, +0.004 mW in the clock roots) | 29.92 mW (typical, the bench workload at W = 128; R23 31.07 mW) |
 | sequential (flops, latches) | | 18.43 mW | 14.68 mW | 8.57 mW | 8.57 mW | 8.84 mW |
@@ -139,7 +140,7 @@ Open (each in `signoff/pending` with its figure):
 - `scan_out` has no defined value in functional operation after scan insertion, so the netlist's four-state run leaves it out;
 - the power table's clock-gate model is a continuous-assignment latch, not the bench's, because Verilator's internal error in `V3Localize` stops the traced netlist with the bench's model.
 
-The derivative's open items (its clock trees and two SRAM clocks) are listed under Derivative above.
+The derivative's open items are listed under Derivative above, and those of the current RTL under Current RTL.
 
 Each block has one level, so flat timing across levels does not apply.
 
@@ -169,7 +170,7 @@ The test command is `make ci`. It runs the design, testbench, coverage and mutan
 | `make check-floorplan` | utilization, keep-outs, pin sides, macro orientation, scan chains and routing layers of the placed design |
 | `make check-macros` | no withdrawn SRAM shape in the macro list, the RTL or any built netlist or database |
 | `make check-constraints` | both mode constraints read cleanly on the placed design |
-| `make final` | clock tree, the clock network finished on a global route (`grt_clock`), global and detailed routing, fill, the ECO rounds on the extracted routed block (two at the default block, eight at the derivative), final database and GDS |
+| `make final` | clock tree, the clock network finished on a global route (`grt_clock`), global and detailed routing, fill, the ECO rounds on the extracted routed block (two at the default block, eight at the derivative), final database and GDS; the ECO rounds and the final report time the ports from the register that sign-off takes, with sign-off's library (`flow/reference.tcl`) |
 | `make views` | the hand-off views in `build/eunice_arq/views` (GDS, abstract LEF, SPEF at three corners, timing models of both modes at three corners with and without the constraints' derates, netlists, one SDC per mode, a summary), checked by `check-views`, which holds the functional models without derates to release 2.1's clock paths and each derated model to its own model times the derates |
 | `make check-views`, `make check-views-fails` | the views' check and its bad inputs |
 | `make signoff` | everything from synthesis to the GDS as needed, then the whole sign-off command on `signoff/eunice_arq.toml`, the project's own checks (`make signoff-own`, `make check-frame`) and their bad inputs; add `SIGNOFF_ARGS=--record` to renew `runs/signoff.csv` (99 minutes from an empty build folder at 8 threads in run R13 on an idle machine, 138 minutes in run R16 and 170 in run R18 beside other runs). With `LEVEL=eunice_arq_w128` it runs `signoff/eunice_arq_w128.toml`, and in place of `check-frame` (release 2.1's frame is the default block's integrated start) the copy check with its bad input and `make power-table` (152 minutes in run R23, 135 in run R25) |
