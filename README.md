@@ -30,7 +30,7 @@ The port budgets count from the register that the SDC's `at_mean_arrival` takes 
 
 Closed on the current RTL: the four mends with their tests (both benches pass at W = 96 and 128, `make bench-faults` rejects all 48 bad inputs), the locked files equal to the lock, the port budgets of the ECO rounds and the final report counted from sign-off's reference register in sign-off's library, so that the final report reads sign-off's setup and hold at both levels (+0.195 and +0.049 ns in run R36, +0.031 and +0.032 ns in run R34), the derivative's setup at its input ports (R32's -0.063 ns), both layouts through DRC, LVS, equivalence, gate-level simulation, electrical, clock, power and drop groups, `check-final` at both levels, and CI (`.ci/run` with an empty HOME: 4 passed, 0 failed, 40 minutes at 4 threads on a clean clone of commit 8bf4057).
 
-Open on the current RTL (each in `signoff/pending`):
+Open on the current RTL (in `signoff/pending` where a row is named):
 
 - the derivative's setup margin, +0.031 ns in run R35 against the project's +0.10 ns (`w128-setup-margin`);
 - mutant 28 of the default draw, equivalent at W = 96 and counted a survivor because sign-off's proof stops at its time limit (`tool:` row); the own proof that stands in, `make proof-mutant28`, is undecided within its 300 s limit and fails (`runs/`, Mutant 28: the own equivalence proof);
