@@ -28,7 +28,7 @@ The port budgets count from the register that the SDC's `at_mean_arrival` takes 
 | mutants (default draw) | 85% and 70% | **25 of 30**, control 19 of 20 | 26 of 30, control 18 of 20 |
 | bench: twelve locked runs, one thread | under 40 s | 18.0 s, resends 150 per thousand, latency 7 | 19.4 s, resends 154 per thousand, latency 7 |
 
-Closed on the current RTL: the four mends with their tests (both benches pass at W = 96 and 128, `make bench-faults` rejects all 48 bad inputs), the locked files equal to the lock, the port budgets of the ECO rounds and the final report counted from sign-off's reference register in sign-off's library, so that the final report reads sign-off's setup and hold at both levels (+0.195 and +0.049 ns in run R36, +0.031 and +0.032 ns in run R34), the derivative's setup at its input ports (R32's -0.063 ns), both layouts through DRC, LVS, equivalence, gate-level simulation, electrical, clock, power and drop groups, `check-final` at both levels, and CI (`.ci/run` with an empty HOME: 4 passed, 0 failed, 40 minutes at 4 threads on a clean clone of commit 8bf4057).
+Closed on the current RTL: the four mends with their tests (both benches pass at W = 96 and 128, `make bench-faults` rejects all 48 bad inputs), the locked files equal to the lock, the port budgets of the ECO rounds and the final report counted from sign-off's reference register in sign-off's library, so that the final report reads sign-off's setup and hold at both levels (+0.195 and +0.049 ns in run R36, +0.031 and +0.032 ns in run R34), the derivative's setup at its input ports (R32's -0.063 ns), both layouts through DRC, LVS, equivalence, gate-level simulation, electrical, clock, power and drop groups, `check-final` at both levels, and CI (`.ci/run` with an empty HOME: 4 passed, 0 failed, 57 minutes at 4 threads on a clean clone of commit 42d8c26, whose sources and flow are this commit's).
 
 Open on the current RTL (in `signoff/pending` where a row is named):
 
